@@ -1,0 +1,295 @@
+Fandango-FMW interface
+======================
+
+This page says what is seen at the ports and in the registers of the engine, fully enough to
+write a testbench or a driver from it. Sizes are those of the planned configuration
+(``NUM_WINDOWS`` = 8, a victim pool of 12 entries, 16 link credits). Every number that a test
+needs is given once, here. Bit ``[0]`` is the least significant bit of every field, and byte
+``k`` of a 256-bit flit is bits ``[8k+7:8k]``.
+
+Top level ``fmw_top``
+---------------------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+================ ========= ============================================ ==========================
+Port             Direction Function                                     Minimum low time
+================ ========= ============================================ ==========================
+``core_clk``     in        core clock, 941 ps
+``core_rst_n``   in        core reset, active low, asynchronous assert  40 ns
+``port_clk0..3`` in        transmit clock of rail N, 1,280 ps
+``port_rst_n0..3`` in      reset of rail N's port side, active low      20 ns
+``pclk``         in        management clock, 10 ns
+``presetn``      in        APB reset, active low                        40 ns
+================ ========= ============================================ ==========================
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own
+domain. The minimum low times cover the synchronizers of every clock that a reset reaches
+(``core_rst_n`` also reaches every port side and the APB side), with margin.
+
+Host store port (``core_clk``, north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ========= ================================================================
+Port                    Direction Function
+======================= ========= ================================================================
+``host_valid``          in        a store or a fence is offered
+``host_ready``          out       the engine takes the offer at this edge if ``host_valid`` is 1
+``host_addr[47:0]``     in        byte address of the store; for a fence, bits ``[3:0]`` are the window id
+``host_data[127:0]``    in        store data, byte ``j`` in bits ``[8j+7:8j]``
+``host_be[15:0]``       in        byte enables
+``host_fence``          in        1: the offer is a fence, data and byte enables are ignored
+``host_fence_done``     out       one-cycle pulse: the fence has completed
+``host_fence_error``    out       with ``host_fence_done``: the fence timed out or named no window
+``host_fence_window[3:0]`` out    with ``host_fence_done``: the fence's window id
+======================= ========= ================================================================
+
+A transfer takes place at a rising edge of ``core_clk`` where ``host_valid`` and ``host_ready``
+are both 1. ``host_ready`` is a register ANDed with the synchronized core reset, so it is 0 during
+the core reset and in the first cycle after it. A store covers 16 bytes: address bits ``[3:0]``
+are ignored, and byte ``j`` of ``host_data`` goes to byte ``16*host_addr[5:4] + j`` of the 64-byte
+line at ``host_addr[47:6]`` when ``host_be[j]`` is 1. A store with no byte enabled still opens or
+touches its line.
+
+``host_ready`` is 1 in a cycle when the victim pool has a free entry for every store or fence
+in stages I0 to I6 and for one more. It is 0 in the cycle after a fence is taken and stays 0
+until the cycle after ``host_fence_done``.
+
+APB3 port (``pclk``, west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` follow AMBA APB3 (``apb_`` stands for the
+usual ``P`` prefix). The registers live in the core clock domain, so every access has wait
+states: ``apb_pready`` rises two to eight ``pclk`` cycles after the access phase starts.
+``apb_pslverr`` is 1 for an address that is not in the map below, for a write to a read-only
+register, and for any access while the core side is in reset; such a write changes nothing and
+such a read returns 0. ``apb_irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 with its bit of
+``IRQ_ENABLE`` set; it is a ``pclk`` register and follows the status by up to four ``pclk`` cycles.
+
+Rail ports (``port_clkN``, south edge under partition N)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ========= ===========================================
+Port                    Direction Function
+======================= ========= ===========================================
+``railN_tx_valid``      out       a flit of a put is on ``railN_tx_flit``
+``railN_tx_flit[255:0]`` out      the flit
+``railN_rx_valid``      in        an acknowledgment flit is on ``railN_rx_flit``
+``railN_rx_flit[255:0]`` in       the flit
+======================= ========= ===========================================
+
+The PHY takes a flit in every cycle in which ``railN_tx_valid`` is 1 and has no back-pressure.
+
+Test ports (west edge)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en``, ``test_mode`` and the buses ``scan_in[30:0]``, ``scan_out[30:0]``. Chains 0 to 9
+are the top's ``core_clk`` chains and chain 10 its ``pclk`` chain; chains ``11 + 5p + k`` are
+chain ``k`` of partition ``p`` (``k`` = 0 to 3 on ``core_clk``, 4 on ``port_clk``). In the
+functional mode ``scan_en`` and ``test_mode`` are 0. In the shift mode both are 1, every clock gate
+is open and every reset synchronizer output is held deasserted.
+
+Partition ``fmw_port``
+----------------------
+
+=========================== ========= ========= ==============================================
+Port                        Direction Clock     Function
+=========================== ========= ========= ==============================================
+``core_clk``, ``core_rst_n`` in                  as at the top
+``port_clk``, ``port_rst_n`` in                  the rail's transmit clock and reset
+``link_put_valid``          in        core_clk  a beat of a put is on ``link_put_data``
+``link_put_data[255:0]``    in        core_clk  the beat
+``link_put_credit``         out       core_clk  one beat slot has been freed
+``link_ack_valid``          out       core_clk  an acknowledgment has arrived
+``link_ack_window[3:0]``    out       core_clk  its window id
+``link_crc_error``          out       core_clk  an acknowledgment flit with a bad CRC was dropped
+``link_port_reset``         out       core_clk  the port side is in reset; the link takes no beat
+``rail_tx_valid``           out       port_clk  as ``railN_tx_valid``
+``rail_tx_flit[255:0]``     out       port_clk
+``rail_rx_valid``           in        port_clk
+``rail_rx_flit[255:0]``     in        port_clk
+``scan_en``, ``test_mode``  in
+``scan_in[4:0]``, ``scan_out[4:0]``                chains 0 to 3 on ``core_clk``, 4 on ``port_clk``
+=========================== ========= ========= ==============================================
+
+Every output is a register, or a register ANDed with its domain's synchronized reset.
+
+The link
+~~~~~~~~
+
+A put crosses the link as three beats in order: data bytes 0 to 31 of the line, data bytes 32
+to 63, then the header. The top sends a beat only while it holds a credit, and holds
+``LINK_CREDITS`` = 16 credits after reset; each beat uses one. The partition pulses
+``link_put_credit`` once for each beat slot that it frees, at most one a cycle. The beats of one
+put need not be consecutive on the link. While ``link_port_reset`` is 1 the partition ignores
+``link_put_valid`` and returns no credit, and the top sends nothing on that link. When it falls,
+the top again holds all 16 credits.
+
+The puts and the flits
+~~~~~~~~~~~~~~~~~~~~~~
+
+======== ============================================================================
+Bits     Header beat and header flit
+======== ============================================================================
+[63:0]   byte mask: bit ``k`` is 1 when byte ``k`` of the line is valid
+[105:64] line address, ``addr[47:6]``
+[121:106] destination node
+[125:122] window id
+[223:126] zero
+[255:224] CRC-32 in the flit; zero in the beat
+======== ============================================================================
+
+In a data flit, byte ``k`` is byte ``k`` (first flit) or ``32 + k`` (second flit) of the line.
+A byte whose mask bit is 0 is sent as zero. The partition sends a put's three flits in three
+consecutive ``port_clk`` cycles, in the order data, data, header, and starts a put only when all
+three beats have crossed into ``port_clk``. ``rail_tx_valid`` is 0 between puts that are not
+back to back. The receiver counts flits in threes from the first flit after a cycle with
+``rail_tx_valid`` at 0, and drops a put that is cut short by a cycle with ``rail_tx_valid`` at 0
+(this happens only when the port side is reset in the middle of a put).
+
+The CRC is the reflected IEEE 802.3 CRC-32 (polynomial 0x04C11DB7, processed as 0xEDB88320 LSB
+first, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over 92 bytes: the 32 bytes of the first
+flit, the 32 bytes of the second and bytes 0 to 27 of the header flit, each byte LSB first. It is
+the value that ``zlib.crc32`` returns over those bytes, and it is stored with its bits ``[7:0]``
+in flit byte 28. For example, a put whose 92 bytes are all zero carries the CRC 0xC2B526E7, and an
+acknowledgment of window 1 whose other bytes are zero carries 0x81C58AF4.
+
+An acknowledgment flit carries a window id in bits ``[3:0]``, any value in bits ``[223:4]``, and in
+bits ``[255:224]`` the same CRC-32 over its bytes 0 to 27. One flit acknowledges one put of that
+window. A flit with a bad CRC is dropped and pulses ``link_crc_error``; a good one is passed to
+the top as ``link_ack_valid`` with ``link_ack_window``. The fabric must return an acknowledgment
+within ``ACK_QUIET_CYCLES`` = 1,024 ``port_clk`` cycles (1.31 us) of the put's header flit.
+
+Destination of a line
+---------------------
+
+Window match
+~~~~~~~~~~~~
+
+Window ``w`` matches a store when it is enabled and ``BASE[47:6] <= addr[47:6] <= LIMIT[47:6]``.
+The lowest-numbered matching window wins. A store that matches no window is dropped, sets
+``IRQ_STATUS.NO_WINDOW`` and writes nothing. Windows work on whole lines, so a line never
+straddles two windows.
+
+Hash and multiply-high
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the line address ``a = addr[47:6]`` (42 bits) and the window's 32-bit ``SEED``::
+
+    x = a[31:0] ^ a[41:32] ^ SEED         (a[41:32] zero-extended)
+    x = x ^ (x << 13)                    (all shifts within 32 bits)
+    x = x ^ (x >> 17)
+    h = x ^ (x << 5)
+    p = h * NODE_COUNT                   (48-bit product)
+    node = (NODE_BASE + p[47:32]) mod 2^16
+    rail = p[31:30]
+
+The destination is fixed when a line is opened and kept with it, so every put of a line uses
+the same rail while the window is unchanged.
+
+Combining
+---------
+
+The directory has 64 sets of 4 ways. A store's set is ``addr[11:6]`` and its tag
+``addr[47:12]``. A store whose line is open (hit) merges its bytes into it. A store whose line is
+not open (miss) opens it in the lowest-numbered free way of its set, or, in a full set, evicts
+the set's oldest line (the one opened first) and reuses its way. The line's byte mask starts
+as the store's enabled bytes. The evicted line leaves as a put. A line is closed only by
+eviction or by a fence.
+
+A store is written into the line store at the end of cycle 6 when it was taken at the edge that
+ends cycle 0; the RTL asserts that bound of 8 cycles on every store.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+======================================== ===========================================================
+Case                                     Outcome
+======================================== ===========================================================
+two stores to one line                   merged in the order taken; a later byte overwrites an earlier one
+a store and the eviction of its line     a store taken before the evicting store is in the put; a store taken after it opens the line again
+a store in I5 hitting the line that the  the hit's bytes and valid bits are merged into the captured victim and the hit's write is
+next store evicts                        suppressed, so the put carries every byte of the line
+a fence and stores to its window         stores taken before the fence are in the flush; the engine takes nothing until the fence completes
+APB write to a window in use             takes effect at one core edge; a store uses the values it read in I1. Open lines keep their node
+                                         and rail. Software disables the window and fences it before changing base, limit, seed or nodes.
+acknowledgment at a count of zero        dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``; no count wraps
+acknowledgment for a window id >= 8      dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``
+puts of different lines on one rail      order is free
+puts of one line                         leave in the order of their evictions, on one rail
+======================================== ===========================================================
+
+Fences
+------
+
+A fence is taken like a store, with ``host_fence`` at 1 and its window id in ``host_addr[3:0]``.
+Once every store taken before it has passed I6, the engine walks the 64 sets and evicts every
+open line of that window. The fence completes when the walk's last victim has entered the
+victim pool and the window's outstanding-put count is zero: ``host_fence_done`` pulses with
+``host_fence_window``, and ``host_ready`` may rise in the next cycle. A fence whose window id is
+8 or more does no walk and completes with ``host_fence_error``.
+
+The outstanding-put count is kept per window and per rail. It rises when a victim enters the pool
+and falls when an acknowledgment of that window arrives on that rail. A put waiting in the pool
+is counted apart from a put that has left on the link, so that a port reset clears only the
+second kind (see Resets).
+
+Fence timeout. While a fence waits only for acknowledgments (its walk is done and none of its
+window's puts is still in the pool), a timer counts ``core_clk`` cycles, and restarts each time a
+put of that window leaves on a link. When it reaches ``FENCE_TIMEOUT``, the window's counts are
+cleared, the fence completes with ``host_fence_error`` and ``IRQ_STATUS.FENCE_TIMEOUT`` is set.
+``FENCE_TIMEOUT`` must exceed the fabric's longest acknowledgment delay (1,024 ``port_clk``
+cycles, so at least 1,400 ``core_clk`` cycles); a value of 0 disables the timeout.
+
+Registers
+---------
+
+The map holds a block of eight registers for each window at ``0x020 * w`` and the global
+registers from ``0x400``. All are 32 bits; unused bits read 0.
+
+======== ================ ==== ============================================================
+Offset   Name             Type Fields
+======== ================ ==== ============================================================
+0x000    WIN_BASE_LO      RW   [31:6] base address bits [31:6]; [5:0] read 0
+0x004    WIN_BASE_HI      RW   [15:0] base address bits [47:32]
+0x008    WIN_LIMIT_LO     RW   [31:6] limit address bits [31:6]; [5:0] read 0
+0x00C    WIN_LIMIT_HI     RW   [15:0] limit address bits [47:32]
+0x010    WIN_SEED         RW   [31:0] hash seed
+0x014    WIN_NODES        RW   [15:0] NODE_BASE, [31:16] NODE_COUNT
+0x018    WIN_CTRL         RW   [0] enable
+0x01C    WIN_STATUS       RW1C [0] puts lost to a port reset; [31:16] outstanding puts, all rails (read only)
+0x400    ID               RO   [7:0] NUM_WINDOWS, [15:8] victim pool entries, [23:16] link credits
+0x404    FENCE_TIMEOUT    RW   [31:0] cycles of core_clk; reset value 65,536
+0x408    IRQ_STATUS       RW1C [0] NO_WINDOW, [1] FENCE_TIMEOUT, [2] ACK_UNDERFLOW, [3] PUTS_LOST, [4] CRC_ERROR
+0x40C    IRQ_ENABLE       RW   same bits; reset value 0
+0x410    CRC_ERRORS       RO   [7:0] count for rail 0 ... [31:24] rail 3, saturating; cleared by core reset
+======== ================ ==== ============================================================
+
+Every register resets to 0 unless its reset value is given. ``PUTS_LOST`` is set when a port reset
+clears a nonzero count of a window that left on that rail; that window's ``WIN_STATUS[0]`` is set too.
+
+Resets
+------
+
+================== ===================================================================================
+Reset              Action
+================== ===================================================================================
+``core_rst_n``     Clears the whole core domain: directory, line contents, victim pool, counts, registers and
+                   the partitions' link sides. It also holds every partition's port side in reset, so no
+                   acknowledgment from before it is counted after it, and the APB side answers every access with
+                   ``apb_pslverr`` until the core side is out of reset. Open lines are lost.
+``port_rst_nN``    Drops the puts inside partition N, both halves of its FIFOs and any put half sent on the rail.
+                   ``link_port_reset`` is 1 while it lasts; the top then restarts a put that it was sending on that
+                   link from its first beat, keeps the puts waiting in the pool for that rail and their counts,
+                   clears the counts of puts that had left on that rail and flags their windows (``PUTS_LOST``).
+``presetn``        Clears the APB side. An access in progress is dropped; the core registers keep their values.
+================== ===================================================================================
+
+After a port side leaves reset (its own or the core's), it ignores ``railN_rx_valid`` and sends no put
+for ``ACK_QUIET_CYCLES`` = 1,024 ``port_clk`` cycles, so that an acknowledgment of a put sent before the
+reset can never count against a put sent after it.
+
+No port takes a transfer while the logic behind it is in reset: ``host_ready`` is 0, ``link_put_credit``
+and ``link_ack_valid`` are 0, and APB accesses end with ``apb_pslverr``.
