@@ -226,7 +226,8 @@ Fences
 
 A fence is taken like a store, with ``host_fence`` at 1 and its window id in ``host_addr[3:0]``.
 Once every store taken before it has passed I6, the engine walks the 64 sets and evicts every
-open line of that window. The fence completes when the walk's last victim has entered the
+open line of that window, set by set from set 0 to set 63 and, within a set, from way 0 to way 3.
+The fence completes when the walk's last victim has entered the
 victim pool and the window's outstanding-put count is zero: ``host_fence_done`` pulses with
 ``host_fence_window``, and ``host_ready`` may rise in the next cycle. A fence whose window id is
 8 or more does no walk and completes with ``host_fence_error``.
