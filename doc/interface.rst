@@ -13,16 +13,16 @@ Top level ``fmw_top``
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
-================ ========= ============================================ ==========================
-Port             Direction Function                                     Minimum low time
-================ ========= ============================================ ==========================
-``core_clk``     in        core clock, 941 ps
-``core_rst_n``   in        core reset, active low, asynchronous assert  40 ns
-``port_clk0..3`` in        transmit clock of rail N, 1,280 ps
-``port_rst_n0..3`` in      reset of rail N's port side, active low      20 ns
-``pclk``         in        management clock, 10 ns
-``presetn``      in        APB reset, active low                        40 ns
-================ ========= ============================================ ==========================
+================== ========= =========================================== ================
+Port               Direction Function                                    Minimum low time
+================== ========= =========================================== ================
+``core_clk``       in        core clock, 941 ps
+``core_rst_n``     in        core reset, active low, asynchronous assert 40 ns
+``port_clk0..3``   in        transmit clock of rail N, 1,280 ps
+``port_rst_n0..3`` in        reset of rail N's port side, active low     20 ns
+``pclk``           in        management clock, 10 ns
+``presetn``        in        APB reset, active low                       40 ns
+================== ========= =========================================== ================
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own
 domain. The minimum low times cover the synchronizers of every clock that a reset reaches
@@ -31,19 +31,19 @@ domain. The minimum low times cover the synchronizers of every clock that a rese
 Host store port (``core_clk``, north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================= ========= ================================================================
-Port                    Direction Function
-======================= ========= ================================================================
-``host_valid``          in        a store or a fence is offered
-``host_ready``          out       the engine takes the offer at this edge if ``host_valid`` is 1
-``host_addr[47:0]``     in        byte address of the store; for a fence, bits ``[3:0]`` are the window id
-``host_data[127:0]``    in        store data, byte ``j`` in bits ``[8j+7:8j]``
-``host_be[15:0]``       in        byte enables
-``host_fence``          in        1: the offer is a fence, data and byte enables are ignored
-``host_fence_done``     out       one-cycle pulse: the fence has completed
-``host_fence_error``    out       with ``host_fence_done``: the fence timed out or named no window
-``host_fence_window[3:0]`` out    with ``host_fence_done``: the fence's window id
-======================= ========= ================================================================
+========================== ========= ========================================================================
+Port                       Direction Function
+========================== ========= ========================================================================
+``host_valid``             in        a store or a fence is offered
+``host_ready``             out       the engine takes the offer at this edge if ``host_valid`` is 1
+``host_addr[47:0]``        in        byte address of the store; for a fence, bits ``[3:0]`` are the window id
+``host_data[127:0]``       in        store data, byte ``j`` in bits ``[8j+7:8j]``
+``host_be[15:0]``          in        byte enables
+``host_fence``             in        1: the offer is a fence, data and byte enables are ignored
+``host_fence_done``        out       one-cycle pulse: the fence has completed
+``host_fence_error``       out       with ``host_fence_done``: the fence timed out or named no window
+``host_fence_window[3:0]`` out       with ``host_fence_done``: the fence's window id
+========================== ========= ========================================================================
 
 A transfer takes place at a rising edge of ``core_clk`` where ``host_valid`` and ``host_ready``
 are both 1. ``host_ready`` is a register ANDed with the synchronized core reset, so it is 0 during
@@ -71,14 +71,14 @@ such a read returns 0. ``apb_irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 wit
 Rail ports (``port_clkN``, south edge under partition N)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================= ========= ===========================================
-Port                    Direction Function
-======================= ========= ===========================================
-``railN_tx_valid``      out       a flit of a put is on ``railN_tx_flit``
-``railN_tx_flit[255:0]`` out      the flit
-``railN_rx_valid``      in        an acknowledgment flit is on ``railN_rx_flit``
-``railN_rx_flit[255:0]`` in       the flit
-======================= ========= ===========================================
+======================== ========= ==============================================
+Port                     Direction Function
+======================== ========= ==============================================
+``railN_tx_valid``       out       a flit of a put is on ``railN_tx_flit``
+``railN_tx_flit[255:0]`` out       the flit
+``railN_rx_valid``       in        an acknowledgment flit is on ``railN_rx_flit``
+``railN_rx_flit[255:0]`` in        the flit
+======================== ========= ==============================================
 
 The PHY takes a flit in every cycle in which ``railN_tx_valid`` is 1 and has no back-pressure.
 
@@ -94,25 +94,25 @@ is open and every reset synchronizer output is held deasserted.
 Partition ``fmw_port``
 ----------------------
 
-=========================== ========= ========= ==============================================
-Port                        Direction Clock     Function
-=========================== ========= ========= ==============================================
-``core_clk``, ``core_rst_n`` in                  as at the top
-``port_clk``, ``port_rst_n`` in                  the rail's transmit clock and reset
-``link_put_valid``          in        core_clk  a beat of a put is on ``link_put_data``
-``link_put_data[255:0]``    in        core_clk  the beat
-``link_put_credit``         out       core_clk  one beat slot has been freed
-``link_ack_valid``          out       core_clk  an acknowledgment has arrived
-``link_ack_window[3:0]``    out       core_clk  its window id
-``link_crc_error``          out       core_clk  an acknowledgment flit with a bad CRC was dropped
-``link_port_reset``         out       core_clk  the port side is in reset; the link takes no beat
-``rail_tx_valid``           out       port_clk  as ``railN_tx_valid``
-``rail_tx_flit[255:0]``     out       port_clk
-``rail_rx_valid``           in        port_clk
-``rail_rx_flit[255:0]``     in        port_clk
-``scan_en``, ``test_mode``  in
-``scan_in[4:0]``, ``scan_out[4:0]``                chains 0 to 3 on ``core_clk``, 4 on ``port_clk``
-=========================== ========= ========= ==============================================
+=================================== ========= ======== =================================================
+Port                                Direction Clock    Function
+=================================== ========= ======== =================================================
+``core_clk``, ``core_rst_n``        in                 as at the top
+``port_clk``, ``port_rst_n``        in                 the rail's transmit clock and reset
+``link_put_valid``                  in        core_clk a beat of a put is on ``link_put_data``
+``link_put_data[255:0]``            in        core_clk the beat
+``link_put_credit``                 out       core_clk one beat slot has been freed
+``link_ack_valid``                  out       core_clk an acknowledgment has arrived
+``link_ack_window[3:0]``            out       core_clk its window id
+``link_crc_error``                  out       core_clk an acknowledgment flit with a bad CRC was dropped
+``link_port_reset``                 out       core_clk the port side is in reset; the link takes no beat
+``rail_tx_valid``                   out       port_clk as ``railN_tx_valid``
+``rail_tx_flit[255:0]``             out       port_clk
+``rail_rx_valid``                   in        port_clk
+``rail_rx_flit[255:0]``             in        port_clk
+``scan_en``, ``test_mode``          in
+``scan_in[4:0]``, ``scan_out[4:0]``                    chains 0 to 3 on ``core_clk``, 4 on ``port_clk``
+=================================== ========= ======== =================================================
 
 Every output is a register, or a register ANDed with its domain's synchronized reset.
 
@@ -130,16 +130,16 @@ the top again holds all 16 credits.
 The puts and the flits
 ~~~~~~~~~~~~~~~~~~~~~~
 
-======== ============================================================================
-Bits     Header beat and header flit
-======== ============================================================================
-[63:0]   byte mask: bit ``k`` is 1 when byte ``k`` of the line is valid
-[105:64] line address, ``addr[47:6]``
+========= ==============================================================
+Bits      Header beat and header flit
+========= ==============================================================
+[63:0]    byte mask: bit ``k`` is 1 when byte ``k`` of the line is valid
+[105:64]  line address, ``addr[47:6]``
 [121:106] destination node
 [125:122] window id
 [223:126] zero
 [255:224] CRC-32 in the flit; zero in the beat
-======== ============================================================================
+========= ==============================================================
 
 In a data flit, byte ``k`` is byte ``k`` (first flit) or ``32 + k`` (second flit) of the line.
 A byte whose mask bit is 0 is sent as zero. The partition sends a put's three flits in three
@@ -158,7 +158,7 @@ acknowledgment of window 1 whose other bytes are zero carries 0x81C58AF4.
 
 An acknowledgment flit carries a window id in bits ``[3:0]``, any value in bits ``[223:4]``, and in
 bits ``[255:224]`` the same CRC-32 over its bytes 0 to 27. One flit acknowledges one put of that
-window. A flit with a bad CRC is dropped and pulses ``link_crc_error``; a good one is passed to
+window, and must come back on the rail that carried the put. A flit with a bad CRC is dropped and pulses ``link_crc_error``; a good one is passed to
 the top as ``link_ack_valid`` with ``link_ack_window``. The fabric must return an acknowledgment
 within ``ACK_QUIET_CYCLES`` = 1,024 ``port_clk`` cycles (1.31 us) of the put's header flit.
 
@@ -181,12 +181,14 @@ With the line address ``a = addr[47:6]`` (42 bits) and the window's 32-bit ``SEE
     x = a[31:0] ^ a[41:32] ^ SEED         (a[41:32] zero-extended)
     x = x ^ (x << 13)                    (all shifts within 32 bits)
     x = x ^ (x >> 17)
-    h = x ^ (x << 5)
+    x = x ^ (x << 5)
+    h = x ^ (x << 24)
     p = h * NODE_COUNT                   (48-bit product)
     node = (NODE_BASE + p[47:32]) mod 2^16
     rail = p[31:30]
 
-The destination is fixed when a line is opened and kept with it, so every put of a line uses
+The last step folds the low bits into the two bits that pick the rail, so that consecutive lines of
+a window spread over the four rails even with a node count of 1. The destination is fixed when a line is opened and kept with it, so every put of a line uses
 the same rail while the window is unchanged.
 
 Combining
@@ -205,21 +207,24 @@ ends cycle 0; the RTL asserts that bound of 8 cycles on every store.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-======================================== ===========================================================
-Case                                     Outcome
-======================================== ===========================================================
-two stores to one line                   merged in the order taken; a later byte overwrites an earlier one
-a store and the eviction of its line     a store taken before the evicting store is in the put; a store taken after it opens the line again
-a store in I5 hitting the line that the  the hit's bytes and valid bits are merged into the captured victim and the hit's write is
-next store evicts                        suppressed, so the put carries every byte of the line
-a fence and stores to its window         stores taken before the fence are in the flush; the engine takes nothing until the fence completes
-APB write to a window in use             takes effect at one core edge; a store uses the values it read in I1. Open lines keep their node
-                                         and rail. Software disables the window and fences it before changing base, limit, seed or nodes.
-acknowledgment at a count of zero        dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``; no count wraps
-acknowledgment for a window id >= 8      dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``
-puts of different lines on one rail      order is free
-puts of one line                         leave in the order of their evictions, on one rail
-======================================== ===========================================================
+======================================= ==================================================================================================
+Case                                    Outcome
+======================================= ==================================================================================================
+two stores to one line                  merged in the order taken; a later byte overwrites an earlier one
+a store and the eviction of its line    a store taken before the evicting store is in the put; a store taken after it opens the line again
+a store in I5 hitting the line that the the hit's bytes and valid bits are merged into the captured victim and the hit's write is
+next store evicts                       suppressed, so the put carries every byte of the line
+a fence and stores to its window        stores taken before the fence are in the flush; the engine takes nothing until the fence completes
+APB write to a window in use            takes effect at one core edge; a store uses the values it read in I1. Open lines keep their node
+                                        and rail. Software disables the window and fences it before changing base, limit, seed or nodes.
+acknowledgment at a count of zero       dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``; no count wraps. The count is the window's
+                                        count of puts that have left on that rail (puts still in the pool do not count)
+a port reset during a fence             the cleared counts let the fence complete without ``host_fence_error``; ``PUTS_LOST``
+                                        and ``WIN_STATUS[0]`` show the loss
+acknowledgment for a window id >= ``NUM_WINDOWS``     dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``
+puts of different lines on one rail     order is free
+puts of one line                        leave in the order of their evictions, on one rail
+======================================= ==================================================================================================
 
 Fences
 ------
@@ -230,19 +235,19 @@ open line of that window, set by set from set 0 to set 63 and, within a set, fro
 The fence completes when the walk's last victim has entered the
 victim pool and the window's outstanding-put count is zero: ``host_fence_done`` pulses with
 ``host_fence_window``, and ``host_ready`` may rise in the next cycle. A fence whose window id is
-8 or more does no walk and completes with ``host_fence_error``.
+``NUM_WINDOWS`` or more does no walk and completes with ``host_fence_error``.
 
 The outstanding-put count is kept per window and per rail. It rises when a victim enters the pool
 and falls when an acknowledgment of that window arrives on that rail. A put waiting in the pool
 is counted apart from a put that has left on the link, so that a port reset clears only the
 second kind (see Resets).
 
-Fence timeout. While a fence waits only for acknowledgments (its walk is done and none of its
-window's puts is still in the pool), a timer counts ``core_clk`` cycles, and restarts each time a
-put of that window leaves on a link. When it reaches ``FENCE_TIMEOUT``, the window's counts are
+Fence timeout. Once a fence waits only for acknowledgments (its walk is done and the window's last
+put has left the pool on a link), a timer counts ``core_clk`` cycles. When it reaches ``FENCE_TIMEOUT``, the window's counts are
 cleared, the fence completes with ``host_fence_error`` and ``IRQ_STATUS.FENCE_TIMEOUT`` is set.
 ``FENCE_TIMEOUT`` must exceed the fabric's longest acknowledgment delay (1,024 ``port_clk``
-cycles, so at least 1,400 ``core_clk`` cycles); a value of 0 disables the timeout.
+cycles, or 1,393 ``core_clk`` cycles, plus the time a put can wait in its partition); we recommend
+2,000 or more. A value of 0 disables the timeout.
 
 Registers
 ---------
@@ -250,23 +255,23 @@ Registers
 The map holds a block of eight registers for each window at ``0x020 * w`` and the global
 registers from ``0x400``. All are 32 bits; unused bits read 0.
 
-======== ================ ==== ============================================================
-Offset   Name             Type Fields
-======== ================ ==== ============================================================
-0x000    WIN_BASE_LO      RW   [31:6] base address bits [31:6]; [5:0] read 0
-0x004    WIN_BASE_HI      RW   [15:0] base address bits [47:32]
-0x008    WIN_LIMIT_LO     RW   [31:6] limit address bits [31:6]; [5:0] read 0
-0x00C    WIN_LIMIT_HI     RW   [15:0] limit address bits [47:32]
-0x010    WIN_SEED         RW   [31:0] hash seed
-0x014    WIN_NODES        RW   [15:0] NODE_BASE, [31:16] NODE_COUNT
-0x018    WIN_CTRL         RW   [0] enable
-0x01C    WIN_STATUS       RW1C [0] puts lost to a port reset; [31:16] outstanding puts, all rails (read only)
-0x400    ID               RO   [7:0] NUM_WINDOWS, [15:8] victim pool entries, [23:16] link credits
-0x404    FENCE_TIMEOUT    RW   [31:0] cycles of core_clk; reset value 65,536
-0x408    IRQ_STATUS       RW1C [0] NO_WINDOW, [1] FENCE_TIMEOUT, [2] ACK_UNDERFLOW, [3] PUTS_LOST, [4] CRC_ERROR
-0x40C    IRQ_ENABLE       RW   same bits; reset value 0
-0x410    CRC_ERRORS       RO   [7:0] count for rail 0 ... [31:24] rail 3, saturating; cleared by core reset
-======== ================ ==== ============================================================
+====== ============= ==== =================================================================================
+Offset Name          Type Fields
+====== ============= ==== =================================================================================
+0x000  WIN_BASE_LO   RW   [31:6] base address bits [31:6]; [5:0] read 0
+0x004  WIN_BASE_HI   RW   [15:0] base address bits [47:32]
+0x008  WIN_LIMIT_LO  RW   [31:6] limit address bits [31:6]; [5:0] read 0
+0x00C  WIN_LIMIT_HI  RW   [15:0] limit address bits [47:32]
+0x010  WIN_SEED      RW   [31:0] hash seed
+0x014  WIN_NODES     RW   [15:0] NODE_BASE, [31:16] NODE_COUNT
+0x018  WIN_CTRL      RW   [0] enable
+0x01C  WIN_STATUS    RW1C [0] puts lost to a port reset; [31:16] outstanding puts, all rails (read only)
+0x400  ID            RO   [7:0] NUM_WINDOWS, [15:8] victim pool entries, [23:16] link credits
+0x404  FENCE_TIMEOUT RW   [31:0] cycles of core_clk; reset value 65,536
+0x408  IRQ_STATUS    RW1C [0] NO_WINDOW, [1] FENCE_TIMEOUT, [2] ACK_UNDERFLOW, [3] PUTS_LOST, [4] CRC_ERROR
+0x40C  IRQ_ENABLE    RW   same bits; reset value 0
+0x410  CRC_ERRORS    RO   [7:0] count for rail 0 ... [31:24] rail 3, saturating; cleared by core reset
+====== ============= ==== =================================================================================
 
 Every register resets to 0 unless its reset value is given. ``PUTS_LOST`` is set when a port reset
 clears a nonzero count of a window that left on that rail; that window's ``WIN_STATUS[0]`` is set too.
@@ -274,19 +279,19 @@ clears a nonzero count of a window that left on that rail; that window's ``WIN_S
 Resets
 ------
 
-================== ===================================================================================
-Reset              Action
-================== ===================================================================================
-``core_rst_n``     Clears the whole core domain: directory, line contents, victim pool, counts, registers and
-                   the partitions' link sides. It also holds every partition's port side in reset, so no
-                   acknowledgment from before it is counted after it, and the APB side answers every access with
-                   ``apb_pslverr`` until the core side is out of reset. Open lines are lost.
-``port_rst_nN``    Drops the puts inside partition N, both halves of its FIFOs and any put half sent on the rail.
-                   ``link_port_reset`` is 1 while it lasts; the top then restarts a put that it was sending on that
-                   link from its first beat, keeps the puts waiting in the pool for that rail and their counts,
-                   clears the counts of puts that had left on that rail and flags their windows (``PUTS_LOST``).
-``presetn``        Clears the APB side. An access in progress is dropped; the core registers keep their values.
-================== ===================================================================================
+=============== ================================================================================================
+Reset           Action
+=============== ================================================================================================
+``core_rst_n``  Clears the whole core domain: directory, line contents, victim pool, counts, registers and
+                the partitions' link sides. It also holds every partition's port side in reset, so no
+                acknowledgment from before it is counted after it, and the APB side answers every access with
+                ``apb_pslverr`` until the core side is out of reset. Open lines are lost.
+``port_rst_nN`` Drops the puts inside partition N, both halves of its FIFOs and any put half sent on the rail.
+                ``link_port_reset`` is 1 while it lasts; the top then restarts a put that it was sending on that
+                link from its first beat, keeps the puts waiting in the pool for that rail and their counts,
+                clears the counts of puts that had left on that rail and flags their windows (``PUTS_LOST``).
+``presetn``     Clears the APB side. An access in progress is dropped; the core registers keep their values.
+=============== ================================================================================================
 
 After a port side leaves reset (its own or the core's), it ignores ``railN_rx_valid`` and sends no put
 for ``ACK_QUIET_CYCLES`` = 1,024 ``port_clk`` cycles, so that an acknowledgment of a put sent before the

@@ -37,13 +37,14 @@ package fmw_pkg;
   parameter int TAGE_RAIL_LSB = 56;
 
   // Destination hash of a 42-bit line address under a 32-bit window seed.
-  // A fold, a seed XOR and one xorshift32 round: linear and two XOR levels deep per step.
+  // A fold, a seed XOR, one xorshift32 round and a fold of the low byte into the rail bits.
   function automatic logic [31:0] line_hash(input logic [41:0] line_addr, input logic [31:0] seed);
     logic [31:0] x;
     x = line_addr[31:0] ^ {22'd0, line_addr[41:32]} ^ seed;
     x = x ^ (x << 13);
     x = x ^ (x >> 17);
     x = x ^ (x << 5);
+    x = x ^ (x << 24);
     return x;
   endfunction
 
