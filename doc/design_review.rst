@@ -1,0 +1,154 @@
+Fandango-FMW design review
+==========================
+
+The plan was reviewed before design work, with only the requirements and the plan to go on. Each
+finding below is a case that was traced through the plan cycle by cycle and shown to fail. The plan
+was changed for each, and the right-hand column gives the test or run that shows the change holds.
+Rows R1 to R11 come from the first review and rows S1 to S5 from a second review of the reset and
+acknowledgment rules. The runs are described in the verification plan.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - On each eviction the victim's words were read in I4 at the same edge as the new line's masked
+       write to those words. The put then carried the bytes of the store that evicted it, which happens
+       on almost every scattered store.
+     - serious
+     - The victim is read in I4 and the new line is written in I5. A hit in I5 on a line that I4 is
+       evicting goes into the captured victim instead. A store is in the line store by the edge that ends
+       cycle 6.
+     - pipeline model, ``set_collide``, SRAM wrapper model that returns X for a read at its write
+       edge
+   * - R2
+     - A fence could finish too soon. The count only went up when a put's first beat went out on the
+       link, so a victim still inside the top, or held for credits, was missing from it and
+       ``host_fence_done`` fired before that put had gone.
+     - serious
+     - The count goes up when the victim enters the pool in I6. The fence waits until its last victim
+       is counted and the count has returned to zero.
+     - message model, ``fence`` (a victim held behind puts that wait for credits)
+   * - R3
+     - A store offered right after a fence was accepted and then stuck behind the walk of all 64 sets
+       and the acknowledgment round trip, taking more than 70 cycles where 8 are allowed.
+     - serious
+     - ``host_ready`` takes the current handshake into account and drops in the cycle after a fence.
+       The walk starts only once the stores taken before the fence are past I6.
+     - ``fence`` (a store offered in each cycle around a fence, with the latency assertion)
+   * - R4
+     - With a registered ready, a victim slot must be held back for each store in flight, for each rail.
+       Separate rail buffers of 5 to 8 victims at 638 bits each needed 12,000 to 20,000 flops, larger
+       than the whole top as estimated.
+     - serious
+     - A single pool of 12 entries is shared by the rails, each rail keeping a queue of entry
+       indices. Ready is computed from the pool's free count. The top's area and band height were derived
+       again with the pool.
+     - first synthesis (cells and area), ``workload``, ``cycling``
+   * - R5
+     - The SRAM row was too tall for the 36 um band of the plan. With its 2 um halo for the power
+       hookup a 128x64 macro needs 37.6 um, and there was no room left for the link registers of the two
+       middle partitions.
+     - serious
+     - The band height now starts from the macro height. It takes the SRAM row plus an 11 um strip of
+       registers above the partitions, about 49 um at 56%.
+     - first placement, floorplan picture, utilization script
+   * - R6
+     - 1.04 G puts/s is 99.8% of what the rails can carry. With rails drawn at random and stores
+       taken in order, a queueing estimate reaches only 0.93 to 1.037 G puts/s, depending on buffering.
+       The plan passed only with addresses picked to rotate the rails, which weakens the target.
+     - serious
+     - The target is measured on uniformly random scattered stores. The rail-rotating run is reported
+       as a separate figure. A miss is recorded with its figure, its cause and the throughput curve.
+     - ``workload`` (``drain_mputs_per_s``), ``cycling`` (``cycling_mputs_per_s``)
+   * - R7
+     - At the fast corner a flop's clock-to-output is shorter than the macros' constant 50 ps hold with
+       8 ps of uncertainty added. About 3,160 macro input pins fed from flops would each need a hold
+       buffer, 90% of the top's allowance, and the 1,028 link bits crossing up to 100 ps of skew would
+       need more.
+     - serious
+     - The SRAM clock pins are fed 40 to 60 ps early. The link registers of both levels are balanced,
+       and the partition constrains its link inputs with a negative minimum input delay so that it fixes
+       that hold inside its own allowance.
+     - hold-buffer area by cause at each level
+   * - R8
+     - A single acknowledgment lost to a CRC error keeps its window's count above zero indefinitely.
+       The next fence of that window then blocks the intake for all windows until a reset.
+     - serious
+     - A fence timeout, set over APB, ends the fence with ``host_fence_error`` and raises ``apb_irq``.
+       An acknowledgment that finds its count at zero is discarded and reported.
+     - ``crc``
+   * - R9
+     - A port reset on its own emptied the read side of the crossing FIFO but left the core side's
+       write pointer, so stale entries were framed a second time and credits and counts went wrong. A core
+       reset on its own let acknowledgments of earlier puts drive new counts below zero.
+     - serious
+     - A crossing FIFO stays in reset on both sides until both clocks have seen the reset, and each
+       minimum reset length covers both clocks. Counts are split by window and rail, a port reset clears
+       only its rail and reports the windows, and a core reset also holds the port sides.
+     - ``reset_core``, ``reset_port``, ``reset_all``
+   * - R10
+     - At the edge where reset was asserted the host port still accepted a store, because
+       ``host_ready`` came from a synchronously reset flop that still held 1. ``apb_pready``,
+       ``link_put_credit`` and ``link_ack_valid`` behaved the same way.
+     - serious
+     - A handshake output is the AND of its flop and the synchronized reset, and a port may be driven
+       through at most one gate from a flop.
+     - ``reset_core``, ``reset_port``, ``reset_all`` and ``apb`` (resets asserted in the middle
+       of transfers)
+   * - R11
+     - The CRC did not fit in the last flit. The two data beats use all 512 bits of two flits, and the
+       header with its unused bits went first.
+     - minor
+     - The order of beats and flits is data, data, header, and the CRC takes the top of the header
+       flit.
+     - ``vectors`` (flits from the reference model)
+   * - S1
+     - Store A hits line L in I5 while the next store B evicts L in I4. B's victim read meets A's
+       write at one edge, and the line's data and valid bits are lost.
+     - serious
+     - A's write is suppressed, and A's bytes and valid bits are merged into the victim that B
+       captures.
+     - ``set_collide``, pipeline model
+   * - S2
+     - Acknowledgments still in the fabric during a reset were counted against puts sent after it.
+     - serious
+     - The fabric must acknowledge within 1,024 ``port_clk`` cycles. A port side that leaves reset
+       drops acknowledgments and sends no put for that long.
+     - ``reset_core``, ``reset_port``
+   * - S3
+     - A port reset cleared the count of puts that were still waiting in the victim pool.
+     - serious
+     - Counts are split into in-pool and sent parts. A port reset clears only the sent part of its rail
+       and flags the windows, and a put cut off in mid-send starts again from its first beat.
+     - ``reset_port``, message model
+   * - S4
+     - After a port reset in the middle of a put, the far end lost track of where the next put
+       began.
+     - serious
+     - A put starts only once all three beats are in the port domain and then goes out in three
+       consecutive cycles. ``rail_tx_valid`` falling in the middle of a put tells the receiver to drop
+       what it has of that put.
+     - ``reset_port`` (the bench's rail model finds the next put only after a cycle with
+       ``rail_tx_valid`` low)
+   * - S5
+     - After one acknowledgment was lost, each later fence of that window timed out.
+     - serious
+     - The timer runs only while the fence waits for acknowledgments and restarts when a put of the
+       window leaves. It must be set above the longest acknowledgment delay, and clears the window's
+       counts when it expires.
+     - ``crc`` (a second fence after a timeout completes normally)
+
+Protocol model findings
+-----------------------
+
+The message and pipeline models have not been run to completion yet. Their findings will be
+listed here in the same form, each with the test that its counterexample became.

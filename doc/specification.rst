@@ -1,0 +1,329 @@
+Fandango-FMW specification
+==========================
+
+Fandango-FMW takes the host's stores inside the NIC and sends them into the fabric over four
+rails of 200 Gb/s. It gathers the stores into 64-byte lines held in an on-chip directory, and each
+line later leaves as a put (the full line with its byte mask) on the rail that its address hashes
+to. A fence flushes the
+open lines of one window and completes when the fabric has acknowledged all puts of that window.
+The engine takes one store per core cycle at 1.0625 GHz and is built in ASAP7 as two levels.
+
+What is seen at the ports and in the registers is fixed in the *Fandango-FMW interface* document.
+This page explains how the engine is built to meet it, and derives its sizes and budgets.
+
+Levels
+------
+
+The top ``fmw_top`` holds the engine and all 22 SRAM macros. The rail port partition ``fmw_port``
+is hardened once and placed four times (``u_port0`` to ``u_port3``), one for each rail.
+
+============ ========================================================================= ===============
+Level        Contents                                                                  Estimated cells
+============ ========================================================================= ===============
+``fmw_top``  intake, APB slave and window table, destination hash, directory, line     17,000 own
+             store, victim pool, fence control, put dispatch, acknowledgment merge,
+             22 SRAMs
+``fmw_port`` link receiver with credits, FIFO into ``port_clk``, framer with CRC-32      22,000
+             generator, acknowledgment parser, FIFO back into ``core_clk``
+============ ========================================================================= ===============
+
+The design has about 105,000 placed cells in all and 39,000 unique ones. The victim pool may take
+the top above its estimate, and the first synthesis gives the real count (not measured yet).
+
+Clocks and modes
+----------------
+
+=================================== ==================================== ========================
+Clock                               Where                                Reset
+=================================== ==================================== ========================
+``core_clk`` (1.0625 GHz, NIC PLL)  top and the link side of each         ``core_rst_n``
+                                    partition
+``port_clk0`` to ``port_clk3``      port side of partition N only        ``port_rst_n0`` to
+(781.25 MHz, SerDes transmit)                                            ``port_rst_n3``
+``pclk`` (100 MHz)                  APB slave at the top                 ``presetn``
+=================================== ==================================== ========================
+
+The clocks are asynchronous to each other. A rail carries 256 bits per ``port_clk`` cycle, which
+is its 200 Gb/s. The design has full scan and clock gating, and two modes. In the functional mode
+the clocks run as above. In the shift mode the tester supplies a single 100 MHz clock on all
+clock inputs, the clock gates are open and the reset synchronizer outputs are held deasserted.
+
+Data flow
+---------
+
+A store taken at the host port goes down a seven-stage pipeline that never stalls. The intake
+takes a store only while the victim pool has a free entry for it and for each store or fence
+already in the pipeline, so nothing downstream has to wait, and the latency is fixed.
+
+===== =============================================================================================
+Stage Work
+===== =============================================================================================
+I0    host port register
+I1    window lookup, with two 42-bit compares for each window against ``addr[47:6]``, the lowest
+      match chosen, and the window's seed and node range selected
+I2    tag read of the store's set in all four tag macros, line hash with the window's seed
+I3    the four ways' tags compared as they leave the macros, with the tag writes of I4 and I5
+      forwarded, choice of hit, free way or eviction of the oldest line, valid and age flops
+      updated, node and rail by multiply-high
+I4    tag macro write, read of the victim's bank (its eight data macros and its valid macro)
+I5    masked write of the store into the data and valid macros, victim line captured
+I6    victim into the victim pool, its window's in-pool count raised
+===== =============================================================================================
+
+A store taken at the edge that ends cycle 0 is written to the line store by the edge that ends
+cycle 6, one cycle inside the 8-cycle bound. The spare cycle stays free for timing closure.
+
+The stages are cut where the logic depth demands it. The core cycle of 941 ps holds roughly 25 to
+30 gate levels at the slow corner. Window match at ``NUM_WINDOWS`` = 12 is two 42-bit magnitude
+compares for each window followed by a 12-way priority select and the seed mux, a cycle of its
+own. I3 is the critical stage. Its inputs leave the tag macros 218 ps after their clock, and it
+still has four 36-bit compares, the forwarding muxes and the way choice to do. The multiply-high
+(a 32 by 16 bit product) runs beside it from the hash that I2 computed.
+
+A macro returns an undefined word when that word is read in the same cycle as it is written, so
+the pipeline does not use such a read. The directory forwards the tag writes of I4 and I5 instead
+of reading them back, and the victim's words are read in I4, a stage ahead of the write that
+reuses its way. One case remains, where store A in I5 hits line L while the next store B
+evicts L in I4. A's write would then meet B's victim read at one edge. We suppress A's write and
+merge its bytes and valid bits into the victim that B captures, so the put carries the whole line.
+
+The destination is chosen when a line is opened and kept in its tag entry, so all puts of a line
+use one rail and the puts of a line leave in order. The hash and the multiply-high are defined in
+the interface document. The product's bits ``[31:30]`` pick the rail, which spreads lines evenly
+over the rails for any node count.
+
+Fences
+~~~~~~
+
+A fence closes the intake in the cycle after it is taken. Once the stores ahead of it have passed
+I6, the fence walk sends the 64 sets down the pipeline from I2, and each open line of its window
+is evicted on the way, like the victim of a store that misses. The fence completes when its last
+victim is in the pool and the window has no outstanding put. There is one count for each window
+and rail, in two parts: puts still in the pool and puts that have left on the link. A count goes
+up when a victim enters the pool (not when its first beat leaves, which would let a fence finish
+while a victim waits for credits). It goes down by one for each acknowledgment, and up to four
+acknowledgments can arrive in a cycle.
+
+A lost or corrupted acknowledgment would leave the count above zero and close the intake for good.
+The fence timeout prevents that. Its timer runs only while the fence waits for acknowledgments and
+restarts when a put of the window leaves. A slow but healthy fabric therefore does not trip it.
+When it expires, the window's counts are cleared and the next fence of that window starts from
+zero.
+
+Memories
+--------
+
+============ ======================= ===== ========================================================
+Use          Macro                   Count Organization
+============ ======================= ===== ========================================================
+tags         ``fakeregfile_64x64``   4     one per way, word = set, entry = tag, window, node, rail
+line data    ``fakeregfile_128x64``  16    two banks of 8, bank = ``way[1]``, word =
+                                           ``{way[0], set}``, a line is 8 words side by side
+byte valid   ``fakeregfile_128x64``  2     one per bank, one 64-bit word of valid bits per line
+============ ======================= ===== ========================================================
+
+The line store holds 256 lines of 64 bytes. Each macro has a read port and a write port, both used
+once a cycle, with a bit-masked write. It sits behind its wrapper (``fmw_sram_64x64``,
+``fmw_sram_128x64``) and runs on ``core_clk``. A 16-byte store writes two data words of one bank,
+masked by its byte enables. A new line writes its whole valid word, with its bytes marked valid and
+the others cleared, while a hit sets only the valid bits of its own bytes. Valid and age bits (256
+lines by 3 bits) are in flops, because the way choice in I3 needs all four of a set at once.
+
+The kit describes these macros at a typical corner only, with constant timing (218 ps from clock
+to read data, 50 ps of setup and 50 ps of hold). Timing figures that involve a macro are therefore
+estimates.
+
+Victim pool
+-----------
+
+Victims wait in one shared pool of 12 entries. An entry holds the 512-bit line, the 64-bit byte
+mask, the 42-bit line address, the 16-bit node and the 4-bit window, 638 bits in all. Each rail
+has a queue of entry indices, so a rail without credits does not block another, and puts of one
+line stay in order on their rail. An entry is freed when the last beat of its put has left on
+the link.
+
+The intake reserves an entry for each store or fence in I0 to I6 and for the one that it takes
+next, up to eight entries. The remaining four hold puts that wait for link credits. At 7,656 bits
+the pool is the largest block of flops at the top. Each entry has a separate clock gate, because
+it is written only when a victim arrives.
+
+Port partition
+--------------
+
+The top sends a put over the 256-bit credit link as three beats (data, data, header) and holds 16
+credits for each link. The beats enter a buffer on the core side and cross into ``port_clk``
+through an asynchronous FIFO with Gray-coded pointers. The framer starts a put only when all three
+beats have crossed, and sends them as three consecutive flits with the CRC-32 in the header flit,
+which has room for it. Returning acknowledgment flits are checked, parsed into a window id and
+carried back to ``core_clk`` through a small FIFO. Flits that fail the CRC check are discarded and
+counted. Buffer depths follow the credit round trip and the throughput runs.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through ``fmw_reset_sync`` in each domain that
+it reaches. Flops behind it are reset synchronously, since the ASAP7 library offers no scan flop
+with an asynchronous clear. A handshake output is the AND of its flop and the synchronized reset,
+so no port takes a transfer at the edge where a reset asserts.
+
+A crossing FIFO stays in reset on both sides until the reset has reached both of its clock
+domains. The
+minimum reset lengths in the interface document cover the synchronizers of each clock that a
+reset reaches. A core reset also holds all four port sides in reset. After a port side leaves
+reset it ignores acknowledgments and sends no put for ``ACK_QUIET_CYCLES`` = 1,024 ``port_clk``
+cycles, which is the fabric's longest acknowledgment delay. An acknowledgment of a put sent before
+the reset then cannot count against a put sent after it.
+
+A port reset drops the puts inside that partition and any put half sent on the rail. The top keeps
+the puts of that rail that are still in the pool, together with their counts, and sends a part-sent
+put again from its first beat. It clears only the sent part of that rail's counts and flags the
+windows that lost puts. The far end finds the next put because a put goes out as three consecutive
+flits and ``rail_tx_valid`` falls when a reset cuts one short.
+
+Sizing parameter
+----------------
+
+``NUM_WINDOWS`` is planned at 8 and may be set from 4 to 12. It sets the size of the window table,
+the number of per-window counts and the depth of the window match. Each window adds its registers
+(about 150 bits) and eight counts, and widens the I1 priority select. The window id stays 4 bits
+at all settings. Throughput does not depend on it. The cell counts at 4 and 12 are not measured
+yet.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is twice as wide as it is tall, with the link pins on its north edge and the rail
+pins on its south edge. Puts flow north to south and acknowledgments south to north, with the FIFO
+storage between the two edges. The transmit pins take the west half of the south edge and the
+receive pins the east half. ``port_clk`` and ``port_rst_n`` enter on the south edge between them,
+next to the SerDes that drives them.
+
+=================== ============== ================================================================
+Item                Size           Derivation
+=================== ============== ================================================================
+cell area           3,300 um²      22,000 cells at about 0.15 um² each, after scan (estimate)
+core                103 x 52 um    3,300 um² at 62% utilization is 5,320 um², at 2:1
+south edge pins     24% of tracks  257 pins on each 51.5 um half, on M5 at a 48 nm pitch
+north edge pins     13% of tracks  about 280 pins (link, clock, reset, test) on 103 um of M5
+routing             M1 to M6       the top routes over the partitions on M7 only
+=================== ============== ================================================================
+
+Top
+~~~
+
+The four partitions are placed side by side at the south edge of the top, 8 um apart. A strip under
+them takes the rail port buffers. Above them a band contains the register strip and, north of it,
+the SRAM row. In the register strip, each rail's link registers are placed directly above its
+partition's link pins, with the victim pool and put dispatch between them. The SRAM row has the
+four tag macros and the directory logic in the middle, data bank 0 and its valid macro on the west
+side, and bank 1 with its valid macro on the east side. A macro's signal pins are all on one edge
+on M4, so the macros are placed in mirrored pairs whose pins face a shared channel toward the logic
+that drives them. The intake is placed in the middle below the host pins of the north edge. The APB
+slave and the window table are placed at the west end, below the APB pins.
+
+Top utilization is the top's standard-cell and SRAM area divided by the core area that is left
+after the partitions and the channels between them. The band height is set by the macro height
+first and by utilization second.
+
+==================== ============== ===============================================================
+Item                 Size           Derivation
+==================== ============== ===============================================================
+top width            436 um         four partitions of 103 um and three channels of 8 um
+SRAM area            5,990 um²      18 macros of 8.36 x 33.6 um and 4 of 8.36 x 28.0 um
+top cell area        6,000 um²      17,000 cells with the victim pool's 7,656 flops (estimate)
+band height          49 um          (6,000 + 5,990) um² at 56% is 21,400 um², over 436 um
+SRAM row             37.6 um        33.6 um macro plus a 2 um halo above and below, which its
+                                    power hookup needs
+register strip       11 um          band height less the SRAM row
+SRAM row width       272 um         22 macros of 8.36 um, each with its 2 um halo on both sides
+channels             8 um           within the 10 um limit, wires and power straps only
+port buffer strip    about 2 um     514 port buffers per partition at under 25% density
+top core             436 x 103 um   port strip, partition height and band height
+routing              M1 to M7       M7 is the only layer over the partitions
+==================== ============== ===============================================================
+
+No cells are placed in the channels. A row only 8 um long beside a block gets no tap cell, so
+the channels carry a placement blockage. The figures above rest on estimated cell areas. The first
+placement must confirm the band (not measured yet). Once the RTL is frozen, the die outline from
+the measured areas is held as a goal on ``die_area_um2``.
+
+Clocking
+--------
+
+Each partition builds separate trees for ``core_clk`` and ``port_clk``. The top's ``core_clk``
+tree drives the top's registers, the 22 macros and the four partitions' ``core_clk`` pins. It is
+balanced against each partition's internal insertion delay, read from the partition's timing
+view, so that the partition's registers are clocked within 100 ps of the top's. In practice the top
+reaches a partition's clock pin earlier than the top's registers by the partition's insertion
+delay. Because the link is registered on both sides, each path from the top into a partition
+runs from one flop to one flop across that skew. The partition sets a negative minimum input delay
+on its link inputs, equal to the 100 ps that the top allows there, and repairs that hold within
+its hold-buffer budget.
+
+The macro clock pins (``rclk`` and ``wclk``) are clocked 40 to 60 ps earlier than the flops
+around them, on purpose. A macro's fixed 50 ps hold plus the 8 ps hold uncertainty is more than a
+flop's clock-to-output at the fast corner, and about 3,160 macro input pins are fed from flops
+(144 on each 128x64 macro and 142 on each 64x64 macro). A hold buffer on each of them would take
+about 90% of the top's hold-buffer budget. The early clock costs setup on the short flop-to-macro
+paths and gives the same time back to the macro read paths, among them the tag reads that end in
+I3, the critical stage.
+
+In the shift mode one test clock reaches all clock inputs, so paths between domains that are
+asynchronous in the functional mode become timed paths between trees of very different insertion
+delay (the partitions' port trees, the core trees and the short ``pclk`` tree). Scan chains do not
+mix clock domains and no chain ends on the first stage of a synchronizer, which keeps the shift
+paths inside one tree. The hold fixes that the crossing paths still need are reported as a
+separate cause.
+
+Budgets
+-------
+
+The corner for setup is SS at 0.63 V and 100 C with 5% OCV. Hold is also met at TT and FF. The
+``Measured`` column takes the figure of the latest full run.
+
+==================== ============================================================= ================
+Item                 Budget                                                        Measured
+==================== ============================================================= ================
+setup                no violation in any domain, with an uncertainty of 3% of the  not measured yet
+                     period (28.3 ps core, 38.4 ps port, 300 ps ``pclk``)
+hold                 no violation at SS, TT or FF in either mode, with 8 ps of     not measured yet
+                     uncertainty
+hold buffers         no more than 10% of the top's cell area and 8% of the         not measured yet
+                     partition's, split into domain crossing, macro and scan chain
+skew                 80 ps in each clock domain at each level, 100 ps on           not measured yet
+                     ``core_clk`` from the top's registers to the partitions'
+insertion delay      350 ps at each level, 595 ps from the top's ``core_clk``      not measured yet
+                     port to registers inside a partition
+SLVT                 no more than 28% of the cells at each level                   not measured yet
+static IR drop       3% of the supply for both levels together, 2% at the top and  not measured yet
+                     1% inside a partition, assuming 4 mW per 128x64 macro and
+                     2.5 mW per 64x64 macro (82 mW in the SRAM row)
+latency              8 core cycles from acceptance to the line store               not measured yet
+throughput           1.04 G puts/s over all four rails with scattered 8-byte       not measured yet
+                     stores
+==================== ============================================================= ================
+
+The IR-drop limit is shared between the levels because their drops add.
+
+Throughput
+~~~~~~~~~~
+
+Each rail sends one put every three ``port_clk`` cycles. The four rails together drain
+4 x 781.25 MHz / 3 = 1.0417 G puts/s, while the intake offers 1.0625 G stores/s. The target is
+99.8% of that line rate, and a rail may hardly ever sit idle while a put for it exists somewhere in
+the engine. In the target's workload each 8-byte store opens a fresh line at an address drawn
+uniformly. Each store then evicts one line, and the rail of each put is random. Because stores are
+accepted in order, a rail goes idle as soon as the buffers in front of it hold only puts for
+other rails.
+
+A queueing estimate (one store offered per core cycle, one put per store, rails drawn uniformly,
+in-order acceptance) comes to about 0.93 G puts/s for 8 puts of buffering per rail, 0.98 for 16,
+and 1.037 for a single shared pool of 256. For the planned pool of 12 entries and about five puts
+in each partition it comes to about 0.95. The target is therefore at risk with any buffer size
+that fits on the die. The pool and the partition buffers are sized from the workload run, and if
+the figure stays short, its cause and the curve are recorded with it. A second run picks its
+addresses so that successive puts visit the four rails in turn. It shows whether the engine can
+sustain the line rate when the rails are evenly loaded.

@@ -1,0 +1,163 @@
+Fandango-FMW verification plan
+==============================
+
+The engine is checked at three levels of abstraction before its layout is judged. A Python
+reference model gives the expected puts for any stream of stores and fences. Two Murphi models
+check the messages that pass from the intake through the directory to the links and rails, and
+the pipeline that reads and writes the directory. A self-checking testbench at the top level,
+written from the *Fandango-FMW interface* document and not from the RTL, runs the RTL and the
+netlists. Our scripts then cover the targets that the sign-off command does not measure.
+
+Reference model
+---------------
+
+``model/fmw_ref.py`` models the engine at the level of transactions: window match, hash and
+multiply-high, the directory with its eviction order, merging, fences with their counts and
+timeout, the port resets, the framing of flits and the CRC-32. ``model/gen_vectors.py`` writes the
+stimulus and expected flits of ``tests/cases/vectors`` from it, and the generated files are
+committed with the generator. ``tests/test_model.py`` checks the model against the examples of the
+interface document (among them both CRC values) and fails while the committed vectors differ from
+what the generator writes.
+
+Protocol models
+---------------
+
+Both models sit in ``model/murphi/`` and are run by ``make model`` outside CI. Each is built at the
+smallest size at which requests collide, and idle fields are left undefined to keep the state
+count down. A model that runs longer than five minutes is cut down, and what it leaves
+out is written here.
+
+=============== ============================================================================================
+Model           What it holds and checks
+=============== ============================================================================================
+message model   Stores, fences, victims, beats, credits, puts and acknowledgments between the intake, the
+                directory, the victim pool, the links and the rails, with port and core resets, the quiet
+                period after a port reset and the fence timeout. It has two windows, two rails, three lines,
+                two ways, two pool entries, two credits and five stores. A message that a state does not expect
+                is an error. It checks that a put is in one place only, that an open line is newer than its
+                puts, that the in-pool and sent counts match the puts they count, that credits are
+                conserved, and that once resets and CRC errors stop the engine can always drain to idle.
+pipeline model  Stages I2 to I5 cycle by cycle with the tag, valid and age tables and the data and valid
+                words of one set, with only the forwarding and the victim merge that the specification
+                states. It checks that each put carries all bytes written to its line before the eviction,
+                that no read at its write edge is used, and that the tag compare sees each earlier update.
+=============== ============================================================================================
+
+The message model has switches that put back faults found in the design review (counting at the
+first beat, no quiet period, a walk before the pipeline drains, a timeout with an acknowledgment in
+flight). Each switch must produce a counterexample, which shows that the model can fail. Each
+counterexample that a model finds becomes a testbench case and a row of the design review.
+
+Testbench
+---------
+
+The testbench ``tb/fmw_tb.sv`` drives the host port and APB, and models each rail's PHY and the
+fabric behind it. The rail model counts flits in threes from the first flit after a cycle with
+``railN_tx_valid`` at 0, checks each put's CRC and returns one acknowledgment per put after a
+random delay of up to 1,024 ``port_clk`` cycles. It can also send an acknowledgment with a bad CRC
+or leave one out. A scoreboard written in SystemVerilog from the interface document checks each put
+on each rail (line, byte mask, node, window and data), the order of puts of one line, fence
+completions, register reads and interrupts. The RTL asserts the 8-cycle bound from acceptance to
+the line store on each store, and the SRAM wrapper models return an undefined word for a read at
+the edge at which that word is written.
+
+The bench has twelve runs. Each takes a few seconds, and all of them together stay under 40
+seconds. A run passes when its last line is ``BENCH PASS``. The same runs are used on the RTL and
+on the netlists, in the simulator and in Verilator.
+
+=============== ========================================================================================
+Run             What it covers
+=============== ========================================================================================
+``basic``       one store, hits and misses, eviction of the oldest line of a full set, a fence of one
+                window, a store that matches no window, the register reset values
+``vectors``     the reference model's directed and random vectors, compared flit for flit on each rail
+``set_collide`` stores back to back to one set with evictions, including a store that hits line L in I5
+                while the next store evicts L in I4
+``fence``       fences in mid-traffic, a store offered in each cycle around a fence with the latency
+                assertion, a fence whose last victim waits behind puts that have no credits, a fence of
+                an empty window and of a window id of 8 or more
+``random``      random stores, fences and byte enables over several windows, with gaps on the host port
+                and random acknowledgment delays
+``crc``         acknowledgment flits with a bad CRC (``CRC_ERRORS``, ``IRQ_STATUS.CRC_ERROR``), an
+                acknowledgment at a count of zero and one with a window id of 8 or more, a fence that
+                times out, and a second fence of that window that then completes normally
+``reset_core``  core reset alone at its minimum length in mid-traffic, from a random start state,
+                acknowledgments of old puts still arriving after it, an access on each port in the first
+                cycle after it ends
+``reset_port``  each port reset alone at its minimum length, asserted in each cycle of a put and of a
+                transfer between the clocks, puts kept in the pool and sent again from the first beat,
+                ``PUTS_LOST`` and ``WIN_STATUS[0]``, the rail model finding the next put
+``reset_all``   all resets together at their minimum lengths from a random start state, then an access on
+                each port in the first cycle after each reset ends
+``apb``         the register map, read-only and unmapped addresses, RW1C bits, wait states, accesses during
+                a core reset, ``presetn`` alone in mid-access, ``apb_irq``, a window disabled, fenced and
+                programmed again in mid-traffic
+``workload``    scattered 8-byte stores, each opening a fresh line at an address drawn uniformly, which
+                prints ``FIGURE drain_mputs_per_s`` and gives the activity for power
+``cycling``     scattered stores whose addresses are picked through the hash so that successive puts
+                visit the four rails in turn, which prints ``FIGURE cycling_mputs_per_s``
+=============== ========================================================================================
+
+The workload figure becomes the sign-off figure ``bench_drain_mputs_per_s``, whose goal is the
+specification's throughput target.
+
+Own scripts
+-----------
+
+These scripts cover the targets that the sign-off command does not measure. Each is seen to fail
+once on a bad input before it is trusted, and a script that cannot run (a missing tool, file or
+report section, a line it cannot parse, a crash or a time-out) fails. A miss stands in
+``signoff/pending`` with its figure until it is fixed.
+
+====================== ============================================================= ==========================
+Script                 Check                                                         Bad input that fails it
+====================== ============================================================= ==========================
+scan shift             shifts a pattern through each of the 31 chains at the top     a chain cut in one place
+                       and the 5 of the partition alone in shift mode, and checks
+                       the length and the pattern at each output
+four-state reset       short four-state simulation from an unknown state, in which   a handshake output left
+                       no control output is unknown after reset                      without reset
+flat timing            setup and hold across both levels from each level's final     a partition read without
+                       netlist and parasitics, at the slow and fast corners          its parasitics
+utilization            the top's band and the partition's core against the           a floorplan 10% too small
+                       floorplan's utilization
+hold-buffer area       hold-buffer area at each level as a share of its cell area,   a netlist whose hold
+                       split by cause (domain crossing, macro, scan chain)           buffers exceed the share
+SLVT share             SLVT cells as a share of all cells at each level              an all-SLVT netlist
+skew and insertion     skew and insertion delay in each domain and level, and for    a tree with one branch
+                       ``core_clk`` from the top's port to the partitions' registers  delayed
+====================== ============================================================= ==========================
+
+A further script in CI compares the placed design and the flow's settings with the floorplan and
+scan targets: utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
+
+Sign-off
+--------
+
+Each level is judged by the ``signoff`` command with its configuration in ``signoff/``, the
+partition first and then the top. The limits stand in ``signoff/fmw_port.limits.toml`` and
+``signoff/fmw_top.limits.toml``. ``make signoff`` rebuilds both levels from a clean checkout to
+GDS and runs the command and our scripts. This is not part of CI, and whatever it finds failing
+is what we work on next. A single such run with ``SIGNOFF PASS`` at both levels and all of the
+scripts above passing signs the design off.
+
+CI runs on each landing. It runs the command on the design and the testbench (mutants from the
+first landing whose testbench passes, coverage from RTL freeze on), the flow through global
+placement of the partition with the command's early check on each level, and a proof that the
+last netlist of that flow equals the RTL. Figures that rest on the typical-only SRAM views are
+marked as estimates wherever they are reported.
+
+Results
+-------
+
+=============================== ============ =====================
+Check                           Level        Result
+=============================== ============ =====================
+protocol models                 model        not run yet
+testbench runs on RTL           top          not run yet
+``drain_mputs_per_s``           top          not measured yet
+``cycling_mputs_per_s``         top          not measured yet
+own scripts                     both         not run yet
+sign-off                        ``fmw_port`` not run yet
+sign-off                        ``fmw_top``  not run yet
+=============================== ============ =====================
