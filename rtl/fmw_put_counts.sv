@@ -1,0 +1,128 @@
+// Outstanding puts per window and rail. A put is counted in the pool from the cycle its victim enters
+// until its last beat leaves, and as sent from then until its acknowledgment arrives on that rail.
+// A port reset clears the rail's sent counts and reports the windows that lost puts; an
+// acknowledgment with nothing sent to match it is dropped and reported.
+module fmw_put_counts
+  import fmw_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // victim into the pool
+  input  logic                          enter_valid,
+  input  logic [WINDOW_BITS-1:0]        enter_window,
+  input  logic [1:0]                    enter_rail,
+
+  // last beat of a put on each link
+  input  logic [RAILS-1:0]              leave_valid,
+  input  logic [RAILS-1:0][WINDOW_BITS-1:0] leave_window,
+
+  // from the partitions
+  input  logic [RAILS-1:0]              ack_valid,
+  input  logic [RAILS-1:0][WINDOW_BITS-1:0] ack_window,
+  input  logic [RAILS-1:0]              port_reset,
+
+  // fence timeout
+  input  logic                          clear_valid,
+  input  logic [WINDOW_BITS-1:0]        clear_window,
+
+  input  logic [WINDOW_BITS-1:0]        status_window,
+  output logic [15:0]                   status_outstanding,
+  output logic [NUM_WINDOWS-1:0]        pool_empty,
+  output logic [NUM_WINDOWS-1:0]        sent_empty,
+  output logic [NUM_WINDOWS-1:0]        puts_lost,
+  output logic                          ack_underflow
+);
+
+  // Within the 1,024-cycle acknowledgment limit a rail carries about 350 unacknowledged puts, so
+  // 10 bits never wrap, and the sum over all rails never reaches the 16 bits of WIN_STATUS.
+  localparam int SENT_BITS = 10;
+  localparam int SUM_BITS = SENT_BITS + 3;
+
+  logic [NUM_WINDOWS-1:0][RAILS-1:0][POOL_INDEX_BITS-1:0] pool_count;
+  logic [NUM_WINDOWS-1:0][RAILS-1:0][SENT_BITS-1:0]       sent_count;
+  logic [RAILS-1:0]                                       ack_arrived;
+  logic [RAILS-1:0][WINDOW_BITS-1:0]                      ack_arrived_window;
+  logic [NUM_WINDOWS-1:0][RAILS-1:0]                      ack_taken;
+  logic [NUM_WINDOWS-1:0][RAILS-1:0]                      lost;
+
+  // acknowledgments from the partitions, registered at the link
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ack_arrived <= '0;
+    else
+      ack_arrived <= ack_valid;
+  end
+
+  always_ff @(posedge clk)
+    ack_arrived_window <= ack_window;
+
+  for (genvar w = 0; w < NUM_WINDOWS; w++) begin : g_window
+    for (genvar r = 0; r < RAILS; r++) begin : g_rail
+      logic enter;
+      logic leave;
+      logic clear;
+
+      assign enter = enter_valid && enter_window == WINDOW_BITS'(w) && enter_rail == 2'(r);
+      assign leave = leave_valid[r] && leave_window[r] == WINDOW_BITS'(w);
+      assign ack_taken[w][r] = ack_arrived[r] && ack_arrived_window[r] == WINDOW_BITS'(w) && sent_count[w][r] != '0;
+      assign clear = port_reset[r] || (clear_valid && clear_window == WINDOW_BITS'(w));
+      assign lost[w][r] = port_reset[r] && sent_count[w][r] != '0;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          pool_count[w][r] <= '0;
+          sent_count[w][r] <= '0;
+        end else begin
+          if (enter && !leave)
+            pool_count[w][r] <= pool_count[w][r] + 1'b1;
+          else if (leave && !enter)
+            pool_count[w][r] <= pool_count[w][r] - 1'b1;
+
+          if (clear)
+            sent_count[w][r] <= '0;
+          else if (leave && !ack_taken[w][r])
+            sent_count[w][r] <= sent_count[w][r] + 1'b1;
+          else if (ack_taken[w][r] && !leave)
+            sent_count[w][r] <= sent_count[w][r] - 1'b1;
+        end
+      end
+    end
+
+    assign pool_empty[w] = pool_count[w] == '0;
+    assign sent_empty[w] = sent_count[w] == '0;
+    assign puts_lost[w] = |lost[w];
+  end
+
+  // dropped acknowledgments
+  always_comb begin
+    logic [RAILS-1:0] taken;
+
+    taken = '0;
+    for (int w = 0; w < NUM_WINDOWS; w++)
+      taken = taken | ack_taken[w];
+    ack_underflow = |(ack_arrived & ~taken);
+  end
+
+  // status sum
+  always_ff @(posedge clk) begin
+    logic [RAILS-1:0][POOL_INDEX_BITS-1:0] pool_selected;
+    logic [RAILS-1:0][SENT_BITS-1:0]       sent_selected;
+    logic [SUM_BITS-1:0]                   sum;
+
+    pool_selected = '0;
+    sent_selected = '0;
+    for (int w = 0; w < NUM_WINDOWS; w++) begin
+      if (status_window == WINDOW_BITS'(w)) begin
+        pool_selected = pool_count[w];
+        sent_selected = sent_count[w];
+      end
+    end
+
+    sum = '0;
+    for (int r = 0; r < RAILS; r++)
+      sum = sum + SUM_BITS'(pool_selected[r]) + SUM_BITS'(sent_selected[r]);
+    status_outstanding <= 16'(sum);
+  end
+
+endmodule
