@@ -207,24 +207,24 @@ ends cycle 0; the RTL asserts that bound of 8 cycles on every store.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-======================================= ==================================================================================================
-Case                                    Outcome
-======================================= ==================================================================================================
-two stores to one line                  merged in the order taken; a later byte overwrites an earlier one
-a store and the eviction of its line    a store taken before the evicting store is in the put; a store taken after it opens the line again
-a store in I5 hitting the line that the the hit's bytes and valid bits are merged into the captured victim and the hit's write is
-next store evicts                       suppressed, so the put carries every byte of the line
-a fence and stores to its window        stores taken before the fence are in the flush; the engine takes nothing until the fence completes
-APB write to a window in use            takes effect at one core edge; a store uses the values it read in I1. Open lines keep their node
-                                        and rail. Software disables the window and fences it before changing base, limit, seed or nodes.
-acknowledgment at a count of zero       dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``; no count wraps. The count is the window's
-                                        count of puts that have left on that rail (puts still in the pool do not count)
-a port reset during a fence             the cleared counts let the fence complete without ``host_fence_error``; ``PUTS_LOST``
-                                        and ``WIN_STATUS[0]`` show the loss
-acknowledgment for a window id >= ``NUM_WINDOWS``     dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``
-puts of different lines on one rail     order is free
-puts of one line                        leave in the order of their evictions, on one rail
-======================================= ==================================================================================================
+================================================= ==================================================================================================
+Case                                              Outcome
+================================================= ==================================================================================================
+two stores to one line                            merged in the order taken; a later byte overwrites an earlier one
+a store and the eviction of its line              a store taken before the evicting store is in the put; a store taken after it opens the line again
+a store in I5 hitting the line that the           the hit's bytes and valid bits are merged into the captured victim and the hit's write is
+next store evicts                                 suppressed, so the put carries every byte of the line
+a fence and stores to its window                  stores taken before the fence are in the flush; the engine takes nothing until the fence completes
+APB write to a window in use                      takes effect at one core edge; a store uses the values it read in I1. Open lines keep their node
+                                                  and rail. Software disables the window and fences it before changing base, limit, seed or nodes.
+acknowledgment at a count of zero                 dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``; no count wraps. The count is the window's
+                                                  count of puts that have left on that rail (puts still in the pool do not count)
+a port reset during a fence                       the cleared counts let the fence complete without ``host_fence_error``; ``PUTS_LOST``
+                                                  and ``WIN_STATUS[0]`` show the loss
+acknowledgment for a window id >= ``NUM_WINDOWS`` dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``
+puts of different lines on one rail               leave in the order in which their lines were evicted
+puts of one line                                  leave in the order of their evictions, on one rail
+================================================= ==================================================================================================
 
 Fences
 ------
