@@ -1,0 +1,31 @@
+# Tool command lines for synthesis, place and route, simulation and equivalence
+FLOW_THREADS ?= 8
+
+# synthesis: $(call synthesize,TOP,OUT_DIR,FILE_LIST,SDC[,BLACKBOXES[,MACRO_LIBS]])
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(FLOW_THREADS) "$(5)" "$(6)" > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
+# equivalence reference: $(call equiv_reference,TOP,OUT_FILE,FILE_LIST,REMOVED_PORTS)
+equiv_reference = gatesyn ref --top $(1) -o $(2) --findings $(2).findings --ignore-assertions \
+	$(foreach port,$(4),--remove-port $(port)) -f $(3)
+
+# equivalence check: $(call equiv_check,RUN_DIR,JOB_FILE), run in the job's folder
+equiv_check = cd $(1) && eqcheck --config $(2)
+
+# place and route stage: $(call layout,SCRIPT,LOG)
+layout = FLOW_THREADS=$(FLOW_THREADS) laypnr -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 \
+	|| { grep -E 'ERROR|^Error' $(2) | head -20; tail -5 $(2); exit 1; }
+
+# simulation: $(call simulate,FILE_LIST,TOP,SEED)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+space := $(empty) $(empty)
+comma := ,
+
+# equivalence job: $(call equiv_job,TOP,CLOCKS,JOB_FILE), from tools/equiv_job.yaml
+EQUIV_BUDGET_S ?= 900
+EQUIV_LIB_FILES = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+EQUIV_LIBS = $(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(EQUIV_LIB_FILES))))
+equiv_job = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@CLOCKS@|$(2)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
+	tools/equiv_job.yaml > $(3)
