@@ -1,0 +1,50 @@
+# fmw_port, scan shift mode (ps, fF)
+
+# clocks
+# The tester drives one 100 MHz clock onto both clock inputs.
+create_clock -name test_clk -period 10000 [get_ports {core_clk port_clk}]
+set_clock_uncertainty -setup 300 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Shift: every scan flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Reset synchronizer outputs are held deasserted while shifting.
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+# Timing views are written with sdc_for_views set, without driving cells, which would
+# otherwise count into every arc of the view.
+if {![info exists ::sdc_for_views] || !$::sdc_for_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk port_clk core_rst_n port_rst_n link_put_valid link_put_data[*] rail_rx_valid rail_rx_flit[*] scan_en test_mode scan_in[*]}]
+}
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival test_clk]
+
+# scan ports
+# The chains of both clock domains reach the top through its own scan buses, and we keep the
+# link's -100 ps minimum because one test clock feeds trees of very different insertion delay.
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -100 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# functional ports
+# Their registers shift too, so every port keeps a budget on the test clock.
+set_input_delay {*}$outside -max 4000 [get_ports {link_put_valid link_put_data[*] rail_rx_valid rail_rx_flit[*]}]
+set_input_delay {*}$outside -min -100 [get_ports {link_put_valid link_put_data[*] rail_rx_valid rail_rx_flit[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {link_put_credit link_ack_valid link_ack_window[*] link_crc_error link_port_reset rail_tx_valid rail_tx_flit[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {link_put_credit link_ack_valid link_ack_window[*] link_crc_error link_port_reset rail_tx_valid rail_tx_flit[*]}]
+
+# resets
+# The raw resets reach only the reset synchronizers, whose outputs test_mode holds off.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n}]
+# The synchronizers take the raw reset at any time, so it has no hold check.
+set_false_path -hold -from [get_ports {core_rst_n port_rst_n}]

@@ -1,0 +1,38 @@
+# fmw_top placement: first placement, scan stitching, timing-driven placement and repair
+source flow/fmw_top/setup.tcl
+
+read_top_views
+read_db $block_dir/floorplan.odb
+read_flow_sdc $flow_sdc
+set_asap7_rc
+
+# first placement, for the scan order
+global_placement -density $place_density
+
+source flow/lib/scan_stitch.tcl
+
+# timing-driven placement
+global_placement -skip_initial_place -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# repair
+buffer_ports -inputs -outputs
+repair_design
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+detailed_placement
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# placed timing, slow corner with derates and uncertainty
+estimate_parasitics -placement
+require_constrained_endpoints $block_dir/placed_unconstrained.txt $unconstrained_allowed
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $block_dir/placed_setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/placed_hold.rpt
+write_slack_summary $block_dir/placed_summary.txt
+report_design_area
+
+write_db $block_dir/placed.odb
+write_def $block_dir/placed.def
+write_verilog $block_dir/placed.v
