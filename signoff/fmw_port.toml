@@ -66,3 +66,12 @@ scheme = "reset"
 from = ["core_rst_n", "port_rst_n", "u_reset.u_core_link_sync.stage2", "u_reset.u_port_link_sync.stage2"]
 reason = "each reset asserts at once and is released through the synchronizer of the next domain"
 modes = ["func"]
+
+# The partition is tested where it stands, in the top's testbench, so the top's SRAM models are needed too.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
