@@ -1,0 +1,30 @@
+# Fandango-FMW: RTL to GDS for fmw_port and fmw_top, and the checks around it
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := test
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/murphi/model.mk
+-include signoff/own_checks.mk
+
+SIGNOFF_JOBS ?= 4
+CI_OUT := build/signoff-ci
+
+.PHONY: test model-tests bench early signoff
+
+# Continuous integration: tests of the models and scripts, the testbench and its mutants through the
+# sign-off command, the partition's flow through placement with its floorplan check and equivalence,
+# and the early constraint check of both levels.
+test: model-tests bench fmw_port-check fmw_port-equiv early
+
+model-tests:
+	python3 -m pytest -q tests
+
+bench:
+	signoff run signoff/fmw_port.toml --only lock,design,bench --out $(CI_OUT)/fmw_port -j $(SIGNOFF_JOBS)
+	signoff run signoff/fmw_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fmw_top -j $(SIGNOFF_JOBS)
+
+early: $(PORT_DIR)/placed.odb $(TOP_DIR)/synth/fmw_top.v
+	signoff run signoff/fmw_port.toml --early $(PORT_DIR)/placed.def --out $(CI_OUT)/fmw_port.early -j $(SIGNOFF_JOBS)
+	signoff run signoff/fmw_top.toml --early $(TOP_DIR)/synth/fmw_top.v --out $(CI_OUT)/fmw_top.early -j $(SIGNOFF_JOBS)
