@@ -3,7 +3,7 @@ Fandango-FMW interface
 
 This page says what is seen at the ports and in the registers of the engine, fully enough to
 write a testbench or a driver from it. Sizes are those of the planned configuration
-(``NUM_WINDOWS`` = 8, a victim pool of 12 entries, 16 link credits). Every number that a test
+(``NUM_WINDOWS`` = 4, a victim pool of 12 entries, 16 link credits). Every number that a test
 needs is given once, here. Bit ``[0]`` is the least significant bit of every field, and byte
 ``k`` of a 256-bit flit is bits ``[8k+7:8k]``.
 
@@ -240,20 +240,31 @@ victim pool and the window's outstanding-put count is zero: ``host_fence_done`` 
 The outstanding-put count is kept per window and per rail. It rises when a victim enters the pool
 and falls when an acknowledgment of that window arrives on that rail. A put waiting in the pool
 is counted apart from a put that has left on the link, so that a port reset clears only the
-second kind (see Resets).
+second kind (see Resets). A put moves from the first kind to the second at the edge where the link
+takes its header beat, which is also the edge that frees its pool entry. A put that is restarted
+after a port reset stays in the first kind. Each sent count is 10 bits wide: a rail can hold
+about 360 puts between the top and the far end (the fabric's 1,024-cycle acknowledgment delay, the
+partition's buffer and the pool), so no count can wrap.
+
+The walk's operations do not take part in the ``host_ready`` reservation, because the intake is
+closed while a fence runs. Each walk operation that finds a line waits for a free pool entry.
 
 Fence timeout. Once a fence waits only for acknowledgments (its walk is done and the window's last
 put has left the pool on a link), a timer counts ``core_clk`` cycles. When it reaches ``FENCE_TIMEOUT``, the window's counts are
 cleared, the fence completes with ``host_fence_error`` and ``IRQ_STATUS.FENCE_TIMEOUT`` is set.
 ``FENCE_TIMEOUT`` must exceed the fabric's longest acknowledgment delay (1,024 ``port_clk``
-cycles, or 1,393 ``core_clk`` cycles, plus the time a put can wait in its partition); we recommend
-2,000 or more. A value of 0 disables the timeout.
+cycles, or 1,393 ``core_clk`` cycles, plus up to about 40 ``core_clk`` cycles that a put can wait in its
+partition before its header flit leaves), so it must be at least 1,500; we recommend 2,000 or more.
+A smaller value lets a late acknowledgment count against a later put of the same window and rail,
+and a later fence can then complete early. A value of 0 disables the timeout.
 
 Registers
 ---------
 
-The map holds a block of eight registers for each window at ``0x020 * w`` and the global
-registers from ``0x400``. All are 32 bits; unused bits read 0.
+The map holds a block of eight registers at ``0x020 * w`` for each of the ``NUM_WINDOWS``
+windows, at offsets ``0x000`` to ``0x07F`` with ``NUM_WINDOWS`` = 4, and the global registers from
+``0x400``. The rest of the window space, ``0x080`` to ``0x1FF``, is outside the map and answers
+``apb_pslverr``. All are 32 bits; unused bits read 0.
 
 ====== ============= ==== =================================================================================
 Offset Name          Type Fields
