@@ -150,5 +150,44 @@ Plan review
 Protocol model findings
 -----------------------
 
-The message and pipeline models have not been run to completion yet. Their findings will be
-listed here in the same form, each with the test that its counterexample became.
+The two Murphi models (described in the protocol models document) found no error in the design as
+specified. Writing them settled four points that the plan left open, and the fence timeout guard
+of the plan was found too weak. Each row below was checked by putting the fault back into the
+model and seeing it caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A fence timeout that fires while an acknowledgment of its window is still in the fabric lets
+       that acknowledgment count down a later put of the same window and rail, and a later fence then
+       completes early with nothing flagged.
+     - serious
+     - ``FENCE_TIMEOUT`` must be at least 1,500 core cycles (the fabric's 1,024 port cycles plus the
+       partition's wait); the interface specification says so.
+     - message model (fault switch ``FAULT_EARLY_TIMEOUT``); ``crc`` run
+   * - M2
+     - Counting a put when its first beat leaves, not when its victim enters the pool, lets a fence
+       complete with a put of its window still in the pool.
+     - serious
+     - The count rises at pool entry (R2); a put moves to the sent count when the link takes its
+       header beat.
+     - message model; ``fence`` run
+   * - M3
+     - Without the quiet period after a port reset, an acknowledgment of a put sent before the
+       reset meets a count of zero, or counts down a new put.
+     - serious
+     - The port side drops acknowledgments and sends nothing for 1,024 port cycles after its reset.
+     - message model; ``reset_port`` and ``reset_core`` runs
+   * - M4
+     - Without write suppression, forwarding from I5 or the merge into the captured victim, an
+       undefined macro read reaches a put or a tag compare, or a put carries the wrong mask.
+     - serious
+     - As R1 and S1.
+     - pipeline model; ``set_collide`` run
