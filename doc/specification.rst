@@ -28,7 +28,7 @@ Level        Contents                                                           
 ============ ========================================================================= ===============
 
 The design has about 105,000 placed cells in all and 39,000 unique ones. The victim pool may take
-the top above its estimate, and the first synthesis gives the real count (not measured yet).
+the top above its estimate, and the count at ``NUM_WINDOWS`` = 4 is not measured yet.
 
 Clocks and modes
 ----------------
@@ -183,11 +183,12 @@ flits and ``rail_tx_valid`` falls when a reset cuts one short.
 Sizing parameter
 ----------------
 
-``NUM_WINDOWS`` is planned at 8 and may be set from 4 to 12. It sets the size of the window table,
-the number of per-window counts and the depth of the window match. Each window adds its registers
-(about 150 bits) and eight counts, and widens the I1 priority select. The window id stays 4 bits
-at all settings. Throughput does not depend on it. The cell counts at 4 and 12 are not measured
-yet.
+``NUM_WINDOWS`` may be set from 4 to 12 and was planned at 8. It is set to 4, because the first
+synthesis gave 42,276 own cells at 8, so 4 comes nearest the planned 17,000. It sets the size of
+the window table, the number of per-window counts and the depth of the window match. Each window
+adds its registers (about 150 bits) and eight counts, and widens the I1 priority select. The window
+id stays 4 bits at all settings. Throughput does not depend on it. The cell counts at 4 and 12 are
+not measured yet.
 
 Floorplan
 ---------

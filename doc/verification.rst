@@ -27,21 +27,21 @@ smallest size at which requests collide, and idle fields are left undefined to k
 count down. A model that runs longer than five minutes is cut down, and what it leaves
 out is written here.
 
-=============== ============================================================================================
-Model           What it holds and checks
-=============== ============================================================================================
-message model   Stores, fences, victims, beats, credits, puts and acknowledgments between the intake, the
-                directory, the victim pool, the links and the rails, with port and core resets, the quiet
-                period after a port reset and the fence timeout. It has two windows, two rails, three lines,
-                two ways, two pool entries, two credits and five stores. A message that a state does not expect
-                is an error. It checks that a put is in one place only, that an open line is newer than its
-                puts, that the in-pool and sent counts match the puts they count, that credits are
-                conserved, and that once resets and CRC errors stop the engine can always drain to idle.
-pipeline model  Stages I2 to I5 cycle by cycle with the tag, valid and age tables and the data and valid
-                words of one set, with only the forwarding and the victim merge that the specification
-                states. It checks that each put carries all bytes written to its line before the eviction,
-                that no read at its write edge is used, and that the tag compare sees each earlier update.
-=============== ============================================================================================
+============== ===============================================================================================
+Model          What it holds and checks
+============== ===============================================================================================
+message model  Stores, fences, victims, beats, credits, puts and acknowledgments between the intake, the
+               directory, the victim pool, the links and the rails, with port and core resets, the quiet
+               period after a port reset and the fence timeout. It has two windows, two rails, three lines,
+               two ways, two pool entries, two credits and five stores. A message that a state does not expect
+               is an error. It checks that a put is in one place only, that an open line is newer than its
+               puts, that the in-pool and sent counts match the puts they count, that credits are
+               conserved, and that once resets and CRC errors stop the engine can always drain to idle.
+pipeline model Stages I2 to I5 cycle by cycle with the tag, valid and age tables and the data and valid
+               words of one set, with only the forwarding and the victim merge that the specification
+               states. It checks that each put carries all bytes written to its line before the eviction,
+               that no read at its write edge is used, and that the tag compare sees each earlier update.
+============== ===============================================================================================
 
 The message model has switches that put back faults found in the design review (counting at the
 first beat, no quiet period, a walk before the pipeline drains, a timeout with an acknowledgment in
@@ -65,9 +65,9 @@ The bench has twelve runs. Each takes a few seconds, and all of them together st
 seconds. A run passes when its last line is ``BENCH PASS``. The same runs are used on the RTL and
 on the netlists, in the simulator and in Verilator.
 
-=============== ========================================================================================
+=============== =======================================================================================================
 Run             What it covers
-=============== ========================================================================================
+=============== =======================================================================================================
 ``basic``       one store, hits and misses, eviction of the oldest line of a full set, a fence of one
                 window, a store that matches no window, the register reset values
 ``vectors``     the reference model's directed and random vectors, compared flit for flit on each rail
@@ -75,11 +75,11 @@ Run             What it covers
                 while the next store evicts L in I4
 ``fence``       fences in mid-traffic, a store offered in each cycle around a fence with the latency
                 assertion, a fence whose last victim waits behind puts that have no credits, a fence of
-                an empty window and of a window id of 8 or more
+                an empty window and of a window id of ``NUM_WINDOWS`` (4) or more
 ``random``      random stores, fences and byte enables over several windows, with gaps on the host port
                 and random acknowledgment delays
 ``crc``         acknowledgment flits with a bad CRC (``CRC_ERRORS``, ``IRQ_STATUS.CRC_ERROR``), an
-                acknowledgment at a count of zero and one with a window id of 8 or more, a fence that
+                acknowledgment at a count of zero and one with a window id of ``NUM_WINDOWS`` (4) or more, a fence that
                 times out, and a second fence of that window that then completes normally
 ``reset_core``  core reset alone at its minimum length in mid-traffic, from a random start state,
                 acknowledgments of old puts still arriving after it, an access on each port in the first
@@ -96,7 +96,7 @@ Run             What it covers
                 prints ``FIGURE drain_mputs_per_s`` and gives the activity for power
 ``cycling``     scattered stores whose addresses are picked through the hash so that successive puts
                 visit the four rails in turn, which prints ``FIGURE cycling_mputs_per_s``
-=============== ========================================================================================
+=============== =======================================================================================================
 
 The workload figure becomes the sign-off figure ``bench_drain_mputs_per_s``, whose goal is the
 specification's throughput target.
@@ -109,24 +109,24 @@ once on a bad input before it is trusted, and a script that cannot run (a missin
 report section, a line it cannot parse, a crash or a time-out) fails. A miss stands in
 ``signoff/pending`` with its figure until it is fixed.
 
-====================== ============================================================= ==========================
-Script                 Check                                                         Bad input that fails it
-====================== ============================================================= ==========================
-scan shift             shifts a pattern through each of the 31 chains at the top     a chain cut in one place
-                       and the 5 of the partition alone in shift mode, and checks
-                       the length and the pattern at each output
-four-state reset       short four-state simulation from an unknown state, in which   a handshake output left
-                       no control output is unknown after reset                      without reset
-flat timing            setup and hold across both levels from each level's final     a partition read without
-                       netlist and parasitics, at the slow and fast corners          its parasitics
-utilization            the top's band and the partition's core against the           a floorplan 10% too small
-                       floorplan's utilization
-hold-buffer area       hold-buffer area at each level as a share of its cell area,   a netlist whose hold
-                       split by cause (domain crossing, macro, scan chain)           buffers exceed the share
-SLVT share             SLVT cells as a share of all cells at each level              an all-SLVT netlist
-skew and insertion     skew and insertion delay in each domain and level, and for    a tree with one branch
-                       ``core_clk`` from the top's port to the partitions' registers  delayed
-====================== ============================================================= ==========================
+================== ============================================================= =========================
+Script             Check                                                         Bad input that fails it
+================== ============================================================= =========================
+scan shift         shifts a pattern through each of the 31 chains at the top     a chain cut in one place
+                   and the 5 of the partition alone in shift mode, and checks
+                   the length and the pattern at each output
+four-state reset   short four-state simulation from an unknown state, in which   a handshake output left
+                   no control output is unknown after reset                      without reset
+flat timing        setup and hold across both levels from each level's final     a partition read without
+                   netlist and parasitics, at the slow and fast corners          its parasitics
+utilization        the top's band and the partition's core against the           a floorplan 10% too small
+                   floorplan's utilization
+hold-buffer area   hold-buffer area at each level as a share of its cell area,   a netlist whose hold
+                   split by cause (domain crossing, macro, scan chain)           buffers exceed the share
+SLVT share         SLVT cells as a share of all cells at each level              an all-SLVT netlist
+skew and insertion skew and insertion delay in each domain and level, and for    a tree with one branch
+                   ``core_clk`` from the top's port to the partitions' registers delayed
+================== ============================================================= =========================
 
 A further script in CI compares the placed design and the flow's settings with the floorplan and
 scan targets: utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
@@ -150,14 +150,14 @@ marked as estimates wherever they are reported.
 Results
 -------
 
-=============================== ============ =====================
-Check                           Level        Result
-=============================== ============ =====================
-protocol models                 model        not run yet
-testbench runs on RTL           top          not run yet
-``drain_mputs_per_s``           top          not measured yet
-``cycling_mputs_per_s``         top          not measured yet
-own scripts                     both         not run yet
-sign-off                        ``fmw_port`` not run yet
-sign-off                        ``fmw_top``  not run yet
-=============================== ============ =====================
+======================= ============ ================
+Check                   Level        Result
+======================= ============ ================
+protocol models         model        not run yet
+testbench runs on RTL   top          not run yet
+``drain_mputs_per_s``   top          not measured yet
+``cycling_mputs_per_s`` top          not measured yet
+own scripts             both         not run yet
+sign-off                ``fmw_port`` not run yet
+sign-off                ``fmw_top``  not run yet
+======================= ============ ================

@@ -4,7 +4,7 @@ import zlib
 from collections import deque
 from dataclasses import dataclass
 
-NUM_WINDOWS = 8
+NUM_WINDOWS = 4
 RAILS = 4
 SETS = 64
 WAYS = 4

@@ -75,7 +75,6 @@ def directed():
     recorder.window(1, 0x0000_1000_0000, 0x0000_1FFF_FFFF, 0x0000_0000, 0, 1)
     recorder.window(2, 0xFEDC_BA98_0000, 0xFEDC_BA9F_FFFF, 0x1357_9BDF, 0xFFF0, 65535)
     recorder.window(3, 0x0000_4000_0000, 0x0000_4000_0FBF, 0xDEAD_BEEF, 7, 3)
-    recorder.window(5, 0x0000_5000_0000, 0x0000_5000_3FFF, 0x2468_ACE0, 1234, 0)
 
     # merging into one line
     line = 0x0000_1000_0040
@@ -127,7 +126,6 @@ def directed():
     recorder.store(0x0000_4000_0FC0, random_data(rng), 0xFFFF)
     recorder.store(0x0000_4000_0000, random_data(rng), 0x1234)
     recorder.store(0x0000_5000_3FF0, random_data(rng), 0xFFFF)
-    recorder.store(0x0000_5000_4000, random_data(rng), 0xFFFF)
 
     # six lines into each of sixteen sets
     for tag in range(6):
@@ -137,13 +135,22 @@ def directed():
 
     # fences mid-run, then new settings for window 3
     recorder.fence(3)
-    recorder.fence(4)
+    recorder.fence(3)
+    recorder.fence(fmw_ref.NUM_WINDOWS)
     recorder.fence(9)
     recorder.store(0x0000_4000_0240, random_data(rng), 0xFFFF)
     recorder.fence(3)
     recorder.window(3, 0x0000_4000_0000, 0x0000_4000_0FBF, 0x0BAD_F00D, 60000, 40000)
     for offset in range(0, 0xFC0, 0x1C0):
         recorder.store(0x0000_4000_0000 + offset, random_data(rng), 0xFFFF)
+
+    # window 3 moved to a new region with a node count of 0
+    recorder.fence(3)
+    recorder.window(3, 0x0000_5000_0000, 0x0000_5000_3FFF, 0x2468_ACE0, 1234, 0)
+    recorder.store(0x0000_4000_0040, random_data(rng), 0xFFFF)
+    recorder.store(0x0000_5000_0240, random_data(rng), 0xFFFF)
+    recorder.store(0x0000_5000_3FF0, random_data(rng), 0xFFFF)
+    recorder.store(0x0000_5000_4000, random_data(rng), 0xFFFF)
 
     # hits and misses over a small region
     region = [
@@ -158,7 +165,7 @@ def directed():
         byte_enable = rng.choice([0xFFFF, 0xFFFF, rng.getrandbits(16), 1 << rng.randrange(16)])
         recorder.store(address, random_data(rng), byte_enable)
 
-    for window in (0, 1, 2, 3, 5):
+    for window in range(fmw_ref.NUM_WINDOWS):
         recorder.fence(window)
     return recorder
 

@@ -2,7 +2,7 @@
 package fmw_pkg;
 
   // sizing
-  parameter int NUM_WINDOWS = 8;
+  parameter int NUM_WINDOWS = 4;
   parameter int WINDOW_BITS = 4;
   parameter int RAILS = 4;
   parameter int POOL_ENTRIES = 12;

@@ -3,7 +3,7 @@
 package fmw_tb_pkg;
 
   // sizes of the planned configuration
-  localparam int NUM_WINDOWS = 8;
+  localparam int NUM_WINDOWS = 4;
   localparam int RAILS = 4;
   localparam int SETS = 64;
   localparam int WAYS = 4;
@@ -23,7 +23,8 @@ package fmw_tb_pkg;
   localparam int WIN_NODES = 5;
   localparam int WIN_CTRL = 6;
   localparam int WIN_STATUS = 7;
-  localparam bit [31:0] ID_VALUE = {8'd0, 8'd16, 8'd12, 8'd8};
+  localparam bit [11:0] WINDOW_SPACE = 12'(32 * NUM_WINDOWS);
+  localparam bit [31:0] ID_VALUE = {8'd0, 8'd16, 8'd12, 8'(NUM_WINDOWS)};
   localparam bit [31:0] FENCE_TIMEOUT_RESET = 32'd65536;
 
   // IRQ_STATUS bits
@@ -292,7 +293,7 @@ package fmw_tb_pkg;
     function bit register_exists(bit [11:0] address);
       if (address[1:0] != 0)
         return 0;
-      if (address < 12'h100)
+      if (address < WINDOW_SPACE)
         return 1;
       return address >= REG_ID && address <= REG_CRC_ERRORS;
     endfunction
@@ -304,8 +305,8 @@ package fmw_tb_pkg;
     function void register_written(bit [11:0] address, bit [31:0] data);
       int w;
       int index;
-      if (address < 12'h100) begin
-        w = address[7:5];
+      if (address < WINDOW_SPACE) begin
+        w = address[8:5];
         index = address[4:2];
         if (index == WIN_STATUS) begin
           if (data[0]) begin
@@ -331,10 +332,10 @@ package fmw_tb_pkg;
     // Expected read value; the outstanding count of WIN_STATUS is left to the caller.
     function bit [31:0] register_value(bit [11:0] address);
       bit [31:0] value;
-      if (address < 12'h100) begin
+      if (address < WINDOW_SPACE) begin
         if (address[4:2] == WIN_STATUS)
-          return {31'd0, window_lost[address[7:5]]};
-        return window_regs[address[7:5]][address[4:2]];
+          return {31'd0, window_lost[address[8:5]]};
+        return window_regs[address[8:5]][address[4:2]];
       end
       case (address)
         REG_ID: value = ID_VALUE;

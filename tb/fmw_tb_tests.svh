@@ -31,9 +31,10 @@
     check_status();
     clear_status();
 
-    // a window id of 8 or more, and a window with no line
+    // window ids of NUM_WINDOWS or more, and a window with no line
     fence(9, 1);
-    fence(6);
+    fence(NUM_WINDOWS, 1);
+    fence(1);
     repeat (300)
       random_store(random.range(0, 3));
     drain();
@@ -92,12 +93,13 @@
     end
     u_host.wait_idle();
 
-    // Window 4 sends every put on rail 0 (NODE_COUNT 0), whose acknowledgments are slow. The
-    // victims of the fence of window 1 then queue behind its puts for rail 0.
-    program_window(4, 42'h1_0000_0000, 42'h10_0000, 32'h0BAD_CAFE, 500, 0);
+    // Window 3 is moved to send every put on rail 0 (NODE_COUNT 0), whose acknowledgments are slow.
+    // The victims of the fence of window 1 then queue behind its puts for rail 0.
+    fence(3);
+    program_window(3, 42'h1_0000_0000, 42'h10_0000, 32'h0BAD_CAFE, 500, 0);
     set_ack_delay(0, 900, 1000);
     repeat (300)
-      random_store(4);
+      random_store(3);
     found = 0;
     while (found < 6) begin
       address = random_address(1);
@@ -111,7 +113,7 @@
 
     // A fence that waits for acknowledgments held back on rail 0
     repeat (200)
-      random_store(4);
+      random_store(3);
     u_host.wait_idle();
     ack_hold[0] = 1;
     fork
@@ -121,13 +123,14 @@
       end
     join_none
     start = $realtime;
-    fence(4);
+    fence(3);
     if ($realtime - start < 3000.0)
-      fail("fence of window 4 completed while rail 0 held its acknowledgments");
+      fail("fence of window 3 completed while rail 0 held its acknowledgments");
     set_ack_delay(0, 4, 60);
 
-    // a window with no line, and a window id of 8 or more
-    fence(5);
+    // a window with no line, and window ids of NUM_WINDOWS or more
+    fence(3);
+    fence(5, 1);
     fence(12, 1);
     drain();
   endtask
@@ -149,7 +152,7 @@
           random_store(random.range(0, 3));
       end
       if (random.chance(60))
-        u_host.fence(4'(random.range(0, 9)));
+        u_host.fence(4'(random.range(0, NUM_WINDOWS)));
       u_host.wait_queue_below(20);
     end
     drain();
@@ -170,12 +173,20 @@
     check_status();
     clear_status();
 
-    // acknowledgments that meet a count of zero or name a window of 8 or more
+    // acknowledgments that meet a count of zero or name a window of NUM_WINDOWS or more
+    ack_inject[3].push_back({1'b0, 4'd2});
+    wait_ns(100);
+    check_status();
+    clear_status();
+    ack_inject[3].push_back({1'b0, 4'(NUM_WINDOWS)});
+    wait_ns(100);
+    check_status();
+    clear_status();
     ack_inject[3].push_back({1'b0, 4'd9});
     wait_ns(100);
     check_status();
     clear_status();
-    ack_inject[3].push_back({1'b0, 4'd5});
+    ack_inject[3].push_back({1'b0, 4'd15});
     wait_ns(100);
     check_status();
     clear_status();
@@ -387,11 +398,13 @@
 
   // Every register, apb_pslverr, the outstanding count and a window changed between fences
   task automatic test_apb();
-    bit [11:0] holes[11] = '{12'h100, 12'h1FC, 12'h200, 12'h3FC, 12'h414, 12'h418, 12'h7FC, 12'h800, 12'hFFC, 12'h002,
-                             12'h401};
+    bit [11:0] holes[9] = '{12'h200, 12'h3FC, 12'h414, 12'h418, 12'h7FC, 12'h800, 12'hFFC, 12'h002, 12'h401};
+    bit [31:0] value;
+    bit error;
+    bit dropped;
 
     // reset values
-    for (int address = 0; address < 12'h100; address += 4)
+    for (int address = 0; address < WINDOW_SPACE; address += 4)
       reg_check(12'(address));
     for (int address = REG_ID; address <= REG_CRC_ERRORS; address += 4)
       reg_check(12'(address));
@@ -421,8 +434,16 @@
       reg_expect_error(1'b0, holes[i]);
       reg_expect_error(1'b1, holes[i]);
     end
-    for (int w = 0; w < NUM_WINDOWS; w++)
-      reg_check(12'(32 * w));
+
+    // the blocks of windows NUM_WINDOWS to 15 are unmapped, and reads there return 0
+    for (int address = WINDOW_SPACE; address < 12'h200; address += 4) begin
+      apb_access(1'b0, 12'(address), 0, value, error, dropped);
+      if (dropped || !error || value != 0)
+        fail($sformatf("read of unmapped 0x%03h: apb_pslverr %b, data 0x%08h", address, error, value));
+      reg_expect_error(1'b1, 12'(address));
+    end
+    for (int address = 0; address < WINDOW_SPACE; address += 4)
+      reg_check(12'(address));
     reg_check(REG_FENCE_TIMEOUT);
     reg_check(REG_IRQ_ENABLE);
 

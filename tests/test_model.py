@@ -1,6 +1,7 @@
 """Tests of the reference model and of the committed flit vectors."""
 
 import random
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -74,7 +75,7 @@ def test_window_match_lowest_index_wins():
     engine = Engine()
     engine.program_window(0, 0x0000_1000_1000, 0x0000_1000_1FFF, 0, 0, 0)
     engine.program_window(1, 0x0000_1000_0000, 0x0000_1000_FFFF, 0, 0, 0)
-    engine.program_window(5, 0x0000_1000_0000, 0x0000_1000_FFFF, 0, 0, 0)
+    engine.program_window(3, 0x0000_1000_0000, 0x0000_1000_FFFF, 0, 0, 0)
     assert engine.match(0x0000_1000_1000 >> 6) == 0
     assert engine.match(0x0000_1000_1FC0 >> 6) == 0
     assert engine.match(0x0000_1000_2000 >> 6) == 1
@@ -104,6 +105,17 @@ def test_store_without_window_is_dropped():
     engine.store(0x0000_2000_0000, 0xAB, FULL)
     assert engine.open_lines() == []
     assert engine.irq_status == fmw_ref.IRQ_NO_WINDOW
+
+
+def parameter_value(path, name):
+    match = re.search(rf"\b{name}\s*=\s*(\d+)\s*;", path.read_text())
+    assert match is not None, f"{name} is not set in {path}"
+    return int(match.group(1))
+
+
+def test_window_count_matches_rtl_and_testbench():
+    for path in (REPOSITORY / "rtl" / "fmw_pkg.sv", REPOSITORY / "tb" / "fmw_tb_pkg.sv"):
+        assert parameter_value(path, "NUM_WINDOWS") == fmw_ref.NUM_WINDOWS, path
 
 
 # Byte mask merge
@@ -241,8 +253,8 @@ def test_fence_of_empty_window_completes_at_once():
 def test_fence_without_window_does_no_walk():
     engine = engine_with_window()
     engine.store(line_in_set(0, 0), 0, FULL)
-    engine.fence_request(8)
-    assert engine.fence_done == [(8, True)]
+    engine.fence_request(fmw_ref.NUM_WINDOWS)
+    assert engine.fence_done == [(fmw_ref.NUM_WINDOWS, True)]
     assert len(engine.open_lines()) == 1 and not engine.pool[0]
 
 
@@ -314,11 +326,11 @@ def test_ack_beyond_windows_is_dropped():
         for tag in range(5):
             engine.store((window << 32) + tag * 0x1000 + window * 64, 0, FULL)
     engine.drain(0)
-    for window in range(8, 16):
+    for window in range(fmw_ref.NUM_WINDOWS, 16):
         engine.irq_status = 0
         engine.acknowledge(0, fmw_ref.frame_ack(window))
         assert engine.irq_status == fmw_ref.IRQ_ACK_UNDERFLOW
-    assert [engine.sent[window][0] for window in range(fmw_ref.NUM_WINDOWS)] == [1] * 8
+    assert [engine.sent[window][0] for window in range(fmw_ref.NUM_WINDOWS)] == [1] * fmw_ref.NUM_WINDOWS
 
 
 def test_port_reset_clears_sent_counts_of_its_rail():
@@ -338,13 +350,13 @@ def test_port_reset_clears_sent_counts_of_its_rail():
 
     engine.port_reset(rail)
     assert engine.irq_status == fmw_ref.IRQ_PUTS_LOST
-    assert engine.puts_lost == [True] + [False] * 7
+    assert engine.puts_lost == [True] + [False] * (fmw_ref.NUM_WINDOWS - 1)
     assert engine.sent[0][rail] == 0 and engine.sent[0][other] == 1 and engine.sent[1][0] == 1
     assert engine.in_pool == in_pool
     assert engine.win_status(0) == ((sum(in_pool[0]) + 1) << 16) | 1
 
     engine.port_reset(0)
-    assert engine.puts_lost == [True, True] + [False] * 6
+    assert engine.puts_lost == [True, True] + [False] * (fmw_ref.NUM_WINDOWS - 2)
     assert engine.sent[1][0] == 0 and engine.in_pool == in_pool
 
 
