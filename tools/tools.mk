@@ -29,3 +29,6 @@ EQUIV_LIB_FILES = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT S
 EQUIV_LIBS = $(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(EQUIV_LIB_FILES))))
 equiv_job = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@CLOCKS@|$(2)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
 	tools/equiv_job.yaml > $(3)
+
+# four-state simulation for the reset check: {files} and {top} are filled in by the script
+SIM_FOURSTATE = poppy sim -f {files} --top {top} --seed 1
