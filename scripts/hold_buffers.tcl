@@ -1,0 +1,113 @@
+# Area of the hold repair buffers as a share of the standard-cell area, by the cause of each
+source scripts/own_checks.tcl
+
+set hold_target [required_env HOLD_TARGET_PCT]
+set partition_masters [expr {[info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION_MASTERS) : "fmw_port"}]
+
+read_macro_lefs [expr {[info exists ::env(LAYOUT_LEFS)] ? $::env(LAYOUT_LEFS) : ""}]
+read_corner_libs SS
+if {[info exists ::env(LAYOUT_LIBS)]} {
+  foreach lib $::env(LAYOUT_LIBS) {
+    read_liberty [required_file $lib]
+  }
+}
+read_def [required_file [required_env LAYOUT_DEF]]
+
+# The repair saw the functional SDC with scan_en and test_mode free, so the scan paths count too.
+set ::clock_tree_built 1
+read_flow_sdc [required_file [required_env MODE_SDC]]
+set_propagated_clock [all_clocks]
+set_asap7_rc
+estimate_parasitics -placement
+
+# The hold repair names each buffer it inserts hold<N> and takes a buffer or delay cell for it.
+proc is_hold_buffer {inst} {
+  return [expr {[regexp {^hold\d+$} [$inst getName]] && [regexp {^(HB|BUF)\w+_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]}]
+}
+
+proc master_area {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# cell area
+set block [ord::get_db_block]
+set cell_area 0.0
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[is_hold_buffer $inst]} {
+    lappend hold_buffers $inst
+  }
+}
+if {$cell_area == 0.0} {
+  fail_check "no standard cells in the layout"
+}
+if {[llength $hold_buffers] == 0} {
+  puts "note: no hold buffers found, so the layout comes before hold repair or the repair named its buffers otherwise"
+}
+
+# The cause of a buffer is read from the worst hold path through it: its endpoint on a macro
+# pin or a scan input, or its start at a port, a partition or another clock (a crossing).
+proc cause_of {inst} {
+  global partition_masters
+  set pin [get_pins -quiet "[$inst getName]/Y"]
+  if {$pin eq ""} {
+    fail_check "no timing pin for [$inst getName]/Y"
+  }
+  set paths [find_timing_paths -through $pin -path_delay min]
+  if {[llength $paths] == 0} {
+    return other
+  }
+  set path [lindex $paths 0]
+  # A pin name without an instance is a port of the level.
+  set end [get_property $path endpoint]
+  if {[string first / [get_full_name $end]] < 0} {
+    return crossing
+  }
+  set end_cell [get_cells -of_objects $end]
+  if {[get_property $end_cell is_macro]} {
+    return [expr {[get_property $end_cell ref_name] in $partition_masters ? "crossing" : "macro"}]
+  }
+  if {[regexp {/SI$} [get_full_name $end]]} {
+    return scan
+  }
+  set start [get_property $path startpoint]
+  if {[string first / [get_full_name $start]] < 0 || [get_property [get_cells -of_objects $start] ref_name] in $partition_masters} {
+    return crossing
+  }
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock [get_property $path endpoint_clock]
+  if {$start_clock ne "" && $end_clock ne "" && [get_name $start_clock] ne [get_name $end_clock]} {
+    return crossing
+  }
+  return other
+}
+
+set area_of {macro 0.0 scan 0.0 crossing 0.0 other 0.0}
+set count_of {macro 0 scan 0 crossing 0 other 0}
+foreach inst $hold_buffers {
+  set cause [cause_of $inst]
+  dict set area_of $cause [expr {[dict get $area_of $cause] + [master_area [$inst getMaster]]}]
+  dict incr count_of $cause
+}
+
+# report
+set hold_area [tcl::mathop::+ {*}[dict values $area_of]]
+set share [expr {100.0 * $hold_area / $cell_area}]
+puts [format "%-10s %8s %10s %8s" cause buffers "area um2" "share %"]
+foreach cause {crossing macro scan other} {
+  puts [format "%-10s %8d %10.2f %8.2f" $cause [dict get $count_of $cause] [dict get $area_of $cause] \
+    [expr {100.0 * [dict get $area_of $cause] / $cell_area}]]
+  puts [format "FIGURE hold_buffer_%s_pct %.2f" $cause [expr {100.0 * [dict get $area_of $cause] / $cell_area}]]
+}
+puts [format "FIGURE hold_buffers %d" [llength $hold_buffers]]
+puts [format "FIGURE hold_buffer_area_um2 %.2f" $hold_area]
+puts [format "FIGURE cell_area_um2 %.2f" $cell_area]
+puts [format "FIGURE hold_buffer_pct %.2f" $share]
+set verdict [expr {$share > $hold_target ? "FAIL" : "PASS"}]
+puts [format "hold buffers: %s (%.2f%% of the standard-cell area, target %s%%)" $verdict $share $hold_target]
+exit [expr {$verdict eq "FAIL"}]

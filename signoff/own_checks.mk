@@ -1,0 +1,131 @@
+# Project sign-off scripts for what the sign-off command does not measure: make own-checks LEVEL=fmw_port
+LEVEL ?= fmw_port
+OWN_PYTHON ?= python3
+OWN_THREADS ?= 4
+OWN_OPENROAD ?= openroad -no_init -exit
+
+# The scripts fill in {files} and {top}; the default comes from the simulation line in tools/tools.mk.
+SIM_FOURSTATE ?= $(call simulate,{files},{top},1)
+
+OWN_DIR = build/$(LEVEL)/own_checks
+OWN_STAGES := final eco cts placed
+own_def = $(firstword $(wildcard $(foreach stage,$(OWN_STAGES),build/$(1)/$(stage).def)))
+own_spef = $(or $(wildcard build/$(1)/final.spef),build/$(1)/own_checks/estimated.spef)
+OWN_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+OWN_SRAM_MODELS := rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv
+OWN_PARTITIONS := u_port0 u_port1 u_port2 u_port3
+OWN_CORNERS := SS TT FF
+OWN_MODES := func shift
+
+# per level
+OWN_LEFS_fmw_port :=
+OWN_LEFS_fmw_top := build/fmw_port/fmw_port.lef
+OWN_LIBS_fmw_top := build/fmw_port/fmw_port_ss.lib
+OWN_PARTITION_fmw_top := fmw_port
+OWN_HOLD_PCT_fmw_port := 8
+OWN_HOLD_PCT_fmw_top := 10
+OWN_UTILIZATION_PCT_fmw_port := 62
+OWN_UTILIZATION_PCT_fmw_top := 56
+OWN_NETLISTS_fmw_port := build/fmw_port/own_checks/netlist.v
+OWN_NETLISTS_fmw_top := build/fmw_top/own_checks/netlist.v build/fmw_port/own_checks/netlist.v
+OWN_SPEFS_fmw_port = - $(call own_spef,fmw_port)
+OWN_SPEFS_fmw_top = - $(call own_spef,fmw_top) $(foreach partition,$(OWN_PARTITIONS),$(partition) $(call own_spef,fmw_port))
+OWN_RTL_fmw_port = $(shell $(OWN_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/fmw_port.json"))["files"]))')
+OWN_RTL_fmw_top = rtl/fmw_pkg.sv $(filter-out rtl/fmw_pkg.sv,$(sort $(wildcard rtl/fmw_*.sv))) $(OWN_SRAM_MODELS)
+OWN_NETLIST_MODELS_fmw_top := $(OWN_SRAM_MODELS)
+
+own_level_env = DESIGN_TOP=$(LEVEL) NETLISTS="$(OWN_NETLISTS_$(LEVEL))" SPEFS="$(OWN_SPEFS_$(LEVEL))" \
+	$(if $(wildcard build/$(LEVEL)/final.spef),,PARASITICS_NOTE="wires estimated from placement since no routed parasitics exist yet")
+
+.PHONY: own-checks own-clock-tree own-hold-buffers own-slvt own-utilization own-scan-shift own-reset own-flat-timing \
+	own-print-simulator
+
+# netlist and estimated parasitics of each level's latest layout
+build/fmw_port/own_checks/netlist.v build/fmw_port/own_checks/estimated.spef &: $(call own_def,fmw_port)
+	@LAYOUT_DEF="$(call own_def,fmw_port)" EXPORT_DIR=build/fmw_port/own_checks \
+		$(OWN_OPENROAD) scripts/export_layout.tcl > build/fmw_port/own_checks.export.log 2>&1 \
+		|| { grep -E '^(FAIL|Error|\[ERROR)' build/fmw_port/own_checks.export.log; exit 1; }
+
+build/fmw_top/own_checks/netlist.v build/fmw_top/own_checks/estimated.spef &: $(call own_def,fmw_top) $(OWN_LEFS_fmw_top)
+	@LAYOUT_DEF="$(call own_def,fmw_top)" LAYOUT_LEFS="$(OWN_LEFS_fmw_top)" LAYOUT_LIBS="$(OWN_LIBS_fmw_top)" \
+		EXPORT_DIR=build/fmw_top/own_checks \
+		$(OWN_OPENROAD) scripts/export_layout.tcl > build/fmw_top/own_checks.export.log 2>&1 \
+		|| { grep -E '^(FAIL|Error|\[ERROR)' build/fmw_top/own_checks.export.log; exit 1; }
+
+# Skew and insertion delay are judged in the functional mode at the slow corner. The other runs
+# measure clock tree slew only, and only where the SDC sets a clock-path limit.
+own-clock-tree: $(OWN_NETLISTS_$(LEVEL))
+	@mkdir -p $(OWN_DIR)
+	@printf '%s\n' $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode):$(corner))) | \
+	xargs -P $(OWN_THREADS) -I RUN sh -c 'mode=$${1%%:*}; corner=$${1##*:}; tree=$$([ "$$1" = func:SS ] && echo 1 || echo 0); \
+		$(own_level_env) CLOCK_MODE=$$mode CORNER=$$corner MEASURE_TREE=$$tree MODE_SDC=constraints/$(LEVEL).$$mode.sdc \
+		$(OWN_OPENROAD) scripts/clock_tree.tcl > $(OWN_DIR)/clock_tree_$$mode.$$corner.log 2>&1' sh RUN; \
+	status=0; \
+	for log in $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/clock_tree_$(mode).$(corner).log)); do \
+		grep -E '^(FIGURE|FAIL|note|clock tree|Error|\[ERROR)' $$log; \
+		grep -q '^clock tree .*: PASS$$' $$log || status=1; \
+	done; \
+	exit $$status
+
+own-hold-buffers:
+	@mkdir -p $(OWN_DIR)
+	@LAYOUT_DEF="$(call own_def,$(LEVEL))" LAYOUT_LEFS="$(OWN_LEFS_$(LEVEL))" LAYOUT_LIBS="$(OWN_LIBS_$(LEVEL))" \
+		PARTITION_MASTERS="$(OWN_PARTITION_$(LEVEL))" MODE_SDC=constraints/$(LEVEL).func.sdc \
+		HOLD_TARGET_PCT=$(OWN_HOLD_PCT_$(LEVEL)) \
+		$(OWN_OPENROAD) scripts/hold_buffers.tcl > $(OWN_DIR)/hold_buffers.log 2>&1; status=$$?; \
+	grep -E '^(cause|crossing|macro|scan|other|FIGURE|FAIL|note|hold buffers|Error|\[ERROR)' $(OWN_DIR)/hold_buffers.log; \
+	grep -q '^hold buffers: PASS' $(OWN_DIR)/hold_buffers.log && exit $$status || exit 1
+
+own-slvt:
+	@$(OWN_PYTHON) scripts/slvt_share.py --def "$(call own_def,$(LEVEL))" $(foreach lef,$(OWN_LEFS_$(LEVEL)),--lef $(lef))
+
+own-utilization:
+	@$(OWN_PYTHON) scripts/utilization.py --def "$(call own_def,$(LEVEL))" $(foreach lef,$(OWN_LEFS_$(LEVEL)),--lef $(lef)) \
+		$(foreach master,$(OWN_PARTITION_$(LEVEL)),--partition-master $(master)) --target-pct $(OWN_UTILIZATION_PCT_$(LEVEL))
+
+own-scan-shift: $(OWN_NETLISTS_$(LEVEL))
+	@$(if $(strip $(SIM_FOURSTATE)),,echo "FAIL: SIM_FOURSTATE is not set" && exit 1;) \
+	$(OWN_PYTHON) scripts/scan_shift.py $(foreach netlist,$(OWN_NETLISTS_$(LEVEL)),--netlist $(netlist)) --top $(LEVEL) \
+		$(foreach model,$(OWN_NETLIST_MODELS_$(LEVEL)),--model $(model)) --cell-models $(OWN_CELL_MODELS) \
+		--simulator '$(SIM_FOURSTATE)' --work $(OWN_DIR)/scan_shift
+
+# The RTL always, and the netlist of the latest layout.
+own-reset: $(OWN_NETLISTS_$(LEVEL))
+	@$(if $(strip $(SIM_FOURSTATE)),,echo "FAIL: SIM_FOURSTATE is not set" && exit 1;) \
+	status=0; \
+	$(OWN_PYTHON) scripts/reset_check.py --harness scripts/$(LEVEL)_reset_tb.sv --harness-top $(LEVEL)_reset_tb \
+		$(foreach source,$(OWN_RTL_$(LEVEL)),--source $(source)) \
+		--simulator '$(SIM_FOURSTATE)' --work $(OWN_DIR)/reset_rtl || status=1; \
+	$(OWN_PYTHON) scripts/reset_check.py --harness scripts/$(LEVEL)_reset_tb.sv --harness-top $(LEVEL)_reset_tb \
+		$(foreach netlist,$(OWN_NETLISTS_$(LEVEL)),--netlist $(netlist)) \
+		$(foreach model,$(OWN_NETLIST_MODELS_$(LEVEL)),--model $(model)) --cell-models $(OWN_CELL_MODELS) \
+		--simulator '$(SIM_FOURSTATE)' --work $(OWN_DIR)/reset_netlist || status=1; \
+	exit $$status
+
+own-flat-timing: $(OWN_NETLISTS_$(LEVEL))
+	@mkdir -p $(OWN_DIR)
+	@printf '%s\n' $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode):$(corner))) | \
+	xargs -P $(OWN_THREADS) -I RUN sh -c 'mode=$${1%%:*}; corner=$${1##*:}; \
+		$(own_level_env) CLOCK_MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$(LEVEL).$$mode.sdc \
+		$(OWN_OPENROAD) scripts/flat_timing.tcl > $(OWN_DIR)/flat_timing_$$mode.$$corner.log 2>&1' sh RUN; \
+	status=0; \
+	for log in $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/flat_timing_$(mode).$(corner).log)); do \
+		grep -E '^(FIGURE|FAIL|note|worst|flat timing|Error|\[ERROR)' $$log; \
+		grep -q '^flat timing .*: PASS$$' $$log || status=1; \
+	done; \
+	exit $$status
+
+# Every script runs, and the target fails if any one failed.
+OWN_TARGETS := own-clock-tree own-hold-buffers own-slvt own-utilization own-scan-shift own-reset own-flat-timing
+
+own-checks:
+	@status=0; \
+	for target in $(OWN_TARGETS); do \
+		echo "== $$target ($(LEVEL))"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target LEVEL=$(LEVEL) || status=1; \
+	done; \
+	exit $$status
+
+# for the tests, which run the simulator as the make include does
+own-print-simulator:
+	@echo '$(SIM_FOURSTATE)'

@@ -1,0 +1,178 @@
+"""Each project sign-off script passes a sound small case and fails a broken one."""
+
+import json
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "own_checks"
+CELL_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+
+
+def run_python(script, *arguments):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)],
+                          cwd=ROOT, capture_output=True, text=True)
+
+
+def run_openroad(script, **settings):
+    environment = dict(os.environ, **{name: str(value) for name, value in settings.items()})
+    return subprocess.run(["openroad", "-no_init", "-exit", "scripts/%s" % script],
+                          cwd=ROOT, env=environment, capture_output=True, text=True, timeout=600)
+
+
+@pytest.fixture(scope="module")
+def simulator():
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/tools.mk", "-f", "signoff/own_checks.mk",
+                             "own-print-simulator"], cwd=ROOT, capture_output=True, text=True)
+    command = result.stdout.strip()
+    assert result.returncode == 0 and "{files}" in command, result.stdout + result.stderr
+    return command
+
+
+# clock tree
+
+def test_clock_tree_fails_on_skew():
+    result = run_openroad("clock_tree.tcl", DESIGN_TOP="clock_block", CLOCK_MODE="func", CORNER="SS", MEASURE_TREE=1,
+                          MODE_SDC=CASES / "clock_block.sdc", NETLISTS=CASES / "clock_block.v")
+    assert result.returncode == 1, result.stdout
+    assert "FAIL: skew_clk_clock_block_ps is 186.0 ps, over 80.0" in result.stdout
+    assert "FIGURE insertion_clk_clock_block_ps 214.8" in result.stdout
+
+
+def test_clock_tree_slew_limit(tmp_path):
+    def run(limit):
+        sdc = tmp_path / ("limit_%d.sdc" % limit)
+        sdc.write_text((CASES / "clock_block.sdc").read_text() + "set_max_transition %d -clock_path [all_clocks]\n" % limit)
+        return run_openroad("clock_tree.tcl", DESIGN_TOP="clock_block", CLOCK_MODE="shift", CORNER="FF",
+                            MODE_SDC=sdc, NETLISTS=CASES / "clock_block.v")
+
+    loose = run(200)
+    assert loose.returncode == 0, loose.stdout
+    assert "clock tree (shift, FF): PASS" in loose.stdout
+    tight = run(5)
+    assert tight.returncode == 1, tight.stdout
+    assert "FAIL: slew" in tight.stdout and "at third/CLK, over 5" in tight.stdout
+
+
+def test_clock_tree_fails_without_netlist():
+    result = run_openroad("clock_tree.tcl", DESIGN_TOP="clock_block", CLOCK_MODE="func", CORNER="SS", MEASURE_TREE=1,
+                          MODE_SDC=CASES / "clock_block.sdc", NETLISTS=CASES / "missing.v")
+    assert result.returncode == 1
+    assert "FAIL: missing input" in result.stdout
+
+
+# hold buffers
+
+def test_hold_buffers_by_cause():
+    good = run_openroad("hold_buffers.tcl", LAYOUT_DEF=CASES / "hold_good.def", MODE_SDC=CASES / "hold_block.sdc",
+                        HOLD_TARGET_PCT=8)
+    assert good.returncode == 0, good.stdout
+    assert "FIGURE hold_buffer_scan_pct 6.78" in good.stdout
+    bad = run_openroad("hold_buffers.tcl", LAYOUT_DEF=CASES / "hold_bad.def", MODE_SDC=CASES / "hold_block.sdc",
+                       HOLD_TARGET_PCT=8)
+    assert bad.returncode == 1, bad.stdout
+    assert "FIGURE hold_buffer_crossing_pct 29.58" in bad.stdout
+    assert "hold buffers: FAIL" in bad.stdout
+
+
+# SLVT share
+
+def test_slvt_share():
+    assert run_python("slvt_share.py", "--def", CASES / "hold_good.def").returncode == 0
+    bad = run_python("slvt_share.py", "--def", CASES / "slvt_bad.def")
+    assert bad.returncode == 1
+    assert "SLVT share: FAIL (50.00% of 4 cells, at most 28%)" in bad.stdout
+
+
+def test_slvt_share_fails_without_def(tmp_path):
+    result = run_python("slvt_share.py", "--def", tmp_path / "missing.def")
+    assert result.returncode == 1
+    assert "FAIL: missing DEF" in result.stdout
+
+
+# utilization
+
+def test_utilization(tmp_path):
+    good = run_python("utilization.py", "--def", CASES / "hold_good.def", "--target-pct", 62)
+    assert good.returncode == 0, good.stdout
+    assert "FIGURE utilization_pct 73.75" in good.stdout
+    spread = tmp_path / "spread.def"
+    spread.write_text((CASES / "hold_good.def").read_text().replace("DO 40 BY 1", "DO 80 BY 1"))
+    bad = run_python("utilization.py", "--def", spread, "--target-pct", 62)
+    assert bad.returncode == 1
+    assert "utilization: FAIL (36.88%" in bad.stdout
+
+
+# scan shift
+
+def run_scan_shift(netlist, work, simulator):
+    return run_python("scan_shift.py", "--netlist", netlist, "--top", "scan_block", "--cell-models", CELL_MODELS,
+                      "--simulator", simulator, "--work", work)
+
+
+def test_scan_shift_passes(tmp_path, simulator):
+    result = run_scan_shift(CASES / "scan_block.v", tmp_path, simulator)
+    assert result.returncode == 0, result.stdout
+    assert "FIGURE scan_chain_0_flops 2" in result.stdout
+    assert "scan shift: PASS" in result.stdout
+
+
+def test_scan_shift_fails_on_a_stuck_flop(tmp_path, simulator):
+    netlist = tmp_path / "stuck.v"
+    text = (CASES / "scan_block.v").read_text()
+    netlist.write_text(text.replace(".SE(scan_en), .SI(q0_inverted)", ".SE(1'b0), .SI(q0_inverted)"))
+    result = run_scan_shift(netlist, tmp_path / "run", simulator)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL: chain 0 (2 flops) shifted" in result.stdout
+
+
+def test_scan_shift_fails_on_a_cut_link(tmp_path, simulator):
+    netlist = tmp_path / "cut.v"
+    netlist.write_text((CASES / "scan_block.v").read_text().replace(".SI(q0_inverted)", ".SI(d)"))
+    result = run_scan_shift(netlist, tmp_path / "run", simulator)
+    assert result.returncode == 1
+    assert "chain scan_in[0]: 0 scan loads after 1 flops" in result.stdout
+
+
+# four-state reset
+
+def run_reset(sources, work, simulator):
+    arguments = ["--harness", ROOT / "scripts" / "fmw_port_reset_tb.sv", "--harness-top", "fmw_port_reset_tb",
+                 "--simulator", simulator, "--work", work]
+    for source in sources:
+        arguments += ["--source", source]
+    return run_python("reset_check.py", *arguments)
+
+
+def test_reset_check_passes_on_the_partition(tmp_path, simulator):
+    sources = json.loads((ROOT / "designs" / "fmw_port.json").read_text())["files"]
+    result = run_reset(sources, tmp_path, simulator)
+    assert result.returncode == 0, result.stdout
+    assert "FIGURE unknown_control_outputs 0" in result.stdout
+
+
+def test_reset_check_fails_on_an_unreset_output(tmp_path, simulator):
+    result = run_reset([CASES / "reset_bad_port.sv"], tmp_path, simulator)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL: unknown link_put_credit at" in result.stdout
+
+
+# flat timing
+
+def test_flat_timing(tmp_path):
+    def run(period):
+        sdc = tmp_path / ("period_%d.sdc" % period)
+        sdc.write_text((CASES / "flat_block.sdc").read_text().replace("-period 1000", "-period %d" % period))
+        return run_openroad("flat_timing.tcl", DESIGN_TOP="flat_block", CLOCK_MODE="func", CORNER="SS",
+                            MODE_SDC=sdc, NETLISTS=CASES / "flat_block.v")
+
+    relaxed = run(1000)
+    assert relaxed.returncode == 0, relaxed.stdout
+    assert "worst setup path: launch/QN -> u_port0/capture/D" in relaxed.stdout
+    fast = run(60)
+    assert fast.returncode == 1, fast.stdout
+    assert "FIGURE setup_wns_func_SS_ps -129.7" in fast.stdout
