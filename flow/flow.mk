@@ -14,24 +14,30 @@ FLOW_LIB := flow/lib/asap7.tcl flow/lib/timing.tcl flow/lib/scan_swap.tcl flow/l
 PORT_DIR := build/fmw_port
 PORT_RTL := $(call design_files,designs/fmw_port.json)
 PORT_SDC := constraints/fmw_port.func.sdc
+PORT_SHIFT_SDC := constraints/fmw_port.shift.sdc
 # Synthesis reads the cell-level clock gate in place of the RTL's latch model.
 PORT_SYNTH_FILES := $(patsubst rtl/fmw_clock_gate.sv,flow/lib/fmw_clock_gate.v,$(PORT_RTL))
 PORT_SYNTH_INPUTS := $(PORT_RTL) flow/lib/fmw_clock_gate.v $(PORT_SDC) tools/synth.tcl designs/fmw_port.json
 PORT_FLOORPLAN_INPUTS := $(PORT_DIR)/synth/fmw_port.v $(PORT_SDC) $(FLOW_LIB) \
 	flow/fmw_port/setup.tcl flow/fmw_port/floorplan.tcl flow/fmw_port/power.tcl
 PORT_PLACE_INPUTS := $(PORT_DIR)/floorplan.odb $(PORT_SDC) $(FLOW_LIB) flow/fmw_port/setup.tcl flow/fmw_port/place.tcl
-PORT_CTS_INPUTS := $(PORT_DIR)/placed.odb $(PORT_SDC) $(FLOW_LIB) flow/fmw_port/setup.tcl flow/fmw_port/cts.tcl
+# From the clock trees on, both modes are timed at several corners.
+PORT_SCENE_INPUTS := $(PORT_SDC) $(PORT_SHIFT_SDC) $(FLOW_LIB) flow/lib/scenes.tcl flow/fmw_port/setup.tcl
+PORT_CTS_INPUTS := $(PORT_DIR)/placed.odb $(PORT_SCENE_INPUTS) flow/fmw_port/cts.tcl
 
-.PHONY: fmw_port-synth fmw_port-floorplan fmw_port-place fmw_port-cts fmw_port-eco fmw_port-views fmw_port-check fmw_port-early \
-	fmw_port-equiv fmw_port-picture fmw_top-synth fmw_top-floorplan fmw_top-place fmw_top-check fmw_top-picture \
-	flow-tests FORCE
+.PHONY: fmw_port-synth fmw_port-floorplan fmw_port-place fmw_port-cts fmw_port-route fmw_port-eco fmw_port-final \
+	fmw_port-gds fmw_port-views fmw_port-check fmw_port-early fmw_port-equiv fmw_port-picture \
+	fmw_top-synth fmw_top-floorplan fmw_top-place fmw_top-check fmw_top-picture flow-tests FORCE
 
 fmw_port-synth: $(PORT_DIR)/synth/fmw_port.v
 fmw_port-floorplan: $(PORT_DIR)/floorplan.odb
 fmw_port-place: $(PORT_DIR)/placed.odb
 fmw_port-cts: $(PORT_DIR)/cts.odb
-fmw_port-views: $(PORT_DIR)/fmw_port_ss.lib
+fmw_port-route: $(PORT_DIR)/route.odb
 fmw_port-eco: $(PORT_DIR)/eco.odb
+fmw_port-final: $(PORT_DIR)/final.odb $(PORT_DIR)/final.gds
+fmw_port-gds: $(PORT_DIR)/final.gds
+fmw_port-views: $(PORT_DIR)/fmw_port_ss.lib $(PORT_DIR)/fmw_port_tt.lib $(PORT_DIR)/fmw_port_ff.lib
 
 $(PORT_DIR)/synth.stamp: FORCE
 	@$(call stamp,$@,$(PORT_SYNTH_INPUTS))
@@ -62,18 +68,58 @@ $(PORT_DIR)/cts.odb: $(PORT_DIR)/cts.stamp
 	$(call layout,flow/fmw_port/cts.tcl,$(PORT_DIR)/cts.log)
 	cat $(PORT_DIR)/cts_summary.txt
 
-$(PORT_DIR)/eco.stamp: $(PORT_DIR)/cts.odb FORCE
-	@$(call stamp,$@,$(PORT_DIR)/cts.odb $(PORT_SDC) $(FLOW_LIB) flow/fmw_port/setup.tcl flow/fmw_port/eco.tcl)
+$(PORT_DIR)/route.stamp: $(PORT_DIR)/cts.odb FORCE
+	@$(call stamp,$@,$(PORT_DIR)/cts.odb $(PORT_SCENE_INPUTS) flow/fmw_port/route.tcl)
+
+$(PORT_DIR)/route.odb: $(PORT_DIR)/route.stamp
+	$(call layout,flow/fmw_port/route.tcl,$(PORT_DIR)/route.log)
+	grep -E 'GRT-9010|violations =' $(PORT_DIR)/route.log | tail -3
+	cat $(PORT_DIR)/global_route_repaired.txt
+
+$(PORT_DIR)/eco.stamp: $(PORT_DIR)/route.odb FORCE
+	@$(call stamp,$@,$(PORT_DIR)/route.odb $(PORT_SCENE_INPUTS) flow/fmw_port/eco.tcl)
 
 $(PORT_DIR)/eco.odb: $(PORT_DIR)/eco.stamp
 	$(call layout,flow/fmw_port/eco.tcl,$(PORT_DIR)/eco.log)
 	cat $(PORT_DIR)/eco_summary.txt
 
-$(PORT_DIR)/views.stamp: $(PORT_DIR)/cts.odb FORCE
-	@$(call stamp,$@,$(PORT_DIR)/cts.odb $(PORT_SDC) $(FLOW_LIB) flow/fmw_port/setup.tcl flow/fmw_port/abstract.tcl)
+$(PORT_DIR)/final.stamp: $(PORT_DIR)/eco.odb FORCE
+	@$(call stamp,$@,$(PORT_DIR)/eco.odb $(PORT_SCENE_INPUTS) flow/fmw_port/final.tcl)
+
+# The router's check must find nothing on the final layout.
+$(PORT_DIR)/final.odb: $(PORT_DIR)/final.stamp
+	$(call layout,flow/fmw_port/final.tcl,$(PORT_DIR)/final.log)
+	grep -q 'Number of violations = 0\.' $(PORT_DIR)/final.log || { grep 'violations =' $(PORT_DIR)/final.log; exit 1; }
+	cat $(PORT_DIR)/final_summary.txt
+
+$(PORT_DIR)/final.def $(PORT_DIR)/final.spef: $(PORT_DIR)/final.odb
+
+# The kit's cell layouts stay instances, so that the deck holds each to its library.
+PORT_CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PORT_CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PORT_DIR)/gds.stamp: $(PORT_DIR)/final.odb FORCE
+	@$(call stamp,$@,$(PORT_DIR)/final.def flow/lib/gds_merge.py)
+
+$(PORT_DIR)/final.gds: $(PORT_DIR)/gds.stamp
+	$(FLOW_PYTHON) flow/lib/gds_merge.py --def $(PORT_DIR)/final.def --top fmw_port --out $@ \
+		--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PORT_CELL_LEFS) --cells $(PORT_CELL_GDS)
+
+# One corner a session; the slow corner's also writes the abstract LEF.
+$(PORT_DIR)/views.stamp: $(PORT_DIR)/final.odb FORCE
+	@$(call stamp,$@,$(PORT_DIR)/final.odb $(PORT_DIR)/final.spef $(PORT_SCENE_INPUTS) flow/fmw_port/abstract.tcl)
 
 $(PORT_DIR)/fmw_port_ss.lib: $(PORT_DIR)/views.stamp
-	$(call layout,flow/fmw_port/abstract.tcl,$(PORT_DIR)/abstract.log)
+	VIEW_CORNER=SS $(call layout,flow/fmw_port/abstract.tcl,$(PORT_DIR)/abstract_ss.log)
+
+$(PORT_DIR)/fmw_port_tt.lib: $(PORT_DIR)/views.stamp
+	VIEW_CORNER=TT $(call layout,flow/fmw_port/abstract.tcl,$(PORT_DIR)/abstract_tt.log)
+
+$(PORT_DIR)/fmw_port_ff.lib: $(PORT_DIR)/views.stamp
+	VIEW_CORNER=FF $(call layout,flow/fmw_port/abstract.tcl,$(PORT_DIR)/abstract_ff.log)
+
+$(PORT_DIR)/fmw_port.lef: $(PORT_DIR)/fmw_port_ss.lib
 
 # floorplan and scan targets of the placed partition
 fmw_port-check: $(PORT_DIR)/placed.odb
@@ -83,8 +129,8 @@ fmw_port-check: $(PORT_DIR)/placed.odb
 fmw_port-early: $(PORT_DIR)/placed.odb
 	signoff run signoff/fmw_port.toml --early $(PORT_DIR)/placed.def
 
-fmw_port-picture: $(PORT_DIR)/placed.odb
-	PICTURE_DEF=$(PORT_DIR)/placed.def PICTURE_PNG=$(PORT_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
+fmw_port-picture: $(PORT_DIR)/final.odb
+	PICTURE_DEF=$(PORT_DIR)/final.def PICTURE_PNG=$(PORT_DIR)/final.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -no_init flow/lib/picture.tcl > $(PORT_DIR)/picture.log 2>&1
 
 # the check script must reject a bad floorplan
@@ -112,13 +158,24 @@ TOP_SDC := constraints/fmw_top.func.sdc
 TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(PORT_DIR)/fmw_port_ss.lib
 TOP_SYNTH_INPUTS := $(TOP_RTL) flow/lib/fmw_clock_gate.v $(TOP_SDC) tools/synth.tcl $(PORT_DIR)/fmw_port_ss.lib
+TOP_SETUP := flow/fmw_top/setup.tcl flow/fmw_top/clocks.tcl
+# The partition's fast and typical views stand in for its slow one only until they are written.
+TOP_PORT_VIEWS = $(PORT_DIR)/fmw_port.lef $(PORT_DIR)/fmw_port_ss.lib $(wildcard $(PORT_DIR)/fmw_port_ff.lib)
 TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth/fmw_top.v $(PORT_DIR)/fmw_port.lef $(TOP_SDC) $(FLOW_LIB) \
-	flow/fmw_top/setup.tcl flow/fmw_top/floorplan.tcl flow/fmw_top/power.tcl
-TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(FLOW_LIB) flow/fmw_top/setup.tcl flow/fmw_top/place.tcl
+	$(TOP_SETUP) flow/fmw_top/floorplan.tcl flow/fmw_top/power.tcl
+TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(FLOW_LIB) $(TOP_SETUP) flow/fmw_top/place.tcl
+TOP_CTS_INPUTS = $(TOP_DIR)/placed.odb $(TOP_SDC) $(FLOW_LIB) $(TOP_SETUP) $(TOP_PORT_VIEWS) flow/fmw_top/cts.tcl
+TOP_ROUTE_INPUTS = $(TOP_DIR)/cts.odb $(TOP_SDC) $(FLOW_LIB) $(TOP_SETUP) $(TOP_PORT_VIEWS) flow/fmw_top/route.tcl
+TOP_ECO_INPUTS = $(TOP_DIR)/routed.odb $(TOP_SDC) $(FLOW_LIB) $(TOP_SETUP) $(TOP_PORT_VIEWS) flow/fmw_top/eco.tcl
+TOP_GDS_INPUTS = $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(TOP_SETUP) flow/fmw_top/gds.tcl
 
 fmw_top-synth: $(TOP_DIR)/synth/fmw_top.v
 fmw_top-floorplan: $(TOP_DIR)/floorplan.odb
 fmw_top-place: $(TOP_DIR)/placed.odb
+fmw_top-cts: $(TOP_DIR)/cts.odb
+fmw_top-route: $(TOP_DIR)/routed.odb
+fmw_top-eco: $(TOP_DIR)/final.odb
+fmw_top-gds: $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/synth.stamp: $(PORT_DIR)/fmw_port_ss.lib FORCE
 	@$(call stamp,$@,$(TOP_SYNTH_INPUTS))
@@ -142,6 +199,33 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(call layout,flow/fmw_top/place.tcl,$(TOP_DIR)/place.log)
 	cat $(TOP_DIR)/placed_summary.txt
 
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb FORCE
+	@$(call stamp,$@,$(TOP_CTS_INPUTS))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	$(call layout,flow/fmw_top/cts.tcl,$(TOP_DIR)/cts.log)
+	cat $(TOP_DIR)/cts_summary.txt $(TOP_DIR)/cts_clocks.txt
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
+	@$(call stamp,$@,$(TOP_ROUTE_INPUTS))
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
+	$(call layout,flow/fmw_top/route.tcl,$(TOP_DIR)/route.log)
+	cat $(TOP_DIR)/groute_summary.txt $(TOP_DIR)/groute_clocks.txt
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb FORCE
+	@$(call stamp,$@,$(TOP_ECO_INPUTS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.stamp
+	$(call layout,flow/fmw_top/eco.tcl,$(TOP_DIR)/eco.log)
+	cat $(TOP_DIR)/final_summary.txt $(TOP_DIR)/final_clocks.txt
+
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.odb FORCE
+	@$(call stamp,$@,$(TOP_GDS_INPUTS))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
+	$(call layout,flow/fmw_top/gds.tcl,$(TOP_DIR)/gds.log)
+
 fmw_top-check: $(TOP_DIR)/placed.odb
 	$(FLOW_PYTHON) scripts/check_floorplan.py --def $(TOP_DIR)/placed.def --settings flow/fmw_top/setup.tcl \
 		--lef $(PORT_DIR)/fmw_port.lef
@@ -149,6 +233,8 @@ fmw_top-check: $(TOP_DIR)/placed.odb
 TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(PORT_DIR)/fmw_port.lef
 
-fmw_top-picture: $(TOP_DIR)/placed.odb
-	PICTURE_DEF=$(TOP_DIR)/placed.def PICTURE_PNG=$(TOP_DIR)/placed.png PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/lib/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+fmw_top-picture: $(TOP_DIR)/placed.png $(TOP_DIR)/final.png
+
+$(TOP_DIR)/placed.png $(TOP_DIR)/final.png: $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb
+	PICTURE_DEF=$(TOP_DIR)/$*.def PICTURE_PNG=$@ PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/lib/picture.tcl > $(TOP_DIR)/$*_picture.log 2>&1

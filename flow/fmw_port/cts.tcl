@@ -1,10 +1,11 @@
-# fmw_port clock trees, then setup and hold repair against the port budgets
+# fmw_port clock trees, then setup and hold repair in both modes at the slow and fast corners
 source flow/fmw_port/setup.tcl
+source flow/lib/scenes.tcl
 
 read_asap7_lefs
-read_asap7_slow_libs
+read_asap7_corner_libs $repair_corners
 read_db $block_dir/placed.odb
-read_flow_sdc $flow_sdc
+read_flow_modes $flow_sdc $shift_sdc
 set_asap7_rc
 
 # clock trees
@@ -16,7 +17,23 @@ set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival once the tree exists.
 set ::clock_tree_built 1
-read_flow_sdc $flow_sdc
+read_flow_modes $flow_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# tree balance for shift
+# The shift mode's one test clock reaches both trees, and its port budgets count from their
+# common mean. We delay the shorter port_clk tree at its root to the core_clk tree's latency,
+# which spares hold cells between the trees and on the ports in that mode. The functional
+# budgets count from each clock's own mean, so they do not move.
+set slow_corner [lindex $repair_corners 0]
+while {[mean_clock_arrival core_clk $slow_corner] - [mean_clock_arrival port_clk $slow_corner] > $max_skew / 2} {
+  insert_buffer -net [get_nets port_clk] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_clk_delay -net_name port_clk_delay
+  estimate_parasitics -placement
+}
+puts [format "tree latency at %s: core_clk %.1f ps, port_clk %.1f ps" $slow_corner \
+  [mean_clock_arrival core_clk $slow_corner] [mean_clock_arrival port_clk $slow_corner]]
+read_flow_modes $flow_sdc $shift_sdc
 estimate_parasitics -placement
 
 # repair
@@ -24,14 +41,16 @@ repair_design
 repair_timing -setup
 unset_dont_use HB*
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/cts_setup.rpt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/cts_hold.rpt
+report_checks -scenes [lsearch -all -inline [lmap scene [sta::scenes] {$scene name}] *FF] -path_delay min \
+  -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/cts_hold.rpt
 report_clock_skew > $block_dir/cts_skew.rpt
-write_slack_summary $block_dir/cts_summary.txt
+write_scene_summary $block_dir/cts_summary.txt
 
 write_db $block_dir/cts.odb
 write_def $block_dir/cts.def

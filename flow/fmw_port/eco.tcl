@@ -1,37 +1,24 @@
-# fmw_port timing ECO on the clocked database: leftover hold and setup misses, cells fixed in place
+# fmw_port timing ECO on the routed database: repair on extracted wires, then route and extract again
 source flow/fmw_port/setup.tcl
+source flow/lib/scenes.tcl
 
 read_asap7_lefs
-read_asap7_slow_libs
-read_db $block_dir/cts.odb
+read_asap7_corner_libs $repair_corners
+read_db $block_dir/route.odb
 set ::clock_tree_built 1
-read_flow_sdc $flow_sdc
+read_flow_modes $flow_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 set_asap7_rc
-estimate_parasitics -placement
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
-# Only new and resized cells may move, so the clock tree and the scan order stay as they are.
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+extract_parasitics -for_timing
+write_scene_summary $block_dir/eco_before.txt
 
+# The margins cover the gap between our extraction and the sign-off's, which times each
+# corner in a session of its own.
 unset_dont_use HB*
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
-detailed_placement
-
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-estimate_parasitics -placement
-write_slack_summary $block_dir/eco_summary.txt
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
+write_scene_summary $block_dir/eco_summary.txt
 
 write_db $block_dir/eco.odb
 write_def $block_dir/eco.def

@@ -4,6 +4,7 @@ source flow/lib/timing.tcl
 
 set block_dir build/fmw_port
 set flow_sdc constraints/fmw_port.func.sdc
+set shift_sdc constraints/fmw_port.shift.sdc
 set_thread_count $::env(FLOW_THREADS)
 
 # floorplan
@@ -26,6 +27,7 @@ set max_chain_length 2000
 # routing
 set min_routing_layer M2
 set max_routing_layer M6
+set route_adjustment 0.25
 
 # placement
 set place_density 0.72
@@ -33,3 +35,10 @@ set place_density 0.72
 # clock trees and repair
 set max_skew 30
 set hold_margin 5
+set repair_corners {SS FF}
+
+# routed timing and fill
+set routed_setup_margin 10
+set routed_hold_margin 5
+set final_corners {SS TT FF}
+set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -25,8 +25,10 @@ set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 
 # core size
 # Utilization counts the top's cells after the scan swap and its SRAMs over the core outside
-# the partitions and the channels between them.
+# the partitions and the channels between them. Port buffers and the buffer trees of the wide
+# selects come on top of the netlist's cells at placement, by the growth measured there.
 set own_area 0.0
+set sram_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] in $partition_masters} {
@@ -37,14 +39,18 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set own_area [expr {$own_area + $area}]
+  if {[string match fakeregfile_* [$master getName]]} {
+    set sram_area [expr {$sram_area + $area}]
+  }
 }
 set partition_count [llength $partitions]
 set row_width [expr {$partition_count * $partition_width + ($partition_count - 1) * $partition_gap}]
 set core_width [expr {$site_width * ceil(($row_width + 2 * $core_side_margin) / $site_width)}]
 set channel_area [expr {($partition_count - 1) * $partition_gap * $partition_height}]
-set needed [expr {$own_area / $core_utilization + $partition_count * $partition_width * $partition_height + $channel_area}]
+set placed_area [expr {$own_area + $placement_growth * ($own_area - $sram_area)}]
+set needed [expr {$placed_area / $core_utilization + $partition_count * $partition_width * $partition_height + $channel_area}]
 set core_height [expr {$row_height * 2 * ceil($needed / $core_width / $row_height / 2)}]
-puts [format "core: %.1f um2 of own cells and SRAMs, core %.3f x %.3f um" $own_area $core_width $core_height]
+puts [format "core: %.1f um2 of own cells and SRAMs, %.1f um2 once placed, core %.3f x %.3f um" $own_area $placed_area $core_width $core_height]
 
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
@@ -66,6 +72,15 @@ foreach inst $partitions {
   $inst setPlacementStatus FIRM
   set partition_x([$inst getName]) $x
   set x [expr {$x + $partition_width + $partition_gap}]
+}
+
+# channels
+# A row only a channel wide gets no tap cell, so the channels between partitions hold wires alone.
+set partition_top [expr {$y + $partition_height}]
+foreach inst [lrange $partitions 0 end-1] {
+  set left [expr {$partition_x([$inst getName]) + $partition_width}]
+  odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $y] \
+    [ord::microns_to_dbu [expr {$left + $partition_gap}]] [ord::microns_to_dbu $partition_top]
 }
 
 # SRAM row
@@ -125,18 +140,79 @@ source flow/lib/scan_swap.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The rows cross the channels, where the blockage leaves their end caps alone without cells.
+set removed 0
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "channels: $removed end caps removed"
+
 # pins
-# Host pins on the north edge, APB and test pins on the west edge, and each rail's pins and
-# clock on the south edge under its own partition.
-set_io_pin_constraint -region top:* -pin_names [concat {*}[lmap pattern $north_pins {lmap port [get_ports $pattern] {get_full_name $port}}]]
+# Host pins in the middle of the north edge above the intake, APB and test pins on the west
+# edge, and each rail's pins and clock on the south edge under its own partition.
+set north_left [expr {$die_width / 2 - $north_pin_span / 2}]
+set_io_pin_constraint -region top:$north_left-[expr {$north_left + $north_pin_span}] \
+  -pin_names [concat {*}[lmap pattern $north_pins {lmap port [get_ports $pattern] {get_full_name $port}}]]
 set_io_pin_constraint -region left:* -pin_names [concat {*}[lmap pattern $west_pins {lmap port [get_ports $pattern] {get_full_name $port}}]]
+# Each rail's transmit pins lie under the partition's transmit pins in the west half of its south
+# edge, and the receive pins, clock and reset under the east half.
 foreach inst $partitions {
   regexp {(\d+)$} [$inst getName] -> rail
   set left $partition_x([$inst getName])
-  set pins [lmap port [get_ports "rail${rail}_* port_clk$rail port_rst_n$rail"] {get_full_name $port}]
-  set_io_pin_constraint -region bottom:$left-[expr {$left + $partition_width}] -pin_names $pins
+  set middle [expr {$left + $partition_width / 2}]
+  set pins [lmap port [get_ports "rail${rail}_tx_*"] {get_full_name $port}]
+  set_io_pin_constraint -region bottom:$left-$middle -pin_names $pins
+  set pins [lmap port [get_ports "rail${rail}_rx_* port_clk$rail port_rst_n$rail"] {get_full_name $port}]
+  set_io_pin_constraint -region bottom:$middle-[expr {$left + $partition_width}] -pin_names $pins
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# register strip
+# Each rail's link registers, and the top's registers that take the partition's outputs, are
+# held in a region right above that partition's link pins.
+foreach inst $partitions {
+  regexp {(\d+)$} [$inst getName] -> rail
+  set left [expr {$partition_x([$inst getName]) + $link_strip_left}]
+  set bottom [expr {$partition_top + $macro_halo}]
+  set region [odb::dbRegion_create $block link_rail$rail]
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu [expr {$partition_x([$inst getName]) + $partition_width}]] \
+    [ord::microns_to_dbu [expr {$bottom + $link_strip_height}]]
+  set group [odb::dbGroup_create $region link_rail$rail]
+
+  set members {}
+  foreach flop [$block getInsts] {
+    set name [string map {\\ {}} [$flop getName]]
+    if {[string first "g_link\[$rail\].u_link_tx.link_put_" $name] == 0 && [string match SDFH* [[$flop getMaster] getName]]} {
+      lappend members $flop
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        lappend members [$load getInst]
+      }
+    }
+  }
+  set members [lsort -unique $members]
+  foreach flop $members {
+    $group addInst $flop
+  }
+  puts "register strip: rail $rail, [llength $members] registers"
+}
 
 source flow/fmw_top/power.tcl
 check_power_grid -net VDD -floorplanning

@@ -12,7 +12,9 @@ global_placement -density $place_density
 source flow/lib/scan_stitch.tcl
 
 # timing-driven placement
-global_placement -skip_initial_place -timing_driven -density $place_density
+# The placer's own repair is off, so that buffers chasing paths the RTL still misses do not
+# swell the band before the utilization is judged.
+global_placement -skip_initial_place -timing_driven -keep_resize_below_overflow 0 -density $place_density
 estimate_parasitics -placement
 
 # repair

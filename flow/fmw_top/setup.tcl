@@ -1,11 +1,40 @@
 # fmw_top: views, design and stage settings
 source flow/lib/asap7.tcl
 source flow/lib/timing.tcl
+source flow/fmw_top/clocks.tcl
 
 set block_dir build/fmw_top
 set partition_dir build/fmw_port
 set flow_sdc constraints/fmw_top.func.sdc
 set_thread_count $::env(FLOW_THREADS)
+
+# Slow and fast corners for the clock trees and repair. The SRAMs have a typical view only,
+# and the partition's fast view stands in for its slow one until it is written.
+proc read_top_corners {} {
+  global platform_dir partition_dir
+  read_asap7_lefs
+  read_lef $platform_dir/lef/fakeregfile_64x64.lef
+  read_lef $platform_dir/lef/fakeregfile_128x64.lef
+  read_lef $partition_dir/fmw_port.lef
+  define_corners slow fast
+  foreach {corner library_corner view} {slow SS ss fast FF ff} {
+    foreach vt {RVT LVT SLVT} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_*.lib.gz]
+      }
+    }
+    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+    set partition_view $partition_dir/fmw_port_$view.lib
+    if {![file exists $partition_view]} {
+      puts "views: $partition_view is not written yet, the slow view stands in"
+      set partition_view $partition_dir/fmw_port_ss.lib
+    }
+    read_liberty -corner $corner $partition_view
+  }
+  set_dont_use {ICG* DFFHQx4* DFFLQ* DFFHQNx* SDFL* DHL* DLL* HB*}
+}
 
 proc read_top_views {} {
   global platform_dir partition_dir
@@ -20,7 +49,10 @@ proc read_top_views {} {
 }
 
 # floorplan
-set core_utilization 0.56
+# The specification's 56% leaves the band too few horizontal tracks: global routing overflowed
+# over a third of the die, up to 2.4 times the tracks in the band.
+set core_utilization 0.44
+set placement_growth 0.22
 set row_height 0.27
 set site_width 0.054
 set die_margin 1.08
@@ -32,9 +64,12 @@ set partition_lift 5.4
 set macro_halo 2.0
 set macro_channel 10.0
 set center_gap 40.0
+set link_strip_left 20.0
+set link_strip_height 8.0
 
 # pins by edge
 set north_pins {host_* core_clk core_rst_n}
+set north_pin_span 120.0
 set west_pins {apb_* pclk presetn scan_en test_mode scan_in* scan_out*}
 set south_pins {rail* port_clk* port_rst_n*}
 
@@ -47,7 +82,28 @@ set scan_chains {{core_clk {0 1 2 3 4 5 6 7 8 9}} {pclk {10}}}
 set max_chain_length 2000
 
 # placement
-set place_density 0.65
+set place_density 0.55
 # The partitions' reset pins carry a set_max_delay bound but no check in the partitions' views,
 # so the timer lists them as unconstrained.
 set unconstrained_allowed {u_port*/core_rst_n u_port*/port_rst_n}
+
+# clock trees and repair
+# The partitions' pins must see core_clk some 250 ps before the top's registers, within the
+# 350 ps insertion budget, so the tree takes the fastest buffers.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set max_skew 40
+set sram_clock_lead 50.0
+set sram_tap_buffer BUFx4_ASAP7_75t_SL
+set sram_tap_reach 120.0
+set sram_tap_trials 12
+set sram_tap_tolerance 8.0
+set setup_margin 0
+set hold_margin 5
+
+# routing and ECO
+set route_adjustment_low 0.3
+set route_adjustment_high 0.15
+set route_iterations 64
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set eco_rounds 3

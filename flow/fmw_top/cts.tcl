@@ -1,0 +1,174 @@
+# fmw_top clock trees, the SRAMs' early clock, then setup and hold repair at both corners
+source flow/fmw_top/setup.tcl
+
+read_top_corners
+read_db $block_dir/placed.odb
+read_flow_sdc $flow_sdc
+set_asap7_rc
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on the partitions' early branch, so their clock pins
+# stay open until the register tree exists.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# clock trees
+# The partitions' core_clk pins are balanced by the insertion delay in their timing views.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $max_skew
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean clock arrival once the tree exists.
+set ::clock_tree_built 1
+read_flow_sdc $flow_sdc
+# The rail inputs' hold is left to the sign-off list. Their budget counts from the port_clk edge
+# at the pin, since the top has no port_clk register, while the partition's registers clock some
+# 150 ps later, which no hold buffer in the port strip under the partition can make up.
+set_false_path -hold -from [get_ports {rail*_rx_valid rail*_rx_flit[*]}]
+estimate_parasitics -placement
+
+# setup repair
+# Its last steps may move register clocks within the skew bound, so the SRAM taps come after it.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM clock taps
+# Each mirrored pair gets a buffer at its shared channel, hung on the tree net whose arrival
+# puts the macros' clock pins the planned time ahead of the top's registers.
+set register_mean [lindex [register_arrivals core_clk] 2]
+set sram_target [expr {$register_mean - $sram_clock_lead}]
+set tap_nets [clock_tree_nets core_clk]
+puts [format "clock: core_clk registers at %.1f ps, SRAM clock pins aimed at %.1f ps" $register_mean $sram_target]
+
+# Pins closer than a channel apart belong to one mirrored pair.
+set pairs {}
+set group {}
+set last_x ""
+foreach entry [lsort -integer -index 1 [lmap iterm $sram_clock_pins {list $iterm [lindex [$iterm getAvgXY] 1]}]] {
+  lassign $entry iterm x
+  if {$last_x ne "" && $x - $last_x > [ord::microns_to_dbu [expr {1.5 * $macro_channel}]]} {
+    lappend pairs $group
+    set group {}
+  }
+  lappend group $iterm
+  set last_x $x
+}
+lappend pairs $group
+set tap_index 0
+set taps {}
+foreach pins $pairs {
+  set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set net [odb::dbNet_create $block sram_clock_tap$tap_index]
+  $net setSigType CLOCK
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] sram_clock_buffer$tap_index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  set input [$buffer findITerm A]
+
+  # The buffer's own delay, measured on the nearest tree net, sets the arrival wanted at the tap.
+  set nearby [lsort -integer -index 1 [lmap tap $tap_nets {list $tap [net_distance $tap $x $y]}]]
+  $input connect [lindex $nearby 0 0]
+  estimate_parasitics -placement
+  set buffer_delay [expr {[pin_arrival [lindex $pins 0]] - [pin_arrival $input]}]
+  $input disconnect
+  set ranked {}
+  foreach entry $nearby {
+    lassign $entry tap distance
+    if {$distance > [ord::microns_to_dbu $sram_tap_reach]} {
+      break
+    }
+    lappend ranked [list $tap [expr {abs([net_arrival $tap] + $buffer_delay - $sram_target)}]]
+  }
+
+  # The wire to the tap counts too, so the best few are timed in place.
+  set best [lindex $nearby 0 0]
+  set best_error 1e9
+  foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$sram_tap_trials - 1}]] {
+    set tap [lindex $entry 0]
+    $input connect $tap
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival [lindex $pins 0]] - $sram_target)}]
+    $input disconnect
+    if {$error < $best_error} {
+      set best $tap
+      set best_error $error
+    }
+  }
+  $input connect $best
+  estimate_parasitics -placement
+
+  puts [format "clock: SRAM tap %d on %s, %d pins at %.1f ps" $tap_index [$best getName] [llength $pins] [pin_arrival [lindex $pins 0]]]
+  lappend taps [list $buffer $pins]
+  incr tap_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Later taps load the tree nets of earlier ones, so each tap is trimmed once all are placed. A
+# late tap moves one level up the tree, and an early one gets a second buffer in series.
+foreach tap $taps {
+  lassign $tap buffer pins
+  set input [$buffer findITerm A]
+  set lead [expr {$register_mean - [pin_arrival [lindex $pins 0]]}]
+  if {$lead < $sram_clock_lead - $sram_tap_tolerance} {
+    set driver [[$input getNet] getFirstOutput]
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent in $tap_nets} {
+      $input disconnect
+      $input connect $parent
+    }
+  } elseif {$lead > $sram_clock_lead + $sram_tap_tolerance} {
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins [$buffer getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name [string map {buffer delay} [$buffer getName]] -net_name [string map {buffer delay} [$buffer getName]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The taps are final: repair must neither size nor buffer them.
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+set leads [lmap iterm $sram_clock_pins {expr {$register_mean - [pin_arrival $iterm]}}]
+puts [format "clock: SRAM clock pins %.1f to %.1f ps ahead of the registers" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
+# The SRAM paths are timed from here on, and the tree stays as it is.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+# hold repair
+unset_dont_use HB*
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db $block_dir/cts.odb
+write_def $block_dir/cts.def
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/cts_hold.rpt
+write_clock_summary $block_dir/cts_clocks.txt
+write_slack_summary $block_dir/cts_summary.txt

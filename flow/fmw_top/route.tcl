@@ -1,0 +1,54 @@
+# fmw_top routing: global route, repair on its wires, detailed route on M1 to M7 and fill
+source flow/fmw_top/setup.tcl
+
+read_top_corners
+read_db $block_dir/cts.odb
+set ::clock_tree_built 1
+read_flow_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+set_asap7_rc
+# The rail inputs' hold is left to the sign-off list. Their budget counts from the port_clk edge
+# at the pin, since the top has no port_clk register, while the partition's registers clock some
+# 150 ps later, which no hold buffer in the port strip under the partition can make up.
+set_false_path -hold -from [get_ports {rail*_rx_valid rail*_rx_flit[*]}]
+
+# global route
+set_global_routing_layer_adjustment M2-M3 $route_adjustment_low
+set_global_routing_layer_adjustment M4-$max_routing_layer $route_adjustment_high
+global_route -congestion_report_file $block_dir/route_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
+# repair on global routes
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+unset_dont_use HB*
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $block_dir/route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/groute_setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/groute_hold.rpt
+write_clock_summary $block_dir/groute_clocks.txt
+write_slack_summary $block_dir/groute_summary.txt
+write_db $block_dir/groute.odb
+
+# Detailed routing starts only on a global route without overflow.
+if {![check_routability -report_file $block_dir/groute_overflow.rpt]} {
+  error "global route overflows, listed in $block_dir/groute_overflow.rpt"
+}
+
+# detailed route
+check_antennas
+detailed_route -output_drc $block_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas
+
+# fill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_db $block_dir/routed.odb
+write_def $block_dir/routed.def
