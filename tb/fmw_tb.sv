@@ -15,9 +15,9 @@ module fmw_tb;
   logic core_clk = 0;
   logic [3:0] port_clk = 0;
   logic pclk = 0;
-  logic core_rst_n = 0;
-  logic [3:0] port_rst_n = 0;
-  logic presetn = 0;
+  logic core_rst_n = 1;
+  logic [3:0] port_rst_n = 4'hF;
+  logic presetn = 1;
   realtime core_period;
   realtime core_high;
 
@@ -71,6 +71,15 @@ module fmw_tb;
   bit [41:0] window_lines[NUM_WINDOWS];
   bit [47:0] recent[NUM_WINDOWS][16];
   int recent_next[NUM_WINDOWS];
+
+  // Resets fall just after time 0, before the first clock edge, so that the reset synchronizers
+  // see a falling edge whatever state they start in.
+  initial begin
+    #0.05;
+    core_rst_n = 0;
+    port_rst_n = 4'h0;
+    presetn = 0;
+  end
 
   // clock generation
   initial begin
