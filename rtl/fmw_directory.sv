@@ -1,9 +1,9 @@
 // Combining directory, stages I2 to I4.
-// Every store or fence-walk operation reads the four tag macros of its set in I2 and compares
-// them in I3, where the tag writes of the two operations ahead are forwarded over the macro
-// outputs. I3 also chooses the way (the hit, the lowest free way or the set's oldest line), keeps
-// the valid bits and FIFO age ranks of the 256 lines in flops, and scales the line hash onto the
-// window's nodes. I4 writes the tag entry of a new line and hands the decision to the line store.
+// Every store or fence-walk operation reads the four tag macros and the valid bits and FIFO age
+// ranks of its set in I2, and compares the tags in I3, where the updates of the operations ahead
+// are forwarded. I3 also chooses the way (the hit, the lowest free way or the set's oldest line)
+// and scales the line hash onto the window's nodes. I4 writes the tag entry of a new line and
+// hands the decision to the line store.
 module fmw_directory
   import fmw_pkg::*;
 (
@@ -14,7 +14,7 @@ module fmw_directory
   input  logic                      store_valid,
   input  logic [LINE_ADDR_BITS-1:0] store_line,
   input  logic [WINDOW_BITS-1:0]    store_window,
-  input  logic [31:0]               store_seed,
+  input  logic [31:0]               store_seed_mix,
   input  logic [NODE_BITS-1:0]      store_node_base,
   input  logic [NODE_BITS-1:0]      store_node_count,
 
@@ -44,12 +44,15 @@ module fmw_directory
   localparam int ENTRY_BITS = TAGE_RAIL_LSB + 2;
 
   // I2
+  logic [5:0]                set_in;
   logic                      i2_walk;
   logic                      i2_last;
+  logic                      i2_far;
   logic [1:0]                i2_way;
   logic [LINE_ADDR_BITS-1:0] i2_line;
   logic [WINDOW_BITS-1:0]    i2_window;
-  logic [31:0]               i2_seed;
+  logic [31:0]               i2_line_mix;
+  logic [31:0]               i2_seed_mix;
   logic [NODE_BITS-1:0]      i2_node_base;
   logic [NODE_BITS-1:0]      i2_node_count;
 
@@ -60,21 +63,34 @@ module fmw_directory
   logic [5:0]                i3_set;
   logic [TAG_BITS-1:0]       i3_tag;
   logic [WINDOW_BITS-1:0]    i3_window;
-  logic [31:0]               i3_hash;
+  logic [39:0]               i3_product_low;
+  logic [39:0]               i3_product_high;
   logic [NODE_BITS-1:0]      i3_node_base;
-  logic [NODE_BITS-1:0]      i3_node_count;
   logic                      i3_near;
-  logic                      i3_far;
+  logic                      i3_same_set;
+  logic [WAYS-1:0]           i3_read_valid;
+  logic [WAYS-1:0][1:0]      i3_read_age;
+  logic [WAYS-1:0]           i3_far_way;
+  logic                      i3_near_tag;
+  logic                      i3_near_window;
+  logic                      i3_far_tag;
+  logic                      i3_far_window;
 
   // I4 and I5
-  logic                      i4_hit;
+  logic                      i4_line_update;
+  logic [SETS-1:0]           i4_set_select;
+  logic [WAYS-1:0]           i4_line_valid;
+  logic [WAYS-1:0][1:0]      i4_line_age;
+  logic [WAYS-1:0]           i4_hit_way;
+  logic [WAYS-1:0]           i4_new_way;
   logic [ENTRY_BITS-1:0]     i4_entry;
-  logic [1:0]                i5_way;
   logic [ENTRY_BITS-1:0]     i5_entry;
 
   // line state
   logic [SETS-1:0][WAYS-1:0]       line_valid;
   logic [SETS-1:0][WAYS-1:0][1:0]  line_age;
+  logic                            same_set;
+  logic                            line_update;
 
   // tag macros
   logic [WAYS-1:0][63:0]     tag_rdata;
@@ -85,15 +101,19 @@ module fmw_directory
   logic [WAYS-1:0][ENTRY_BITS-1:0] entry;
   logic [WAYS-1:0]           set_valid;
   logic [WAYS-1:0][1:0]      set_age;
+  logic [WAYS-1:0]           tag_equal;
+  logic [WAYS-1:0]           window_equal;
   logic [WAYS-1:0]           tag_hit;
   logic [WAYS-1:0]           free;
   logic [WAYS-1:0]           first_free;
   logic [WAYS-1:0]           oldest;
   logic [WAYS-1:0]           walk_onehot;
   logic [WAYS-1:0]           window_hit;
+  logic [WAYS-1:0]           miss_choice;
+  logic [WAYS-1:0]           update_choice;
   logic [WAYS-1:0]           chosen;
   logic [1:0]                chosen_way;
-  logic [1:0]                chosen_age;
+  logic [1:0]                update_age;
   logic                      hit;
   logic                      walk_evict;
   logic                      new_line;
@@ -107,76 +127,115 @@ module fmw_directory
   logic [47:0]               product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [ENTRY_BITS-1:0]     new_entry;
+  logic [31:0]               hash;
 
-  // I2 registers
+  // I2 registers, with the set match against the operation two ahead
+  assign set_in = walk_valid ? walk_set : store_line[5:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       i2_valid <= 1'b0;
       i2_walk <= 1'b0;
       i2_last <= 1'b0;
+      i2_far <= 1'b0;
     end else begin
       i2_valid <= store_valid || walk_valid;
       i2_walk <= walk_valid;
       i2_last <= walk_valid && walk_last;
+      i2_far <= walk_valid ? i3_set == walk_set : i3_set == store_line[5:0];
     end
   end
 
+  // The hash is linear over XOR, so the line's part is mixed here and the seed's part in the
+  // window match, and they are only combined in I2.
   always_ff @(posedge clk) begin
     i2_way <= walk_way;
     i2_line[LINE_ADDR_BITS-1:6] <= store_line[LINE_ADDR_BITS-1:6];
-    i2_line[5:0] <= walk_valid ? walk_set : store_line[5:0];
+    i2_line[5:0] <= set_in;
     i2_window <= walk_valid ? walk_window : store_window;
-    i2_seed <= store_seed;
+    i2_line_mix <= line_hash(store_line, '0);
+    i2_seed_mix <= store_seed_mix;
     i2_node_base <= store_node_base;
     i2_node_count <= store_node_count;
   end
 
   // I3 registers, with the set matches for forwarding found one stage early
+  // The multiply-high starts here as two partial products, which I3 adds.
+  assign hash = i2_line_mix ^ i2_seed_mix;
+
+  assign same_set = i3_set == i2_line[5:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       i3_valid <= 1'b0;
       i3_walk <= 1'b0;
       i3_last <= 1'b0;
       i3_near <= 1'b0;
-      i3_far <= 1'b0;
+      i3_far_way <= '0;
     end else begin
       i3_valid <= i2_valid;
       i3_walk <= i2_walk;
       i3_last <= i2_last;
-      i3_near <= i3_valid && !i3_walk && i3_set == i2_line[5:0];
-      i3_far <= i4_new_line && i4_set == i2_line[5:0];
+      i3_near <= i3_valid && !i3_walk && same_set;
+      i3_far_way <= i4_new_way & {WAYS{i2_far}};
+    end
+  end
+
+  // The set's line state is read here. The update of the operation in I4 is written at this
+  // same edge, so for the same set we take it instead.
+  always_ff @(posedge clk) begin
+    if (i4_line_update && i2_far) begin
+      i3_read_valid <= i4_line_valid;
+      i3_read_age <= i4_line_age;
+    end else begin
+      i3_read_valid <= line_valid[i2_line[5:0]];
+      i3_read_age <= line_age[i2_line[5:0]];
     end
   end
 
   always_ff @(posedge clk) begin
     i3_way <= i2_way;
     i3_set <= i2_line[5:0];
+    i3_same_set <= same_set;
+    i3_near_tag <= i3_tag == i2_line[LINE_ADDR_BITS-1:6];
+    i3_near_window <= i3_window == i2_window;
+    i3_far_tag <= i4_entry[TAGE_TAG_LSB +: TAG_BITS] == i2_line[LINE_ADDR_BITS-1:6];
+    i3_far_window <= i4_entry[TAGE_WINDOW_LSB +: WINDOW_BITS] == i2_window;
     i3_tag <= i2_line[LINE_ADDR_BITS-1:6];
     i3_window <= i2_window;
-    i3_hash <= line_hash(i2_line, i2_seed);
+    i3_product_low <= hash * i2_node_count[7:0];
+    i3_product_high <= hash * i2_node_count[15:8];
     i3_node_base <= i2_node_base;
-    i3_node_count <= i2_node_count;
   end
 
   // tag entries, newest update first
+  // The forwarded tags and windows were compared in I2, so only the macro outputs are compared here.
   always_comb
     for (int w = 0; w < WAYS; w++) begin
-      if (i3_near && i4_new_line && i4_way == 2'(w))
+      if (i3_near && i4_new_way[w]) begin
         entry[w] = i4_entry;
-      else if (i3_far && i5_way == 2'(w))
+        tag_equal[w] = i3_near_tag;
+        window_equal[w] = i3_near_window;
+      end else if (i3_far_way[w]) begin
         entry[w] = i5_entry;
-      else
+        tag_equal[w] = i3_far_tag;
+        window_equal[w] = i3_far_window;
+      end else begin
         entry[w] = tag_rdata[w][ENTRY_BITS-1:0];
+        tag_equal[w] = tag_rdata[w][TAGE_TAG_LSB +: TAG_BITS] == i3_tag;
+        window_equal[w] = tag_rdata[w][TAGE_WINDOW_LSB +: WINDOW_BITS] == i3_window;
+      end
     end
 
-  assign set_valid = line_valid[i3_set];
-  assign set_age = line_age[i3_set];
+  // line state, with the update of the operation one ahead
+  assign set_valid = i4_line_update && i3_same_set ? i4_line_valid : i3_read_valid;
+  assign set_age = i4_line_update && i3_same_set ? i4_line_age : i3_read_age;
 
   // way choice
   always_comb
     for (int w = 0; w < WAYS; w++) begin
-      tag_hit[w] = set_valid[w] && entry[w][TAGE_TAG_LSB +: TAG_BITS] == i3_tag;
-      window_hit[w] = set_valid[w] && entry[w][TAGE_WINDOW_LSB +: WINDOW_BITS] == i3_window;
+      tag_hit[w] = set_valid[w] && tag_equal[w];
+      window_hit[w] = set_valid[w] && window_equal[w];
       oldest[w] = set_valid[w] && set_age[w] == 2'd3;
     end
 
@@ -186,25 +245,21 @@ module fmw_directory
   assign hit = tag_hit != '0;
   assign walk_evict = (walk_onehot & window_hit) != '0;
 
-  always_comb begin
-    if (i3_walk)
-      chosen = walk_onehot;
-    else if (hit)
-      chosen = tag_hit;
-    else if (free != '0)
-      chosen = first_free;
-    else
-      chosen = oldest;
-  end
+  // Only a store that misses or a walk changes the line state or evicts, so the update, the
+  // victim and the merge take a choice that is ready before the tags are compared. The tag
+  // compare only decides the way of a hit.
+  assign miss_choice = free != '0 ? first_free : oldest;
+  assign update_choice = i3_walk ? walk_onehot : miss_choice;
+  assign chosen = !i3_walk && hit ? tag_hit : update_choice;
 
   always_comb begin
     chosen_way = '0;
-    chosen_age = '0;
+    update_age = '0;
     victim = '0;
     for (int w = 0; w < WAYS; w++) begin
       chosen_way |= chosen[w] ? 2'(w) : '0;
-      chosen_age |= chosen[w] ? set_age[w] : '0;
-      victim |= chosen[w] ? entry[w] : '0;
+      update_age |= update_choice[w] ? set_age[w] : '0;
+      victim |= update_choice[w] ? entry[w] : '0;
     end
   end
 
@@ -212,41 +267,62 @@ module fmw_directory
   assign evict = i3_valid && (i3_walk ? walk_evict : !hit && free == '0);
 
   // A store hit in I4 to the line that this operation evicts.
-  assign merge = evict && i3_near && i4_hit && i4_way == chosen_way;
+  assign merge = evict && i3_near && (i4_hit_way & update_choice) != '0;
 
   // Age ranks run 0 (newest) to k-1 over the k valid ways of a set. A new line takes rank 0
   // and pushes the others back; a line taken out by the walk closes its gap.
   always_comb
     for (int w = 0; w < WAYS; w++) begin
       if (i3_walk) begin
-        next_valid[w] = set_valid[w] && !chosen[w];
-        if (chosen[w])
+        next_valid[w] = set_valid[w] && !update_choice[w];
+        if (update_choice[w])
           next_age[w] = '0;
-        else if (set_valid[w] && set_age[w] > chosen_age)
+        else if (set_valid[w] && set_age[w] > update_age)
           next_age[w] = set_age[w] - 1'b1;
         else
           next_age[w] = set_age[w];
       end else begin
-        next_valid[w] = set_valid[w] || chosen[w];
-        if (chosen[w] || !set_valid[w])
+        next_valid[w] = set_valid[w] || update_choice[w];
+        if (update_choice[w] || !set_valid[w])
           next_age[w] = '0;
         else
           next_age[w] = set_age[w] + 1'b1;
       end
     end
 
+  assign line_update = new_line || (i3_walk && evict);
+
+  // write-back in I4
+  // The update is written one cycle after it is decided, so the decision only reaches the
+  // registers beside it and the 256 lines get a whole cycle. The two operations behind read it
+  // from those registers.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_valid <= '0;
-      line_age <= '0;
-    end else if (new_line || (i3_walk && evict)) begin
-      line_valid[i3_set] <= next_valid;
-      line_age[i3_set] <= next_age;
+    if (!rst_n)
+      i4_line_update <= 1'b0;
+    else
+      i4_line_update <= line_update;
+  end
+
+  always_ff @(posedge clk) begin
+    i4_set_select <= SETS'(1) << i3_set;
+    i4_line_valid <= next_valid;
+    i4_line_age <= next_age;
+  end
+
+  for (genvar set = 0; set < SETS; set++) begin : g_set
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        line_valid[set] <= '0;
+        line_age[set] <= '0;
+      end else if (i4_line_update && i4_set_select[set]) begin
+        line_valid[set] <= i4_line_valid;
+        line_age[set] <= i4_line_age;
+      end
     end
   end
 
   // destination of a new line by multiply-high; the node base rides in the product's top half
-  assign product = i3_hash * i3_node_count + {i3_node_base, 32'd0};
+  assign product = 48'(i3_product_low) + {i3_product_high, 8'd0} + {i3_node_base, 32'd0};
 
   always_comb begin
     new_entry = '0;
@@ -261,7 +337,8 @@ module fmw_directory
     if (!rst_n) begin
       i4_valid <= 1'b0;
       i4_store <= 1'b0;
-      i4_hit <= 1'b0;
+      i4_hit_way <= '0;
+      i4_new_way <= '0;
       i4_new_line <= 1'b0;
       i4_evict <= 1'b0;
       i4_merge <= 1'b0;
@@ -269,7 +346,8 @@ module fmw_directory
     end else begin
       i4_valid <= i3_valid;
       i4_store <= i3_valid && !i3_walk;
-      i4_hit <= i3_valid && !i3_walk && hit;
+      i4_hit_way <= tag_hit & {WAYS{i3_valid && !i3_walk}};
+      i4_new_way <= update_choice & {WAYS{new_line}};
       i4_new_line <= new_line;
       i4_evict <= evict;
       i4_merge <= merge;
@@ -285,15 +363,11 @@ module fmw_directory
   end
 
   // I5 copy for forwarding
-  always_ff @(posedge clk) begin
-    i5_way <= i4_way;
+  always_ff @(posedge clk)
     i5_entry <= i4_entry;
-  end
 
   // tag write in I4
-  always_comb
-    for (int w = 0; w < WAYS; w++)
-      tag_wen[w] = i4_new_line && i4_way == 2'(w);
+  assign tag_wen = i4_new_way;
 
   assign tag_wdata = 64'(i4_entry);
 

@@ -25,6 +25,8 @@ module fmw_link_tx
   localparam int CREDIT_BITS = $clog2(LINK_CREDITS + 1);
 
   logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_kept;
+  logic [CREDIT_BITS-1:0] credits_used;
   logic                   credit_returned;
   logic                   send;
 
@@ -42,6 +44,10 @@ module fmw_link_tx
   assign send = head_valid & (credits != '0) & ~port_reset;
   assign put_done = send & (beat == 2'd2);
 
+  // head_valid crosses from the pool, so send only picks the credit count.
+  assign credits_kept = credit_returned ? credits + 1'b1 : credits;
+  assign credits_used = credit_returned ? credits : credits - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(LINK_CREDITS);
@@ -54,7 +60,7 @@ module fmw_link_tx
         credits <= CREDIT_BITS'(LINK_CREDITS);
         beat <= 2'd0;
       end else begin
-        credits <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_returned);
+        credits <= send ? credits_used : credits_kept;
         if (put_done)
           beat <= 2'd0;
         else if (send)

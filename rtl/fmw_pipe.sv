@@ -57,7 +57,7 @@ module fmw_pipe
   logic                      i1_match;
   logic [LINE_ADDR_BITS-1:0] i1_line;
   logic [WINDOW_BITS-1:0]    i1_window;
-  logic [31:0]               i1_seed;
+  logic [31:0]               i1_seed_mix;
   logic [NODE_BITS-1:0]      i1_node_base;
   logic [NODE_BITS-1:0]      i1_node_count;
 
@@ -131,7 +131,7 @@ module fmw_pipe
     .i1_match       (i1_match),
     .i1_line        (i1_line),
     .i1_window      (i1_window),
-    .i1_seed        (i1_seed),
+    .i1_seed_mix    (i1_seed_mix),
     .i1_node_base   (i1_node_base),
     .i1_node_count  (i1_node_count),
     .no_window      (no_window)
@@ -160,7 +160,7 @@ module fmw_pipe
     .store_valid      (i1_match),
     .store_line       (i1_line),
     .store_window     (i1_window),
-    .store_seed       (i1_seed),
+    .store_seed_mix   (i1_seed_mix),
     .store_node_base  (i1_node_base),
     .store_node_count (i1_node_count),
     .walk_valid       (walk_valid),

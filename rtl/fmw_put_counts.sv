@@ -42,49 +42,62 @@ module fmw_put_counts
   logic [NUM_WINDOWS-1:0][RAILS-1:0][POOL_INDEX_BITS-1:0] pool_count;
   logic [NUM_WINDOWS-1:0][RAILS-1:0][SENT_BITS-1:0]       sent_count;
   logic [RAILS-1:0]                                       ack_arrived;
-  logic [RAILS-1:0][WINDOW_BITS-1:0]                      ack_arrived_window;
+  logic [NUM_WINDOWS-1:0][RAILS-1:0]                      ack_arrived_window;
   logic [NUM_WINDOWS-1:0][RAILS-1:0]                      ack_taken;
   logic [NUM_WINDOWS-1:0][RAILS-1:0]                      lost;
+  logic [NUM_WINDOWS-1:0]                                 status_select;
 
-  // acknowledgments from the partitions, registered at the link
+  // acknowledgments from the partitions, registered at the link with their window decoded
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       ack_arrived <= '0;
-    else
+      ack_arrived_window <= '0;
+    end else begin
       ack_arrived <= ack_valid;
+      for (int w = 0; w < NUM_WINDOWS; w++)
+        for (int r = 0; r < RAILS; r++)
+          ack_arrived_window[w][r] <= ack_valid[r] && ack_window[r] == WINDOW_BITS'(w);
+    end
   end
-
-  always_ff @(posedge clk)
-    ack_arrived_window <= ack_window;
 
   for (genvar w = 0; w < NUM_WINDOWS; w++) begin : g_window
     for (genvar r = 0; r < RAILS; r++) begin : g_rail
-      logic enter;
-      logic leave;
-      logic clear;
+      logic                       enter;
+      logic                       leave;
+      logic                       clear;
+      logic [POOL_INDEX_BITS-1:0] pool_up;
+      logic [POOL_INDEX_BITS-1:0] pool_down;
+      logic [SENT_BITS-1:0]       sent_up;
+      logic [SENT_BITS-1:0]       sent_down;
 
       assign enter = enter_valid && enter_window == WINDOW_BITS'(w) && enter_rail == 2'(r);
       assign leave = leave_valid[r] && leave_window[r] == WINDOW_BITS'(w);
-      assign ack_taken[w][r] = ack_arrived[r] && ack_arrived_window[r] == WINDOW_BITS'(w) && sent_count[w][r] != '0;
+      assign ack_taken[w][r] = ack_arrived_window[w][r] && sent_count[w][r] != '0;
       assign clear = port_reset[r] || (clear_valid && clear_window == WINDOW_BITS'(w));
       assign lost[w][r] = port_reset[r] && sent_count[w][r] != '0;
+      assign pool_up = pool_count[w][r] + 1'b1;
+      assign pool_down = pool_count[w][r] - 1'b1;
+      assign sent_up = sent_count[w][r] + 1'b1;
+      assign sent_down = sent_count[w][r] - 1'b1;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           pool_count[w][r] <= '0;
           sent_count[w][r] <= '0;
         end else begin
-          if (enter && !leave)
-            pool_count[w][r] <= pool_count[w][r] + 1'b1;
-          else if (leave && !enter)
-            pool_count[w][r] <= pool_count[w][r] - 1'b1;
+          // The leave of a put arrives late from the link, so it only picks between two values
+          // that are ready without it.
+          if (leave)
+            pool_count[w][r] <= enter ? pool_count[w][r] : pool_down;
+          else
+            pool_count[w][r] <= enter ? pool_up : pool_count[w][r];
 
           if (clear)
             sent_count[w][r] <= '0;
-          else if (leave && !ack_taken[w][r])
-            sent_count[w][r] <= sent_count[w][r] + 1'b1;
-          else if (ack_taken[w][r] && !leave)
-            sent_count[w][r] <= sent_count[w][r] - 1'b1;
+          else if (leave)
+            sent_count[w][r] <= ack_taken[w][r] ? sent_count[w][r] : sent_up;
+          else
+            sent_count[w][r] <= ack_taken[w][r] ? sent_down : sent_count[w][r];
         end
       end
     end
@@ -105,6 +118,12 @@ module fmw_put_counts
   end
 
   // status sum
+  // The window comes from the APB slave's held address, which settles two core cycles before
+  // the sum is read, so it is decoded into a register first.
+  always_ff @(posedge clk)
+    for (int w = 0; w < NUM_WINDOWS; w++)
+      status_select[w] <= status_window == WINDOW_BITS'(w);
+
   always_ff @(posedge clk) begin
     logic [RAILS-1:0][POOL_INDEX_BITS-1:0] pool_selected;
     logic [RAILS-1:0][SENT_BITS-1:0]       sent_selected;
@@ -113,9 +132,9 @@ module fmw_put_counts
     pool_selected = '0;
     sent_selected = '0;
     for (int w = 0; w < NUM_WINDOWS; w++) begin
-      if (status_window == WINDOW_BITS'(w)) begin
-        pool_selected = pool_count[w];
-        sent_selected = sent_count[w];
+      if (status_select[w]) begin
+        pool_selected = pool_selected | pool_count[w];
+        sent_selected = sent_selected | sent_count[w];
       end
     end
 

@@ -64,16 +64,22 @@ module fmw_regs
   logic [RAILS-1:0]        crc_seen;
   logic [RAILS-1:0][7:0]   crc_count;
 
+  logic [11:0]             access_addr;
   logic [2:0]              field;
   logic                    window_hit;
   logic                    global_hit;
   logic                    write_access;
 
   // decode
-  assign field = reg_addr[4:2];
+  // The slave holds the address for several core cycles before it strobes an access, so we take
+  // it into a core register first and decode from there, away from the clock crossing.
+  always_ff @(posedge clk)
+    access_addr <= reg_addr;
+
+  assign field = access_addr[4:2];
   assign status_window = reg_addr[8:5];
-  assign window_hit = reg_addr[11:9] == 3'd0 && 32'(reg_addr[8:5]) < NUM_WINDOWS && reg_addr[1:0] == 2'd0;
-  assign global_hit = reg_addr[11:5] == 7'h20 && reg_addr[1:0] == 2'd0 && field <= REG_CRC_ERRORS;
+  assign window_hit = access_addr[11:9] == 3'd0 && 32'(access_addr[8:5]) < NUM_WINDOWS && access_addr[1:0] == 2'd0;
+  assign global_hit = access_addr[11:5] == 7'h20 && access_addr[1:0] == 2'd0 && field <= REG_CRC_ERRORS;
 
   assign reg_error = !(window_hit || global_hit)
                    || (reg_write && global_hit && (field == REG_ID || field == REG_CRC_ERRORS));
@@ -84,7 +90,7 @@ module fmw_regs
   for (genvar w = 0; w < NUM_WINDOWS; w++) begin : g_window
     logic window_write;
 
-    assign window_write = write_access && window_hit && reg_addr[8:5] == WINDOW_BITS'(w);
+    assign window_write = write_access && window_hit && access_addr[8:5] == WINDOW_BITS'(w);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -179,7 +185,7 @@ module fmw_regs
     enable = 1'b0;
     lost = 1'b0;
     for (int w = 0; w < NUM_WINDOWS; w++) begin
-      if (reg_addr[8:5] == WINDOW_BITS'(w)) begin
+      if (access_addr[8:5] == WINDOW_BITS'(w)) begin
         base = win_base[w];
         limit = win_limit[w];
         seed = win_seed[w];

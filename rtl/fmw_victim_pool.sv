@@ -46,6 +46,8 @@ module fmw_victim_pool
   logic [511:0]                             entry_line [POOL_ENTRIES];
   logic [HEADER_BITS-1:0]                   entry_header [POOL_ENTRIES];
   logic [RAILS-1:0][POOL_ENTRIES-1:0]       head_select;
+  logic [RAILS-1:0][511:0]                  head_line;
+  logic [RAILS-1:0][HEADER_BITS-1:0]        head_header;
 
   // free list
   assign lowest_free = free & ~(free - 1'b1);
@@ -124,26 +126,36 @@ module fmw_victim_pool
     index_t                   slot [POOL_ENTRIES];
     index_t                   read_slot;
     index_t                   write_slot;
-    index_t                   read_next;
     logic [POOL_INDEX_BITS:0] count;
-    logic [POOL_INDEX_BITS:0] count_next;
+    logic [POOL_INDEX_BITS:0] count_kept;
+    logic [POOL_INDEX_BITS:0] count_popped;
     logic                     push;
-    index_t                   head_next;
+    index_t                   head_kept;
+    index_t                   head_popped;
+    logic [POOL_ENTRIES-1:0]  select_kept;
+    logic [POOL_ENTRIES-1:0]  select_popped;
 
     assign push = vic_valid && vic_rail == 2'(r);
-    assign read_next = put_done[r] ? next_slot(read_slot) : read_slot;
-    assign count_next = count + (POOL_INDEX_BITS + 1)'(push) - (POOL_INDEX_BITS + 1)'(put_done[r]);
+    assign count_kept = count + (POOL_INDEX_BITS + 1)'(push);
+    assign count_popped = count_kept - 1'b1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_slot <= '0;
         write_slot <= '0;
         count <= '0;
+        head_valid[r] <= 1'b0;
       end else begin
         if (push)
           write_slot <= next_slot(write_slot);
-        read_slot <= read_next;
-        count <= count_next;
+        if (put_done[r]) begin
+          read_slot <= next_slot(read_slot);
+          count <= count_popped;
+          head_valid[r] <= count_popped != '0;
+        end else begin
+          count <= count_kept;
+          head_valid[r] <= count_kept != '0;
+        end
       end
     end
 
@@ -154,13 +166,14 @@ module fmw_victim_pool
 
     // The head's one-hot select is registered because it fans out to every bit of the beat. A victim
     // pushed into a queue that is empty after this cycle's pop becomes the head directly.
+    // The next head is made ready both with and without a pop, because put_done comes late from
+    // the link and only chooses between them.
     always_comb begin
-      head_next = allocate_index;
-      if (count != (POOL_INDEX_BITS + 1)'(put_done[r])) begin
-        for (int s = 0; s < POOL_ENTRIES; s++) begin
-          if (read_next == index_t'(s))
-            head_next = slot[s];
-        end
+      head_kept = count != '0 ? slot[read_slot] : allocate_index;
+      head_popped = count != 1 ? slot[next_slot(read_slot)] : allocate_index;
+      for (int e = 0; e < POOL_ENTRIES; e++) begin
+        select_kept[e] = count_kept != '0 && head_kept == index_t'(e);
+        select_popped[e] = count_popped != '0 && head_popped == index_t'(e);
       end
     end
 
@@ -168,26 +181,30 @@ module fmw_victim_pool
       if (!rst_n)
         head_select[r] <= '0;
       else
-        for (int e = 0; e < POOL_ENTRIES; e++)
-          head_select[r][e] <= count_next != '0 && head_next == index_t'(e);
+        head_select[r] <= put_done[r] ? select_popped : select_kept;
     end
-
-    assign head_valid[r] = count != '0;
   end
 
   // beat and window of each head
+  // The entry is selected first and the beat last, so the link's beat counter, which sits by
+  // the partition, only drives the final select.
   always_comb begin
     for (int r = 0; r < RAILS; r++) begin
-      beat_data[r] = '0;
-      head_window[r] = '0;
+      head_line[r] = '0;
+      head_header[r] = '0;
       for (int e = 0; e < POOL_ENTRIES; e++) begin
-        beat_data[r] = beat_data[r]
-                     | ({256{head_select[r][e] && head_beat[r] == 2'd0}} & entry_line[e][255:0])
-                     | ({256{head_select[r][e] && head_beat[r] == 2'd1}} & entry_line[e][511:256])
-                     | ({256{head_select[r][e] && head_beat[r] == 2'd2}} & 256'(entry_header[e]));
-        head_window[r] = head_window[r]
-                       | ({WINDOW_BITS{head_select[r][e]}} & entry_header[e][HDR_WINDOW_LSB +: WINDOW_BITS]);
+        head_line[r] = head_line[r] | ({512{head_select[r][e]}} & entry_line[e]);
+        head_header[r] = head_header[r] | ({HEADER_BITS{head_select[r][e]}} & entry_header[e]);
       end
+
+      head_window[r] = head_header[r][HDR_WINDOW_LSB +: WINDOW_BITS];
+
+      case (head_beat[r])
+        2'd0:    beat_data[r] = head_line[r][255:0];
+        2'd1:    beat_data[r] = head_line[r][511:256];
+        2'd2:    beat_data[r] = 256'(head_header[r]);
+        default: beat_data[r] = '0;
+      endcase
     end
   end
 

@@ -22,7 +22,7 @@ module fmw_window_match
   output logic                                 i1_match,
   output logic [LINE_ADDR_BITS-1:0]            i1_line,
   output logic [WINDOW_BITS-1:0]               i1_window,
-  output logic [31:0]                          i1_seed,
+  output logic [31:0]                          i1_seed_mix,
   output logic [NODE_BITS-1:0]                 i1_node_base,
   output logic [NODE_BITS-1:0]                 i1_node_count,
   output logic                                 no_window
@@ -50,14 +50,16 @@ module fmw_window_match
   assign i1_match = i1_valid && in_window != '0;
 
   // window fields
+  // The seed's part of the line hash is mixed before the select, from the registers, so the
+  // range compares only drive the select.
   always_comb begin
     i1_window = '0;
-    i1_seed = '0;
+    i1_seed_mix = '0;
     i1_node_base = '0;
     i1_node_count = '0;
     for (int w = 0; w < NUM_WINDOWS; w++) begin
       i1_window |= first[w] ? WINDOW_BITS'(w) : '0;
-      i1_seed |= first[w] ? win_seed[w] : '0;
+      i1_seed_mix |= first[w] ? line_hash('0, win_seed[w]) : '0;
       i1_node_base |= first[w] ? win_node_base[w] : '0;
       i1_node_count |= first[w] ? win_node_count[w] : '0;
     end
