@@ -238,13 +238,13 @@ victim pool and the window's outstanding-put count is zero: ``host_fence_done`` 
 ``NUM_WINDOWS`` or more does no walk and completes with ``host_fence_error``.
 
 The outstanding-put count is kept per window and per rail. It rises when a victim enters the pool
-and falls when an acknowledgment of that window arrives on that rail. A put waiting in the pool
-is counted apart from a put that has left on the link, so that a port reset clears only the
-second kind (see Resets). A put moves from the first kind to the second at the edge where the link
-takes its header beat, which is also the edge that frees its pool entry. A put that is restarted
-after a port reset stays in the first kind. Each sent count is 10 bits wide: a rail can hold
-about 360 puts between the top and the far end (the fabric's 1,024-cycle acknowledgment delay, the
-partition's buffer and the pool), so no count can wrap.
+and falls when an acknowledgment of that window arrives on that rail. A put waiting in the pool is
+counted apart from a put that has left on the link, so that a port reset clears only the second
+kind (see Resets). A put moves from the first kind to the second at the edge where the top selects
+its header beat for the link, which is also the edge that frees its pool entry. A put that is
+restarted after a port reset stays in the first kind. Each sent count is 10 bits wide: a rail can
+hold about 360 puts between the top and the far end (the fabric's 1,024-cycle acknowledgment
+delay, the partition's buffer and the pool), so no count can wrap.
 
 The walk's operations do not take part in the ``host_ready`` reservation, because the intake is
 closed while a fence runs. Each walk operation that finds a line waits for a free pool entry.
@@ -301,6 +301,8 @@ Reset           Action
                 ``link_port_reset`` is 1 while it lasts; the top then restarts a put that it was sending on that
                 link from its first beat, keeps the puts waiting in the pool for that rail and their counts,
                 clears the counts of puts that had left on that rail and flags their windows (``PUTS_LOST``).
+                The top acts on ``link_port_reset`` two cycles after it rises, so a put whose header beat it
+                selected before then counts as left even when the partition drops the beat.
 ``presetn``     Clears the APB side. An access in progress is dropped; the core registers keep their values.
 =============== ================================================================================================
 

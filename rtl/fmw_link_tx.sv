@@ -1,7 +1,8 @@
 // Credit link transmitter of one rail. The put at the head of the rail's queue goes out as three beats
-// (data bytes 0 to 31, data bytes 32 to 63, header), one beat per credit. While the partition's port
-// side is in reset nothing is sent, the credits are refilled and a put cut short starts again from
-// its first beat. The partition's credit and reset are registered here, so the link is flop to flop.
+// (data bytes 0 to 31, data bytes 32 to 63, header), one beat per credit. The pool registers each
+// selected beat beside its storage and the link register here takes it a cycle later by the
+// partition. While the partition's port side is in reset nothing is sent, the credits are refilled
+// and a put cut short starts again from its first beat.
 module fmw_link_tx
   import fmw_pkg::*;
 (
@@ -17,9 +18,11 @@ module fmw_link_tx
   // credit link
   input  logic         link_put_credit,
   input  logic         link_port_reset,
+  input  logic         link_crc_error,
   output logic         link_put_valid,
   output logic [255:0] link_put_data,
-  output logic         port_reset
+  output logic         port_reset,
+  output logic         crc_error
 );
 
   localparam int CREDIT_BITS = $clog2(LINK_CREDITS + 1);
@@ -28,16 +31,25 @@ module fmw_link_tx
   logic [CREDIT_BITS-1:0] credits_kept;
   logic [CREDIT_BITS-1:0] credits_used;
   logic                   credit_returned;
+  logic                   port_reset_arrived;
+  logic                   beat_valid;
   logic                   send;
 
   // link inputs
+  // The port reset passes a register by the partition and one by the select, the same two cycles
+  // that the acknowledgments take to the counts, so the counts are cleared only after every
+  // acknowledgment that the partition returned before the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_returned <= 1'b0;
+      port_reset_arrived <= 1'b1;
       port_reset <= 1'b1;
+      crc_error <= 1'b0;
     end else begin
       credit_returned <= link_put_credit;
-      port_reset <= link_port_reset;
+      port_reset_arrived <= link_port_reset;
+      port_reset <= port_reset_arrived;
+      crc_error <= link_crc_error;
     end
   end
 
@@ -52,9 +64,11 @@ module fmw_link_tx
     if (!rst_n) begin
       credits <= CREDIT_BITS'(LINK_CREDITS);
       beat <= 2'd0;
+      beat_valid <= 1'b0;
       link_put_valid <= 1'b0;
     end else begin
-      link_put_valid <= send;
+      beat_valid <= send;
+      link_put_valid <= beat_valid;
 
       if (port_reset) begin
         credits <= CREDIT_BITS'(LINK_CREDITS);

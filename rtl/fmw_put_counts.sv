@@ -43,20 +43,28 @@ module fmw_put_counts
   logic [NUM_WINDOWS-1:0][RAILS-1:0][SENT_BITS-1:0]       sent_count;
   logic [RAILS-1:0]                                       ack_arrived;
   logic [NUM_WINDOWS-1:0][RAILS-1:0]                      ack_arrived_window;
+  logic [RAILS-1:0]                                       ack_seen;
+  logic [NUM_WINDOWS-1:0][RAILS-1:0]                      ack_seen_window;
   logic [NUM_WINDOWS-1:0][RAILS-1:0]                      ack_taken;
   logic [NUM_WINDOWS-1:0][RAILS-1:0]                      lost;
   logic [NUM_WINDOWS-1:0]                                 status_select;
 
-  // acknowledgments from the partitions, registered at the link with their window decoded
+  // acknowledgments from the partitions
+  // The first register sits by the partition and decodes the window, the second sits by the
+  // counts, so the long haul between them carries no logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_arrived <= '0;
       ack_arrived_window <= '0;
+      ack_seen <= '0;
+      ack_seen_window <= '0;
     end else begin
       ack_arrived <= ack_valid;
       for (int w = 0; w < NUM_WINDOWS; w++)
         for (int r = 0; r < RAILS; r++)
           ack_arrived_window[w][r] <= ack_valid[r] && ack_window[r] == WINDOW_BITS'(w);
+      ack_seen <= ack_arrived;
+      ack_seen_window <= ack_arrived_window;
     end
   end
 
@@ -72,7 +80,7 @@ module fmw_put_counts
 
       assign enter = enter_valid && enter_window == WINDOW_BITS'(w) && enter_rail == 2'(r);
       assign leave = leave_valid[r] && leave_window[r] == WINDOW_BITS'(w);
-      assign ack_taken[w][r] = ack_arrived_window[w][r] && sent_count[w][r] != '0;
+      assign ack_taken[w][r] = ack_seen_window[w][r] && sent_count[w][r] != '0;
       assign clear = port_reset[r] || (clear_valid && clear_window == WINDOW_BITS'(w));
       assign lost[w][r] = port_reset[r] && sent_count[w][r] != '0;
       assign pool_up = pool_count[w][r] + 1'b1;
@@ -114,7 +122,7 @@ module fmw_put_counts
     taken = '0;
     for (int w = 0; w < NUM_WINDOWS; w++)
       taken = taken | ack_taken[w];
-    ack_underflow = |(ack_arrived & ~taken);
+    ack_underflow = |(ack_seen & ~taken);
   end
 
   // status sum

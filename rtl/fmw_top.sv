@@ -140,7 +140,7 @@ module fmw_top
   logic                   fence_timed_out;
   logic                   ack_underflow;
   logic [NUM_WINDOWS-1:0] puts_lost;
-  logic [RAILS-1:0]       link_crc_error;
+  logic [RAILS-1:0]       crc_error;
 
   fmw_regs u_regs (
     .clk                (core_clk),
@@ -164,7 +164,7 @@ module fmw_top
     .fence_timed_out    (fence_timed_out),
     .ack_underflow      (ack_underflow),
     .puts_lost          (puts_lost),
-    .crc_error          (link_crc_error),
+    .crc_error          (crc_error),
     .irq                (irq_core)
   );
 
@@ -222,6 +222,7 @@ module fmw_top
   logic [RAILS-1:0]                  link_put_credit;
   logic [RAILS-1:0]                  link_ack_valid;
   logic [RAILS-1:0][WINDOW_BITS-1:0] link_ack_window;
+  logic [RAILS-1:0]                  link_crc_error;
   logic [RAILS-1:0]                  link_port_reset;
   logic [RAILS-1:0]                  port_reset;
 
@@ -254,9 +255,11 @@ module fmw_top
       .put_done        (put_done[r]),
       .link_put_credit (link_put_credit[r]),
       .link_port_reset (link_port_reset[r]),
+      .link_crc_error  (link_crc_error[r]),
       .link_put_valid  (link_put_valid[r]),
       .link_put_data   (link_put_data[r]),
-      .port_reset      (port_reset[r])
+      .port_reset      (port_reset[r]),
+      .crc_error       (crc_error[r])
     );
   end
 

@@ -1,7 +1,8 @@
 // Shared victim pool. A victim from I6 is written into the lowest free entry, whose index joins the
-// queue of the victim's rail, and the entry is freed when the last beat of its put leaves. Each rail
-// reads the current beat of its head entry every cycle through a one-hot AND-OR select. Entry storage
-// is written only at allocation, so each entry has its own clock gate instead of enable multiplexers.
+// queue of the victim's rail, and the entry is freed when the last beat of its put is selected.
+// Each rail registers the current beat of its head entry every cycle through a one-hot AND-OR
+// select. Entry storage is written only at allocation, so each entry has its own clock gate
+// instead of enable multiplexers.
 module fmw_victim_pool
   import fmw_pkg::*;
 (
@@ -186,8 +187,8 @@ module fmw_victim_pool
   end
 
   // beat and window of each head
-  // The entry is selected first and the beat last, so the link's beat counter, which sits by
-  // the partition, only drives the final select.
+  // The selected beat is registered here, beside the storage, and the link's own register takes it
+  // by the partition a cycle later, so the long haul between the two carries no logic.
   always_comb begin
     for (int r = 0; r < RAILS; r++) begin
       head_line[r] = '0;
@@ -198,12 +199,16 @@ module fmw_victim_pool
       end
 
       head_window[r] = head_header[r][HDR_WINDOW_LSB +: WINDOW_BITS];
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RAILS; r++) begin
       case (head_beat[r])
-        2'd0:    beat_data[r] = head_line[r][255:0];
-        2'd1:    beat_data[r] = head_line[r][511:256];
-        2'd2:    beat_data[r] = 256'(head_header[r]);
-        default: beat_data[r] = '0;
+        2'd0:    beat_data[r] <= head_line[r][255:0];
+        2'd1:    beat_data[r] <= head_line[r][511:256];
+        2'd2:    beat_data[r] <= 256'(head_header[r]);
+        default: beat_data[r] <= '0;
       endcase
     end
   end
