@@ -138,10 +138,11 @@ and the specification should state them.
 1. A put's count moves from the in-pool count to the sent count when its header beat is taken by
    the link, at the same edge that frees its pool entry. A put that is restarted after a port
    reset stays in the in-pool count until its header beat leaves again.
-2. Beats that the top sends while the port side is already in reset, but before
-   ``link_port_reset`` rises, are dropped with the partition's buffer. A put whose header beat left
-   before ``link_port_reset`` rose counts as sent, so the port reset clears its count and flags
-   its window.
+2. Beats that the top sends while the port side is already in reset, but before the top has seen
+   ``link_port_reset`` (two cycles after it rises), are dropped with the partition's buffer. A put
+   whose header beat the top selected before then counts as sent, so the port reset clears its
+   count and flags its window. The model does not count cycles, so the width of this window does
+   not change its result.
 3. Victims of the fence walk are not reserved by ``host_ready``. The walk evicts a line only when
    the pool has a free entry and waits otherwise. It cannot deadlock, because the pool drains
    whenever the links run.
