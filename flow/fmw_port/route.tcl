@@ -21,7 +21,9 @@ write_scene_summary $block_dir/global_route_summary.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use HB*
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use HB*
 repair_timing -setup
 detailed_placement
 global_route -end_incremental

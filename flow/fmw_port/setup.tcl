@@ -37,8 +37,15 @@ set max_skew 30
 set hold_margin 5
 set repair_corners {SS FF}
 
+# global routes
+# Hold repair on global routes mends real misses only. With a margin here every scan hop that
+# the estimate put a few ps short got a BUFx2, and the extracted wires left it about 18 ps spare.
+set route_hold_margin 0
+
 # routed timing and fill
+# Sign-off has timed hold about 1.5 ps below our extraction, so 3 ps of hold margin covers it
+# without padding every short path.
 set routed_setup_margin 10
-set routed_hold_margin 5
+set routed_hold_margin 3
 set final_corners {SS TT FF}
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -1,0 +1,17 @@
+name,figure,value
+fmw_port,bench_cycles,26749
+fmw_port,bench_cycling_mputs_per_s,1041.8
+fmw_port,bench_drain_mputs_per_s,855.2
+fmw_port,cell_area_um2,3524.06
+fmw_port,core_area_um2,5044.1
+fmw_port,die_area_um2,5374.19
+fmw_port,excepted_endpoints,568
+fmw_port,exceptions,12
+fmw_port,hold_slack_ns,0.001392
+fmw_port,max_delays_ns,10.941
+fmw_port,period_ns,0.941
+fmw_port,power_mw,5.2166
+fmw_port,setup_slack_ns,0.014121
+fmw_port,synth_cells,13758
+fmw_port,timed_endpoints,21737
+fmw_port,wire_length_um,140113
