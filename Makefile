@@ -28,3 +28,11 @@ bench:
 early: $(PORT_DIR)/placed.odb $(TOP_DIR)/synth/fmw_top.v
 	signoff run signoff/fmw_port.toml --early $(PORT_DIR)/placed.def --out $(CI_OUT)/fmw_port.early -j $(SIGNOFF_JOBS)
 	signoff run signoff/fmw_top.toml --early $(TOP_DIR)/synth/fmw_top.v --out $(CI_OUT)/fmw_top.early -j $(SIGNOFF_JOBS)
+
+# small copies of the layout pictures for the README and the documents (ImageMagick)
+.PHONY: doc-pictures
+doc-pictures: doc/images/fmw_port_final.png
+
+doc/images/%_final.png: build/%/final.png
+	mkdir -p doc/images
+	convert $< -resize 800x -strip -colors 48 $@
