@@ -11,7 +11,7 @@ include flow/flow.mk
 SIGNOFF_JOBS ?= 4
 CI_OUT := build/signoff-ci
 
-.PHONY: test model-tests bench early signoff
+.PHONY: test model-tests bench early signoff handoff
 
 # Continuous integration: tests of the models and scripts, the testbench and its mutants through the
 # sign-off command, the partition's flow through placement with its floorplan check and equivalence,
@@ -36,3 +36,13 @@ doc-pictures: doc/images/fmw_port_final.png
 doc/images/%_final.png: build/%/final.png
 	mkdir -p doc/images
 	convert $< -resize 800x -strip -colors 48 $@
+
+# Sign-off of both levels from a clean build: the partition first, since the top's levels check
+# reads the partition's whole run, then the top; each level's own checks after its run.
+signoff:
+	$(MAKE) fmw_port-final fmw_port-views fmw_port-picture
+	signoff run signoff/fmw_port.toml -j 8
+	$(MAKE) own-checks LEVEL=fmw_port
+	$(MAKE) fmw_top-gds fmw_top-picture
+	signoff run signoff/fmw_top.toml -j 8
+	$(MAKE) own-checks LEVEL=fmw_top
