@@ -247,7 +247,8 @@ hold about 360 puts between the top and the far end (the fabric's 1,024-cycle ac
 delay, the partition's buffer and the pool), so no count can wrap.
 
 The walk's operations do not take part in the ``host_ready`` reservation, because the intake is
-closed while a fence runs. Each walk operation that finds a line waits for a free pool entry.
+closed while a fence runs. Each walk operation (one for each set and way) waits for a free pool entry
+before it enters I2.
 
 Fence timeout. Once a fence waits only for acknowledgments (its walk is done and the window's last
 put has left the pool on a link), a timer counts ``core_clk`` cycles. When it reaches ``FENCE_TIMEOUT``, the window's counts are
