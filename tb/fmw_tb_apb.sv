@@ -46,6 +46,8 @@ module fmw_tb_apb (
     transfer.compare_mask = compare_mask;
     transfer.error = 0;
     transfer.dropped = 0;
+    transfer.started = 0;
+    transfer.finished = 0;
     requests.push_back(transfer);
     submitted++;
     return submitted;
@@ -94,6 +96,7 @@ module fmw_tb_apb (
       #(DRIVE_DELAY);
 
       // setup phase
+      transfer.started = $realtime;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = transfer.write;
@@ -123,6 +126,7 @@ module fmw_tb_apb (
           break;
         end
       end
+      transfer.finished = $realtime;
       if (!transfer.dropped) begin
         if (wait_states < MIN_WAIT_STATES)
           scoreboard.fail($sformatf("apb_pready rose after %0d wait states on the access to 0x%03h", wait_states,

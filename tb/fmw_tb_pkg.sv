@@ -100,6 +100,8 @@ package fmw_tb_pkg;
     bit [31:0] compare_mask;
     bit error;
     bit dropped;
+    realtime started;
+    realtime finished;
   } apb_transfer_t;
 
   // xorshift generator, so that a seed gives the same traffic in every simulator
@@ -183,7 +185,10 @@ package fmw_tb_pkg;
   int ack_delay_max[RAILS];
   bit ack_hold[RAILS];
   int ack_bad_next[RAILS];
-  bit [4:0] ack_inject[RAILS][$];
+
+  // Acknowledgments to inject, as {quiet, bad CRC, window}. One marked quiet is sent in a quiet
+  // period, so the design must ignore it.
+  bit [5:0] ack_inject[RAILS][$];
 
   class fmw_tb_scoreboard;
     // register mirror
@@ -288,18 +293,6 @@ package fmw_tb_pkg;
         WIN_STATUS: return 32'h00000000;
         default: return 32'hFFFFFFFF;
       endcase
-    endfunction
-
-    function bit register_exists(bit [11:0] address);
-      if (address[1:0] != 0)
-        return 0;
-      if (address < WINDOW_SPACE)
-        return 1;
-      return address >= REG_ID && address <= REG_CRC_ERRORS;
-    endfunction
-
-    function bit register_read_only(bit [11:0] address);
-      return address == REG_ID || address == REG_CRC_ERRORS;
     endfunction
 
     function void register_written(bit [11:0] address, bit [31:0] data);

@@ -94,6 +94,7 @@ module fmw_tb_rail #(
     fmw_tb_ack ack;
     bit send;
     bit bad;
+    bit quiet;
     bit [3:0] window;
     cycle++;
 
@@ -161,6 +162,7 @@ module fmw_tb_rail #(
     // injected ones, then those that are due.
     send = 0;
     bad = 0;
+    quiet = 0;
     ack = null;
     window = 0;
     if (!in_reset) begin
@@ -171,9 +173,10 @@ module fmw_tb_rail #(
         if (ack.put != null)
           scoreboard.ack_driven(RAIL, ack.put, 1'b1);
       end else if (ack_inject[RAIL].size() != 0) begin
-        {bad, window} = ack_inject[RAIL].pop_front();
+        {quiet, bad, window} = ack_inject[RAIL].pop_front();
         send = 1;
-        scoreboard.extra_ack_driven(RAIL, window, !bad);
+        if (!quiet)
+          scoreboard.extra_ack_driven(RAIL, window, !bad);
       end else if (scheduled.size() != 0 && scheduled[0].due <= cycle) begin
         ack = scheduled.pop_front();
         send = 1;

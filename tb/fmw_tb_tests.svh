@@ -45,7 +45,12 @@
     int set;
     int w;
     int distance;
+    int index;
     bit [47:0] pool[12];
+    bit [35:0] tag;
+    bit [35:0] tags[8];
+    bit [35:0] tag_flips[8] = '{36'h0, 36'h2_0000_0000, 36'h8_0000_0000, 36'h4_0000_0000, 36'hA_0000_0000,
+                                36'h1_0000_0000, 36'h2_0000_0001, 36'h2_0010_0000};
     program_standard_windows();
     u_host.gap_percent = 0;
     for (int r = 0; r < RAILS; r++)
@@ -72,6 +77,25 @@
       pool[i] = set_address(i % 2, i < 6 ? 7 : 40, i);
     repeat (800)
       u_host.store(pool[random.range(0, 11)], {random.next64(), random.next64()}, random_enables());
+
+    // Lines of one set that differ only in high tag bits (bit 33 is address bit 45), in every
+    // cycle, so that a store right behind a new line meets that line's forwarded tag entry. Tag
+    // bits 35 and 34 are never both cleared, which keeps every line above windows 0 to 2.
+    fence(3);
+    program_window(3, 0, 42'h3FF_FFFF_FFFF, 32'h5851F42D, 9000, 777);
+    for (int round = 0; round < 16; round++) begin
+      tag = {2'b11, 34'(random.next64())};
+      set = random.range(0, SETS - 1);
+      for (int k = 0; k < 8; k++)
+        tags[k] = tag ^ tag_flips[k];
+      index = 0;
+      repeat (48) begin
+        if (!random.chance(30))
+          index = random.range(0, 7);
+        u_host.store({tags[index], 6'(set), 6'(random.next())}, {random.next64(), random.next64()},
+                     random_enables());
+      end
+    end
     drain();
   endtask
 
@@ -174,19 +198,19 @@
     clear_status();
 
     // acknowledgments that meet a count of zero or name a window of NUM_WINDOWS or more
-    ack_inject[3].push_back({1'b0, 4'd2});
+    ack_inject[3].push_back({2'b00, 4'd2});
     wait_ns(100);
     check_status();
     clear_status();
-    ack_inject[3].push_back({1'b0, 4'(NUM_WINDOWS)});
+    ack_inject[3].push_back({2'b00, 4'(NUM_WINDOWS)});
     wait_ns(100);
     check_status();
     clear_status();
-    ack_inject[3].push_back({1'b0, 4'd9});
+    ack_inject[3].push_back({2'b00, 4'd9});
     wait_ns(100);
     check_status();
     clear_status();
-    ack_inject[3].push_back({1'b0, 4'd15});
+    ack_inject[3].push_back({2'b00, 4'd15});
     wait_ns(100);
     check_status();
     clear_status();
@@ -198,7 +222,7 @@
 
     // CRC_ERRORS saturates
     repeat (260)
-      ack_inject[3].push_back({1'b1, 4'd0});
+      ack_inject[3].push_back({2'b01, 4'd0});
     wait_ns(600);
     check_status();
     clear_status();
@@ -234,6 +258,147 @@
     clear_status();
     program_standard_windows(2);
     reg_write(REG_IRQ_ENABLE, 32'h1F);
+  endtask
+
+  // Opens WAYS lines of window w in an empty set, the first on the given rail, and count lines
+  // more, so that count puts leave and the first goes to that rail.
+  task automatic evicting_stores(int w, int set, int count, int rail);
+    int first;
+    bit [47:0] address;
+    first = 0;
+    address = set_address(w, set, first);
+    while (first < 63 && scoreboard.rail_of(address[47:6], w) != 2'(rail)) begin
+      first++;
+      address = set_address(w, set, first);
+    end
+    u_host.store(address, {random.next64(), random.next64()}, random_enables());
+    for (int index = 0; index < WAYS + count; index++) begin
+      if (index != first)
+        u_host.store(set_address(w, set, index), {random.next64(), random.next64()}, random_enables());
+    end
+  endtask
+
+  // WIN_STATUS counts the puts of its own window on every rail, in the pool or sent. Rail 1 is held
+  // in reset meanwhile, so that the first put of each window waits in the pool.
+  task automatic outstanding_every_window();
+    for (int r = 0; r < RAILS; r++)
+      ack_hold[r] = 1;
+    fork
+      port_reset(1, 5000);
+    join_none
+    wait_ns(100);
+    for (int w = 0; w < NUM_WINDOWS; w++)
+      evicting_stores(w, 9 + 13 * w, w + 2, 1);
+    u_host.wait_idle();
+    wait_core(20);
+    for (int w = 0; w < NUM_WINDOWS; w++) begin
+      if (scoreboard.unacked[w].size() < w + 2)
+        fail($sformatf("window %0d has %0d puts outstanding, at least %0d were meant", w,
+                       scoreboard.unacked[w].size(), w + 2));
+    end
+    check_outstanding();
+    while (port_rst_n[1] !== 1'b1)
+      @(posedge core_clk);
+    wait_ns(QUIET_NS);
+    wait_delivered();
+    check_outstanding();
+    for (int r = 0; r < RAILS; r++)
+      ack_hold[r] = 0;
+    for (int w = 0; w < NUM_WINDOWS; w++)
+      fence(w);
+    check_outstanding();
+  endtask
+
+  // Puts held unacknowledged in every window across a core reset of minimum length. Every count
+  // reads 0 after it, and a fence of every window completes at once.
+  task automatic counts_across_core_reset();
+    realtime start;
+    u_host.wait_idle();
+    for (int w = 0; w < NUM_WINDOWS; w++)
+      fence(w);
+    program_standard_windows();
+    for (int r = 0; r < RAILS; r++)
+      ack_hold[r] = 1;
+    for (int w = 0; w < NUM_WINDOWS; w++)
+      evicting_stores(w, 20 + 11 * w, 2 * w + 1, w);
+    u_host.wait_idle();
+    wait_delivered();
+    wait_core(20);
+    check_outstanding();
+    core_reset(CORE_RESET_NS);
+    wait_ns(50);
+    check_outstanding();
+    for (int w = 0; w < NUM_WINDOWS; w++) begin
+      start = $realtime;
+      fence(w);
+      if ($realtime - start > 400.0)
+        fail($sformatf("fence of window %0d took %0.1f ns after the core reset", w, $realtime - start));
+    end
+    for (int r = 0; r < RAILS; r++)
+      ack_hold[r] = 0;
+    check_status();
+  endtask
+
+  // One APB access to WIN_SEED of window 3, and a core reset that asserts delay ns after the access
+  // is submitted (before it when negative). The access ends with apb_pslverr, or with its normal
+  // result when it was answered before the reset or began after it, and nothing else changes the register.
+  task automatic apb_across_core_reset(bit write, realtime delay);
+    bit [11:0] address;
+    bit [31:0] seed_value;
+    int ticket;
+    apb_transfer_t transfer;
+    realtime reset_start;
+    realtime reset_end;
+    string kind;
+    address = 12'(32 * 3 + 4 * WIN_SEED);
+    seed_value = random.next() | 1;
+    reg_write(address, seed_value);
+    @(posedge pclk);
+    #(0.5);
+    fork
+      begin
+        if (delay > 0)
+          wait_ns(delay);
+        reset_start = $realtime;
+        core_reset(CORE_RESET_NS);
+        reset_end = $realtime;
+      end
+      begin
+        if (delay < 0)
+          wait_ns(-delay);
+        ticket = u_apb.submit(write, address, random.next(), APB_EITHER, 0);
+        apb_wait(ticket);
+      end
+    join
+    transfer = u_apb.result(ticket);
+    kind = write ? "write" : "read";
+
+    if (transfer.dropped) begin
+      fail($sformatf("%s of WIN_SEED across the core reset got no response", kind));
+    end else if (transfer.error) begin
+      // The APB side sees the end of the core reset up to two pclk edges late.
+      if (transfer.finished < reset_start || transfer.started > reset_end + 2.5 * PCLK_PERIOD)
+        fail($sformatf("%s of WIN_SEED from %0.1f to %0.1f ns ended with apb_pslverr, the core reset lasted from %0.1f to %0.1f ns",
+                       kind, transfer.started, transfer.finished, reset_start, reset_end));
+    end else if (transfer.finished < reset_start + PCLK_PERIOD) begin
+      if (!write && transfer.data != seed_value)
+        fail($sformatf("read of WIN_SEED answered before the core reset returned 0x%08h, expected 0x%08h",
+                       transfer.data, seed_value));
+      // The reset clears a write answered before it, also when the bench judged it a little later.
+      if (write)
+        scoreboard.window_regs[3][WIN_SEED] = 0;
+    end else if (transfer.started > reset_end - PCLK_PERIOD) begin
+      if (!write && transfer.data != 0)
+        fail($sformatf("read of WIN_SEED after the core reset returned 0x%08h, expected 0", transfer.data));
+    end else begin
+      fail($sformatf("%s of WIN_SEED from %0.1f to %0.1f ns ended without apb_pslverr, the core reset lasted from %0.1f to %0.1f ns",
+                     kind, transfer.started, transfer.finished, reset_start, reset_end));
+    end
+
+    // first access once the core side is out of reset
+    if ($realtime < reset_end + 3 * PCLK_PERIOD)
+      wait_ns(reset_end + 3 * PCLK_PERIOD - $realtime);
+    reg_check(address);
   endtask
 
   task automatic test_reset_core();
@@ -282,6 +447,11 @@
     join
     accesses_after_core_reset();
     check_after_core_reset();
+    counts_across_core_reset();
+
+    // APB accesses around a core reset, from well before it to after its end
+    for (int phase = 0; phase < 24; phase++)
+      apb_across_core_reset(phase % 2, -50.0 + 6.5 * real'(phase) + real'(random.range(0, 999)) / 1000.0);
     drain();
   endtask
 
@@ -305,10 +475,21 @@
       wait_transfer(kind, i % 6, rail);
       port_reset(rail, PORT_RESET_NS);
 
+      // Acknowledgments well inside the quiet period, one good and one with a bad CRC, must be
+      // ignored like those from before the reset, while puts for the rail wait to leave.
+      fork
+        begin
+          repeat (random.range(600, 1000))
+            port_edge(rail);
+          ack_inject[rail].push_back({2'b10, 4'(random.range(0, 2))});
+          ack_inject[rail].push_back({2'b11, 4'(random.range(0, 1))});
+        end
+      join_none
+
       // acknowledgments from before the reset arrive in its first cycle and must be ignored
       ack_hold[rail] = 0;
       reg_check(REG_IRQ_STATUS, ~32'(IRQ_PUTS_LOST));
-      wait_ns(random.range(300, 800));
+      wait_ns(QUIET_NS + random.range(100, 400));
       traffic_on = 0;
       u_host.wait_idle();
       fence(0);
@@ -480,6 +661,10 @@
     u_host.wait_idle();
     fence(0);
     fence(2);
+
+    // every window's outstanding count, with puts in the pool for rail 1
+    program_standard_windows();
+    outstanding_every_window();
 
     // IRQ_STATUS is write-one-to-clear and apb_irq follows IRQ_ENABLE
     random_miss_store();
