@@ -109,55 +109,22 @@ once on a bad input before it is trusted, and a script that cannot run (a missin
 report section, a line it cannot parse, a crash or a time-out) fails. A miss stands in
 ``signoff/pending`` with its figure until it is fixed.
 
-================== ============================================================= =========================
-Script             Check                                                         Bad input that fails it
-================== ============================================================= =========================
-scan shift         shifts a pattern through each of the 31 chains at the top     a chain cut in one place
-                   and the 5 of the partition alone in shift mode, and checks
-                   the length and the pattern at each output
-four-state reset   short four-state simulation from an unknown state, in which   a handshake output left
-                   no control output is unknown after reset                      without reset
-flat timing        setup and hold across both levels from each level's final     a partition read without
-                   netlist and parasitics, at the slow and fast corners          its parasitics
-utilization        the top's band and the partition's core against the           a floorplan 10% too small
-                   floorplan's utilization
-hold-buffer area   hold-buffer area at each level as a share of its cell area,   a netlist whose hold
-                   split by cause (domain crossing, macro, scan chain)           buffers exceed the share
-SLVT share         SLVT cells as a share of all cells at each level              an all-SLVT netlist
-skew and insertion skew and insertion delay in each domain and level, and for    a tree with one branch
-                   ``core_clk`` from the top's port to the partitions' registers delayed
-================== ============================================================= =========================
+================== ==============================.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
 
-A further script in CI compares the placed design and the flow's settings with the floorplan and
-scan targets: utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
-
-Sign-off
---------
-
-Each level is judged by the ``signoff`` command with its configuration in ``signoff/``, the
-partition first and then the top. The limits stand in ``signoff/fmw_port.limits.toml`` and
-``signoff/fmw_top.limits.toml``. ``make signoff`` rebuilds both levels from a clean checkout to
-GDS and runs the command and our scripts. This is not part of CI, and whatever it finds failing
-is what we work on next. A single such run with ``SIGNOFF PASS`` at both levels and all of the
-scripts above passing signs the design off.
-
-CI runs on each landing. It runs the command on the design and the testbench (mutants from the
-first landing whose testbench passes, coverage from RTL freeze on), the flow through global
-placement of the partition with the command's early check on each level, and a proof that the
-last netlist of that flow equals the RTL. Figures that rest on the typical-only SRAM views are
-marked as estimates wherever they are reported.
-
-Results
--------
-
-======================= ============ ================
-Check                   Level        Result
-======================= ============ ================
-protocol models         model        not run yet
-testbench runs on RTL   top          not run yet
-``drain_mputs_per_s``   top          not measured yet
-``cycling_mputs_per_s`` top          not measured yet
-own scripts             both         not run yet
-sign-off                ``fmw_port`` not run yet
-sign-off                ``fmw_top``  not run yet
-======================= ============ ================
+   * - Place
+     - Mutant
+     - Why no port shows it
+   * - ``fmw_directory.sv``
+     - forwarded tag bit 33 stuck at 0 when I3 forwards a new line's entry from I4
+     - The forwarded entry feeds only the victim, and a line opened one step ahead is the newest of its set, so the store behind it never evicts it.
+   * - ``fmw_put_counts.sv``
+     - no clear of the sent counts on a core reset
+     - The link sender's port-reset flag is set on the reset's first cycle and clears every sent count on the second; the reset lasts longer.
+   * - ``fmw_port_reset.sv``
+     - bit 9 of the quiet counter inverted in the compare with 1,024
+     - The counter runs from 0 to 1,024, and the compare depends on bit 10 alone.
+   * - ``fmw_apb_slave.sv``
+     - the APB side's view of the core reset stuck deasserted in the request handshake
+     - ``request_seen`` follows the request synchronizer, which the reset clears one cycle later anyway.
