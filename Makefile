@@ -25,7 +25,7 @@ bench:
 	signoff run signoff/fmw_port.toml --only lock,design,bench --out $(CI_OUT)/fmw_port -j $(SIGNOFF_JOBS)
 	signoff run signoff/fmw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fmw_top -j $(SIGNOFF_JOBS)
 
-early: $(PORT_DIR)/placed.odb $(TOP_DIR)/synth/fmw_top.v
+early: $(PORT_DIR)/placed.odb fmw_port-views $(TOP_DIR)/synth/fmw_top.v
 	signoff run signoff/fmw_port.toml --early $(PORT_DIR)/placed.def --out $(CI_OUT)/fmw_port.early -j $(SIGNOFF_JOBS)
 	signoff run signoff/fmw_top.toml --early $(TOP_DIR)/synth/fmw_top.v --out $(CI_OUT)/fmw_top.early -j $(SIGNOFF_JOBS)
 
