@@ -2,7 +2,7 @@ include = "signoff/fmw_top.limits.toml"
 design = "designs/fmw_top.json"
 
 [files]
-synth = "build/fmw_top/synth/fmw_top.v"
+synth = "build/fmw_top/layout/synth.v"
 def = "build/fmw_top/final.def"
 gds = "build/fmw_top/final.gds"
 
@@ -13,6 +13,52 @@ sdc = ["constraints/fmw_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fmw_top.shift.sdc"]
+
+# The port_clk scan chains of the partitions keep the rail budget in the functional mode.
+[[timing.port]]
+name = "scan_*[15]"
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "scan_*[20]"
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "scan_*[25]"
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "scan_*[30]"
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+# The other scan ports are timed like the host port in the functional mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.420]
+
+# In the shift mode every port is timed against the 10 ns test clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Every input is driven by a BUFx4 of the surrounding chip, and every output loads one buffer
+# input and a short wire.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[macro]]
 name = "fakeregfile_64x64"
