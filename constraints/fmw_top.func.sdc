@@ -83,6 +83,9 @@ foreach rail {0 1 2 3} {
 
 # The tester reads scan outputs and drives scan inputs only at the 100 MHz test clock, and these
 # ports sit on the west edge, far from the partitions' chains, so they get ten cycles of their clock.
+# In this mode scan_en is 0, so no scan input reaches a register and no scan output is read: the
+# equivalence proof of the placed netlist with scan_en held at 0 (make fmw_port-equiv, and the
+# sign-off equiv and rtl checks) shows that the scan inputs change nothing functional.
 set_multicycle_path 10 -setup -to [get_ports {scan_out[*]}]
 # Hold stays at the launching edge for those ten-cycle outputs.
 set_multicycle_path 9 -hold -to [get_ports {scan_out[*]}]
