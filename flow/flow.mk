@@ -189,7 +189,9 @@ $(TOP_DIR)/synth/fmw_top.v: $(TOP_DIR)/synth.stamp
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/fmw_top.v FORCE
 	@$(call stamp,$@,$(TOP_FLOORPLAN_INPUTS))
 
+# The netlist that the layout starts from is kept beside it, since synthesis may run again meanwhile.
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
+	mkdir -p $(TOP_DIR)/layout && cp $(TOP_DIR)/synth/fmw_top.v $(TOP_DIR)/layout/synth.v
 	$(call layout,flow/fmw_top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE

@@ -5,6 +5,9 @@ read_top_corners
 read_db $block_dir/placed.odb
 read_flow_sdc $flow_sdc
 set_asap7_rc
+# The repair's cures against crosstalk over the partitions buffer tens of thousands of nets that
+# no limit asks for, and crowd the rows past what can be legalized.
+set_signoff_parts -noise_cures 0
 set block [ord::get_db_block]
 
 # SRAM clock pins off the tree
@@ -48,7 +51,8 @@ estimate_parasitics -placement
 # puts the macros' clock pins the planned time ahead of the top's registers.
 set register_mean [lindex [register_arrivals core_clk] 2]
 set sram_target [expr {$register_mean - $sram_clock_lead}]
-set tap_nets [clock_tree_nets core_clk]
+# The port's own net is no tap, since a wire to an SRAM there would slow the whole tree.
+set tap_nets [lrange [clock_tree_nets core_clk] 1 end]
 puts [format "clock: core_clk registers at %.1f ps, SRAM clock pins aimed at %.1f ps" $register_mean $sram_target]
 
 # Pins closer than a channel apart belong to one mirrored pair.
@@ -65,25 +69,15 @@ foreach entry [lsort -integer -index 1 [lmap iterm $sram_clock_pins {list $iterm
   set last_x $x
 }
 lappend pairs $group
-set tap_index 0
-set taps {}
-foreach pins $pairs {
-  set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set net [odb::dbNet_create $block sram_clock_tap$tap_index]
-  $net setSigType CLOCK
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] sram_clock_buffer$tap_index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $net
+# The tree nets nearest a tap buffer are timed in place, since the wire to them counts too,
+# and the one that lands the SRAM pins closest to the aim is kept.
+proc choose_sram_tap {buffer pins} {
+  global tap_nets sram_target sram_tap_reach sram_tap_trials
   set input [$buffer findITerm A]
-
-  # The buffer's own delay, measured on the nearest tree net, sets the arrival wanted at the tap.
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  lassign [$buffer getLocation] x y
   set nearby [lsort -integer -index 1 [lmap tap $tap_nets {list $tap [net_distance $tap $x $y]}]]
   $input connect [lindex $nearby 0 0]
   estimate_parasitics -placement
@@ -97,8 +91,6 @@ foreach pins $pairs {
     }
     lappend ranked [list $tap [expr {abs([net_arrival $tap] + $buffer_delay - $sram_target)}]]
   }
-
-  # The wire to the tap counts too, so the best few are timed in place.
   set best [lindex $nearby 0 0]
   set best_error 1e9
   foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$sram_tap_trials - 1}]] {
@@ -114,33 +106,54 @@ foreach pins $pairs {
   }
   $input connect $best
   estimate_parasitics -placement
+  return $best
+}
 
-  puts [format "clock: SRAM tap %d on %s, %d pins at %.1f ps" $tap_index [$best getName] [llength $pins] [pin_arrival [lindex $pins 0]]]
+set tap_index 0
+set taps {}
+foreach pins $pairs {
+  set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+  set net [odb::dbNet_create $block sram_clock_tap$tap_index]
+  $net setSigType CLOCK
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] sram_clock_buffer$tap_index]
+  $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  choose_sram_tap $buffer $pins
   lappend taps [list $buffer $pins]
   incr tap_index
 }
 detailed_placement
-estimate_parasitics -placement
 
-# Later taps load the tree nets of earlier ones, so each tap is trimmed once all are placed. A
-# late tap moves one level up the tree, and an early one gets a second buffer in series.
+# Later taps load the tree nets of earlier ones, so each is chosen again once all are placed.
+# One that is still early gets a second buffer in series where that brings it closer.
 foreach tap $taps {
   lassign $tap buffer pins
-  set input [$buffer findITerm A]
-  set lead [expr {$register_mean - [pin_arrival [lindex $pins 0]]}]
-  if {$lead < $sram_clock_lead - $sram_tap_tolerance} {
-    set driver [[$input getNet] getFirstOutput]
-    set parent [[[$driver getInst] findITerm A] getNet]
-    if {$parent in $tap_nets} {
-      $input disconnect
-      $input connect $parent
-    }
-  } elseif {$lead > $sram_clock_lead + $sram_tap_tolerance} {
+  set chosen [choose_sram_tap $buffer $pins]
+  set error [expr {abs([pin_arrival [lindex $pins 0]] - $sram_target)}]
+  if {$register_mean - [pin_arrival [lindex $pins 0]] > $sram_clock_lead + $sram_tap_tolerance} {
     lassign [$buffer getLocation] x y
     insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins [$buffer getName]/A] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name [string map {buffer delay} [$buffer getName]] -net_name [string map {buffer delay} [$buffer getName]]
+    estimate_parasitics -placement
+    if {abs([pin_arrival [lindex $pins 0]] - $sram_target) > $error} {
+      set input [$buffer findITerm A]
+      set delay [[[$input getNet] getFirstOutput] getInst]
+      set delay_net [$input getNet]
+      $input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      $input connect $chosen
+      estimate_parasitics -placement
+    }
   }
+  puts [format "clock: SRAM tap %s on %s, %d pins at %.1f ps" [$buffer getName] [$chosen getName] [llength $pins] [pin_arrival [lindex $pins 0]]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -155,8 +168,8 @@ foreach inst [$block getInsts] {
 set leads [lmap iterm $sram_clock_pins {expr {$register_mean - [pin_arrival $iterm]}}]
 puts [format "clock: SRAM clock pins %.1f to %.1f ps ahead of the registers" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
-# The SRAM paths are timed from here on, and the tree stays as it is.
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# The SRAM paths are timed from here on, and the tree and the registers stay where they are.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves
 
 # hold repair
 unset_dont_use HB*

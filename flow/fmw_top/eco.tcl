@@ -27,7 +27,9 @@ write_db $block_dir/final.odb
 write_def $block_dir/final.def
 write_verilog $block_dir/final.v
 
-extract_parasitics
+# The router's leftover markers include shorts, which would stop the extraction; the sign-off
+# list carries them, and the reports here still need wires.
+extract_parasitics -allow_connection_faults
 write_spef $block_dir/final.spef
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/final_hold.rpt

@@ -66,11 +66,10 @@ set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock M5-$
 # In a row along the south edge in rail order, lifted so that the rail port buffers fit below.
 set x [expr {$die_margin + ($core_width - $row_width) / 2}]
 set y [expr {$die_margin + $partition_lift}]
+# place_macro puts each block on the routing tracks, so that the router reaches its pins.
 foreach inst $partitions {
-  $inst setOrient R0
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus FIRM
-  set partition_x([$inst getName]) $x
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  set partition_x([$inst getName]) [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
   set x [expr {$x + $partition_width + $partition_gap}]
 }
 
@@ -111,9 +110,8 @@ foreach inst [lreverse $west] {
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
   set x [expr {$x - $width}]
-  $inst setOrient [expr {$index % 2 ? "MY" : "R0"}]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$sram_top - $height}]]
-  $inst setPlacementStatus FIRM
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$sram_top - $height}]] \
+    -orientation [expr {$index % 2 ? "MY" : "R0"}]
   set x [expr {$x - ($index % 2 ? 2 * $macro_halo : $macro_channel)}]
   incr index
 }
@@ -122,9 +120,8 @@ set index 0
 foreach inst $east {
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-  $inst setOrient [expr {$index % 2 ? "MY" : "R0"}]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$sram_top - $height}]]
-  $inst setPlacementStatus FIRM
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$sram_top - $height}]] \
+    -orientation [expr {$index % 2 ? "MY" : "R0"}]
   set x [expr {$x + $width + ($index % 2 ? 2 * $macro_halo : $macro_channel)}]
   incr index
 }

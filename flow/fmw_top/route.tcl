@@ -7,6 +7,9 @@ set ::clock_tree_built 1
 read_flow_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_asap7_rc
+# The repair's cures against crosstalk over the partitions buffer tens of thousands of nets that
+# no limit asks for, and crowd the rows past what can be legalized.
+set_signoff_parts -noise_cures 0
 # The rail inputs' hold is left to the sign-off list. Their budget counts from the port_clk edge
 # at the pin, since the top has no port_clk register, while the partition's registers clock some
 # 150 ps later, which no hold buffer in the port strip under the partition can make up.

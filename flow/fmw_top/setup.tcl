@@ -88,8 +88,8 @@ set place_density 0.55
 set unconstrained_allowed {u_port*/core_rst_n u_port*/port_rst_n}
 
 # clock trees and repair
-# The partitions' pins must see core_clk some 250 ps before the top's registers, within the
-# 350 ps insertion budget, so the tree takes the fastest buffers.
+# The partitions' pins must see core_clk some 230 ps before the top's registers, so the tree
+# takes the fastest buffers to stay near the 350 ps insertion budget.
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set max_skew 40
@@ -105,5 +105,5 @@ set hold_margin 5
 set route_adjustment_low 0.3
 set route_adjustment_high 0.15
 set route_iterations 64
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set filler_cells [concat {*}[lmap vt {R L SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
 set eco_rounds 3
