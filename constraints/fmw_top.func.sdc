@@ -95,6 +95,7 @@ set_multicycle_path 10 -setup -from [get_ports {scan_in[*]}]
 set_multicycle_path 9 -hold -from [get_ports {scan_in[*]}]
 
 # resets
+
 # Every reset asserts asynchronously into reset synchronizers, which release it in their own
 # domain. We bound the raw resets to one core period and drop their hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n* presetn}]
@@ -105,6 +106,7 @@ set_false_path -hold -from [get_ports {core_rst_n port_rst_n* presetn}]
 set_max_delay 941 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/port_rst_n}]
 
 # clock crossings
+
 # The APB side and the core exchange requests and answers through synchronized handshakes.
 # Each word is bounded to one core period, so it is settled before the flag that releases it.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]

@@ -39,6 +39,13 @@ modes = ["func"]
 input_ns = [0.0, 0.510]
 output_ns = [0.0, 0.510]
 
+# The pclk scan chain keeps the APB budget in the functional mode.
+[[timing.port]]
+name = "scan_*[10]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # The other scan ports are timed like the host port in the functional mode.
 [[timing.port]]
 name = "scan_*"
@@ -79,3 +86,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack", "u_apb.request", "u_regs.irq"]
+reason = "the APB handshake's request and acknowledge levels and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.reg_addr", "u_apb.reg_wdata", "u_apb.reg_write"]
+reason = "the APB side holds the address and write data stable from before it raises the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.answer_data", "u_apb.answer_error"]
+reason = "the core side holds its answer stable from before it raises the acknowledge until the request falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+reason = "each reset asserts at once and is released through a reset synchronizer in each domain it reaches"
+modes = ["func"]
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port_rst_n*"]
+to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
+reason = "the partition's reset pins lead only to its own reset synchronizers, which the partition's sign-off run checks"
+modes = ["func"]
