@@ -41,9 +41,10 @@ Causes found:
   387 ps ``core_clk`` tree, so the APB registers launch 300 ps early into the core.
 * The shorts sit on M4 at the SRAMs' pin edges beside their supply pins (x 305 and 362 um).
 * The tags are fed from M7 straps only.
-* The ``core_clk`` insertion budget of 350 ps at the top conflicts with the partitions' own
-  insertion of about 230 ps: with the partition pins reached no earlier than about 135 ps, the
-  top's registers, balanced to the partitions' within 100 ps, cannot come under about 370 ps.
+* The tree balanced the top's ``core_clk`` registers onto the partitions' registers, which sit
+  at about 365 to 420 ps because the partitions add about 230 ps of their own. The 350 ps budget
+  for the top's registers is met only if they sit up to 100 ps ahead of the partitions', which
+  the skew budget between the levels allows; the tree was not built that way.
 
 The sign-off run also failed ``rtl`` (the RTL had moved on), ``crossings`` and ``sdc`` (the top's
 configuration lacked its crossing and port entries) and ``record``. The second pass rebuilds on
