@@ -27,8 +27,10 @@ Level        Contents                                                           
              generator, acknowledgment parser, FIFO back into ``core_clk``
 ============ ========================================================================= ===============
 
-The design has about 105,000 placed cells in all and 39,000 unique ones. The victim pool may take
-the top above its estimate, and the count at ``NUM_WINDOWS`` = 4 is not measured yet.
+The design has about 105,000 placed cells in all and 39,000 unique ones. The victim pool takes the
+top far above its estimate: its synthesis at ``NUM_WINDOWS`` = 4 gives 45,937 cells, 14,431 of
+them registers, and the partition's gives 13,758 (run records "First synthesis of both levels"
+and "Link register stage").
 
 Clocks and modes
 ----------------
@@ -187,8 +189,8 @@ Sizing parameter
 synthesis gave 42,276 own cells at 8, so 4 comes nearest the planned 17,000. It sets the size of
 the window table, the number of per-window counts and the depth of the window match. Each window
 adds its registers (about 150 bits) and eight counts, and widens the I1 priority select. The window
-id stays 4 bits at all settings. Throughput does not depend on it. The cell counts at 4 and 12 are
-not measured yet.
+id stays 4 bits at all settings. Throughput does not depend on it. At 4 the top synthesizes to 45,937
+cells; a count at 12 was not run.
 
 Floorplan
 ---------
@@ -248,7 +250,10 @@ routing              M1 to M7       M7 is the only layer over the partitions
 
 No cells are placed in the channels. A row only 8 um long beside a block gets no tap cell, so
 the channels carry a placement blockage. The figures above rest on estimated cell areas. The first
-placement must confirm the band (not measured yet). Once the RTL is frozen, the die outline from
+routed pass could not route the band at 56%: 4 x 256 link bits cross it horizontally from the pool
+to the register strips, and global routing overflowed over a third of the die. That pass made the
+band taller and routed at 44% (run record "Top level: first routed pass"). The 56% target stays
+open. Once the RTL is frozen, the die outline from
 the measured areas is held as a goal on ``die_area_um2``.
 
 Clocking
@@ -283,29 +288,44 @@ Budgets
 -------
 
 The corner for setup is SS at 0.63 V and 100 C with 5% OCV. Hold is also met at TT and FF. The
-``Measured`` column takes the figure of the latest full run.
+measured column gives the partition's signed-off run (commit d158f10) and the top's first routed
+pass (commit 54c2628); the top's figures are not signed off. Every figure that involves an SRAM
+rests on its typical-only view and is an estimate.
 
-==================== ============================================================= ================
-Item                 Budget                                                        Measured
-==================== ============================================================= ================
-setup                no violation in any domain, with an uncertainty of 3% of the  not measured yet
-                     period (28.3 ps core, 38.4 ps port, 300 ps ``pclk``)
-hold                 no violation at SS, TT or FF in either mode, with 8 ps of     not measured yet
-                     uncertainty
-hold buffers         no more than 10% of the top's cell area and 8% of the         not measured yet
-                     partition's, split into domain crossing, macro and scan chain
-skew                 80 ps in each clock domain at each level, 100 ps on           not measured yet
-                     ``core_clk`` from the top's registers to the partitions'
-insertion delay      350 ps at each level, 595 ps from the top's ``core_clk``      not measured yet
-                     port to registers inside a partition
-SLVT                 no more than 28% of the cells at each level                   not measured yet
-static IR drop       3% of the supply for both levels together, 2% at the top and  not measured yet
-                     1% inside a partition, assuming 4 mW per 128x64 macro and
-                     2.5 mW per 64x64 macro (82 mW in the SRAM row)
-latency              8 core cycles from acceptance to the line store               not measured yet
-throughput           1.04 G puts/s over all four rails with scattered 8-byte       not measured yet
-                     stores
-==================== ============================================================= ================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Item
+     - Budget
+     - Measured
+   * - setup
+     - no violation in any domain, with an uncertainty of 3% of the period (28.3 ps core, 38.4 ps port, 300 ps ``pclk``)
+     - partition +14.1 ps; top +13 ps (first routed pass)
+   * - hold
+     - no violation at SS, TT or FF in either mode, with 8 ps of uncertainty
+     - partition +1.39 ps; top -5.9 ps func, -248 ps shift (first routed pass)
+   * - hold buffers
+     - no more than 10% of the top's cell area and 8% of the partition's, split into domain crossing, macro and scan chain
+     - partition 6.80% (crossing 5.41, scan 1.38); top 3.1% (first routed pass)
+   * - skew
+     - 80 ps in each clock domain at each level, 100 ps on ``core_clk`` from the top's registers to the partitions'
+     - partition 13.3 ps ``core_clk``, 19.5 ps ``port_clk``; top 40 ps, 50 ps across the levels
+   * - insertion delay
+     - 350 ps at each level, 595 ps from the top's ``core_clk`` port to registers inside a partition
+     - partition 274.8 ps; top 368 to 408 ps (over), 418 ps into the partitions
+   * - SLVT
+     - no more than 28% of the cells at each level
+     - partition 0.24%
+   * - static IR drop
+     - 3% of the supply for both levels together, 2% at the top and 1% inside a partition, assuming 4 mW per 128x64 macro and 2.5 mW per 64x64 macro (82 mW in the SRAM row)
+     - partition 0.25%; top 2.5% VDD, 2.7% VSS (first routed pass)
+   * - latency
+     - 8 core cycles from acceptance to the line store
+     - 6 cycles, asserted in every bench run
+   * - throughput
+     - 1.04 G puts/s over all four rails with scattered 8-byte stores
+     - 0.855 G puts/s (missed); 1.042 with rails in turn
 
 The IR-drop limit is shared between the levels because their drops add.
 
@@ -323,7 +343,8 @@ other rails.
 A queueing estimate (one store offered per core cycle, one put per store, rails drawn uniformly,
 in-order acceptance) comes to about 0.93 G puts/s for 8 puts of buffering per rail, 0.98 for 16,
 and 1.037 for a single shared pool of 256. For the planned pool of 12 entries and about five puts
-in each partition it comes to about 0.95. The target is therefore at risk with any buffer size
+in each partition the project's own estimate (``model/queueing.py``) gives 0.873, and the workload
+run measures 0.855. The target is therefore at risk with any buffer size
 that fits on the die. The pool and the partition buffers are sized from the workload run, and if
 the figure stays short, its cause and the curve are recorded with it. A second run picks its
 addresses so that successive puts visit the four rails in turn. It shows whether the engine can
