@@ -54,8 +54,8 @@ Chains                         Clock         Where                       Flops p
 ============================== ============= =========================== ===========================
 0 to 9                         ``core_clk``  top                         not measured yet
 10                             ``pclk``      top                         not measured yet
-``11 + 5p`` to ``14 + 5p``     ``core_clk``  partition ``p``             not measured yet
-``15 + 5p``                    ``port_clkp`` partition ``p``             not measured yet
+``11 + 5p`` to ``14 + 5p``     ``core_clk``  partition ``p``             1,100, 1,100, 1,100, 1,098
+``15 + 5p``                    ``port_clkp`` partition ``p``             886
 ============================== ============= =========================== ===========================
 
 No chain is longer than 2,000 flops, which is 20 us of shift at 100 MHz. ``scan_en`` and
@@ -122,7 +122,8 @@ Power
 
 The block's static IR drop is held to 3% of the supply, measured from the block's power pins,
 with 2% at the top and 1% inside each partition. The chip grid's drop adds to this. The SRAM row
-is assumed to draw 82 mW. The block's power on the workload run is not measured yet.
+is assumed to draw 82 mW. On the workload run each partition draws 5.2 mW (its signed-off run), and
+the top 260 mW with the partitions and the SRAMs (first routed pass, not signed off).
 
 Hand-off views
 --------------
