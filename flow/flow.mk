@@ -155,6 +155,7 @@ TOP_DIR := build/fmw_top
 TOP_RTL := rtl/fmw_pkg.sv $(filter-out rtl/fmw_pkg.sv,$(sort $(wildcard rtl/fmw_*.sv)))
 TOP_SYNTH_FILES := $(patsubst rtl/fmw_clock_gate.sv,flow/lib/fmw_clock_gate.v,$(TOP_RTL))
 TOP_SDC := constraints/fmw_top.func.sdc
+TOP_SHIFT_SDC := constraints/fmw_top.shift.sdc
 TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(PORT_DIR)/fmw_port_ss.lib
 TOP_SYNTH_INPUTS := $(TOP_RTL) flow/lib/fmw_clock_gate.v $(TOP_SDC) tools/synth.tcl $(PORT_DIR)/fmw_port_ss.lib
@@ -164,9 +165,11 @@ TOP_PORT_VIEWS = $(PORT_DIR)/fmw_port.lef $(PORT_DIR)/fmw_port_ss.lib $(wildcard
 TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth/fmw_top.v $(PORT_DIR)/fmw_port.lef $(TOP_SDC) $(FLOW_LIB) \
 	$(TOP_SETUP) flow/fmw_top/floorplan.tcl flow/fmw_top/power.tcl
 TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(FLOW_LIB) $(TOP_SETUP) flow/fmw_top/place.tcl
-TOP_CTS_INPUTS = $(TOP_DIR)/placed.odb $(TOP_SDC) $(FLOW_LIB) $(TOP_SETUP) $(TOP_PORT_VIEWS) flow/fmw_top/cts.tcl
-TOP_ROUTE_INPUTS = $(TOP_DIR)/cts.odb $(TOP_SDC) $(FLOW_LIB) $(TOP_SETUP) $(TOP_PORT_VIEWS) flow/fmw_top/route.tcl
-TOP_ECO_INPUTS = $(TOP_DIR)/routed.odb $(TOP_SDC) $(FLOW_LIB) $(TOP_SETUP) $(TOP_PORT_VIEWS) flow/fmw_top/eco.tcl
+# From the clock trees on, both modes are timed at both corners.
+TOP_SCENE_INPUTS = $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/lib/scenes.tcl $(TOP_SETUP) $(TOP_PORT_VIEWS)
+TOP_CTS_INPUTS = $(TOP_DIR)/placed.odb $(TOP_SCENE_INPUTS) flow/fmw_top/cts.tcl
+TOP_ROUTE_INPUTS = $(TOP_DIR)/cts.odb $(TOP_SCENE_INPUTS) flow/fmw_top/route.tcl
+TOP_ECO_INPUTS = $(TOP_DIR)/routed.odb $(TOP_SCENE_INPUTS) flow/fmw_top/eco.tcl
 TOP_GDS_INPUTS = $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(TOP_SETUP) flow/fmw_top/gds.tcl
 
 fmw_top-synth: $(TOP_DIR)/synth/fmw_top.v

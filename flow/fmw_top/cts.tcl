@@ -1,9 +1,10 @@
-# fmw_top clock trees, the SRAMs' early clock, then setup and hold repair at both corners
+# fmw_top clock trees, the SRAMs' early clock, then setup and hold repair in both modes at both corners
 source flow/fmw_top/setup.tcl
+source flow/lib/scenes.tcl
 
 read_top_corners
 read_db $block_dir/placed.odb
-read_flow_sdc $flow_sdc
+read_top_modes
 set_asap7_rc
 # The repair's cures against crosstalk over the partitions buffer tens of thousands of nets that
 # no limit asks for, and crowd the rows past what can be legalized.
@@ -32,11 +33,35 @@ set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival once the tree exists.
 set ::clock_tree_built 1
-read_flow_sdc $flow_sdc
-# The rail inputs' hold is left to the sign-off list. Their budget counts from the port_clk edge
-# at the pin, since the top has no port_clk register, while the partition's registers clock some
-# 150 ps later, which no hold buffer in the port strip under the partition can make up.
-set_false_path -hold -from [get_ports {rail*_rx_valid rail*_rx_flit[*]}]
+read_top_modes
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# tree balance for shift
+# The shift mode's one test clock reaches every tree, and its port budgets count from their
+# common mean, which the core_clk registers set. We delay the far shorter pclk tree at its root
+# to the core_clk tree's latency, as the partition does with port_clk, which spares hold cells
+# from pclk into core_clk and on the APB outputs in that mode. Functional budgets count from
+# each clock's own mean, and pclk meets core_clk only through synchronizers there.
+set pclk_gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival pclk slow]}]
+set pclk_delays 0
+set pclk_step 0.0
+while {$pclk_gap > $max_skew / 2 && $pclk_delays < 40} {
+  set count [expr {$pclk_step > 0 ? max(1, int(($pclk_gap - $max_skew / 4) / $pclk_step)) : 1}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net [get_nets pclk] -buffer_cell $pclk_delay_buffer \
+      -buffer_name pclk_delay$pclk_delays -net_name pclk_delay$pclk_delays
+    incr pclk_delays
+  }
+  estimate_parasitics -placement
+  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival pclk slow]}]
+  set pclk_step [expr {($pclk_gap - $gap) / $count}]
+  set pclk_gap $gap
+}
+puts [format "tree latency at slow: core_clk %.1f ps, pclk %.1f ps after %d buffers" \
+  [mean_clock_arrival core_clk slow] [mean_clock_arrival pclk slow] $pclk_delays]
+read_top_modes
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup repair
@@ -185,3 +210,4 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/cts_hold.rpt
 write_clock_summary $block_dir/cts_clocks.txt
 write_slack_summary $block_dir/cts_summary.txt
+write_scene_summary $block_dir/cts_scenes.txt

@@ -1,16 +1,13 @@
 # fmw_top timing ECO on the routed database, then the final database, netlist and parasitics
 source flow/fmw_top/setup.tcl
+source flow/lib/scenes.tcl
 
 read_top_corners
 read_db $block_dir/routed.odb
 set ::clock_tree_built 1
-read_flow_sdc $flow_sdc
+read_top_modes
 set_propagated_clock [all_clocks]
 set_asap7_rc
-# The rail inputs' hold is left to the sign-off list. Their budget counts from the port_clk edge
-# at the pin, since the top has no port_clk register, while the partition's registers clock some
-# 150 ps later, which no hold buffer in the port strip under the partition can make up.
-set_false_path -hold -from [get_ports {rail*_rx_valid rail*_rx_flit[*]}]
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
 # repair on extracted wires
@@ -35,3 +32,4 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/final_hold.rpt
 write_clock_summary $block_dir/final_clocks.txt
 write_slack_summary $block_dir/final_summary.txt
+write_scene_summary $block_dir/final_scenes.txt

@@ -84,8 +84,10 @@ foreach inst [lrange $partitions 0 end-1] {
 
 # SRAM row
 # From west to east: data bank 0 and its valid macro, the tags around a center gap for the
-# intake, then the valid macro and data bank 1. Each macro's pins are on one edge, so pairs
-# face each other across a channel (FN then N), and pairs stand back to back two halos apart.
+# intake, then the valid macro and data bank 1. Each macro's pins are on its west edge in R0,
+# so the pairs face each other across a channel (MY west of R0) and stand back to back two
+# halos apart. Two pin edges that face each other across the halos alone leave the router
+# no room between the macros' M4 supply pins.
 proc sram {name} {
   return [[ord::get_db_block] findInst "u_pipe.$name.u_macro"]
 }
@@ -121,7 +123,7 @@ foreach inst $east {
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
   place_macro -macro_name [$inst getName] -location [list $x [expr {$sram_top - $height}]] \
-    -orientation [expr {$index % 2 ? "MY" : "R0"}]
+    -orientation [expr {$index % 2 ? "R0" : "MY"}]
   set x [expr {$x + $width + ($index % 2 ? 2 * $macro_halo : $macro_channel)}]
   incr index
 }
@@ -194,13 +196,29 @@ foreach inst $partitions {
       lappend members $flop
     }
   }
+  # A return register with a synchronous reset takes the partition's output through its
+  # reset gate, so a gate whose one load is a register counts as part of that register.
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-        lappend members [$load getInst]
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      if {[string match SDFH* [[$load_inst getMaster] getName]]} {
+        lappend members $load_inst
+        continue
+      }
+      foreach output [$load_inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set next [lmap each [[$output getNet] getITerms] {expr {[$each isInputSignal] ? $each : [continue]}}]
+        if {[llength $next] == 1 && [string match SDFH* [[[[lindex $next 0] getInst] getMaster] getName]]} {
+          lappend members [[lindex $next 0] getInst]
+        }
       }
     }
   }

@@ -14,7 +14,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # straps
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# M7 pairs 5.4 um apart, so that one crosses every SRAM, whose own straps reach no others.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -22,10 +23,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays between M6 and M7 stand closer than the V6 spacing rule allows.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# SRAMs: their M4 supply pins join the M5 straps
+# SRAMs: M5 and M6 straps of their own over each macro
+# The core straps stop at the halo, which left the macros' M4 supply pins on the M7 straps
+# alone. The M5 straps keep 1.3 um off both edges, clear of the signal pins' access. The M6
+# straps are twice as far apart as the core's, because the host port's wires cross the tags
+# on M6, the only horizontal layer over the macros.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.05 -offset 1.35
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # partitions: the core M7 straps cross them and join their M6 top straps
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {fmw_port} -orient {R0} -halo {0 0 0 0}

@@ -1,19 +1,16 @@
 # fmw_top routing: global route, repair on its wires, detailed route on M1 to M7 and fill
 source flow/fmw_top/setup.tcl
+source flow/lib/scenes.tcl
 
 read_top_corners
 read_db $block_dir/cts.odb
 set ::clock_tree_built 1
-read_flow_sdc $flow_sdc
+read_top_modes
 set_propagated_clock [all_clocks]
 set_asap7_rc
 # The repair's cures against crosstalk over the partitions buffer tens of thousands of nets that
 # no limit asks for, and crowd the rows past what can be legalized.
 set_signoff_parts -noise_cures 0
-# The rail inputs' hold is left to the sign-off list. Their budget counts from the port_clk edge
-# at the pin, since the top has no port_clk register, while the partition's registers clock some
-# 150 ps later, which no hold buffer in the port strip under the partition can make up.
-set_false_path -hold -from [get_ports {rail*_rx_valid rail*_rx_flit[*]}]
 
 # global route
 set_global_routing_layer_adjustment M2-M3 $route_adjustment_low
@@ -36,6 +33,7 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/groute_hold.rpt
 write_clock_summary $block_dir/groute_clocks.txt
 write_slack_summary $block_dir/groute_summary.txt
+write_scene_summary $block_dir/groute_scenes.txt
 write_db $block_dir/groute.odb
 
 # Detailed routing starts only on a global route without overflow.
@@ -45,6 +43,8 @@ if {![check_routability -report_file $block_dir/groute_overflow.rpt]} {
 
 # detailed route
 check_antennas
+# The router stops after three rounds that gain nothing, in the crowded band beside the center
+# gap; the ECO's routing rounds clear what it leaves.
 detailed_route -output_drc $block_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas
 

@@ -6,34 +6,58 @@ source flow/fmw_top/clocks.tcl
 set block_dir build/fmw_top
 set partition_dir build/fmw_port
 set flow_sdc constraints/fmw_top.func.sdc
+set shift_sdc constraints/fmw_top.shift.sdc
 set_thread_count $::env(FLOW_THREADS)
 
 # Slow and fast corners for the clock trees and repair. The SRAMs have a typical view only,
 # and the partition's fast view stands in for its slow one until it is written.
 proc read_top_corners {} {
-  global platform_dir partition_dir
+  global platform_dir partition_dir corner_libs
   read_asap7_lefs
   read_lef $platform_dir/lef/fakeregfile_64x64.lef
   read_lef $platform_dir/lef/fakeregfile_128x64.lef
   read_lef $partition_dir/fmw_port.lef
   define_corners slow fast
+  set corner_libs {}
   foreach {corner library_corner view} {slow SS ss fast FF ff} {
+    set files {}
     foreach vt {RVT LVT SLVT} {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
+      lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
       foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_*.lib.gz]
+        lappend files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_*.lib.gz]
       }
     }
-    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
-    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+    lappend files $platform_dir/lib/NLDM/fakeregfile_64x64.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib
     set partition_view $partition_dir/fmw_port_$view.lib
     if {![file exists $partition_view]} {
       puts "views: $partition_view is not written yet, the slow view stands in"
       set partition_view $partition_dir/fmw_port_ss.lib
     }
-    read_liberty -corner $corner $partition_view
+    lappend files $partition_view
+    foreach file $files {
+      read_liberty -corner $corner $file
+    }
+    dict set corner_libs $corner $files
   }
   set_dont_use {ICG* DFFHQx4* DFFLQ* DFFHQNx* SDFL* DHL* DLL* HB*}
+}
+
+# Functional mode in the corners' own scenes and shift mode in scenes shift_CORNER, as in
+# flow/lib/scenes.tcl. The scenes take their libraries by file, since the SRAM views have the
+# same library name at both corners. Called again once the trees exist, it reads both SDCs anew.
+proc read_top_modes {} {
+  global flow_sdc shift_sdc corner_libs
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set_mode func
+  read_flow_sdc $flow_sdc
+  set_mode shift
+  if {![llength [lsearch -all $scenes shift_*]]} {
+    dict for {corner files} $corner_libs {
+      define_scene shift_$corner -mode shift -liberty $files
+    }
+  }
+  read_sdc $shift_sdc
+  set_mode func
 }
 
 proc read_top_views {} {
@@ -93,6 +117,7 @@ set unconstrained_allowed {u_port*/core_rst_n u_port*/port_rst_n}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set max_skew 40
+set pclk_delay_buffer BUFx4_ASAP7_75t_R
 set sram_clock_lead 50.0
 set sram_tap_buffer BUFx4_ASAP7_75t_SL
 set sram_tap_reach 120.0
