@@ -31,7 +31,7 @@ early: $(PORT_DIR)/placed.odb fmw_port-views $(TOP_DIR)/synth/fmw_top.v
 
 # small copies of the layout pictures for the README and the documents (ImageMagick)
 .PHONY: doc-pictures
-doc-pictures: doc/images/fmw_port_final.png
+doc-pictures: doc/images/fmw_port_final.png doc/images/fmw_top_final.png
 
 doc/images/%_final.png: build/%/final.png
 	mkdir -p doc/images

@@ -89,14 +89,27 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # crossings
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port_rst_n*"]
+to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
+reason = "the partition's reset pins lead only to its own reset synchronizers, which the partition's sign-off run checks"
+modes = ["func"]
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.ack", "u_apb.request", "u_regs.irq"]
 reason = "the APB handshake's request and acknowledge levels and the interrupt level, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["u_apb.reg_addr"]
+to = ["u_counts.status_select", "u_regs.access_addr"]
+reason = "the core-side copy of the held APB address and its window decode are loaded in every core cycle; the APB side changes the address no later than it raises the request, so by the time the request has passed its two-flop synchronizer the copy has been loaded again from a settled address, and a value caught while the address changed is never used"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_apb.reg_addr", "u_apb.reg_wdata", "u_apb.reg_write"]
-reason = "the APB side holds the address and write data stable from before it raises the request until the acknowledge returns"
+from = ["u_apb.reg_wdata", "u_apb.reg_write"]
+reason = "the APB side holds the write data and direction stable from before it raises the request until the acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,11 +120,4 @@ reason = "the core side holds its answer stable from before it raises the acknow
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
 reason = "each reset asserts at once and is released through a reset synchronizer in each domain it reaches"
-modes = ["func"]
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "port_rst_n*"]
-to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
-reason = "the partition's reset pins lead only to its own reset synchronizers, which the partition's sign-off run checks"
 modes = ["func"]

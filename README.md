@@ -8,28 +8,39 @@ window and complete when every put of it has been acknowledged. The design is AS
 clock of 1.0625 GHz, in two levels: the top `fmw_top` with its 22 SRAM macros, and the hardened
 partition `fmw_port`, placed four times (one per rail).
 
-![fmw_port routed layout](doc/images/fmw_port_final.png)
+![fmw_top routed layout](doc/images/fmw_top_final.png)
 
-*The routed partition `fmw_port` (100.4 x 50.2 um core, M1 to M6), from the run of commit d158f10.*
+*The routed top `fmw_top` (four `fmw_port` partitions along the south edge, register strips above them, the SRAM row above that), from the second routed pass, commit 8780543. The routed partition alone is in `doc/images/fmw_port_final.png`.*
 
-**Status: not signed off.** The partition passes its whole sign-off run; the top does not yet.
-The open items stand in `signoff/pending`.
+**Status: not signed off.** The partition `fmw_port` passes its whole sign-off run (SIGNOFF PASS).
+The top `fmw_top` is routed and its GDS is built; its timing, routing, LVS, equivalence and RTL checks
+pass, but crossings, a slew limit on the `test_mode` net, static IR drop, the throughput goal and
+the record are open, so its verdict is not PASS. Every open item stands in `signoff/pending` with
+its figure and cause. The RTL is frozen as of commit b4e455e: a later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Partition figures come from its signed-off run (commit d158f10); top figures from the top's second
+routed pass and its sign-off run (commit 8780543), which is not signed off. Figures that involve an
+SRAM rest on its typical-only views and are estimates.
+
+| Target | Specification | fmw_port | fmw_top |
 |---|---|---|---|
-| Clock | 941 ps core, 1,280 ps port, 10 ns APB | as specified | all |
-| Setup, SS, 5% OCV, partition | met | +14.1 ps | fmw_port sign-off, d158f10 |
-| Hold, SS/TT/FF, both modes, partition | met | +1.39 ps (func FF), +2.0 ps (shift FF) | fmw_port sign-off, d158f10 |
-| Hold buffers, partition | at most 8% of cell area | 6.80% (crossing 5.41, scan 1.38) | own check, d158f10 |
-| SLVT share, partition | at most 28% | 0.24% | own check, d158f10 |
-| Skew / insertion, partition | 80 ps / 350 ps | core_clk 13.3 / 274.8 ps, port_clk 19.5 / 281.6 ps | own check, 8f9ab79 |
-| Static IR drop, partition | at most 1% | 0.25% | fmw_port sign-off, 8f9ab79 |
-| Latency, store to line store | 8 core cycles | 6 cycles (RTL assertion, every bench run) | bench |
-| Throughput, scattered stores | 1,040 M puts/s | 855.2 M puts/s (missed, see below) | bench workload, b4e455e |
-| Throughput, rail cycling | line rate 1,041.7 | 1,041.8 M puts/s | bench cycling, b4e455e |
-| Top level | all of the above | not yet routed and signed off | see runs/ |
+| Setup, SS, 5% OCV, both modes | met | +14.1 ps | +2.6 ps |
+| Hold, SS/TT/FF, both modes | met | +1.39 ps func, +2.0 ps shift | +5.3 ps func, +4.9 ps shift |
+| Hold buffers | 8% partition, 10% top | 6.80% (crossing 5.41, scan 1.38) | 6% (653 of 10,671 um2), cause split not run |
+| Skew within a domain | 80 ps | 13.3 ps core, 19.5 ps port | 39.7 ps core_clk, 1 ps pclk |
+| Skew, core_clk top to partitions | 100 ps | n/a | 67 ps |
+| Insertion delay | 350 ps; 595 ps into partitions | 274.8 ps core, 281.6 ps port | core_clk 420 ps, pclk 368 ps (both missed); 420 ps into partitions |
+| SLVT share | at most 28% | 0.24% | see pending own checks |
+| Static IR drop | 1% partition, 2% top | 0.25% | 3.3% (missed) |
+| Utilization at start | 62% partition, 56% top | 62% floorplan, 69.9% final | 44% (missed: 56% overflowed global routing) |
+| Routing, DRC, LVS | clean | clean | routing and LVS clean, DRC deck not run at the top |
+| Latency, store to line store | 8 core cycles | n/a | 6 cycles (RTL assertion, every bench run) |
+| Throughput, scattered stores | 1,040 M puts/s | n/a | 855.2 M puts/s (missed) |
+| Throughput, rail cycling | line rate 1,041.7 | n/a | 1,041.8 M puts/s |
+| Cells | 22,000 / 17,000 planned | 13,758 synthesized, 20,016 placed | 45,937 own, synthesized |
 
 The scattered-store target is out of reach with any victim pool that fits (a queueing estimate
 gives 1,035 M puts/s even at 256 entries); the run record on throughput gives the curve.
@@ -62,6 +73,7 @@ make it a link to a folder outside the checkout.
 | `make test` | the test command: model and script tests, the testbench with coverage and mutants through the sign-off command, the partition's flow through placement with its floorplan check and equivalence, and the early constraint check of both levels |
 | `make model` | the Murphi models (outside CI) |
 | `make fmw_port-final fmw_port-views` | the partition to GDS and its LEF and Liberty views |
-| `make fmw_top-final` | the top to GDS |
+| `make fmw_top-gds fmw_top-picture` | the top to GDS, with its pictures |
 | `make own-checks LEVEL=fmw_port` | the own checks of one level |
 | `make signoff` | every level from a clean checkout, the sign-off command and the own checks |
+| `make doc-pictures` | the small copies of the layout pictures in `doc/images/` |
