@@ -13,14 +13,14 @@ Commit    Level      Stage reached     WNS (ps)   TNS (ps)    Hold (ps)  Overflo
 940b0ed   fmw_port   synthesis         met est.   0           n/a        n/a       n/a   2,681      First synthesis
 453ffdb   fmw_top    synthesis         +5 est.    0           n/a        n/a       n/a   n/a        First synthesis
 06f2e61   fmw_port   placement         +146.7     0           -90.9      n/a       n/a   3,224.5
-06f2e61   fmw_top    placement         -391.9     n/a         n/a        n/a       n/a   12,181     Top placement and RTL paths
-49916c7   fmw_top    synthesis         -148.4 est -22,659     n/a        n/a       n/a   n/a        Top placement and RTL paths
-49916c7   fmw_top    placement         -437.4     n/a         n/a        n/a       n/a   n/a        Top placement and RTL paths
-b4e455e   fmw_top    synthesis         -89.5 est. -2,421      n/a        n/a       n/a   n/a        Top placement and RTL paths
+06f2e61   fmw_top    placement         -391.9     n/a         n/a        n/a       n/a   12,181     Top placement and RTL
+49916c7   fmw_top    synthesis         -148.4 est -22,659     n/a        n/a       n/a   n/a        Top placement and RTL
+49916c7   fmw_top    placement         -437.4     n/a         n/a        n/a       n/a   n/a        Top placement and RTL
+b4e455e   fmw_top    synthesis         -89.5 est. -2,421      n/a        n/a       n/a   n/a        Top placement and RTL
 8f9ab79   fmw_port   sign-off          +4.6       0           +1.77      0         0     3,592      Partition routing
 d158f10   fmw_port   sign-off (PASS)   +14.1      0           +1.39      0         0     3,524      Partition routing
-========= ========== ================= ========== ==54c2628   fmw_top    sign-off (FAIL)   +13        n/a         -248       0         1,140 10,106     Top first routed pass
+54c2628   fmw_top    sign-off (FAIL)   +13        n/a         -248       0         1,140 10,106     Top first routed pass
 8780543   fmw_top    sign-off (FAIL)   +2.6       0           +4.9       0         0     10,671     Top second routed pass
-========= ========== ========= ===== ========== ==========================
+========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
 
 Area is the standard-cell area, with the SRAMs and the partitions left out.
