@@ -33,7 +33,7 @@ SRAM rest on its typical-only views and are estimates.
 | Skew within a domain | 80 ps | 13.3 ps core, 19.5 ps port | 39.7 ps core_clk, 1 ps pclk |
 | Skew, core_clk top to partitions | 100 ps | n/a | 67 ps |
 | Insertion delay | 350 ps; 595 ps into partitions | 274.8 ps core, 281.6 ps port | core_clk 420 ps, pclk 368 ps (both missed); 420 ps into partitions |
-| SLVT share | at most 28% | 0.24% | see pending own checks |
+| SLVT share | at most 28% | 0.24% | 6.96% |
 | Static IR drop | 1% partition, 2% top | 0.25% | 3.3% (missed) |
 | Utilization at start | 62% partition, 56% top | 62% floorplan, 69.9% final | 44% (missed: 56% overflowed global routing) |
 | Routing, DRC, LVS | clean | clean | routing and LVS clean, DRC deck not run at the top |
