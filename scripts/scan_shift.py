@@ -201,7 +201,8 @@ def trace_chains(name, modules, cell_outputs, child_chains):
                 loads.setdefault(root(nets[0]), []).append((master, instance, pin))
     scan_outs = {root(bit): bit for bit in port_bits(module, "scan_out")}
 
-    # Chain sinks reached from a net through buffers and inverters, with the inversion on the way.
+    # Chain sinks reached from a net through buffers and inverters (repair also uses the clock
+    # inverters as data inverters), with the inversion on the way.
     def sinks(net):
         found = []
         pending = [(net, 0)]
@@ -218,8 +219,8 @@ def trace_chains(name, modules, cell_outputs, child_chains):
                     found.append(("child", (master, instance, pin), inverted))
                 elif pin == "SI":
                     found.append(("flop", instance, inverted))
-                elif pin == "A" and re.match(r"(BUF|HB|INV)", master) and (instance, "Y") in drives:
-                    pending.append((drives[(instance, "Y")], inverted ^ master.startswith("INV")))
+                elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master) and (instance, "Y") in drives:
+                    pending.append((drives[(instance, "Y")], inverted ^ bool(re.match(r"(INV|CKINV)", master))))
         return found
 
     chains = {}
