@@ -52,8 +52,8 @@ in one clock domain. Partition ``p`` uses ``port_clkp`` (``port_clk0`` to ``port
 ============================== ============= =========================== ===========================
 Chains                         Clock         Where                       Flops per chain
 ============================== ============= =========================== ===========================
-0 to 9                         ``core_clk``  top                         not measured yet
-10                             ``pclk``      top                         not measured yet
+0 to 9                         ``core_clk``  top                         1,434 (chain 9: 1,433)
+10                             ``pclk``      top                         86
 ``11 + 5p`` to ``14 + 5p``     ``core_clk``  partition ``p``             1,100, 1,100, 1,100, 1,098
 ``15 + 5p``                    ``port_clkp`` partition ``p``             886
 ============================== ============= =========================== ===========================
