@@ -29,7 +29,7 @@ SRAM rest on its typical-only views and are estimates.
 |---|---|---|---|
 | Setup, SS, 5% OCV, both modes | met | +14.1 ps | +2.6 ps |
 | Hold, SS/TT/FF, both modes | met | +1.39 ps func, +2.0 ps shift | +5.3 ps func, +4.9 ps shift |
-| Hold buffers | 8% partition, 10% top | 6.80% (crossing 5.41, scan 1.38) | 6% (653 of 10,671 um2), cause split not run |
+| Hold buffers | 8% partition, 10% top | 6.80% (crossing 5.41, scan 1.38) | 6% (653 of 10,671 um2, flow count); the split by cause did not finish |
 | Skew within a domain | 80 ps | 13.3 ps core, 19.5 ps port | 39.7 ps core_clk, 1 ps pclk |
 | Skew, core_clk top to partitions | 100 ps | n/a | 67 ps |
 | Insertion delay | 350 ps; 595 ps into partitions | 274.8 ps core, 281.6 ps port | core_clk 420 ps, pclk 368 ps (both missed); 420 ps into partitions |
@@ -37,6 +37,9 @@ SRAM rest on its typical-only views and are estimates.
 | Static IR drop | 1% partition, 2% top | 0.25% | 3.3% (missed) |
 | Utilization at start | 62% partition, 56% top | 62% floorplan, 69.9% final | 44% (missed: 56% overflowed global routing) |
 | Routing, DRC, LVS | clean | clean | routing and LVS clean, DRC deck not run at the top |
+| Scan shift through every chain | pass | pass (5 chains, 886 to 1,100 flops) | pass (31 chains, 86 to 1,434 flops) |
+| Four-state reset check | no unknown control output | pass | pass |
+| Flat timing across the levels | met | pass (setup +1.6 ps, hold +1.8 ps) | not run on the routed top |
 | Latency, store to line store | 8 core cycles | n/a | 6 cycles (RTL assertion, every bench run) |
 | Throughput, scattered stores | 1,040 M puts/s | n/a | 855.2 M puts/s (missed) |
 | Throughput, rail cycling | line rate 1,041.7 | n/a | 1,041.8 M puts/s |
