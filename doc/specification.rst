@@ -32,6 +32,9 @@ top far above its estimate: its synthesis at ``NUM_WINDOWS`` = 4 gives 45,937 ce
 them registers, and the partition's gives 13,758 (run records "First synthesis of both levels"
 and "Link register stage").
 
+The RTL is frozen as of commit b4e455e. A later change to it needs a reason from a report, a
+review or a failing test, named in its commit.
+
 Clocks and modes
 ----------------
 
