@@ -14,10 +14,164 @@ if {$spefs eq ""} {
 read_flat_design $design_top [required_env NETLISTS]
 read_parasitics $spefs
 read_mode_sdc [required_env MODE_SDC]
+
+# The top's SDC leaves the clock crossings inside a partition to the partition's own SDC, so we
+# read that SDC's exceptions between clocks and apply them to the clocks at each copy's ports.
+proc partition_clock_exceptions {sdc} {
+  set reader [interp create -safe]
+  $reader eval {
+    proc unknown {args} {
+      return ""
+    }
+    proc get_ports {args} {
+      return [lmap name [lindex $args end] {string cat port: $name}]
+    }
+    proc get_clocks {args} {
+      return [lmap name [lindex $args end] {string cat clock: $name}]
+    }
+    set clock_ports {}
+    proc create_clock {args} {
+      set index [lsearch -exact $args -name]
+      foreach port [lindex $args end] {
+        set port [string range $port 5 end]
+        dict lappend ::clock_ports [expr {$index < 0 ? $port : [lindex $args $index+1]}] $port
+      }
+    }
+    # Only exceptions whose every object is a clock are kept.
+    set exceptions {}
+    proc record {command arguments} {
+      set clocks 0
+      foreach argument $arguments {
+        foreach item $argument {
+          if {[string match port:* $item] || $item in {-through -rise_through -fall_through}} {
+            return
+          }
+          if {[string match clock:* $item]} {
+            incr clocks
+          }
+        }
+      }
+      if {$clocks > 0} {
+        lappend ::exceptions [list $command {*}$arguments]
+      }
+    }
+    foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+      proc $command {args} "record $command \$args"
+    }
+  }
+  set channel [open [required_file $sdc]]
+  $reader eval [read $channel]
+  close $channel
+  set result [list [$reader eval {set clock_ports}] [$reader eval {set exceptions}]]
+  interp delete $reader
+  return $result
+}
+
+# The top's clock at a partition port, from the pins on the port's net inside the copy
+proc clock_at {pin_name} {
+  set clocks {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $pin_name]] {
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] ni $clocks} {
+        lappend clocks [get_name $clock]
+      }
+    }
+  }
+  if {[llength $clocks] != 1} {
+    fail_check "$pin_name carries [llength $clocks] clocks, so the partition's crossings can't be mapped"
+  }
+  return [lindex $clocks 0]
+}
+
+# pairs of partition instance and SDC
+set partition_sdcs [expr {[info exists ::env(PARTITION_SDCS)] ? $::env(PARTITION_SDCS) : ""}]
+foreach {path sdc} $partition_sdcs {
+  set copy [get_cells -quiet $path]
+  if {$copy eq ""} {
+    fail_check "no partition instance $path for $sdc"
+  }
+  if {![info exists read_exceptions($sdc)]} {
+    set read_exceptions($sdc) [partition_clock_exceptions $sdc]
+  }
+  lassign $read_exceptions($sdc) clock_ports exceptions
+  foreach exception $exceptions {
+    set mapped {}
+    foreach argument [lrange $exception 1 end] {
+      if {[string match clock:* [lindex $argument 0]]} {
+        set argument [get_clocks [lmap item $argument {
+          set name [string range $item 6 end]
+          if {![dict exists $clock_ports $name]} {
+            fail_check "clock $name of $sdc has no port"
+          }
+          clock_at $path/[lindex [dict get $clock_ports $name] 0]
+        }]]
+      }
+      lappend mapped $argument
+    }
+    [lindex $exception 0] {*}$mapped
+  }
+  puts "note: [llength $exceptions] clock exceptions of $sdc applied to $path"
+}
+
 # The SDC sets loads, which count only once the parasitics are read again.
 read_parasitics $spefs
+
+# A net that the files miss, or that they cover only in part where it enters a partition, would
+# be timed with ideal wires. Drivers without a load have no net in the files and are left out.
+proc drivers_with_load {names} {
+  set count 0
+  foreach name $names {
+    # A port of the top drives its net through the top instance's pin.
+    set driver [get_pins -quiet $name]
+    if {$driver eq "" && [get_ports -quiet $name] ne ""} {
+      set driver [[sta::top_instance] find_pin $name]
+    }
+    if {$driver eq ""} {
+      fail_check "no pin or port $name in the parasitic annotation report"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net]] > 1 || [get_ports -quiet -of_objects $net] ne "")} {
+      incr count
+    }
+  }
+  return $count
+}
+
+if {$spefs ne ""} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [split [sta::redirect_string_end] \n]
+  set unannotated [lsearch -regexp $annotation {^Found \d+ unannotated drivers}]
+  set partial [lsearch -regexp $annotation {^Found \d+ partially unannotated drivers}]
+  if {$unannotated < 0 || $partial < $unannotated} {
+    fail_check "no parasitic annotation report"
+  }
+  set names [lmap line [lrange $annotation $unannotated+1 $partial-1] {string trim $line}]
+  set missing [drivers_with_load [lsearch -all -inline -not -exact $names ""]]
+  set partly [lindex [lindex $annotation $partial] 1]
+  puts "FIGURE unannotated_loaded_drivers $missing"
+  puts "FIGURE partially_annotated_drivers $partly"
+  if {$missing + $partly > 0} {
+    fail_check "$missing driven nets have no parasitics and $partly have them in part"
+  }
+}
 if {[info exists ::env(PARASITICS_NOTE)]} {
   puts "note: $::env(PARASITICS_NOTE)"
+}
+
+# Port budgets are set against the mean clock arrival at the level's registers, and the flat
+# design adds the partitions' registers to that mean, which moves the budgets. So at a level with
+# partitions the paths from and to its ports are grouped apart and only reported, and the
+# level's own timing judges them.
+proc is_port_path {path} {
+  return [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0
+    || [string first / [get_full_name [get_property $path endpoint]]] < 0}]
+}
+
+set judge_ports [expr {$partition_sdcs eq ""}]
+if {!$judge_ports} {
+  group_path -name input_ports -from [all_inputs -no_clocks]
+  group_path -name output_ports -to [all_outputs]
 }
 
 # Setup is judged at the slow corner, hold at every corner.
@@ -25,21 +179,30 @@ set sides [expr {$lib_corner eq "SS" ? {max min} : {min}}]
 set failures 0
 foreach side $sides {
   set check [expr {$side eq "max" ? "setup" : "hold"}]
-  set paths [find_timing_paths -path_delay $side -group_path_count 1]
-  if {[llength $paths] == 0} {
-    fail_check "no $check paths in $clock_mode at $lib_corner"
-  }
-  set worst_path [lindex $paths 0]
-  foreach path $paths {
-    if {[get_property $path slack] < [get_property $worst_path slack]} {
+  set worst_path ""
+  set worst_port_path ""
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+    if {!$judge_ports && [is_port_path $path]} {
+      if {$worst_port_path eq "" || [get_property $path slack] < [get_property $worst_port_path slack]} {
+        set worst_port_path $path
+      }
+    } elseif {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
       set worst_path $path
     }
+  }
+  if {$worst_path eq ""} {
+    fail_check "no $check paths in $clock_mode at $lib_corner"
   }
   set worst [get_property $worst_path slack]
   puts [format "worst %s path: %s -> %s" $check \
     [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]]
+  if {$worst_port_path ne ""} {
+    puts [format "note: worst %s path at a port, not judged here: %s -> %s" $check \
+      [get_full_name [get_property $worst_port_path startpoint]] [get_full_name [get_property $worst_port_path endpoint]]]
+    puts [format "FIGURE %s_port_wns_%s_%s_ps %.1f" $check $clock_mode $lib_corner [get_property $worst_port_path slack]]
+  }
 
-  # The total is read last, since it reruns the search and frees the paths above.
+  # The total covers every path. It is read last, since it reruns the search and frees the paths above.
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   puts [format "FIGURE %s_wns_%s_%s_ps %.1f" $check $clock_mode $lib_corner $worst]
   puts [format "FIGURE %s_tns_%s_%s_ps %.1f" $check $clock_mode $lib_corner $total]

@@ -52,17 +52,8 @@ if {[llength $hold_buffers] == 0} {
 
 # The cause of a buffer is read from the worst hold path through it: its endpoint on a macro
 # pin or a scan input, or its start at a port, a partition or another clock (a crossing).
-proc cause_of {inst} {
+proc cause_of {path} {
   global partition_masters
-  set pin [get_pins -quiet "[$inst getName]/Y"]
-  if {$pin eq ""} {
-    fail_check "no timing pin for [$inst getName]/Y"
-  }
-  set paths [find_timing_paths -through $pin -path_delay min]
-  if {[llength $paths] == 0} {
-    return other
-  }
-  set path [lindex $paths 0]
   # A pin name without an instance is a port of the level.
   set end [get_property $path endpoint]
   if {[string first / [get_full_name $end]] < 0} {
@@ -87,13 +78,76 @@ proc cause_of {inst} {
   return other
 }
 
+# Endpoints in the fanout of a pin, or none once the fanout passes the size limit
+proc fanout_endpoints {pin limit} {
+  set endpoints {}
+  set seen {}
+  set pending [$pin vertices]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending vertex]
+    set edges [$vertex out_edge_iterator]
+    set is_endpoint 1
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ni {wire combinational "tristate enable" "tristate disable"}} {
+        continue
+      }
+      set is_endpoint 0
+      set next [$edge to]
+      if {![dict exists $seen $next]} {
+        dict set seen $next 1
+        lappend pending $next
+      }
+    }
+    $edges finish
+    if {$is_endpoint} {
+      lappend endpoints [$vertex pin]
+    }
+    if {[dict size $seen] > $limit} {
+      return {}
+    }
+  }
+  return $endpoints
+}
+
+# A search through a pin recomputes the arrivals of the whole level, which takes the top's
+# 9,700 buffers about 40 minutes. Where a buffer's fanout ends at one endpoint and the worst path
+# to it runs through the buffer, that path is the worst through the buffer, so we take it from
+# the endpoint. The other buffers are searched through last. The timing graph must exist before
+# its edges are walked, and a fanout of more than 64 pins goes to the search.
+report_worst_slack -min -digits 1
 set area_of {macro 0.0 scan 0.0 crossing 0.0 other 0.0}
 set count_of {macro 0 scan 0 crossing 0 other 0}
+set searched {}
 foreach inst $hold_buffers {
-  set cause [cause_of $inst]
+  set pin [get_pins -quiet "[$inst getName]/Y"]
+  if {$pin eq ""} {
+    fail_check "no timing pin for [$inst getName]/Y"
+  }
+  set endpoints [fanout_endpoints $pin 64]
+  if {[llength $endpoints] != 1} {
+    lappend searched $inst $pin
+    continue
+  }
+  set paths [find_timing_paths -to $endpoints -path_delay min]
+  if {[llength $paths] == 0} {
+    set cause other
+  } elseif {[llength $paths] == 1 && $pin in [[[lindex $paths 0] path] pins]} {
+    set cause [cause_of [lindex $paths 0]]
+  } else {
+    lappend searched $inst $pin
+    continue
+  }
   dict set area_of $cause [expr {[dict get $area_of $cause] + [master_area [$inst getMaster]]}]
   dict incr count_of $cause
 }
+foreach {inst pin} $searched {
+  set paths [find_timing_paths -through $pin -path_delay min]
+  set cause [expr {[llength $paths] == 0 ? "other" : [cause_of [lindex $paths 0]]}]
+  dict set area_of $cause [expr {[dict get $area_of $cause] + [master_area [$inst getMaster]]}]
+  dict incr count_of $cause
+}
+puts "note: [expr {[llength $searched] / 2}] of [llength $hold_buffers] buffers took a search through the buffer"
 
 # report
 set hold_area [tcl::mathop::+ {*}[dict values $area_of]]

@@ -67,12 +67,17 @@ own-clock-tree: $(OWN_NETLISTS_$(LEVEL))
 	done; \
 	exit $$status
 
+# A run that is stopped at its time limit leaves no verdict, so it fails.
+OWN_HOLD_TIMEOUT_S ?= 1200
+OWN_FLAT_TIMEOUT_S ?= 3600
+
 own-hold-buffers:
 	@mkdir -p $(OWN_DIR)
 	@LAYOUT_DEF="$(call own_def,$(LEVEL))" LAYOUT_LEFS="$(OWN_LEFS_$(LEVEL))" LAYOUT_LIBS="$(OWN_LIBS_$(LEVEL))" \
 		PARTITION_MASTERS="$(OWN_PARTITION_$(LEVEL))" MODE_SDC=constraints/$(LEVEL).func.sdc \
 		HOLD_TARGET_PCT=$(OWN_HOLD_PCT_$(LEVEL)) \
-		$(OWN_OPENROAD) scripts/hold_buffers.tcl > $(OWN_DIR)/hold_buffers.log 2>&1; status=$$?; \
+		timeout $(OWN_HOLD_TIMEOUT_S) $(OWN_OPENROAD) scripts/hold_buffers.tcl > $(OWN_DIR)/hold_buffers.log 2>&1; status=$$?; \
+	[ $$status -ne 124 ] || echo "FAIL: stopped after $(OWN_HOLD_TIMEOUT_S) s" >> $(OWN_DIR)/hold_buffers.log; \
 	grep -E '^(cause|crossing|macro|scan|other|FIGURE|FAIL|note|hold buffers|Error|\[ERROR)' $(OWN_DIR)/hold_buffers.log; \
 	grep -q '^hold buffers: PASS' $(OWN_DIR)/hold_buffers.log && exit $$status || exit 1
 
@@ -102,18 +107,28 @@ own-reset: $(OWN_NETLISTS_$(LEVEL))
 		--simulator '$(SIM_FOURSTATE)' --work $(OWN_DIR)/reset_netlist || status=1; \
 	exit $$status
 
+# The place-and-route tool times the flat design, because it joins the parasitics of a net that
+# enters a partition, which openroad leaves in two parts. Each run takes one thread.
+OWN_FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode).$(corner)))
+
 own-flat-timing: $(OWN_NETLISTS_$(LEVEL))
 	@mkdir -p $(OWN_DIR)
-	@printf '%s\n' $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode):$(corner))) | \
-	xargs -P $(OWN_THREADS) -I RUN sh -c 'mode=$${1%%:*}; corner=$${1##*:}; \
-		$(own_level_env) CLOCK_MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$(LEVEL).$$mode.sdc \
-		$(OWN_OPENROAD) scripts/flat_timing.tcl > $(OWN_DIR)/flat_timing_$$mode.$$corner.log 2>&1' sh RUN; \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(OWN_THREADS) LEVEL=$(LEVEL) \
+		$(foreach run,$(OWN_FLAT_RUNS),own-flat-run-$(run)); \
 	status=0; \
-	for log in $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/flat_timing_$(mode).$(corner).log)); do \
+	for log in $(foreach run,$(OWN_FLAT_RUNS),$(OWN_DIR)/flat_timing_$(run).log); do \
 		grep -E '^(FIGURE|FAIL|note|worst|flat timing|Error|\[ERROR)' $$log; \
+		grep -q '^flat timing ' $$log || echo "FAIL: no verdict in $$log, stopped after $(OWN_FLAT_TIMEOUT_S) s or ended early"; \
 		grep -q '^flat timing .*: PASS$$' $$log || status=1; \
 	done; \
 	exit $$status
+
+own-flat-run-%: FLOW_THREADS = 1
+own-flat-run-%:
+	@rm -f $(OWN_DIR)/flat_timing_$*.log
+	@$(own_level_env) CLOCK_MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) MODE_SDC=constraints/$(LEVEL).$(basename $*).sdc \
+		PARTITION_SDCS="$(foreach partition,$(if $(OWN_PARTITION_$(LEVEL)),$(OWN_PARTITIONS)),$(partition) constraints/$(OWN_PARTITION_$(LEVEL)).$(basename $*).sdc)" \
+		timeout $(OWN_FLAT_TIMEOUT_S) env $(call layout,scripts/flat_timing.tcl,$(OWN_DIR)/flat_timing_$*.log)
 
 # Every script runs, and the target fails if any one failed.
 OWN_TARGETS := own-clock-tree own-hold-buffers own-slvt own-utilization own-scan-shift own-reset own-flat-timing

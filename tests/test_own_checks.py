@@ -79,6 +79,24 @@ def test_hold_buffers_by_cause():
     assert "hold buffers: FAIL" in bad.stdout
 
 
+def test_hold_buffers_search_a_buffer_with_two_endpoints(tmp_path):
+    layout = tmp_path / "fanout.def"
+    text = (CASES / "hold_good.def").read_text()
+    layout.write_text(text.replace("( launch QN ) ( hold1 A ) ( capture D )", "( launch QN ) ( hold1 A )")
+                      .replace("( hold1 Y ) ( capture SI )", "( hold1 Y ) ( capture SI ) ( capture D )"))
+    result = run_openroad("hold_buffers.tcl", LAYOUT_DEF=layout, MODE_SDC=CASES / "hold_block.sdc", HOLD_TARGET_PCT=8)
+    assert result.returncode == 0, result.stdout
+    assert "note: 1 of 1 buffers took a search through the buffer" in result.stdout
+    assert "FIGURE hold_buffer_scan_pct 6.78" in result.stdout
+
+
+def test_hold_buffers_fail_without_layout(tmp_path):
+    result = run_openroad("hold_buffers.tcl", LAYOUT_DEF=tmp_path / "missing.def", MODE_SDC=CASES / "hold_block.sdc",
+                          HOLD_TARGET_PCT=8)
+    assert result.returncode == 1
+    assert "FAIL: missing input" in result.stdout
+
+
 # SLVT share
 
 def test_slvt_share():
@@ -176,3 +194,42 @@ def test_flat_timing(tmp_path):
     fast = run(60)
     assert fast.returncode == 1, fast.stdout
     assert "FIGURE setup_wns_func_SS_ps -129.7" in fast.stdout
+
+
+def test_flat_timing_takes_the_partition_crossings():
+    def run(**partition):
+        return run_openroad("flat_timing.tcl", DESIGN_TOP="crossing_block", CLOCK_MODE="func", CORNER="SS",
+                            MODE_SDC=CASES / "flat_crossing_top.sdc", NETLISTS=CASES / "flat_crossing.v", **partition)
+
+    alone = run()
+    assert alone.returncode == 1, alone.stdout
+    assert "worst setup path: u_port0/launch/QN -> u_port0/capture/D" in alone.stdout
+    with_partition = run(PARTITION_SDCS="u_port0 %s" % (CASES / "flat_crossing_part.sdc"))
+    assert with_partition.returncode == 0, with_partition.stdout
+    assert "note: 2 clock exceptions of %s applied to u_port0" % (CASES / "flat_crossing_part.sdc") in with_partition.stdout
+    assert "note: worst setup path at a port, not judged here: d -> u_port0/launch/D" in with_partition.stdout
+
+
+def test_flat_timing_fails_without_parasitics(tmp_path):
+    result = run_openroad("flat_timing.tcl", DESIGN_TOP="flat_block", CLOCK_MODE="func", CORNER="SS",
+                          MODE_SDC=CASES / "flat_block.sdc", NETLISTS=CASES / "flat_block.v",
+                          SPEFS="- %s" % (tmp_path / "missing.spef"))
+    assert result.returncode == 1
+    assert "FAIL: missing input" in result.stdout
+
+
+def test_flat_timing_fails_on_nets_without_parasitics():
+    result = run_openroad("flat_timing.tcl", DESIGN_TOP="flat_block", CLOCK_MODE="func", CORNER="SS",
+                          MODE_SDC=CASES / "flat_block.sdc", NETLISTS=CASES / "flat_block.v",
+                          SPEFS="- %s" % (CASES / "flat_block_top.spef"))
+    assert result.returncode == 1, result.stdout
+    assert "driven nets have no parasitics" in result.stdout
+
+
+def test_flat_timing_fails_on_partition_nets_timed_in_part():
+    # openroad keeps a net that enters a partition as two parasitic networks.
+    result = run_openroad("flat_timing.tcl", DESIGN_TOP="flat_block", CLOCK_MODE="func", CORNER="SS",
+                          MODE_SDC=CASES / "flat_block.sdc", NETLISTS=CASES / "flat_block.v",
+                          SPEFS="- %s u_port0 %s" % (CASES / "flat_block_top.spef", CASES / "flat_part.spef"))
+    assert result.returncode == 1, result.stdout
+    assert "have them in part" in result.stdout

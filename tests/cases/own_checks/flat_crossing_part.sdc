@@ -1,0 +1,7 @@
+create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name port_clk -period 1280 [get_ports port_clk]
+set_input_delay 0 -clock core_clk [get_ports d]
+set_output_delay 0 -clock port_clk [get_ports q]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
+set_false_path -hold -from [get_ports d]
