@@ -1,4 +1,4 @@
-# Clock arrival helpers of the top: registers, tree nets, SRAM pins and partition pins
+# Clock arrival helpers of the top: registers, branches, SRAM pins and partition pins
 
 proc pin_arrival {iterm} {
   set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
@@ -25,47 +25,6 @@ proc register_arrivals {clock {side max}} {
   set total [tcl::mathop::+ {*}$arrivals]
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
     [expr {$total / [llength $arrivals]}] [llength $arrivals]]
-}
-
-# Nets of a clock's tree from its port through buffers, behind no clock gate
-proc clock_tree_nets {clock} {
-  set block [ord::get_db_block]
-  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-  set pending [list [[$block findBTerm $port] getNet]]
-  set nets {}
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# Distance from a net's driver to a point, in database units
-proc net_distance {net x y} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-}
-
-proc net_arrival {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0.0
-  }
-  return [pin_arrival $driver]
 }
 
 # A partition's own insertion delay from its timing view, at the slew on its clock pin
@@ -140,4 +99,52 @@ proc write_clock_summary {file} {
       [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
   }
   close $summary
+}
+
+# First and last arrival at a partition's registers on core_clk: its pin plus its own insertion
+# delay from the slow view
+proc partition_register_arrival {iterm} {
+  global partition_dir
+  set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  set arrival [get_property $pin arrival_max_rise]
+  lassign [partition_insertion $partition_dir/fmw_port_ss.lib core_clk [get_property $pin slew_max_rise]] inner_low inner_high
+  return [list [expr {$arrival + $inner_low}] [expr {$arrival + $inner_high}]]
+}
+
+# A chain of clock buffers from a net's driver to a pin, with the given number of buffers spaced
+# evenly along the way. The way runs upright to the height level_y, across, and upright again to
+# the pin. Returns the buffers.
+proc build_clock_chain {source_net iterm stages master prefix level_y} {
+  set block [ord::get_db_block]
+  lassign [[$source_net getFirstOutput] getAvgXY] found start_x start_y
+  lassign [$iterm getAvgXY] found end_x end_y
+  set first [expr {abs($start_y - $level_y)}]
+  set across [expr {abs($start_x - $end_x)}]
+  set last [expr {abs($level_y - $end_y)}]
+  set length [expr {$first + $across + $last}]
+  set net $source_net
+  set buffers {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set way [expr {$length * ($stage - 0.5) / $stages}]
+    if {$way <= $first} {
+      set x $start_x
+      set y [expr {$start_y + ($level_y > $start_y ? 1 : -1) * $way}]
+    } elseif {$way <= $first + $across} {
+      set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * ($way - $first)}]
+      set y $level_y
+    } else {
+      set x $end_x
+      set y [expr {$level_y + ($end_y > $level_y ? 1 : -1) * ($way - $first - $across)}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_buffer$stage]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend buffers $buffer
+  }
+  $iterm connect $net
+  return $buffers
 }

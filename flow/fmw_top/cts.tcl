@@ -11,23 +11,29 @@ set_asap7_rc
 set_signoff_parts -noise_cures 0
 set block [ord::get_db_block]
 
-# SRAM clock pins off the tree
+# SRAM and partition clock pins off the tree
 # The tree builder would put the SRAMs on the partitions' early branch, so their clock pins
-# stay open until the register tree exists.
+# stay open until the register tree exists. The partitions' core_clk pins come off too. Balanced
+# through the insertion delay of their views, they held the top's registers at about 400 ps,
+# where the top's own tree takes about 260.
 set sram_clock_pins {}
+set partition_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clock_pins $iterm
+  set master [[$inst getMaster] getName]
+  if {[string match fakeregfile_* $master]} {
+    foreach pin {rclk wclk} {
+      set iterm [$inst findITerm $pin]
+      lappend sram_clock_pins $iterm
+      $iterm disconnect
+    }
+  } elseif {$master in $partition_masters} {
+    set iterm [$inst findITerm core_clk]
+    lappend partition_clock_pins $iterm
     $iterm disconnect
   }
 }
 
 # clock trees
-# The partitions' core_clk pins are balanced by the insertion delay in their timing views.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $max_skew
 set_propagated_clock [all_clocks]
 
@@ -37,13 +43,132 @@ read_top_modes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# partition clock branch
+# The partitions' core_clk pins hang on a branch of their own from the port: a buffer beside the
+# tree's root, then a chain to each partition, one buffer for about every 110 um of way. The
+# partitions add some 240 ps of their own, so the branch must be as short as the floorplan
+# allows. The top's tree is then delayed ahead of its root, so that the top's registers sit in
+# the middle of what the 350 ps insertion budget and the 100 ps skew to the partitions' registers
+# leave them.
+set port_net [[$block findBTerm core_clk] getNet]
+set top_root [[lindex [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+set partition_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] partition_clock_root]
+$partition_root setLocation {*}[$top_root getLocation]
+$partition_root setPlacementStatus PLACED
+[$partition_root findITerm A] connect $port_net
+set partition_trunk [odb::dbNet_create $block partition_clock_trunk]
+$partition_trunk setSigType CLOCK
+[$partition_root findITerm Y] connect $partition_trunk
+lassign [$top_root getLocation] root_x root_y
+foreach iterm $partition_clock_pins index [lsearch -all $partition_clock_pins *] {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set way [ord::dbu_to_microns [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]]
+  set stages [expr {max(1, round($way / $partition_chain_step))}]
+  build_clock_chain $partition_trunk $iterm $stages $clock_root_buffer partition_clock$index $pin_y
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The top's registers are aimed at the middle of their window, allowing them the whole skew
+# bound, since repair widens the tree's spread, and a reserve for what repair and routing add to
+# the tree's latency (7 to 12 ps in the runs so far).
+proc register_window {} {
+  global partition_clock_pins insertion_budget cross_level_skew max_skew insertion_reserve
+  set mean [lindex [register_arrivals core_clk] 2]
+  set partitions [lmap iterm $partition_clock_pins {lindex [partition_register_arrival $iterm] 1}]
+  set earliest [expr {[tcl::mathfunc::max {*}$partitions] - $cross_level_skew + $max_skew / 2}]
+  set latest [expr {$insertion_budget - $max_skew / 2 - $insertion_reserve}]
+  return [list $mean [expr {($earliest + $latest) / 2.0}]]
+}
+
+set root_delays 0
+set root_delay_step 0.0
+lassign [register_window] register_mean register_aim
+while {$register_aim - $register_mean > max($root_delay_step, $min_root_delay_step) / 2 && $root_delays < 12} {
+  insert_buffer -buffer_cell $root_delay_buffer -load_pins [get_pins [$top_root getName]/A] \
+    -buffer_name core_clk_delay$root_delays -net_name core_clk_delay$root_delays
+  incr root_delays
+  estimate_parasitics -placement
+  set last_mean $register_mean
+  lassign [register_window] register_mean register_aim
+  set root_delay_step [expr {$register_mean - $last_mean}]
+}
+
+# The delay next to the root takes the size and flavor that land the registers closest to the aim.
+set last_delay [[[[$top_root findITerm A] getNet] getFirstOutput] getInst]
+if {[string match core_clk_delay* [$last_delay getName]]} {
+  set best [$last_delay getMaster]
+  set best_error [expr {abs($register_aim - $register_mean)}]
+  foreach size $root_delay_sizes {
+    foreach flavor {SL L R} {
+      $last_delay swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor]
+      estimate_parasitics -placement
+      lassign [register_window] register_mean register_aim
+      if {abs($register_aim - $register_mean) < $best_error} {
+        set best [$last_delay getMaster]
+        set best_error [expr {abs($register_aim - $register_mean)}]
+      }
+    }
+  }
+  $last_delay swapMaster $best
+  estimate_parasitics -placement
+  lassign [register_window] register_mean register_aim
+}
+foreach inst [$block getInsts] {
+  if {[string match partition_clock* [$inst getName]] || [string match core_clk_delay* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock: top registers at %.1f ps against an aim of %.1f ps, %d delay buffers ahead of the root" \
+  $register_mean $register_aim $root_delays]
+foreach iterm $partition_clock_pins {
+  puts [format "clock: %s pin at %.1f ps, registers at %.1f to %.1f ps" [[$iterm getInst] getName] \
+    [pin_arrival $iterm] {*}[partition_register_arrival $iterm]]
+}
+
+# port_clk at the partitions
+# In the shift mode the test clock reaches each partition's port_clk pin through one buffer and
+# its core_clk pin through the branch above, which is far longer, and the partition's own
+# crossings between the two then fail hold in flat timing. Each port_clk pin is delayed towards
+# its core_clk pin as far as the insertion budget allows the partition's port_clk registers.
+foreach iterm $partition_clock_pins {
+  set partition [$iterm getInst]
+  set port_pin [get_pins [$partition getName]/port_clk]
+  set core_arrival [pin_arrival $iterm]
+  set count 0
+  while {$count < 6} {
+    lassign [partition_insertion $partition_dir/fmw_port_ss.lib port_clk [get_property $port_pin slew_max_rise]] inner_low inner_high
+    set arrival [get_property $port_pin arrival_max_rise]
+    if {$core_arrival - $arrival < $sram_delay_step / 2 || $arrival + $inner_high + $sram_delay_step > $insertion_budget - $max_skew / 4} {
+      break
+    }
+    insert_buffer -buffer_cell $root_delay_buffer -load_pins $port_pin \
+      -buffer_name [$partition getName]_port_clk_delay$count -net_name [$partition getName]_port_clk_delay$count
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %s port_clk pin at %.1f ps after %d delays, core_clk pin at %.1f ps" [$partition getName] \
+    [get_property $port_pin arrival_max_rise] $count $core_arrival]
+}
+foreach inst [$block getInsts] {
+  if {[string match *_port_clk_delay* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # tree balance for shift
 # The shift mode's one test clock reaches every tree, and its port budgets count from their
 # common mean, which the core_clk registers set. We delay the far shorter pclk tree at its root
 # to the core_clk tree's latency, as the partition does with port_clk, which spares hold cells
 # from pclk into core_clk and on the APB outputs in that mode. Functional budgets count from
 # each clock's own mean, and pclk meets core_clk only through synchronizers there.
-set pclk_gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival pclk slow]}]
+set pclk_gap [expr {[lindex [register_arrivals core_clk] 2] - [lindex [register_arrivals pclk] 2]}]
 set pclk_delays 0
 set pclk_step 0.0
 while {$pclk_gap > $max_skew / 2 && $pclk_delays < 40} {
@@ -54,12 +179,12 @@ while {$pclk_gap > $max_skew / 2 && $pclk_delays < 40} {
     incr pclk_delays
   }
   estimate_parasitics -placement
-  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival pclk slow]}]
+  set gap [expr {[lindex [register_arrivals core_clk] 2] - [lindex [register_arrivals pclk] 2]}]
   set pclk_step [expr {($pclk_gap - $gap) / $count}]
   set pclk_gap $gap
 }
 puts [format "tree latency at slow: core_clk %.1f ps, pclk %.1f ps after %d buffers" \
-  [mean_clock_arrival core_clk slow] [mean_clock_arrival pclk slow] $pclk_delays]
+  [lindex [register_arrivals core_clk] 2] [lindex [register_arrivals pclk] 2] $pclk_delays]
 read_top_modes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -71,14 +196,14 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM clock taps
-# Each mirrored pair gets a buffer at its shared channel, hung on the tree net whose arrival
-# puts the macros' clock pins the planned time ahead of the top's registers.
+# SRAM clock branch
+# The SRAMs hang on a branch of their own from the port as well: a buffer beside the root, a
+# chain to a tap buffer at each mirrored pair's shared channel, one buffer for about every
+# 110 um of way, and delays that bring each pair's clock pins the planned time ahead of the top's
+# registers. Delays that every pair needs sit once ahead of the branch's root. The tap buffers are of
+# the middle threshold flavor, so that the ECO can move them either way on extracted wires.
 set register_mean [lindex [register_arrivals core_clk] 2]
 set sram_target [expr {$register_mean - $sram_clock_lead}]
-# The port's own net is no tap, since a wire to an SRAM there would slow the whole tree.
-set tap_nets [lrange [clock_tree_nets core_clk] 1 end]
-puts [format "clock: core_clk registers at %.1f ps, SRAM clock pins aimed at %.1f ps" $register_mean $sram_target]
 
 # Pins closer than a channel apart belong to one mirrored pair.
 set pairs {}
@@ -94,98 +219,66 @@ foreach entry [lsort -integer -index 1 [lmap iterm $sram_clock_pins {list $iterm
   set last_x $x
 }
 lappend pairs $group
-# The tree nets nearest a tap buffer are timed in place, since the wire to them counts too,
-# and the one that lands the SRAM pins closest to the aim is kept.
-proc choose_sram_tap {buffer pins} {
-  global tap_nets sram_target sram_tap_reach sram_tap_trials
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  lassign [$buffer getLocation] x y
-  set nearby [lsort -integer -index 1 [lmap tap $tap_nets {list $tap [net_distance $tap $x $y]}]]
-  $input connect [lindex $nearby 0 0]
-  estimate_parasitics -placement
-  set buffer_delay [expr {[pin_arrival [lindex $pins 0]] - [pin_arrival $input]}]
-  $input disconnect
-  set ranked {}
-  foreach entry $nearby {
-    lassign $entry tap distance
-    if {$distance > [ord::microns_to_dbu $sram_tap_reach]} {
-      break
-    }
-    lappend ranked [list $tap [expr {abs([net_arrival $tap] + $buffer_delay - $sram_target)}]]
-  }
-  set best [lindex $nearby 0 0]
-  set best_error 1e9
-  foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$sram_tap_trials - 1}]] {
-    set tap [lindex $entry 0]
-    $input connect $tap
-    estimate_parasitics -placement
-    set error [expr {abs([pin_arrival [lindex $pins 0]] - $sram_target)}]
-    $input disconnect
-    if {$error < $best_error} {
-      set best $tap
-      set best_error $error
-    }
-  }
-  $input connect $best
-  estimate_parasitics -placement
-  return $best
-}
 
-set tap_index 0
+# The chains run across under the SRAM row and then up into the channels.
+set sram_row_bottom [tcl::mathfunc::min {*}[lmap iterm $sram_clock_pins {[[$iterm getInst] getBBox] yMin}]]
+set chain_y [expr {$sram_row_bottom - [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]}]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_clock_root]
+$sram_root setLocation $root_x $root_y
+$sram_root setPlacementStatus PLACED
+[$sram_root findITerm A] connect $port_net
+set sram_trunk [odb::dbNet_create $block sram_clock_trunk]
+$sram_trunk setSigType CLOCK
+[$sram_root findITerm Y] connect $sram_trunk
 set taps {}
-foreach pins $pairs {
+foreach pins $pairs index [lsearch -all $pairs *] {
   set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
-  set net [odb::dbNet_create $block sram_clock_tap$tap_index]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set net [odb::dbNet_create $block sram_clock_tap$index]
   $net setSigType CLOCK
   foreach iterm $pins {
     $iterm connect $net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] sram_clock_buffer$tap_index]
-  $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] sram_clock_buffer$index]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $net
-  choose_sram_tap $buffer $pins
+  set way [ord::dbu_to_microns [expr {abs($root_y - $chain_y) + abs($x - $root_x) + abs($y - $chain_y)}]]
+  set stages [expr {max(1, round($way / $partition_chain_step))}]
+  build_clock_chain $sram_trunk [$buffer findITerm A] $stages $clock_root_buffer sram_clock_chain$index $chain_y
   lappend taps [list $buffer $pins]
-  incr tap_index
-}
-detailed_placement
-
-# Later taps load the tree nets of earlier ones, so each is chosen again once all are placed.
-# One that is still early gets a second buffer in series where that brings it closer.
-foreach tap $taps {
-  lassign $tap buffer pins
-  set chosen [choose_sram_tap $buffer $pins]
-  set error [expr {abs([pin_arrival [lindex $pins 0]] - $sram_target)}]
-  if {$register_mean - [pin_arrival [lindex $pins 0]] > $sram_clock_lead + $sram_tap_tolerance} {
-    lassign [$buffer getLocation] x y
-    insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins [$buffer getName]/A] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name [string map {buffer delay} [$buffer getName]] -net_name [string map {buffer delay} [$buffer getName]]
-    estimate_parasitics -placement
-    if {abs([pin_arrival [lindex $pins 0]] - $sram_target) > $error} {
-      set input [$buffer findITerm A]
-      set delay [[[$input getNet] getFirstOutput] getInst]
-      set delay_net [$input getNet]
-      $input disconnect
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $delay_net
-      $input connect $chosen
-      estimate_parasitics -placement
-    }
-  }
-  puts [format "clock: SRAM tap %s on %s, %d pins at %.1f ps" [$buffer getName] [$chosen getName] [llength $pins] [pin_arrival [lindex $pins 0]]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The taps are final: repair must neither size nor buffer them.
+set shared [expr {int(([tcl::mathfunc::min {*}[lmap tap $taps {expr {$sram_target - [pin_arrival [lindex $tap 1 0]]}}]]) / $sram_delay_step)}]
+for {set index 0} {$index < $shared} {incr index} {
+  insert_buffer -buffer_cell $root_delay_buffer -load_pins [get_pins sram_clock_root/A] \
+    -buffer_name sram_clock_delay$index -net_name sram_clock_delay$index
+}
+estimate_parasitics -placement
+foreach tap $taps {
+  lassign $tap buffer pins
+  set count 0
+  while {$sram_target - [pin_arrival [lindex $pins 0]] > $sram_delay_step / 2 && $count < 6} {
+    insert_buffer -buffer_cell $root_delay_buffer -load_pins [get_pins [$buffer getName]/A] \
+      -buffer_name [$buffer getName]_delay$count -net_name [$buffer getName]_delay$count
+    incr count
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach tap $taps {
+  lassign $tap buffer pins
+  puts [format "clock: SRAM tap %s, %d pins at %.1f ps" [$buffer getName] [llength $pins] [pin_arrival [lindex $pins 0]]]
+}
+
+# The branch is final: repair must neither size nor buffer it.
 foreach inst [$block getInsts] {
-  if {[string match sram_clock_* [$inst getName]]} {
+  if {[string match sram_clock* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }

@@ -14,6 +14,38 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 # The fillers go first to leave room for new cells, and come back once the rounds are routed.
 remove_fillers
 repair_routed_timing -rounds $eco_rounds -hold_margin $hold_margin -setup_margin $setup_margin
+# SRAM clock lead
+# The taps were chosen on estimated wires. On extracted ones, each tap buffer takes the
+# threshold flavor of its size that brings its macros closest to the planned lead. The
+# flavors share a footprint and pins, so no wire changes.
+extract_parasitics -allow_connection_faults
+set sram_target [expr {[lindex [register_arrivals core_clk] 2] - $sram_clock_lead}]
+set block [ord::get_db_block]
+foreach buffer [$block getInsts] {
+  if {![regexp {^sram_clock_buffer\d+$} [$buffer getName]]} {
+    continue
+  }
+  set sram_pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
+  if {[$sram_pin getInst] eq $buffer} {
+    set sram_pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 1]
+  }
+  set size [regsub {_ASAP7_75t_(SL|L|R)$} [[$buffer getMaster] getName] {}]
+  unset_dont_touch [get_cells [$buffer getName]]
+  set best [$buffer getMaster]
+  set best_error 1e9
+  foreach flavor {SL L R} {
+    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor]
+    set error [expr {abs([pin_arrival $sram_pin] - $sram_target)}]
+    if {$error < $best_error} {
+      set best [$buffer getMaster]
+      set best_error $error
+    }
+  }
+  $buffer swapMaster $best
+  set_dont_touch [get_cells [$buffer getName]]
+  puts [format "clock: SRAM tap %s as %s, %.1f ps from the aim" [$buffer getName] [$best getName] $best_error]
+}
+
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -159,9 +159,14 @@ puts "channels: $removed end caps removed"
 # pins
 # Host pins in the middle of the north edge above the intake, APB and test pins on the west
 # edge, and each rail's pins and clock on the south edge under its own partition.
+# core_clk goes midway between the outer partitions' clock pins, which shortens the longest way
+# from the root of the tree to a partition.
+set clock_pins_x [lmap inst $partitions {lindex [[$inst findITerm core_clk] getAvgXY] 1}]
+set clock_x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$clock_pins_x] + [tcl::mathfunc::max {*}$clock_pins_x]) / 2}]]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x $die_height] -force_to_die_boundary
 set north_left [expr {$die_width / 2 - $north_pin_span / 2}]
 set_io_pin_constraint -region top:$north_left-[expr {$north_left + $north_pin_span}] \
-  -pin_names [concat {*}[lmap pattern $north_pins {lmap port [get_ports $pattern] {get_full_name $port}}]]
+  -pin_names [lsearch -all -inline -not -exact [concat {*}[lmap pattern $north_pins {lmap port [get_ports $pattern] {get_full_name $port}}]] core_clk]
 set_io_pin_constraint -region left:* -pin_names [concat {*}[lmap pattern $west_pins {lmap port [get_ports $pattern] {get_full_name $port}}]]
 # Each rail's transmit pins lie under the partition's transmit pins in the west half of its south
 # edge, and the receive pins, clock and reset under the east half.

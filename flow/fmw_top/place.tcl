@@ -3,7 +3,7 @@ source flow/fmw_top/setup.tcl
 
 read_top_views
 read_db $block_dir/floorplan.odb
-read_flow_sdc $flow_sdc
+read_top_flow_sdc $flow_sdc
 set_asap7_rc
 
 # first placement, for the scan order

@@ -25,13 +25,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs: M5 and M6 straps of their own over each macro
 # The core straps stop at the halo, which left the macros' M4 supply pins on the M7 straps
-# alone. The M5 straps keep 1.3 um off both edges, clear of the signal pins' access. The M6
-# straps are twice as far apart as the core's, because the host port's wires cross the tags
-# on M6, the only horizontal layer over the macros.
+# alone. The M5 straps keep 1.3 um off both edges, clear of the signal pins' access.
+# The drop at a data macro (about 10 mW, fed at its middle supply line) was 23 mV with M5 pairs
+# 4.05 um and M6 pairs 10.8 um apart, and 10 mV with M5 pairs 2.7 um and M6 pairs 5.4 um apart.
+# That keeps the last M5 pair 1.3 um off the far edge too, and leaves most M6 tracks over the
+# macros to the host port's wires.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.05 -offset 1.35
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -42,6 +42,17 @@ proc read_top_corners {} {
   set_dont_use {ICG* DFFHQx4* DFFLQ* DFFHQNx* SDFL* DHL* DLL* HB*}
 }
 
+# test_mode is left free in the flow's functional mode, so that design repair gives it a buffer
+# tree to the reset synchronizers and the four partitions. Held constant in both modes, it was
+# left as a chain of small inverters with 1 ns slews. Its paths are not timed, since it reaches
+# the APB outputs through the pclk reset, and both sign-off modes hold it.
+proc read_top_flow_sdc {sdc} {
+  read_flow_sdc $sdc
+  unset_case_analysis [get_ports test_mode]
+  set_input_delay -clock core_clk 0 [get_ports test_mode]
+  set_false_path -from [get_ports test_mode]
+}
+
 # Functional mode in the corners' own scenes and shift mode in scenes shift_CORNER, as in
 # flow/lib/scenes.tcl. The scenes take their libraries by file, since the SRAM views have the
 # same library name at both corners. Called again once the trees exist, it reads both SDCs anew.
@@ -49,7 +60,7 @@ proc read_top_modes {} {
   global flow_sdc shift_sdc corner_libs
   set scenes [lmap scene [sta::scenes] {$scene name}]
   set_mode func
-  read_flow_sdc $flow_sdc
+  read_top_flow_sdc $flow_sdc
   set_mode shift
   if {![llength [lsearch -all $scenes shift_*]]} {
     dict for {corner files} $corner_libs {
@@ -112,17 +123,22 @@ set place_density 0.55
 set unconstrained_allowed {u_port*/core_rst_n u_port*/port_rst_n}
 
 # clock trees and repair
-# The partitions' pins must see core_clk some 230 ps before the top's registers, so the tree
-# takes the fastest buffers to stay near the 350 ps insertion budget.
+# The partitions' pins must see core_clk some 240 ps before the top's registers, so the tree
+# takes the fastest buffers.
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set max_skew 40
 set pclk_delay_buffer BUFx4_ASAP7_75t_R
+set partition_chain_step 110.0
+set insertion_budget 350.0
+set cross_level_skew 100.0
+set insertion_reserve 10.0
+set root_delay_buffer BUFx4_ASAP7_75t_SL
+set min_root_delay_step 20.0
+set root_delay_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx12f}
 set sram_clock_lead 50.0
-set sram_tap_buffer BUFx4_ASAP7_75t_SL
-set sram_tap_reach 120.0
-set sram_tap_trials 12
-set sram_tap_tolerance 8.0
+set sram_delay_step 20.0
+set sram_tap_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 0
 set hold_margin 5
 
