@@ -21,6 +21,8 @@ b4e455e   fmw_top    synthesis         -89.5 est. -2,421      n/a        n/a    
 d158f10   fmw_port   sign-off (PASS)   +14.1      0           +1.39      0         0     3,524      Partition routing
 54c2628   fmw_top    sign-off (FAIL)   +13        n/a         -248       0         1,140 10,106     Top first routed pass
 8780543   fmw_top    sign-off (FAIL)   +2.6       0           +4.9       0         0     10,671     Top second routed pass
+b352c22   fmw_top    global route      -327       -134,200    -73.2      278 edges n/a   n/a        Top 56% second attempt
+3511cc0   fmw_top    sign-off (OPEN)   +13.9      0           +6.1       0         0     10,480     Top clock branches
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
 
 Area is the standard-cell area, with the SRAMs and the partitions left out.
