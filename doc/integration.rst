@@ -61,14 +61,22 @@ Chains                         Clock         Where                       Flops p
 No chain is longer than 2,000 flops, which is 20 us of shift at 100 MHz. ``scan_en`` and
 ``test_mode`` are buffered inside the block.
 
+Under a single test clock, each partition's ``core_clk`` pin sees the clock 25 to 63 ps after
+its ``port_clkp`` pin. Flat timing across the levels then misses hold by up to 24.9 ps at FF on
+the partitions' crossings from ``port_clkp`` into ``core_clk`` (the acknowledgment FIFO's write
+pointer into its synchronizer and its words into the link acknowledgment register). Shifting is
+not affected, since those are functional inputs of the flops, but a capture cycle with one test
+clock must treat the captured values of those flops as unknown.
+
 Partition timing views
 ----------------------
 
 ``fmw_port`` is hardened once, and the top is built and timed against its LEF and its Liberty
 views at SS, TT and FF. Each view is written in a session with one corner loaded, from
 constraints without the driving-cell lines of the slow library, so that no arc carries the delay
-of the clock port's driving cell. The top's clock tree is balanced against the partition's
-``core_clk`` insertion delay taken from these views. Because the top's own timing sees the
+of the clock port's driving cell. The top's flow reads the partition's
+``core_clk`` insertion delay from these views to set the delay of its own tree against the
+partitions' branch. Because the top's own timing sees the
 partition only through them, flat timing across both levels is run as a separate check. The chip
 needs only the views of ``fmw_top``, in which the partitions are already included.
 

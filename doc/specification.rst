@@ -255,19 +255,38 @@ No cells are placed in the channels. A row only 8 um long beside a block gets no
 the channels carry a placement blockage. The figures above rest on estimated cell areas. The first
 routed pass could not route the band at 56%: 4 x 256 link bits cross it horizontally from the pool
 to the register strips, and global routing overflowed over a third of the die. That pass made the
-band taller and routed at 44% (run record "Top level: first routed pass"). The 56% target stays
-open. Once the RTL is frozen, the die outline from
+band taller and routed at 44% (run record "Top level: first routed pass"). A second attempt with
+eleven floorplans found that about 1,400 wires of the links, the SRAM read data and the pool
+must cross the middle of the die against about 1,450 horizontal tracks there; the best of them
+routed globally at 47% only (run record "Top level: second attempt at 56% utilization"). The 56%
+target stays open. Once the RTL is frozen, the die outline from
 the measured areas is held as a goal on ``die_area_um2``.
 
 Clocking
 --------
 
-Each partition builds separate trees for ``core_clk`` and ``port_clk``. The top's ``core_clk``
-tree drives the top's registers, the 22 macros and the four partitions' ``core_clk`` pins. It is
-balanced against each partition's internal insertion delay, read from the partition's timing
-view, so that the partition's registers are clocked within 100 ps of the top's. In practice the top
-reaches a partition's clock pin earlier than the top's registers by the partition's insertion
-delay. Because the link is registered on both sides, each path from the top into a partition
+Each partition builds separate trees for ``core_clk`` and ``port_clk``. At the top, ``core_clk``
+enters on the north edge, midway between the outer partitions' clock pins, and feeds three
+separate parts:
+
+* the top's own tree, which the tree builder makes for the top's registers and clock gates alone,
+  behind a few delay buffers ahead of its root;
+* a branch to the four partitions' ``core_clk`` pins, with a buffer beside the root and a chain of
+  large buffers to each partition, one for about every 110 um of way;
+* a branch to the SRAMs' clock pins, built the same way, with one tap buffer in the channel of
+  each mirrored pair.
+
+A partition adds 224 to 254 ps of its own insertion delay (from its slow view) behind its pin, so
+its pin must see the clock as early as the floorplan allows, which is about 100 ps for the two
+middle partitions and 140 ps for the outer two. The top's registers must stay within the 350 ps
+insertion budget and within 100 ps of the partitions' registers. That leaves their mean a window
+of some 20 ps, and the flow delays the top's tree at its root to the middle of that window, with
+10 ps in reserve for what repair and routing add to the tree. The last delay takes the buffer
+size and threshold flavor that land the registers closest to the aim. When the tree builder was
+left to balance the partitions through the insertion delay of their views, it held the top's
+registers at about 400 ps.
+
+Because the link is registered on both sides, each path from the top into a partition
 runs from one flop to one flop across that skew. The partition sets a negative minimum input delay
 on its link inputs, equal to the 100 ps that the top allows there, and repairs that hold within
 its hold-buffer budget.
@@ -278,21 +297,29 @@ flop's clock-to-output at the fast corner, and about 3,160 macro input pins are 
 (144 on each 128x64 macro and 142 on each 64x64 macro). A hold buffer on each of them would take
 about 90% of the top's hold-buffer budget. The early clock costs setup on the short flop-to-macro
 paths and gives the same time back to the macro read paths, among them the tag reads that end in
-I3, the critical stage.
+I3, the critical stage. The SRAM branch takes shared delays ahead of its root and a few more at
+each tap, so that every pair lands near the aim at the tree stage. On the routed layout the ECO
+then gives each tap buffer the threshold flavor of its size that brings its pins closest to the
+planned lead on extracted wires, which changes no wire.
 
 In the shift mode one test clock reaches all clock inputs, so paths between domains that are
 asynchronous in the functional mode become timed paths between trees of very different insertion
 delay (the partitions' port trees, the core trees and the short ``pclk`` tree). Scan chains do not
 mix clock domains and no chain ends on the first stage of a synchronizer, which keeps the shift
 paths inside one tree. The hold fixes that the crossing paths still need are reported as a
-separate cause.
+separate cause. The top delays ``pclk`` at its root to the mean of the top's ``core_clk``
+registers for the same reason. Inside a partition, the crossings between ``core_clk`` and
+``port_clk`` see the difference between its two clock pins, which the partition's own timing
+takes as zero. The top therefore delays each ``port_clkN`` pin towards the partition's
+``core_clk`` pin by two buffers, as far as the insertion budget of the partition's ``port_clk``
+registers allows. The rest of that difference shows only in flat timing across the levels.
 
 Budgets
 -------
 
 The corner for setup is SS at 0.63 V and 100 C with 5% OCV. Hold is also met at TT and FF. The
-measured column gives the partition's signed-off run (commit d158f10) and the top's first routed
-pass (commit 54c2628); the top's figures are not signed off. Every figure that involves an SRAM
+measured column gives the partition's signed-off run (commit d158f10) and the top's sign-off run
+and own checks on the layout of commit 3511cc0 (SIGNOFF OPEN, with the throughput goal open). Every figure that involves an SRAM
 rests on its typical-only view and is an estimate.
 
 .. list-table::
@@ -304,25 +331,25 @@ rests on its typical-only view and is an estimate.
      - Measured
    * - setup
      - no violation in any domain, with an uncertainty of 3% of the period (28.3 ps core, 38.4 ps port, 300 ps ``pclk``)
-     - partition +14.1 ps; top +13 ps (first routed pass)
+     - partition +14.1 ps; top +13.9 ps
    * - hold
      - no violation at SS, TT or FF in either mode, with 8 ps of uncertainty
-     - partition +1.39 ps; top -5.9 ps func, -248 ps shift (first routed pass)
+     - partition +1.39 ps; top +6.1 ps in both modes; flat across the levels +4.9 ps func, -24.9 ps shift (missed, inside the partitions)
    * - hold buffers
      - no more than 10% of the top's cell area and 8% of the partition's, split into domain crossing, macro and scan chain
-     - partition 6.80% (crossing 5.41, scan 1.38); top 3.1% (first routed pass)
+     - partition 6.80% (crossing 5.41, scan 1.38); top 4.65% (crossing 2.46, scan 1.94, macro 0, other 0.25)
    * - skew
      - 80 ps in each clock domain at each level, 100 ps on ``core_clk`` from the top's registers to the partitions'
-     - partition 13.3 ps ``core_clk``, 19.5 ps ``port_clk``; top 40 ps, 50 ps across the levels
+     - partition 13.3 ps ``core_clk``, 19.5 ps ``port_clk``; top 40.3 ps, 66.3 ps across the levels
    * - insertion delay
      - 350 ps at each level, 595 ps from the top's ``core_clk`` port to registers inside a partition
-     - partition 274.8 ps; top 368 to 408 ps (over), 418 ps into the partitions
+     - partition 274.8 ps; top 349.2 ps ``core_clk``, 329.6 ps ``pclk``, 375.2 ps into the partitions
    * - SLVT
      - no more than 28% of the cells at each level
-     - partition 0.24%
+     - partition 0.24%; top 7.64%
    * - static IR drop
      - 3% of the supply for both levels together, 2% at the top and 1% inside a partition, assuming 4 mW per 128x64 macro and 2.5 mW per 64x64 macro (82 mW in the SRAM row)
-     - partition 0.25%; top 2.5% VDD, 2.7% VSS (first routed pass)
+     - partition 0.25%; top 1.77% VDD, 1.98% VSS
    * - latency
      - 8 core cycles from acceptance to the line store
      - 6 cycles, asserted in every bench run

@@ -10,40 +10,46 @@ partition `fmw_port`, placed four times (one per rail).
 
 ![fmw_top routed layout](doc/images/fmw_top_final.png)
 
-*The routed top `fmw_top` (four `fmw_port` partitions along the south edge, register strips above them, the SRAM row above that), from the second routed pass, commit 8780543. The routed partition alone is in `doc/images/fmw_port_final.png`.*
+*The routed top `fmw_top` (four `fmw_port` partitions along the south edge, register strips above them, the SRAM row above that), layout of commit 3511cc0. The routed partition alone is in `doc/images/fmw_port_final.png`.*
 
 **Status: not signed off.** The partition `fmw_port` passes its whole sign-off run (SIGNOFF PASS).
-The top `fmw_top` is routed and its GDS is built; its timing, routing, LVS, equivalence and RTL checks
-pass, but crossings, a slew limit on the `test_mode` net, static IR drop, the throughput goal and
-the record are open, so its verdict is not PASS. Every open item stands in `signoff/pending` with
+The top `fmw_top` passes every check of its whole sign-off run but one, the throughput goal, so
+its verdict is SIGNOFF OPEN. Two of the project's own checks fail at the top: utilization (42.7%
+against 56%) and flat timing in the shift mode. Every open item stands in `signoff/pending` with
 its figure and cause. The RTL is frozen as of commit b4e455e: a later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Partition figures come from its signed-off run (commit d158f10); top figures from the top's second
-routed pass and its sign-off run (commit 8780543), which is not signed off. Figures that involve an
+Partition figures come from its signed-off run (commit d158f10); top figures from the top's sign-off
+run and own checks on the layout of commit 3511cc0, which is SIGNOFF OPEN. Figures that involve an
 SRAM rest on its typical-only views and are estimates.
 
 | Target | Specification | fmw_port | fmw_top |
 |---|---|---|---|
-| Setup, SS, 5% OCV, both modes | met | +14.1 ps | +2.6 ps |
-| Hold, SS/TT/FF, both modes | met | +1.39 ps func, +2.0 ps shift | +5.3 ps func, +4.9 ps shift |
-| Hold buffers | 8% partition, 10% top | 6.80% (crossing 5.41, scan 1.38) | 6% (653 of 10,671 um2, flow count); the split by cause did not finish |
-| Skew within a domain | 80 ps | 13.3 ps core, 19.5 ps port | 39.7 ps core_clk, 1 ps pclk |
-| Skew, core_clk top to partitions | 100 ps | n/a | 67 ps |
-| Insertion delay | 350 ps; 595 ps into partitions | 274.8 ps core, 281.6 ps port | core_clk 420 ps, pclk 368 ps (both missed); 420 ps into partitions |
-| SLVT share | at most 28% | 0.24% | 6.96% |
-| Static IR drop | 1% partition, 2% top | 0.25% | 3.3% (missed) |
-| Utilization at start | 62% partition, 56% top | 62% floorplan, 69.9% final | 44% (missed: 56% overflowed global routing) |
-| Routing, DRC, LVS | clean | clean | routing and LVS clean, DRC deck not run at the top |
+| Setup, SS, 5% OCV, both modes | met | +14.1 ps | +13.9 ps |
+| Hold, SS/TT/FF, both modes | met | +1.39 ps func, +2.0 ps shift | +6.1 ps in both modes |
+| Hold buffers | 8% partition, 10% top | 6.80% (crossing 5.41, scan 1.38) | 4.65% (crossing 2.46, scan 1.94, macro 0, other 0.25) |
+| Skew within a domain | 80 ps | 13.3 ps core, 19.5 ps port | 40.3 ps core_clk, 2.3 ps pclk |
+| Skew, core_clk top to partitions | 100 ps | n/a | 66.3 ps |
+| Insertion delay | 350 ps; 595 ps into partitions | 274.8 ps core, 281.6 ps port | core_clk 349.2 ps, pclk 329.6 ps; 375.2 ps into partitions, port_clk 345.8 ps |
+| SRAM clock lead | 40 to 60 ps | n/a | 41.9 to 60.0 ps |
+| SLVT share | at most 28% | 0.24% | 7.64% |
+| Static IR drop | 1% partition, 2% top | 0.25% | 1.77% VDD, 1.98% VSS |
+| Utilization at start | 62% partition, 56% top | 62% floorplan, 69.9% final | 42.7% (missed: 56% overflows global routing) |
+| Routing, DRC, LVS | clean | clean | clean |
 | Scan shift through every chain | pass | pass (5 chains, 886 to 1,100 flops) | pass (31 chains, 86 to 1,434 flops) |
 | Four-state reset check | no unknown control output | pass | pass |
-| Flat timing across the levels | met | pass (setup +1.6 ps, hold +1.8 ps) | not run on the routed top |
+| Flat timing across the levels | met | pass (setup +8.5 ps, hold +1.9 ps) | func pass (setup +26.4 ps, hold +4.9 ps); shift hold -24.9 ps (missed) |
 | Latency, store to line store | 8 core cycles | n/a | 6 cycles (RTL assertion, every bench run) |
 | Throughput, scattered stores | 1,040 M puts/s | n/a | 855.2 M puts/s (missed) |
 | Throughput, rail cycling | line rate 1,041.7 | n/a | 1,041.8 M puts/s |
-| Cells | 22,000 / 17,000 planned | 13,758 synthesized, 20,016 placed | 45,937 own, synthesized |
+| Cells | 22,000 / 17,000 planned | 13,758 synthesized, 20,016 placed | 45,911 own, synthesized; 66,766 placed |
+
+The partition's flat-timing figures come from the flat check as it runs since commit 2fc7ad5 (in the
+place-and-route tool, with the partition's clock exceptions), on the layout of commit d158f10. The
+top's shift-mode miss lies on the partitions' own crossings from `port_clk` into `core_clk`, as the
+run record on the clock branches explains.
 
 The scattered-store target is out of reach with any victim pool that fits (a queueing estimate
 gives 1,035 M puts/s even at 256 entries); the run record on throughput gives the curve.
