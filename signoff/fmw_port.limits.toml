@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# die outline at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5380

@@ -64,3 +64,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_drain_mputs_per_s"
 min = 1040
+
+# die outline at 56% top utilization: (standard cells + SRAMs) / (core outside partitions and channels)
+[[goal]]
+figure = "die_area_um2"
+max = 53200
