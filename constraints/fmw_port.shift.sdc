@@ -17,6 +17,17 @@ set_case_analysis 1 [get_ports scan_en]
 # Reset synchronizer outputs are held deasserted while shifting.
 set_case_analysis 1 [get_ports test_mode]
 
+# clock arrival window
+# The top drives the test clock into both clock pins through trees of its own, and its trees
+# deliver core_clk at this partition's pin 0 to 100 ps after port_clk at its pin, early against
+# late, at every corner (integration notes, shift-mode clock arrival window; the top's layout
+# gives 25 to 64 ps at SS). A path from a port_clk register into a core_clk register therefore
+# needs 100 ps more hold margin than one test clock arriving at both pins at once would give:
+# the core_clk registers that capture from the port_clk domain (the two Gray pointer
+# synchronizers and the link acknowledge register) carry 100 ps more hold uncertainty. The
+# other direction gains from the window, and is left at no credit.
+set_clock_uncertainty -hold 108 [get_pins {u_ack_fifo.u_write_gray_sync.stage1*/CLK u_put_fifo.u_read_gray_sync.stage1*/CLK u_link_ack.*/CLK}]
+
 # drivers and loads
 # Timing views are written with sdc_for_views set, without driving cells, which would
 # otherwise count into every arc of the view.
