@@ -71,7 +71,8 @@ estimate_parasitics -placement
 
 # The top's registers are aimed at the middle of their window, allowing them the whole skew
 # bound, since repair widens the tree's spread, and a reserve for what repair and routing add to
-# the tree's latency (7 to 12 ps in the runs so far).
+# the tree's latency (6 to 12 ps in the runs so far) and for margin at sign-off. The partitions'
+# branch is estimated up to 16 ps late at this stage, which raises the aim too.
 proc register_window {} {
   global partition_clock_pins insertion_budget cross_level_skew max_skew insertion_reserve
   set mean [lindex [register_arrivals core_clk] 2]
