@@ -84,8 +84,10 @@ own-hold-buffers:
 own-slvt:
 	@$(OWN_PYTHON) scripts/slvt_share.py --def "$(call own_def,$(LEVEL))" $(foreach lef,$(OWN_LEFS_$(LEVEL)),--lef $(lef))
 
+# Judged on the placed layout and reported on the final one as well, once it exists.
 own-utilization:
-	@$(OWN_PYTHON) scripts/utilization.py --def "$(call own_def,$(LEVEL))" $(foreach lef,$(OWN_LEFS_$(LEVEL)),--lef $(lef)) \
+	@$(OWN_PYTHON) scripts/utilization.py --start-def build/$(LEVEL)/placed.def \
+		$(if $(wildcard build/$(LEVEL)/final.def),--final-def build/$(LEVEL)/final.def) $(foreach lef,$(OWN_LEFS_$(LEVEL)),--lef $(lef)) \
 		$(foreach master,$(OWN_PARTITION_$(LEVEL)),--partition-master $(master)) --target-pct $(OWN_UTILIZATION_PCT_$(LEVEL))
 
 own-scan-shift: $(OWN_NETLISTS_$(LEVEL))

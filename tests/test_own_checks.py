@@ -115,14 +115,40 @@ def test_slvt_share_fails_without_def(tmp_path):
 # utilization
 
 def test_utilization(tmp_path):
-    good = run_python("utilization.py", "--def", CASES / "hold_good.def", "--target-pct", 62)
+    good = run_python("utilization.py", "--start-def", CASES / "hold_good.def", "--target-pct", 62)
     assert good.returncode == 0, good.stdout
-    assert "FIGURE utilization_pct 73.75" in good.stdout
+    assert "FIGURE utilization_start_pct 73.75" in good.stdout
+    assert "note: no final layout given" in good.stdout
     spread = tmp_path / "spread.def"
     spread.write_text((CASES / "hold_good.def").read_text().replace("DO 40 BY 1", "DO 80 BY 1"))
-    bad = run_python("utilization.py", "--def", spread, "--target-pct", 62)
+    bad = run_python("utilization.py", "--start-def", spread, "--target-pct", 62)
     assert bad.returncode == 1
-    assert "utilization: FAIL (36.88%" in bad.stdout
+    assert "utilization at start: FAIL (36.88%" in bad.stdout
+
+
+def test_utilization_is_judged_at_the_start(tmp_path):
+    spread = tmp_path / "spread.def"
+    spread.write_text((CASES / "hold_good.def").read_text().replace("DO 40 BY 1", "DO 80 BY 1"))
+    sparse_start = run_python("utilization.py", "--start-def", spread, "--final-def", CASES / "hold_good.def",
+                              "--target-pct", 62)
+    assert sparse_start.returncode == 1, sparse_start.stdout
+    assert "FIGURE utilization_final_pct 73.75" in sparse_start.stdout
+    assert "utilization at start: FAIL (36.88%" in sparse_start.stdout
+    sparse_end = run_python("utilization.py", "--start-def", CASES / "hold_good.def", "--final-def", spread,
+                            "--target-pct", 62)
+    assert sparse_end.returncode == 0, sparse_end.stdout
+    assert "FIGURE utilization_final_pct 36.88" in sparse_end.stdout
+    assert "utilization at start: PASS (73.75%" in sparse_end.stdout
+
+
+def test_utilization_fails_without_a_layout(tmp_path):
+    no_start = run_python("utilization.py", "--start-def", tmp_path / "missing.def", "--target-pct", 62)
+    assert no_start.returncode == 1
+    assert "FAIL: missing DEF" in no_start.stdout
+    no_final = run_python("utilization.py", "--start-def", CASES / "hold_good.def", "--final-def",
+                          tmp_path / "missing.def", "--target-pct", 62)
+    assert no_final.returncode == 1
+    assert "FAIL: missing DEF" in no_final.stdout
 
 
 # scan shift
