@@ -8,6 +8,7 @@ OWN_OPENROAD ?= openroad -no_init -exit
 SIM_FOURSTATE ?= $(call simulate,{files},{top},1)
 
 OWN_DIR = build/$(LEVEL)/own_checks
+OWN_SDC_DIR ?= constraints
 OWN_STAGES := final eco cts placed
 own_def = $(firstword $(wildcard $(foreach stage,$(OWN_STAGES),build/$(1)/$(stage).def)))
 own_spef = $(or $(wildcard build/$(1)/final.spef),build/$(1)/own_checks/estimated.spef)
@@ -128,8 +129,8 @@ own-flat-timing: $(OWN_NETLISTS_$(LEVEL))
 own-flat-run-%: FLOW_THREADS = 1
 own-flat-run-%:
 	@rm -f $(OWN_DIR)/flat_timing_$*.log
-	@$(own_level_env) CLOCK_MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) MODE_SDC=constraints/$(LEVEL).$(basename $*).sdc \
-		PARTITION_SDCS="$(foreach partition,$(if $(OWN_PARTITION_$(LEVEL)),$(OWN_PARTITIONS)),$(partition) constraints/$(OWN_PARTITION_$(LEVEL)).$(basename $*).sdc)" \
+	@$(own_level_env) CLOCK_MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) MODE_SDC=$(OWN_SDC_DIR)/$(LEVEL).$(basename $*).sdc \
+		PARTITION_SDCS="$(foreach partition,$(if $(OWN_PARTITION_$(LEVEL)),$(OWN_PARTITIONS)),$(partition) $(OWN_SDC_DIR)/$(OWN_PARTITION_$(LEVEL)).$(basename $*).sdc)" \
 		timeout $(OWN_FLAT_TIMEOUT_S) env $(call layout,scripts/flat_timing.tcl,$(OWN_DIR)/flat_timing_$*.log)
 
 # Every script runs, and the target fails if any one failed.

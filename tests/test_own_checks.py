@@ -259,3 +259,46 @@ def test_flat_timing_fails_on_partition_nets_timed_in_part():
                           SPEFS="- %s u_port0 %s" % (CASES / "flat_block_top.spef", CASES / "flat_part.spef"))
     assert result.returncode == 1, result.stdout
     assert "have them in part" in result.stdout
+
+
+# flat timing through the make include, as the own checks run it in the place-and-route tool
+
+def run_flat_timing_target(tmp_path, spefs):
+    for mode in ("func", "shift"):
+        (tmp_path / ("flat_block.%s.sdc" % mode)).write_text((CASES / "flat_block.sdc").read_text())
+    settings = {"LEVEL": "flat_block", "OWN_DIR": tmp_path / "run", "OWN_SDC_DIR": tmp_path,
+                "OWN_NETLISTS_flat_block": CASES / "flat_block.v", "OWN_SPEFS_flat_block": spefs}
+    return subprocess.run(["make", "-s", "--no-print-directory", "own-flat-timing",
+                           *("%s=%s" % item for item in settings.items())],
+                          cwd=ROOT, capture_output=True, text=True, timeout=120)
+
+
+def test_flat_timing_target_joins_partition_nets(tmp_path):
+    result = run_flat_timing_target(tmp_path, "- %s u_port0 %s" % (CASES / "flat_block_top.spef", CASES / "flat_part.spef"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.count("FIGURE partially_annotated_drivers 0") == 6
+    for mode in ("func", "shift"):
+        for corner in ("SS", "TT", "FF"):
+            assert "flat timing (%s, %s): PASS" % (mode, corner) in result.stdout
+    assert "FIGURE setup_wns_func_SS_ps 768.2" in result.stdout
+
+
+def test_flat_timing_target_fails_on_a_late_partition_clock(tmp_path):
+    # The partition's clock wire is slowed in its parasitics, so the path into it misses hold at FF.
+    result = run_flat_timing_target(tmp_path, "- %s u_port0 %s" % (CASES / "flat_block_top.spef",
+                                                                   CASES / "flat_part_late_clock.spef"))
+    assert result.returncode != 0, result.stdout
+    assert "worst hold path: launch/QN -> u_port0/capture/D" in result.stdout
+    assert "FIGURE hold_wns_func_FF_ps -28.9" in result.stdout
+    assert "flat timing (func, FF): FAIL" in result.stdout
+    assert "flat timing (func, SS): PASS" in result.stdout
+
+
+def test_flat_timing_target_fails_without_partition_parasitics(tmp_path):
+    result = run_flat_timing_target(tmp_path, "- %s u_port0 %s" % (CASES / "flat_block_top.spef", tmp_path / "missing.spef"))
+    assert result.returncode != 0, result.stdout
+    logs = sorted((tmp_path / "run").glob("flat_timing_*.log"))
+    assert len(logs) == 6
+    for log in logs:
+        assert "FAIL: missing input %s" % (tmp_path / "missing.spef") in log.read_text()
+    assert "PASS" not in result.stdout
