@@ -17,20 +17,25 @@ Levels
 The top ``fmw_top`` holds the engine and all 22 SRAM macros. The rail port partition ``fmw_port``
 is hardened once and placed four times (``u_port0`` to ``u_port3``), one for each rail.
 
-============ ========================================================================= ===============
-Level        Contents                                                                  Estimated cells
-============ ========================================================================= ===============
-``fmw_top``  intake, APB slave and window table, destination hash, directory, line     17,000 own
-             store, victim pool, fence control, put dispatch, acknowledgment merge,
-             22 SRAMs
-``fmw_port`` link receiver with credits, FIFO into ``port_clk``, framer with CRC-32      22,000
-             generator, acknowledgment parser, FIFO back into ``core_clk``
-============ ========================================================================= ===============
+============ ============================================================ ============ ==========
+Level        Contents                                                     Synthesized  Placed
+============ ============================================================ ============ ==========
+``fmw_top``  intake, APB slave and window table, destination hash,        45,911 own   66,766
+             directory, line store, victim pool, fence control, put
+             dispatch, acknowledgment merge, 22 SRAMs
+``fmw_port`` link receiver with credits, FIFO into ``port_clk``, framer   13,758       19,131
+             with CRC-32 generator, acknowledgment parser, FIFO back into
+             ``core_clk``
+============ ============================================================ ============ ==========
 
-The design has about 105,000 placed cells in all and 39,000 unique ones. The victim pool takes the
-top far above its estimate: its synthesis at ``NUM_WINDOWS`` = 4 gives 45,937 cells, 14,431 of
-them registers, and the partition's gives 13,758 (run records "First synthesis of both levels"
-and "Link register stage").
+The sizes are measured, and the plan below is derived from them. The top's synthesized count is
+that of the netlist behind the layout of commit 3511cc0 (45,937 cells, of which 26 are the SRAMs
+and the partitions). The partition's is its synthesis from the sources of commit d158f10. The
+placed counts are the standard cells of the final layouts of commits 3511cc0 and d158f10, read
+from their databases by the place-and-route tool, with fill, decap and tap cells left out and tie
+cells counted. With four copies of the partition the design has about 143,000 placed cells, and
+86,000 unique ones. The victim pool is most of the top (run records "First synthesis of both
+levels" and "Link register stage"), and 14,431 of the top's synthesized cells are registers.
 
 The RTL is frozen as of commit b4e455e. A later change to it needs a reason from a report, a
 review or a failing test, named in its commit.
@@ -189,11 +194,12 @@ Sizing parameter
 ----------------
 
 ``NUM_WINDOWS`` may be set from 4 to 12 and was planned at 8. It is set to 4, because the first
-synthesis gave 42,276 own cells at 8, so 4 comes nearest the planned 17,000. It sets the size of
-the window table, the number of per-window counts and the depth of the window match. Each window
-adds its registers (about 150 bits) and eight counts, and widens the I1 priority select. The window
-id stays 4 bits at all settings. Throughput does not depend on it. At 4 the top synthesizes to 45,937
-cells; a count at 12 was not run.
+synthesis gave 42,276 own cells at 8 against a first estimate of 17,000, and 4 is the setting that
+comes nearest. It sets the size of the window table, the number of per-window counts and the depth
+of the window match. Each window adds its registers (about 150 bits) and eight counts, and widens
+the I1 priority select. The window id stays 4 bits at all settings. Throughput does not depend on
+it. At 4 the top synthesizes to 45,911 own cells, and the floorplan below is sized for that
+setting. A count at 12 was not run.
 
 Floorplan
 ---------
@@ -210,10 +216,14 @@ next to the SerDes that drives them.
 =================== ============== ================================================================
 Item                Size           Derivation
 =================== ============== ================================================================
-cell area           3,300 um²      22,000 cells at about 0.15 um² each, after scan (estimate)
-core                103 x 52 um    3,300 um² at 62% utilization is 5,320 um², at 2:1
-south edge pins     24% of tracks  257 pins on each 51.5 um half, on M5 at a 48 nm pitch
-north edge pins     13% of tracks  about 280 pins (link, clock, reset, test) on 103 um of M5
+cell area           3,133 um²      13,758 synthesized cells (2,679 um²) after the scan swap, with
+                                   a BUFx3 for each port
+core                100.4 x 50.2   3,133 um² at 62% utilization is 5,054 um², at 2:1 in whole
+                    um             pairs of rows (5,044 um²)
+die                 102.6 x 52.4   core and a 1.08 um margin
+                    um
+south edge pins     24% of tracks  257 pins on each 51.3 um half, on M5 at a 48 nm pitch
+north edge pins     13% of tracks  about 280 pins (link, clock, reset, test) on 102.6 um of M5
 routing             M1 to M6       the top routes over the partitions on M7 only
 =================== ============== ================================================================
 
@@ -237,30 +247,56 @@ first and by utilization second.
 ==================== ============== ===============================================================
 Item                 Size           Derivation
 ==================== ============== ===============================================================
-top width            436 um         four partitions of 103 um and three channels of 8 um
-SRAM area            5,990 um²      18 macros of 8.36 x 33.6 um and 4 of 8.36 x 28.0 um
-top cell area        6,000 um²      17,000 cells with the victim pool's 7,656 flops (estimate)
-band height          49 um          (6,000 + 5,990) um² at 56% is 21,400 um², over 436 um
+core width           445.2 um       four partitions of 102.6 um, three channels of 8 um and 5.4 um
+                                    at each side
+SRAM area            5,992 um²      18 macros of 8.36 x 33.6 um and 4 of 8.36 x 28.0 um
+top cell area        10,566 um²     66,138 standard cells at placement: the 45,911 synthesized
+                                    cells (7,858 um²) after the scan swap, port buffering and
+                                    design repair
+partitions           22,753 um²     four partitions of 102.6 x 52.38 um and three channels
+top core at 56%      445.2 x 117.5  (10,566 + 5,992) um² at 56% is 29,568 um², plus the
+                     um             partitions, over the core width
+port buffer strip    5.4 um         514 port buffers per partition, at 9% density
+band height          59.7 um        core height less the port strip and the partitions
 SRAM row             37.6 um        33.6 um macro plus a 2 um halo above and below, which its
                                     power hookup needs
-register strip       11 um          band height less the SRAM row
+register strip       22.1 um        band height less the SRAM row
 SRAM row width       272 um         22 macros of 8.36 um, each with its 2 um halo on both sides
 channels             8 um           within the 10 um limit, wires and power straps only
-port buffer strip    about 2 um     514 port buffers per partition at under 25% density
-top core             436 x 103 um   port strip, partition height and band height
 routing              M1 to M7       M7 is the only layer over the partitions
 ==================== ============== ===============================================================
 
 No cells are placed in the channels. A row only 8 um long beside a block gets no tap cell, so
-the channels carry a placement blockage. The figures above rest on estimated cell areas. The first
-routed pass could not route the band at 56%: 4 x 256 link bits cross it horizontally from the pool
-to the register strips, and global routing overflowed over a third of the die. That pass made the
-band taller and routed at 44% (run record "Top level: first routed pass"). A second attempt with
-eleven floorplans found that about 1,400 wires of the links, the SRAM read data and the pool
-must cross the middle of the die against about 1,450 horizontal tracks there; the best of them
-routed globally at 47% only (run record "Top level: second attempt at 56% utilization"). The 56%
-target stays open. Once the RTL is frozen, the die outline from
-the measured areas is held as a goal on ``die_area_um2``.
+the channels carry a placement blockage. The top's cell area above is that of the placed layout of
+commit 3511cc0. The partition's is from its floorplan, rebuilt at commit 9061d5c, whose partition
+RTL, constraints and flow are those of commit d158f10.
+
+The first routed pass could not route the band at 56%: 4 x 256 link bits cross it horizontally from
+the pool to the register strips, and global routing overflowed over a third of the die. That pass
+made the band taller and routed at 44% (run record "Top level: first routed pass"). A second
+attempt with eleven floorplans found that about 1,400 wires of the links, the SRAM read data and
+the pool must cross the middle of the die against about 1,450 horizontal tracks there; the best of
+them routed globally at 47% only (run record "Top level: second attempt at 56% utilization"). The
+56% target stays open. The layout of commit 3511cc0 is therefore built for 44% in its floorplan,
+with a core of 445.2 x 137.7 um, a band of 79.9 um and a register strip of 42.3 um.
+
+Utilization is judged at the start of placement, on the placed layout, before the clock trees and
+timing repair. The floorplan of each level sizes its core for the cells that this layout holds (the
+port buffers, and at the top the growth that placement brings), so the floorplan's own database
+reads low (60.74% for the partition). The final layout is reported beside it.
+
+============ ===================== ======================= =============
+Level        Layout                At start of placement   Final
+============ ===================== ======================= =============
+``fmw_port`` commit d158f10        63.93%                  69.87%
+``fmw_top``  commit 3511cc0        42.95%                  42.72%
+============ ===================== ======================= =============
+
+Only the final database of the partition's layout was at hand, so its placed layout was rebuilt
+at commit 9061d5c from the same sources. Its core equals that of the final layout.
+
+Once the RTL is frozen, the die outline from the measured areas is held as a goal on
+``die_area_um2``.
 
 Clocking
 --------
