@@ -40,7 +40,7 @@ setup slack (sign-off)       +4.6 ps         +14.1 ps
 hold slack, func FF          +1.77 ps        +1.39 ps
 hold slack, shift FF         +2.2 ps         +2.0 ps
 cell area                    3,592 um2       3,524 um2
-cells placed                 20,016
+cells placed                 20,016          19,131
 router violations            0               0
 IR drop                      0.25%
 ============================ =============== ===============
