@@ -233,6 +233,20 @@ class Engine:
         self.pool[line.rail].append(put)
         self.in_pool[line.window][line.rail] += 1
 
+    def send_early(self, set_index, rail, keep=()):
+        """Send the oldest line of a rail in a set, other than those in keep, ahead of its eviction."""
+        ways = self.sets[set_index]
+        chosen = None
+        for way, line in enumerate(ways):
+            if line is None or line.rail != rail or any(line is kept for kept in keep):
+                continue
+            if chosen is None or line.opened < ways[chosen].opened:
+                chosen = way
+        if chosen is None:
+            return None
+        self.evict(set_index, chosen)
+        return self.pool[rail][-1]
+
     def open_lines(self):
         return [line for ways in self.sets for line in ways if line is not None]
 

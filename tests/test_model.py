@@ -194,6 +194,34 @@ def test_full_set_evicts_oldest_line():
     assert [line.line_address for line in engine.sets[12]] == [address >> 6 for address in (lines[4], lines[5], lines[6], lines[3])]
 
 
+def test_early_send_takes_oldest_line_of_its_rail():
+    engine = engine_with_window(node_count=0x4000)
+    for tag in range(4):
+        engine.store(line_in_set(5, tag), 0, FULL)
+    lines = list(engine.sets[5])
+    rail = lines[1].rail
+    same_rail = [line for line in lines if line.rail == rail]
+    put = engine.send_early(5, rail, keep=(lines[0],) if lines[0].rail == rail else ())
+    expected = [line for line in same_rail if line is not lines[0]][0]
+    assert put.line_address == expected.line_address
+    assert engine.in_pool[0][rail] == 1
+    assert engine.send_early(5, rail, keep=tuple(same_rail)) is None
+
+
+def test_early_send_frees_its_way():
+    engine = engine_with_window(node_count=0x4000)
+    for tag in range(4):
+        engine.store(line_in_set(5, tag), 0, FULL)
+    way = 2
+    rail = engine.sets[5][way].rail
+    older = [line for line in engine.sets[5][:way] if line.rail == rail]
+    engine.send_early(5, rail, keep=tuple(older))
+    assert engine.sets[5][way] is None
+    engine.store(line_in_set(5, 9), 0, FULL)
+    assert engine.sets[5][way].line_address == line_in_set(5, 9) >> 6
+    assert sum(len(queue) for queue in engine.pool) == 1
+
+
 def test_rail_order_is_eviction_order():
     engine = engine_with_window(node_count=0x4000)
     opened = [line_in_set(set_index, tag) for tag in range(5) for set_index in range(64)]
