@@ -373,9 +373,14 @@ other rails.
 A queueing estimate (one store offered per core cycle, one put per store, rails drawn uniformly,
 in-order acceptance) comes to about 0.93 G puts/s for 8 puts of buffering per rail, 0.98 for 16,
 and 1.037 for a single shared pool of 256. For the planned pool of 12 entries and about five puts
-in each partition the project's own estimate (``model/queueing.py``) gives 0.873, and the workload
+in each partition the project's own estimate (``model/queueing.py``) gives 0.877, and the workload
 run measures 0.855. The target is therefore at risk with any buffer size
 that fits on the die. The pool and the partition buffers are sized from the workload run, and if
-the figure stays short, its cause and the curve are recorded with it. A second run picks its
-addresses so that successive puts visit the four rails in turn. It shows whether the engine can
-sustain the line rate when the rails are evenly loaded.
+the figure stays short, its cause and the curve are recorded with it. Two further changes were
+judged in the queueing model and left out of the RTL. An intake that reserves an entry only once
+I3 finds an eviction saves nothing by itself here, since every store of the workload evicts. With
+I0 to I3 held while the pool is full it reaches 0.933, and the hold breaks the 8-cycle latency.
+Early sends of open lines for a rail about to idle reach 0.98 at best (run record
+"Scattered-store throughput: two further attempts"). A second run picks its addresses so that
+successive puts visit the four rails in turn. It shows whether the engine can sustain the line
+rate when the rails are evenly loaded.

@@ -52,7 +52,9 @@ top's shift-mode miss lies on the partitions' own crossings from `port_clk` into
 run record on the clock branches explains.
 
 The scattered-store target is out of reach with any victim pool that fits (a queueing estimate
-gives 1,035 M puts/s even at 256 entries); the run record on throughput gives the curve.
+gives 1,035 M puts/s even at 256 entries); the run record on throughput gives the curve. Two
+further changes, an intake that reserves only for known evictions and early sends of open lines
+from the directory, reach 933 and 980 M puts/s in the model and were not taken into the RTL.
 
 ## Layout of the repository
 
