@@ -32,6 +32,7 @@ proc master_area {master} {
 # cell area
 set block [ord::get_db_block]
 set cell_area 0.0
+set cell_count 0
 set hold_buffers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -39,6 +40,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
+  incr cell_count
   if {[is_hold_buffer $inst]} {
     lappend hold_buffers $inst
   }
@@ -150,18 +152,47 @@ foreach {inst pin} $searched {
 puts "note: [expr {[llength $searched] / 2}] of [llength $hold_buffers] buffers took a search through the buffer"
 
 # report
+# The same lines go to HOLD_REPORT when it is set, for the hand-off folder.
+set report_lines {}
+proc report {line} {
+  global report_lines
+  puts $line
+  lappend report_lines $line
+}
+
 set hold_area [tcl::mathop::+ {*}[dict values $area_of]]
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "%-10s %8s %10s %8s" cause buffers "area um2" "share %"]
+report "hold buffers of [[ord::get_db_block] getName] from [file tail $::env(LAYOUT_DEF)], functional mode at SS, wires estimated from placement"
+report "rule: a hold buffer is a cell named hold<N> on a BUF* or HB* master; its cause is taken from the"
+report "worst hold path through it, by the first of these that matches:"
+report "  crossing  the path ends at a port or a partition pin"
+report "  macro     the path ends at an SRAM pin"
+report "  scan      the path ends at a scan input (SI)"
+report "  crossing  the path starts at a port or a partition pin, or launch and capture clocks differ"
+report "  other     anything else, or no hold path through the buffer"
+report [format "%-10s %8s %10s %10s %8s" cause buffers "count %" "area um2" "area %"]
 foreach cause {crossing macro scan other} {
-  puts [format "%-10s %8d %10.2f %8.2f" $cause [dict get $count_of $cause] [dict get $area_of $cause] \
+  report [format "%-10s %8d %10.2f %10.2f %8.2f" $cause [dict get $count_of $cause] \
+    [expr {100.0 * [dict get $count_of $cause] / $cell_count}] [dict get $area_of $cause] \
     [expr {100.0 * [dict get $area_of $cause] / $cell_area}]]
-  puts [format "FIGURE hold_buffer_%s_pct %.2f" $cause [expr {100.0 * [dict get $area_of $cause] / $cell_area}]]
 }
-puts [format "FIGURE hold_buffers %d" [llength $hold_buffers]]
-puts [format "FIGURE hold_buffer_area_um2 %.2f" $hold_area]
-puts [format "FIGURE cell_area_um2 %.2f" $cell_area]
-puts [format "FIGURE hold_buffer_pct %.2f" $share]
+report [format "%-10s %8d %10.2f %10.2f %8.2f" total [llength $hold_buffers] \
+  [expr {100.0 * [llength $hold_buffers] / $cell_count}] $hold_area $share]
+report [format "standard cells: %d, %.2f um2 (fill, taps and blocks left out)" $cell_count $cell_area]
+foreach cause {crossing macro scan other} {
+  report [format "FIGURE hold_buffer_%s_pct %.2f" $cause [expr {100.0 * [dict get $area_of $cause] / $cell_area}]]
+}
+report [format "FIGURE hold_buffers %d" [llength $hold_buffers]]
+report [format "FIGURE hold_buffer_count_pct %.2f" [expr {100.0 * [llength $hold_buffers] / $cell_count}]]
+report [format "FIGURE hold_buffer_area_um2 %.2f" $hold_area]
+report [format "FIGURE cell_area_um2 %.2f" $cell_area]
+report [format "FIGURE hold_buffer_pct %.2f" $share]
 set verdict [expr {$share > $hold_target ? "FAIL" : "PASS"}]
-puts [format "hold buffers: %s (%.2f%% of the standard-cell area, target %s%%)" $verdict $share $hold_target]
+report [format "hold buffers: %s (%.2f%% of the standard-cell area, limit %s%%)" $verdict $share $hold_target]
+
+if {[info exists ::env(HOLD_REPORT)] && $::env(HOLD_REPORT) ne ""} {
+  set handle [open $::env(HOLD_REPORT) w]
+  puts $handle [join $report_lines "\n"]
+  close $handle
+}
 exit [expr {$verdict eq "FAIL"}]

@@ -78,7 +78,7 @@ own-hold-buffers:
 		HOLD_TARGET_PCT=$(OWN_HOLD_PCT_$(LEVEL)) \
 		timeout $(OWN_HOLD_TIMEOUT_S) $(OWN_OPENROAD) scripts/hold_buffers.tcl > $(OWN_DIR)/hold_buffers.log 2>&1; status=$$?; \
 	[ $$status -ne 124 ] || echo "FAIL: stopped after $(OWN_HOLD_TIMEOUT_S) s" >> $(OWN_DIR)/hold_buffers.log; \
-	grep -E '^(cause|crossing|macro|scan|other|FIGURE|FAIL|note|hold buffers|Error|\[ERROR)' $(OWN_DIR)/hold_buffers.log; \
+	grep -E '^(cause|crossing|macro|scan|other|total|standard cells|FIGURE|FAIL|note|hold buffers|Error|\[ERROR)' $(OWN_DIR)/hold_buffers.log; \
 	grep -q '^hold buffers: PASS' $(OWN_DIR)/hold_buffers.log && exit $$status || exit 1
 
 own-slvt:
