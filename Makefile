@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/murphi/model.mk
 -include signoff/own_checks.mk
+include flow/handoff.mk
 
 SIGNOFF_JOBS ?= 4
 CI_OUT := build/signoff-ci
