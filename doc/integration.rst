@@ -8,35 +8,90 @@ that serves the rail, so that they face the SerDes. The ports, registers and fli
 given in the *Fandango-FMW interface* document, and this page covers what the chip around the
 block must provide and what it gets back.
 
+Figures below come from the partition's layout of commit d158f10 (signed off) and the top's
+layout of commit 3511cc0 (SIGNOFF OPEN), as recorded in the run records and in "Targets and
+results". Every figure that involves an SRAM rests on the macros' typical-only views, which
+serve every corner with a 10% derate, and is an estimate.
+
+Pins
+----
+
+Every signal pin of both levels is placed on the die edge. The chip's wires reach the top's pins
+on M5 (north and south edges) and M4 (west edge).
+
+========== ======== ===== ===== ===============================================================
+Level      Edge     Layer Pins  Signals
+========== ======== ===== ===== ===============================================================
+fmw_top    north    M5    203   host port, ``core_clk``, ``core_rst_n``
+fmw_top    west     M4    148   APB, ``pclk``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in[30:0]``, ``scan_out[30:0]``
+fmw_top    south    M5    2,064 each rail's flits, valid, ``port_clkN`` and ``port_rst_nN``, under its partition
+fmw_port   north    M5    279   link to the top, ``core_clk``, ``core_rst_n``, scan
+fmw_port   south    M5    516   ``rail_tx_*`` on the west half, ``rail_rx_*``, ``port_clk``, ``port_rst_n`` on the east half
+========== ======== ===== ===== ===============================================================
+
+The die of ``fmw_top`` is 447.39 x 139.86 um and that of ``fmw_port`` 102.6 x 52.38 um.
+
 Clocks
 ------
-
-============================== ===================== =============================================
-Clock                          Source                Note
-============================== ===================== =============================================
-``core_clk``                   NIC core PLL          top and the link side of the partitions
-``port_clk0`` to ``port_clk3`` SerDes transmit clock one for each rail, enters under its partition
-``pclk``                       management clock      APB slave only
-============================== ===================== =============================================
 
 The clocks are asynchronous to each other, and all crossings inside the block are synchronized.
 The block is timed with the setup and hold uncertainties of the specification's budgets, and the
 chip's clock jitter must fit inside them. The clocks must run while their resets are asserted,
 because the flops behind the reset synchronizers are reset synchronously.
 
+Insertion delay is measured from the level's clock pin to its registers, at SS in the functional
+mode. The specification's limits are 350 ps at each level, 595 ps from the top's ``core_clk`` pin
+to the registers inside a partition, 80 ps of skew in each domain and 100 ps of ``core_clk``
+skew between the top's registers and the partitions'.
+
+=============== ========== ====================== ================================ =====================
+Clock           Period     Source                 Insertion delay                  Skew
+=============== ========== ====================== ================================ =====================
+``core_clk``    941 ps     NIC core PLL           349.2 ps (top), 375.2 ps into    40.3 ps (top), 66.3 ps
+                                                  the partitions                   top to partitions
+``port_clkN``   1,280 ps   SerDes transmit clock  345.8 ps to the partitions'      19.5 ps (partition)
+                                                  registers
+``pclk``        10 ns      management clock       329.6 ps                         2.3 ps
+=============== ========== ====================== ================================ =====================
+
+Inside ``fmw_port`` alone the insertion delay is 274.8 ps on ``core_clk`` (skew 13.3 ps) and
+281.6 ps on ``port_clk`` (skew 19.5 ps).
+
 In the shift mode the tester supplies a single 100 MHz clock on all clock inputs, with
 ``scan_en`` and ``test_mode`` at 1. In the functional mode both are held at 0, since
 ``test_mode`` at 1 holds the reset synchronizer outputs deasserted.
 
+Shift-mode clock window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Whoever places ``fmw_port`` must meet this in the shift mode, at SS, TT and FF: the test clock
+reaches each instance's ``core_clk`` pin 0 to 100 ps after it reaches the instance's
+``port_clk`` pin, taken early against late. That is, the early arrival at ``core_clk`` less the
+late arrival at ``port_clk`` is at least 0 ps, and the late arrival at ``core_clk`` less the
+early arrival at ``port_clk`` is at most 100 ps. The hand-off folder of ``fmw_port`` carries this
+as ``fmw_port.shift_clock_window.txt``.
+
+In ``fmw_top`` of commit 3511cc0 the test clock reaches a partition's ``core_clk`` pin 25 to
+63 ps after its ``port_clk`` pin. The partition of commit d158f10 was timed with both pins at one
+arrival, so flat timing across the levels still misses hold inside the partitions on that layout
+(see open items). Shifting is not affected, since those paths end at functional inputs of the
+flops, but a capture cycle with one test clock must treat the captured values of those flops as
+unknown.
+
 Resets
 ------
 
-``core_rst_n``, ``port_rst_n0`` to ``port_rst_n3`` and ``presetn`` are active low, may be asserted
-at any time without a clock, and are released through synchronizers inside the block. They may be
-released in any order. The minimum low times are given in the interface document. Each one covers
-two edges of the slowest clock that the reset reaches, with margin. ``core_rst_n`` reaches all
-clocks of the block (the APB side and the port sides with it), so its length is set by ``pclk``.
-A port reset reaches its rail's ``port_clk`` and ``core_clk``.
+All resets are active low, may be asserted at any time without a clock, and are released through
+two-flop synchronizers inside the block, in any order. Each minimum low time covers two edges
+of the slowest clock that the reset reaches, with margin.
+
+================== =================================================== ================
+Reset              Reaches                                             Minimum low time
+================== =================================================== ================
+``core_rst_n``     every clock of the block, so ``pclk`` sets it       40 ns
+``port_rst_nN``    rail N's ``port_clkN`` and ``core_clk``              20 ns
+``presetn``        the APB side (``pclk``)                             40 ns
+================== =================================================== ================
 
 After a port side leaves a port reset or a core reset, it sends no put and ignores
 acknowledgments for 1,024 ``port_clk`` cycles (1.31 us). Puts for that rail wait in the block
@@ -47,7 +102,9 @@ Scan
 ----
 
 The block has 31 scan chains on ``scan_in[30:0]`` and ``scan_out[30:0]``, and each chain stays
-in one clock domain. Partition ``p`` uses ``port_clkp`` (``port_clk0`` to ``port_clk3``).
+in one clock domain. Partition ``p`` uses ``port_clkp`` (``port_clk0`` to ``port_clk3``). The
+lengths come from the scan shift check on the routed top of commit 3511cc0, which passes every
+chain.
 
 ============================== ============= =========================== ===========================
 Chains                         Clock         Where                       Flops per chain
@@ -61,24 +118,15 @@ Chains                         Clock         Where                       Flops p
 No chain is longer than 2,000 flops, which is 20 us of shift at 100 MHz. ``scan_en`` and
 ``test_mode`` are buffered inside the block.
 
-Under a single test clock, each partition's ``core_clk`` pin sees the clock 25 to 63 ps after
-its ``port_clkp`` pin. Flat timing across the levels then misses hold by up to 24.9 ps at FF on
-the partitions' crossings from ``port_clkp`` into ``core_clk`` (the acknowledgment FIFO's write
-pointer into its synchronizer and its words into the link acknowledgment register). Shifting is
-not affected, since those are functional inputs of the flops, but a capture cycle with one test
-clock must treat the captured values of those flops as unknown.
-
 Partition timing views
 ----------------------
 
 ``fmw_port`` is hardened once, and the top is built and timed against its LEF and its Liberty
-views at SS, TT and FF. Each view is written in a session with one corner loaded, from
-constraints without the driving-cell lines of the slow library, so that no arc carries the delay
-of the clock port's driving cell. The top's flow reads the partition's
-``core_clk`` insertion delay from these views to set the delay of its own tree against the
-partitions' branch. Because the top's own timing sees the
-partition only through them, flat timing across both levels is run as a separate check. The chip
-needs only the views of ``fmw_top``, in which the partitions are already included.
+views at SS, TT and FF. The top's flow reads the partition's ``core_clk`` insertion delay from
+these views to set the delay of its own tree against the partitions' branch. Because the top's
+own timing sees the partition only through them, flat timing across both levels is run as a
+separate check. The chip needs only the views of ``fmw_top``, in which the partitions are
+already included.
 
 Port budgets
 ------------
@@ -128,25 +176,111 @@ acknowledgment then holds the intake closed until a core reset.
 Power
 -----
 
+Both levels share one grid style. The chip connects to the top's M7 straps, and the top's M7
+straps cross each partition and join its M6 straps.
+
+====================== ==================================== ===================================
+Layer                  fmw_port                             fmw_top
+====================== ==================================== ===================================
+M1, M2                 cell rails, 0.018 um, on every row   the same
+M5                     straps 0.12 um, pairs every 5.4 um   the same, and 2.7 um over the SRAMs
+M6                     straps 0.288 um, pairs every 5.4 um, the same, also over the SRAMs
+                       the partition's supply pins
+M7                     none                                 straps 0.544 um, pairs every 5.4 um,
+                                                            the block's supply pins
+====================== ==================================== ===================================
+
 The block's static IR drop is held to 3% of the supply, measured from the block's power pins,
-with 2% at the top and 1% inside each partition. The chip grid's drop adds to this. The SRAM row
-is assumed to draw 82 mW. On the workload run each partition draws 5.2 mW (its signed-off run), and
-the top 260 mW with the partitions and the SRAMs (first routed pass, not signed off).
+and the chip grid's drop adds to this. The specification splits it between the levels, whose
+drops add. The SRAM row is assumed to draw 82 mW.
+
+=========== ================ ======================= =========================
+Level       Share of the 3%  Static IR drop          Layout
+=========== ================ ======================= =========================
+fmw_port    1%               0.25%                   commit d158f10
+fmw_top     2%               1.77% VDD, 1.98% VSS    commit 3511cc0
+=========== ================ ======================= =========================
+
+On the workload run each partition draws 5.2 mW (its signed-off run), and the top 260 mW with
+the partitions and the SRAMs (first routed pass, not signed off).
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout. None of them has been built yet.
+``make handoff`` writes every view of both levels from their final layouts into
+``build/handoff/fmw_port/`` and ``build/handoff/fmw_top/``, reads each one back once and fails if
+any read fails. The top's views include the partitions, so a chip that takes ``fmw_top`` whole
+needs only those. Nothing in these folders is committed.
 
-============== ================================================================================
-View           Contents
-============== ================================================================================
-GDS            ``fmw_top`` with the four partitions merged in
-LEF            abstract of ``fmw_top`` for the chip's floorplan and router
-Liberty        timing views of ``fmw_top`` at SS, TT and FF, one corner a file
-netlist        Verilog of ``fmw_top`` and of ``fmw_port``, with scan stitched
-SPEF           parasitics of each level at each corner (read ``fmw_port``'s with its instance
-               path for flat timing)
-SDC            constraints for the functional and the shift mode
-hold report    hold-buffer area at each level, by cause (domain crossing, macro, scan chain)
-============== ================================================================================
+=============== ======================================== ============================= ================================
+View            Files (LEVEL is fmw_port or fmw_top)     Corners and modes             Written by
+=============== ======================================== ============================= ================================
+GDS             ``LEVEL.gds``                            n/a                           ``make fmw_port-gds``,
+                                                                                       ``make fmw_top-gds``
+LEF abstract    ``LEVEL.lef``                            n/a                           ``make fmw_port-views``,
+                                                                                       ``make fmw_top-views``
+Liberty         ``LEVEL_ss.lib``, ``_tt``, ``_ff``       SS, TT, FF, functional mode   the same
+Liberty, shift  ``fmw_top_shift_ss.lib``, ``_tt``,       SS, TT, FF, shift mode        ``make fmw_top-views``
+                ``_ff``
+routed netlist  ``LEVEL.v``                              with scan, as routed          ``make fmw_port-final``,
+                                                                                       ``make fmw_top-eco``
+SPEF            ``LEVEL.spef``                           one file for SS, TT and FF    the same
+netlist for     ``LEVEL.synth.v``                        synthesized, before scan      ``make fmw_port-synth``,
+equivalence                                                                            ``make fmw_top-floorplan``
+SDC             ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  functional and shift mode     committed
+clock window    ``fmw_port.shift_clock_window.txt``      shift mode, every corner      committed
+hold buffers    ``hold_buffers.rpt``                     functional mode, SS           ``make handoff``
+=============== ======================================== ============================= ================================
+
+The top's synthesized netlist is the copy kept when its floorplan was made, since synthesis may
+have run again since. Each view is then read back once:
+
+=========================== ========================================================================
+View                        Read back
+=========================== ========================================================================
+LEF and Liberty             place and route, every corner of a level in one session, a wrapper with
+                            one instance linked, LEF and Liberty pins compared
+routed netlist and SPEF     place and route, linked, every driver with a load annotated from the
+                            SPEF, functional SDC read
+synthesized netlist         place and route, linked, shift SDC read
+GDS                         KLayout, one top cell, and ``fmw_port`` placed four times in the top
+=========================== ========================================================================
+
+Each Liberty view is written in a session with one corner loaded, from the SDC without its
+driving cells, so that no arc carries the delay of an input's driver. The top's functional views
+leave out the path exceptions with ``-to`` (the bound on the partitions' reset pins and the ten
+cycles of the scan outputs), so they are tighter than the top's own timing there. The shift views
+have every arc against ``core_clk``, since one test clock drives all clock pins in that mode. The
+partition has functional views only, which the top's shift-mode timing reads as well, so the
+partition's shift paths are checked by flat timing across the levels.
+
+ASAP7 has one extraction rule set, so each level has one SPEF, which serves every corner. The
+top's SPEF covers its own nets, and flat timing reads ``fmw_port.spef`` once for each partition
+with its instance path (``u_port0`` to ``u_port3``). The top's routed netlist lists its fill
+cells, and the partition's does not. The SRAMs have no layout in the kit, so they stay empty
+cells in the top's GDS. The SDC files source ``sdc.tcl`` of the sign-off installation,
+which gives ``at_mean_arrival``.
+
+The hold-buffer report gives the count and area of the hold buffers by cause (domain crossing,
+macro, scan chain, other) as shares of the level's standard cells, with the rule that assigns a
+buffer to a cause. On the layouts above the shares are 6.80% at the partition and 4.65% at the
+top, against 8% and 10%.
+
+Open items
+----------
+
+Every miss that is still open stands in the pending list of the sign-off configuration.
+
+=============================== ===================================== =============================
+Item                            Figure                                Limit
+=============================== ===================================== =============================
+throughput, scattered stores    855.2 M puts/s                        1,040 M puts/s
+utilization of the top          42.7% (own check, commit 3511cc0)     56%
+flat timing, shift mode, hold   -12.3 ps SS, -18.6 ps TT, -24.9 ps FF met
+                                (commit 3511cc0)
+=============================== ===================================== =============================
+
+The throughput miss is a property of the 12-entry victim pool (a queueing estimate gives 1,035 M
+puts/s even at 256 entries). At 56% utilization the top's global routing overflows in the band
+between the partitions and the SRAM row. The flat-timing miss lies on the partitions' own
+crossings from ``port_clkN`` into ``core_clk``, as described under the shift-mode clock window.
