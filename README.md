@@ -86,3 +86,24 @@ make it a link to a folder outside the checkout.
 | `make own-checks LEVEL=fmw_port` | the own checks of one level |
 | `make signoff` | every level from a clean checkout, the sign-off command and the own checks |
 | `make doc-pictures` | the small copies of the layout pictures in `doc/images/` |
+
+## Hand-off views
+
+`make handoff` makes every file below from the final layouts, in `build/handoff/fmw_port/` and
+`build/handoff/fmw_top/`, and reads each view back with a tool that uses it. The last column
+names the target that builds a view before `make handoff` copies it. The integration notes give
+the corners, the modes and what each read-back checks.
+
+| View | fmw_port | fmw_top | Built by |
+|---|---|---|---|
+| GDS | `fmw_port.gds` | `fmw_top.gds`, partitions merged | `make fmw_port-gds`, `make fmw_top-gds` |
+| LEF abstract | `fmw_port.lef` | `fmw_top.lef` | `make fmw_port-views`, `make fmw_top-views` |
+| Liberty, functional mode | `fmw_port_{ss,tt,ff}.lib` | `fmw_top_{ss,tt,ff}.lib` | `make fmw_port-views`, `make fmw_top-views` |
+| Liberty, shift mode | n/a | `fmw_top_shift_{ss,tt,ff}.lib` | `make fmw_top-views` |
+| Routed netlist, with scan | `fmw_port.v` | `fmw_top.v` | `make fmw_port-final`, `make fmw_top-eco` |
+| Synthesized netlist | `fmw_port.synth.v` | `fmw_top.synth.v`, the one its floorplan started from | `make fmw_port-synth`, `make fmw_top-floorplan` |
+| SPEF, one for every corner | `fmw_port.spef` | `fmw_top.spef` | `make fmw_port-final`, `make fmw_top-eco` |
+| SDC | `fmw_port.{func,shift}.sdc` | `fmw_top.{func,shift}.sdc` | committed in `constraints/` |
+| Shift-mode clock window | `fmw_port.shift_clock_window.txt` | n/a | committed in `constraints/` |
+| Hold buffers by cause | `hold_buffers.rpt` | `hold_buffers.rpt` | `make handoff` |
+| Read-back results | `read_back/*.pass` | `read_back/*.pass` | `make handoff` |
