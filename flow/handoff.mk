@@ -72,7 +72,7 @@ $(HANDOFF_DIR)/%/hold_buffers.rpt: build/%/final.def scripts/hold_buffers.tcl
 
 # read-back
 # Each session writes its verdict to a .pass file, so a failed one leaves its log and no pass.
-read_back_step = rm -f $(1) && READ_BACK_WORK=$(dir $(1)) $(call layout,flow/lib/read_back.tcl,$(basename $(1)).log) \
+read_back_step = READ_BACK_WORK=$(dir $(1)) $(call layout,flow/lib/read_back.tcl,$(basename $(1)).log) \
 	&& grep '^read back: PASS' $(basename $(1)).log > $(1) || { grep '^FAIL' $(basename $(1)).log; exit 1; }
 
 PORT_READ_BACK := $(PORT_HANDOFF)/read_back
@@ -81,23 +81,23 @@ PORT_LIB_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(PORT_HANDOFF)/fmw_port_$
 TOP_LIB_VIEWS := $(foreach lib,$(TOP_VIEW_LIBS),$(TOP_HANDOFF)/$(notdir $(lib)))
 
 $(PORT_READ_BACK)/views.pass: $(PORT_HANDOFF)/fmw_port.lef $(PORT_LIB_VIEWS) flow/lib/read_back.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) && rm -f $@
 	READ_BACK_STEP=views READ_BACK_BLOCK=fmw_port READ_BACK_LEFS="$<" READ_BACK_LIBS="$(PORT_LIB_VIEWS)" \
 		$(call read_back_step,$@)
 
 $(PORT_READ_BACK)/netlist.pass: $(PORT_HANDOFF)/fmw_port.v $(PORT_HANDOFF)/fmw_port.spef $(PORT_HANDOFF)/fmw_port.func.sdc \
 		flow/lib/read_back.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) && rm -f $@
 	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_port READ_BACK_NETLIST=$< READ_BACK_SPEF=$(word 2,$^) READ_BACK_SDC=$(word 3,$^) \
 		$(call read_back_step,$@)
 
 $(PORT_READ_BACK)/synth.pass: $(PORT_HANDOFF)/fmw_port.synth.v $(PORT_HANDOFF)/fmw_port.shift.sdc flow/lib/read_back.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) && rm -f $@
 	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_port READ_BACK_NETLIST=$< READ_BACK_SDC=$(word 2,$^) \
 		$(call read_back_step,$@)
 
 $(TOP_READ_BACK)/views.pass: $(TOP_HANDOFF)/fmw_top.lef $(TOP_LIB_VIEWS) flow/lib/read_back.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) && rm -f $@
 	READ_BACK_STEP=views READ_BACK_BLOCK=fmw_top READ_BACK_LEFS="$<" READ_BACK_LIBS="$(TOP_LIB_VIEWS)" \
 		$(call read_back_step,$@)
 
@@ -107,13 +107,13 @@ TOP_READ_BACK_BLOCKS := READ_BACK_LEFS="$(SRAM_LEFS) $(PORT_HANDOFF)/fmw_port.le
 
 $(TOP_READ_BACK)/netlist.pass: $(TOP_HANDOFF)/fmw_top.v $(TOP_HANDOFF)/fmw_top.spef $(TOP_HANDOFF)/fmw_top.func.sdc \
 		$(PORT_HANDOFF)/fmw_port.lef $(PORT_HANDOFF)/fmw_port_ss.lib flow/lib/read_back.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) && rm -f $@
 	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_top READ_BACK_NETLIST=$< READ_BACK_SPEF=$(word 2,$^) READ_BACK_SDC=$(word 3,$^) \
 		$(TOP_READ_BACK_BLOCKS) $(call read_back_step,$@)
 
 $(TOP_READ_BACK)/synth.pass: $(TOP_HANDOFF)/fmw_top.synth.v $(TOP_HANDOFF)/fmw_top.shift.sdc \
 		$(PORT_HANDOFF)/fmw_port.lef $(PORT_HANDOFF)/fmw_port_ss.lib flow/lib/read_back.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) && rm -f $@
 	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_top READ_BACK_NETLIST=$< READ_BACK_SDC=$(word 2,$^) \
 		$(TOP_READ_BACK_BLOCKS) $(call read_back_step,$@)
 
