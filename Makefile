@@ -40,10 +40,13 @@ doc/images/%_final.png: build/%/final.png
 
 # Sign-off of both levels from a clean build: the partition first, since the top's levels check
 # reads the partition's whole run, then the top; each level's own checks after its run.
+# A release run adds SIGNOFF_FLAGS=--record, which writes each level's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) fmw_port-final fmw_port-views fmw_port-picture
-	signoff run signoff/fmw_port.toml -j 8
+	signoff run signoff/fmw_port.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks LEVEL=fmw_port
 	$(MAKE) fmw_top-gds fmw_top-picture
-	signoff run signoff/fmw_top.toml -j 8
+	signoff run signoff/fmw_top.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks LEVEL=fmw_top
