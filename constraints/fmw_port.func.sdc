@@ -44,8 +44,12 @@ set_output_delay {*}$core_outside -min 0 [get_ports {link_put_credit link_ack_va
 set port_outside [at_mean_arrival port_clk]
 set_input_delay {*}$port_outside -max 510 [get_ports {rail_rx_valid rail_rx_flit[*]}]
 set_input_delay {*}$port_outside -min 0 [get_ports {rail_rx_valid rail_rx_flit[*]}]
-set_output_delay {*}$port_outside -max 510 [get_ports {rail_tx_valid rail_tx_flit[*]}]
-set_output_delay {*}$port_outside -min 0 [get_ports {rail_tx_valid rail_tx_flit[*]}]
+# The PHY takes the transmit flits against port_clk at the top's own pin, with no tree of ours
+# in between, so they are timed from our port_clk pin and not from our registers. Of the cycle
+# the PHY keeps 510 ps, and the top adds its port_clk tree to our pin (68 ps in its layout) and
+# its output buffer and wire (about 20 ps), for which we allow 80 and 30 ps.
+set_output_delay -clock port_clk -max 620 [get_ports {rail_tx_valid rail_tx_flit[*]}]
+set_output_delay -clock port_clk -min 0 [get_ports {rail_tx_valid rail_tx_flit[*]}]
 
 # scan (north edge, each chain on its own clock)
 # The chains' last registers are functional registers too, so their outputs keep the link budget.

@@ -38,6 +38,15 @@ modes = ["func"]
 input_ns = [-0.100, 0.450]
 output_ns = [0.0, 0.450]
 
+# The transmit flits go straight to the top's rail ports, which the PHY times against port_clk at
+# the top's pin, so they are timed from this partition's clock pin.
+[[timing.port]]
+name = "rail_tx_*"
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+against = "pin"
+
 [[timing.port]]
 name = "rail_*"
 modes = ["func"]
