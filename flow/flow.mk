@@ -221,9 +221,11 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb FORCE
 	@$(call stamp,$@,$(TOP_ECO_INPUTS))
 
+# The router's check must find nothing on the final layout.
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.stamp
 	$(call layout,flow/fmw_top/eco.tcl,$(TOP_DIR)/eco.log)
 	cat $(TOP_DIR)/final_summary.txt $(TOP_DIR)/final_clocks.txt
+	test -f $(TOP_DIR)/final_drc.rpt && ! grep 'violation type' $(TOP_DIR)/final_drc.rpt
 
 $(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.odb FORCE
 	@$(call stamp,$@,$(TOP_GDS_INPUTS))
