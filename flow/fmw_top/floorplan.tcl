@@ -83,49 +83,134 @@ foreach inst [lrange $partitions 0 end-1] {
 }
 
 # SRAM row
-# From west to east: data bank 0 and its valid macro, the tags around a center gap for the
-# intake, then the valid macro and data bank 1. Each macro's pins are on its west edge in R0,
-# so the pairs face each other across a channel (MY west of R0) and stand back to back two
-# halos apart. Two pin edges that face each other across the halos alone leave the router
-# no room between the macros' M4 supply pins.
 proc sram {name} {
   return [[ord::get_db_block] findInst "u_pipe.$name.u_macro"]
 }
-set west {}
-foreach word {0 1 2 3 4 5 6 7} {
-  lappend west [sram "u_line_store.u_data_b0_w$word"]
-}
-lappend west [sram u_line_store.u_valid_b0] [sram u_directory.u_tag0] [sram u_directory.u_tag1]
-set east [list [sram u_directory.u_tag2] [sram u_directory.u_tag3] [sram u_line_store.u_valid_b1]]
-foreach word {0 1 2 3 4 5 6 7} {
-  lappend east [sram "u_line_store.u_data_b1_w$word"]
-}
-if {[llength $west] + [llength $east] != [llength $srams] || "NULL" in [concat $west $east]} {
-  error "floorplan: the SRAM row does not match the netlist's [llength $srams] SRAMs"
-}
-
 set sram_top [expr {$die_margin + $core_height - $macro_halo}]
 set center [expr {$die_margin + $core_width / 2}]
-set x [expr {$center - $center_gap / 2}]
-set index 0
-foreach inst [lreverse $west] {
-  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-  set x [expr {$x - $width}]
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$sram_top - $height}]] \
-    -orientation [expr {$index % 2 ? "MY" : "R0"}]
-  set x [expr {$x - ($index % 2 ? 2 * $macro_halo : $macro_channel)}]
-  incr index
+set placed_srams {}
+
+if {$sram_arrangement eq "banks"} {
+  # From west to east: data bank 0 and its valid macro, the tags around a center gap for the
+  # intake, then the valid macro and data bank 1. Each macro's pins are on its west edge in R0,
+  # so the pairs face each other across a channel (MY west of R0) and stand back to back two
+  # halos apart. Two pin edges that face each other across the halos alone leave the router
+  # no room between the macros' M4 supply pins.
+  set west {}
+  foreach word {0 1 2 3 4 5 6 7} {
+    lappend west [sram "u_line_store.u_data_b0_w$word"]
+  }
+  lappend west [sram u_line_store.u_valid_b0] [sram u_directory.u_tag0] [sram u_directory.u_tag1]
+  set east [list [sram u_directory.u_tag2] [sram u_directory.u_tag3] [sram u_line_store.u_valid_b1]]
+  foreach word {0 1 2 3 4 5 6 7} {
+    lappend east [sram "u_line_store.u_data_b1_w$word"]
+  }
+
+  set x [expr {$center - $center_gap / 2}]
+  set index 0
+  foreach inst [lreverse $west] {
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set x [expr {$x - $width}]
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$sram_top - $height}]] \
+      -orientation [expr {$index % 2 ? "MY" : "R0"}]
+    set x [expr {$x - ($index % 2 ? 2 * $macro_halo : $macro_channel)}]
+    incr index
+  }
+  set x [expr {$center + $center_gap / 2}]
+  set index 0
+  foreach inst $east {
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$sram_top - $height}]] \
+      -orientation [expr {$index % 2 ? "R0" : "MY"}]
+    set x [expr {$x + $width + ($index % 2 ? 2 * $macro_halo : $macro_channel)}]
+    incr index
+  }
+  set placed_srams [concat $west $east]
+} else {
+  # Each unit is a macro pair around a channel (MY west of R0) or a lone macro whose pins face
+  # a channel of its own, toward the middle of the die. The units of each half stand two halos
+  # apart, packed against the center gap or against the core's side edges.
+  proc pair {first second} {
+    return [list [sram $first] [sram $second]]
+  }
+  if {$sram_arrangement eq "words"} {
+    # Both banks' macros of a data word face one channel, and words w and w + 4 stand side by
+    # side, so that the victim capture and the pool's slice of each beat bit can sit under the
+    # macros that feed them. The tags keep the middle around the center gap.
+    set west {}
+    foreach word [lrange $sram_words 0 3] {
+      lappend west [pair u_line_store.u_data_b0_w$word u_line_store.u_data_b1_w$word]
+    }
+    lappend west [list [sram u_line_store.u_valid_b0]] [pair u_directory.u_tag0 u_directory.u_tag1]
+    set east [list [pair u_directory.u_tag2 u_directory.u_tag3] [list [sram u_line_store.u_valid_b1]]]
+    foreach word [lrange $sram_words 4 7] {
+      lappend east [pair u_line_store.u_data_b0_w$word u_line_store.u_data_b1_w$word]
+    }
+  } elseif {$sram_arrangement eq "ends"} {
+    # Each bank at its own end of the row, with two tags on its inner side, so that no macro
+    # stands over the middle of the die, where the pool's beats to the far rails cross.
+    set west {}
+    foreach word {0 2 4 6} {
+      lappend west [pair u_line_store.u_data_b0_w$word u_line_store.u_data_b0_w[expr {$word + 1}]]
+    }
+    lappend west [list [sram u_line_store.u_valid_b0]] [pair u_directory.u_tag0 u_directory.u_tag1]
+    set east [list [pair u_directory.u_tag2 u_directory.u_tag3] [list [sram u_line_store.u_valid_b1]]]
+    foreach word {0 2 4 6} {
+      lappend east [pair u_line_store.u_data_b1_w$word u_line_store.u_data_b1_w[expr {$word + 1}]]
+    }
+  } else {
+    error "floorplan: unknown SRAM arrangement $sram_arrangement"
+  }
+
+  # West half toward the west, then the east half toward the east, each from its inner end
+  if {$sram_anchor eq "center"} {
+    set west_start [expr {$center - $center_gap / 2}]
+    set east_start [expr {$center + $center_gap / 2}]
+  } else {
+    set half_width {}
+    foreach units [list $west $east] {
+      set width [expr {-2 * $macro_halo}]
+      foreach unit $units {
+        set width [expr {$width + $macro_channel + 2 * $macro_halo}]
+        foreach inst $unit {
+          set width [expr {$width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+        }
+      }
+      lappend half_width $width
+    }
+    set west_start [expr {$die_margin + $core_side_margin + [lindex $half_width 0]}]
+    set east_start [expr {$die_margin + $core_width - $core_side_margin - [lindex $half_width 1]}]
+  }
+  foreach {side units x} [list west [lreverse $west] $west_start east $east $east_start] {
+    foreach unit $units {
+      set width $macro_channel
+      foreach inst $unit {
+        set width [expr {$width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+        lappend placed_srams $inst
+      }
+      set left [expr {$side eq "west" ? $x - $width : $x}]
+      if {[llength $unit] == 2} {
+        lassign $unit first second
+        set orients [list $first MY $second R0]
+        set first_width [ord::dbu_to_microns [[$first getMaster] getWidth]]
+        set lefts [list $left [expr {$left + $first_width + $macro_channel}]]
+      } else {
+        set orients [list [lindex $unit 0] [expr {$side eq "west" ? "MY" : "R0"}]]
+        set lefts [list [expr {$side eq "west" ? $left : $left + $macro_channel}]]
+      }
+      foreach {inst orient} $orients macro_left $lefts {
+        set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+        place_macro -macro_name [$inst getName] -location [list $macro_left [expr {$sram_top - $height}]] \
+          -orientation $orient
+      }
+      set x [expr {$side eq "west" ? $left - 2 * $macro_halo : $left + $width + 2 * $macro_halo}]
+    }
+  }
 }
-set x [expr {$center + $center_gap / 2}]
-set index 0
-foreach inst $east {
-  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$sram_top - $height}]] \
-    -orientation [expr {$index % 2 ? "R0" : "MY"}]
-  set x [expr {$x + $width + ($index % 2 ? 2 * $macro_halo : $macro_channel)}]
-  incr index
+if {[llength $placed_srams] != [llength $srams] || "NULL" in $placed_srams} {
+  error "floorplan: the SRAM row does not match the netlist's [llength $srams] SRAMs"
 }
 
 # halos on every macro

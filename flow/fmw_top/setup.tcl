@@ -99,6 +99,12 @@ set partition_lift 5.4
 set macro_halo 2.0
 set macro_channel 10.0
 set center_gap 40.0
+# SRAM row: banks (bank 0 west, bank 1 east), words (each data word's two macros side by side)
+# or ends (each bank at its own end); halves packed against the center gap or the side edges
+set sram_arrangement banks
+set sram_anchor center
+# words only: data words from west to east
+set sram_words {1 5 4 0 2 6 7 3}
 set link_strip_left 20.0
 set link_strip_height 8.0
 
