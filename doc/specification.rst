@@ -224,11 +224,16 @@ The four partitions are placed side by side at the south edge of the top, 8 um a
 them takes the rail port buffers. Above them a band contains the register strip and, north of it,
 the SRAM row. In the register strip, each rail's link registers are placed directly above its
 partition's link pins, with the victim pool and put dispatch between them. The SRAM row has the
-four tag macros and the directory logic in the middle, data bank 0 and its valid macro on the west
-side, and bank 1 with its valid macro on the east side. A macro's signal pins are all on one edge
-on M4, so the macros are placed in mirrored pairs whose pins face a shared channel toward the logic
-that drives them. The intake is placed in the middle below the host pins of the north edge. The APB
-slave and the window table are placed at the west end, below the APB pins.
+four tag macros and the directory logic in the middle, around an 80 um gap, with a valid macro on
+each side of them. The data macros stand in word pairs: the two banks' macros of a data word share
+a channel, and words w and w + 4, which make up the same bits of the two data beats, stand side by
+side. Words 2, 6, 4 and 0 are on the west side and words 1, 5, 7 and 3 on the east side, so the
+header beat's bits (in words 0 and 1) are split between the halves. The victim capture then sits
+under the macros that feed it, and no read data crosses the middle of the die. A macro's signal
+pins are all on one edge on M4, so the macros are placed in mirrored pairs whose pins face a shared
+channel toward the logic that drives them. The intake is placed in the middle below the host pins
+of the north edge. The APB slave and the window table are placed at the west end, below the APB
+pins.
 
 Top utilization is the top's standard-cell and SRAM area divided by the core area that is left
 after the partitions and the channels between them. The band height is set by the macro height
@@ -258,9 +263,12 @@ to the register strips, and global routing overflowed over a third of the die. T
 band taller and routed at 44% (run record "Top level: first routed pass"). A second attempt with
 eleven floorplans found that about 1,400 wires of the links, the SRAM read data and the pool
 must cross the middle of the die against about 1,450 horizontal tracks there; the best of them
-routed globally at 47% only (run record "Top level: second attempt at 56% utilization"). The 56%
-target stays open. Once the RTL is frozen, the die outline from
-the measured areas is held as a goal on ``die_area_um2``.
+routed globally at 47% only (run record "Top level: second attempt at 56% utilization"). With the
+word pairs of the third attempt, 1,922 nets of the placed layout cross the middle, against 2,754
+with the bank halves at 56%, and the top routes globally at 55.5% (run record "Top level:
+third attempt at 56% utilization"). That layout has not yet been carried through detailed routing
+and sign-off. Once the RTL is frozen, the die outline from the measured areas is held as a goal on
+``die_area_um2``.
 
 Clocking
 --------
@@ -270,7 +278,9 @@ enters on the north edge, midway between the outer partitions' clock pins, and f
 separate parts:
 
 * the top's own tree, which the tree builder makes for the top's registers and clock gates alone,
-  behind a few delay buffers ahead of its root;
+  behind a few delay buffers ahead of its root. A clock gate whose registers lie in more than one
+  quarter of the die (each pool entry's, and the victim capture's) first gets a copy for each
+  further quarter, so that no gated tree spans the SRAM row;
 * a branch to the four partitions' ``core_clk`` pins, with a buffer beside the root and a chain of
   large buffers to each partition, one for about every 110 um of way;
 * a branch to the SRAMs' clock pins, built the same way, with one tap buffer in the channel of

@@ -23,6 +23,7 @@ d158f10   fmw_port   sign-off (PASS)   +14.1      0           +1.39      0      
 8780543   fmw_top    sign-off (FAIL)   +2.6       0           +4.9       0         0     10,671     Top second routed pass
 b352c22   fmw_top    global route      -327       -134,200    -73.2      278 edges n/a   n/a        Top 56% second attempt
 3511cc0   fmw_top    sign-off (OPEN)   +13.9      0           +6.1       0         0     10,480     Top clock branches
+65409fc   fmw_top    global route      +20.2      0           +6.2       0 edges   n/a   n/a        Top 56% third attempt
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
 
 Area is the standard-cell area, with the SRAMs and the partitions left out.

@@ -36,7 +36,7 @@ SRAM rest on its typical-only views and are estimates.
 | SRAM clock lead | 40 to 60 ps | n/a | 41.9 to 60.0 ps |
 | SLVT share | at most 28% | 0.24% | 7.64% |
 | Static IR drop | 1% partition, 2% top | 0.25% | 1.77% VDD, 1.98% VSS |
-| Utilization at start | 62% partition, 56% top | 62% floorplan, 69.9% final | 42.7% (missed: 56% overflows global routing) |
+| Utilization at start | 62% partition, 56% top | 62% floorplan, 69.9% final | 42.7% (missed; the floorplan of commit 837682d routes globally at 55.5%, not yet signed off) |
 | Routing, DRC, LVS | clean | clean | clean |
 | Scan shift through every chain | pass | pass (5 chains, 886 to 1,100 flops) | pass (31 chains, 86 to 1,434 flops) |
 | Four-state reset check | no unknown control output | pass | pass |
