@@ -43,9 +43,9 @@ set repair_corners {SS FF}
 set route_hold_margin 0
 
 # routed timing and fill
-# Sign-off has timed hold about 1.5 ps below our extraction, so 3 ps of hold margin covers it
-# without padding every short path.
+# Sign-off has timed hold about 1.5 ps below our extraction, and the ECO leaves some endpoints
+# 2 to 3 ps short of its margin: with 3 ps, a link input ended at -0.05 ps at FF in sign-off.
 set routed_setup_margin 10
-set routed_hold_margin 3
+set routed_hold_margin 6
 set final_corners {SS TT FF}
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
