@@ -17,7 +17,78 @@ write_scene_summary $block_dir/eco_before.txt
 # The margins cover the gap between our extraction and the sign-off's, which times each
 # corner in a session of its own.
 unset_dont_use HB*
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
+# Extra rounds go where a miss is closing, since the first ones can leave a link input a few ps
+# short of the hold margin.
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -more_rounds
+
+# last hold misses
+# The repair can leave a link input short of the hold margin (RSZ-0064), at the same endpoint
+# run after run, while its setup at SS has little to spare. Each endpoint under 2 ps at any
+# corner gets a BUFx2 at its data pin, in the fastest flavor that mends hold, kept only where
+# setup at SS stays over 2 ps, and the nets it touches are routed again.
+proc worst_slack {pin side} {
+  set worst 1e9
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -scenes [$scene name] -path_delay $side -to [get_pins $pin] -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+set block [ord::get_db_block]
+set short_pins {}
+foreach scene [sta::scenes] {
+  foreach path [find_timing_paths -scenes [$scene name] -path_delay min -slack_max 2.0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {$pin ni $short_pins} {
+      lappend short_pins $pin
+    }
+  }
+}
+set touched {}
+foreach pin $short_pins {
+  set index [expr {[llength $touched] + 1}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pin] -buffer_name hold_end$index -net_name hold_end$index
+  set load [sta::sta_to_db_pin [get_pins $pin]]
+  set net [$load getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  set kept 0
+  foreach flavor {SL L R} {
+    $buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavor]
+    if {[worst_slack $pin max] < 2.0} {
+      break
+    }
+    if {[worst_slack $pin min] >= 2.0} {
+      set kept 1
+      break
+    }
+  }
+  if {$kept} {
+    lappend touched [[[$buffer findITerm A] getNet] getName]
+    puts "eco: [[$buffer getMaster] getName] ahead of $pin"
+  } else {
+    set input_net [[$buffer findITerm A] getNet]
+    $load disconnect
+    $load connect $input_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    puts "eco: $pin left short of hold, since a buffer breaks its setup"
+  }
+}
+if {[llength $touched]} {
+  detailed_placement
+  global_route -start_incremental
+  foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route
+  extract_parasitics -for_timing
+}
 write_scene_summary $block_dir/eco_summary.txt
 
 write_db $block_dir/eco.odb

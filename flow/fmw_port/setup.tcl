@@ -44,8 +44,9 @@ set route_hold_margin 0
 
 # routed timing and fill
 # Sign-off has timed hold about 1.5 ps below our extraction, and the ECO leaves some endpoints
-# 2 to 3 ps short of its margin: with 3 ps, a link input ended at -0.05 ps at FF in sign-off.
+# 2 to 3 ps short of its margin: with 3 ps a link input ended at -0.05 ps at FF in sign-off, and
+# with 6 ps the ECO's first round added 1,073 hold buffers, lost 10 ps of setup and was undone.
 set routed_setup_margin 10
-set routed_hold_margin 6
+set routed_hold_margin 4
 set final_corners {SS TT FF}
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
