@@ -84,10 +84,10 @@ proc read_top_views {} {
 }
 
 # floorplan
-# The growth is the one measured at placement with the word-pair SRAM row. Its read data stays
-# under the macros, so it needs fewer repair buffers than the bank halves did (0.22).
-set core_utilization 0.56
-set placement_growth 0.15
+# The specification's 56% leaves the band too few horizontal tracks: global routing overflowed
+# over a third of the die, up to 2.4 times the tracks in the band.
+set core_utilization 0.44
+set placement_growth 0.22
 set row_height 0.27
 set site_width 0.054
 set die_margin 1.08
@@ -98,14 +98,13 @@ set max_partition_gap 10.0
 set partition_lift 5.4
 set macro_halo 2.0
 set macro_channel 10.0
-set center_gap 80.0
+set center_gap 40.0
 # SRAM row: banks (bank 0 west, bank 1 east), words (each data word's two macros side by side)
 # or ends (each bank at its own end); halves packed against the center gap or the side edges
-set sram_arrangement words
+set sram_arrangement banks
 set sram_anchor center
-# Data words from west to east, w and w + 4 side by side. Words 0 and 1 carry the header beat,
-# so they go to opposite halves.
-set sram_words {2 6 4 0 1 5 7 3}
+# words only: data words from west to east
+set sram_words {1 5 4 0 2 6 7 3}
 set link_strip_left 20.0
 set link_strip_height 8.0
 
