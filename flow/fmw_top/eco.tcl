@@ -56,7 +56,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 # SRAM clock lead
 # The taps were chosen on estimated wires. On extracted ones, each tap buffer takes the
-# threshold flavor of its size that brings its macros closest to the planned lead. The
+# threshold flavor of its size that brings the farthest of its macros closest to the planned lead. The
 # flavors share a footprint and pins, so no wire changes.
 extract_parasitics -allow_connection_faults
 set sram_target [expr {[lindex [register_arrivals core_clk] 2] - $sram_clock_lead}]
@@ -64,9 +64,11 @@ foreach buffer [$block getInsts] {
   if {![regexp {^sram_clock_buffer\d+$} [$buffer getName]]} {
     continue
   }
-  set sram_pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
-  if {[$sram_pin getInst] eq $buffer} {
-    set sram_pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 1]
+  set sram_pins {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend sram_pins $iterm
+    }
   }
   set size [regsub {_ASAP7_75t_(SL|L|R)$} [[$buffer getMaster] getName] {}]
   unset_dont_touch [get_cells [$buffer getName]]
@@ -74,7 +76,7 @@ foreach buffer [$block getInsts] {
   set best_error 1e9
   foreach flavor {SL L R} {
     $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor]
-    set error [expr {abs([pin_arrival $sram_pin] - $sram_target)}]
+    set error [tcl::mathfunc::max {*}[lmap sram_pin $sram_pins {expr {abs([pin_arrival $sram_pin] - $sram_target)}}]]
     if {$error < $best_error} {
       set best [$buffer getMaster]
       set best_error $error
