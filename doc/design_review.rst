@@ -191,3 +191,54 @@ model and seeing it caught.
      - serious
      - As R1 and S1.
      - pipeline model; ``set_collide`` run
+
+Review of the word-pair SRAM row
+--------------------------------
+
+The third attempt at 56% top utilization rearranged the SRAM row as word pairs around an 80 um
+center gap, sized the top core for 56%, and copied wide clock gates into each quarter of the die.
+That change was reviewed with only the requirements, the specification and the change. The change
+was then carried through detailed routing, which failed (row F1), and the flow went back to the
+bank halves at 44%, so rows F2 to F5 apply to the documented setting only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The specification's own count gives about 1,450 horizontal tracks across the middle of the
+       die at 56%, while 1,922 nets of the word-pair layout cross it, so the claim that 56% routes
+       rested on global routing alone.
+     - serious
+     - Carried through detailed routing before it became the default for sign-off: 2,709 router
+       markers remained, and the default went back to the bank halves at 44%.
+     - run record "Top level: third attempt at 56% utilization"
+   * - F2
+     - The specification after the change still described the 44% layout as built, and one of its
+       tables was broken.
+     - minor
+     - The specification's floorplan section was rewritten for the layout that is built.
+     - document build
+   * - F3
+     - The floorplan table was not derived again for the word-pair row (row width 423.9 um, which
+       leaves 10.6 um at each end, and a core of about 115.1 um at the growth of 0.15).
+     - minor
+     - None, since the word-pair row is a setting that is not built; the table describes the bank
+       halves.
+     - none
+   * - F4
+     - The statement that no SRAM read data crosses the middle of the die is false: the victim's
+       64-bit byte mask comes from either valid macro, one on each side of the center.
+     - minor
+     - Stated in the run record; those 64 nets are in the measured 1,922.
+     - run record "Top level: third attempt at 56% utilization"
+   * - F5
+     - The word-pair layout placed at 55.5%, half a point under the specification's 56%.
+     - minor
+     - None, as the layout is not built; the own utilization check allows two points.
+     - none

@@ -134,17 +134,42 @@ victim and merge gates into four each. B6g is the result: skew 66.8 ps and inser
 390 ps at global route, against 63.1 ps and 327 to 391 ps for B0, and 85.0 ps across the levels
 against 72.2 ps. The overflow fell to 1,762 tracks as well.
 
-B6g is the flow's default. It was first run from B6's placed layout with the clock tree stage of
+B6g was the flow's default for a while. It was first run from B6's placed layout with the clock tree stage of
 commit 65409fc. A run of the default of commit 65409fc from the floorplan on gave the same
 figures at global route, and a run of commit 837682d the same placed layout as B6 (the DEFs differ
 only in their headers) and the same figures as B6.
+
+Detailed routing of B6g
+-----------------------
+
+B6g was then taken through the whole flow at commit a5616e6, with the partition re-hardened for
+the shift-mode clock window and the transmit-flit budget. With those partition views it came out
+worse at global route than in the trial above: 7,395 tracks of overflow on 5,984 gcell edges
+(none short of free tracks, 13% of the die over what detailed routing can fill, up to 138% near
+(179.0, 99.2) um) and -34.9 ps of setup on the directory's victim select. Detailed routing
+did not converge:
+
+============================ ===========================================
+Step                         Router markers
+============================ ===========================================
+detailed route, iterations   19,752, 10,136, 7,542, 5,040, 3,398, 1,574, 1,360, 2,684
+ECO, three rounds of re-route 2,774, 2,729, 2,710 (675 to 694 nets each)
+final                        2,709 (1,161 spacing, 506 end-of-line keep-out, 468 end-of-line
+                             spacing, 336 shorts, 219 corner spacing, 19 cut spacing)
+============================ ===========================================
+
+2,562 of the 2,709 markers lie on M4 in the SRAM row (y 80 to 120 um), spread along the
+macro pairs, where the wires to the macros' M4 pins meet across the shared 10 um channels. The
+final stage failed on them, as it must. The default went back to the bank halves at 44% in commit
+66e2bc3, and the clock gate copies went with it. The best signed utilization stays 42.95% at the
+start of placement, and 56% is missed after three attempts: the second attempt's eleven
+floorplans, and the third's seven, whose best routes globally at 55.5% but not in detail.
 
 Not tried and not checked
 -------------------------
 
 No RTL was changed: the pool split by rails or a victim register per bank were not needed.
-Routability-driven placement, a layer above M7 and a wider die were not tried. B6g has not been
-run through detailed routing, the ECO or sign-off, so its router markers, IR drop (the active
-bank's eight macros now stand every other one instead of side by side), SRAM clock lead and final
-skew are not known. The clock gate copies add 42 gates to the netlist. Neither the equivalence
-check nor the sign-off's RTL check has been run on a netlist with them.
+Routability-driven placement, a layer above M7, a wider die and wider channels between the macro
+pairs were not tried. B6g did not reach sign-off, so its IR drop, SRAM clock lead and final skew
+are not known, and neither the equivalence check nor the sign-off's RTL check was run on a
+netlist with the clock gate copies.
