@@ -234,16 +234,12 @@ The four partitions are placed side by side at the south edge of the top, 8 um a
 them takes the rail port buffers. Above them a band contains the register strip and, north of it,
 the SRAM row. In the register strip, each rail's link registers are placed directly above its
 partition's link pins, with the victim pool and put dispatch between them. The SRAM row has the
-four tag macros and the directory logic in the middle, around an 80 um gap, with a valid macro on
-each side of them. The data macros stand in word pairs: the two banks' macros of a data word share
-a channel, and words w and w + 4, which make up the same bits of the two data beats, stand side by
-side. Words 2, 6, 4 and 0 are on the west side and words 1, 5, 7 and 3 on the east side, so the
-header beat's bits (in words 0 and 1) are split between the halves. The victim capture then sits
-under the macros that feed it, and no read data crosses the middle of the die. A macro's signal
-pins are all on one edge on M4, so the macros are placed in mirrored pairs whose pins face a shared
-channel toward the logic that drives them. The intake is placed in the middle below the host pins
-of the north edge. The APB slave and the window table are placed at the west end, below the APB
-pins.
+four tag macros and the directory logic in the middle, data bank 0 and its valid macro on the west
+side, and bank 1 with its valid macro on the east side. A macro's signal pins are all on one edge
+on M4, so the macros are placed in mirrored pairs whose pins face a shared channel toward the logic
+that drives them. The intake is placed in the middle below the host pins of the north edge. The APB
+slave and the window table are placed at the west end, below the APB pins. The flow also knows a
+word-pair row (``sram_arrangement words``), which routes globally at 56% but not in detail.
 
 Top utilization is the top's standard-cell and SRAM area divided by the core area that is left
 after the partitions and the channels between them. The band height is set by the macro height
@@ -284,16 +280,27 @@ the pool must cross the middle of the die against about 1,450 horizontal tracks 
 them routed globally at 47% only (run record "Top level: second attempt at 56% utilization"). The
 56% target stays open. The layout of commit 3511cc0 is therefore built for 44% in its floorplan,
 with a core of 445.2 x 137.7 um, a band of 79.9 um and a register strip of 42.3 um.
-With the word pairs of the third attempt, 1,922 nets of the placed layout cross the middle,
-against 2,754 with the bank halves at 56%, and the top routes globally at 55.5% (run record
-"Top level: third attempt at 56% utilization").
+A third attempt placed the data macros as word pairs, so that the two banks' macros of a word
+share a channel and the header beat's words lie in opposite halves. Then 1,922 nets of the placed
+layout cross the middle, against 2,754 with the bank halves at 56%, and the top placed at 55.5%
+routes globally, but detailed routing left 2,709 markers, nearly all on M4 at the SRAM pins (run
+record "Top level: third attempt at 56% utilization"). The 56% target is missed after three
+attempts.
 
 Utilization is judged at the start of placement, on the placed layout, before the clock trees and
 timing repair. The floorplan of each level sizes its core for the cells that this layout holds (the
 port buffers, and at the top the growth that placement brings), so the floorplan's own database
 reads low (60.74% for the partition). The final layout is reported beside it.
 
-============ ===================== ======================= ======``die_area_um2``.
+============ ===================== ======================= =============
+Level        Layout                At start of placement   Final
+============ ===================== ======================= =============
+``fmw_port`` commit d158f10        63.93%                  69.87%
+``fmw_top``  commit 3511cc0        42.95%                  42.72%
+============ ===================== ======================= =============
+
+Once the RTL is frozen, the die outline from the measured areas is held as a goal on
+``die_area_um2``.
 
 Clocking
 --------
