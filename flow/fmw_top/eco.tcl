@@ -15,6 +15,112 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 remove_fillers
 repair_routed_timing -rounds $eco_rounds -hold_margin $hold_margin -setup_margin $setup_margin
 
+# SRAM clock lead
+# The taps were chosen on estimated wires. On extracted ones, each tap buffer and the delay
+# chain of its own in front of it take the threshold flavors that bring the farthest of its
+# macros closest to the planned lead. The flavors share a footprint and pins, so no wire changes.
+# A tap still over 8 ps late in its fastest flavors loses the delay next to it (one tap stayed
+# 12 ps late), and its clock net is routed again before the flavors are chosen once more.
+proc swap_flavor {inst flavor} {
+  set size [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+  $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor]
+}
+
+proc tap_chain {buffer} {
+  set chain {}
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match "[$buffer getName]_delay*" [[$driver getInst] getName]]} {
+    lappend chain [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $chain
+}
+
+# Returns the taps that stay late by over 8 ps.
+proc choose_tap_flavors {target} {
+  set late {}
+  foreach buffer [[ord::get_db_block] getInsts] {
+    if {![regexp {^sram_clock_buffer\d+$} [$buffer getName]]} {
+      continue
+    }
+    set sram_pins {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend sram_pins $iterm
+      }
+    }
+    set chain [tap_chain $buffer]
+    foreach inst [concat [list $buffer] $chain] {
+      unset_dont_touch [get_cells [$inst getName]]
+    }
+    set best {}
+    set best_error 1e9
+    foreach tap_flavor {SL L R} {
+      foreach chain_flavor [expr {[llength $chain] ? {SL L R} : {none}}] {
+        swap_flavor $buffer $tap_flavor
+        foreach inst $chain {
+          swap_flavor $inst $chain_flavor
+        }
+        set errors [lmap sram_pin $sram_pins {expr {[pin_arrival $sram_pin] - $target}}]
+        set error [tcl::mathfunc::max {*}[lmap value $errors {expr {abs($value)}}]]
+        if {$error < $best_error} {
+          set best [list $tap_flavor $chain_flavor]
+          set best_error $error
+          set best_late [tcl::mathfunc::max {*}$errors]
+        }
+      }
+    }
+    lassign $best tap_flavor chain_flavor
+    swap_flavor $buffer $tap_flavor
+    foreach inst $chain {
+      swap_flavor $inst $chain_flavor
+    }
+    foreach inst [concat [list $buffer] $chain] {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    puts [format "clock: SRAM tap %s as %s with %d delays as %s, %.1f ps from the aim" [$buffer getName] \
+      $tap_flavor [llength $chain] $chain_flavor $best_error]
+    if {$best_late > 8.0 && [llength $chain] && $tap_flavor eq "SL"} {
+      lappend late $buffer
+    }
+  }
+  return $late
+}
+
+extract_parasitics -allow_connection_faults
+set sram_target [expr {[lindex [register_arrivals core_clk] 2] - $sram_clock_lead}]
+set late_taps [choose_tap_flavors $sram_target]
+if {[llength $late_taps]} {
+  global_route -start_incremental
+  foreach buffer $late_taps {
+    set delay [lindex [tap_chain $buffer] 0]
+    set input_net [[$delay findITerm A] getNet]
+    set output_net [[$delay findITerm Y] getNet]
+    foreach inst [list $delay $buffer] {
+      unset_dont_touch [get_cells [$inst getName]]
+    }
+    foreach net [list $input_net $output_net] {
+      unset_dont_touch [get_nets [$net getName]]
+    }
+    set tap_input [$buffer findITerm A]
+    $tap_input disconnect
+    $tap_input connect $input_net
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output_net
+    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets [$input_net getName]]
+    set wire [$input_net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "clock: [$buffer getName] loses its delay next to it"
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $route_iterations -verbose 1
+  extract_parasitics -allow_connection_faults
+  choose_tap_flavors $sram_target
+}
+
 # leftover markers
 # The router can leave a few spacing markers and shorts where a wire meets an SRAM's M4 pin
 # beside the macro's supply pin, since it does not move what is fixed there. The wires of every
@@ -52,39 +158,6 @@ for {set round 0} {$round < 3} {incr round} {
   }
   global_route -end_incremental
   detailed_route -droute_end_iter $route_iterations -verbose 1
-}
-
-# SRAM clock lead
-# The taps were chosen on estimated wires. On extracted ones, each tap buffer takes the
-# threshold flavor of its size that brings the farthest of its macros closest to the planned lead. The
-# flavors share a footprint and pins, so no wire changes.
-extract_parasitics -allow_connection_faults
-set sram_target [expr {[lindex [register_arrivals core_clk] 2] - $sram_clock_lead}]
-foreach buffer [$block getInsts] {
-  if {![regexp {^sram_clock_buffer\d+$} [$buffer getName]]} {
-    continue
-  }
-  set sram_pins {}
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      lappend sram_pins $iterm
-    }
-  }
-  set size [regsub {_ASAP7_75t_(SL|L|R)$} [[$buffer getMaster] getName] {}]
-  unset_dont_touch [get_cells [$buffer getName]]
-  set best [$buffer getMaster]
-  set best_error 1e9
-  foreach flavor {SL L R} {
-    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor]
-    set error [tcl::mathfunc::max {*}[lmap sram_pin $sram_pins {expr {abs([pin_arrival $sram_pin] - $sram_target)}}]]
-    if {$error < $best_error} {
-      set best [$buffer getMaster]
-      set best_error $error
-    }
-  }
-  $buffer swapMaster $best
-  set_dont_touch [get_cells [$buffer getName]]
-  puts [format "clock: SRAM tap %s as %s, %.1f ps from the aim" [$buffer getName] [$best getName] $best_error]
 }
 
 filler_placement $filler_cells
