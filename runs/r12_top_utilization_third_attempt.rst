@@ -149,14 +149,14 @@ worse at global route than in the trial above: 7,395 tracks of overflow on 5,984
 (179.0, 99.2) um) and -34.9 ps of setup on the directory's victim select. Detailed routing
 did not converge:
 
-============================ ===========================================
-Step                         Router markers
-============================ ===========================================
-detailed route, iterations   19,752, 10,136, 7,542, 5,040, 3,398, 1,574, 1,360, 2,684
+============================= ===============================================================
+Step                          Router markers
+============================= ===============================================================
+detailed route, iterations    19,752, 10,136, 7,542, 5,040, 3,398, 1,574, 1,360, 2,684
 ECO, three rounds of re-route 2,774, 2,729, 2,710 (675 to 694 nets each)
-final                        2,709 (1,161 spacing, 506 end-of-line keep-out, 468 end-of-line
-                             spacing, 336 shorts, 219 corner spacing, 19 cut spacing)
-============================ ===========================================
+final                         2,709 (1,161 spacing, 506 end-of-line keep-out, 468 end-of-line
+                              spacing, 336 shorts, 219 corner spacing, 19 cut spacing)
+============================= ===============================================================
 
 2,562 of the 2,709 markers lie on M4 in the SRAM row (y 80 to 120 um), spread along the
 macro pairs, where the wires to the macros' M4 pins meet across the shared 10 um channels. The

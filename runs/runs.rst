@@ -24,6 +24,9 @@ d158f10   fmw_port   sign-off (PASS)   +14.1      0           +1.39      0      
 b352c22   fmw_top    global route      -327       -134,200    -73.2      278 edges n/a   n/a        Top 56% second attempt
 3511cc0   fmw_top    sign-off (OPEN)   +13.9      0           +6.1       0         0     10,480     Top clock branches
 65409fc   fmw_top    global route      +20.2      0           +6.2       0 edges   n/a   n/a        Top 56% third attempt
+a5616e6   fmw_top    detailed route    -34.9 est. n/a         n/a        7,395 trk 2,709 n/a        Top 56% third attempt
+13bef5b   fmw_port   sign-off (PASS)   +6.9       0           +0.2       0         0     3,511      Shift window, release run
+13bef5b   fmw_top    sign-off (OPEN)   +55.7      0           +7.2       0         0     10,390     Shift window, release run
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
 
 Area is the standard-cell area, with the SRAMs and the partitions left out.
