@@ -8,9 +8,8 @@ that serves the rail, so that they face the SerDes. The ports, registers and fli
 given in the *Fandango-FMW interface* document, and this page covers what the chip around the
 block must provide and what it gets back.
 
-Figures below come from the partition's layout of commit d158f10 (signed off) and the top's
-layout of commit 3511cc0 (SIGNOFF OPEN), as recorded in the run records and in "Targets and
-results". Every figure that involves an SRAM rests on the macros' typical-only views, which
+Figures below come from the release run of commit 13bef5b, in which the partition is signed off
+and the top is SIGNOFF OPEN, as recorded in the run records and in "Targets and results". Every figure that involves an SRAM rests on the macros' typical-only views, which
 serve every corner with a 10% derate, and is an estimate.
 
 Pins
@@ -47,15 +46,19 @@ skew between the top's registers and the partitions'.
 =============== ========== ====================== ================================ =====================
 Clock           Period     Source                 Insertion delay                  Skew
 =============== ========== ====================== ================================ =====================
-``core_clk``    941 ps     NIC core PLL           349.2 ps (top), 375.2 ps into    40.3 ps (top), 66.3 ps
+``core_clk``    941 ps     NIC core PLL           329.8 ps (top), 372.2 ps into    32.8 ps (top), 75.1 ps
                                                   the partitions                   top to partitions
-``port_clkN``   1,280 ps   SerDes transmit clock  345.8 ps to the partitions'      19.5 ps (partition)
+``port_clkN``   1,280 ps   SerDes transmit clock  342.0 ps to the partitions'      15.2 ps (partition)
                                                   registers
-``pclk``        10 ns      management clock       329.6 ps                         2.3 ps
+``pclk``        10 ns      management clock       305.1 ps                         4.6 ps
 =============== ========== ====================== ================================ =====================
 
-Inside ``fmw_port`` alone the insertion delay is 274.8 ps on ``core_clk`` (skew 13.3 ps) and
-281.6 ps on ``port_clk`` (skew 19.5 ps).
+Inside ``fmw_port`` alone the insertion delay is 271.6 ps on ``core_clk`` (skew 12.2 ps) and
+277.4 ps on ``port_clk`` (skew 15.2 ps).
+
+The partition times its transmit flits (``rail_tx_*``) from its ``port_clk`` pin, with 620 ps
+left outside: the PHY's 510 ps, 80 ps for the top's ``port_clkN`` tree to the partition's pin
+(67.6 ps at most in the layout) and 30 ps for the top's output buffer and wire.
 
 In the shift mode the tester supplies a single 100 MHz clock on all clock inputs, with
 ``scan_en`` and ``test_mode`` at 1. In the functional mode both are held at 0, since
@@ -71,12 +74,11 @@ late arrival at ``port_clk`` is at least 0 ps, and the late arrival at ``core_cl
 early arrival at ``port_clk`` is at most 100 ps. The hand-off folder of ``fmw_port`` carries this
 as ``fmw_port.shift_clock_window.txt``.
 
-In ``fmw_top`` of commit 3511cc0 the test clock reaches a partition's ``core_clk`` pin 25 to
-63 ps after its ``port_clk`` pin. The partition of commit d158f10 was timed with both pins at one
-arrival, so flat timing across the levels still misses hold inside the partitions on that layout
-(see open items). Shifting is not affected, since those paths end at functional inputs of the
-flops, but a capture cycle with one test clock must treat the captured values of those flops as
-unknown.
+The partition's shift constraints rest on this window: its ``core_clk`` registers that capture
+from the ``port_clk`` domain carry 100 ps more hold uncertainty. In ``fmw_top`` of commit 13bef5b
+the test clock reaches a partition's ``core_clk`` pin 22.8 to 64.6 ps after its ``port_clk`` pin
+at SS (pins at 90.4 to 131.9 ps and 67.3 to 67.6 ps), and flat timing across the levels passes
+in the shift mode at SS, TT and FF.
 
 Resets
 ------
@@ -103,7 +105,7 @@ Scan
 
 The block has 31 scan chains on ``scan_in[30:0]`` and ``scan_out[30:0]``, and each chain stays
 in one clock domain. Partition ``p`` uses ``port_clkp`` (``port_clk0`` to ``port_clk3``). The
-lengths come from the scan shift check on the routed top of commit 3511cc0, which passes every
+lengths come from the scan shift check on the routed top of commit 13bef5b, which passes every
 chain.
 
 ============================== ============= =========================== ===========================
@@ -197,8 +199,8 @@ drops add. The SRAM row is assumed to draw 82 mW.
 =========== ================ ======================= =========================
 Level       Share of the 3%  Static IR drop          Layout
 =========== ================ ======================= =========================
-fmw_port    1%               0.25%                   commit d158f10
-fmw_top     2%               1.77% VDD, 1.98% VSS    commit 3511cc0
+fmw_port    1%               0.24% VDD, 0.26% VSS    commit 13bef5b
+fmw_top     2%               1.43% VDD, 1.48% VSS    commit 13bef5b
 =========== ================ ======================= =========================
 
 On the workload run each partition draws 5.2 mW (its signed-off run), and the top 260 mW with
@@ -263,7 +265,7 @@ which gives ``at_mean_arrival``.
 
 The hold-buffer report gives the count and area of the hold buffers by cause (domain crossing,
 macro, scan chain, other) as shares of the level's standard cells, with the rule that assigns a
-buffer to a cause. On the layouts above the shares are 6.80% at the partition and 4.65% at the
+buffer to a cause. On the layouts above the shares are 6.83% at the partition and 4.26% at the
 top, against 8% and 10%.
 
 Open items
@@ -275,12 +277,13 @@ Every miss that is still open stands in the pending list of the sign-off configu
 Item                            Figure                                Limit
 =============================== ===================================== =============================
 throughput, scattered stores    855.2 M puts/s                        1,040 M puts/s
-utilization of the top          42.7% (own check, commit 3511cc0)     56%
-flat timing, shift mode, hold   -12.3 ps SS, -18.6 ps TT, -24.9 ps FF met
-                                (commit 3511cc0)
+utilization of the top          43.13% at the start of placement      56%
+die area of the top             62,330 um²                            53,200 um²
 =============================== ===================================== =============================
 
-The throughput miss is a property of the 12-entry victim pool (a queueing estimate gives 1,035 M
-puts/s even at 256 entries). At 56% utilization the top's global routing overflows in the band
-between the partitions and the SRAM row. The flat-timing miss lies on the partitions' own
-crossings from ``port_clkN`` into ``core_clk``, as described under the shift-mode clock window.
+The throughput miss is a property of the 12-entry victim pool and of in-order acceptance (a
+queueing estimate gives 1,035 M puts/s even at 256 entries, and two further intake changes reach
+at most 980 in the model). At 56% utilization the top's routing fails where the link, SRAM read
+and pool wires cross the middle of the die, or, with the SRAMs as word pairs, at the SRAM pins on
+M4, so the die is sized for 44%. Each miss was attempted three times (run records on throughput
+and on utilization).

@@ -10,55 +10,72 @@ partition `fmw_port`, placed four times (one per rail).
 
 ![fmw_top routed layout](doc/images/fmw_top_final.png)
 
-*The routed top `fmw_top` (four `fmw_port` partitions along the south edge, register strips above them, the SRAM row above that), layout of commit 3511cc0. The routed partition alone is in `doc/images/fmw_port_final.png`.*
+*The routed top `fmw_top` (four `fmw_port` partitions along the south edge, register strips above them, the SRAM row above that), from the release run of commit 13bef5b. The routed partition alone is in `doc/images/fmw_port_final.png`.*
 
 **Status: not signed off.** The partition `fmw_port` passes its whole sign-off run (SIGNOFF PASS).
-The top `fmw_top` passes every check of its whole sign-off run but one, the throughput goal, so
-its verdict is SIGNOFF OPEN. Two of the project's own checks fail at the top: utilization (42.95%
-at the start of placement against 56%) and flat timing in the shift mode. Every open item stands
-in `signoff/pending` with its figure and cause. The RTL is frozen as of commit b4e455e: a later
-RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The top `fmw_top` passes every check of its whole sign-off run but two goals, so its verdict is
+SIGNOFF OPEN: the scattered-store throughput (855.2 against 1,040 M puts/s) and the die area
+(62,330 against 53,200 um²). The project's own checks pass at both levels but one, the top's
+utilization (43.13% at the start of placement against 56%), which is the cause of the die-area
+miss. Each of the three misses was attempted three times, and each stands in `signoff/pending`
+with its best figure and cause. The RTL is frozen as of commit b4e455e: a later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
+## Release 1.0
+
+Release 1.0 is the design of commit 13bef5b. Its figures come from one `make signoff
+SIGNOFF_FLAGS=--record` and one `make handoff doc-pictures` from a clean checkout of that commit
+with an empty build folder (run record "Shift-mode clock window, partition re-hardening and the
+release run"). Later commits change documents and records only.
+
+- Closed: `fmw_port` SIGNOFF PASS; `fmw_top` passes every check of the sign-off command but the
+  two goals below, including slack in both modes at SS, TT and FF, IR drop, DRC on the command's
+  sample of windows, LVS and routing. Flat timing across the levels now passes in both modes at
+  SS, TT and FF, since the partition's shift constraints carry the clock arrival window that the
+  top's trees give between its two clock pins (integration notes, shift-mode clock window). Every
+  own check passes but the top's utilization. `make handoff` builds and reads back every view.
+- Open: throughput 855.2 M puts/s against 1,040 (a deeper pool, reserving only for known
+  evictions and early sends from the directory reach at most 980 in the queueing model); top
+  utilization 43.13% against 56% and with it the die area, 62,330 against 53,200 um² (the best
+  floorplan of the third attempt placed at 55.5% and routed globally, but left 2,709 router
+  markers at the SRAM pins).
 
 ## Targets and results
 
-Partition figures come from its signed-off run (commit d158f10); top figures from the top's sign-off
-run and own checks on the layout of commit 3511cc0, which is SIGNOFF OPEN. Figures that involve an
-SRAM rest on its typical-only views and are estimates.
+Every figure is from the release run of commit 13bef5b, unless a row names another. Figures that
+involve an SRAM rest on its typical-only views and are estimates.
 
 | Target | Specification | fmw_port | fmw_top |
 |---|---|---|---|
-| Setup, SS, 5% OCV, both modes | met | +14.1 ps | +13.9 ps |
-| Hold, SS/TT/FF, both modes | met | +1.39 ps func, +2.0 ps shift | +6.1 ps in both modes |
-| Hold buffers | 8% partition, 10% top | 6.80% (crossing 5.41, scan 1.38) | 4.65% (crossing 2.46, scan 1.94, macro 0, other 0.25) |
-| Skew within a domain | 80 ps | 13.3 ps core, 19.5 ps port | 40.3 ps core_clk, 2.3 ps pclk |
-| Skew, core_clk top to partitions | 100 ps | n/a | 66.3 ps |
-| Insertion delay | 350 ps; 595 ps into partitions | 274.8 ps core, 281.6 ps port | core_clk 349.2 ps, pclk 329.6 ps; 375.2 ps into partitions, port_clk 345.8 ps |
-| SRAM clock lead | 40 to 60 ps | n/a | 41.9 to 60.0 ps |
-| SLVT share | at most 28% | 0.24% | 7.64% |
-| Static IR drop | 1% partition, 2% top | 0.25% | 1.77% VDD, 1.98% VSS |
-| Utilization at start of placement | 62% partition, 56% top | 63.93% (69.87% final), layout of d158f10 | 42.95% (42.72% final), layout of 3511cc0; missed, since 56% overflows global routing |
+| Setup, SS, 5% OCV, both modes | met | +6.9 ps | +55.7 ps |
+| Hold, SS/TT/FF, both modes | met | +0.2 ps | +7.2 ps |
+| Hold buffers | 8% partition, 10% top | 6.83% (crossing 5.62, scan 1.11, other 0.09) | 4.26% (crossing 1.65, scan 2.44, macro 0, other 0.17) |
+| Skew within a domain | 80 ps | 12.2 ps core, 15.2 ps port | 32.8 ps core_clk, 4.6 ps pclk |
+| Skew, core_clk top to partitions | 100 ps | n/a | 75.1 ps |
+| Insertion delay | 350 ps; 595 ps into partitions | 271.6 ps core, 277.4 ps port | core_clk 329.8 ps, pclk 305.1 ps; 372.2 ps into partitions, port_clk 342.0 ps |
+| SRAM clock lead | 40 to 60 ps | n/a | 43.7 to 55.0 ps |
+| SLVT share | at most 28% | 0.61% | 7.54% |
+| Static IR drop | 1% partition, 2% top | 0.24% VDD, 0.26% VSS | 1.43% VDD, 1.48% VSS |
+| Utilization at start of placement | 62% partition, 56% top | 63.67% (69.60% final) | 43.13% (42.76% final), missed |
+| Die area | 5,380 um² partition, 53,200 um² top | 5,374 um² | 62,330 um² (missed) |
 | Routing, DRC, LVS | clean | clean | clean |
 | Scan shift through every chain | pass | pass (5 chains, 886 to 1,100 flops) | pass (31 chains, 86 to 1,434 flops) |
 | Four-state reset check | no unknown control output | pass | pass |
-| Flat timing across the levels | met | pass (setup +8.5 ps, hold +1.9 ps) | func pass (setup +26.4 ps, hold +4.9 ps); shift hold -24.9 ps (missed) |
+| Flat timing across the levels | met | pass (setup +2.1 ps, hold +1.8 ps) | pass (setup +41.5 ps, hold +4.1 ps, both modes) |
 | Latency, store to line store | 8 core cycles | n/a | 6 cycles (RTL assertion, every bench run) |
 | Throughput, scattered stores | 1,040 M puts/s | n/a | 855.2 M puts/s (missed) |
 | Throughput, rail cycling | line rate 1,041.7 | n/a | 1,041.8 M puts/s |
-| Cells | planned from the measured sizes | 13,758 synthesized, 19,131 placed | 45,911 own, synthesized; 66,766 placed |
+| Cells | planned from the measured sizes | 13,758 synthesized, 19,026 placed | 45,927 own, synthesized; 65,815 placed |
 
-Utilization is judged on the placed layout and reported on the final one as well. The partition's
-placed layout was rebuilt at commit 9061d5c, whose partition sources are those of d158f10. Placed
-cells are standard cells without fill, decap and tap cells, counted on the final layouts.
-
-The partition's flat-timing figures come from the flat check as it runs since commit 2fc7ad5 (in the
-place-and-route tool, with the partition's clock exceptions), on the layout of commit d158f10. The
-top's shift-mode miss lies on the partitions' own crossings from `port_clk` into `core_clk`, as the
-run record on the clock branches explains.
+Utilization is judged on the placed layout and reported on the final one as well. Placed cells are
+standard cells without fill, decap and tap cells, counted on the final layouts. Flat timing runs
+in the place-and-route tool on both levels' netlists and parasitics, with the partition's clock
+exceptions.
 
 The scattered-store target is out of reach with any victim pool that fits (a queueing estimate
-gives 1,035 M puts/s even at 256 entries); the run record on throughput gives the curve. Two
-further changes, an intake that reserves only for known evictions and early sends of open lines
-from the directory, reach 933 and 980 M puts/s in the model and were not taken into the RTL.
+gives 1,035 M puts/s even at 256 entries); the run records on throughput give the curve and the
+two further attempts, which reach 933 and 980 M puts/s in the model and were not taken into the
+RTL.
 
 ## Layout of the repository
 
@@ -90,7 +107,8 @@ make it a link to a folder outside the checkout.
 | `make fmw_port-final fmw_port-views` | the partition to GDS and its LEF and Liberty views |
 | `make fmw_top-gds fmw_top-picture` | the top to GDS, with its pictures |
 | `make own-checks LEVEL=fmw_port` | the own checks of one level |
-| `make signoff` | every level from a clean checkout, the sign-off command and the own checks |
+| `make signoff` | every level from a clean checkout, the sign-off command and the own checks; it ends with an error while an own check fails (today the top's utilization) |
+| `make signoff SIGNOFF_FLAGS=--record` | the same, and records both levels' figures in `runs/signoff.csv` (a release run) |
 | `make doc-pictures` | the small copies of the layout pictures in `doc/images/` |
 
 ## Hand-off views
