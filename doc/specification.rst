@@ -310,9 +310,7 @@ enters on the north edge, midway between the outer partitions' clock pins, and f
 separate parts:
 
 * the top's own tree, which the tree builder makes for the top's registers and clock gates alone,
-  behind a few delay buffers ahead of its root. A clock gate whose registers lie in more than one
-  quarter of the die (each pool entry's, and the victim capture's) first gets a copy for each
-  further quarter, so that no gated tree spans the SRAM row;
+  behind a few delay buffers ahead of its root;
 * a branch to the four partitions' ``core_clk`` pins, with a buffer beside the root and a chain of
   large buffers to each partition, one for about every 110 um of way;
 * a branch to the SRAMs' clock pins, built the same way, with one tap buffer in the channel of
@@ -323,7 +321,7 @@ its pin must see the clock as early as the floorplan allows, which is about 100 
 middle partitions and 140 ps for the outer two. The top's registers must stay within the 350 ps
 insertion budget and within 100 ps of the partitions' registers. That leaves their mean a window
 of some 20 ps, and the flow delays the top's tree at its root to the middle of that window, with
-10 ps in reserve for what repair and routing add to the tree. The last delay takes the buffer
+30 ps in reserve for what repair and routing add to the tree and for margin to the limit. The last delay takes the buffer
 size and threshold flavor that land the registers closest to the aim. When the tree builder was
 left to balance the partitions through the insertion delay of their views, it held the top's
 registers at about 400 ps.
@@ -341,8 +339,10 @@ about 90% of the top's hold-buffer budget. The early clock costs setup on the sh
 paths and gives the same time back to the macro read paths, among them the tag reads that end in
 I3, the critical stage. The SRAM branch takes shared delays ahead of its root and a few more at
 each tap, so that every pair lands near the aim at the tree stage. On the routed layout the ECO
-then gives each tap buffer the threshold flavor of its size that brings its pins closest to the
-planned lead on extracted wires, which changes no wire.
+then gives each tap buffer, and the delays of its own ahead of it, the threshold flavors that
+bring the farthest of its pins closest to the planned lead on extracted wires, which changes no
+wire. A tap still over 8 ps late in its fastest flavors loses the delay next to it and its clock
+net is routed again.
 
 In the shift mode one test clock reaches all clock inputs, so paths between domains that are
 asynchronous in the functional mode become timed paths between trees of very different insertion
@@ -354,14 +354,19 @@ registers for the same reason. Inside a partition, the crossings between ``core_
 ``port_clk`` see the difference between its two clock pins, which the partition's own timing
 takes as zero. The top therefore delays each ``port_clkN`` pin towards the partition's
 ``core_clk`` pin by two buffers, as far as the insertion budget of the partition's ``port_clk``
-registers allows. The rest of that difference shows only in flat timing across the levels.
+registers allows. The rest of that difference (about 25 to 65 ps at SS) is a requirement on the
+top: in the shift mode ``core_clk`` must reach each partition's pin 0 to 100 ps after
+``port_clk``, early against late, and the partition's shift constraints give its ``core_clk``
+registers that capture from the ``port_clk`` domain 100 ps more hold uncertainty. Modelled as a
+source latency range on one clock pin, the window would also have tightened every port budget of
+that clock, since a range has no common path to remove.
 
 Budgets
 -------
 
 The corner for setup is SS at 0.63 V and 100 C with 5% OCV. Hold is also met at TT and FF. The
-measured column gives the partition's signed-off run (commit d158f10) and the top's sign-off run
-and own checks on the layout of commit 3511cc0 (SIGNOFF OPEN, with the throughput goal open). Every figure that involves an SRAM
+measured column gives the release run of commit 13bef5b (the partition SIGNOFF PASS, the top
+SIGNOFF OPEN with the throughput and die-area goals open). Every figure that involves an SRAM
 rests on its typical-only view and is an estimate.
 
 .. list-table::
@@ -373,25 +378,25 @@ rests on its typical-only view and is an estimate.
      - Measured
    * - setup
      - no violation in any domain, with an uncertainty of 3% of the period (28.3 ps core, 38.4 ps port, 300 ps ``pclk``)
-     - partition +14.1 ps; top +13.9 ps
+     - partition +6.9 ps; top +55.7 ps
    * - hold
      - no violation at SS, TT or FF in either mode, with 8 ps of uncertainty
-     - partition +1.39 ps; top +6.1 ps in both modes; flat across the levels +4.9 ps func, -24.9 ps shift (missed, inside the partitions)
+     - partition +0.2 ps; top +7.2 ps in both modes; flat across the levels +4.1 ps in both modes
    * - hold buffers
      - no more than 10% of the top's cell area and 8% of the partition's, split into domain crossing, macro and scan chain
-     - partition 6.80% (crossing 5.41, scan 1.38); top 4.65% (crossing 2.46, scan 1.94, macro 0, other 0.25)
+     - partition 6.83% (crossing 5.62, scan 1.11, other 0.09); top 4.26% (crossing 1.65, scan 2.44, macro 0, other 0.17)
    * - skew
      - 80 ps in each clock domain at each level, 100 ps on ``core_clk`` from the top's registers to the partitions'
-     - partition 13.3 ps ``core_clk``, 19.5 ps ``port_clk``; top 40.3 ps, 66.3 ps across the levels
+     - partition 12.2 ps ``core_clk``, 15.2 ps ``port_clk``; top 32.8 ps, 75.1 ps across the levels
    * - insertion delay
      - 350 ps at each level, 595 ps from the top's ``core_clk`` port to registers inside a partition
-     - partition 274.8 ps; top 349.2 ps ``core_clk``, 329.6 ps ``pclk``, 375.2 ps into the partitions
+     - partition 271.6 ps ``core_clk``, 277.4 ps ``port_clk``; top 329.8 ps ``core_clk``, 305.1 ps ``pclk``, 372.2 ps into the partitions
    * - SLVT
      - no more than 28% of the cells at each level
-     - partition 0.24%; top 7.64%
+     - partition 0.61%; top 7.54%
    * - static IR drop
      - 3% of the supply for both levels together, 2% at the top and 1% inside a partition, assuming 4 mW per 128x64 macro and 2.5 mW per 64x64 macro (82 mW in the SRAM row)
-     - partition 0.25%; top 1.77% VDD, 1.98% VSS
+     - partition 0.24% VDD, 0.26% VSS; top 1.43% VDD, 1.48% VSS
    * - latency
      - 8 core cycles from acceptance to the line store
      - 6 cycles, asserted in every bench run
