@@ -39,6 +39,9 @@ release run"). Later commits change documents and records only.
   utilization 43.13% against 56% and with it the die area, 62,330 against 53,200 um² (the best
   floorplan of the third attempt placed at 55.5% and routed globally, but left 2,709 router
   markers at the SRAM pins).
+- Run times on the build machine: the release `make signoff` took 68.7 minutes and `make handoff`
+  8 more; the test command (`.ci/run` with an empty HOME) passed on commit 13bef5b in 21.9
+  minutes, just over its 20-minute aim.
 
 ## Targets and results
 
