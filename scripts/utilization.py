@@ -68,7 +68,6 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of macros or partitions, beside the platform's")
     parser.add_argument("--partition-master", action="append", default=[], help="master of a hardened partition (top only)")
     parser.add_argument("--target-pct", type=float, required=True, help="the specification's starting utilization")
-    parser.add_argument("--tolerance-pct", type=float, default=2.0, help="points that the figure may lie below the target")
     arguments = parser.parse_args()
 
     try:
@@ -93,9 +92,8 @@ def main():
     # The target is judged on the placed layout, because the clock trees, hold buffers and timing
     # repair that come later add area that the floorplan does not plan for.
     utilization = layouts[0][1]["utilization"]
-    verdict = "PASS" if utilization >= arguments.target_pct - arguments.tolerance_pct else "FAIL"
-    print("utilization at start: %s (%.2f%%, target %.0f%%, at most %.0f points below)"
-          % (verdict, utilization, arguments.target_pct, arguments.tolerance_pct))
+    verdict = "PASS" if utilization >= arguments.target_pct else "FAIL"
+    print("utilization at start: %s (%.2f%%, target at least %.0f%%)" % (verdict, utilization, arguments.target_pct))
     return 0 if verdict == "PASS" else 1
 
 

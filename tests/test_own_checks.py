@@ -126,6 +126,12 @@ def test_utilization(tmp_path):
     assert "utilization at start: FAIL (36.88%" in bad.stdout
 
 
+def test_utilization_has_no_tolerance():
+    just_below = run_python("utilization.py", "--start-def", CASES / "hold_good.def", "--target-pct", 74)
+    assert just_below.returncode == 1, just_below.stdout
+    assert "utilization at start: FAIL (73.75%, target at least 74%)" in just_below.stdout
+
+
 def test_utilization_is_judged_at_the_start(tmp_path):
     spread = tmp_path / "spread.def"
     spread.write_text((CASES / "hold_good.def").read_text().replace("DO 40 BY 1", "DO 80 BY 1"))
