@@ -33,6 +33,60 @@ foreach inst [$block getInsts] {
   }
 }
 
+# wide clock gates
+# With the word-pair SRAM row the registers behind one gate (a pool entry, the victim capture)
+# spread along the whole row, and their gated trees came out up to 100 ps late at global route.
+# Each such gate gets a copy for every quarter of the die that holds its registers.
+if {$clock_gate_quarters} {
+  set gate_span [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 4}]
+  set die_left [[$block getDieArea] xMin]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set bins {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm getInst] eq $gate} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      dict lappend bins [expr {int([ord::dbu_to_microns [expr {$x - $die_left}]] / $gate_span)}] $iterm
+    }
+    if {[dict size $bins] < 2} {
+      continue
+    }
+    set index 0
+    foreach bin [lsort -integer [dict keys $bins]] {
+      set sinks [dict get $bins $bin]
+      set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+      set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      if {$index == 0} {
+        $gate setLocation $x $y
+        incr index
+        continue
+      }
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_q$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_q$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+    puts "clock gates: [$gate getName] split into $index"
+  }
+  detailed_placement
+}
+
 # clock trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $max_skew
 set_propagated_clock [all_clocks]

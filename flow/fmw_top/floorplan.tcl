@@ -86,6 +86,30 @@ foreach inst [lrange $partitions 0 end-1] {
 proc sram {name} {
   return [[ord::get_db_block] findInst "u_pipe.$name.u_macro"]
 }
+
+# SRAM pin edge on the track lattice
+# The macros' M4 signal pins sit at their pin edge, 24 nm from the M4 supply bars inside, and
+# M1 to M3 are blocked across the whole macro. Where an M5 track crossed the pins with an M3 track
+# 10 nm inside the edge, the router's access shorted every pin to the supply bars (2,562 markers on
+# eight macros, none on their neighbours in the same channels). The pin edge is moved by less than
+# 0.144 um, the period of the M3 and M5 tracks, to a phase that crosses neither track.
+proc pin_aligned_left {left inst orient} {
+  global sram_pin_phase
+  if {![llength $sram_pin_phase]} {
+    return $left
+  }
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set period 0.144
+  lassign $sram_pin_phase west_phase east_phase
+  # R0 has its pins on the west edge, MY on the east edge.
+  set edge [expr {$orient eq "MY" ? $left + $width : $left}]
+  set phase [expr {$orient eq "MY" ? $east_phase : $west_phase}]
+  set shift [expr {fmod($phase - fmod($edge, $period) + 2 * $period, $period)}]
+  if {$shift > $period / 2} {
+    set shift [expr {$shift - $period}]
+  }
+  return [expr {round(($left + $shift) * 1000) / 1000.0}]
+}
 set sram_top [expr {$die_margin + $core_height - $macro_halo}]
 set center [expr {$die_margin + $core_width / 2}]
 set placed_srams {}
@@ -112,8 +136,9 @@ if {$sram_arrangement eq "banks"} {
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
     set x [expr {$x - $width}]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$sram_top - $height}]] \
-      -orientation [expr {$index % 2 ? "MY" : "R0"}]
+    set orient [expr {$index % 2 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list [pin_aligned_left $x $inst $orient] [expr {$sram_top - $height}]] \
+      -orientation $orient
     set x [expr {$x - ($index % 2 ? 2 * $macro_halo : $macro_channel)}]
     incr index
   }
@@ -122,8 +147,9 @@ if {$sram_arrangement eq "banks"} {
   foreach inst $east {
     set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$sram_top - $height}]] \
-      -orientation [expr {$index % 2 ? "R0" : "MY"}]
+    set orient [expr {$index % 2 ? "R0" : "MY"}]
+    place_macro -macro_name [$inst getName] -location [list [pin_aligned_left $x $inst $orient] [expr {$sram_top - $height}]] \
+      -orientation $orient
     set x [expr {$x + $width + ($index % 2 ? 2 * $macro_halo : $macro_channel)}]
     incr index
   }
@@ -202,7 +228,7 @@ if {$sram_arrangement eq "banks"} {
       }
       foreach {inst orient} $orients macro_left $lefts {
         set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-        place_macro -macro_name [$inst getName] -location [list $macro_left [expr {$sram_top - $height}]] \
+        place_macro -macro_name [$inst getName] -location [list [pin_aligned_left $macro_left $inst $orient] [expr {$sram_top - $height}]] \
           -orientation $orient
       }
       set x [expr {$side eq "west" ? $left - 2 * $macro_halo : $left + $width + 2 * $macro_halo}]

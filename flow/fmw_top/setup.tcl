@@ -84,10 +84,12 @@ proc read_top_views {} {
 }
 
 # floorplan
-# The specification's 56% leaves the band too few horizontal tracks: global routing overflowed
-# over a third of the die, up to 2.4 times the tracks in the band.
-set core_utilization 0.44
-set placement_growth 0.22
+# The growth is the one measured at placement with the word-pair SRAM row. Its read data stays
+# under the macros, so it needs fewer repair buffers than the bank halves did (0.22). At a
+# setting of 0.56 the placed layout measured 55.5%, since the rows round the core up, so the
+# setting stands half a point above the specification's 56%.
+set core_utilization 0.57
+set placement_growth 0.15
 set row_height 0.27
 set site_width 0.054
 set die_margin 1.08
@@ -98,13 +100,17 @@ set max_partition_gap 10.0
 set partition_lift 5.4
 set macro_halo 2.0
 set macro_channel 10.0
-set center_gap 40.0
+set center_gap 80.0
 # SRAM row: banks (bank 0 west, bank 1 east), words (each data word's two macros side by side)
 # or ends (each bank at its own end); halves packed against the center gap or the side edges
-set sram_arrangement banks
+set sram_arrangement words
 set sram_anchor center
-# words only: data words from west to east
-set sram_words {1 5 4 0 2 6 7 3}
+# Data words from west to east, w and w + 4 side by side. Words 0 and 1 carry the header beat,
+# so they go to opposite halves.
+set sram_words {2 6 4 0 1 5 7 3}
+# Phase of the west (R0) and east (MY) pin edges within the 0.144 um period of the M3 and M5
+# tracks, each 2 nm inside an M3 track; an empty list leaves the macros where the row puts them
+set sram_pin_phase {0.119 0.007}
 set link_strip_left 20.0
 set link_strip_height 8.0
 
@@ -129,6 +135,8 @@ set place_density 0.55
 set unconstrained_allowed {u_port*/core_rst_n u_port*/port_rst_n}
 
 # clock trees and repair
+# A clock gate whose registers lie in more than one quarter of the die gets a copy for each
+set clock_gate_quarters 1
 # The partitions' pins must see core_clk some 240 ps before the top's registers, so the tree
 # takes the fastest buffers.
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
