@@ -57,3 +57,31 @@ def test_lef_pin_missing_from_liberty_fails(tmp_path):
     result = views(tmp_path, lef)
     assert result.returncode != 0, result.stdout
     assert "FAIL: pins of" in result.stdout and "z only in the LEF" in result.stdout
+
+
+def timed_views(work, views_sdc):
+    return read_back(work, step="views", block="tiny_reg", lefs=CASES / "tiny_reg.lef", libs=CASES / "tiny_reg_ss.lib",
+                     sdc=CASES / "tiny_reg.sdc", views_sdc=views_sdc)
+
+
+def test_views_timed_with_their_lines(tmp_path):
+    result = timed_views(tmp_path, CASES / "tiny_reg.views.sdc")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "4 path exceptions on its ports of tiny_reg.sdc met with tiny_reg.views.sdc" in result.stdout
+
+
+def test_views_timed_without_their_lines_fail(tmp_path):
+    result = timed_views(tmp_path, "-")
+    assert result.returncode != 0, result.stdout
+    assert "set_multicycle_path 4 -setup: 1 miss, first where q is captured at 1000.0 ps" in result.stdout
+    assert "set_max_delay 500: 1 miss, first where rst_n has no timed max path" in result.stdout
+
+
+def test_views_timed_without_the_hold_line_fail(tmp_path):
+    lines = tmp_path / "setup_only.sdc"
+    lines.write_text("".join(line for line in (CASES / "tiny_reg.views.sdc").read_text().splitlines(True)
+                             if "-hold" not in line))
+    result = timed_views(tmp_path, lines)
+    assert result.returncode != 0, result.stdout
+    assert "set_multicycle_path 3 -hold: 1 miss, first where q is captured at 3000.0 ps on its min path, not at 0.0 ps" \
+        in result.stdout

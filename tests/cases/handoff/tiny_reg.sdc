@@ -1,0 +1,7 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay 100 -clock clk [get_ports d]
+set_output_delay 100 -clock clk [get_ports q]
+set_multicycle_path 4 -setup -to [get_ports q]
+set_multicycle_path 3 -hold -to [get_ports q]
+set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
