@@ -48,6 +48,8 @@ $(eval $(call handoff_copy,$(PORT_HANDOFF)/fmw_port.spef,$(PORT_DIR)/final.spef)
 $(eval $(call handoff_copy,$(PORT_HANDOFF)/fmw_port.func.sdc,$(PORT_SDC)))
 $(eval $(call handoff_copy,$(PORT_HANDOFF)/fmw_port.shift.sdc,$(PORT_SHIFT_SDC)))
 $(eval $(call handoff_copy,$(PORT_HANDOFF)/fmw_port.shift_clock_window.txt,constraints/fmw_port.shift_clock_window.txt))
+$(foreach mode,func shift,\
+	$(eval $(call handoff_copy,$(PORT_HANDOFF)/fmw_port.$(mode).views.sdc,constraints/fmw_port.$(mode).views.sdc)))
 
 # The top's GDS already has the partitions merged in. Its layout started from the netlist kept
 # in layout/, which synthesis may have overwritten in synth/ since.
@@ -59,6 +61,8 @@ $(eval $(call handoff_copy,$(TOP_HANDOFF)/fmw_top.synth.v,$(TOP_DIR)/layout/synt
 $(eval $(call handoff_copy,$(TOP_HANDOFF)/fmw_top.spef,$(TOP_DIR)/final.spef))
 $(eval $(call handoff_copy,$(TOP_HANDOFF)/fmw_top.func.sdc,$(TOP_SDC)))
 $(eval $(call handoff_copy,$(TOP_HANDOFF)/fmw_top.shift.sdc,$(TOP_SHIFT_SDC)))
+$(foreach mode,func shift,\
+	$(eval $(call handoff_copy,$(TOP_HANDOFF)/fmw_top.$(mode).views.sdc,constraints/fmw_top.$(mode).views.sdc)))
 
 # hold-buffer reports
 # Same script and settings as the own check, from the DEF of the final database.
@@ -78,12 +82,24 @@ read_back_step = READ_BACK_WORK=$(dir $(1)) $(call layout,flow/lib/read_back.tcl
 PORT_READ_BACK := $(PORT_HANDOFF)/read_back
 TOP_READ_BACK := $(TOP_HANDOFF)/read_back
 PORT_LIB_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(PORT_HANDOFF)/fmw_port_$(corner).lib)
-TOP_LIB_VIEWS := $(foreach lib,$(TOP_VIEW_LIBS),$(TOP_HANDOFF)/$(notdir $(lib)))
+TOP_LIB_VIEWS_func := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/fmw_top_$(corner).lib)
+TOP_LIB_VIEWS_shift := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/fmw_top_shift_$(corner).lib)
 
-$(PORT_READ_BACK)/views.pass: $(PORT_HANDOFF)/fmw_port.lef $(PORT_LIB_VIEWS) flow/lib/read_back.tcl
-	mkdir -p $(@D) && rm -f $@
-	READ_BACK_STEP=views READ_BACK_BLOCK=fmw_port READ_BACK_LEFS="$<" READ_BACK_LIBS="$(PORT_LIB_VIEWS)" \
-		$(call read_back_step,$@)
+# LEF and Liberty views of one mode: $(call views_read_back,LEVEL,MODE,LIBS)
+# The wrapper is timed with the level's SDC of that mode, less its path exceptions, and the lines
+# handed off with the views must bring back every exception on the level's ports. The partition
+# has functional views only, which serve both modes.
+define views_read_back
+$(HANDOFF_DIR)/$(1)/read_back/views_$(2).pass: $(HANDOFF_DIR)/$(1)/$(1).lef $(3) $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc \
+		$(HANDOFF_DIR)/$(1)/$(1).$(2).views.sdc flow/lib/read_back.tcl
+	mkdir -p $$(@D) && rm -f $$@
+	READ_BACK_STEP=views READ_BACK_BLOCK=$(1) READ_BACK_LEFS="$$<" READ_BACK_LIBS="$(3)" \
+		READ_BACK_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc READ_BACK_VIEWS_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).views.sdc \
+		$$(call read_back_step,$$@)
+endef
+
+$(foreach mode,func shift,$(eval $(call views_read_back,fmw_port,$(mode),$(PORT_LIB_VIEWS))))
+$(foreach mode,func shift,$(eval $(call views_read_back,fmw_top,$(mode),$(TOP_LIB_VIEWS_$(mode)))))
 
 $(PORT_READ_BACK)/netlist.pass: $(PORT_HANDOFF)/fmw_port.v $(PORT_HANDOFF)/fmw_port.spef $(PORT_HANDOFF)/fmw_port.func.sdc \
 		flow/lib/read_back.tcl
@@ -94,11 +110,6 @@ $(PORT_READ_BACK)/netlist.pass: $(PORT_HANDOFF)/fmw_port.v $(PORT_HANDOFF)/fmw_p
 $(PORT_READ_BACK)/synth.pass: $(PORT_HANDOFF)/fmw_port.synth.v $(PORT_HANDOFF)/fmw_port.shift.sdc flow/lib/read_back.tcl
 	mkdir -p $(@D) && rm -f $@
 	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_port READ_BACK_NETLIST=$< READ_BACK_SDC=$(word 2,$^) \
-		$(call read_back_step,$@)
-
-$(TOP_READ_BACK)/views.pass: $(TOP_HANDOFF)/fmw_top.lef $(TOP_LIB_VIEWS) flow/lib/read_back.tcl
-	mkdir -p $(@D) && rm -f $@
-	READ_BACK_STEP=views READ_BACK_BLOCK=fmw_top READ_BACK_LEFS="$<" READ_BACK_LIBS="$(TOP_LIB_VIEWS)" \
 		$(call read_back_step,$@)
 
 # The top's netlists take the partition from its hand-off LEF and slow view, and the SRAMs from the kit.
@@ -127,7 +138,7 @@ $(TOP_READ_BACK)/gds.pass: $(TOP_HANDOFF)/fmw_top.gds flow/lib/read_back_gds.py
 	$(HANDOFF_PYTHON) flow/lib/read_back_gds.py --gds $< --top fmw_top --cell fmw_port:4 > $(basename $@).log 2>&1 \
 		&& grep '^read back: PASS' $(basename $@).log > $@ || { tail -3 $(basename $@).log; exit 1; }
 
-READ_BACK_PASSES := $(foreach dir,$(PORT_READ_BACK) $(TOP_READ_BACK),$(foreach step,views netlist synth gds,$(dir)/$(step).pass))
+READ_BACK_PASSES := $(foreach dir,$(PORT_READ_BACK) $(TOP_READ_BACK),$(foreach step,views_func views_shift netlist synth gds,$(dir)/$(step).pass))
 
 # Every hand-off file, its hold report and read-back, then a checksum list of each level.
 handoff: $(HANDOFF_FILES) $(PORT_HANDOFF)/hold_buffers.rpt $(TOP_HANDOFF)/hold_buffers.rpt $(READ_BACK_PASSES)
