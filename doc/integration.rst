@@ -230,6 +230,8 @@ SPEF            ``LEVEL.spef``                           one file for SS, TT and
 netlist for     ``LEVEL.synth.v``                        synthesized, before scan      ``make fmw_port-synth``,
 equivalence                                                                            ``make fmw_top-floorplan``
 SDC             ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  functional and shift mode     committed
+SDC for the     ``LEVEL.func.views.sdc``,                functional and shift mode     committed
+Liberty views   ``LEVEL.shift.views.sdc``
 clock window    ``fmw_port.shift_clock_window.txt``      shift mode, every corner      committed
 hold buffers    ``hold_buffers.rpt``                     functional mode, SS           ``make handoff``
 =============== ======================================== ============================= ================================
@@ -240,8 +242,9 @@ have run again since. Each view is then read back once:
 =========================== ========================================================================
 View                        Read back
 =========================== ========================================================================
-LEF and Liberty             place and route, every corner of a level in one session, a wrapper with
-                            one instance linked, LEF and Liberty pins compared
+LEF and Liberty             place and route, the corners of one mode in one session, a wrapper with
+                            one instance linked, LEF and Liberty pins compared, the wrapper timed
+                            with the level's SDC and the lines for its views (below)
 routed netlist and SPEF     place and route, linked, every driver with a load annotated from the
                             SPEF, functional SDC read
 synthesized netlist         place and route, linked, shift SDC read
@@ -249,12 +252,10 @@ GDS                         KLayout, one top cell, and ``fmw_port`` placed four 
 =========================== ========================================================================
 
 Each Liberty view is written in a session with one corner loaded, from the SDC without its
-driving cells, so that no arc carries the delay of an input's driver. The top's functional views
-leave out the path exceptions with ``-to`` (the bound on the partitions' reset pins and the ten
-cycles of the scan outputs), so they are tighter than the top's own timing there. The shift views
-have every arc against ``core_clk``, since one test clock drives all clock pins in that mode. The
-partition has functional views only, which the top's shift-mode timing reads as well, so the
-partition's shift paths are checked by flat timing across the levels.
+driving cells, so that no arc carries the delay of an input's driver. The shift views have every
+arc against ``core_clk``, since one test clock drives all clock pins in that mode. The partition
+has functional views only, which the top's shift-mode timing reads as well, so the partition's
+shift paths are checked by flat timing across the levels.
 
 ASAP7 has one extraction rule set, so each level has one SPEF, which serves every corner. The
 top's SPEF covers its own nets, and flat timing reads ``fmw_port.spef`` once for each partition
@@ -262,6 +263,45 @@ with its instance path (``u_port0`` to ``u_port3``). The top's routed netlist li
 cells, and the partition's does not. The SRAMs have no layout in the kit, so they stay empty
 cells in the top's GDS. The SDC files source ``sdc.tcl`` of the sign-off installation,
 which gives ``at_mean_arrival``.
+
+Timing from the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A Liberty view holds arcs and checks but no path exceptions. Each scan output of ``fmw_top``
+has a clock-to-output arc, and each scan input and raw reset a setup check against the next
+clock edge, so a chip that times the block from its views must add the exceptions that the
+block's own SDC puts on those ports. They come with the views as ``fmw_top.func.views.sdc`` and
+``fmw_top.shift.views.sdc``, to be read after the chip's SDC. Each finds every instance of
+``fmw_top`` by its cell name and sets these lines on its pins:
+
+========== =========================================== ===========================================
+Mode       Line                                        Reason
+========== =========================================== ===========================================
+functional ``set_multicycle_path`` 10 for setup and 9  the tester reads the scan outputs at its
+           for hold, through ``scan_out[*]``           100 MHz clock
+functional the same through ``scan_in[*]``             the tester drives the scan inputs at that
+                                                       clock too
+functional ``set_max_delay 941 -ignore_clock_latency`` the raw resets assert asynchronously into
+           to ``core_rst_n``, ``port_rst_nN`` and      reset synchronizers, and the views' reset
+           ``presetn``                                 checks leave an unclocked reset untimed
+shift      ``set_max_delay 10000``, the same way       the same, with one test clock period
+========== =========================================== ===========================================
+
+Without them, the views at SS give ``scan_out[0]`` a setup miss of 318 ps against a single
+``core_clk`` cycle, where the block's own timing has 8.4 ns of slack, and leave every reset pin
+untimed. The reset bound covers the chip's wire up to the block's pins and the block's reset
+checks behind them. Those checks count the block's inner reset delay less its clock insertion
+delay, so from the views ``core_rst_n`` keeps 474 ps of its 941 ps at SS with no wire before
+the pin, while the block's own timing, from its pins to the partitions' reset pins, has 260 ps.
+That inner bound has no arc of its own in the views, and the block's own timing covers it.
+
+``fmw_port.func.views.sdc`` and ``fmw_port.shift.views.sdc`` do the same for the partition's
+two raw resets. The top's own SDC carries these lines for its four partitions in both modes.
+
+The read-back times each mode's wrapper with the level's own SDC less its path exceptions, as a
+chip's SDC would be, and then reads the lines above. It fails unless every exception that the
+level's SDC puts on its ports shows in the wrapper's paths (the capture edge of a multicycle
+path, the bound of a path delay), and it fails without the lines.
 
 The hold-buffer report gives the count and area of the hold buffers by cause (domain crossing,
 macro, scan chain, other) as shares of the level's standard cells, with the rule that assigns a

@@ -87,7 +87,7 @@ RTL.
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM macros' behavioral models |
 | `tb/` | the self-checking top-level testbench (12 runs) |
 | `model/` | the Python reference model and the two Murphi protocol models |
-| `constraints/` | SDC for each level in the functional and scan-shift modes |
+| `constraints/` | SDC for each level in the functional and scan-shift modes, and the lines that a chip adds to time a level from its Liberty views |
 | `flow/` | the flow scripts of each level (setup, floorplan, power grid, placement, clock trees, routing, ECO, views) |
 | `tools/` | the tool layer: synthesis script, tool command lines, equivalence job, versions |
 | `signoff/` | sign-off configurations, the locked limits, the pending list and the own checks |
@@ -131,6 +131,7 @@ the corners, the modes and what each read-back checks.
 | Synthesized netlist | `fmw_port.synth.v` | `fmw_top.synth.v`, the one its floorplan started from | `make fmw_port-synth`, `make fmw_top-floorplan` |
 | SPEF, one for every corner | `fmw_port.spef` | `fmw_top.spef` | `make fmw_port-final`, `make fmw_top-eco` |
 | SDC | `fmw_port.{func,shift}.sdc` | `fmw_top.{func,shift}.sdc` | committed in `constraints/` |
+| SDC lines for timing from the Liberty views | `fmw_port.{func,shift}.views.sdc` | `fmw_top.{func,shift}.views.sdc` | committed in `constraints/` |
 | Shift-mode clock window | `fmw_port.shift_clock_window.txt` | n/a | committed in `constraints/` |
 | Hold buffers by cause | `hold_buffers.rpt` | `hold_buffers.rpt` | `make handoff` |
 | Read-back results | `read_back/*.pass` | `read_back/*.pass` | `make handoff` |
