@@ -160,8 +160,7 @@ TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(PORT_DIR)/fmw_port_ss.lib
 TOP_SYNTH_INPUTS := $(TOP_RTL) flow/lib/fmw_clock_gate.v $(TOP_SDC) tools/synth.tcl $(PORT_DIR)/fmw_port_ss.lib
 TOP_SETUP := flow/fmw_top/setup.tcl flow/fmw_top/clocks.tcl
-# The partition's fast and typical views stand in for its slow one only until they are written.
-TOP_PORT_VIEWS = $(PORT_DIR)/fmw_port.lef $(PORT_DIR)/fmw_port_ss.lib $(wildcard $(PORT_DIR)/fmw_port_ff.lib)
+TOP_PORT_VIEWS = $(PORT_DIR)/fmw_port.lef $(PORT_DIR)/fmw_port_ss.lib $(PORT_DIR)/fmw_port_ff.lib
 TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth/fmw_top.v $(PORT_DIR)/fmw_port.lef $(TOP_SDC) $(FLOW_LIB) \
 	$(TOP_SETUP) flow/fmw_top/floorplan.tcl flow/fmw_top/power.tcl
 TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(FLOW_LIB) $(TOP_SETUP) flow/fmw_top/place.tcl
@@ -203,6 +202,10 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(call layout,flow/fmw_top/place.tcl,$(TOP_DIR)/place.log)
 	cat $(TOP_DIR)/placed_summary.txt
+
+# The fast corner of these stages reads the partition's fast view, so they wait for it. With the
+# slow view standing in, the fast corner would see the partitions' slow delays and hide hold misses.
+$(TOP_DIR)/cts.stamp $(TOP_DIR)/route.stamp $(TOP_DIR)/eco.stamp: $(PORT_DIR)/fmw_port_ff.lib
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb FORCE
 	@$(call stamp,$@,$(TOP_CTS_INPUTS))
