@@ -13,7 +13,9 @@ equiv_reference = gatesyn ref --top $(1) -o $(2) --findings $(2).findings --igno
 equiv_check = cd $(1) && eqcheck --config $(2)
 
 # place and route stage: $(call layout,SCRIPT,LOG)
-layout = FLOW_THREADS=$(FLOW_THREADS) laypnr -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 \
+# The layout scripts source LAYOUT_STEPS, which holds laypnr's own commands.
+LAYOUT_STEPS := tools/layout_steps.tcl
+layout = FLOW_THREADS=$(FLOW_THREADS) LAYOUT_STEPS=$(LAYOUT_STEPS) laypnr -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 \
 	|| { grep -E 'ERROR|^Error' $(2) | head -20; tail -5 $(2); exit 1; }
 
 # simulation: $(call simulate,FILE_LIST,TOP,SEED)

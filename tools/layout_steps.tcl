@@ -1,0 +1,37 @@
+# laypnr's own commands, one proc for each step that the layout scripts call by name
+
+# extraction rules
+proc extraction_rules {rules_file} {
+  set_extraction_rules_file $rules_file
+}
+
+# crosstalk cures off
+proc crosstalk_cures_off {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# routed timing repair
+# Without a round count the repair runs its default rounds and adds extra ones where a miss is
+# closing.
+proc routed_timing_repair {setup_margin hold_margin {rounds {}}} {
+  if {$rounds eq ""} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -more_rounds
+  } else {
+    repair_routed_timing -rounds $rounds -hold_margin $hold_margin -setup_margin $setup_margin
+  }
+}
+
+# routability, 1 when clean
+proc routability_check {report_file} {
+  return [check_routability -report_file $report_file]
+}
+
+# wiring fault count
+proc wiring_check {} {
+  return [check_wiring -verbose]
+}
+
+# merged GDS
+proc write_merged_gds {technology cell_layouts empty_cells file} {
+  write_gds -tech $technology -cells $cell_layouts -allow_empty $empty_cells $file
+}
