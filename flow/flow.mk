@@ -77,14 +77,14 @@ $(PORT_DIR)/route.odb: $(PORT_DIR)/route.stamp
 	cat $(PORT_DIR)/global_route_repaired.txt
 
 $(PORT_DIR)/eco.stamp: $(PORT_DIR)/route.odb FORCE
-	@$(call stamp,$@,$(PORT_DIR)/route.odb $(PORT_SCENE_INPUTS) flow/fmw_port/eco.tcl)
+	@$(call stamp,$@,$(PORT_DIR)/route.odb $(PORT_SCENE_INPUTS) flow/fmw_port/eco.tcl $(LAYOUT_STEPS))
 
 $(PORT_DIR)/eco.odb: $(PORT_DIR)/eco.stamp
 	$(call layout,flow/fmw_port/eco.tcl,$(PORT_DIR)/eco.log)
 	cat $(PORT_DIR)/eco_summary.txt
 
 $(PORT_DIR)/final.stamp: $(PORT_DIR)/eco.odb FORCE
-	@$(call stamp,$@,$(PORT_DIR)/eco.odb $(PORT_SCENE_INPUTS) flow/fmw_port/final.tcl)
+	@$(call stamp,$@,$(PORT_DIR)/eco.odb $(PORT_SCENE_INPUTS) flow/fmw_port/final.tcl $(LAYOUT_STEPS))
 
 # The router's check must find nothing on the final layout.
 $(PORT_DIR)/final.odb: $(PORT_DIR)/final.stamp
@@ -167,10 +167,10 @@ TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth/fmw_top.v $(PORT_DIR)/fmw_port.lef $(TO
 TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(FLOW_LIB) $(TOP_SETUP) flow/fmw_top/place.tcl
 # From the clock trees on, both modes are timed at both corners.
 TOP_SCENE_INPUTS = $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/lib/scenes.tcl $(TOP_SETUP) $(TOP_PORT_VIEWS)
-TOP_CTS_INPUTS = $(TOP_DIR)/placed.odb $(TOP_SCENE_INPUTS) flow/fmw_top/cts.tcl
-TOP_ROUTE_INPUTS = $(TOP_DIR)/cts.odb $(TOP_SCENE_INPUTS) flow/fmw_top/route.tcl
-TOP_ECO_INPUTS = $(TOP_DIR)/routed.odb $(TOP_SCENE_INPUTS) flow/fmw_top/eco.tcl
-TOP_GDS_INPUTS = $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(TOP_SETUP) flow/fmw_top/gds.tcl
+TOP_CTS_INPUTS = $(TOP_DIR)/placed.odb $(TOP_SCENE_INPUTS) flow/fmw_top/cts.tcl $(LAYOUT_STEPS)
+TOP_ROUTE_INPUTS = $(TOP_DIR)/cts.odb $(TOP_SCENE_INPUTS) flow/fmw_top/route.tcl $(LAYOUT_STEPS)
+TOP_ECO_INPUTS = $(TOP_DIR)/routed.odb $(TOP_SCENE_INPUTS) flow/fmw_top/eco.tcl $(LAYOUT_STEPS)
+TOP_GDS_INPUTS = $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(TOP_SETUP) flow/fmw_top/gds.tcl $(LAYOUT_STEPS)
 
 fmw_top-synth: $(TOP_DIR)/synth/fmw_top.v
 fmw_top-floorplan: $(TOP_DIR)/floorplan.odb

@@ -9,7 +9,8 @@ set ::clock_tree_built 1
 read_flow_modes $flow_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 set_asap7_rc
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+source $::env(LAYOUT_STEPS)
+extraction_rules $platform_dir/rcx_patterns.rules
 
 extract_parasitics -for_timing
 write_scene_summary $block_dir/eco_before.txt
@@ -19,7 +20,7 @@ write_scene_summary $block_dir/eco_before.txt
 unset_dont_use HB*
 # Extra rounds go where a miss is closing, since the first ones can leave a link input a few ps
 # short of the hold margin.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -more_rounds
+routed_timing_repair $routed_setup_margin $routed_hold_margin
 
 # last hold misses
 # The repair can leave a link input short of the hold margin (RSZ-0064), at the same endpoint

@@ -1,6 +1,7 @@
 # fmw_port final layout: fill, checks, database, DEF and netlist, then parasitics and timing at every corner
 source flow/fmw_port/setup.tcl
 source flow/lib/scenes.tcl
+source $::env(LAYOUT_STEPS)
 
 read_asap7_lefs
 read_asap7_corner_libs $final_corners
@@ -17,8 +18,8 @@ check_placement -verbose
 
 # checks of the routed layout
 detailed_route -check_only -output_drc $block_dir/final_drc.rpt
-if {[set wiring_faults [check_wiring -verbose]] > 0} {
-  error "check_wiring: $wiring_faults faults"
+if {[set wiring_faults [wiring_check]] > 0} {
+  error "wiring check: $wiring_faults faults"
 }
 check_antennas -report_file $block_dir/final_antenna.rpt
 report_wire_length -summary > $block_dir/final_wire.rpt
@@ -30,7 +31,7 @@ write_def $block_dir/final.def
 write_verilog -remove_cells $fill_cells $block_dir/final.v
 
 # parasitics and timing
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extraction_rules $platform_dir/rcx_patterns.rules
 extract_parasitics
 write_spef $block_dir/final.spef
 read_spef $block_dir/final.spef

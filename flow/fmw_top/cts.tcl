@@ -8,7 +8,8 @@ read_top_modes
 set_asap7_rc
 # The repair's cures against crosstalk over the partitions buffer tens of thousands of nets that
 # no limit asks for, and crowd the rows past what can be legalized.
-set_signoff_parts -noise_cures 0
+source $::env(LAYOUT_STEPS)
+crosstalk_cures_off
 set block [ord::get_db_block]
 
 # SRAM and partition clock pins off the tree

@@ -8,12 +8,13 @@ set ::clock_tree_built 1
 read_top_modes
 set_propagated_clock [all_clocks]
 set_asap7_rc
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+source $::env(LAYOUT_STEPS)
+extraction_rules $platform_dir/rcx_patterns.rules
 
 # repair on extracted wires
 # The fillers go first to leave room for new cells, and come back once the rounds are routed.
 remove_fillers
-repair_routed_timing -rounds $eco_rounds -hold_margin $hold_margin -setup_margin $setup_margin
+routed_timing_repair $setup_margin $hold_margin $eco_rounds
 
 # SRAM clock lead
 # The taps were chosen on estimated wires. On extracted ones, each tap buffer and the delay

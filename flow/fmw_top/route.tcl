@@ -10,7 +10,8 @@ set_propagated_clock [all_clocks]
 set_asap7_rc
 # The repair's cures against crosstalk over the partitions buffer tens of thousands of nets that
 # no limit asks for, and crowd the rows past what can be legalized.
-set_signoff_parts -noise_cures 0
+source $::env(LAYOUT_STEPS)
+crosstalk_cures_off
 
 # global route
 set_global_routing_layer_adjustment M2-M3 $route_adjustment_low
@@ -37,7 +38,7 @@ write_scene_summary $block_dir/groute_scenes.txt
 write_db $block_dir/groute.odb
 
 # Detailed routing starts only on a global route without overflow.
-if {![check_routability -report_file $block_dir/groute_overflow.rpt]} {
+if {![routability_check $block_dir/groute_overflow.rpt]} {
   error "global route overflows, listed in $block_dir/groute_overflow.rpt"
 }
 
