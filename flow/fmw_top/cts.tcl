@@ -36,10 +36,14 @@ foreach inst [$block getInsts] {
 # wide clock gates
 # With the word-pair SRAM row the registers behind one gate (a pool entry, the victim capture)
 # spread along the whole row, and their gated trees came out up to 100 ps late at global route.
-# Each such gate gets a copy for every quarter of the die that holds its registers.
+# Each such gate gets a copy for every quarter of the die that holds its registers. The
+# registers in the strip under the partitions count apart from those above in the same quarter,
+# since a gated tree that reaches them from above runs 70 um over a partition on M7 alone, and
+# came out 20 ps later than the rest of the top.
 if {$clock_gate_quarters} {
   set gate_span [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 4}]
   set die_left [[$block getDieArea] xMin]
+  set strip_top [tcl::mathfunc::min {*}[lmap iterm $partition_clock_pins {[[$iterm getInst] getBBox] yMin}]]
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
@@ -51,7 +55,8 @@ if {$clock_gate_quarters} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
-      dict lappend bins [expr {int([ord::dbu_to_microns [expr {$x - $die_left}]] / $gate_span)}] $iterm
+      set quarter [expr {int([ord::dbu_to_microns [expr {$x - $die_left}]] / $gate_span)}]
+      dict lappend bins [expr {2 * $quarter + ($y < $strip_top)}] $iterm
     }
     if {[dict size $bins] < 2} {
       continue
