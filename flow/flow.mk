@@ -24,6 +24,8 @@ PORT_PLACE_INPUTS := $(PORT_DIR)/floorplan.odb $(PORT_SDC) $(FLOW_LIB) flow/fmw_
 # From the clock trees on, both modes are timed at several corners.
 PORT_SCENE_INPUTS := $(PORT_SDC) $(PORT_SHIFT_SDC) $(FLOW_LIB) flow/lib/scenes.tcl flow/fmw_port/setup.tcl
 PORT_CTS_INPUTS := $(PORT_DIR)/placed.odb $(PORT_SCENE_INPUTS) flow/fmw_port/cts.tcl
+# The final timing takes the early side from OpenROAD's extraction, as sign-off does.
+PORT_EARLY_RC := flow/lib/early_parasitics.tcl flow/lib/extract_def.tcl
 
 .PHONY: fmw_port-synth fmw_port-floorplan fmw_port-place fmw_port-cts fmw_port-route fmw_port-eco fmw_port-final \
 	fmw_port-gds fmw_port-views fmw_port-check fmw_port-early fmw_port-equiv fmw_port-picture \
@@ -84,7 +86,7 @@ $(PORT_DIR)/eco.odb: $(PORT_DIR)/eco.stamp
 	cat $(PORT_DIR)/eco_summary.txt
 
 $(PORT_DIR)/final.stamp: $(PORT_DIR)/eco.odb FORCE
-	@$(call stamp,$@,$(PORT_DIR)/eco.odb $(PORT_SCENE_INPUTS) flow/fmw_port/final.tcl)
+	@$(call stamp,$@,$(PORT_DIR)/eco.odb $(PORT_SCENE_INPUTS) $(PORT_EARLY_RC) flow/fmw_port/final.tcl)
 
 # The router's check must find nothing on the final layout.
 $(PORT_DIR)/final.odb: $(PORT_DIR)/final.stamp

@@ -1,6 +1,7 @@
 # fmw_port final layout: fill, checks, database, DEF and netlist, then parasitics and timing at every corner
 source flow/fmw_port/setup.tcl
 source flow/lib/scenes.tcl
+source flow/lib/early_parasitics.tcl
 
 read_asap7_lefs
 read_asap7_corner_libs $final_corners
@@ -34,6 +35,7 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics
 write_spef $block_dir/final.spef
 read_spef $block_dir/final.spef
+read_early_parasitics $block_dir/final.def $block_dir/final_early.spef
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/final_setup.rpt
 report_checks -scenes [lsearch -all -inline [lmap scene [sta::scenes] {$scene name}] *FF] -path_delay min \
   -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/final_hold.rpt
