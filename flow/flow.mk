@@ -24,7 +24,7 @@ PORT_PLACE_INPUTS := $(PORT_DIR)/floorplan.odb $(PORT_SDC) $(FLOW_LIB) flow/fmw_
 # From the clock trees on, both modes are timed at several corners.
 PORT_SCENE_INPUTS := $(PORT_SDC) $(PORT_SHIFT_SDC) $(FLOW_LIB) flow/lib/scenes.tcl flow/fmw_port/setup.tcl
 PORT_CTS_INPUTS := $(PORT_DIR)/placed.odb $(PORT_SCENE_INPUTS) flow/fmw_port/cts.tcl
-# The final timing takes the early side from OpenROAD's extraction, as sign-off does.
+# The ECO and the final timing take the early side from OpenROAD's extraction, as sign-off does.
 PORT_EARLY_RC := flow/lib/early_parasitics.tcl flow/lib/extract_def.tcl
 
 .PHONY: fmw_port-synth fmw_port-floorplan fmw_port-place fmw_port-cts fmw_port-route fmw_port-eco fmw_port-final \
@@ -79,7 +79,7 @@ $(PORT_DIR)/route.odb: $(PORT_DIR)/route.stamp
 	cat $(PORT_DIR)/global_route_repaired.txt
 
 $(PORT_DIR)/eco.stamp: $(PORT_DIR)/route.odb FORCE
-	@$(call stamp,$@,$(PORT_DIR)/route.odb $(PORT_SCENE_INPUTS) flow/fmw_port/eco.tcl)
+	@$(call stamp,$@,$(PORT_DIR)/route.odb $(PORT_SCENE_INPUTS) $(PORT_EARLY_RC) flow/fmw_port/eco.tcl)
 
 $(PORT_DIR)/eco.odb: $(PORT_DIR)/eco.stamp
 	$(call layout,flow/fmw_port/eco.tcl,$(PORT_DIR)/eco.log)

@@ -1,6 +1,7 @@
 # fmw_port timing ECO on the routed database: repair on extracted wires, then route and extract again
 source flow/fmw_port/setup.tcl
 source flow/lib/scenes.tcl
+source flow/lib/early_parasitics.tcl
 
 read_asap7_lefs
 read_asap7_corner_libs $repair_corners
@@ -20,6 +21,10 @@ unset_dont_use HB*
 # Extra rounds go where a miss is closing, since the first ones can leave a link input a few ps
 # short of the hold margin.
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin -more_rounds
+
+# early side as sign-off extracts it
+write_def $block_dir/eco_repaired.def
+read_early_parasitics $block_dir/eco_repaired.def $block_dir/eco_repaired_early.spef
 
 # last hold misses
 # The repair can leave a link input short of the hold margin (RSZ-0064), at the same endpoint
@@ -89,7 +94,8 @@ if {[llength $touched]} {
   detailed_route
   extract_parasitics -for_timing
 }
-write_scene_summary $block_dir/eco_summary.txt
 
 write_db $block_dir/eco.odb
 write_def $block_dir/eco.def
+read_early_parasitics $block_dir/eco.def $block_dir/eco_early.spef
+write_scene_summary $block_dir/eco_summary.txt
