@@ -27,6 +27,7 @@ b352c22   fmw_top    global route      -327       -134,200    -73.2      278 edg
 a5616e6   fmw_top    detailed route    -34.9 est. n/a         n/a        7,395 trk 2,709 n/a        Top 56% third attempt
 13bef5b   fmw_port   sign-off (PASS)   +6.9       0           +0.2       0         0     3,511      Shift window, release run
 13bef5b   fmw_top    sign-off (OPEN)   +55.7      0           +7.2       0         0     10,390     Shift window, release run
+c1a9623   fmw_port   sign-off timing   +6.5       0           +1.0       0         0     3,511      Partition hold correlation
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
 
 Area is the standard-cell area, with the SRAMs and the partitions left out.
