@@ -1,6 +1,7 @@
 # fmw_port timing ECO on the routed database: repair on extracted wires, then route and extract again
 source flow/fmw_port/setup.tcl
 source flow/lib/scenes.tcl
+source flow/lib/early_parasitics.tcl
 
 read_asap7_lefs
 read_asap7_corner_libs $repair_corners
@@ -21,6 +22,10 @@ unset_dont_use HB*
 # Extra rounds go where a miss is closing, since the first ones can leave a link input a few ps
 # short of the hold margin.
 routed_timing_repair $routed_setup_margin $routed_hold_margin
+
+# early side as sign-off extracts it
+write_def $block_dir/eco_repaired.def
+read_early_parasitics $block_dir/eco_repaired.def $block_dir/eco_repaired_early.spef
 
 # last hold misses
 # The repair can leave a link input short of the hold margin (RSZ-0064), at the same endpoint
@@ -90,7 +95,8 @@ if {[llength $touched]} {
   detailed_route
   extract_parasitics -for_timing
 }
-write_scene_summary $block_dir/eco_summary.txt
 
 write_db $block_dir/eco.odb
 write_def $block_dir/eco.def
+read_early_parasitics $block_dir/eco.def $block_dir/eco_early.spef
+write_scene_summary $block_dir/eco_summary.txt

@@ -2,6 +2,7 @@
 source flow/fmw_port/setup.tcl
 source flow/lib/scenes.tcl
 source $::env(LAYOUT_STEPS)
+source flow/lib/early_parasitics.tcl
 
 read_asap7_lefs
 read_asap7_corner_libs $final_corners
@@ -35,6 +36,7 @@ extraction_rules $platform_dir/rcx_patterns.rules
 extract_parasitics
 write_spef $block_dir/final.spef
 read_spef $block_dir/final.spef
+read_early_parasitics $block_dir/final.def $block_dir/final_early.spef
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/final_setup.rpt
 report_checks -scenes [lsearch -all -inline [lmap scene [sta::scenes] {$scene name}] *FF] -path_delay min \
   -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/final_hold.rpt
