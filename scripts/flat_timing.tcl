@@ -116,44 +116,8 @@ foreach {path sdc} $partition_sdcs {
 # The SDC sets loads, which count only once the parasitics are read again.
 read_parasitics $spefs
 
-# A net that the files miss, or that they cover only in part where it enters a partition, would
-# be timed with ideal wires. Drivers without a load have no net in the files and are left out.
-proc drivers_with_load {names} {
-  set count 0
-  foreach name $names {
-    # A port of the top drives its net through the top instance's pin.
-    set driver [get_pins -quiet $name]
-    if {$driver eq "" && [get_ports -quiet $name] ne ""} {
-      set driver [[sta::top_instance] find_pin $name]
-    }
-    if {$driver eq ""} {
-      fail_check "no pin or port $name in the parasitic annotation report"
-    }
-    set net [get_nets -quiet -of_objects $driver]
-    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net]] > 1 || [get_ports -quiet -of_objects $net] ne "")} {
-      incr count
-    }
-  }
-  return $count
-}
-
 if {$spefs ne ""} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [split [sta::redirect_string_end] \n]
-  set unannotated [lsearch -regexp $annotation {^Found \d+ unannotated drivers}]
-  set partial [lsearch -regexp $annotation {^Found \d+ partially unannotated drivers}]
-  if {$unannotated < 0 || $partial < $unannotated} {
-    fail_check "no parasitic annotation report"
-  }
-  set names [lmap line [lrange $annotation $unannotated+1 $partial-1] {string trim $line}]
-  set missing [drivers_with_load [lsearch -all -inline -not -exact $names ""]]
-  set partly [lindex [lindex $annotation $partial] 1]
-  puts "FIGURE unannotated_loaded_drivers $missing"
-  puts "FIGURE partially_annotated_drivers $partly"
-  if {$missing + $partly > 0} {
-    fail_check "$missing driven nets have no parasitics and $partly have them in part"
-  }
+  check_annotation
 }
 if {[info exists ::env(PARASITICS_NOTE)]} {
   puts "note: $::env(PARASITICS_NOTE)"

@@ -75,3 +75,44 @@ proc read_mode_sdc {sdc} {
   read_sdc [required_file $sdc]
   set_propagated_clock [all_clocks]
 }
+
+# A net that the files miss, or that they cover only in part where it enters a partition, would
+# be timed with ideal wires. Drivers without a load have no net in the files and are left out.
+proc drivers_with_load {names} {
+  set count 0
+  foreach name $names {
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      # The top instance's pin of a port has no net in openroad, and its term has.
+      set net [[[[sta::top_instance] find_pin $name] term] net]
+    } else {
+      fail_check "no pin or port $name in the parasitic annotation report"
+    }
+    # The driver is one of the pins and ports on its net.
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [split [sta::redirect_string_end] \n]
+  set unannotated [lsearch -regexp $annotation {^Found \d+ unannotated drivers}]
+  set partial [lsearch -regexp $annotation {^Found \d+ partially unannotated drivers}]
+  if {$unannotated < 0 || $partial < $unannotated} {
+    fail_check "no parasitic annotation report"
+  }
+  set names [lmap line [lrange $annotation $unannotated+1 $partial-1] {string trim $line}]
+  set missing [drivers_with_load [lsearch -all -inline -not -exact $names ""]]
+  set partly [lindex [lindex $annotation $partial] 1]
+  puts "FIGURE unannotated_loaded_drivers $missing"
+  puts "FIGURE partially_annotated_drivers $partly"
+  if {$missing + $partly > 0} {
+    fail_check "$missing driven nets have no parasitics and $partly have them in part"
+  }
+}
