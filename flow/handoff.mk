@@ -61,11 +61,12 @@ $(eval $(call handoff_copy,$(TOP_HANDOFF)/fmw_top.func.sdc,$(TOP_SDC)))
 $(eval $(call handoff_copy,$(TOP_HANDOFF)/fmw_top.shift.sdc,$(TOP_SHIFT_SDC)))
 
 # hold-buffer reports
-# Same script and settings as the own check, from the DEF of the final database.
-$(HANDOFF_DIR)/%/hold_buffers.rpt: build/%/final.def scripts/hold_buffers.tcl
+# Same script and settings as the own check. The sessions of the modes leave their logs in hold_causes/.
+$(HANDOFF_DIR)/%/hold_buffers.rpt: build/%/final.def build/%/final.spef scripts/hold_buffers.tcl scripts/hold_causes.tcl
 	mkdir -p $(@D)
-	LAYOUT_DEF=$< LAYOUT_LEFS="$(OWN_LEFS_$*)" LAYOUT_LIBS="$(OWN_LIBS_$*)" PARTITION_MASTERS="$(OWN_PARTITION_$*)" \
-		MODE_SDC=constraints/$*.func.sdc HOLD_TARGET_PCT=$(OWN_HOLD_PCT_$*) HOLD_REPORT=$@.next \
+	LAYOUT_DEF=$< LAYOUT_SPEF=$(word 2,$^) LAYOUT_LEFS="$(OWN_LEFS_$*)" LAYOUT_LIBS="$(OWN_HOLD_LIBS_$*)" \
+		PARTITION_MASTERS="$(OWN_PARTITION_$*)" MODE_SDCS="$(foreach mode,$(OWN_MODES),$(mode) constraints/$*.$(mode).sdc)" \
+		HOLD_TARGET_PCT=$(OWN_HOLD_PCT_$*) HOLD_WORK=$(@D)/hold_causes HOLD_REPORT=$@.next \
 		timeout $(HANDOFF_HOLD_TIMEOUT_S) $(OWN_OPENROAD) scripts/hold_buffers.tcl > $(@D)/hold_buffers.log 2>&1 \
 		|| { grep -E '^(FAIL|hold buffers:|Error)' $(@D)/hold_buffers.log; echo "FAIL: hold-buffer report of $*, see $(@D)/hold_buffers.log"; exit 1; }
 	mv $@.next $@

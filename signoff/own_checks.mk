@@ -22,6 +22,7 @@ OWN_MODES := func shift
 OWN_LEFS_fmw_port :=
 OWN_LEFS_fmw_top := build/fmw_port/fmw_port.lef
 OWN_LIBS_fmw_top := build/fmw_port/fmw_port_ss.lib
+OWN_HOLD_LIBS_fmw_top := build/fmw_port/fmw_port_ff.lib
 OWN_PARTITION_fmw_top := fmw_port
 OWN_HOLD_PCT_fmw_port := 8
 OWN_HOLD_PCT_fmw_top := 10
@@ -72,11 +73,17 @@ own-clock-tree: $(OWN_NETLISTS_$(LEVEL))
 OWN_HOLD_TIMEOUT_S ?= 1200
 OWN_FLAT_TIMEOUT_S ?= 3600
 
+# Hold is repaired and signed at FF on extracted wires, so the buffers are attributed on the
+# final layout and its SPEF, with the partitions' fast views, in every mode.
+OWN_HOLD_DEF = build/$(LEVEL)/final.def
+OWN_HOLD_SPEF = build/$(LEVEL)/final.spef
+
 own-hold-buffers:
 	@mkdir -p $(OWN_DIR)
-	@LAYOUT_DEF="$(call own_def,$(LEVEL))" LAYOUT_LEFS="$(OWN_LEFS_$(LEVEL))" LAYOUT_LIBS="$(OWN_LIBS_$(LEVEL))" \
-		PARTITION_MASTERS="$(OWN_PARTITION_$(LEVEL))" MODE_SDC=constraints/$(LEVEL).func.sdc \
-		HOLD_TARGET_PCT=$(OWN_HOLD_PCT_$(LEVEL)) \
+	@LAYOUT_DEF=$(OWN_HOLD_DEF) LAYOUT_SPEF=$(OWN_HOLD_SPEF) LAYOUT_LEFS="$(OWN_LEFS_$(LEVEL))" \
+		LAYOUT_LIBS="$(OWN_HOLD_LIBS_$(LEVEL))" PARTITION_MASTERS="$(OWN_PARTITION_$(LEVEL))" \
+		MODE_SDCS="$(foreach mode,$(OWN_MODES),$(mode) $(OWN_SDC_DIR)/$(LEVEL).$(mode).sdc)" \
+		HOLD_TARGET_PCT=$(OWN_HOLD_PCT_$(LEVEL)) HOLD_WORK=$(OWN_DIR) \
 		timeout $(OWN_HOLD_TIMEOUT_S) $(OWN_OPENROAD) scripts/hold_buffers.tcl > $(OWN_DIR)/hold_buffers.log 2>&1; status=$$?; \
 	[ $$status -ne 124 ] || echo "FAIL: stopped after $(OWN_HOLD_TIMEOUT_S) s" >> $(OWN_DIR)/hold_buffers.log; \
 	grep -E '^(cause|crossing|macro|scan|other|total|standard cells|FIGURE|FAIL|note|hold buffers|Error|\[ERROR)' $(OWN_DIR)/hold_buffers.log; \

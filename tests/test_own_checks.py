@@ -67,16 +67,59 @@ def test_clock_tree_fails_without_netlist():
 
 # hold buffers
 
-def test_hold_buffers_by_cause():
-    good = run_openroad("hold_buffers.tcl", LAYOUT_DEF=CASES / "hold_good.def", MODE_SDC=CASES / "hold_block.sdc",
-                        HOLD_TARGET_PCT=8)
+def run_hold_buffers(work, layout=CASES / "hold_good.def", spef=CASES / "hold_good.spef", target=8,
+                     func_sdc=CASES / "hold_block.func.sdc", shift_sdc=CASES / "hold_block.shift.sdc"):
+    modes = "func %s" % func_sdc + (" shift %s" % shift_sdc if shift_sdc else "")
+    return run_openroad("hold_buffers.tcl", LAYOUT_DEF=layout, LAYOUT_SPEF=spef, MODE_SDCS=modes, HOLD_WORK=work,
+                        HOLD_TARGET_PCT=target)
+
+
+def spef_net(name, driver, *loads):
+    """One net of the test SPEFs: a star from the driver, 0.4 fF a pin and 20 ohm a branch."""
+    pins = (driver,) + loads
+    lines = ["*D_NET %s %.1f" % (name, 0.4 * len(pins)), "*CONN"]
+    for index, pin in enumerate(pins):
+        if ":" in pin:
+            lines.append("*I %s %s" % (pin, "I" if index else "O"))
+        else:
+            lines.append("*P %s %s" % (pin, "O" if index else "I"))
+    lines.append("*CAP")
+    lines += ["%d %s 0.4" % (index + 1, pin) for index, pin in enumerate(pins)]
+    lines.append("*RES")
+    lines += ["%d %s %s 0.02" % (index + 1, driver, load) for index, load in enumerate(loads)]
+    return "\n".join(lines + ["*END"])
+
+
+def with_nets(spef, *nets):
+    """The SPEF text with each net replaced by name, or added at the end."""
+    for net in nets:
+        name = net.split()[1]
+        start = spef.find("*D_NET %s " % name)
+        if start < 0:
+            spef = spef.rstrip("\n") + "\n\n" + net + "\n"
+        else:
+            end = spef.index("*END", start) + len("*END")
+            spef = spef[:start] + net + spef[end:]
+    return spef
+
+
+def test_hold_buffers_by_cause(tmp_path):
+    good = run_hold_buffers(tmp_path / "good")
     assert good.returncode == 0, good.stdout
     assert "FIGURE hold_buffer_scan_pct 6.78" in good.stdout
-    bad = run_openroad("hold_buffers.tcl", LAYOUT_DEF=CASES / "hold_bad.def", MODE_SDC=CASES / "hold_block.sdc",
-                       HOLD_TARGET_PCT=8)
+    # The shift SDC's 20 ps of hold uncertainty makes that mode's path the worse one.
+    assert "note: worst path of each buffer by mode, func 0, shift 1, none 0" in good.stdout
+    bad = run_hold_buffers(tmp_path / "bad", layout=CASES / "hold_bad.def", spef=CASES / "hold_bad.spef")
     assert bad.returncode == 1, bad.stdout
     assert "FIGURE hold_buffer_crossing_pct 29.58" in bad.stdout
+    assert "note: worst path of each buffer by mode, func 3, shift 0, none 0" in bad.stdout
     assert "hold buffers: FAIL" in bad.stdout
+
+
+def test_hold_buffers_fail_over_the_limit(tmp_path):
+    result = run_hold_buffers(tmp_path, target=1)
+    assert result.returncode == 1, result.stdout
+    assert "hold buffers: FAIL (6.78% of the standard-cell area, limit 1%)" in result.stdout
 
 
 def test_hold_buffers_search_a_buffer_with_two_endpoints(tmp_path):
@@ -84,17 +127,61 @@ def test_hold_buffers_search_a_buffer_with_two_endpoints(tmp_path):
     text = (CASES / "hold_good.def").read_text()
     layout.write_text(text.replace("( launch QN ) ( hold1 A ) ( capture D )", "( launch QN ) ( hold1 A )")
                       .replace("( hold1 Y ) ( capture SI )", "( hold1 Y ) ( capture SI ) ( capture D )"))
-    result = run_openroad("hold_buffers.tcl", LAYOUT_DEF=layout, MODE_SDC=CASES / "hold_block.sdc", HOLD_TARGET_PCT=8)
+    spef = tmp_path / "fanout.spef"
+    spef.write_text(with_nets((CASES / "hold_good.spef").read_text(), spef_net("launch_q", "launch:QN", "hold1:A"),
+                              spef_net("held", "hold1:Y", "capture:SI", "capture:D")))
+    result = run_hold_buffers(tmp_path / "run", layout=layout, spef=spef)
     assert result.returncode == 0, result.stdout
-    assert "note: 1 of 1 buffers took a search through the buffer" in result.stdout
+    assert "note: func mode, 1 of 1 buffers took a search through the buffer" in result.stdout
     assert "FIGURE hold_buffer_scan_pct 6.78" in result.stdout
 
 
+def test_hold_buffers_count_a_shift_mode_path(tmp_path):
+    # A buffer on the scan input, which the functional SDC leaves without a budget
+    layout = tmp_path / "scan_in.def"
+    text = (CASES / "hold_good.def").read_text()
+    layout.write_text(text.replace("COMPONENTS 4 ;", "COMPONENTS 5 ;\n    - hold2 HB1xp67_ASAP7_75t_R + PLACED ( 1566 270 ) N ;")
+                      .replace("NETS 9 ;", "NETS 10 ;\n    - scan_held ( hold2 Y ) ( launch SI ) + USE SIGNAL ;")
+                      .replace("( PIN scan_in ) ( launch SI )", "( PIN scan_in ) ( hold2 A )"))
+    spef = tmp_path / "scan_in.spef"
+    spef.write_text(with_nets((CASES / "hold_good.spef").read_text(), spef_net("scan_in", "scan_in", "hold2:A"),
+                              spef_net("scan_held", "hold2:Y", "launch:SI")))
+    func_sdc = tmp_path / "func.sdc"
+    func_sdc.write_text((CASES / "hold_block.func.sdc").read_text().replace("{d scan_in scan_en}", "{d scan_en}"))
+
+    functional = run_hold_buffers(tmp_path / "functional", layout=layout, spef=spef, target=20, func_sdc=func_sdc,
+                                  shift_sdc=None)
+    assert functional.returncode == 0, functional.stdout
+    assert "note: worst path of each buffer by mode, func 1, none 1" in functional.stdout
+    assert "FIGURE hold_buffer_other_pct 6.35" in functional.stdout
+    both = run_hold_buffers(tmp_path / "both", layout=layout, spef=spef, target=20, func_sdc=func_sdc)
+    assert both.returncode == 0, both.stdout
+    assert "note: worst path of each buffer by mode, func 0, shift 2, none 0" in both.stdout
+    assert "FIGURE hold_buffer_scan_pct 12.70" in both.stdout
+    assert "FIGURE hold_buffer_other_pct 0.00" in both.stdout
+
+
 def test_hold_buffers_fail_without_layout(tmp_path):
-    result = run_openroad("hold_buffers.tcl", LAYOUT_DEF=tmp_path / "missing.def", MODE_SDC=CASES / "hold_block.sdc",
-                          HOLD_TARGET_PCT=8)
+    result = run_hold_buffers(tmp_path, layout=tmp_path / "missing.def")
     assert result.returncode == 1
-    assert "FAIL: missing input" in result.stdout
+    assert "FAIL: func mode: missing input %s" % (tmp_path / "missing.def") in result.stdout
+    assert "FAIL: shift mode: missing input" in result.stdout
+
+
+def test_hold_buffers_fail_without_parasitics(tmp_path):
+    text = (CASES / "hold_good.spef").read_text()
+    inside_a_net = tmp_path / "inside_a_net.spef"
+    inside_a_net.write_text(text[:text.index("*D_NET held ") + 40])
+    between_nets = tmp_path / "between_nets.spef"
+    between_nets.write_text(text[:text.index("*D_NET held ")])
+    for spef, message in ((tmp_path / "missing.spef", "missing input %s" % (tmp_path / "missing.spef")),
+                          (inside_a_net, "can't read %s" % inside_a_net),
+                          (between_nets, "4 driven nets have no parasitics and 0 have them in part")):
+        result = run_hold_buffers(tmp_path / spef.stem, spef=spef)
+        assert result.returncode == 1, result.stdout
+        assert "FAIL: func mode: %s" % message in result.stdout
+        assert "FAIL: hold causes missing from 2 of 2 modes" in result.stdout
+        assert "hold buffers:" not in result.stdout
 
 
 # SLVT share

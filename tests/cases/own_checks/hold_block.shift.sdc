@@ -1,0 +1,5 @@
+create_clock -name test_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -hold 20 [get_clocks test_clk]
+set_case_analysis 1 [get_ports scan_en]
+set_input_delay 0 -clock test_clk [get_ports scan_in]
+set_output_delay 0 -clock test_clk [get_ports scan_out]
