@@ -231,7 +231,7 @@ netlist for     ``LEVEL.synth.v``                        synthesized, before sca
 equivalence                                                                            ``make fmw_top-floorplan``
 SDC             ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  functional and shift mode     committed
 clock window    ``fmw_port.shift_clock_window.txt``      shift mode, every corner      committed
-hold buffers    ``hold_buffers.rpt``                     functional mode, SS           ``make handoff``
+hold buffers    ``hold_buffers.rpt``                     functional and shift mode, FF ``make handoff``
 =============== ======================================== ============================= ================================
 
 The top's synthesized netlist is the copy kept when its floorplan was made, since synthesis may
@@ -265,8 +265,10 @@ which gives ``at_mean_arrival``.
 
 The hold-buffer report gives the count and area of the hold buffers by cause (domain crossing,
 macro, scan chain, other) as shares of the level's standard cells, with the rule that assigns a
-buffer to a cause. On the layouts above the shares are 6.83% at the partition and 4.26% at the
-top, against 8% and 10%.
+buffer to a cause. The buffers are attributed where hold is signed, at FF on the level's final
+layout and SPEF. Each mode is timed in a session of its own, and a buffer takes its cause from the
+worst hold path through it in either mode. On the layouts above the shares are 6.83% at the
+partition and 4.26% at the top, against 8% and 10%.
 
 Open items
 ----------

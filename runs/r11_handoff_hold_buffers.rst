@@ -51,3 +51,64 @@ Not checked here: the causes rest on estimated wires, not on the SPEF, so a buff
 path changes with extraction can move between causes (the total does not change). Only the
 functional mode is searched, so a buffer that the repair placed for a shift-mode path is counted
 under the cause of its worst functional path.
+
+Attribution on routed wires
+---------------------------
+
+The split above was read at the wrong corner, on the wrong wires and in one mode only. Hold is
+repaired and signed at FF on extracted wires, and scan-chain hold is a matter of the shift mode.
+The script now reads each level's final DEF with its SPEF and the FF libraries (the partition's fast
+view at the top), and times the functional SDC (as the repair reads it, with ``scan_en`` free)
+and the shift SDC in two sessions side by side. The SDCs take their port budgets from the clock
+arrivals in the session, and that lookup fails on the paths of a mode read before, so the modes
+can't share a session. Each buffer takes the cause of the mode whose worst hold path through it
+has the lower slack.
+
+The shift mode first showed far fewer paths than expected. openroad stops the clock at an ICG
+whose SE pin is held at 1, so with the shift SDC as written 4,136 of the partition's 5,290
+register clock pins and 8,442 of the top's 14,461 had no clock. We hold the ICGs' SE pins at 0
+before the SDC is read, which passes the clock the same way, and then no register is left
+without a clock at either level.
+
+The figures come from the layouts of the release run of commit 13bef5b, copied from that build,
+with ``make own-hold-buffers`` and the hand-off report rule of both levels. From
+``build/handoff/fmw_top/hold_buffers.rpt``::
+
+    cause       buffers    count %   area um2   area %
+    crossing       2055       3.12     171.34     1.65
+    macro             0       0.00       0.00     0.00
+    scan           4305       6.54     253.01     2.44
+    other           292       0.44      17.76     0.17
+    total          6652      10.11     442.11     4.26
+    standard cells: 65815, 10389.82 um2 (fill, taps and blocks left out)
+    note: worst path of each buffer by mode, func 5866, shift 786, none 0
+    hold buffers: PASS (4.26% of the standard-cell area, limit 10%)
+
+The partition's report reads exactly as before, with the worst path of 1,801 buffers in the
+functional mode and of 1,106 in the shift mode.
+
+========================== ===================== ===================== ===================== =====================
+Figure                     fmw_port before       fmw_port after        fmw_top before        fmw_top after
+========================== ===================== ===================== ===================== =====================
+hold buffers               2,907                 2,907                 6,652                 6,652
+share of the cell area     6.83%                 6.83%                 4.26%                 4.26%
+domain crossing            2,236, 5.62%          2,236, 5.62%          2,055, 1.65%          2,055, 1.65%
+macro                      0                     0                     0                     0
+scan chain                 635, 1.11%            635, 1.11%            4,307, 2.44%          4,305, 2.44%
+other                      36, 0.09%             36, 0.09%             290, 0.17%            292, 0.17%
+worst path in shift mode   not searched          1,106                 not searched          786
+========================== ===================== ===================== ===================== =====================
+
+The totals did not move, since buffers and cells are counted as before. No buffer has a
+different cause in the two modes, because the rule looks only at where the path ends and starts,
+and a buffer's worst path ends at the same kind of pin in either mode. The two buffers that
+moved from scan to other at the top moved with the corner and the extracted wires. The top's 40
+buffers with no functional hold path have one in the shift mode, under other.
+
+The check took 5 min 23 s at the top (the hand-off rule 5 min 19 s), against a limit of 1,200 s,
+with 2.6 GB in each session. The partition takes 45 s. We saw it fail once on each bad input on
+the partition's layout: a limit of 1% (``hold buffers: FAIL``), a missing SPEF, a SPEF cut inside
+a net (a syntax error) and one cut between nets (7,758 driven nets without parasitics), and a
+15 s time limit. Not checked: the clock-tree check also runs openroad in the shift mode and
+would meet the same ICG behavior, but the shift SDCs set no clock-path slew limit, so it measures
+nothing there today.
