@@ -233,7 +233,7 @@ SDC             ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  functional and shift mo
 SDC for the     ``LEVEL.func.views.sdc``,                functional and shift mode     committed
 Liberty views   ``LEVEL.shift.views.sdc``
 clock window    ``fmw_port.shift_clock_window.txt``      shift mode, every corner      committed
-hold buffers    ``hold_buffers.rpt``                     functional mode, SS           ``make handoff``
+hold buffers    ``hold_buffers.rpt``                     functional and shift mode, FF ``make handoff``
 =============== ======================================== ============================= ================================
 
 The top's synthesized netlist is the copy kept when its floorplan was made, since synthesis may
@@ -305,8 +305,10 @@ path, the bound of a path delay), and it fails without the lines.
 
 The hold-buffer report gives the count and area of the hold buffers by cause (domain crossing,
 macro, scan chain, other) as shares of the level's standard cells, with the rule that assigns a
-buffer to a cause. On the layouts above the shares are 6.83% at the partition and 4.26% at the
-top, against 8% and 10%.
+buffer to a cause. The buffers are attributed where hold is signed, at FF on the level's final
+layout and SPEF. Each mode is timed in a session of its own, and a buffer takes its cause from the
+worst hold path through it in either mode. On the layouts above the shares are 6.83% at the
+partition and 4.26% at the top, against 8% and 10%.
 
 Open items
 ----------
