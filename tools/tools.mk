@@ -26,10 +26,11 @@ comma := ,
 
 # equivalence job: $(call equiv_job,TOP,CLOCKS,JOB_FILE), from tools/equiv_job.yaml
 EQUIV_BUDGET_S ?= 900
+EQUIV_THREADS ?= $(FLOW_THREADS)
 EQUIV_LIB_FILES = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 EQUIV_LIBS = $(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(EQUIV_LIB_FILES))))
-equiv_job = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@CLOCKS@|$(2)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
+equiv_job = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@CLOCKS@|$(2)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 	tools/equiv_job.yaml > $(3)
 
 # four-state simulation for the reset check: {files} and {top} are filled in by the script
