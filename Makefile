@@ -9,26 +9,48 @@ include flow/flow.mk
 -include signoff/own_checks.mk
 include flow/handoff.mk
 
-SIGNOFF_JOBS ?= 4
 CI_OUT := build/signoff-ci
 
-.PHONY: test model-tests bench early signoff handoff
+# CI's share of the 15 cores
+CI_BENCH_CORES := 6
+CI_FLOW_CORES := 6
+CI_SHORT_CORES := 3
+
+.PHONY: test continuous-integration short-checks model-tests bench bench-fmw_port bench-fmw_top \
+	early early-fmw_port early-fmw_top signoff handoff
 
 # Continuous integration: tests of the models and scripts, the testbench and its mutants through the
 # sign-off command, the partition's flow through placement with its floorplan check and equivalence,
 # and the early constraint check of both levels.
-test: model-tests bench fmw_port-check fmw_port-equiv early
+# It runs in three lanes. The top's bench with its mutants takes CI_BENCH_CORES. The partition's flow
+# takes CI_FLOW_CORES on through its views, the top's synthesis and the top's early check, since the
+# top is timed with all three views. The short checks take turns on the other CI_SHORT_CORES.
+test:
+	$(MAKE) --no-print-directory --jobs=8 --output-sync=target continuous-integration \
+		FLOW_THREADS=$(CI_FLOW_CORES) EQUIV_THREADS=$(CI_SHORT_CORES)
+
+continuous-integration: bench-fmw_top early-fmw_top fmw_port-check short-checks
+
+short-checks: model-tests .WAIT bench-fmw_port .WAIT fmw_port-equiv .WAIT early-fmw_port
 
 model-tests:
 	python3 -m pytest -q tests
 
-bench:
-	signoff run signoff/fmw_port.toml --only lock,design,bench --out $(CI_OUT)/fmw_port -j $(SIGNOFF_JOBS)
-	signoff run signoff/fmw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fmw_top -j $(SIGNOFF_JOBS)
+bench: bench-fmw_port bench-fmw_top
 
-early: $(PORT_DIR)/placed.odb fmw_port-views $(TOP_DIR)/synth/fmw_top.v
-	signoff run signoff/fmw_port.toml --early $(PORT_DIR)/placed.def --out $(CI_OUT)/fmw_port.early -j $(SIGNOFF_JOBS)
-	signoff run signoff/fmw_top.toml --early $(TOP_DIR)/synth/fmw_top.v --out $(CI_OUT)/fmw_top.early -j $(SIGNOFF_JOBS)
+bench-fmw_port:
+	signoff run signoff/fmw_port.toml --only lock,design,bench --out $(CI_OUT)/fmw_port -j $(CI_SHORT_CORES)
+
+bench-fmw_top:
+	signoff run signoff/fmw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fmw_top -j $(CI_BENCH_CORES)
+
+early: early-fmw_port early-fmw_top
+
+early-fmw_port: $(PORT_DIR)/placed.odb
+	signoff run signoff/fmw_port.toml --early $(PORT_DIR)/placed.def --out $(CI_OUT)/fmw_port.early -j $(CI_SHORT_CORES)
+
+early-fmw_top: $(TOP_DIR)/synth/fmw_top.v fmw_port-views $(PORT_DIR)/fmw_port.lef
+	signoff run signoff/fmw_top.toml --early $(TOP_DIR)/synth/fmw_top.v --out $(CI_OUT)/fmw_top.early -j $(CI_FLOW_CORES)
 
 # small copies of the layout pictures for the README and the documents (ImageMagick)
 .PHONY: doc-pictures
