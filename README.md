@@ -41,7 +41,8 @@ release run"). Later commits change documents and records only.
   markers at the SRAM pins).
 - Run times on the build machine: the release `make signoff` took 68.7 minutes and `make handoff`
   8 more; the test command (`.ci/run` with an empty HOME) passed on commit 13bef5b in 21.9
-  minutes, just over its 20-minute aim.
+  minutes, just over its 20-minute aim. With its checks run side by side, it passed on commit
+  aaca0be in 7.5 minutes, with other jobs sharing the machine (load average 13 to 19).
 
 ## Targets and results
 
@@ -105,7 +106,7 @@ make it a link to a folder outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model and script tests, the testbench with coverage and mutants through the sign-off command, the partition's flow through placement with its floorplan check and equivalence, and the early constraint check of both levels |
+| `make test` | the test command: model and script tests, the testbench with coverage and mutants through the sign-off command, the partition's flow through placement with its floorplan check and equivalence, and the early constraint check of both levels, run side by side within 15 cores. The top's early check reads its synthesized netlist and the partition's views, so CI routes the partition too |
 | `make model` | the Murphi models (outside CI) |
 | `make fmw_port-final fmw_port-views` | the partition to GDS and its LEF and Liberty views |
 | `make fmw_top-gds fmw_top-picture` | the top to GDS, with its pictures |
