@@ -156,8 +156,10 @@ while {$register_aim - $register_mean > max($root_delay_step, $min_root_delay_st
 }
 
 # The delay next to the root takes the size and flavor that land the registers closest to the aim.
-set last_delay [[[[$top_root findITerm A] getNet] getFirstOutput] getInst]
-if {[string match core_clk_delay* [$last_delay getName]]} {
+# With no delay inserted, the root hangs on the port, whose net has no driving instance.
+set root_driver [[[$top_root findITerm A] getNet] getFirstOutput]
+set last_delay [expr {$root_driver eq "NULL" ? "NULL" : [$root_driver getInst]}]
+if {$last_delay ne "NULL" && [string match core_clk_delay* [$last_delay getName]]} {
   set best [$last_delay getMaster]
   set best_error [expr {abs($register_aim - $register_mean)}]
   foreach size $root_delay_sizes {

@@ -217,6 +217,16 @@ if {$sram_arrangement eq "banks"} {
         lappend placed_srams $inst
       }
       set left [expr {$side eq "west" ? $x - $width : $x}]
+
+      # channel on a strap pair, moving the unit away from the centre
+      if {$sram_channel_on_strap} {
+        set first_width [ord::dbu_to_microns [[[lindex $unit 0] getMaster] getWidth]]
+        set channel_center [expr {[llength $unit] == 2 || $side eq "west" ? $first_width + $macro_channel / 2 : $macro_channel / 2}]
+        set strap_center [expr {$die_margin + $core_strap_offset + $core_strap_width + $core_strap_spacing / 2}]
+        set steps [expr {($left + $channel_center - $strap_center) / $core_strap_pitch}]
+        set steps [expr {$side eq "west" ? floor($steps) : ceil($steps)}]
+        set left [expr {$strap_center + $steps * $core_strap_pitch - $channel_center}]
+      }
       if {[llength $unit] == 2} {
         lassign $unit first second
         set orients [list $first MY $second R0]
@@ -231,8 +241,14 @@ if {$sram_arrangement eq "banks"} {
         place_macro -macro_name [$inst getName] -location [list [pin_aligned_left $macro_left $inst $orient] [expr {$sram_top - $height}]] \
           -orientation $orient
       }
-      set x [expr {$side eq "west" ? $left - 2 * $macro_halo : $left + $width + 2 * $macro_halo}]
+      set gap [expr {$sram_channel_on_strap ? $sram_unit_gap : 2 * $macro_halo}]
+      set x [expr {$side eq "west" ? $left - $gap : $left + $width + $gap}]
     }
+  }
+  set row_left [tcl::mathfunc::min {*}[lmap inst $placed_srams {ord::dbu_to_microns [lindex [$inst getLocation] 0]}]]
+  set row_right [tcl::mathfunc::max {*}[lmap inst $placed_srams {ord::dbu_to_microns [[$inst getBBox] xMax]}]]
+  if {$row_left < $die_margin + $core_side_margin - 0.2 || $row_right > $die_margin + $core_width - $core_side_margin + 0.2} {
+    error [format "floorplan: the SRAM row (%.1f to %.1f um) runs past the core's side margins" $row_left $row_right]
   }
 }
 if {[llength $placed_srams] != [llength $srams] || "NULL" in $placed_srams} {
