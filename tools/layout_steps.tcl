@@ -5,9 +5,29 @@ proc extraction_rules {rules_file} {
   set_extraction_rules_file $rules_file
 }
 
+# extraction for timing
+proc timing_extraction {} {
+  extract_parasitics -for_timing
+}
+
+# extraction past connection faults
+proc extraction_despite_faults {} {
+  extract_parasitics -allow_connection_faults
+}
+
 # crosstalk cures off
 proc crosstalk_cures_off {} {
   set_signoff_parts -noise_cures 0
+}
+
+# clock trees under a skew bound
+proc clock_tree_with_skew_bound {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew
+}
+
+# timing repair without cell moves
+proc timing_repair_in_place {args} {
+  repair_timing {*}$args -skip_cell_moves
 }
 
 # routed timing repair
@@ -24,6 +44,11 @@ proc routed_timing_repair {setup_margin hold_margin {rounds {}}} {
 # routability, 1 when clean
 proc routability_check {report_file} {
   return [check_routability -report_file $report_file]
+}
+
+# router's check of the layout
+proc router_check {report_file} {
+  detailed_route -check_only -output_drc $report_file
 }
 
 # wiring fault count

@@ -18,6 +18,9 @@ LAYOUT_STEPS := tools/layout_steps.tcl
 layout = FLOW_THREADS=$(FLOW_THREADS) LAYOUT_STEPS=$(LAYOUT_STEPS) laypnr -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 \
 	|| { grep -E 'ERROR|^Error' $(2) | head -20; tail -5 $(2); exit 1; }
 
+# global router's overflow summary in the layout log
+GLOBAL_ROUTE_OVERFLOW_MESSAGE := GRT-9010
+
 # simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
