@@ -23,7 +23,7 @@ PORT_FLOORPLAN_INPUTS := $(PORT_DIR)/synth/fmw_port.v $(PORT_SDC) $(FLOW_LIB) \
 PORT_PLACE_INPUTS := $(PORT_DIR)/floorplan.odb $(PORT_SDC) $(FLOW_LIB) flow/fmw_port/setup.tcl flow/fmw_port/place.tcl
 # From the clock trees on, both modes are timed at several corners.
 PORT_SCENE_INPUTS := $(PORT_SDC) $(PORT_SHIFT_SDC) $(FLOW_LIB) flow/lib/scenes.tcl flow/fmw_port/setup.tcl
-PORT_CTS_INPUTS := $(PORT_DIR)/placed.odb $(PORT_SCENE_INPUTS) flow/fmw_port/cts.tcl
+PORT_CTS_INPUTS := $(PORT_DIR)/placed.odb $(PORT_SCENE_INPUTS) flow/fmw_port/cts.tcl $(LAYOUT_STEPS)
 
 .PHONY: fmw_port-synth fmw_port-floorplan fmw_port-place fmw_port-cts fmw_port-route fmw_port-eco fmw_port-final \
 	fmw_port-gds fmw_port-views fmw_port-check fmw_port-early fmw_port-equiv fmw_port-picture \
@@ -73,7 +73,7 @@ $(PORT_DIR)/route.stamp: $(PORT_DIR)/cts.odb FORCE
 
 $(PORT_DIR)/route.odb: $(PORT_DIR)/route.stamp
 	$(call layout,flow/fmw_port/route.tcl,$(PORT_DIR)/route.log)
-	grep -E 'GRT-9010|violations =' $(PORT_DIR)/route.log | tail -3
+	grep -E '$(GLOBAL_ROUTE_OVERFLOW_MESSAGE)|violations =' $(PORT_DIR)/route.log | tail -3
 	cat $(PORT_DIR)/global_route_repaired.txt
 
 $(PORT_DIR)/eco.stamp: $(PORT_DIR)/route.odb FORCE

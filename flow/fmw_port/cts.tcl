@@ -1,6 +1,7 @@
 # fmw_port clock trees, then setup and hold repair in both modes at the slow and fast corners
 source flow/fmw_port/setup.tcl
 source flow/lib/scenes.tcl
+source $::env(LAYOUT_STEPS)
 
 read_asap7_lefs
 read_asap7_corner_libs $repair_corners
@@ -11,8 +12,8 @@ set_asap7_rc
 # clock trees
 # The skew bound keeps the tree builder from trading skew for slack, which the port budgets
 # at the mean clock arrival would not see.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -max_skew $max_skew
+clock_tree_with_skew_bound $max_skew -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival once the tree exists.

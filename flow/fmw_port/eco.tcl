@@ -12,7 +12,7 @@ set_asap7_rc
 source $::env(LAYOUT_STEPS)
 extraction_rules $platform_dir/rcx_patterns.rules
 
-extract_parasitics -for_timing
+timing_extraction
 write_scene_summary $block_dir/eco_before.txt
 
 # The margins cover the gap between our extraction and the sign-off's, which times each
@@ -88,7 +88,7 @@ if {[llength $touched]} {
   }
   global_route -end_incremental
   detailed_route
-  extract_parasitics -for_timing
+  timing_extraction
 }
 write_scene_summary $block_dir/eco_summary.txt
 

@@ -17,7 +17,7 @@ global_connect
 check_placement -verbose
 
 # checks of the routed layout
-detailed_route -check_only -output_drc $block_dir/final_drc.rpt
+router_check $block_dir/final_drc.rpt
 if {[set wiring_faults [wiring_check]] > 0} {
   error "wiring check: $wiring_faults faults"
 }

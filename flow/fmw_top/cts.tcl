@@ -94,7 +94,7 @@ if {$clock_gate_quarters} {
 }
 
 # clock trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $max_skew
+clock_tree_with_skew_bound $max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival once the tree exists.
@@ -348,7 +348,7 @@ set leads [lmap iterm $sram_clock_pins {expr {$register_mean - [pin_arrival $ite
 puts [format "clock: SRAM clock pins %.1f to %.1f ps ahead of the registers" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # The SRAM paths are timed from here on, and the tree and the registers stay where they are.
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves
+timing_repair_in_place -setup -setup_margin $setup_margin -skip_last_gasp
 
 # hold repair
 unset_dont_use HB*

@@ -88,7 +88,7 @@ proc choose_tap_flavors {target} {
   return $late
 }
 
-extract_parasitics -allow_connection_faults
+extraction_despite_faults
 set sram_target [expr {[lindex [register_arrivals core_clk] 2] - $sram_clock_lead}]
 set late_taps [choose_tap_flavors $sram_target]
 if {[llength $late_taps]} {
@@ -118,7 +118,7 @@ if {[llength $late_taps]} {
   }
   global_route -end_incremental
   detailed_route -droute_end_iter $route_iterations -verbose 1
-  extract_parasitics -allow_connection_faults
+  extraction_despite_faults
   choose_tap_flavors $sram_target
 }
 
@@ -144,7 +144,7 @@ proc marker_nets {report} {
 
 set block [ord::get_db_block]
 for {set round 0} {$round < 3} {incr round} {
-  detailed_route -check_only -output_drc $block_dir/eco_drc.rpt
+  router_check $block_dir/eco_drc.rpt
   set names [marker_nets $block_dir/eco_drc.rpt]
   puts "eco: [llength $names] nets in the router's markers"
   if {![llength $names]} {
@@ -164,7 +164,7 @@ for {set round 0} {$round < 3} {incr round} {
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $block_dir/final_drc.rpt
+router_check $block_dir/final_drc.rpt
 
 # The database and DEF go out before extraction, which drops the router's patches.
 write_db $block_dir/final.odb
@@ -172,7 +172,7 @@ write_def $block_dir/final.def
 write_verilog $block_dir/final.v
 
 # Any marker left after the rounds above fails the stage once the database is written.
-extract_parasitics -allow_connection_faults
+extraction_despite_faults
 write_spef $block_dir/final.spef
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $block_dir/final_hold.rpt
