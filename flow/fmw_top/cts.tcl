@@ -38,9 +38,9 @@ foreach inst [$block getInsts] {
 # With the word-pair SRAM row the registers behind one gate (a pool entry, the victim capture)
 # spread along the whole row, and their gated trees came out up to 100 ps late at global route.
 # Each such gate gets a copy for every quarter of the die that holds its registers. The
-# registers in the strip under the partitions count apart from those above in the same quarter,
-# since a gated tree that reaches them from above runs 70 um over a partition on M7 alone, and
-# came out 20 ps later than the rest of the top.
+# registers in the strip under the partitions count apart, by eighths of the die: a gated tree
+# that reached them from above ran 70 um over a partition on M7 alone, and one that ran 100 um
+# along the strip, which the port buffers crowd, came out 35 ps later than the rest of the top.
 if {$clock_gate_quarters} {
   set gate_span [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 4}]
   set die_left [[$block getDieArea] xMin]
@@ -57,7 +57,12 @@ if {$clock_gate_quarters} {
       }
       lassign [$iterm getAvgXY] found x y
       set quarter [expr {int([ord::dbu_to_microns [expr {$x - $die_left}]] / $gate_span)}]
-      dict lappend bins [expr {2 * $quarter + ($y < $strip_top)}] $iterm
+      if {$y < $strip_top} {
+        set eighth [expr {int(2 * [ord::dbu_to_microns [expr {$x - $die_left}]] / $gate_span)}]
+        dict lappend bins [expr {8 + $eighth}] $iterm
+      } else {
+        dict lappend bins $quarter $iterm
+      }
     }
     if {[dict size $bins] < 2} {
       continue
@@ -89,6 +94,44 @@ if {$clock_gate_quarters} {
       incr index
     }
     puts "clock gates: [$gate getName] split into $index"
+  }
+  detailed_placement
+}
+
+# strip clock buffers
+# The top's own registers in the strip under the partitions hang on a buffer for each eighth of
+# the die, placed among them, since the tree builder reached them over the partitions and left
+# them up to 50 ps later than the rest of the top.
+if {$strip_clock_buffers} {
+  set clock_net [[$block findBTerm core_clk] getNet]
+  set eighth_span [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 8}]
+  set strip_top [tcl::mathfunc::min {*}[lmap iterm $partition_clock_pins {[[$iterm getInst] getBBox] yMin}]]
+  set bins {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$y < $strip_top} {
+      dict lappend bins [expr {int([ord::dbu_to_microns [expr {$x - [[$block getDieArea] xMin]}]] / $eighth_span)}] $iterm
+    }
+  }
+  dict for {bin sinks} $bins {
+    set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] strip_clock$bin]
+    [$buffer findITerm A] connect $clock_net
+    set net [odb::dbNet_create $block strip_clock$bin]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    puts "strip clock: buffer $bin takes [llength $sinks] registers"
   }
   detailed_placement
 }
@@ -145,7 +188,9 @@ proc register_window {} {
 set root_delays 0
 set root_delay_step 0.0
 lassign [register_window] register_mean register_aim
-while {$register_aim - $register_mean > max($root_delay_step, $min_root_delay_step) / 2 && $root_delays < 12} {
+# A delay goes in once the registers are a quarter of a step early, since its size and flavor are
+# then chosen to land them at the aim (a floorplan left them 9.4 ps early with none).
+while {$register_aim - $register_mean > max($root_delay_step, $min_root_delay_step) / 4 && $root_delays < 12} {
   insert_buffer -buffer_cell $root_delay_buffer -load_pins [get_pins [$top_root getName]/A] \
     -buffer_name core_clk_delay$root_delays -net_name core_clk_delay$root_delays
   incr root_delays

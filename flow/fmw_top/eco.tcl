@@ -14,7 +14,7 @@ extraction_rules $platform_dir/rcx_patterns.rules
 # repair on extracted wires
 # The fillers go first to leave room for new cells, and come back once the rounds are routed.
 remove_fillers
-routed_timing_repair $setup_margin $hold_margin $eco_rounds
+routed_timing_repair $eco_setup_margin $hold_margin $eco_rounds
 
 # SRAM clock lead
 # The taps were chosen on estimated wires. On extracted ones, each tap buffer and the delay

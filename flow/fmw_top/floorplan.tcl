@@ -87,6 +87,33 @@ proc sram {name} {
   return [[ord::get_db_block] findInst "u_pipe.$name.u_macro"]
 }
 
+# Farthest distance from a point of the channel around x = center, between the halos, to the middle
+# of a core M5 strap pair that lies wholly inside it. The pair keeps a pin step off the halos, since
+# the pin edges still move by up to half a step.
+proc channel_strap_reach {center} {
+  global macro_channel macro_halo die_margin core_strap_offset core_strap_pitch core_strap_width core_strap_spacing
+  set pin_step 0.144
+  set low [expr {$center - $macro_channel / 2 + $macro_halo}]
+  set high [expr {$center + $macro_channel / 2 - $macro_halo}]
+  set pair [expr {2 * $core_strap_width + $core_strap_spacing}]
+  set first [expr {$die_margin + $core_strap_offset}]
+  set middles {}
+  for {set k [expr {int(floor(($low - $first) / $core_strap_pitch))}]} {$first + $k * $core_strap_pitch <= $high} {incr k} {
+    set start [expr {$first + $k * $core_strap_pitch}]
+    if {$start >= $low + $pin_step && $start + $pair <= $high - $pin_step} {
+      lappend middles [expr {$start + $pair / 2}]
+    }
+  }
+  if {![llength $middles]} {
+    return 1e9
+  }
+  set points [list $low $high]
+  foreach one [lrange $middles 0 end-1] two [lrange $middles 1 end] {
+    lappend points [expr {($one + $two) / 2}]
+  }
+  return [tcl::mathfunc::max {*}[lmap point $points {tcl::mathfunc::min {*}[lmap middle $middles {expr {abs($point - $middle)}}]}]]
+}
+
 # SRAM pin edge on the track lattice
 # The macros' M4 signal pins sit at their pin edge, 24 nm from the M4 supply bars inside, and
 # M1 to M3 are blocked across the whole macro. Where an M5 track crossed the pins with an M3 track
@@ -218,14 +245,17 @@ if {$sram_arrangement eq "banks"} {
       }
       set left [expr {$side eq "west" ? $x - $width : $x}]
 
-      # channel on a strap pair, moving the unit away from the centre
-      if {$sram_channel_on_strap} {
+      # channel within reach of a strap pair
+      if {$sram_channel_strap_reach > 0} {
         set first_width [ord::dbu_to_microns [[[lindex $unit 0] getMaster] getWidth]]
         set channel_center [expr {[llength $unit] == 2 || $side eq "west" ? $first_width + $macro_channel / 2 : $macro_channel / 2}]
-        set strap_center [expr {$die_margin + $core_strap_offset + $core_strap_width + $core_strap_spacing / 2}]
-        set steps [expr {($left + $channel_center - $strap_center) / $core_strap_pitch}]
-        set steps [expr {$side eq "west" ? floor($steps) : ceil($steps)}]
-        set left [expr {$strap_center + $steps * $core_strap_pitch - $channel_center}]
+        set direction [expr {$side eq "west" ? -1 : 1}]
+        set shift 0.0
+        while {[channel_strap_reach [expr {$left + $channel_center + $direction * $shift}]] > $sram_channel_strap_reach
+               && $shift < $core_strap_pitch} {
+          set shift [expr {$shift + 0.144}]
+        }
+        set left [expr {$left + $direction * $shift}]
       }
       if {[llength $unit] == 2} {
         lassign $unit first second
@@ -241,14 +271,13 @@ if {$sram_arrangement eq "banks"} {
         place_macro -macro_name [$inst getName] -location [list [pin_aligned_left $macro_left $inst $orient] [expr {$sram_top - $height}]] \
           -orientation $orient
       }
-      set gap [expr {$sram_channel_on_strap ? $sram_unit_gap : 2 * $macro_halo}]
-      set x [expr {$side eq "west" ? $left - $gap : $left + $width + $gap}]
+      set x [expr {$side eq "west" ? $left - 2 * $macro_halo : $left + $width + 2 * $macro_halo}]
     }
   }
   set row_left [tcl::mathfunc::min {*}[lmap inst $placed_srams {ord::dbu_to_microns [lindex [$inst getLocation] 0]}]]
   set row_right [tcl::mathfunc::max {*}[lmap inst $placed_srams {ord::dbu_to_microns [[$inst getBBox] xMax]}]]
-  if {$row_left < $die_margin + $core_side_margin - 0.2 || $row_right > $die_margin + $core_width - $core_side_margin + 0.2} {
-    error [format "floorplan: the SRAM row (%.1f to %.1f um) runs past the core's side margins" $row_left $row_right]
+  if {$row_left < $die_margin + $macro_halo || $row_right > $die_margin + $core_width - $macro_halo} {
+    error [format "floorplan: the SRAM row (%.1f to %.1f um) leaves no halo inside the core" $row_left $row_right]
   }
 }
 if {[llength $placed_srams] != [llength $srams] || "NULL" in $placed_srams} {

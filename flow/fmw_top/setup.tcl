@@ -84,12 +84,10 @@ proc read_top_views {} {
 }
 
 # floorplan
-# The growth is the one measured at placement with the word-pair SRAM row. Its read data stays
-# under the macros, so it needs fewer repair buffers than the bank halves did (0.22). At a
-# setting of 0.56 the placed layout measured 55.5%, since the rows round the core up, so the
-# setting stands half a point above the specification's 56%.
-set core_utilization 0.57
-set placement_growth 0.15
+# The specification's 56% leaves the band too few horizontal tracks with the bank halves: global
+# routing overflowed over a third of the die, up to 2.4 times the tracks in the band.
+set core_utilization 0.44
+set placement_growth 0.22
 set row_height 0.27
 set site_width 0.054
 set die_margin 1.08
@@ -100,23 +98,18 @@ set max_partition_gap 10.0
 set partition_lift 5.4
 set macro_halo 2.0
 set macro_channel 10.0
-set center_gap 68.0
+set center_gap 40.0
 # SRAM row: banks (bank 0 west, bank 1 east), words (each data word's two macros side by side)
 # or ends (each bank at its own end); halves packed against the center gap or the side edges
-set sram_arrangement words
+set sram_arrangement banks
 set sram_anchor center
-# Data words from west to east, w and w + 4 side by side. Words 0 and 1 carry the header beat,
-# so they go to opposite halves.
-set sram_words {2 6 4 0 1 5 7 3}
+# words only: data words from west to east
+set sram_words {1 5 4 0 2 6 7 3}
 # Phase of the west (R0) and east (MY) pin edges within the 0.144 um period of the M3 and M5
-# tracks, each 2 nm inside an M3 track; an empty list leaves the macros where the row puts them
-set sram_pin_phase {0.119 0.007}
-# Each SRAM channel is centred on a pair of the core's M5 straps, since its cells take their
-# supply over the M1 and M2 rails to the nearest strap, and a channel with its strap at one side
-# dropped 16.3 mV (2.3%) at its far end, against 5.2 mV where the strap ran down the middle.
-# Units then stand at least a halo apart, so that the row still fits the core.
-set sram_channel_on_strap 1
-set sram_unit_gap 2.0
+# tracks; an empty list leaves the macros where the row puts them
+set sram_pin_phase {}
+# words and ends only: the farthest any point of an SRAM channel may lie from a core M5 strap pair
+set sram_channel_strap_reach 0
 set core_strap_pitch 5.4
 set core_strap_offset 0.3
 set core_strap_width 0.12
@@ -146,7 +139,9 @@ set unconstrained_allowed {u_port*/core_rst_n u_port*/port_rst_n}
 
 # clock trees and repair
 # A clock gate whose registers lie in more than one quarter of the die gets a copy for each
-set clock_gate_quarters 1
+set clock_gate_quarters 0
+# The top's registers in the strip under the partitions take a clock buffer for each eighth of the die
+set strip_clock_buffers 0
 # The partitions' pins must see core_clk some 240 ps before the top's registers, so the tree
 # takes the fastest buffers.
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
@@ -172,3 +167,32 @@ set route_adjustment_high 0.15
 set route_iterations 64
 set filler_cells [concat {*}[lmap vt {R L SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
 set eco_rounds 3
+set eco_setup_margin 0
+
+# word-pair SRAM row at 56%
+# The fourth attempt at the specification's utilization, kept as a setting (words here). It
+# routes clean, but its clock trees missed the insertion and skew limits (run record "Top level:
+# fourth attempt at 56% utilization").
+set top_floorplan banks
+if {$top_floorplan eq "words"} {
+  # At a setting of 0.56 the placed layout measured 55.5%, since the rows round the core up.
+  set core_utilization 0.57
+  # The word pairs keep the read data under the macros and need fewer repair buffers.
+  set placement_growth 0.15
+  set center_gap 80.0
+  set sram_arrangement words
+  # Words 0 and 1 carry the header beat, so they go to opposite halves.
+  set sram_words {2 6 4 0 1 5 7 3}
+  # Each pin edge 2 nm inside an M3 track, so that no M3 or M5 track crosses the pins. Where an M5
+  # track crossed them with an M3 track 10 nm inside the edge, the router's access shorted every
+  # pin to the macro's M4 supply bars.
+  set sram_pin_phase {0.119 0.007}
+  # A channel whose only strap pair stood at one side dropped 16.3 mV at its far end, against
+  # 5.2 mV where the pair ran down the middle.
+  set sram_channel_strap_reach 4.0
+  set clock_gate_quarters 1
+  set strip_clock_buffers 1
+  # The SRAM taps take their flavors after the repair, which moves the macros' clocks by up to
+  # 10 ps, and a read address into the far macro ended 1.5 ps short with no margin.
+  set eco_setup_margin 10
+}
