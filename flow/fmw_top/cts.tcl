@@ -120,7 +120,7 @@ if {$strip_clock_buffers} {
   dict for {bin sinks} $bins {
     set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
     set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] strip_clock$bin]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] strip_clock_buffer$bin]
     [$buffer findITerm A] connect $clock_net
     set net [odb::dbNet_create $block strip_clock$bin]
     $net setSigType CLOCK
