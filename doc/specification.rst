@@ -284,8 +284,13 @@ A third attempt placed the data macros as word pairs, so that the two banks' mac
 share a channel and the header beat's words lie in opposite halves. Then 1,922 nets of the placed
 layout cross the middle, against 2,754 with the bank halves at 56%, and the top placed at 55.5%
 routes globally, but detailed routing left 2,709 markers, nearly all on M4 at the SRAM pins (run
-record "Top level: third attempt at 56% utilization"). The 56% target is missed after three
-attempts.
+record "Top level: third attempt at 56% utilization"). A fourth attempt found those markers at
+eight macros whose pins an M5 track crossed with an M3 track just inside the pin edge, and moved
+every pin edge to a phase of the track lattice that neither crosses. The word-pair row at 56.7%
+then routed with no marker in a 52,667 um² die, but its clock trees missed the top's insertion
+and skew limits in every run that also held the IR drop within the top's share (run record "Top
+level: fourth attempt at 56% utilization"). The 56% target is missed after four attempts, and
+the word-pair row stays as a setting of the top's floorplan.
 
 Utilization is judged at the start of placement, on the placed layout, before the clock trees and
 timing repair. The floorplan of each level sizes its core for the cells that this layout holds (the

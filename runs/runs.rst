@@ -28,6 +28,14 @@ a5616e6   fmw_top    detailed route    -34.9 est. n/a         n/a        7,395 t
 13bef5b   fmw_port   sign-off (PASS)   +6.9       0           +0.2       0         0     3,511      Shift window, release run
 13bef5b   fmw_top    sign-off (OPEN)   +55.7      0           +7.2       0         0     10,390     Shift window, release run
 c1a9623   fmw_port   sign-off timing   +6.5       0           +1.0       0         0     3,511      Partition hold correlation
+d94c537   fmw_top    ECO (W1)          +23.7      0           +6.3       0 edges   0     10,517     Top 56% fourth attempt
+b5e3703   fmw_top    ECO (W2)          +66.8      0           +6.3       0 edges   0     n/a        Top 56% fourth attempt
+0f16544   fmw_top    global route (W3) n/a        n/a         n/a        43 edges  n/a   n/a        Top 56% fourth attempt
+9b1141f   fmw_top    global route (W4) n/a        n/a         n/a        43 edges  n/a   n/a        Top 56% fourth attempt
+33c595c   fmw_top    ECO (W5)          +1.6       n/a         +7.0       0 edges   0     n/a        Top 56% fourth attempt
+811019b   fmw_top    ECO (W6)          -1.5       n/a         +5.2       0 edges   0     n/a        Top 56% fourth attempt
+811019b   fmw_top    ECO (W7)          +14.4      n/a         +5.3       0 edges   0     n/a        Top 56% fourth attempt
+c0ae494   fmw_top    ECO (W8, words)   +32.7      0           +5.2       0 edges   0     10,378     Top 56% fourth attempt
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
 
 Area is the standard-cell area, with the SRAMs and the partitions left out.
