@@ -2,33 +2,33 @@ name,figure,value
 fmw_port,bench_cycles,26749
 fmw_port,bench_cycling_mputs_per_s,1041.8
 fmw_port,bench_drain_mputs_per_s,855.2
-fmw_port,cell_area_um2,3510.72
+fmw_port,cell_area_um2,3511.37
 fmw_port,core_area_um2,5044.1
 fmw_port,die_area_um2,5374.19
 fmw_port,excepted_endpoints,568
 fmw_port,exceptions,12
-fmw_port,hold_slack_ns,0.000217
+fmw_port,hold_slack_ns,0.001041
 fmw_port,max_delays_ns,10.941
 fmw_port,period_ns,0.941
-fmw_port,power_mw,5.12038
-fmw_port,setup_slack_ns,0.006881
+fmw_port,power_mw,5.12142
+fmw_port,setup_slack_ns,0.006491
 fmw_port,synth_cells,13758
 fmw_port,timed_endpoints,21737
-fmw_port,wire_length_um,133767
+fmw_port,wire_length_um,133804
 fmw_top,bench_cycles,26749
 fmw_top,bench_cycling_mputs_per_s,1041.8
 fmw_top,bench_drain_mputs_per_s,855.2
-fmw_top,cell_area_um2,10389.8
-fmw_top,core_area_um2,61067.7
-fmw_top,die_area_um2,62330.4
+fmw_top,cell_area_um2,10402.6
+fmw_top,core_area_um2,61308.2
+fmw_top,die_area_um2,62572
 fmw_top,excepted_endpoints,1586
 fmw_top,exceptions,18
-fmw_top,hold_slack_ns,0.007171
+fmw_top,hold_slack_ns,0.004059
 fmw_top,max_delays_ns,10.941
 fmw_top,multicycles,19
 fmw_top,period_ns,0.941
-fmw_top,power_mw,260.082
-fmw_top,setup_slack_ns,0.055686
-fmw_top,synth_cells,45927
+fmw_top,power_mw,259.777
+fmw_top,setup_slack_ns,0.043102
+fmw_top,synth_cells,46001
 fmw_top,timed_endpoints,69870
-fmw_top,wire_length_um,1.11672e+06
+fmw_top,wire_length_um,1.12519e+06
