@@ -119,6 +119,10 @@ W1      2.33%        2.21%        channel of word 0, far side from its strap pai
 W8      1.51%        1.44%        channel of the west tags
 ======= ============ ============ ===================================================
 
+The routed layout of W8 is ``doc/images/fmw_top_words_w8.png``, drawn from its final DEF by
+``flow/lib/picture.tcl`` and reduced as ``make doc-pictures`` does. Against the release layout it
+is 22 um lower, with the SRAM row nearer the partitions and a narrower band between them.
+
 Outcome
 -------
 

@@ -36,6 +36,8 @@ b5e3703   fmw_top    ECO (W2)          +66.8      0           +6.3       0 edges
 811019b   fmw_top    ECO (W6)          -1.5       n/a         +5.2       0 edges   0     n/a        Top 56% fourth attempt
 811019b   fmw_top    ECO (W7)          +14.4      n/a         +5.3       0 edges   0     n/a        Top 56% fourth attempt
 c0ae494   fmw_top    ECO (W8, words)   +32.7      0           +5.2       0 edges   0     10,378     Top 56% fourth attempt
+c0ae494   fmw_port   sign-off (PASS)   +6.5       0           +1.0       0         0     3,511      Release 1.1 run
+c0ae494   fmw_top    sign-off (OPEN)   +43.1      0           +4.1       0         0     10,403     Release 1.1 run
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
 
 Area is the standard-cell area, with the SRAMs and the partitions left out.
