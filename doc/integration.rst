@@ -8,7 +8,7 @@ that serves the rail, so that they face the SerDes. The ports, registers and fli
 given in the *Fandango-FMW interface* document, and this page covers what the chip around the
 block must provide and what it gets back.
 
-Figures below come from the release run of commit 13bef5b, in which the partition is signed off
+Figures below come from the release run of commit c0ae494, in which the partition is signed off
 and the top is SIGNOFF OPEN, as recorded in the run records and in "Targets and results". Every figure that involves an SRAM rests on the macros' typical-only views, which
 serve every corner with a 10% derate, and is an estimate.
 
@@ -75,9 +75,9 @@ early arrival at ``port_clk`` is at most 100 ps. The hand-off folder of ``fmw_po
 as ``fmw_port.shift_clock_window.txt``.
 
 The partition's shift constraints rest on this window: its ``core_clk`` registers that capture
-from the ``port_clk`` domain carry 100 ps more hold uncertainty. In ``fmw_top`` of commit 13bef5b
-the test clock reaches a partition's ``core_clk`` pin 22.8 to 64.6 ps after its ``port_clk`` pin
-at SS (pins at 90.4 to 131.9 ps and 67.3 to 67.6 ps), and flat timing across the levels passes
+from the ``port_clk`` domain carry 100 ps more hold uncertainty. In ``fmw_top`` of commit c0ae494
+the test clock reaches a partition's ``core_clk`` pin 25.7 to 65.8 ps after its ``port_clk`` pin
+at SS (pins at 93.3 to 133.2 ps and 67.4 to 67.6 ps), and flat timing across the levels passes
 in the shift mode at SS, TT and FF.
 
 Resets
@@ -105,7 +105,7 @@ Scan
 
 The block has 31 scan chains on ``scan_in[30:0]`` and ``scan_out[30:0]``, and each chain stays
 in one clock domain. Partition ``p`` uses ``port_clkp`` (``port_clk0`` to ``port_clk3``). The
-lengths come from the scan shift check on the routed top of commit 13bef5b, which passes every
+lengths come from the scan shift check on the routed top of commit c0ae494, which passes every
 chain.
 
 ============================== ============= =========================== ===========================
@@ -199,12 +199,12 @@ drops add. The SRAM row is assumed to draw 82 mW.
 =========== ================ ======================= =========================
 Level       Share of the 3%  Static IR drop          Layout
 =========== ================ ======================= =========================
-fmw_port    1%               0.24% VDD, 0.26% VSS    commit 13bef5b
-fmw_top     2%               1.43% VDD, 1.48% VSS    commit 13bef5b
+fmw_port    1%               0.24% VDD, 0.26% VSS    commit c0ae494
+fmw_top     2%               1.46% VDD, 1.69% VSS    commit c0ae494
 =========== ================ ======================= =========================
 
-On the workload run each partition draws 5.2 mW (its signed-off run), and the top 260 mW with
-the partitions and the SRAMs (first routed pass, not signed off).
+On the workload run each partition draws 5.1 mW (its signed-off run), and the top 259.8 mW with
+the partitions and the SRAMs (the top's sign-off run of commit c0ae494).
 
 Hand-off views
 --------------
@@ -308,7 +308,7 @@ macro, scan chain, other) as shares of the level's standard cells, with the rule
 buffer to a cause. The buffers are attributed where hold is signed, at FF on the level's final
 layout and SPEF. Each mode is timed in a session of its own, and a buffer takes its cause from the
 worst hold path through it in either mode. On the layouts above the shares are 6.83% at the
-partition and 4.26% at the top, against 8% and 10%.
+partition and 4.43% at the top, against 8% and 10%.
 
 Open items
 ----------
@@ -319,13 +319,14 @@ Every miss that is still open stands in the pending list of the sign-off configu
 Item                            Figure                                Limit
 =============================== ===================================== =============================
 throughput, scattered stores    855.2 M puts/s                        1,040 M puts/s
-utilization of the top          43.13% at the start of placement      56%
-die area of the top             62,330 um²                            53,200 um²
+utilization of the top          42.86% at the start of placement      56%
+die area of the top             62,572 um²                            53,200 um²
 =============================== ===================================== =============================
 
 The throughput miss is a property of the 12-entry victim pool and of in-order acceptance (a
 queueing estimate gives 1,035 M puts/s even at 256 entries, and two further intake changes reach
 at most 980 in the model). At 56% utilization the top's routing fails where the link, SRAM read
-and pool wires cross the middle of the die, or, with the SRAMs as word pairs, at the SRAM pins on
-M4, so the die is sized for 44%. Each miss was attempted three times (run records on throughput
-and on utilization).
+and pool wires cross the middle of the die. With the SRAMs as word pairs it routes, but its clock
+trees miss the insertion and skew limits, so the die is sized for 44%. The throughput was
+attempted three times and the utilization four times (run records on throughput and on
+utilization).

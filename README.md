@@ -10,66 +10,79 @@ partition `fmw_port`, placed four times (one per rail).
 
 ![fmw_top routed layout](doc/images/fmw_top_final.png)
 
-*The routed top `fmw_top` (four `fmw_port` partitions along the south edge, register strips above them, the SRAM row above that), from the release run of commit 13bef5b. The routed partition alone is in `doc/images/fmw_port_final.png`.*
+*The routed top `fmw_top` (four `fmw_port` partitions along the south edge, register strips above them, the SRAM row above that), from the release run of commit c0ae494. The routed partition alone is in `doc/images/fmw_port_final.png`.*
 
 **Status: not signed off.** The partition `fmw_port` passes its whole sign-off run (SIGNOFF PASS).
 The top `fmw_top` passes every check of its whole sign-off run but two goals, so its verdict is
 SIGNOFF OPEN: the scattered-store throughput (855.2 against 1,040 M puts/s) and the die area
-(62,330 against 53,200 um²). The project's own checks pass at both levels but one, the top's
-utilization (43.13% at the start of placement against 56%), which is the cause of the die-area
-miss. Each of the three misses was attempted three times, and each stands in `signoff/pending`
-with its best figure and cause. The RTL is frozen as of commit b4e455e: a later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+(62,572 against 53,200 um²). The project's own checks pass at both levels but one, the top's
+utilization (42.86% at the start of placement against 56%), which is the cause of the die-area
+miss. The throughput was attempted three times and the utilization four times, and each miss
+stands in `signoff/pending` with its best figure and cause. The RTL is frozen as of commit
+b4e455e: a later RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
+
+## Release 1.1
+
+Release 1.1 is the design of commit c0ae494 (tag `release-1.1`). Its figures come from one `make
+signoff SIGNOFF_FLAGS=--record` and one `make handoff doc-pictures` from a clean checkout of that
+commit with an empty build folder (run record "Release 1.1 run"). Later commits change documents,
+records and the word-pair setting only, which the default floorplan does not use.
+
+- Changed since 1.0: the partition's ECO and final timing take the early side from the same
+  extraction as sign-off, so the flow's hold figure is the pessimistic one and the partition
+  signs off at +1.0 ps of hold (was +0.2); the place-and-route tool's own commands, options and
+  messages stand in `tools/` as named steps; hold buffers are attributed on the routed layouts at
+  FF in both modes; each level's hand-off carries the SDC lines that timing it from its Liberty
+  views needs, and the read-back checks them; the utilization check judges the specification's
+  figure itself; the test command runs its checks side by side.
+- Fourth attempt at 56%: the router's 2,562 markers at the SRAM pins came from the phase of the
+  pins against the M3 and M5 tracks. With the pin edges moved, the word-pair row at 56.7% routes
+  with no marker in a 52,667 um² die, and with its channels moved near the M5 straps its IR drop
+  is 1.51%. No run held the clock insertion and skew limits together with the IR share, so the
+  bank halves at 44% stay the default and the word-pair row is the setting `top_floorplan words`
+  in `flow/fmw_top/setup.tcl` (run record "Top level: fourth attempt at 56% utilization").
+- Open: throughput 855.2 M puts/s against 1,040; top utilization 42.86% against 56% and with it
+  the die area, 62,572 against 53,200 um².
+- Thin margins: the top's own clock insertion is 348.5 ps against 350 ps (329.8 ps in 1.0), and
+  the partition's hold is +1.0 ps.
+- Run times on the build machine: `make signoff` took 77.7 minutes and `make handoff` 7 more; the
+  test command (`.ci/run` with an empty HOME) passed on commit @@CICOMMIT@@ in @@CITIME@@ minutes.
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 13bef5b. Its figures come from one `make signoff
-SIGNOFF_FLAGS=--record` and one `make handoff doc-pictures` from a clean checkout of that commit
-with an empty build folder (run record "Shift-mode clock window, partition re-hardening and the
-release run"). Later commits change documents and records only.
-
-- Closed: `fmw_port` SIGNOFF PASS; `fmw_top` passes every check of the sign-off command but the
-  two goals below, including slack in both modes at SS, TT and FF, IR drop, DRC on the command's
-  sample of windows, LVS and routing. Flat timing across the levels now passes in both modes at
-  SS, TT and FF, since the partition's shift constraints carry the clock arrival window that the
-  top's trees give between its two clock pins (integration notes, shift-mode clock window). Every
-  own check passes but the top's utilization. `make handoff` builds and reads back every view.
-- Open: throughput 855.2 M puts/s against 1,040 (a deeper pool, reserving only for known
-  evictions and early sends from the directory reach at most 980 in the queueing model); top
-  utilization 43.13% against 56% and with it the die area, 62,330 against 53,200 um² (the best
-  floorplan of the third attempt placed at 55.5% and routed globally, but left 2,709 router
-  markers at the SRAM pins).
-- Run times on the build machine: the release `make signoff` took 68.7 minutes and `make handoff`
-  8 more; the test command (`.ci/run` with an empty HOME) passed on commit 13bef5b in 21.9
-  minutes, just over its 20-minute aim. With its checks run side by side, it passed on commit
-  aaca0be in 7.5 minutes, with other jobs sharing the machine (load average 13 to 19).
+Release 1.0 is the design of commit 13bef5b (tag `release-1.0`, on commit 8f81f2a). It is
+still built by checking out that tag. Its sign-off gave `fmw_port` SIGNOFF PASS (setup +6.9 ps,
+hold +0.2 ps) and `fmw_top` SIGNOFF OPEN on the same two goals, with the top's utilization at
+43.13% and its die at 62,330 um² (run record "Shift-mode clock window, partition re-hardening
+and the release run"). Its test command took 21.9 minutes.
 
 ## Targets and results
 
-Every figure is from the release run of commit 13bef5b, unless a row names another. Figures that
+Every figure is from the release run of commit c0ae494, unless a row names another. Figures that
 involve an SRAM rest on its typical-only views and are estimates.
 
 | Target | Specification | fmw_port | fmw_top |
 |---|---|---|---|
-| Setup, SS, 5% OCV, both modes | met | +6.9 ps | +55.7 ps |
-| Hold, SS/TT/FF, both modes | met | +0.2 ps | +7.2 ps |
-| Hold buffers | 8% partition, 10% top | 6.83% (crossing 5.62, scan 1.11, other 0.09) | 4.26% (crossing 1.65, scan 2.44, macro 0, other 0.17) |
-| Skew within a domain | 80 ps | 12.2 ps core, 15.2 ps port | 32.8 ps core_clk, 4.6 ps pclk |
-| Skew, core_clk top to partitions | 100 ps | n/a | 75.1 ps |
-| Insertion delay | 350 ps; 595 ps into partitions | 271.6 ps core, 277.4 ps port | core_clk 329.8 ps, pclk 305.1 ps; 372.2 ps into partitions, port_clk 342.0 ps |
-| SRAM clock lead | 40 to 60 ps | n/a | 43.7 to 55.0 ps |
-| SLVT share | at most 28% | 0.61% | 7.54% |
-| Static IR drop | 1% partition, 2% top | 0.24% VDD, 0.26% VSS | 1.43% VDD, 1.48% VSS |
-| Utilization at start of placement | 62% partition, 56% top | 63.67% (69.60% final) | 43.13% (42.76% final), missed |
-| Die area | 5,380 um² partition, 53,200 um² top | 5,374 um² | 62,330 um² (missed) |
+| Setup, SS, 5% OCV, both modes | met | +6.5 ps | +43.1 ps |
+| Hold, SS/TT/FF, both modes | met | +1.0 ps | +4.1 ps |
+| Hold buffers | 8% partition, 10% top | 6.83% (crossing 5.62, scan 1.11, other 0.09) | 4.43% (crossing 1.87, scan 2.26, macro 0, other 0.30) |
+| Skew within a domain | 80 ps | 12.2 ps core, 15.2 ps port | 49.1 ps core_clk, 1.5 ps pclk |
+| Skew, core_clk top to partitions | 100 ps | n/a | 75.2 ps |
+| Insertion delay | 350 ps; 595 ps into partitions | 271.5 ps core, 277.4 ps port | core_clk 348.5 ps, pclk 317.4 ps; 374.5 ps into partitions, port_clk 342.0 ps |
+| SRAM clock lead | 40 to 60 ps | n/a | 46.8 to 58.1 ps |
+| SLVT share | at most 28% | 0.66% | 6.99% |
+| Static IR drop | 1% partition, 2% top | 0.24% VDD, 0.26% VSS | 1.46% VDD, 1.69% VSS |
+| Utilization at start of placement | 62% partition, 56% top | 63.67% (69.61% final) | 42.86% (42.52% final), missed |
+| Die area | 5,380 um² partition, 53,200 um² top | 5,374 um² | 62,572 um² (missed) |
 | Routing, DRC, LVS | clean | clean | clean |
-| Scan shift through every chain | pass | pass (5 chains, 886 to 1,100 flops) | pass (31 chains, 86 to 1,434 flops) |
+| Scan shift through every chain | pass | pass | pass |
 | Four-state reset check | no unknown control output | pass | pass |
-| Flat timing across the levels | met | pass (setup +2.1 ps, hold +1.8 ps) | pass (setup +41.5 ps, hold +4.1 ps, both modes) |
+| Flat timing across the levels | met | pass (setup +1.9 ps, hold +2.0 ps) | pass (setup +31.9 ps, hold +4.1 ps, both modes) |
 | Latency, store to line store | 8 core cycles | n/a | 6 cycles (RTL assertion, every bench run) |
 | Throughput, scattered stores | 1,040 M puts/s | n/a | 855.2 M puts/s (missed) |
 | Throughput, rail cycling | line rate 1,041.7 | n/a | 1,041.8 M puts/s |
-| Cells | planned from the measured sizes | 13,758 synthesized, 19,026 placed | 45,927 own, synthesized; 65,815 placed |
+| Cells | planned from the measured sizes | 13,758 synthesized, 19,035 placed | 46,001 own, synthesized; 65,798 placed |
 
 Utilization is judged on the placed layout and reported on the final one as well. Placed cells are
 standard cells without fill, decap and tap cells, counted on the final layouts. Flat timing runs
