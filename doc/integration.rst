@@ -46,14 +46,14 @@ skew between the top's registers and the partitions'.
 =============== ========== ====================== ================================ =====================
 Clock           Period     Source                 Insertion delay                  Skew
 =============== ========== ====================== ================================ =====================
-``core_clk``    941 ps     NIC core PLL           329.8 ps (top), 372.2 ps into    32.8 ps (top), 75.1 ps
+``core_clk``    941 ps     NIC core PLL           348.5 ps (top), 374.5 ps into    49.1 ps (top), 75.2 ps
                                                   the partitions                   top to partitions
 ``port_clkN``   1,280 ps   SerDes transmit clock  342.0 ps to the partitions'      15.2 ps (partition)
                                                   registers
-``pclk``        10 ns      management clock       305.1 ps                         4.6 ps
+``pclk``        10 ns      management clock       317.4 ps                         1.5 ps
 =============== ========== ====================== ================================ =====================
 
-Inside ``fmw_port`` alone the insertion delay is 271.6 ps on ``core_clk`` (skew 12.2 ps) and
+Inside ``fmw_port`` alone the insertion delay is 271.5 ps on ``core_clk`` (skew 12.2 ps) and
 277.4 ps on ``port_clk`` (skew 15.2 ps).
 
 The partition times its transmit flits (``rail_tx_*``) from its ``port_clk`` pin, with 620 ps

@@ -370,7 +370,7 @@ Budgets
 -------
 
 The corner for setup is SS at 0.63 V and 100 C with 5% OCV. Hold is also met at TT and FF. The
-measured column gives the release run of commit 13bef5b (the partition SIGNOFF PASS, the top
+measured column gives the release run of commit c0ae494 (the partition SIGNOFF PASS, the top
 SIGNOFF OPEN with the throughput and die-area goals open). Every figure that involves an SRAM
 rests on its typical-only view and is an estimate.
 
@@ -383,25 +383,25 @@ rests on its typical-only view and is an estimate.
      - Measured
    * - setup
      - no violation in any domain, with an uncertainty of 3% of the period (28.3 ps core, 38.4 ps port, 300 ps ``pclk``)
-     - partition +6.9 ps; top +55.7 ps
+     - partition +6.5 ps; top +43.1 ps
    * - hold
      - no violation at SS, TT or FF in either mode, with 8 ps of uncertainty
-     - partition +0.2 ps; top +7.2 ps in both modes; flat across the levels +4.1 ps in both modes
+     - partition +1.0 ps; top +4.1 ps in both modes; flat across the levels +4.1 ps in both modes
    * - hold buffers
      - no more than 10% of the top's cell area and 8% of the partition's, split into domain crossing, macro and scan chain
-     - partition 6.83% (crossing 5.62, scan 1.11, other 0.09); top 4.26% (crossing 1.65, scan 2.44, macro 0, other 0.17)
+     - partition 6.83% (crossing 5.62, scan 1.11, other 0.09); top 4.43% (crossing 1.87, scan 2.26, macro 0, other 0.30)
    * - skew
      - 80 ps in each clock domain at each level, 100 ps on ``core_clk`` from the top's registers to the partitions'
-     - partition 12.2 ps ``core_clk``, 15.2 ps ``port_clk``; top 32.8 ps, 75.1 ps across the levels
+     - partition 12.2 ps ``core_clk``, 15.2 ps ``port_clk``; top 49.1 ps, 75.2 ps across the levels
    * - insertion delay
      - 350 ps at each level, 595 ps from the top's ``core_clk`` port to registers inside a partition
-     - partition 271.6 ps ``core_clk``, 277.4 ps ``port_clk``; top 329.8 ps ``core_clk``, 305.1 ps ``pclk``, 372.2 ps into the partitions
+     - partition 271.5 ps ``core_clk``, 277.4 ps ``port_clk``; top 348.5 ps ``core_clk``, 317.4 ps ``pclk``, 374.5 ps into the partitions
    * - SLVT
      - no more than 28% of the cells at each level
-     - partition 0.61%; top 7.54%
+     - partition 0.66%; top 6.99%
    * - static IR drop
      - 3% of the supply for both levels together, 2% at the top and 1% inside a partition, assuming 4 mW per 128x64 macro and 2.5 mW per 64x64 macro (82 mW in the SRAM row)
-     - partition 0.24% VDD, 0.26% VSS; top 1.43% VDD, 1.48% VSS
+     - partition 0.24% VDD, 0.26% VSS; top 1.46% VDD, 1.69% VSS
    * - latency
      - 8 core cycles from acceptance to the line store
      - 6 cycles, asserted in every bench run
