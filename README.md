@@ -47,7 +47,7 @@ records and the word-pair setting only, which the default floorplan does not use
 - Thin margins: the top's own clock insertion is 348.5 ps against 350 ps (329.8 ps in 1.0), and
   the partition's hold is +1.0 ps.
 - Run times on the build machine: `make signoff` took 77.7 minutes and `make handoff` 7 more; the
-  test command (`.ci/run` with an empty HOME) passed on commit @@CICOMMIT@@ in @@CITIME@@ minutes.
+  test command (`.ci/run` with an empty HOME) passed on commit b56e986 in 6.7 minutes, with the three lanes of its checks side by side (21.9 minutes on commit 13bef5b, one check after another).
 
 ## Release 1.0
 
