@@ -98,42 +98,28 @@ if {$clock_gate_quarters} {
   detailed_placement
 }
 
-# strip clock buffers
-# The top's own registers in the strip under the partitions hang on a buffer for each eighth of
-# the die, placed among them, since the tree builder reached them over the partitions and left
-# them up to 50 ps later than the rest of the top.
-if {$strip_clock_buffers} {
+# strip clock pins off the tree
+# The tree builder took the top's registers in the strip under the partitions into the same
+# clusters as those in the band above them, and its branches ran down over a partition and up
+# again: with a clock buffer for each eighth of the strip, the band's last registers came at
+# 379 ps, against 322 ps on estimated wires (run record "Top level: fourth attempt at 56%
+# utilization"). The clock pins in the strip, gate copies' included, stay open until the tree
+# exists, and then hang on a branch of their own (below).
+set strip_sinks {}
+if {$strip_clock_branch} {
   set clock_net [[$block findBTerm core_clk] getNet]
-  set eighth_span [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 8}]
   set strip_top [tcl::mathfunc::min {*}[lmap iterm $partition_clock_pins {[[$iterm getInst] getBBox] yMin}]]
-  set bins {}
   foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [string match ICG* [[$inst getMaster] getName]]} {
+    if {![$iterm isInputSignal]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
     if {$y < $strip_top} {
-      dict lappend bins [expr {int([ord::dbu_to_microns [expr {$x - [[$block getDieArea] xMin]}]] / $eighth_span)}] $iterm
-    }
-  }
-  dict for {bin sinks} $bins {
-    set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] strip_clock_buffer$bin]
-    [$buffer findITerm A] connect $clock_net
-    set net [odb::dbNet_create $block strip_clock$bin]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach iterm $sinks {
+      lappend strip_sinks $iterm
       $iterm disconnect
-      $iterm connect $net
     }
-    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $buffer setPlacementStatus PLACED
-    puts "strip clock: buffer $bin takes [llength $sinks] registers"
   }
-  detailed_placement
+  puts "strip clock: [llength $strip_sinks] clock pins in the strip come off the tree"
 }
 
 # clock trees
@@ -235,6 +221,199 @@ puts [format "clock: top registers at %.1f ps against an aim of %.1f ps, %d dela
 foreach iterm $partition_clock_pins {
   puts [format "clock: %s pin at %.1f ps, registers at %.1f to %.1f ps" [[$iterm getInst] getName] \
     [pin_arrival $iterm] {*}[partition_register_arrival $iterm]]
+}
+
+# strip clock branch
+# The strip's register clock pins hang on leaf buffers of at most strip_leaf_sinks pins. Each gate
+# copy is a leaf of its own, and drives a buffer beside it, which drives one for every
+# strip_gate_sinks of its registers: an ICGx1 that drove those itself over the eighth's width left
+# its registers up to 65 ps apart. The leaves of each eighth of the die hang on a buffer there, and
+# each of those on a chain from a buffer at the top of the partition gap nearest the tree's root,
+# fed by a root beside the tree's: down the gap, then along the strip, one buffer for about every
+# strip_chain_step of way. Delays that every leaf needs sit once ahead of the branch's root, and each leaf
+# takes delays of its own until its registers are at the top's register mean, less what the
+# strip's long wires add once routed.
+if {[llength $strip_sinks]} {
+  set strip_aim [expr {[lindex [register_arrivals core_clk] 2] - $strip_route_allowance}]
+  set die_left [[$block getDieArea] xMin]
+  set eighth_span [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 8}]
+  set db [ord::get_db]
+  proc centroid {iterms} {
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+  }
+  # register clock pins under each strip pin
+  set register_pins {}
+  set register_sinks {}
+  set gate_sinks {}
+  set gate_index 0
+  set gate_leaf_index 0
+  foreach iterm $strip_sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      set loads [lmap load [$gated getITerms] {expr {[$load getInst] eq $inst ? [continue] : $load}}]
+      set loads [lmap entry [lsort -integer -index 1 [lmap load $loads {list $load [lindex [$load getAvgXY] 1]}]] {lindex $entry 0}]
+      set buffer [odb::dbInst_create $block [$db findMaster $strip_gate_buffer] strip_gate_buffer$gate_index]
+      set gate_net [odb::dbNet_create $block strip_gate_net$gate_index]
+      $gate_net setSigType CLOCK
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm Y] connect $gate_net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set count [expr {int(ceil([llength $loads] / double($strip_gate_sinks)))}]
+      set size [expr {int(ceil([llength $loads] / double($count)))}]
+      for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set leaf [odb::dbInst_create $block [$db findMaster $strip_gate_leaf_buffer] strip_gate_leaf_buffer$gate_leaf_index]
+        set net [odb::dbNet_create $block strip_gate_leaf_net$gate_leaf_index]
+        $net setSigType CLOCK
+        foreach load $group {
+          $load disconnect
+          $load connect $net
+        }
+        [$leaf findITerm A] connect $gate_net
+        [$leaf findITerm Y] connect $net
+        $leaf setLocation {*}[centroid $group]
+        $leaf setPlacementStatus PLACED
+        incr gate_leaf_index
+      }
+      incr gate_index
+      dict set register_pins $iterm $loads
+      lappend gate_sinks $iterm
+    } else {
+      dict set register_pins $iterm [list $iterm]
+      lappend register_sinks $iterm
+    }
+  }
+  # leaves of neighbouring register pins by eighths of the die; each gate copy is a leaf of its own
+  set leaves {}
+  set bins {}
+  foreach iterm $register_sinks {
+    set x [lindex [$iterm getAvgXY] 1]
+    dict lappend bins [expr {int([ord::dbu_to_microns [expr {$x - $die_left}]] / $eighth_span)}] [list $iterm $x]
+  }
+  dict for {bin entries} $bins {
+    set entries [lsort -integer -index 1 $entries]
+    set count [expr {int(ceil([llength $entries] / double($strip_leaf_sinks)))}]
+    set size [expr {int(ceil([llength $entries] / double($count)))}]
+    for {set first 0} {$first < [llength $entries]} {incr first $size} {
+      lappend leaves [list $bin [lmap entry [lrange $entries $first [expr {$first + $size - 1}]] {lindex $entry 0}]]
+    }
+  }
+  set eighths {}
+  set strip_leaves {}
+  foreach leaf $leaves index [lsearch -all $leaves *] {
+    lassign $leaf bin pins
+    set buffer [odb::dbInst_create $block [$db findMaster $strip_leaf_buffer] strip_leaf_buffer$index]
+    set net [odb::dbNet_create $block strip_leaf_net$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[centroid $pins]
+    $buffer setPlacementStatus PLACED
+    dict lappend eighths $bin [$buffer findITerm A]
+    lappend strip_leaves [list [$buffer findITerm A] strip_leaf_buffer$index [concat {*}[lmap iterm $pins {dict get $register_pins $iterm}]]]
+  }
+  # The gate copies hang ahead of their eighth's buffer: behind it, and with a leaf buffer ahead
+  # of them, their registers came 20 to 50 ps after the strip's others.
+  set eighth_gates {}
+  foreach iterm $gate_sinks index [lsearch -all $gate_sinks *] {
+    set x [lindex [$iterm getAvgXY] 1]
+    set bin [expr {int([ord::dbu_to_microns [expr {$x - $die_left}]] / $eighth_span)}]
+    if {![dict exists $eighths $bin]} {
+      dict lappend eighths $bin $iterm
+    } else {
+      dict lappend eighth_gates $bin $iterm
+    }
+    lappend strip_leaves [list $iterm strip_gate$index [dict get $register_pins $iterm]]
+  }
+  # a buffer at the top of the partition gap nearest the tree's root, and a chain to each eighth
+  set partitions [lsort -integer -index 0 [lmap iterm $partition_clock_pins {list [[[$iterm getInst] getBBox] xMin] [[$iterm getInst] getBBox]}]]
+  set gap_x ""
+  for {set index 1} {$index < [llength $partitions]} {incr index} {
+    set x [expr {([[lindex $partitions [expr {$index - 1}] 1] xMax] + [[lindex $partitions $index 1] xMin]) / 2}]
+    if {$gap_x eq "" || abs($x - $root_x) < abs($gap_x - $root_x)} {
+      set gap_x $x
+    }
+  }
+  set gap_top [expr {[[lindex $partitions 0 1] yMax] + [ord::microns_to_dbu 1.0]}]
+  set strip_y [lindex [centroid $strip_sinks] 1]
+  # The root stands beside the tree's root with a small input: at the gap, as a large buffer, it
+  # made the port's net 19 um longer and every tree 29 ps later.
+  set strip_root [odb::dbInst_create $block [$db findMaster $strip_root_buffer] strip_clock_root]
+  $strip_root setLocation $root_x $root_y
+  $strip_root setPlacementStatus PLACED
+  [$strip_root findITerm A] connect $port_net
+  set root_net [odb::dbNet_create $block strip_clock_root_net]
+  $root_net setSigType CLOCK
+  [$strip_root findITerm Y] connect $root_net
+  set gap_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] strip_clock_gap_buffer]
+  $gap_buffer setLocation $gap_x $gap_top
+  $gap_buffer setPlacementStatus PLACED
+  [$gap_buffer findITerm A] connect $root_net
+  set strip_trunk [odb::dbNet_create $block strip_clock_trunk]
+  $strip_trunk setSigType CLOCK
+  [$gap_buffer findITerm Y] connect $strip_trunk
+  dict for {bin inputs} $eighths {
+    set buffer [odb::dbInst_create $block [$db findMaster $strip_eighth_buffer] strip_eighth_buffer$bin]
+    set net [odb::dbNet_create $block strip_eighth_net$bin]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach input $inputs {
+      $input connect $net
+    }
+    $buffer setLocation {*}[centroid $inputs]
+    $buffer setPlacementStatus PLACED
+    lassign [centroid $inputs] x y
+    set way [ord::dbu_to_microns [expr {abs($gap_top - $strip_y) + abs($x - $gap_x) + abs($y - $strip_y)}]]
+    set stages [expr {max(1, round($way / $strip_chain_step))}]
+    build_clock_chain $strip_trunk [$buffer findITerm A] $stages $clock_root_buffer strip_clock_chain$bin $strip_y
+    if {[dict exists $eighth_gates $bin]} {
+      foreach iterm [dict get $eighth_gates $bin] {
+        $iterm connect [[$buffer findITerm A] getNet]
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  proc strip_leaf_arrival {leaf} {
+    set arrivals [lmap iterm [lindex $leaf 2] {pin_arrival $iterm}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  set shared [expr {max(0, int([tcl::mathfunc::min {*}[lmap leaf $strip_leaves {expr {$strip_aim - [strip_leaf_arrival $leaf]}}]] / $sram_delay_step))}]
+  for {set index 0} {$index < $shared} {incr index} {
+    insert_buffer -buffer_cell $root_delay_buffer -load_pins [get_pins strip_clock_root/A] \
+      -buffer_name strip_clock_delay$index -net_name strip_clock_delay$index
+  }
+  estimate_parasitics -placement
+  # A second pass, since the delays of later leaves unload the nets that earlier ones share.
+  set counts {}
+  foreach leaf [concat $strip_leaves $strip_leaves] {
+    lassign $leaf input name
+    set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+    while {$strip_aim - [strip_leaf_arrival $leaf] > $sram_delay_step / 2 && $count < 8} {
+      set pin [get_pins [string map {\\ {}} "[[$input getInst] getName]/[[$input getMTerm] getName]"]]
+      insert_buffer -buffer_cell $root_delay_buffer -load_pins $pin -buffer_name ${name}_delay$count -net_name ${name}_delay$count
+      incr count
+      estimate_parasitics -placement
+    }
+    dict set counts $name $count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set means [lmap leaf $strip_leaves {strip_leaf_arrival $leaf}]
+  puts [format "strip clock: %d leaves, %d gate buffers, %d shared delays, leaf means %.1f to %.1f ps against %.1f ps" \
+    [llength $strip_leaves] [expr {$gate_index + $gate_leaf_index}] $shared [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $strip_aim]
+  foreach inst [$block getInsts] {
+    if {[string match strip_* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    }
+  }
 }
 
 # port_clk at the partitions

@@ -122,6 +122,106 @@ if {[llength $late_taps]} {
   choose_tap_flavors $sram_target
 }
 
+# strip leaf flavors
+# The strip's leaves were aimed early on estimated wires (strip_route_allowance), since routing
+# moved single leaves by -14 to +20 ps against the rest of the tree. On extracted wires each leaf's
+# delays, and a register leaf's buffer, take the flavors that bring the mean of its registers
+# closest to the top's register mean. The flavors share a footprint and pins, so no wire changes.
+proc registers_below {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      lappend registers $iterm
+    } else {
+      lappend registers {*}[registers_below [$output getNet]]
+    }
+  }
+  return $registers
+}
+
+proc leaf_mean {registers} {
+  set arrivals [lmap iterm $registers {pin_arrival $iterm}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set block [ord::get_db_block]
+if {$strip_clock_branch} {
+  set target [lindex [register_arrivals core_clk] 2]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(strip_leaf_buffer\d+|strip_gate\d+)_delay} [$inst getName] -> leaf]} {
+      dict lappend chains $leaf $inst
+    } elseif {[regexp {^strip_leaf_buffer\d+$} [$inst getName]] && ![dict exists $chains [$inst getName]]} {
+      dict set chains [$inst getName] {}
+    }
+  }
+  set errors_before {}
+  set errors_after {}
+  dict for {leaf chain} $chains {
+    set buffer [$block findInst $leaf]
+    if {$buffer ne "NULL"} {
+      set registers [registers_below [[$buffer findITerm Y] getNet]]
+    } else {
+      # The chain's last delay drives no other delay of the chain.
+      foreach inst $chain {
+        set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+        if {![llength [lsearch -all -glob $loads ${leaf}_delay*]]} {
+          set last $inst
+        }
+      }
+      set registers [registers_below [[$last findITerm Y] getNet]]
+    }
+    set error [expr {[leaf_mean $registers] - $target}]
+    lappend errors_before $error
+    if {abs($error) > 4.0} {
+      set tunables [concat $chain [expr {$buffer ne "NULL" ? [list $buffer] : {}}]]
+      foreach inst $tunables {
+        unset_dont_touch [get_cells [$inst getName]]
+      }
+      set best {}
+      set best_error 1e9
+      foreach chain_flavor [expr {[llength $chain] ? {SL L R} : {none}}] {
+        foreach buffer_flavor [expr {$buffer ne "NULL" ? {SL L R} : {none}}] {
+          foreach inst $chain {
+            swap_flavor $inst $chain_flavor
+          }
+          if {$buffer ne "NULL"} {
+            swap_flavor $buffer $buffer_flavor
+          }
+          set trial [expr {abs([leaf_mean $registers] - $target)}]
+          if {$trial < $best_error} {
+            set best [list $chain_flavor $buffer_flavor]
+            set best_error $trial
+          }
+        }
+      }
+      lassign $best chain_flavor buffer_flavor
+      foreach inst $chain {
+        swap_flavor $inst $chain_flavor
+      }
+      if {$buffer ne "NULL"} {
+        swap_flavor $buffer $buffer_flavor
+      }
+      foreach inst $tunables {
+        set_dont_touch [get_cells [$inst getName]]
+      }
+      set error [expr {[leaf_mean $registers] - $target}]
+    }
+    lappend errors_after $error
+  }
+  puts [format "clock: %d strip leaves from %.1f to %.1f ps off the registers' mean, %.1f to %.1f ps after their flavors" \
+    [dict size $chains] [tcl::mathfunc::min {*}$errors_before] [tcl::mathfunc::max {*}$errors_before] \
+    [tcl::mathfunc::min {*}$errors_after] [tcl::mathfunc::max {*}$errors_after]]
+}
+
 # leftover markers
 # The router can leave a few spacing markers and shorts where a wire meets an SRAM's M4 pin
 # beside the macro's supply pin, since it does not move what is fixed there. The wires of every

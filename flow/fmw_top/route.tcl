@@ -18,6 +18,7 @@ set_global_routing_layer_adjustment M2-M3 $route_adjustment_low
 set_global_routing_layer_adjustment M4-$max_routing_layer $route_adjustment_high
 global_route -congestion_report_file $block_dir/route_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+write_clock_summary $block_dir/groute_first_clocks.txt
 
 # repair on global routes
 repair_design

@@ -140,8 +140,27 @@ set unconstrained_allowed {u_port*/core_rst_n u_port*/port_rst_n}
 # clock trees and repair
 # A clock gate whose registers lie in more than one quarter of the die gets a copy for each
 set clock_gate_quarters 0
-# The top's registers in the strip under the partitions take a clock buffer for each eighth of the die
-set strip_clock_buffers 0
+# The top's clock pins in the strip under the partitions hang on a branch of their own (run record
+# "Top level: fifth attempt at 56% utilization"): leaf buffers of at most strip_leaf_sinks register
+# pins, a buffer behind each gate copy driving one for every strip_gate_sinks of its registers, a
+# buffer for each eighth of the die, and chains from a root beside the tree's.
+set strip_clock_branch 0
+set strip_leaf_sinks 16
+set strip_leaf_buffer BUFx8_ASAP7_75t_SL
+set strip_eighth_buffer BUFx12f_ASAP7_75t_SL
+set strip_gate_buffer BUFx8_ASAP7_75t_SL
+set strip_gate_leaf_buffer BUFx8_ASAP7_75t_SL
+set strip_gate_sinks 8
+# A chain stage of 110 um under the partitions came out at 86 ps with a 173 ps slew once routed
+# (run W14), so the strip's chains take a buffer every 55 um.
+set strip_chain_step 55.0
+# A BUFx4 at the root took 47 ps to the gap's buffer, and the far eighths' leaves came up to 34 ps
+# late (run W15).
+set strip_root_buffer BUFx12f_ASAP7_75t_SL
+# On routed wires the strip's leaves came 12 to 20 ps later than on estimated ones, where the rest
+# of the tree came 5 ps later (run W9), so the strip aims that much earlier, and the ECO brings
+# each leaf to the registers' mean by its buffers' flavors.
+set strip_route_allowance 12.0
 # The partitions' pins must see core_clk some 240 ps before the top's registers, so the tree
 # takes the fastest buffers.
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
@@ -191,7 +210,7 @@ if {$top_floorplan eq "words"} {
   # 5.2 mV where the pair ran down the middle.
   set sram_channel_strap_reach 4.0
   set clock_gate_quarters 1
-  set strip_clock_buffers 1
+  set strip_clock_branch 1
   # The SRAM taps take their flavors after the repair, which moves the macros' clocks by up to
   # 10 ps, and a read address into the far macro ended 1.5 ps short with no margin.
   set eco_setup_margin 10
