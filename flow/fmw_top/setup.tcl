@@ -189,10 +189,11 @@ set eco_rounds 3
 set eco_setup_margin 0
 
 # word-pair SRAM row at 56%
-# The fourth attempt at the specification's utilization, kept as a setting (words here). It
-# routes clean, but its clock trees missed the insertion and skew limits (run record "Top level:
-# fourth attempt at 56% utilization").
-set top_floorplan banks
+# The specification's utilization: the word-pair row of the fourth attempt, which routes clean
+# (run record "Top level: fourth attempt at 56% utilization"), with the strip's own clock branch
+# of the fifth (run record "Top level: fifth attempt at 56% utilization"). The setting banks
+# builds the bank halves at 44% of releases 1.0 and 1.1.
+set top_floorplan words
 if {$top_floorplan eq "words"} {
   # At a setting of 0.56 the placed layout measured 55.5%, since the rows round the core up.
   set core_utilization 0.57
