@@ -38,6 +38,14 @@ b5e3703   fmw_top    ECO (W2)          +66.8      0           +6.3       0 edges
 c0ae494   fmw_top    ECO (W8, words)   +32.7      0           +5.2       0 edges   0     10,378     Top 56% fourth attempt
 c0ae494   fmw_port   sign-off (PASS)   +6.5       0           +1.0       0         0     3,511      Release 1.1 run
 c0ae494   fmw_top    sign-off (OPEN)   +43.1      0           +4.1       0         0     10,403     Release 1.1 run
+894bddb   fmw_top    ECO (W9)          +11.3      0           +5.3       0 edges   0     n/a        Top 56% fifth attempt
+894bddb   fmw_top    clock trees (W10) n/a        n/a         n/a        n/a       n/a   n/a        Top 56% fifth attempt
+894bddb   fmw_top    clock trees (W11) n/a        n/a         n/a        n/a       n/a   n/a        Top 56% fifth attempt
+894bddb   fmw_top    ECO (W12)         +12.8      0           +5.3       0 edges   0     n/a        Top 56% fifth attempt
+894bddb   fmw_top    ECO (W13)         +40.2      0           +6.2       0 edges   0     n/a        Top 56% fifth attempt
+894bddb   fmw_top    ECO (W14)         +11.2      0           +2.1       0 edges   0     n/a        Top 56% fifth attempt
+8d1738b   fmw_top    ECO (W15)         +35.7      0           +5.1       0 edges   0     n/a        Top 56% fifth attempt
+8d1738b   fmw_top    ECO (W16)         +12.8      0           +5.3       0 edges   0     n/a        Top 56% fifth attempt
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
 
 Area is the standard-cell area, with the SRAMs and the partitions left out.
