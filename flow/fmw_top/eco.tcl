@@ -222,6 +222,60 @@ if {$strip_clock_branch} {
     [tcl::mathfunc::min {*}$errors_after] [tcl::mathfunc::max {*}$errors_after]]
 }
 
+# strip buffer drive
+# The strip's buffers are kept from repair, and one leaf's routed net reached 8 registers with a
+# 93.6 ps slew at TT, against sign-off's 60 ps (release run of commit 545972c). A strip buffer whose
+# loads see more than strip_slew_limit at the slow corner takes strip_strong_buffer, and its nets
+# are routed again; the other cells stay where they are.
+if {$strip_clock_branch} {
+  set weak {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^strip_(leaf|gate|gate_leaf|eighth)_buffer\d+$} [$inst getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] slew_max_rise])}]
+      }
+    }
+    if {$worst > $strip_slew_limit} {
+      lappend weak [list $inst $worst]
+    }
+  }
+  if {[llength $weak]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    global_route -start_incremental
+    foreach entry $weak {
+      lassign $entry inst worst
+      unset_dont_touch [get_cells [$inst getName]]
+      $inst swapMaster [[ord::get_db] findMaster $strip_strong_buffer]
+      $inst setPlacementStatus PLACED
+      foreach pin {A Y} {
+        set wire [[[$inst findITerm $pin] getNet] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      set_dont_touch [get_cells [$inst getName]]
+      puts [format "clock: %s with a %.1f ps slew at its loads takes %s" [$inst getName] $worst $strip_strong_buffer]
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_iterations -verbose 1
+    extraction_despite_faults
+  }
+}
+
 # leftover markers
 # The router can leave a few spacing markers and shorts where a wire meets an SRAM's M4 pin
 # beside the macro's supply pin, since it does not move what is fixed there. The wires of every

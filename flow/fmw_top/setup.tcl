@@ -161,6 +161,9 @@ set strip_root_buffer BUFx12f_ASAP7_75t_SL
 # of the tree came 5 ps later (run W9), so the strip aims that much earlier, and the ECO brings
 # each leaf to the registers' mean by its buffers' flavors.
 set strip_route_allowance 12.0
+# Sign-off's clock slew limit is 60 ps at TT; the strip's buffers are kept to it at SS in the ECO.
+set strip_slew_limit 60.0
+set strip_strong_buffer BUFx16f_ASAP7_75t_SL
 # The partitions' pins must see core_clk some 240 ps before the top's registers, so the tree
 # takes the fastest buffers.
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
