@@ -225,12 +225,13 @@ if {$strip_clock_branch} {
 # strip buffer drive
 # The strip's buffers are kept from repair, and one leaf's routed net reached 8 registers with a
 # 93.6 ps slew at TT, against sign-off's 60 ps (release run of commit 545972c). A strip buffer whose
-# loads see more than strip_slew_limit at the slow corner takes strip_strong_buffer, and its nets
-# are routed again; the other cells stay where they are.
+# registers see more than strip_slew_limit at the slow corner takes strip_strong_buffer, and its
+# nets are routed again; the other cells stay where they are. Only the buffers that drive registers
+# are sized: a gate copy's buffer as a BUFx16f put its registers 80 ps late.
 if {$strip_clock_branch} {
   set weak {}
   foreach inst [$block getInsts] {
-    if {![regexp {^strip_(leaf|gate|gate_leaf|eighth)_buffer\d+$} [$inst getName]]} {
+    if {![regexp {^strip_(leaf|gate_leaf)_buffer\d+$} [$inst getName]]} {
       continue
     }
     set worst 0.0
