@@ -32,25 +32,25 @@ Every other own check passes at both levels.
 Figures
 -------
 
-================================== ================ ================ ================ ================
-Figure                             fmw_port 1.0     fmw_port 1.1     fmw_top 1.0      fmw_top 1.1
-================================== ================ ================ ================ ================
-setup, SS (sign-off)               +6.9 ps          +6.5 ps          +55.7 ps         +43.1 ps
-hold, worst of SS/TT/FF, both modes +0.2 ps         +1.0 ps          +7.2 ps          +4.1 ps
-hold buffers (own check)           6.83%            6.83%            4.26%            4.43%
-IR drop VDD / VSS                  0.24 / 0.26%     0.24 / 0.26%     1.43 / 1.48%     1.46 / 1.69%
-core_clk insertion, own registers  271.6 ps         271.5 ps         329.8 ps         348.5 ps
-core_clk skew, own registers       12.2 ps          12.2 ps          32.8 ps          49.1 ps
-skew across the levels             n/a              n/a              75.1 ps          75.2 ps
-into the partitions                n/a              n/a              372.2 ps         374.5 ps
-SRAM clock lead                    n/a              n/a              43.7 to 55.0 ps  46.8 to 58.1 ps
-SLVT share                         0.61%            0.66%            7.54%            6.99%
-utilization at start / final       63.67 / 69.60%   63.67 / 69.61%   43.13 / 42.76%   42.86 / 42.52%
-die area                           5,374.2 um²      5,374.2 um²      62,330 um²       62,572 um²
-flat timing, func SS setup         +2.1 ps          +1.9 ps          +41.5 ps         +31.9 ps
-flat timing, hold FF               +1.8 ps          +2.0 ps          +4.1 ps          +4.1 ps
-power (sign-off workload)          5.12 mW          5.12 mW          n/a              259.8 mW
-================================== ================ ================ ================ ================
+==================================== ================ ================ ================ ================
+Figure                               fmw_port 1.0     fmw_port 1.1     fmw_top 1.0      fmw_top 1.1
+==================================== ================ ================ ================ ================
+setup, SS (sign-off)                 +6.9 ps          +6.5 ps          +55.7 ps         +43.1 ps
+hold, worst of SS/TT/FF, both modes  +0.2 ps          +1.0 ps          +7.2 ps          +4.1 ps
+hold buffers (own check)             6.83%            6.83%            4.26%            4.43%
+IR drop VDD / VSS                    0.24 / 0.26%     0.24 / 0.26%     1.43 / 1.48%     1.46 / 1.69%
+core_clk insertion, own registers    271.6 ps         271.5 ps         329.8 ps         348.5 ps
+core_clk skew, own registers         12.2 ps          12.2 ps          32.8 ps          49.1 ps
+skew across the levels               n/a              n/a              75.1 ps          75.2 ps
+into the partitions                  n/a              n/a              372.2 ps         374.5 ps
+SRAM clock lead                      n/a              n/a              43.7 to 55.0 ps  46.8 to 58.1 ps
+SLVT share                           0.61%            0.66%            7.54%            6.99%
+utilization at start / final         63.67 / 69.60%   63.67 / 69.61%   43.13 / 42.76%   42.86 / 42.52%
+die area                             5,374.2 um²      5,374.2 um²      62,330 um²       62,572 um²
+flat timing, func SS setup           +2.1 ps          +1.9 ps          +41.5 ps         +31.9 ps
+flat timing, hold FF                 +1.8 ps          +2.0 ps          +4.1 ps          +4.1 ps
+power (sign-off workload)            5.12 mW          5.12 mW          n/a              259.8 mW
+==================================== ================ ================ ================ ================
 
 The partition's hold rose from +0.2 to +1.0 ps because its ECO now pads the link inputs against
 the early side that sign-off extracts. The top's synthesized netlist grew by 74 cells with the

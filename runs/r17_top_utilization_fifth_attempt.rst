@@ -88,8 +88,8 @@ W9         300.4-359.7   59.3     82.4         42.7-55.3  +11.3     +5.3     0
 W12        288.5-363.6   75.2     90.7         44.2-55.5  +12.8     +5.3     0
 W13        285.8-362.7   76.9     97.6         42.5-55.8  +40.2     +6.2     0
 W14        300.2-377.1   77.0     80.3         45.5-52.8  +11.2     +2.1     0
-W15        297.5-363.1   65.6     85.6         44.4-54.3  +35.7  +5.1 0
-W16        302.9-344.1      41.2 83.6     45.3-55.5   +12.8  +5.3 0
+W15        297.5-363.1   65.6     85.6         44.4-54.3  +35.7     +5.1     0
+W16        302.9-344.1   41.2     83.6         45.3-55.5  +12.8     +5.3     0
 limit      350           80       100          40-60      0         0        0
 ========== ============= ======== ============ ========== ========= ======== =================
 

@@ -46,6 +46,10 @@ c0ae494   fmw_top    sign-off (OPEN)   +43.1      0           +4.1       0      
 894bddb   fmw_top    ECO (W14)         +11.2      0           +2.1       0 edges   0     n/a        Top 56% fifth attempt
 8d1738b   fmw_top    ECO (W15)         +35.7      0           +5.1       0 edges   0     n/a        Top 56% fifth attempt
 8d1738b   fmw_top    ECO (W16)         +12.8      0           +5.3       0 edges   0     n/a        Top 56% fifth attempt
+545972c   fmw_port   sign-off (PASS)   +6.5       0           +1.0       0         0     3,511      Release 1.2 run
+545972c   fmw_top    sign-off (FAIL)   +8.3       0           +1.3       0         0     10,554     Release 1.2 run
+4ac14d6   fmw_port   sign-off (PASS)   +6.5       0           +1.0       0         0     3,511      Release 1.2 run
+4ac14d6   fmw_top    sign-off (OPEN)   +8.3       0           +4.3       0         0     10,554     Release 1.2 run
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
 
 Area is the standard-cell area, with the SRAMs and the partitions left out.

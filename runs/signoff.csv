@@ -18,17 +18,17 @@ fmw_port,wire_length_um,133804
 fmw_top,bench_cycles,26749
 fmw_top,bench_cycling_mputs_per_s,1041.8
 fmw_top,bench_drain_mputs_per_s,855.2
-fmw_top,cell_area_um2,10402.6
-fmw_top,core_area_um2,61308.2
-fmw_top,die_area_um2,62572
+fmw_top,cell_area_um2,10554.2
+fmw_top,core_area_um2,51450.8
+fmw_top,die_area_um2,52666.8
 fmw_top,excepted_endpoints,1586
 fmw_top,exceptions,18
-fmw_top,hold_slack_ns,0.004059
+fmw_top,hold_slack_ns,0.004285
 fmw_top,max_delays_ns,10.941
 fmw_top,multicycles,19
 fmw_top,period_ns,0.941
-fmw_top,power_mw,259.777
-fmw_top,setup_slack_ns,0.043102
+fmw_top,power_mw,260.475
+fmw_top,setup_slack_ns,0.008296
 fmw_top,synth_cells,46001
-fmw_top,timed_endpoints,69870
-fmw_top,wire_length_um,1.12519e+06
+fmw_top,timed_endpoints,70154
+fmw_top,wire_length_um,1.11701e+06
