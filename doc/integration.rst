@@ -8,8 +8,8 @@ that serves the rail, so that they face the SerDes. The ports, registers and fli
 given in the *Fandango-FMW interface* document, and this page covers what the chip around the
 block must provide and what it gets back.
 
-Figures below come from the release run of commit c0ae494, in which the partition is signed off
-and the top is SIGNOFF OPEN, as recorded in the run records and in "Targets and results". Every figure that involves an SRAM rests on the macros' typical-only views, which
+Figures below come from the release run of commit 4ac14d6, in which the partition is signed off
+and the top is SIGNOFF OPEN on the throughput goal, as recorded in the run records and in "Targets and results". Every figure that involves an SRAM rests on the macros' typical-only views, which
 serve every corner with a 10% derate, and is an estimate.
 
 Pins
@@ -28,7 +28,7 @@ fmw_port   north    M5    279   link to the top, ``core_clk``, ``core_rst_n``, s
 fmw_port   south    M5    516   ``rail_tx_*`` on the west half, ``rail_rx_*``, ``port_clk``, ``port_rst_n`` on the east half
 ========== ======== ===== ===== ===============================================================
 
-The die of ``fmw_top`` is 447.39 x 139.86 um and that of ``fmw_port`` 102.6 x 52.38 um.
+The die of ``fmw_top`` is 447.39 x 117.72 um and that of ``fmw_port`` 102.6 x 52.38 um.
 
 Clocks
 ------
@@ -46,11 +46,11 @@ skew between the top's registers and the partitions'.
 =============== ========== ====================== ================================ =====================
 Clock           Period     Source                 Insertion delay                  Skew
 =============== ========== ====================== ================================ =====================
-``core_clk``    941 ps     NIC core PLL           348.5 ps (top), 374.5 ps into    49.1 ps (top), 75.2 ps
+``core_clk``    941 ps     NIC core PLL           344.1 ps (top), 375.7 ps into    40.4 ps (top), 72.0 ps
                                                   the partitions                   top to partitions
-``port_clkN``   1,280 ps   SerDes transmit clock  342.0 ps to the partitions'      15.2 ps (partition)
+``port_clkN``   1,280 ps   SerDes transmit clock  343.2 ps to the partitions'      15.2 ps (partition)
                                                   registers
-``pclk``        10 ns      management clock       317.4 ps                         1.5 ps
+``pclk``        10 ns      management clock       301.2 ps                         6.1 ps
 =============== ========== ====================== ================================ =====================
 
 Inside ``fmw_port`` alone the insertion delay is 271.5 ps on ``core_clk`` (skew 12.2 ps) and
@@ -58,7 +58,7 @@ Inside ``fmw_port`` alone the insertion delay is 271.5 ps on ``core_clk`` (skew 
 
 The partition times its transmit flits (``rail_tx_*``) from its ``port_clk`` pin, with 620 ps
 left outside: the PHY's 510 ps, 80 ps for the top's ``port_clkN`` tree to the partition's pin
-(67.6 ps at most in the layout) and 30 ps for the top's output buffer and wire.
+(69.8 ps at most in the layout of commit 4ac14d6) and 30 ps for the top's output buffer and wire.
 
 In the shift mode the tester supplies a single 100 MHz clock on all clock inputs, with
 ``scan_en`` and ``test_mode`` at 1. In the functional mode both are held at 0, since
@@ -75,10 +75,11 @@ early arrival at ``port_clk`` is at most 100 ps. The hand-off folder of ``fmw_po
 as ``fmw_port.shift_clock_window.txt``.
 
 The partition's shift constraints rest on this window: its ``core_clk`` registers that capture
-from the ``port_clk`` domain carry 100 ps more hold uncertainty. In ``fmw_top`` of commit c0ae494
-the test clock reaches a partition's ``core_clk`` pin 25.7 to 65.8 ps after its ``port_clk`` pin
-at SS (pins at 93.3 to 133.2 ps and 67.4 to 67.6 ps), and flat timing across the levels passes
-in the shift mode at SS, TT and FF.
+from the ``port_clk`` domain carry 100 ps more hold uncertainty. In ``fmw_top`` of commit 4ac14d6
+the clock reaches a partition's ``core_clk`` pin 17.3 to 69.1 ps after its ``port_clk`` pin at SS
+(late arrivals in the flow's final clock report: pins at 87.1 to 137.3 ps and 68.2 to 69.8 ps);
+the test clock takes the same trees, and flat timing across the levels passes in the shift mode
+at SS, TT and FF.
 
 Resets
 ------
@@ -105,7 +106,7 @@ Scan
 
 The block has 31 scan chains on ``scan_in[30:0]`` and ``scan_out[30:0]``, and each chain stays
 in one clock domain. Partition ``p`` uses ``port_clkp`` (``port_clk0`` to ``port_clk3``). The
-lengths come from the scan shift check on the routed top of commit c0ae494, which passes every
+lengths come from the scan shift check on the routed top of commit 4ac14d6, which passes every
 chain.
 
 ============================== ============= =========================== ===========================
@@ -199,12 +200,12 @@ drops add. The SRAM row is assumed to draw 82 mW.
 =========== ================ ======================= =========================
 Level       Share of the 3%  Static IR drop          Layout
 =========== ================ ======================= =========================
-fmw_port    1%               0.24% VDD, 0.26% VSS    commit c0ae494
-fmw_top     2%               1.46% VDD, 1.69% VSS    commit c0ae494
+fmw_port    1%               0.24% VDD, 0.26% VSS    commit 4ac14d6
+fmw_top     2%               1.37% VDD, 1.29% VSS    commit 4ac14d6
 =========== ================ ======================= =========================
 
-On the workload run each partition draws 5.1 mW (its signed-off run), and the top 259.8 mW with
-the partitions and the SRAMs (the top's sign-off run of commit c0ae494).
+On the workload run each partition draws 5.1 mW (its signed-off run), and the top 260.5 mW with
+the partitions and the SRAMs (the top's sign-off run of commit 4ac14d6).
 
 Hand-off views
 --------------
@@ -308,7 +309,7 @@ macro, scan chain, other) as shares of the level's standard cells, with the rule
 buffer to a cause. The buffers are attributed where hold is signed, at FF on the level's final
 layout and SPEF. Each mode is timed in a session of its own, and a buffer takes its cause from the
 worst hold path through it in either mode. On the layouts above the shares are 6.83% at the
-partition and 4.43% at the top, against 8% and 10%.
+partition and 3.20% at the top, against 8% and 10%.
 
 Open items
 ----------
@@ -319,14 +320,11 @@ Every miss that is still open stands in the pending list of the sign-off configu
 Item                            Figure                                Limit
 =============================== ===================================== =============================
 throughput, scattered stores    855.2 M puts/s                        1,040 M puts/s
-utilization of the top          42.86% at the start of placement      56%
-die area of the top             62,572 um²                            53,200 um²
 =============================== ===================================== =============================
 
 The throughput miss is a property of the 12-entry victim pool and of in-order acceptance (a
 queueing estimate gives 1,035 M puts/s even at 256 entries, and two further intake changes reach
-at most 980 in the model). At 56% utilization the top's routing fails where the link, SRAM read
-and pool wires cross the middle of the die. With the SRAMs as word pairs it routes, but its clock
-trees miss the insertion and skew limits, so the die is sized for 44%. The throughput was
-attempted three times and the utilization four times (run records on throughput and on
-utilization).
+at most 980 in the model). The throughput was attempted three times (run records on
+throughput). The top's utilization and die area, open in releases 1.0 and 1.1, are met from
+release 1.2 on, with the SRAMs as word pairs and the strip's own clock branch (run records on
+utilization and "Release 1.2 run").

@@ -233,13 +233,18 @@ Top
 The four partitions are placed side by side at the south edge of the top, 8 um apart. A strip under
 them takes the rail port buffers. Above them a band contains the register strip and, north of it,
 the SRAM row. In the register strip, each rail's link registers are placed directly above its
-partition's link pins, with the victim pool and put dispatch between them. The SRAM row has the
-four tag macros and the directory logic in the middle, data bank 0 and its valid macro on the west
-side, and bank 1 with its valid macro on the east side. A macro's signal pins are all on one edge
-on M4, so the macros are placed in mirrored pairs whose pins face a shared channel toward the logic
-that drives them. The intake is placed in the middle below the host pins of the north edge. The APB
-slave and the window table are placed at the west end, below the APB pins. The flow also knows a
-word-pair row (``sram_arrangement words``), which routes globally at 56% but not in detail.
+partition's link pins, with the victim pool and put dispatch between them. A macro's signal pins
+are all on one edge on M4, so the macros are placed in mirrored pairs whose pins face a shared
+channel toward the logic that drives them. From release 1.2 the SRAM row holds word pairs: both
+banks' macros of a data word share a channel, with words 2, 6, 4 and 0 west of an 80 um center gap
+and words 1, 5, 7 and 3 east of it, so that the header beat's words 0 and 1 lie in opposite
+halves; the four tag macros stand in pairs on either side of the center gap, each valid macro
+between its tags and the data words. Each channel lies within 4 um of a pair of the core's M5
+straps, and each pin edge sits where no M3 or M5 track crosses the pins. The intake is placed in
+the middle below the host pins of the north edge. The APB slave and the window table are placed at
+the west end, below the APB pins. The bank halves of releases 1.0 and 1.1 (the tags and the
+directory logic in the middle, data bank 0 and its valid macro on the west side, bank 1 with its
+valid macro on the east side) stay as the setting ``top_floorplan banks``.
 
 Top utilization is the top's standard-cell and SRAM area divided by the core area that is left
 after the partitions and the channels between them. The band height is set by the macro height
@@ -289,8 +294,13 @@ eight macros whose pins an M5 track crossed with an M3 track just inside the pin
 every pin edge to a phase of the track lattice that neither crosses. The word-pair row at 56.7%
 then routed with no marker in a 52,667 um² die, but its clock trees missed the top's insertion
 and skew limits in every run that also held the IR drop within the top's share (run record "Top
-level: fourth attempt at 56% utilization"). The 56% target is missed after four attempts, and
-the word-pair row stays as a setting of the top's floorplan.
+level: fourth attempt at 56% utilization"). A fifth attempt found the late registers in the strip
+under the partitions, where the tree builder ran branches down over a partition and up again, and
+gave the strip's clock pins a branch of their own; the word-pair row then met every clock limit
+(run record "Top level: fifth attempt at 56% utilization"). From release 1.2 it is the default:
+56.7% at the start of placement in a die of 447.39 x 117.72 um (52,667 um²), with the SRAM row
+along the north edge, a band of 22.2 um between it and the partitions, and a strip of 6.5 um
+under them. The bank halves at 44% of releases 1.0 and 1.1 stay as the setting ``banks``.
 
 Utilization is judged at the start of placement, on the placed layout, before the clock trees and
 timing repair. The floorplan of each level sizes its core for the cells that this layout holds (the
@@ -300,8 +310,8 @@ reads low (60.74% for the partition). The final layout is reported beside it.
 ============ ===================== ======================= =============
 Level        Layout                At start of placement   Final
 ============ ===================== ======================= =============
-``fmw_port`` commit d158f10        63.93%                  69.87%
-``fmw_top``  commit 3511cc0        42.95%                  42.72%
+``fmw_port`` commit 4ac14d6        63.67%                  69.61%
+``fmw_top``  commit 4ac14d6        56.72%                  57.66%
 ============ ===================== ======================= =============
 
 Once the RTL is frozen, the die outline from the measured areas is held as a goal on
@@ -370,8 +380,8 @@ Budgets
 -------
 
 The corner for setup is SS at 0.63 V and 100 C with 5% OCV. Hold is also met at TT and FF. The
-measured column gives the release run of commit c0ae494 (the partition SIGNOFF PASS, the top
-SIGNOFF OPEN with the throughput and die-area goals open). Every figure that involves an SRAM
+measured column gives the release run of commit 4ac14d6 (the partition SIGNOFF PASS, the top
+SIGNOFF OPEN with the throughput goal open). Every figure that involves an SRAM
 rests on its typical-only view and is an estimate.
 
 .. list-table::
@@ -383,25 +393,25 @@ rests on its typical-only view and is an estimate.
      - Measured
    * - setup
      - no violation in any domain, with an uncertainty of 3% of the period (28.3 ps core, 38.4 ps port, 300 ps ``pclk``)
-     - partition +6.5 ps; top +43.1 ps
+     - partition +6.5 ps; top +8.3 ps
    * - hold
      - no violation at SS, TT or FF in either mode, with 8 ps of uncertainty
-     - partition +1.0 ps; top +4.1 ps in both modes; flat across the levels +4.1 ps in both modes
+     - partition +1.0 ps; top +4.3 ps in both modes; flat across the levels +4.1 ps in both modes
    * - hold buffers
      - no more than 10% of the top's cell area and 8% of the partition's, split into domain crossing, macro and scan chain
-     - partition 6.83% (crossing 5.62, scan 1.11, other 0.09); top 4.43% (crossing 1.87, scan 2.26, macro 0, other 0.30)
+     - partition 6.83% (crossing 5.62, scan 1.11, other 0.09); top 3.20% (crossing 1.45, scan 1.48, macro 0, other 0.27)
    * - skew
      - 80 ps in each clock domain at each level, 100 ps on ``core_clk`` from the top's registers to the partitions'
-     - partition 12.2 ps ``core_clk``, 15.2 ps ``port_clk``; top 49.1 ps, 75.2 ps across the levels
+     - partition 12.2 ps ``core_clk``, 15.2 ps ``port_clk``; top 40.4 ps, 72.0 ps across the levels
    * - insertion delay
      - 350 ps at each level, 595 ps from the top's ``core_clk`` port to registers inside a partition
-     - partition 271.5 ps ``core_clk``, 277.4 ps ``port_clk``; top 348.5 ps ``core_clk``, 317.4 ps ``pclk``, 374.5 ps into the partitions
+     - partition 271.5 ps ``core_clk``, 277.4 ps ``port_clk``; top 344.1 ps ``core_clk``, 301.2 ps ``pclk``, 375.7 ps into the partitions
    * - SLVT
      - no more than 28% of the cells at each level
-     - partition 0.66%; top 6.99%
+     - partition 0.66%; top 7.70%
    * - static IR drop
      - 3% of the supply for both levels together, 2% at the top and 1% inside a partition, assuming 4 mW per 128x64 macro and 2.5 mW per 64x64 macro (82 mW in the SRAM row)
-     - partition 0.24% VDD, 0.26% VSS; top 1.46% VDD, 1.69% VSS
+     - partition 0.24% VDD, 0.26% VSS; top 1.37% VDD, 1.29% VSS
    * - latency
      - 8 core cycles from acceptance to the line store
      - 6 cycles, asserted in every bench run

@@ -10,24 +10,55 @@ partition `fmw_port`, placed four times (one per rail).
 
 ![fmw_top routed layout](doc/images/fmw_top_final.png)
 
-*The routed top `fmw_top` (four `fmw_port` partitions along the south edge, register strips above them, the SRAM row above that), from the release run of commit c0ae494. The routed partition alone is in `doc/images/fmw_port_final.png`.*
+*The routed top `fmw_top` (four `fmw_port` partitions along the south edge above a 6.5 um register strip, a 22.2 um register band above them, and the 22 SRAMs as word pairs in a row along the north edge), from the release run of commit 4ac14d6. The routed partition alone is in `doc/images/fmw_port_final.png`.*
 
 **Status: not signed off.** The partition `fmw_port` passes its whole sign-off run (SIGNOFF PASS).
-The top `fmw_top` passes every check of its whole sign-off run but two goals, so its verdict is
-SIGNOFF OPEN: the scattered-store throughput (855.2 against 1,040 M puts/s) and the die area
-(62,572 against 53,200 um²). The project's own checks pass at both levels but one, the top's
-utilization (42.86% at the start of placement against 56%), which is the cause of the die-area
-miss. The throughput was attempted three times and the utilization four times, and each miss
-stands in `signoff/pending` with its best figure and cause. The RTL is frozen as of commit
-b4e455e: a later RTL change needs a reason from a report, a review or a failing test, named in
-its commit.
+The top `fmw_top` passes every check of its whole sign-off run but one goal, so its verdict is
+SIGNOFF OPEN: the scattered-store throughput (855.2 against 1,040 M puts/s), which was attempted
+three times and stands in `signoff/pending` with its best figure and cause. Every own check of the
+project passes at both levels; the top is at 56.72% utilization at the start of placement in a
+52,667 um² die. The RTL is frozen as of commit b4e455e: a later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+## Release 1.2
+
+Release 1.2 is the design of commit 4ac14d6 (tag `release-1.2`). Its figures come from one `make
+signoff SIGNOFF_FLAGS=--record` and one `make handoff doc-pictures` from a clean checkout of that
+commit with an empty build folder (run record "Release 1.2 run"). Later commits change documents
+and records only.
+
+- Changed since 1.1: the top's default floorplan is the word-pair row at 56% utilization, which
+  the fourth attempt routed clean but whose clock trees missed their limits. The fifth attempt
+  found the cause: the tree builder clustered the clock pins of the strip under the partitions
+  with the band's registers, and branches ran down over a partition and up again. The strip's
+  clock pins now hang on a branch of their own, with a root beside the tree's root, chains down
+  the partition gaps and leaves whose delays and flavors are chosen on extracted wires (run
+  record "Top level: fifth attempt at 56% utilization"). The ECO sizes a strip leaf buffer whose
+  registers see over 60 ps of clock slew (commits 4286a4c and 4ac14d6, after a first pass on
+  commit 545972c failed sign-off's clock slew at one leaf). The bank halves at 44% stay as the
+  setting `top_floorplan banks` in `flow/fmw_top/setup.tcl`.
+- Gained: the top's die from 62,572 to 52,667 um² (goal 53,200) and its utilization at the start
+  of placement from 42.86% to 56.72% (target 56%), with the clock figures within their limits
+  (insertion 344.1 ps, skew 40.4 ps, 72.0 ps across the levels) and the IR drop down from 1.69%
+  to 1.37%.
+- Open: throughput 855.2 M puts/s against 1,040.
+- Thin margins: the top's setup is +8.3 ps (+43.1 ps in 1.1) and its hold +4.3 ps; its own
+  clock insertion is 344.1 ps against 350 ps; the partition's hold is +1.0 ps. At the top the
+  flow's final timing reads 4.6 ps of setup and 1.6 ps of hold more than sign-off, so the flow's
+  figure is the optimistic one there. The strip's clock branch is balanced by a calibrated
+  allowance for what routing adds and by the ECO's choice of flavors; the one leaf buffer that the
+  ECO sized was moved 60 um by legalization, with nothing in the ECO to bound such a move.
+- Run times on the build machine: `make signoff` took 68.9 minutes and `make handoff
+  doc-pictures` 6.8 more.
 
 ## Release 1.1
 
-Release 1.1 is the design of commit c0ae494 (tag `release-1.1`). Its figures come from one `make
-signoff SIGNOFF_FLAGS=--record` and one `make handoff doc-pictures` from a clean checkout of that
-commit with an empty build folder (run record "Release 1.1 run"). Later commits change documents,
-records and the word-pair setting only, which the default floorplan does not use.
+Release 1.1 is the design of commit c0ae494 (tag `release-1.1`). It is still built by checking
+out that commit. Its figures come from one `make signoff SIGNOFF_FLAGS=--record` and one `make
+handoff doc-pictures` from a clean checkout of that commit (run record "Release 1.1 run"):
+`fmw_port` SIGNOFF PASS (setup +6.5 ps, hold +1.0 ps) and `fmw_top` SIGNOFF OPEN on the
+throughput and die-area goals, with the top's bank halves at 42.86% utilization in a 62,572 um²
+die.
 
 - Changed since 1.0: the partition's ECO and final timing take the early side from the same
   extraction as sign-off, so the flow's hold figure is the pessimistic one and the partition
@@ -37,15 +68,10 @@ records and the word-pair setting only, which the default floorplan does not use
   views needs, and the read-back checks them; the utilization check judges the specification's
   figure itself; the test command runs its checks side by side.
 - Fourth attempt at 56%: the router's 2,562 markers at the SRAM pins came from the phase of the
-  pins against the M3 and M5 tracks. With the pin edges moved, the word-pair row at 56.7% routes
-  with no marker in a 52,667 um² die, and with its channels moved near the M5 straps its IR drop
-  is 1.51%. No run held the clock insertion and skew limits together with the IR share, so the
-  bank halves at 44% stay the default and the word-pair row is the setting `top_floorplan words`
-  in `flow/fmw_top/setup.tcl` (run record "Top level: fourth attempt at 56% utilization").
-- Open: throughput 855.2 M puts/s against 1,040; top utilization 42.86% against 56% and with it
-  the die area, 62,572 against 53,200 um².
-- Thin margins: the top's own clock insertion is 348.5 ps against 350 ps (329.8 ps in 1.0), and
-  the partition's hold is +1.0 ps.
+  pins against the M3 and M5 tracks. With the pin edges moved, the word-pair row at 56.7% routed
+  with no marker in a 52,667 um² die, but no run held the clock insertion and skew limits
+  together with the IR share, so 1.1 kept the bank halves (run record "Top level: fourth attempt
+  at 56% utilization").
 - Run times on the build machine: `make signoff` took 77.7 minutes and `make handoff` 7 more; the
   test command (`.ci/run` with an empty HOME) passed on commit b56e986 in 6.7 minutes, with the three lanes of its checks side by side (21.9 minutes on commit 13bef5b, one check after another).
 
@@ -59,30 +85,30 @@ and the release run"). Its test command took 21.9 minutes.
 
 ## Targets and results
 
-Every figure is from the release run of commit c0ae494, unless a row names another. Figures that
+Every figure is from the release run of commit 4ac14d6, unless a row names another. Figures that
 involve an SRAM rest on its typical-only views and are estimates.
 
 | Target | Specification | fmw_port | fmw_top |
 |---|---|---|---|
-| Setup, SS, 5% OCV, both modes | met | +6.5 ps | +43.1 ps |
-| Hold, SS/TT/FF, both modes | met | +1.0 ps | +4.1 ps |
-| Hold buffers | 8% partition, 10% top | 6.83% (crossing 5.62, scan 1.11, other 0.09) | 4.43% (crossing 1.87, scan 2.26, macro 0, other 0.30) |
-| Skew within a domain | 80 ps | 12.2 ps core, 15.2 ps port | 49.1 ps core_clk, 1.5 ps pclk |
-| Skew, core_clk top to partitions | 100 ps | n/a | 75.2 ps |
-| Insertion delay | 350 ps; 595 ps into partitions | 271.5 ps core, 277.4 ps port | core_clk 348.5 ps, pclk 317.4 ps; 374.5 ps into partitions, port_clk 342.0 ps |
-| SRAM clock lead | 40 to 60 ps | n/a | 46.8 to 58.1 ps |
-| SLVT share | at most 28% | 0.66% | 6.99% |
-| Static IR drop | 1% partition, 2% top | 0.24% VDD, 0.26% VSS | 1.46% VDD, 1.69% VSS |
-| Utilization at start of placement | 62% partition, 56% top | 63.67% (69.61% final) | 42.86% (42.52% final), missed |
-| Die area | 5,380 um² partition, 53,200 um² top | 5,374 um² | 62,572 um² (missed) |
+| Setup, SS, 5% OCV, both modes | met | +6.5 ps | +8.3 ps |
+| Hold, SS/TT/FF, both modes | met | +1.0 ps | +4.3 ps |
+| Hold buffers | 8% partition, 10% top | 6.83% (crossing 5.62, scan 1.11, other 0.09) | 3.20% (crossing 1.45, scan 1.48, macro 0, other 0.27) |
+| Skew within a domain | 80 ps | 12.2 ps core, 15.2 ps port | 40.4 ps core_clk, 6.1 ps pclk |
+| Skew, core_clk top to partitions | 100 ps | n/a | 72.0 ps |
+| Insertion delay | 350 ps; 595 ps into partitions | 271.5 ps core, 277.4 ps port | core_clk 344.1 ps, pclk 301.2 ps; 375.7 ps into partitions, port_clk 343.2 ps |
+| SRAM clock lead | 40 to 60 ps | n/a | 45.4 to 55.4 ps |
+| SLVT share | at most 28% | 0.66% | 7.70% |
+| Static IR drop | 1% partition, 2% top | 0.24% VDD, 0.26% VSS | 1.37% VDD, 1.29% VSS |
+| Utilization at start of placement | 62% partition, 56% top | 63.67% (69.61% final) | 56.72% (57.66% final) |
+| Die area | 5,380 um² partition, 53,200 um² top | 5,374 um² | 52,667 um² |
 | Routing, DRC, LVS | clean | clean | clean |
 | Scan shift through every chain | pass | pass | pass |
 | Four-state reset check | no unknown control output | pass | pass |
-| Flat timing across the levels | met | pass (setup +1.9 ps, hold +2.0 ps) | pass (setup +31.9 ps, hold +4.1 ps, both modes) |
+| Flat timing across the levels | met | pass (setup +1.9 ps, hold +2.0 ps) | pass (setup +12.2 ps, hold +4.1 ps, both modes) |
 | Latency, store to line store | 8 core cycles | n/a | 6 cycles (RTL assertion, every bench run) |
 | Throughput, scattered stores | 1,040 M puts/s | n/a | 855.2 M puts/s (missed) |
 | Throughput, rail cycling | line rate 1,041.7 | n/a | 1,041.8 M puts/s |
-| Cells | planned from the measured sizes | 13,758 synthesized, 19,035 placed | 46,001 own, synthesized; 65,798 placed |
+| Cells | planned from the measured sizes | 13,758 synthesized, 19,035 placed | 46,001 own, synthesized; 67,141 placed |
 
 Utilization is judged on the placed layout and reported on the final one as well. Placed cells are
 standard cells without fill, decap and tap cells, counted on the final layouts. Flat timing runs
@@ -124,7 +150,7 @@ make it a link to a folder outside the checkout.
 | `make fmw_port-final fmw_port-views` | the partition to GDS and its LEF and Liberty views |
 | `make fmw_top-gds fmw_top-picture` | the top to GDS, with its pictures |
 | `make own-checks LEVEL=fmw_port` | the own checks of one level |
-| `make signoff` | every level from a clean checkout, the sign-off command and the own checks; it ends with an error while an own check fails (today the top's utilization) |
+| `make signoff` | every level from a clean checkout, the sign-off command and the own checks; it ends with an error if the sign-off command fails a level or an own check fails (an open goal alone does not stop it) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, and records both levels' figures in `runs/signoff.csv` (a release run) |
 | `make doc-pictures` | the small copies of the layout pictures in `doc/images/` |
 
