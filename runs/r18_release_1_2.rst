@@ -96,7 +96,31 @@ now lies at a tag SRAM of the directory (267.8, 100.6 um), 9.6 mV.
 
 The flow's final timing read the top at setup +12.9 ps and hold +5.9 ps, sign-off at +8.3 and
 +4.3 ps: at the top the flow's figure is the optimistic one, by 4.6 ps of setup and 1.6 ps of
-hold. Its cause was not searched in this run.
+hold. After the run, the place-and-route tool timed sign-off's two worst paths on the final
+database once with the flow's parasitics and once with those that sign-off extracted (its SS and
+FF files), all else the same:
+
+* setup, ``u_regs.win_limit[106]`` to ``u_pipe.u_directory.i2_valid``, SS: +12.9 ps with the
+  flow's parasitics, +5.7 ps with sign-off's (sign-off's own timer: +8.3 ps). The difference lies
+  in the long nets of the data path, the rebuffer chain that crosses the band: sign-off's
+  extraction reads 1 to 3% more capacitance on them and 0.6 to 2.0 ps more delay a stage.
+* hold, ``u_regs.win_base[99]`` to the scan input of ``u_regs.irq_status[0]``, FF: +9.8 ps with the
+  flow's parasitics, +4.4 ps with sign-off's. The capturing register hangs on the strip's clock
+  branch, whose chain stages of up to 55 um read 0.6 to 2.0 ps more delay each with sign-off's
+  parasitics, so the capture clock comes 6.1 ps later, against 2.0 ps for the launch clock.
+
+So on long wires the flow's extraction reads less delay than sign-off's, where on the
+partition's short wires it read 9.7% more capacitance (run record "Partition hold: the flow
+against sign-off"). The top's ECO works on the flow's extraction for both sides and its 10 ps
+setup margin covers the setup difference; no margin covers hold. Taking the top's early and late
+sides from OpenROAD's extraction, as the partition does for its early side, was not tried in this
+run, since it would move the strip leaves' flavors, which the ECO chooses on extracted wires.
+
+The own clock check measures on the flow's parasitics. Run again on the same layout with
+sign-off's SS parasitics for the top (the partitions' own as before), it read the top's insertion
+at 346.5 ps (344.1 on the flow's), its skew 43.0 ps (40.4), the skew across the levels 76.1 ps
+(72.0), 379.6 ps into the partitions (375.7) and the SRAM lead 42.6 to 55.5 ps (45.4 to 55.4):
+every limit still holds, with 3.5 ps left on the insertion.
 
 Not checked
 -----------

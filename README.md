@@ -47,9 +47,11 @@ and records only.
   flow's final timing reads 4.6 ps of setup and 1.6 ps of hold more than sign-off, so the flow's
   figure is the optimistic one there. The strip's clock branch is balanced by a calibrated
   allowance for what routing adds and by the ECO's choice of flavors; the one leaf buffer that the
-  ECO sized was moved 60 um by legalization, with nothing in the ECO to bound such a move.
+  ECO sized was moved 60 um by legalization, with nothing in the ECO to bound such a move. On
+  sign-off's parasitics the top's insertion reads 346.5 ps, not 344.1.
 - Run times on the build machine: `make signoff` took 68.9 minutes and `make handoff
-  doc-pictures` 6.8 more.
+  doc-pictures` 6.8 more; the test command (`.ci/run` with an empty HOME) passed on commit
+  1154a17 in 7.2 minutes.
 
 ## Release 1.1
 
