@@ -242,3 +242,110 @@ bank halves at 44%, so rows F2 to F5 apply to the documented setting only.
      - minor
      - None, as the layout is not built; the own utilization check allows two points.
      - none
+
+Review of the rail enables (release 1.3)
+----------------------------------------
+
+Release 1.3 adds ``RAIL_ENABLE``, which steers new lines off disabled rails (interface document,
+section "Rail enables"). The change was reviewed before its patch was written, with only the
+specification and interface documents and the change to go on. Its IDs are separate from those of
+the plan review. Faults that this release accepts are stated as limits in the interface document,
+section "Taking a rail out". The tests are entries of the release 1.3 testbench, each shared with
+an older test (``+test=crc,rail_midtraffic`` also runs ``crc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A rail that does not drain (its port clock stopped or its port side held in reset) makes the
+       prescribed fence hang. The walk evicts the window's lines on that rail into the pool, their
+       puts never leave, and the fence timer never starts, because it waits for the window's last
+       put to leave the pool. With 12 such lines the walk itself blocks on a full pool.
+     - serious
+     - None in this release, since dropping a disabled rail's puts would change the fence and count
+       rules. The interface document states that a fence sends open lines on the rail they were
+       opened with and that the procedure needs a rail that drains.
+     - none: the testbench has no rail that stops draining
+   * - R2
+     - A line evicted just before a write that clears its rail's bit and reopened just after goes to
+       the next rail. Its second put can leave on the idle rail before the first leaves on the busy
+       one, and the far end then writes older bytes over newer ones. Setting a bit does the same in
+       reverse.
+     - serious
+     - Document rule. A line's puts keep one rail while ``RAIL_ENABLE`` is unchanged, a row of the
+       table of requests that meet allows two rails in either order, and the procedure stops the
+       stores, writes the register and fences every window before the stores resume, to clear a
+       bit and to set one.
+     - none: the scoreboard checks the order of a line's puts within one rail only
+   * - R3
+     - Clearing a rail's bit does not cure the stall that motivates the change. With a rail that does
+       not drain and the stores still running, about a quarter of the open lines are on that rail,
+       and their evictions fill the pool within some 70 stores, after which ``host_ready`` stays 0.
+     - serious
+     - None in this release, for the reason given at R1. The interface document states that the
+       register steers new lines only and serves a rail that still drains.
+     - none: as R1
+   * - R4
+     - The remap moves a disabled rail's whole share to the next enabled rail. With 0xB rail 3
+       carries half the puts, and with two adjacent rails on one of them carries three quarters, so
+       the scattered workload stays well below the line rate of the enabled rails.
+     - moderate
+     - None in this release. An even spread needs a wider select after the late product bits in I3.
+       The interface document gives the bounds.
+     - ``+test=vectors,workload_rail`` (FIGURE ``drain_three_rails_mputs_per_s``, mask 0xB);
+       ``+test=basic,rail_masks`` (each rail's put count against the model for all 16 masks)
+   * - R5
+     - The change did not say which stage reads the mask. Reading it in I1, as the window registers
+       are read, or in I3 puts a store near the write on different rails, and a registered table of
+       replacement rails would lag one more cycle.
+     - moderate
+     - The interface document names I3: a write performed at core edge E applies to every line
+       opened in I3 after E. The replacement rails are computed from the register with no register
+       of their own.
+     - ``+test=basic,rail_masks`` and ``+test=crc,rail_midtraffic`` (every put's rail against the
+       model). A line opened while the write is in flight on APB may take either value, so the exact
+       edge is not checked.
+   * - R6
+     - A core reset returns the register to 0xF, and ``host_ready`` rises before firmware can write
+       it again, so new lines open on the rail that was out.
+     - moderate
+     - Document rule. The interface document states that a core reset sets every bit, and that while
+       a rail is out the host holds its stores after a core reset until firmware has written the
+       register again.
+     - ``+test=fence,rail_resets`` (0xF and the hashed rails after a core reset in mid-traffic)
+   * - R7
+     - An APB access in the first ``pclk`` cycle after a core reset or a ``presetn`` may end with
+       ``apb_pslverr`` or complete, and the documents do not say which.
+     - moderate
+     - None in this release. ``RAIL_ENABLE`` follows the rule of the other registers, under which an
+       access ends with ``apb_pslverr`` while the logic behind it is in reset.
+     - ``+test=fence,rail_resets`` (a read and a write of 0x414 in the first ``pclk`` cycle after
+       each reset). Every such access completed, so the ``apb_pslverr`` branch is not exercised.
+   * - R8
+     - A write to 0x414 cut by ``presetn`` after its request has reached the core side could be read
+       as lost or as performed.
+     - minor
+     - Document rule. Such a write is performed, because ``presetn`` does not reset the core register
+       file, and firmware reads 0x414 back after a ``presetn``.
+     - none: no test cuts a write to 0x414 with ``presetn`` (``rail_resets`` cuts a read)
+   * - R9
+     - The mask at 0 keeps the hashed rails and nothing flags it, so a wrong write of 0 puts new
+       lines back on a rail that was out.
+     - minor
+     - The interface document states that 0 acts as 0xF. No status bit is added, since firmware can
+       read the register back.
+     - ``+test=set_collide,rail_zero`` (every put on its hashed rail after 0 is written in
+       mid-traffic)
+   * - R10
+     - The procedure needs fences, which are taken only at the host store port and signal only on
+       ``host_fence_done``, so firmware on APB can neither issue nor observe them.
+     - minor
+     - Document rule. The procedure has the host fence every window on its store port after the
+       firmware write.
+     - ``+test=crc,rail_midtraffic`` (every window fenced on the host port after the write)

@@ -189,7 +189,23 @@ With the line address ``a = addr[47:6]`` (42 bits) and the window's 32-bit ``SEE
 
 The last step folds the low bits into the two bits that pick the rail, so that consecutive lines of
 a window spread over the four rails even with a node count of 1. The destination is fixed when a line is opened and kept with it, so every put of a line uses
-the same rail while the window is unchanged.
+the same rail while the window and ``RAIL_ENABLE`` are unchanged.
+
+Rail enables
+~~~~~~~~~~~~
+
+From release 1.3 the register ``RAIL_ENABLE`` steers new lines away from rails that are out of
+service. When a store opens a line, in a free way or by eviction, the hashed rail ``r = p[31:30]``
+is replaced by the first enabled rail in the order ``r``, ``r+1``, ``r+2``, ``r+3`` (mod 4). The
+node is unchanged. With ``RAIL_ENABLE`` at 0 every line keeps its hashed rail, as with 0xF. For
+example, with 0xB (rail 2 out) the lines that hash to rail 2 go to rail 3, and with 0x3 the lines
+that hash to rails 2 and 3 both go to rail 0.
+
+A store reads ``RAIL_ENABLE`` in its I3 cycle. A write is performed at one core edge ``E`` before
+its APB transfer completes, and it applies to every line opened in I3 after ``E``. A hit or a fence
+walk opens no line and does not use it. A line keeps the rail that it was opened with until it is
+evicted or fenced, and a put already in the victim pool or in a partition leaves on its rail.
+Acknowledgments that arrive on a disabled rail still count.
 
 Combining
 ---------
@@ -207,24 +223,36 @@ ends cycle 0; the RTL asserts that bound of 8 cycles on every store.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-================================================= ==================================================================================================
-Case                                              Outcome
-================================================= ==================================================================================================
-two stores to one line                            merged in the order taken; a later byte overwrites an earlier one
-a store and the eviction of its line              a store taken before the evicting store is in the put; a store taken after it opens the line again
-a store in I5 hitting the line that the           the hit's bytes and valid bits are merged into the captured victim and the hit's write is
-next store evicts                                 suppressed, so the put carries every byte of the line
-a fence and stores to its window                  stores taken before the fence are in the flush; the engine takes nothing until the fence completes
-APB write to a window in use                      takes effect at one core edge; a store uses the values it read in I1. Open lines keep their node
-                                                  and rail. Software disables the window and fences it before changing base, limit, seed or nodes.
-acknowledgment at a count of zero                 dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``; no count wraps. The count is the window's
-                                                  count of puts that have left on that rail (puts still in the pool do not count)
-a port reset during a fence                       the cleared counts let the fence complete without ``host_fence_error``; ``PUTS_LOST``
-                                                  and ``WIN_STATUS[0]`` show the loss
-acknowledgment for a window id >= ``NUM_WINDOWS`` dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``
-puts of different lines on one rail               leave in the order in which their lines were evicted
-puts of one line                                  leave in the order of their evictions, on one rail
-================================================= ==================================================================================================
+============================================================== ==================================================================================================
+Case                                                           Outcome
+============================================================== ==================================================================================================
+two stores to one line                                         merged in the order taken; a later byte overwrites an earlier one
+a store and the eviction of its line                           a store taken before the evicting store is in the put; a store taken after it opens the line again
+a store in I5 hitting the line that the next store evicts      the hit's bytes and valid bits are merged into the captured victim and the hit's write is
+                                                               suppressed, so the put carries every byte of the line
+a fence and stores to its window                               stores taken before the fence are in the flush; the engine takes nothing until the fence completes
+APB write to a window in use                                   takes effect at one core edge; a store uses the values it read in I1. Open lines keep their node
+                                                               and rail. Software disables the window and fences it before changing base, limit, seed or nodes.
+acknowledgment at a count of zero                              dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``; no count wraps. The count is the window's
+                                                               count of puts that have left on that rail (puts still in the pool do not count)
+a port reset during a fence                                    the cleared counts let the fence complete without ``host_fence_error``; ``PUTS_LOST``
+                                                               and ``WIN_STATUS[0]`` show the loss
+acknowledgment for a window id >= ``NUM_WINDOWS``              dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``
+puts of different lines on one rail                            leave in the order in which their lines were evicted
+puts of one line                                               leave in the order of their evictions, on one rail, while ``RAIL_ENABLE`` is unchanged
+``RAIL_ENABLE`` written in mid-traffic (release 1.3 on)        performed at one core edge ``E`` within the APB transfer. Lines opened in I3 after ``E`` take the
+                                                               new value and open lines keep their rail. A line opened during the transfer can take either.
+a line open on a rail that is then disabled (release 1.3 on)   keeps its rail until it is evicted or fenced, and its put leaves there. Puts for that rail already
+                                                               in the pool or a partition also leave there, and their acknowledgments count.
+``RAIL_ENABLE`` at 0 (release 1.3 on)                          every new line takes its hashed rail, as with 0xF. The register reads 0.
+a line reopened after a ``RAIL_ENABLE`` write (release 1.3 on) when it was evicted before the write and its rail changed, its puts may leave on two rails in
+                                                               either order, so an older put can arrive after a newer one. The procedure of "Taking a rail out"
+                                                               avoids this.
+``RAIL_ENABLE`` after a core reset (release 1.3 on)            0xF, so lines opened after the reset take their hashed rails
+``RAIL_ENABLE`` after ``presetn`` alone (release 1.3 on)       kept
+a ``RAIL_ENABLE`` write cut by ``presetn`` (release 1.3 on)    performed when its request has reached the core side, because the core register file is not
+                                                               reset by ``presetn``, and lost otherwise. Firmware reads 0x414 back after a ``presetn``.
+============================================================== ==================================================================================================
 
 Fences
 ------
@@ -264,8 +292,10 @@ Registers
 
 The map holds a block of eight registers at ``0x020 * w`` for each of the ``NUM_WINDOWS``
 windows, at offsets ``0x000`` to ``0x07F`` with ``NUM_WINDOWS`` = 4, and the global registers from
-``0x400``. The rest of the window space, ``0x080`` to ``0x1FF``, is outside the map and answers
-``apb_pslverr``. All are 32 bits; unused bits read 0.
+``0x400`` to ``0x414``. The rest of the window space, ``0x080`` to ``0x1FF``, is outside the map and
+answers ``apb_pslverr``, as does every address above ``0x414``. ``RAIL_ENABLE`` at ``0x414`` is
+present from release 1.3 on. Earlier releases answer ``0x414`` with ``apb_pslverr``, which lets a
+driver probe for it. All registers are 32 bits, and unused bits read 0.
 
 ====== ============= ==== =================================================================================
 Offset Name          Type Fields
@@ -283,10 +313,47 @@ Offset Name          Type Fields
 0x408  IRQ_STATUS    RW1C [0] NO_WINDOW, [1] FENCE_TIMEOUT, [2] ACK_UNDERFLOW, [3] PUTS_LOST, [4] CRC_ERROR
 0x40C  IRQ_ENABLE    RW   same bits; reset value 0
 0x410  CRC_ERRORS    RO   [7:0] count for rail 0 ... [31:24] rail 3, saturating; cleared by core reset
+0x414  RAIL_ENABLE   RW   [3:0] bit N enables rail N; reset value 0xF (release 1.3 on)
 ====== ============= ==== =================================================================================
 
 Every register resets to 0 unless its reset value is given. ``PUTS_LOST`` is set when a port reset
 clears a nonzero count of a window that left on that rail; that window's ``WIN_STATUS[0]`` is set too.
+``RAIL_ENABLE`` is set to 0xF by a core reset and kept by ``presetn`` alone. Its bits ``[31:4]``
+read 0, and writes to them are ignored without ``apb_pslverr``.
+
+Taking a rail out
+-----------------
+
+From release 1.3 a rail can be taken out of service, for example to work on its link, without
+reordering the puts of a line. The steps are:
+
+1. The host stops its stores to the windows.
+2. Firmware clears the rail's bit in ``RAIL_ENABLE``.
+3. The host fences every window and waits for each ``host_fence_done``.
+4. The host resumes its stores.
+
+Fences are taken only at the host store port and signal only on ``host_fence_done``, so the host
+driver issues them and nothing on APB can start or observe one. Once every fence has completed
+without ``host_fence_error``, every put of a line opened under the old value has been acknowledged,
+and a line that now opens on another rail cannot overtake it. A rail is put back the same way,
+with its bit set.
+
+The register steers new lines only, which sets these limits:
+
+* A fence sends a window's open lines on the rail they were opened with, so the procedure works
+  only while the rail still drains. A rail that does not drain (its ``port_clk`` stopped, or its
+  port side held in reset) still stalls the engine through the lines already open on it and the
+  puts for it in the pool. Those puts fill the pool until ``host_ready`` stays 0, and a fence of a
+  window with such a put never completes, because its timer starts only when the window's last put
+  has left the pool. Clearing the rail's bit does not prevent this.
+* A core reset sets every bit again, and ``host_ready`` rises before firmware can write the
+  register over APB. While a rail is out, the host therefore holds its stores after a core reset
+  until firmware has written ``RAIL_ENABLE`` again.
+* The whole share of a disabled rail moves to the next enabled rail. With one rail off, that rail
+  carries half the puts (rail 3 with 0xB). A rail sends at most 260.4 M puts/s (one put every three
+  ``port_clk`` cycles), so the scattered workload is bounded by about 520.8 M puts/s. With two
+  adjacent rails on (0x3, 0x6, 0xC or 0x9) one of them carries three quarters of the puts, and the
+  bound is about 347.2 M puts/s.
 
 Resets
 ------

@@ -74,7 +74,7 @@ I1    window lookup, with two 42-bit compares for each window against ``addr[47:
 I2    tag read of the store's set in all four tag macros, line hash with the window's seed
 I3    the four ways' tags compared as they leave the macros, with the tag writes of I4 and I5
       forwarded, choice of hit, free way or eviction of the oldest line, valid and age flops
-      updated, node and rail by multiply-high
+      updated, node and rail by multiply-high, rail-enable select (release 1.3 on)
 I4    tag macro write, read of the victim's bank (its eight data macros and its valid macro)
 I5    masked write of the store into the data and valid macros, victim line captured
 I6    victim into the victim pool, its window's in-pool count raised
@@ -101,6 +101,14 @@ The destination is chosen when a line is opened and kept in its tag entry, so al
 use one rail and the puts of a line leave in order. The hash and the multiply-high are defined in
 the interface document. The product's bits ``[31:30]`` pick the rail, which spreads lines evenly
 over the rails for any node count.
+
+From release 1.3 a new line's rail also passes the rail-enable select in I3, which moves it off a
+rail that firmware has cleared in ``RAIL_ENABLE`` (interface document, section "Rail enables").
+The product bits are among the last signals to settle in I3, so we compute the replacement for
+each of the four hashed rails from the register alone, and only a 4:1 select on ``p[31:30]``
+follows the product. The replacements have no register of their own, so a write applies to the
+first line opened in I3 after it. Open lines keep their rail, and the puts of a line still leave
+in order on one rail while the register is unchanged.
 
 Fences
 ~~~~~~
