@@ -8,6 +8,9 @@ include flow/flow.mk
 -include model/murphi/model.mk
 -include signoff/own_checks.mk
 include flow/handoff.mk
+include eco/eco.mk
+include eco/views.mk
+include flow/pictures.mk
 
 CI_OUT := build/signoff-ci
 
@@ -16,7 +19,7 @@ CI_BENCH_CORES := 6
 CI_FLOW_CORES := 6
 CI_SHORT_CORES := 3
 
-.PHONY: test continuous-integration short-checks model-tests bench bench-fmw_port bench-fmw_top \
+.PHONY: test continuous-integration short-checks model-tests bench bench-fmw_port bench-fmw_top bench-fmw_top-eco bench-lane \
 	early early-fmw_port early-fmw_top signoff handoff
 
 # Continuous integration: tests of the models and scripts, the testbench and its mutants through the
@@ -29,20 +32,26 @@ test:
 	$(MAKE) --no-print-directory --jobs=8 --output-sync=target continuous-integration \
 		FLOW_THREADS=$(CI_FLOW_CORES) EQUIV_THREADS=$(CI_SHORT_CORES)
 
-continuous-integration: bench-fmw_top early-fmw_top fmw_port-check short-checks
+continuous-integration: bench-lane early-fmw_top fmw_port-check short-checks
+
+# The ECO's testbench and mutants follow the top's in the same lane.
+bench-lane: bench-fmw_top .WAIT bench-fmw_top-eco
 
 short-checks: model-tests .WAIT bench-fmw_port .WAIT fmw_port-equiv .WAIT early-fmw_port
 
 model-tests:
 	python3 -m pytest -q tests
 
-bench: bench-fmw_port bench-fmw_top
+bench: bench-fmw_port bench-fmw_top bench-fmw_top-eco
 
 bench-fmw_port:
 	signoff run signoff/fmw_port.toml --only lock,design,bench --out $(CI_OUT)/fmw_port -j $(CI_SHORT_CORES)
 
 bench-fmw_top:
 	signoff run signoff/fmw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fmw_top -j $(CI_BENCH_CORES)
+
+bench-fmw_top-eco: eco-sources
+	signoff run signoff/fmw_top-eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fmw_top-eco -j $(CI_BENCH_CORES)
 
 early: early-fmw_port early-fmw_top
 
@@ -54,16 +63,20 @@ early-fmw_top: $(TOP_DIR)/synth/fmw_top.v fmw_port-views $(PORT_DIR)/fmw_port.le
 
 # small copies of the layout pictures for the README and the documents (ImageMagick)
 .PHONY: doc-pictures
-doc-pictures: doc/images/fmw_port_final.png doc/images/fmw_top_final.png
+doc-pictures: doc/images/fmw_port_final.png doc/images/fmw_top_final.png doc/images/fmw_top_eco_final.png \
+	doc/images/fmw_top_eco_floorplan.png
 
 doc/images/%_final.png: build/%/final.png
 	mkdir -p doc/images
 	convert $< -resize 800x -strip -colors 48 $@
 
 # Sign-off of both levels from a clean build: the partition first, since the top's levels check
-# reads the partition's whole run, then the top; each level's own checks after its run.
+# reads the partition's whole run, then release 1.2's top, then the ECO's top, whose stage times
+# and repairs on the top's sign-off parasitics. The top's own checks run beside the ECO.
 # A release run adds SIGNOFF_FLAGS=--record, which writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+
+.PHONY: signoff-eco own-checks-fmw_top
 
 signoff:
 	$(MAKE) fmw_port-final fmw_port-views fmw_port-picture
@@ -71,4 +84,12 @@ signoff:
 	$(MAKE) own-checks LEVEL=fmw_port
 	$(MAKE) fmw_top-gds fmw_top-picture
 	signoff run signoff/fmw_top.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top signoff-eco
+
+own-checks-fmw_top:
 	$(MAKE) own-checks LEVEL=fmw_top
+
+signoff-eco:
+	$(MAKE) fmw_top_eco-gds $(ECO_DIR)/final.png
+	signoff run signoff/fmw_top-eco.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks LEVEL=fmw_top_eco
