@@ -542,6 +542,43 @@ proc worst_at {pins side} {
   return [list $worst $worst_pin]
 }
 
+# drive
+# A new cell whose output net spans more than drive_span takes a stronger size of its function,
+# since sign-off read up to 364 ps of slew behind a small new inverter on such a net.
+proc stronger_master {master} {
+  if {![regexp {^(.*?)x(\d+|p\d+)_ASAP7_75t_(R|L|SL)$} $master -> function size flavor]} {
+    return ""
+  }
+  set current [expr {[string match p* $size] ? 0.5 : $size}]
+  foreach candidate {2 3 4 5 6 8} {
+    if {$candidate > $current} {
+      set stronger [[ord::get_db] findMaster ${function}x${candidate}_ASAP7_75t_$flavor]
+      if {$stronger ne "NULL"} {
+        return $stronger
+      }
+    }
+  }
+  return ""
+}
+
+set stronger_cells 0
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[net_span [$iterm getNet]] > $drive_span} {
+      set master [stronger_master [[$inst getMaster] getName]]
+      if {$master ne ""} {
+        $inst swapMaster $master
+        incr stronger_cells
+      }
+    }
+  }
+}
+legalize_new_cells
+puts "eco: $stronger_cells new cells on long nets take a stronger size"
+
 load_touched_nets
 set endpoints [eco_endpoints]
 lassign [worst_at $endpoints max] setup_slack setup_pin

@@ -1,5 +1,4 @@
-# Threshold flavors on the routed ECO: the start cells on paths that the new wires slowed take
-# faster flavors of the same footprint, so no wire changes. Then the final database and parasitics.
+# Threshold flavors and limits on the routed ECO, then the final database and parasitics
 source flow/fmw_top/setup.tcl
 source flow/lib/scenes.tcl
 source flow/fmw_top_eco/setup.tcl
@@ -23,18 +22,54 @@ foreach inst [$block getInsts] {
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves \
   -setup_margin $eco_flavor_margin -skip_last_gasp
 
-set swaps [open $eco_dir/eco_flavors.txt w]
+
+# limits
+# New cells of the smallest drive on long nets, and start nets that the router took round, left
+# pins over the 320 ps slew limit. The routed repair buffers those nets and sizes new cells. Every
+# start cell is kept from it and locked where it stands.
+remove_fillers
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match eco_* $name] || [string match {u_regs.rail_enable*} $name]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+# Sign-off read up to 3% more slew than this extraction on such nets, so the repair aims 20 ps below
+# the library's 320 ps.
+set_max_transition $eco_slew_target [current_design]
+routed_timing_repair $eco_setup_margin $eco_hold_margin $eco_repair_rounds
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $filler_cells
+global_connect
+
+# what this stage changed
+set changes [open $eco_dir/eco_flavors.txt w]
 set swapped 0
+set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
-    puts $swaps "$name [dict get $masters $name] $master"
+  if {[regexp {^FILLER} $master]} {
+    continue
+  }
+  if {![dict exists $masters $name]} {
+    puts $changes "added $name $master"
+    incr added
+  } elseif {[dict get $masters $name] ne $master} {
+    puts $changes "swapped $name [dict get $masters $name] $master"
     incr swapped
   }
 }
-close $swaps
-puts "eco: $swapped cells take a faster flavor"
+close $changes
+puts "eco: $swapped cells change master, $added cells added by the repair of limits"
 
 # final database, before the extraction drops the router's patches
 router_check $eco_dir/final_drc.rpt

@@ -10,6 +10,7 @@ set leaf_net_pattern {^clknet_leaf_\d+_core_clk$}
 
 set branch_buffer BUFx4f_ASAP7_75t_SL
 set branch_reach 10.0
+set drive_span 25.0
 
 # routing
 set marker_rounds 3
@@ -23,6 +24,8 @@ set eco_setup_margin 10
 set eco_hold_margin 5
 # The flow's extraction reads less delay than sign-off's on long nets (run record "Release 1.2 run").
 set eco_flavor_margin 10
+set eco_repair_rounds 3
+set eco_slew_target 300
 set hold_rounds 12
 set hold_delay_cell HB1xp67_ASAP7_75t_R
 
