@@ -105,7 +105,8 @@ proc make_inst {name master} {
   return $inst
 }
 
-# New registers take the scan twin and join the chain of the register that they follow.
+# New registers take the scan twin, at twice the drive, since their outputs cross the band to the
+# directory; they join the chain of the register that they follow.
 proc eco_register {name master} {
   global scan_master
   make_inst [db_name $name] $scan_master

@@ -3,7 +3,7 @@ set start_odb build/fmw_top/final.odb
 set signoff_spef build/signoff/fmw_top/parasitics/SS.spef
 set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/fmw_top_eco"}]
 set cone_script $eco_dir/cones.tcl
-set scan_master SDFHx1_ASAP7_75t_R
+set scan_master SDFHx2_ASAP7_75t_R
 
 # placement
 set leaf_net_pattern {^clknet_leaf_\d+_core_clk$}
@@ -25,7 +25,7 @@ set eco_hold_margin 5
 # The flow's extraction reads less delay than sign-off's on long nets (run record "Release 1.2 run").
 set eco_flavor_margin 10
 set eco_repair_rounds 3
-set eco_slew_target 300
+set eco_slew_target 270
 set hold_rounds 12
 set hold_delay_cell HB1xp67_ASAP7_75t_R
 
