@@ -40,8 +40,8 @@ foreach inst [$block getInsts] {
     lappend kept $inst
   }
 }
-# Sign-off read up to 8% more slew than this extraction on such nets (323 ps where it read under
-# 300), so the repair aims 50 ps below the library's 320 ps.
+# Sign-off read up to 18% more slew than this extraction on such nets (320 ps where it read under
+# 270), so the repair aims 70 ps below the library's 320 ps.
 set_max_transition $eco_slew_target [current_design]
 routed_timing_repair $eco_setup_margin $eco_hold_margin $eco_repair_rounds
 foreach inst $kept {

@@ -25,7 +25,7 @@ set eco_hold_margin 5
 # The flow's extraction reads less delay than sign-off's on long nets (run record "Release 1.2 run").
 set eco_flavor_margin 10
 set eco_repair_rounds 3
-set eco_slew_target 270
+set eco_slew_target 250
 set hold_rounds 12
 set hold_delay_cell HB1xp67_ASAP7_75t_R
 
