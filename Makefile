@@ -70,13 +70,14 @@ doc/images/%_final.png: build/%/final.png
 	mkdir -p doc/images
 	convert $< -resize 800x -strip -colors 48 $@
 
-# Sign-off of both levels from a clean build: the partition first, since the top's levels check
+# Sign-off of every level from a clean build: the partition first, since the top's levels check
 # reads the partition's whole run, then release 1.2's top, then the ECO's top, whose stage times
-# and repairs on the top's sign-off parasitics. The top's own checks run beside the ECO.
+# and repairs on the top's sign-off parasitics. The top's own checks run beside the ECO's sign-off
+# run. Only one make at a time walks the flow's stamps, since two once raced on a stamp file.
 # A release run adds SIGNOFF_FLAGS=--record, which writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-eco own-checks-fmw_top
+.PHONY: signoff-eco-run own-checks-fmw_top
 
 signoff:
 	$(MAKE) fmw_port-final fmw_port-views fmw_port-picture
@@ -84,12 +85,12 @@ signoff:
 	$(MAKE) own-checks LEVEL=fmw_port
 	$(MAKE) fmw_top-gds fmw_top-picture
 	signoff run signoff/fmw_top.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top signoff-eco
+	$(MAKE) fmw_top_eco-gds $(ECO_DIR)/final.png build/fmw_top/own_checks/netlist.v
+	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top signoff-eco-run
+	$(MAKE) own-checks LEVEL=fmw_top_eco
 
 own-checks-fmw_top:
 	$(MAKE) own-checks LEVEL=fmw_top
 
-signoff-eco:
-	$(MAKE) fmw_top_eco-gds $(ECO_DIR)/final.png
+signoff-eco-run:
 	signoff run signoff/fmw_top-eco.toml -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks LEVEL=fmw_top_eco
