@@ -50,6 +50,16 @@ c0ae494   fmw_top    sign-off (OPEN)   +43.1      0           +4.1       0      
 545972c   fmw_top    sign-off (FAIL)   +8.3       0           +1.3       0         0     10,554     Release 1.2 run
 4ac14d6   fmw_port   sign-off (PASS)   +6.5       0           +1.0       0         0     3,511      Release 1.2 run
 4ac14d6   fmw_top    sign-off (OPEN)   +8.3       0           +4.3       0         0     10,554     Release 1.2 run
+dev E3    ECO top    sign-off (FAIL)   -136.7     n/a         n/a        n/a       0     n/a        Release 1.3 ECO
+dev E6    ECO top    sign-off (FAIL)   +6.9       0           +4.4       n/a       0     10,560     Release 1.3 ECO
+dev E13   ECO top    sign-off timing   met        0           n/a        n/a       n/a   n/a        Release 1.3 ECO
+dev E15   ECO top    sign-off timing   met        0           n/a        n/a       n/a   n/a        Release 1.3 ECO
+b082903   fmw_port   sign-off (PASS)   +6.5       0           +1.0       0         0     3,511      Release 1.3 ECO
+b082903   fmw_top    sign-off (OPEN)   +8.3       0           +4.3       0         0     10,554     Release 1.3 ECO
+b082903   ECO top    sign-off (OPEN)   +3.6       0           +4.4       0         0     10,579     Release 1.3 ECO
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
 
-Area is the standard-cell area, with the SRAMs and the partitions left out.
+Area is the standard-cell area, with the SRAMs and the partitions left out. Rows "dev E3" to
+"dev E15" are development runs of release 1.3's ECO stage on working copies between commits
+9518c68 and b082903, each on release 1.2's routed top; the record "Release 1.3: the rail enables
+as an ECO on release 1.2" gives what each changed.

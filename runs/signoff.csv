@@ -32,3 +32,21 @@ fmw_top,setup_slack_ns,0.008296
 fmw_top,synth_cells,46001
 fmw_top,timed_endpoints,70154
 fmw_top,wire_length_um,1.11701e+06
+fmw_top-eco,bench_cycles,50001
+fmw_top-eco,bench_cycling_mputs_per_s,1041.8
+fmw_top-eco,bench_drain_mputs_per_s,855.2
+fmw_top-eco,bench_drain_three_rails_mputs_per_s,525.3
+fmw_top-eco,cell_area_um2,10578.8
+fmw_top-eco,core_area_um2,51450.8
+fmw_top-eco,die_area_um2,52666.8
+fmw_top-eco,excepted_endpoints,1594
+fmw_top-eco,exceptions,18
+fmw_top-eco,hold_slack_ns,0.00444
+fmw_top-eco,max_delays_ns,10.941
+fmw_top-eco,multicycles,19
+fmw_top-eco,period_ns,0.941
+fmw_top-eco,power_mw,255.212
+fmw_top-eco,setup_slack_ns,0.003552
+fmw_top-eco,synth_cells,46378
+fmw_top-eco,timed_endpoints,70170
+fmw_top-eco,wire_length_um,1.12102e+06
