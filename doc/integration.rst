@@ -202,16 +202,26 @@ Level       Share of the 3%  Static IR drop          Layout
 =========== ================ ======================= =========================
 fmw_port    1%               0.24% VDD, 0.26% VSS    commit 4ac14d6
 fmw_top     2%               1.37% VDD, 1.29% VSS    commit 4ac14d6
+ECO top     2%               1.37% VDD, 1.28% VSS    commit b082903
 =========== ================ ======================= =========================
 
 On the workload run each partition draws 5.1 mW (its signed-off run), and the top 260.5 mW with
-the partitions and the SRAMs (the top's sign-off run of commit 4ac14d6).
+the partitions and the SRAMs (the top's sign-off run of commit 4ac14d6). The ECO's top of release
+1.3 draws 255.2 mW in its sign-off run of commit b082903, on the workload with rail 2 disabled,
+which its testbench runs in place of the four-rail one for the activity.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of both levels from their final layouts into
-``build/handoff/fmw_port/`` and ``build/handoff/fmw_top/``, reads each one back once and fails if
+From release 1.3 the top for a chip is the ECO's top, whose views ``make handoff`` writes into
+``build/handoff/fmw_top_eco/`` under the same names as the top's (``fmw_top.gds``,
+``fmw_top_ss.lib`` and so on), with the synthesized netlist of the patched RTL as
+``fmw_top.synth.v``. Its ports, pins and outline are those of release 1.2's top, and so are its
+partitions, so a chip built around release 1.2 takes it without change. The folder
+``build/handoff/fmw_top/`` keeps release 1.2's top.
+
+``make handoff`` writes every view of the three levels from their final layouts into
+``build/handoff/fmw_port/``, ``build/handoff/fmw_top/`` and ``build/handoff/fmw_top_eco/``, reads each one back once and fails if
 any read fails. The top's views include the partitions, so a chip that takes ``fmw_top`` whole
 needs only those. Nothing in these folders is committed.
 

@@ -101,6 +101,33 @@ Run             What it covers
 The workload figure becomes the sign-off figure ``bench_drain_mputs_per_s``, whose goal is the
 specification's throughput target.
 
+From release 1.3 the testbench, the reference model and the SV scoreboard are those of the
+rail-enable patch (``eco/rail_enable.patch``), which make applies to a copy of the frozen sources
+for the ECO's sign-off configuration ``fmw_top-eco``. The sign-off command takes at most twelve
+runs, so each new test shares a run with an older one and starts after it from a core reset with
+a seed of its own. The older test keeps its seed and its figures. The scoreboard keeps each line's
+hashed rail and the ``RAIL_ENABLE`` value under which it was opened, and fails a put on any other
+rail. A line opened while a write to 0x414 is in flight on APB may take either value.
+
+=========================== ===========================================================================================
+Run                         Test added in release 1.3
+=========================== ===========================================================================================
+``basic,rail_masks``        all 16 masks with junk in bits [31:4], two new lines for each hashed rail in each window and
+                            two lines opened by eviction, every put's rail and each rail's count against the model
+``crc,rail_midtraffic``     a rail's bit cleared in mid-traffic with lines open on it and its acknowledgments held:
+                            those lines still leave there, no line opened after the write goes there, the held
+                            acknowledgments still count, and every window is fenced
+``set_collide,rail_zero``   the mask at 0 written in mid-traffic: every line keeps its hashed rail
+``fence,rail_resets``       a core reset and ``presetn`` alone, each in mid-traffic, with a read and a write of 0x414 in
+                            the first cycle after each ends (0xF after the core reset, the value kept after ``presetn``)
+``vectors,workload_rail``   the scattered workload with rail 2 disabled, which prints
+                            ``FIGURE drain_three_rails_mputs_per_s`` (not a target) and checks that rail 2 gets no put
+=========================== ===========================================================================================
+
+The tests leave out a core reset during a write to 0x414, a write to 0x414 cut by ``presetn``,
+the order of a line's puts across two rails, and a window with a node count of 0. The slave-error
+branch of the first access after a reset was never taken in their runs.
+
 Own scripts
 -----------
 
