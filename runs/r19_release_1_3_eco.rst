@@ -126,6 +126,20 @@ The ECO stage, from its logs:
    eco: 0 nets in the router's markers
    eco: 21 cells change master, 235 cells added by the repair of limits
 
+From the ECO top's sign-off report:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 280 s
+   PASS  equiv        6 of 6 items passed, 373 s
+   PASS  electrical   13 of 13 items passed, 380 s
+   PASS  slack        42 of 42 items passed, 384 s
+   PASS  drc          3 of 3 items passed, 1706 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail bench_drain_mputs_per_s: 855.2 (at least 1040) [open: ...]
+   figures: cells_added=281 cells_removed=0 cells_resized=19 cells_moved=0 nets_rerouted=1394
+   SIGNOFF OPEN fmw_top-eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
 The 46 cells of the edit stage moved 2.5 um on average from their start points in legalization,
 17.8 um at most (``rail_enable[3]``), and no start cell moved (``eco_moves.txt``). The routed
 repair swapped 19 start cells to a faster flavor or a size of the same footprint and added 235
