@@ -136,9 +136,11 @@ From the ECO top's sign-off report:
    PASS  slack        42 of 42 items passed, 384 s
    PASS  drc          3 of 3 items passed, 1706 s
    OPEN  goals        3 of 4 items passed, 0 s
-           fail bench_drain_mputs_per_s: 855.2 (at least 1040) [open: ...]
-   figures: cells_added=281 cells_removed=0 cells_resized=19 cells_moved=0 nets_rerouted=1394
+           fail bench_drain_mputs_per_s: 855.2 (at least 1040) [open: 855.2 against 1,040 (bench of ...]
    SIGNOFF OPEN fmw_top-eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+The frozen check's figures in its ``report.json`` are ``cells_added`` 281, ``cells_removed`` 0,
+``cells_resized`` 19, ``cells_moved`` 0 and ``nets_rerouted`` 1,394.
 
 The 46 cells of the edit stage moved 2.5 um on average from their start points in legalization,
 17.8 um at most (``rail_enable[3]``), and no start cell moved (``eco_moves.txt``). The routed
