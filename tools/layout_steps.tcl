@@ -60,3 +60,28 @@ proc wiring_check {} {
 proc write_merged_gds {technology cell_layouts empty_cells file} {
   write_gds -tech $technology -cells $cell_layouts -allow_empty $empty_cells $file
 }
+
+# shapes of a routed wire
+# Each is {layer xMin yMin xMax yMax} or {via x y}, as drawn: path ends carry their extensions and
+# patches are included. OpenROAD's own path iterator leaves the patches out.
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend shapes [list $via {*}[$shape getViaXY]]
+    } else {
+      set box [$shape getBox]
+      lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  $iterator -delete
+  $shape -delete
+  return $shapes
+}

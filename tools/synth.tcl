@@ -22,7 +22,13 @@ read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 # cells
 # Flops map to DFFHQNx1 alone, whose scan twin SDFHx1 is swapped in after the floorplan.
 # Clock gates come only from the instantiated ICGx1.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3* DHL* DLL*}
+# With SYNTH_ONLY_CELLS, for a metal-only change, the logic maps to those spare masters alone.
+if {[info exists ::env(SYNTH_ONLY_CELLS)]} {
+  set_dont_use {*_ASAP7_75t_*}
+  unset_dont_use [concat $::env(SYNTH_ONLY_CELLS) DFFHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R ICGx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R]
+} else {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3* DHL* DLL*}
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
 # registers pair with the RTL by name
