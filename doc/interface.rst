@@ -195,11 +195,37 @@ Rail enables
 ~~~~~~~~~~~~
 
 From release 1.3 the register ``RAIL_ENABLE`` steers new lines away from rails that are out of
-service. When a store opens a line, in a free way or by eviction, the hashed rail ``r = p[31:30]``
-is replaced by the first enabled rail in the order ``r``, ``r+1``, ``r+2``, ``r+3`` (mod 4). The
-node is unchanged. With ``RAIL_ENABLE`` at 0 every line keeps its hashed rail, as with 0xF. For
-example, with 0xB (rail 2 out) the lines that hash to rail 2 go to rail 3, and with 0x3 the lines
-that hash to rails 2 and 3 both go to rail 0.
+service. The rail is chosen when a store opens a line, in a free way or by eviction, and the node
+is unchanged.
+
+From release 1.5 new lines are spread evenly over the enabled rails. Let ``n`` be the number of
+bits set in ``RAIL_ENABLE[3:0]`` and ``x = p[31:24]`` the top byte of the product's low word. With
+``RAIL_ENABLE`` at 0 or 0xF the line takes its hashed rail ``p[31:30]``. Otherwise it takes
+enabled rail number ``k = floor(n * x / 256)``, where the enabled rails are numbered from 0 upwards
+in rail order:
+
+=== ================================================ =======================
+n   k                                                Values of x for each k
+=== ================================================ =======================
+1   0                                                256
+2   ``x[7]``                                         128, 128
+3   0 for x up to 85, 1 for 86 to 170, 2 from 171    86, 85, 85
+=== ================================================ =======================
+
+For example, with 0xB (rail 2 out) a line with x = 100 goes to rail 1 and one with x = 200 to rail
+3, and with 0x9 the lines with ``x[7]`` at 0 go to rail 0 and the others to rail 3. Note that the
+ranks move when the mask changes, so a write can also move lines between rails that stay enabled.
+From 0xF to 0xB, the lines with x from 64 to 85 move from rail 1 to rail 0.
+
+Each enabled rail takes 1/n of the 256 values of x to within one value, so when the product bits
+are uniform, each enabled rail carries 1/n of the new lines with an error of at most 1/256 (86/256
+against 1/3 with three rails). A window with a node count of 0 has ``p`` = 0, so every new line
+of it takes the lowest-numbered enabled rail.
+
+Release 1.3 replaces the hashed rail ``r`` by the first enabled rail in the order ``r``, ``r+1``,
+``r+2``, ``r+3`` (mod 4), which moves the whole share of a disabled rail onto one rail. With 0xB the
+lines that hash to rail 2 go to rail 3, and with 0x3 the lines that hash to rails 2 and 3 both go
+to rail 0. Both releases keep the hashed rail with 0 and 0xF.
 
 A store reads ``RAIL_ENABLE`` in its I3 cycle. A write is performed at one core edge ``E`` before
 its APB transfer completes, and it applies to every line opened in I3 after ``E``. A hit or a fence
@@ -242,14 +268,21 @@ puts of different lines on one rail                            leave in the orde
 puts of one line                                               leave in the order of their evictions, on one rail, while ``RAIL_ENABLE`` is unchanged
 ``RAIL_ENABLE`` written in mid-traffic (release 1.3 on)        performed at one core edge ``E`` within the APB transfer. Lines opened in I3 after ``E`` take the
                                                                new value and open lines keep their rail. A line opened during the transfer can take either.
+                                                               From release 1.5 the new value can also move lines between rails that stay enabled.
 a line open on a rail that is then disabled (release 1.3 on)   keeps its rail until it is evicted or fenced, and its put leaves there. Puts for that rail already
                                                                in the pool or a partition also leave there, and their acknowledgments count.
-``RAIL_ENABLE`` at 0 (release 1.3 on)                          every new line takes its hashed rail, as with 0xF. The register reads 0.
+``RAIL_ENABLE`` at 0 or 0xF (release 1.3 on)                   every new line takes its hashed rail ``p[31:30]``. The register reads back the value written.
+one rail enabled (release 1.3 on)                              every new line takes that rail, whatever its product
+a window with a node count of 0                                ``p`` is 0, so every new line of the window takes node ``NODE_BASE`` and rail 0. From release 1.3
+                                                               it takes the lowest-numbered enabled rail instead, which is rail 0 with ``RAIL_ENABLE`` at 0 or 0xF.
 a line reopened after a ``RAIL_ENABLE`` write (release 1.3 on) when it was evicted before the write and its rail changed, its puts may leave on two rails in
                                                                either order, so an older put can arrive after a newer one. The procedure of "Taking a rail out"
                                                                avoids this.
 ``RAIL_ENABLE`` after a core reset (release 1.3 on)            0xF, so lines opened after the reset take their hashed rails
 ``RAIL_ENABLE`` after ``presetn`` alone (release 1.3 on)       kept
+an APB access at the end of a core reset                       the APB side sees the core side out of reset at the second rising ``pclk`` edge after ``core_rst_n``
+                                                               rises. An access whose access phase is first sampled at or before that edge ends with
+                                                               ``apb_pslverr``, so a write changes nothing and a read returns 0. A later access completes.
 a ``RAIL_ENABLE`` write cut by ``presetn`` (release 1.3 on)    performed when its request has reached the core side, because the core register file is not
                                                                reset by ``presetn``, and lost otherwise. Firmware reads 0x414 back after a ``presetn``.
 ============================================================== ==================================================================================================
@@ -336,7 +369,8 @@ Fences are taken only at the host store port and signal only on ``host_fence_don
 driver issues them and nothing on APB can start or observe one. Once every fence has completed
 without ``host_fence_error``, every put of a line opened under the old value has been acknowledged,
 and a line that now opens on another rail cannot overtake it. A rail is put back the same way,
-with its bit set.
+with its bit set. From release 1.5 the procedure also covers the lines that move between rails that
+stay enabled.
 
 The register steers new lines only, which sets these limits:
 
@@ -349,11 +383,13 @@ The register steers new lines only, which sets these limits:
 * A core reset sets every bit again, and ``host_ready`` rises before firmware can write the
   register over APB. While a rail is out, the host therefore holds its stores after a core reset
   until firmware has written ``RAIL_ENABLE`` again.
-* The whole share of a disabled rail moves to the next enabled rail. With one rail off, that rail
-  carries half the puts (rail 3 with 0xB). A rail sends at most 260.4 M puts/s (one put every three
-  ``port_clk`` cycles), so the scattered workload is bounded by about 520.8 M puts/s. With two
-  adjacent rails on (0x3, 0x6, 0xC or 0x9) one of them carries three quarters of the puts, and the
-  bound is about 347.2 M puts/s.
+* A rail sends at most 260.4 M puts/s (one put every three ``port_clk`` cycles), so the busiest
+  enabled rail bounds the scattered workload. From release 1.5, with one rail off, the busiest rail
+  carries 86/256 of the puts and the bound is 260.4 * 256 / 86 = 775 M puts/s, just under three
+  rails' 781. With two rails on it is 520.8 M puts/s. In release 1.3 the whole share of a disabled
+  rail moves to the next enabled rail. With one rail off that rail carries half the puts (rail 3
+  with 0xB) and the bound is about 520.8 M puts/s, and with two adjacent rails on (0x3, 0x6, 0xC or
+  0x9) one of them carries three quarters of the puts and the bound is about 347.2 M puts/s.
 
 Resets
 ------

@@ -124,9 +124,78 @@ Run                         Test added in release 1.3
                             ``FIGURE drain_three_rails_mputs_per_s`` (not a target) and checks that rail 2 gets no put
 =========================== ===========================================================================================
 
-The tests leave out a core reset during a write to 0x414, a write to 0x414 cut by ``presetn``,
-the order of a line's puts across two rails, and a window with a node count of 0. The slave-error
-branch of the first access after a reset was never taken in their runs.
+Release 1.3's tests left out a core reset during a write to 0x414, a write to 0x414 cut by
+``presetn``, the order of a line's puts across two rails, and a window with a node count of 0, and
+the slave-error branch of the first access after a reset was never taken in their runs. Release
+1.5 adds a test for each.
+
+From release 1.5 the testbench, the reference model and the SV scoreboard are those of the
+even-spread patch (``eco/rail_spread.patch``), which make applies after the rail-enable patch to
+another copy of the frozen sources for the sign-off configuration ``fmw_top-metal``. The scoreboard
+keeps each line's ``p[31:24]`` and takes the line's rail from it by the rule of the interface
+document. It also keeps the newest put received of each line, and counts a put that arrives after
+a newer put of its own line on another rail. The five runs that held one test now hold a second,
+and each new test has a seed of its own.
+
+=================================== ===================================================================================
+Run                                 Test added or changed in release 1.5
+=================================== ===================================================================================
+``basic,rail_masks``                changed: for each of the 16 masks, 256 lines of window 0, one for each value of
+                                    ``p[31:24]``, and 384 lines of window 1 drawn at random. Every put's rail
+                                    is checked against the model. Each enabled rail's share must lie within 1/256 of 1/n
+                                    over the 256 lines, and within 1/256 plus four standard deviations,
+                                    4 * sqrt(p(1 - p) / N) for N lines and p = 1/n, over the drawn lines. A disabled rail
+                                    gets none, masks 0 and 0xF leave every line on its hashed rail, and the shares are
+                                    printed.
+``crc,rail_midtraffic``             changed: the rounds go from 0xF to 0xB, 0xB to 0x7, 0x5 to 0xE and 0x6 to 0x8, so
+                                    the write also moves lines between rails that stay enabled
+``vectors,workload_rail``           changed: each enabled rail's share of the puts is checked as for the drawn lines
+                                    of ``rail_masks``
+``random,rail_node_zero``           a window with a node count of 0 under each of the 16 masks: all its puts on the
+                                    lowest enabled rail, with node ``NODE_BASE``
+``reset_core,rail_write_reset``     14 writes of 0x414 with a core reset placed from after the write to before it.
+                                    Each ends with ``apb_pslverr``, or completes when it was answered before the reset
+                                    or began after it, and all three outcomes must occur. The register reads 0xF unless
+                                    the write began after the reset, and lines opened twice under the value read back
+                                    take its rails.
+``reset_port,rail_out``             the procedure of "Taking a rail out" in the interface document, to take rail 2 out
+                                    and put it back. Before each write, four lines whose rail the write changes are
+                                    evicted while their rail is in the quiet period after a port reset, so that their
+                                    puts still wait there at the write. After the fences and the renewed stores, no put
+                                    may arrive after a newer put of its own line, and each of the four lines must
+                                    have changed rail.
+``reset_all,rail_first_access``     16 reads and writes of 0x414, with ``core_rst_n`` rising from 10 ns before to 9 ns
+                                    after the access's setup phase begins. An access first sampled at or before the
+                                    second ``pclk`` edge after the rise ends with ``apb_pslverr`` and changes nothing,
+                                    and a later one completes. Both outcomes must occur.
+``apb,rail_write_cut``              14 writes of 0x414 cut by ``presetn`` from before the setup phase to the end of the
+                                    transfer, with stores running. The value read back must be the old one when
+                                    ``presetn`` fell before the request edge and the new one after it, and both must
+                                    occur. Lines opened before the read back may take either value.
+=================================== ===================================================================================
+
+Each check of these tests was seen to fail once on a bad input, a changed copy of the patched
+sources. With release 1.3's rule in the scoreboard, and again with release 1.3's RTL under the new
+scoreboard, ``rail_masks`` failed on the rails of single puts and on the shares. With release 1.3's
+rule in both, where the rails of single puts agree, the shares alone failed in ``workload_rail``
+and in ``rail_masks`` for every mask of two or three rails except 0x5 and 0xA, which split evenly
+under either rule. The other bad inputs were these:
+
+* ``RAIL_ENABLE`` left out of the core reset (``rail_write_reset``)
+* the core register file reset by ``presetn`` as well (``rail_write_cut``)
+* the APB side's view of the core reset taken from the first stage of its synchronizer
+  (``rail_first_access``)
+* the enabled rails ranked from rail 3 down (``rail_node_zero``)
+* a mask of 0 sending every line to rail 0 in the scoreboard (the hashed-rail check of
+  ``rail_masks``)
+* step 3 of the procedure left out (``rail_out``, where every put of the four lines was overtaken
+  by the next put of its line)
+
+The mutants of ``fmw_top-metal`` leave the four survivors of the table below, and none of the
+drawn mutants falls in the logic of the spread. Mutants put into that logic by hand (either
+threshold of the three-rail compare moved by one, ``x[6]`` in place of ``x[7]`` for two rails, and
+the three-rail flag set for two rails) each failed ``rail_masks``, where the lines of every value
+of ``p[31:24]`` meet each threshold exactly.
 
 Own scripts
 -----------
