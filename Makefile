@@ -9,6 +9,9 @@ include flow/flow.mk
 -include signoff/own_checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/spread.mk
+include eco/spares.mk
+include eco/metal.mk
 include eco/views.mk
 include flow/pictures.mk
 
@@ -19,7 +22,7 @@ CI_BENCH_CORES := 6
 CI_FLOW_CORES := 6
 CI_SHORT_CORES := 3
 
-.PHONY: test continuous-integration short-checks model-tests bench bench-fmw_port bench-fmw_top bench-fmw_top-eco bench-lane \
+.PHONY: test continuous-integration short-checks model-tests bench bench-fmw_port bench-fmw_top bench-fmw_top-eco bench-fmw_top-metal bench-lane \
 	early early-fmw_port early-fmw_top signoff handoff
 
 # Continuous integration: tests of the models and scripts, the testbench and its mutants through the
@@ -35,14 +38,14 @@ test:
 continuous-integration: bench-lane early-fmw_top fmw_port-check short-checks
 
 # The ECO's testbench and mutants follow the top's in the same lane.
-bench-lane: bench-fmw_top .WAIT bench-fmw_top-eco
+bench-lane: bench-fmw_top .WAIT bench-fmw_top-eco .WAIT bench-fmw_top-metal
 
 short-checks: model-tests .WAIT bench-fmw_port .WAIT fmw_port-equiv .WAIT early-fmw_port
 
 model-tests:
 	python3 -m pytest -q tests
 
-bench: bench-fmw_port bench-fmw_top bench-fmw_top-eco
+bench: bench-fmw_port bench-fmw_top bench-fmw_top-eco bench-fmw_top-metal
 
 bench-fmw_port:
 	signoff run signoff/fmw_port.toml --only lock,design,bench --out $(CI_OUT)/fmw_port -j $(CI_SHORT_CORES)
@@ -52,6 +55,9 @@ bench-fmw_top:
 
 bench-fmw_top-eco: eco-sources
 	signoff run signoff/fmw_top-eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fmw_top-eco -j $(CI_BENCH_CORES)
+
+bench-fmw_top-metal: spread-sources
+	signoff run signoff/fmw_top-metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fmw_top-metal -j $(CI_BENCH_CORES)
 
 early: early-fmw_port early-fmw_top
 
@@ -70,27 +76,55 @@ doc/images/%_final.png: build/%/final.png
 	mkdir -p doc/images
 	convert $< -resize 800x -strip -colors 48 $@
 
-# Sign-off of every level from a clean build: the partition first, since the top's levels check
-# reads the partition's whole run, then release 1.2's top, then the ECO's top, whose stage times
-# and repairs on the top's sign-off parasitics. The top's own checks run beside the ECO's sign-off
-# run. Only one make at a time walks the flow's stamps, since two once raced on a stamp file.
+# Sign-off of every level from a clean build, in the order in which each stage starts from the one
+# before: the partition, release 1.2's top, release 1.3's ECO, release 1.4's spare cells and
+# release 1.5's metal-only ECO. The 1.3 ECO times on release 1.2's sign-off parasitics, and the
+# 1.5 ECO on release 1.4's, so those runs come first. fmw_port, fmw_top-spares and fmw_top-metal
+# are signed off with every own check of both new tops, each top's own checks beside its sign-off
+# run. SIGNOFF_OLDER=1 also signs off release 1.2's top and release 1.3's ECO with their own checks;
+# without it, release 1.2's top is only extracted, and their figures stay from their own release
+# runs. Only one make at a time walks the flow's stamps, since two once raced on a stamp file.
 # A release run adds SIGNOFF_FLAGS=--record, which writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OLDER ?= 0
+ECO_SPEF_OUT := $(patsubst %/parasitics/SS.spef,%,$(ECO_SPEF))
 
-.PHONY: signoff-eco-run own-checks-fmw_top
+.PHONY: signoff-older signoff-eco-run signoff-spares-run signoff-metal-run own-checks-fmw_top \
+	own-checks-fmw_top_spares own-checks-fmw_top_metal
 
 signoff:
 	$(MAKE) fmw_port-final fmw_port-views fmw_port-picture
 	signoff run signoff/fmw_port.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks LEVEL=fmw_port
 	$(MAKE) fmw_top-gds fmw_top-picture
+ifeq ($(SIGNOFF_OLDER),1)
 	signoff run signoff/fmw_top.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) fmw_top_eco-gds $(ECO_DIR)/final.png build/fmw_top/own_checks/netlist.v
 	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top signoff-eco-run
 	$(MAKE) own-checks LEVEL=fmw_top_eco
+else
+	signoff run signoff/fmw_top.toml --only parasitics --out $(ECO_SPEF_OUT) -j 8
+	$(MAKE) fmw_top_eco-gds $(ECO_DIR)/final.png
+endif
+	$(MAKE) fmw_top_spares-gds $(SPARES_DIR)/final.png build/fmw_top_spares/own_checks/netlist.v
+	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top_spares signoff-spares-run
+	$(MAKE) fmw_top_metal-gds $(METAL_DIR)/final.png $(METAL_DIR)/metal_timing.txt build/fmw_top_metal/own_checks/netlist.v
+	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top_metal signoff-metal-run
 
 own-checks-fmw_top:
 	$(MAKE) own-checks LEVEL=fmw_top
 
+own-checks-fmw_top_spares:
+	$(MAKE) own-checks LEVEL=fmw_top_spares
+
+own-checks-fmw_top_metal:
+	$(MAKE) own-checks LEVEL=fmw_top_metal
+
 signoff-eco-run:
 	signoff run signoff/fmw_top-eco.toml -j 8 $(SIGNOFF_FLAGS)
+
+signoff-spares-run:
+	signoff run signoff/fmw_top-spares.toml -j 8 $(SIGNOFF_FLAGS)
+
+signoff-metal-run:
+	signoff run signoff/fmw_top-metal.toml -j 8 $(SIGNOFF_FLAGS)

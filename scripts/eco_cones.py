@@ -265,6 +265,9 @@ def main():
     parser.add_argument('--hold', action='append', default=[], help='PORT=0|1 held in every pattern')
     parser.add_argument('--ignore-output', action='append', default=[],
                         help='output ports that the layout rewires, such as scan outputs (a glob)')
+    parser.add_argument('--spare-register', action='append', default=[],
+                        help='registers of the start netlist that are spares with no function (a glob)')
+    parser.add_argument('--inverter', default='INVx1_ASAP7_75t_R', help='master of the inverters that the script adds')
     parser.add_argument('--prefix', default='eco')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
@@ -330,7 +333,8 @@ def main():
         if new.next_state(name) != old.next_state(old_name):
             changed.append((name, old_name))
     new_keys = {register_key(name) for name in new.registers}
-    removed = sorted(name for name in old.registers if register_key(name) not in new_keys)
+    removed = sorted(name for name in old.registers if register_key(name) not in new_keys
+                     and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare_register))
     if removed:
         report.append('FAIL: registers of the start netlist missing from the patched one: %s' % ' '.join(removed[:10]))
 
@@ -434,7 +438,7 @@ def main():
         if inverse in signature and not model['ff']:
             inverter = new_name('cell')
             output = new_name('net')
-            edits.append(('cell', inverter, 'INVx1_ASAP7_75t_R'))
+            edits.append(('cell', inverter, args.inverter))
             new_cells.append(inverter)
             edits.append(('net', output))
             edits.append(('connect', inverter, 'A', root_net(signature[inverse])))

@@ -11,6 +11,11 @@ eco = "build/fmw_top_eco"
 synth = "build/fmw_top_eco/synth/fmw_top.v"
 def = "$eco/final.def"
 gds = "$eco/final.gds"
+# Power takes the four-rail scattered workload, the activity run that the requirements name, and
+# never a run with a rail disabled.
+[power]
+workload = "test=workload,seed=11"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fmw_top.func.sdc"]

@@ -54,6 +54,33 @@ OWN_RTL_fmw_top_eco = $(patsubst rtl/%,build/fmw_top_eco/src/rtl/%,$(filter-out 
 OWN_NETLIST_MODELS_fmw_top_eco := $(OWN_NETLIST_MODELS_fmw_top)
 OWN_RTL_INPUTS_fmw_top_eco := build/fmw_top_eco/src/patched.stamp
 
+# Releases 1.4 and 1.5: the spare-cell top and its metal-only ECO, checked as fmw_top. Neither
+# places a start cell, so utilization is judged on release 1.2's placed layout as for release 1.3.
+define own_top_level
+OWN_TOP_$(1) := fmw_top
+OWN_SDC_LEVEL_$(1) := fmw_top
+OWN_START_DEF_$(1) := build/fmw_top/placed.def
+OWN_LEFS_$(1) := $$(OWN_LEFS_fmw_top)
+OWN_LIBS_$(1) := $$(OWN_LIBS_fmw_top)
+OWN_HOLD_LIBS_$(1) := $$(OWN_HOLD_LIBS_fmw_top)
+OWN_PARTITION_$(1) := $$(OWN_PARTITION_fmw_top)
+OWN_HOLD_PCT_$(1) := $$(OWN_HOLD_PCT_fmw_top)
+OWN_UTILIZATION_PCT_$(1) := $$(OWN_UTILIZATION_PCT_fmw_top)
+OWN_NETLISTS_$(1) := build/$(1)/own_checks/netlist.v build/fmw_port/own_checks/netlist.v
+OWN_SPEFS_$(1) = - $$(call own_spef,$(1)) $$(foreach partition,$$(OWN_PARTITIONS),$$(partition) $$(call own_spef,fmw_port))
+OWN_RTL_$(1) = $$(patsubst rtl/%,$(2)/rtl/%,$$(filter-out $$(OWN_SRAM_MODELS),$$(OWN_RTL_fmw_top))) $$(OWN_SRAM_MODELS)
+OWN_NETLIST_MODELS_$(1) := $$(OWN_NETLIST_MODELS_fmw_top)
+OWN_RTL_INPUTS_$(1) := $(2)/patched.stamp
+
+build/$(1)/own_checks/netlist.v build/$(1)/own_checks/estimated.spef &: $$(call own_def,$(1)) $$(OWN_LEFS_$(1))
+	@LAYOUT_DEF="$$(call own_def,$(1))" LAYOUT_LEFS="$$(OWN_LEFS_$(1))" LAYOUT_LIBS="$$(OWN_LIBS_$(1))" \
+		EXPORT_DIR=build/$(1)/own_checks \
+		$$(OWN_OPENROAD) scripts/export_layout.tcl > build/$(1)/own_checks.export.log 2>&1 \
+		|| { grep -E '^(FAIL|Error|\[ERROR)' build/$(1)/own_checks.export.log; exit 1; }
+endef
+$(eval $(call own_top_level,fmw_top_spares,build/fmw_top_eco/src))
+$(eval $(call own_top_level,fmw_top_metal,build/fmw_top_metal/src))
+
 # The level's design top and constraints, where they are not its own name
 own_top = $(or $(OWN_TOP_$(1)),$(1))
 own_sdc_level = $(or $(OWN_SDC_LEVEL_$(1)),$(1))

@@ -1,7 +1,7 @@
-# fmw_top GDS of release 1.3: the ECO's final database, merged as release 1.2's top
+# fmw_top GDS of an ECO release: its final database, merged as release 1.2's top
 source flow/fmw_top/setup.tcl
 source $::env(LAYOUT_STEPS)
-set block_dir build/fmw_top_eco
+set block_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/fmw_top_eco"}]
 
 read_top_views
 read_db $block_dir/final.odb

@@ -2,7 +2,7 @@
 # abstract LEF. The cell keeps release 1.2's name, since it takes that top's place in the chip.
 source flow/fmw_top/setup.tcl
 source flow/lib/scenes.tcl
-set block_dir build/fmw_top_eco
+set block_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/fmw_top_eco"}]
 
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)

@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Copy of a SPEF with the D_NET sections of the listed nets only, header and name map kept."""
+import argparse
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('spef')
+    parser.add_argument('nets', help='file of net names, one a line')
+    parser.add_argument('output')
+    arguments = parser.parse_args()
+    wanted = {line.strip().replace('\\', '') for line in open(arguments.nets) if line.strip()}
+
+    names = {}
+    kept = set()
+    with open(arguments.spef) as source, open(arguments.output, 'w') as output:
+        section = None
+        keep = True
+        for line in source:
+            if line.startswith('*NAME_MAP'):
+                section = 'map'
+            elif line.startswith('*D_NET'):
+                section = 'nets'
+                key = line.split()[1]
+                name = names.get(key, key).replace('\\', '')
+                keep = name in wanted
+                if keep:
+                    kept.add(name)
+            elif section == 'map' and line.startswith('*') and len(line.split()) == 2:
+                key, name = line.split()
+                names[key] = name
+            if section != 'nets' or keep:
+                output.write(line)
+            if section == 'nets' and line.startswith('*END'):
+                keep = True
+                section = 'between'
+    missing = sorted(wanted - kept)
+    print('spef_subset: %d of %d nets kept' % (len(kept), len(wanted)))
+    if missing:
+        print('spef_subset: not in %s: %s' % (arguments.spef, ' '.join(missing[:10])), file=sys.stderr)
+        sys.exit(1)
+
+
+if __name__ == '__main__':
+    main()
