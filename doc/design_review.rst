@@ -349,3 +349,107 @@ an older test (``+test=crc,rail_midtraffic`` also runs ``crc``).
      - Document rule. The procedure has the host fence every window on its store port after the
        firmware write.
      - ``+test=crc,rail_midtraffic`` (every window fenced on the host port after the write)
+
+Release 1.5: even rail spread
+-----------------------------
+
+Release 1.5 spreads the new lines of a disabled rail evenly over the enabled rails (interface
+document, section "Rail enables"), as a metal-only ECO on the spare cells of release 1.4. The change
+was reviewed before its patch was written, with the specification, the interface document, the
+proposed rule and the timing of the rail path of release 1.3 (+104.9 ps at the slow corner on
+sign-off's parasitics). The review computed its failing cases with the reference model and a model
+of the hash, and timed its own mapping of the select onto spare masters. Its IDs are separate from
+those above. The tests are entries of the release 1.5 testbench, each shared with an older test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Built from spares of fixed size and flavor, the select after the late product bits takes
+       about six gate levels against three, with nets of 10 to 30 um, and adds 150 to 300 ps to a
+       path that has 104.9 ps.
+     - serious
+     - Three changes, each from a failing layout (run record "Release 1.5: the even rail spread as a
+       metal-only ECO"). The decode of ``RAIL_ENABLE`` (the enabled rails in order and their count)
+       is registered in eight spare flops, so that only a compare on ``p[30:24]`` and two selects
+       follow the product. The rank is taken apart on ``p[31]``, which selects between two rails at
+       the end. A start net that feeds two or more gates of the cone drives them through a spare
+       buffer beside its driver.
+     - The stage's own timing on sign-off's parasitics (``metal_timing.txt``) and the sign-off run's
+       slack check
+   * - S2
+     - ``p[29:24]`` may not exist in the netlist, since release 1.3 reads only ``p[47:30]``, so the
+       ECO would rebuild those sum bits and their carries from spares, on the latest signals.
+     - serious
+     - Confirmed: the cone rebuilds the six sum bits ``p[29:24]`` from spare XOR, XNOR and carry gates.
+       They count in the cone's timing above.
+     - Sign-off's equivalence and RTL checks of the final netlist against the patched RTL
+   * - S3
+     - A mask write now moves lines between rails that both stay enabled (from 0xF to 0xB, x 64 to 85
+       moves from rail 1 to rail 0), so a line reopened across the write can leave its puts out of
+       order on two healthy rails.
+     - moderate
+     - Document rule. The interface document states it, and the procedure of "Taking a rail out"
+       covers it.
+     - ``+test=crc,rail_midtraffic`` (mask changes F to B, B to 7, 5 to E and 6 to 8 in traffic);
+       ``+test=reset_port,rail_out`` (the procedure, with the order of each line's puts checked)
+   * - S4
+     - The claimed bound of 781 M puts/s with one rail off cannot be reached, since the lowest
+       enabled rail takes 86/256 of the lines.
+     - moderate
+     - The interface document gives 260.4 * 256 / 86 = 775 M puts/s.
+     - ``+test=vectors,workload_rail`` (FIGURE ``drain_three_rails_mputs_per_s`` with 0xB)
+   * - S5
+     - The share is even only for uniform product bits. Consecutive lines of a window whose node
+       count is a multiple of a power of two (8 or 256) share x in runs, so they share a rail.
+     - moderate
+     - Document rule in the interface document. The same holds for the hashed rail of release 1.3.
+     - none: the testbench's windows use node counts whose product bits are uniform
+   * - S6
+     - A count check against the model over random lines misses an off-by-one at the thresholds
+       85/86 and 170/171 in about 2% of runs, and shows a share to 1/256 only over some 100,000
+       lines.
+     - moderate
+     - The testbench sweeps every value of x for each of the 16 masks, besides random lines.
+     - ``+test=basic,rail_masks`` (256 lines a mask, one for each value of x, and 384 random lines)
+   * - S7
+     - Registering the decode in spare flops applies a write one cycle after the documented edge,
+       leaves the flops without reset, and takes them out of the scan chains.
+     - moderate
+     - Accepted. The interface document states that a write applies from ``E+1``. The flops load the
+       decode of ``RAIL_ENABLE`` in every cycle, so they hold a valid value one cycle after the
+       register does, before any store can reach I3 after a reset. The eight flops stay outside the
+       scan chains, which the integration notes list.
+     - ``+test=crc,rail_midtraffic``; ``+test=reset_core,rail_write_reset`` (a core reset during a
+       write to 0x414)
+   * - S8
+     - The documents, the examples and the model describe the release 1.3 rule.
+     - minor
+     - The interface document, the specification and the reference model give the new rule.
+     - ``+test=basic,rail_masks`` against the patched model
+   * - S9
+     - Masks 0x5 and 0xA gain nothing, since release 1.3 already splits them evenly, and the busiest
+       rail now takes 8 of 12 consecutive lines against 6.
+     - minor
+     - Accepted, since the share over a window is even in both releases.
+     - ``+test=basic,rail_masks``
+   * - S10
+     - The compare is wider than needed: ``p[31:25]`` gives the same worst share, and ``p[31:27]``
+       a 5-bit compare with a bound 2.3% lower.
+     - minor
+     - Not taken. The 8-bit compare keeps the stated error at 1/256 and met timing once the decode
+       was registered.
+     - ``+test=basic,rail_masks``
+   * - S11
+     - Software cannot tell release 1.3 from 1.5, since both answer at 0x414 and the ID register has
+       no release field.
+     - minor
+     - None in this release. A new read-only field needs a change of the register file's read
+       select, which the spares near it could carry in a later metal ECO.
+     - none

@@ -219,7 +219,10 @@ From 0xF to 0xB, the lines with x from 64 to 85 move from rail 1 to rail 0.
 
 Each enabled rail takes 1/n of the 256 values of x to within one value, so when the product bits
 are uniform, each enabled rail carries 1/n of the new lines with an error of at most 1/256 (86/256
-against 1/3 with three rails). A window with a node count of 0 has ``p`` = 0, so every new line
+against 1/3 with three rails). The product bits are uniform for a window of scattered lines. They are
+not for consecutive lines of a window whose node count is a multiple of a power of two (8 or 256,
+for example), where runs of lines share x and so share a rail. The same holds for the hashed rail
+of release 1.3. A window with a node count of 0 has ``p`` = 0, so every new line
 of it takes the lowest-numbered enabled rail.
 
 Release 1.3 replaces the hashed rail ``r`` by the first enabled rail in the order ``r``, ``r+1``,
@@ -228,7 +231,11 @@ lines that hash to rail 2 go to rail 3, and with 0x3 the lines that hash to rail
 to rail 0. Both releases keep the hashed rail with 0 and 0xF.
 
 A store reads ``RAIL_ENABLE`` in its I3 cycle. A write is performed at one core edge ``E`` before
-its APB transfer completes, and it applies to every line opened in I3 after ``E``. A hit or a fence
+its APB transfer completes, and it applies to every line opened in I3 after ``E``. From release 1.5
+the enables are decoded into a register at the next edge, so a store reads the value that
+``RAIL_ENABLE`` held one cycle before its I3 cycle, and a write applies to every line opened in I3
+after ``E+1``. The APB transfer completes many core cycles after ``E``, so every line opened after
+the transfer takes the new value in both releases. A hit or a fence
 walk opens no line and does not use it. A line keeps the rail that it was opened with until it is
 evicted or fenced, and a put already in the victim pool or in a partition leaves on its rail.
 Acknowledgments that arrive on a disabled rail still count.
@@ -268,7 +275,8 @@ puts of different lines on one rail                            leave in the orde
 puts of one line                                               leave in the order of their evictions, on one rail, while ``RAIL_ENABLE`` is unchanged
 ``RAIL_ENABLE`` written in mid-traffic (release 1.3 on)        performed at one core edge ``E`` within the APB transfer. Lines opened in I3 after ``E`` take the
                                                                new value and open lines keep their rail. A line opened during the transfer can take either.
-                                                               From release 1.5 the new value can also move lines between rails that stay enabled.
+                                                               From release 1.5 the lines opened in I3 after ``E+1`` take it, and it can also move lines
+                                                               between rails that stay enabled.
 a line open on a rail that is then disabled (release 1.3 on)   keeps its rail until it is evicted or fenced, and its put leaves there. Puts for that rail already
                                                                in the pool or a partition also leave there, and their acknowledgments count.
 ``RAIL_ENABLE`` at 0 or 0xF (release 1.3 on)                   every new line takes its hashed rail ``p[31:30]``. The register reads back the value written.

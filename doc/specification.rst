@@ -110,6 +110,13 @@ follows the product. The replacements have no register of their own, so a write 
 first line opened in I3 after it. Open lines keep their rail, and the puts of a line still leave
 in order on one rail while the register is unchanged.
 
+From release 1.5 the lines of a disabled rail are spread evenly over the enabled rails: with n
+rails enabled, a new line takes the enabled rail of rank ``floor(n * p[31:24] / 256)``. The change
+is wired in metal onto the spare cells, so its cells have fixed sizes. We register the decode of
+``RAIL_ENABLE`` (the enabled rails in order and whether one, two or three are enabled) at each
+edge, and take the rank apart on ``p[31]``, so that a compare on ``p[30:24]`` and two selects follow
+the product, the last one on ``p[31]``. A write therefore applies from the second edge after it.
+
 Fences
 ~~~~~~
 
@@ -324,6 +331,43 @@ Level        Layout                At start of placement   Final
 
 Once the RTL is frozen, the die outline from the measured areas is held as a goal on
 ``die_area_um2``.
+
+Spare cells
+-----------
+
+From release 1.4 the top carries groups of spare cells in free sites of its routed layout, so that
+a later change can be made in metal alone. A group holds what the changes that an engine of this
+kind takes are built from. A rail rule or an address decode needs NAND, NOR, inverters and the
+AOI and OAI gates. A register field or a state bit needs a scan flop and a hold mux (AO22). A
+counter that grows by a bit needs an XOR and an XNOR, and a long or heavily loaded new net needs a
+strong buffer.
+
+============= ===================================================================================
+Group         two INVx2, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x2, XOR2x1,
+              XNOR2x1 and BUFx4f, in SLVT, one SDFHx2 in RVT, and two TIELOx1
+Flavor        SLVT, because a metal-only change can neither resize a spare nor change its flavor,
+              and its new path must meet the slow corner with the cells as they are
+Groups        46: 37 beside the logic that changes most, 8 along the band and 1 in the strip
+Cells         644 spares and 92 tie cells, 736 in all, 1.09% of the 67,422 placed cells of
+              release 1.3
+============= ===================================================================================
+
+The dense groups are placed at the centres of k-means clusters of the registers of each region:
+the directory's rail choice (the top product bits and the rail field of ``i4_entry``, 8 groups), the
+directory's I2 to I4 stages (10), the register file's control fields (6), the window table (6), the
+APB slave (4) and the put counters (3). A sparse group stands every 30 um along the middle of the
+band, where no dense group lies within 20 um. The port strip is full of port buffers, so a strip
+group goes only where a 12 um window has a quarter of its sites free, which the strip has at its
+west end alone. No group lies in an SRAM's or partition's keep-out or in the channels, since the
+legalizer places the cells in free sites of the rows only.
+
+The count follows from the changes that the engine took so far. Release 1.3's rail enables took
+30 new cells, and the even rail spread of release 1.5 takes 93 spares of the rail-choice and
+directory groups, 19 of them buffers that keep new loads off the late product bits. The 18 groups
+near the directory hold 252 spares, enough for two changes of that size. A group's inputs, its
+flop's clock and scan pins included, are tied low through the nearer of its two tie cells, its
+outputs are open, and its flop is unclocked and outside the scan chains. The partition gets no
+spares, because re-hardening it would change the views that the top was timed with.
 
 Clocking
 --------

@@ -6,6 +6,7 @@ HANDOFF_HOLD_TIMEOUT_S ?= 1200
 PORT_HANDOFF := $(HANDOFF_DIR)/fmw_port
 TOP_HANDOFF := $(HANDOFF_DIR)/fmw_top
 # Release 1.3's top, the ECO on release 1.2's, keeps the cell name fmw_top; eco/eco.mk builds it.
+# So do releases 1.4 and 1.5, the spare-cell top and its metal ECO, whose folders follow below.
 ECO_HANDOFF := $(HANDOFF_DIR)/fmw_top_eco
 ECO_TOP_DIR := build/fmw_top_eco
 SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
@@ -164,8 +165,48 @@ $(TOP_READ_BACK)/gds.pass $(ECO_READ_BACK)/gds.pass: %/read_back/gds.pass: %/fmw
 
 READ_BACK_PASSES := $(foreach dir,$(PORT_READ_BACK) $(TOP_READ_BACK) $(ECO_READ_BACK),$(foreach step,views_func views_shift netlist synth gds,$(dir)/$(step).pass))
 
+# Releases 1.4 and 1.5 keep the top's names and constraints too: $(call stage_handoff,LEVEL,SYNTH)
+# Release 1.4 adds spare cells only, so its synthesis netlist is release 1.3's.
+define stage_handoff
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.gds,build/$(1)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.lef,build/$(1)/fmw_top.lef))
+$(foreach lib,$(TOP_VIEW_LIBS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(notdir $(lib)),build/$(1)/$(notdir $(lib)))))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.v,build/$(1)/final.v))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.synth.v,$(2)))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.spef,build/$(1)/final.spef))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.func.sdc,$(TOP_SDC)))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.shift.sdc,$(TOP_SHIFT_SDC)))
+$(foreach mode,func shift,\
+	$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.$(mode).views.sdc,constraints/fmw_top.$(mode).views.sdc)))
+$(foreach mode,func shift,$(eval $(call views_read_back,$(HANDOFF_DIR)/$(1),fmw_top,$(mode),\
+	$(patsubst $(TOP_HANDOFF)/%,$(HANDOFF_DIR)/$(1)/%,$(TOP_LIB_VIEWS_$(mode))))))
+endef
+
+$(eval $(call stage_handoff,fmw_top_spares,build/fmw_top_eco/synth/fmw_top.v))
+$(eval $(call stage_handoff,fmw_top_metal,build/fmw_top_metal/synth/fmw_top.v))
+STAGE_READ_BACK := $(HANDOFF_DIR)/fmw_top_spares/read_back $(HANDOFF_DIR)/fmw_top_metal/read_back
+
+$(foreach dir,$(STAGE_READ_BACK),$(dir)/netlist.pass): %/read_back/netlist.pass: %/fmw_top.v %/fmw_top.spef \
+		%/fmw_top.func.sdc $(PORT_HANDOFF)/fmw_port.lef $(PORT_HANDOFF)/fmw_port_ss.lib flow/lib/read_back.tcl
+	mkdir -p $(@D) && rm -f $@
+	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_top READ_BACK_NETLIST=$< READ_BACK_SPEF=$(word 2,$^) READ_BACK_SDC=$(word 3,$^) \
+		$(TOP_READ_BACK_BLOCKS) $(call read_back_step,$@)
+
+$(foreach dir,$(STAGE_READ_BACK),$(dir)/synth.pass): %/read_back/synth.pass: %/fmw_top.synth.v %/fmw_top.shift.sdc \
+		$(PORT_HANDOFF)/fmw_port.lef $(PORT_HANDOFF)/fmw_port_ss.lib flow/lib/read_back.tcl
+	mkdir -p $(@D) && rm -f $@
+	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_top READ_BACK_NETLIST=$< READ_BACK_SDC=$(word 2,$^) \
+		$(TOP_READ_BACK_BLOCKS) $(call read_back_step,$@)
+
+$(foreach dir,$(STAGE_READ_BACK),$(dir)/gds.pass): %/read_back/gds.pass: %/fmw_top.gds flow/lib/read_back_gds.py
+	mkdir -p $(@D) && rm -f $@
+	$(HANDOFF_PYTHON) flow/lib/read_back_gds.py --gds $< --top fmw_top --cell fmw_port:4 > $(basename $@).log 2>&1 \
+		&& grep '^read back: PASS' $(basename $@).log > $@ || { tail -3 $(basename $@).log; exit 1; }
+
+READ_BACK_PASSES += $(foreach dir,$(STAGE_READ_BACK),$(foreach step,views_func views_shift netlist synth gds,$(dir)/$(step).pass))
+
 # Every hand-off file, its hold report and read-back, then a checksum list of each level.
-HANDOFF_LEVELS := fmw_port fmw_top fmw_top_eco
+HANDOFF_LEVELS := fmw_port fmw_top fmw_top_eco fmw_top_spares fmw_top_metal
 
 handoff: $(HANDOFF_FILES) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/hold_buffers.rpt) $(READ_BACK_PASSES)
 	for level in $(HANDOFF_LEVELS); do \
