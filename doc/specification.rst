@@ -347,19 +347,23 @@ Group         two INVx2, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO2
               XNOR2x1 and BUFx4f, in SLVT, one SDFHx2 in RVT, and two TIELOx1
 Flavor        SLVT, because a metal-only change can neither resize a spare nor change its flavor,
               and its new path must meet the slow corner with the cells as they are
-Groups        46: 37 beside the logic that changes most, 8 along the band and 1 in the strip
-Cells         644 spares and 92 tie cells, 736 in all, 1.09% of the 67,422 placed cells of
+Groups        44: 31 beside the logic that changes most, 12 along the band and 1 in the strip
+Cells         616 spares and 88 tie cells, 704 in all, 1.04% of the 67,422 placed cells of
               release 1.3
 ============= ===================================================================================
 
-The dense groups are placed at the centres of k-means clusters of the registers of each region:
-the directory's rail choice (the top product bits and the rail field of ``i4_entry``, 8 groups), the
-directory's I2 to I4 stages (10), the register file's control fields (6), the window table (6), the
-APB slave (4) and the put counters (3). A sparse group stands every 30 um along the middle of the
-band, where no dense group lies within 20 um. The port strip is full of port buffers, so a strip
-group goes only where a 12 um window has a quarter of its sites free, which the strip has at its
-west end alone. No group lies in an SRAM's or partition's keep-out or in the channels, since the
-legalizer places the cells in free sites of the rows only.
+The dense groups start at the centres of k-means clusters of the registers of each region: the
+directory's rail choice (the top product bits and the rail field of ``i4_entry``, 8 groups), the
+directory's I2 to I4 stages (10), the register file's control fields (5), the window table (6),
+the APB slave (3) and the put counters (3). A sparse group starts every 20 um along the middle of
+the band, where no dense group lies within 20 um, and a strip group only where a 12 um window of
+the port strip has a quarter of its sites free, which the strip has at its west end alone. Each
+group then goes to the nearest window of six 1 um bins, four rows high, that is at least 35% free,
+counting cells, keep-outs and the clock wires on M1 and M2 as taken, since a tie net must not move
+a clock wire. The register file, the window table and the APB slave sit in the 5 um column west of
+the first partition, which has no such room, so four of their groups go without and the others
+move up to 10 um. No group lies in an SRAM's or partition's keep-out or in the channels, since the
+legalizer places the cells in free sites of the rows only, every start cell locked.
 
 The count follows from the changes that the engine took so far. Release 1.3's rail enables took
 30 new cells, and the even rail spread of release 1.5 takes 93 spares of the rail-choice and

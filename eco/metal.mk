@@ -53,20 +53,26 @@ $(METAL_DIR)/patched.def $(METAL_DIR)/changed_nets.txt &: $(METAL_DIR)/metal_edi
 	$(call layout,flow/fmw_top_metal/edits.tcl,$(METAL_DIR)/edits.log)
 	grep '^metal:' $(METAL_DIR)/edits.log
 
-# Only the changed nets are routed; every other net keeps its wires. Where the router leaves a
-# marker against a held net, the nets on the tracks around it are routed again in the next round.
+# Only the changed nets are routed; every other net keeps its wires. Where the router finds a pin
+# shut in, the nets over it are routed again in the next round, and so are the nets on the tracks
+# around a marker that it leaves against a held net.
 $(METAL_DIR)/final.def: $(METAL_DIR)/patched.def $(ROUTE_CHANGED) $(SPLICE) scripts/blocking_nets.py
+	: > $(METAL_DIR)/cleared_pins.txt
 	: > $(METAL_DIR)/markers.rpt
 	for round in $$(seq $(ROUTE_ROUNDS)); do \
-		$(FLOW_PYTHON) scripts/blocking_nets.py $(METAL_DIR)/patched.def --markers $(METAL_DIR)/markers.rpt \
-			--skip $(METAL_DIR)/changed_nets.txt > $(METAL_DIR)/marker_nets.txt || exit 1; \
+		$(FLOW_PYTHON) scripts/blocking_nets.py $(METAL_DIR)/patched.def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+			--prefix spare_ --only-cleared --clear-pins $(METAL_DIR)/cleared_pins.txt \
+			--markers $(METAL_DIR)/markers.rpt --skip $(METAL_DIR)/changed_nets.txt > $(METAL_DIR)/marker_nets.txt || exit 1; \
 		cat $(METAL_DIR)/changed_nets.txt $(METAL_DIR)/marker_nets.txt | sort -u > $(METAL_DIR)/route_nets.txt; \
 		echo "route round $$round: $$(wc -l < $(METAL_DIR)/route_nets.txt) nets"; \
-		ROUTE_DEF_IN=$(METAL_DIR)/patched.def ROUTE_NETS=$(METAL_DIR)/route_nets.txt \
+		if ( ROUTE_DEF_IN=$(METAL_DIR)/patched.def ROUTE_NETS=$(METAL_DIR)/route_nets.txt \
 			ROUTE_DEF_OUT=$(METAL_DIR)/routed_scratch.def ROUTE_REPORT=$(METAL_DIR)/route_report.txt \
-			$(call layout,$(ROUTE_CHANGED),$(METAL_DIR)/route.log); \
-		grep -q '^router violations left: 0$$' $(METAL_DIR)/route_report.txt && break; \
-		cat $(METAL_DIR)/routed_scratch_drc.rpt >> $(METAL_DIR)/markers.rpt; \
+			$(call layout,$(ROUTE_CHANGED),$(METAL_DIR)/route.log) ); then \
+			grep -q '^router violations left: 0$$' $(METAL_DIR)/route_report.txt && break; \
+			cat $(METAL_DIR)/routed_scratch_drc.rpt >> $(METAL_DIR)/markers.rpt; \
+		else \
+			grep -oE 'No access point for [^ ]+' $(METAL_DIR)/route.log | cut -d' ' -f5 >> $(METAL_DIR)/cleared_pins.txt; \
+		fi; \
 		test $$round -lt $(ROUTE_ROUNDS) || { echo "no clean route after $(ROUTE_ROUNDS) rounds"; exit 1; }; \
 	done
 	$(FLOW_PYTHON) $(SPLICE) $(METAL_DIR)/patched.def $(METAL_DIR)/routed_scratch.def $(METAL_DIR)/route_nets.txt $@

@@ -46,6 +46,7 @@ def main():
     parser.add_argument('--markers', default='', help='router check report whose markers are cleared around')
     parser.add_argument('--marker-margin', type=float, default=0.1, help='um around each marker')
     parser.add_argument('--keep', default=r'^clknet_', help='nets never routed again (a regular expression)')
+    parser.add_argument('--only-cleared', action='store_true', help='look only at the pins of --clear-pins')
     parser.add_argument('--skip', default='', help='file of nets to leave out (those routed anyway)')
     arguments = parser.parse_args()
 
@@ -132,6 +133,8 @@ def main():
     found = set()
     shut = 0
     for (name, pin), rects in pins.items():
+        if arguments.only_cleared and (name.replace('\\', ''), pin) not in cleared:
+            continue
         choices = []
         for x0, y0, x1, y1 in rects:
             for track in tracks[bisect.bisect_left(tracks, y0 - half):bisect.bisect_right(tracks, y1 + half)]:
@@ -144,9 +147,6 @@ def main():
             found.update(best)
         if masters[name] in wide or (name.replace('\\', ''), pin) in cleared:
             found.update(set().union(*choices))
-    # Clock nets keep their wires over the pins, since their slew and skew were closed with them.
-    # Only a marker that the router could not clear otherwise takes one up again.
-    found = {net for net in found if not keep.search(net)}
 
     # Around a marker that the router left, every net on the nearby tracks is routed again.
     markers = 0
@@ -157,6 +157,8 @@ def main():
             markers += 1
             for track in tracks[bisect.bisect_left(tracks, y0 - margin):bisect.bisect_right(tracks, y1 + margin)]:
                 found.update(net for w0, w1, net in wires.get(track, []) if w0 < x1 + margin and w1 > x0 - margin)
+    # Clock nets keep their wires, since their slew and skew were closed with them.
+    found = {net for net in found if not keep.search(net)}
     print('\n'.join(sorted(name.replace('\\', '') for name in found)))
     print('blocking_nets: %d of %d pins have no free track, %d markers; %d nets free them' % (shut, len(pins), markers, len(found)),
           file=sys.stderr)

@@ -24,20 +24,31 @@ set spare_ties_per_group 2
 set spare_dense_regions {
   {rail_choice  {^u_pipe\.u_directory\.(i3_product_low.{1,2}(2[4-9]|3[01])\D|i3_product_high.{1,2}(1[6-9]|2[0-3])\D|i4_entry.{1,2}5[67]\D)} 8}
   {directory    {^u_pipe\.u_directory\.(i2_|i3_|i4_|i5_)} 10}
-  {registers    {^u_regs\.(rail_enable|irq_|crc_|fence_timeout|win_enable|access_addr|window_lost)} 6}
+  {registers    {^u_regs\.(rail_enable|irq_|crc_|fence_timeout|win_enable|access_addr|window_lost)} 5}
   {window_table {^u_regs\.win_(base|limit|seed|node)} 6}
-  {apb_slave    {^u_apb\.} 4}
+  {apb_slave    {^u_apb\.} 3}
   {put_counts   {^u_counts\.} 3}
 }
 
 # sparse groups along the band and in the port strip, at this pitch in um
-set spare_band_pitch 30.0
+set spare_band_pitch 20.0
 set spare_strip_groups 4
 # A strip group takes the window of this width with the most free sites in its quarter of the strip.
 set spare_strip_window 12.0
 set spare_strip_min_free 0.25
 # A sparse group this close to a dense one is left out.
 set spare_min_distance 20.0
+
+# A group goes to the nearest window of this many one-um bins in a row of bins four rows high with
+# this free share, within this many bins and rows of bins of its anchor. Clock wires on M1 and M2
+# count as taken.
+set spare_window 6
+set spare_min_free 0.35
+set spare_search 20
+set spare_search_rows 4
+
+# clearance of a spare from a clock wire on M1 or M2, in um
+set spare_clock_clearance 0.1
 
 # The group's cells start in columns of this width around the group's anchor.
 set spare_group_columns 4

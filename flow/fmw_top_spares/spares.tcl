@@ -172,6 +172,141 @@ for {set index 0} {$index < $spare_strip_groups} {incr index} {
   }
 }
 
+# clock wires
+# The clock nets' wires on the lowest layers keep spares off for the while, since the tie nets must
+# not move a clock wire and could not reach a spare's pin beneath one.
+set clock_rects {}
+set margin [expr {round($spare_clock_clearance * $dbu)}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[llength $shape] == 5 && [[lindex $shape 0] getName] in {M1 M2}} {
+      lassign $shape layer x0 y0 x1 y1
+    } elseif {[llength $shape] == 3 && [regexp {^VIA(12|23)} [[lindex $shape 0] getName]]} {
+      lassign $shape via x y
+      lassign [list $x $y $x $y] x0 y0 x1 y1
+    } else {
+      continue
+    }
+    lappend clock_rects [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+}
+
+# free room
+# The core is cut into bins of one um by four rows, each with the area of its cells. A dense or band
+# anchor then moves to the nearest window of spare_window bins in a row whose free share is at
+# least spare_min_free, so that a group lands in one piece where its region has room.
+set bin_width 1.0
+set bin_height [expr {4 * $row_height}]
+set bin_area [expr {$bin_width * $bin_height}]
+set used {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {[[$inst getMaster] isBlock]} {
+    set x0 [expr {$x0 - $macro_halo}]
+    set y0 [expr {$y0 - $macro_halo}]
+    set x1 [expr {$x1 + $macro_halo}]
+    set y1 [expr {$y1 + $macro_halo}]
+  }
+  for {set column [expr {int(floor($x0 / $bin_width))}]} {$column * $bin_width < $x1} {incr column} {
+    for {set row [expr {int(floor($y0 / $bin_height))}]} {$row * $bin_height < $y1} {incr row} {
+      set overlap [expr {(min($x1, ($column + 1) * $bin_width) - max($x0, $column * $bin_width)) * \
+        (min($y1, ($row + 1) * $bin_height) - max($y0, $row * $bin_height))}]
+      set key "$column,$row"
+      dict set used $key [expr {([dict exists $used $key] ? [dict get $used $key] : 0.0) + $overlap}]
+    }
+  }
+}
+
+foreach rect $clock_rects {
+  lassign $rect x0 y0 x1 y1
+  set x0 [expr {$x0 / double($dbu)}]
+  set x1 [expr {$x1 / double($dbu)}]
+  set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+  set row [expr {int(floor($y / $bin_height))}]
+  for {set column [expr {int(floor($x0 / $bin_width))}]} {$column * $bin_width < $x1} {incr column} {
+    set key "$column,$row"
+    set overlap [expr {(min($x1, ($column + 1) * $bin_width) - max($x0, $column * $bin_width)) * $row_height}]
+    dict set used $key [expr {([dict exists $used $key] ? [dict get $used $key] : 0.0) + $overlap}]
+  }
+}
+
+# A bin outside the core's rows counts as taken.
+set core_top [expr {[$core yMax] / double($dbu)}]
+proc free_share {column row} {
+  set free 0.0
+  for {set step 0} {$step < $::spare_window} {incr step} {
+    set key "[expr {$column + $step}],$row"
+    set taken [expr {[dict exists $::used $key] ? [dict get $::used $key] : 0.0}]
+    if {($column + $step) * $::bin_width < $::core_left || ($column + $step + 1) * $::bin_width > $::core_right
+        || $row * $::bin_height < $::core_bottom || ($row + 1) * $::bin_height > $::core_top} {
+      set taken $::bin_area
+    }
+    set free [expr {$free + max(0.0, $::bin_area - $taken)}]
+  }
+  return [expr {$free / ($::spare_window * $::bin_area)}]
+}
+
+proc room_near {x y reach rows} {
+  set home_column [expr {int(floor($x / $::bin_width)) - $::spare_window / 2}]
+  set home_row [expr {int(floor($y / $::bin_height))}]
+  set best {}
+  set best_distance 1e9
+  for {set dx -$reach} {$dx <= $reach} {incr dx} {
+    for {set dy -$rows} {$dy <= $rows} {incr dy} {
+      set column [expr {$home_column + $dx}]
+      set row [expr {$home_row + $dy}]
+      set cx [expr {($column + $::spare_window / 2.0) * $::bin_width}]
+      set cy [expr {($row + 0.5) * $::bin_height}]
+      set distance [expr {hypot($cx - $x, $cy - $y)}]
+      if {$distance < $best_distance && [free_share $column $row] >= $::spare_min_free} {
+        set best [list $cx $cy]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# An anchor with no room near it looks twice as far along the row and eight times as far across,
+# and takes no group where there is none. A group's area counts as taken once it is given a place.
+set group_area 0.0
+foreach master_name [concat $spare_group_masters [lrepeat $spare_ties_per_group $spare_tie_master]] {
+  set master [$db findMaster $master_name]
+  set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set moved_anchors {}
+foreach anchor $anchors {
+  lassign $anchor label x y
+  if {$label eq "strip"} {
+    lappend moved_anchors $anchor
+    continue
+  }
+  set best [room_near $x $y $spare_search $spare_search_rows]
+  if {$best eq ""} {
+    set best [room_near $x $y [expr {2 * $spare_search}] [expr {8 * $spare_search_rows}]]
+  }
+  if {$best eq ""} {
+    puts [format "spares: no room near the %s anchor at %.1f, %.1f um, so it takes no group" $label $x $y]
+    continue
+  }
+  lappend moved_anchors [list $label {*}$best]
+  lassign $best cx cy
+  set column [expr {int(round($cx / $bin_width - $spare_window / 2.0))}]
+  set row [expr {int(floor($cy / $bin_height))}]
+  for {set step 0} {$step < $spare_window} {incr step} {
+    set key "[expr {$column + $step}],$row"
+    dict set used $key [expr {([dict exists $used $key] ? [dict get $used $key] : 0.0) + $group_area / $spare_window}]
+  }
+}
+set anchors $moved_anchors
+
 # groups
 set spare_insts {}
 set tie_nets {}
@@ -204,13 +339,21 @@ set group_count $group
 puts "spares: $group_count groups of [llength $spare_group_masters] cells and $spare_ties_per_group ties"
 
 # legalization
-# Every start cell is locked, and only the spares move into free sites.
+# Every start cell is locked, and only the spares move into free sites, off the clock wires.
+set clock_blockages {}
+foreach rect $clock_rects {
+  lappend clock_blockages [odb::dbBlockage_create $block {*}$rect]
+}
+puts "spares: [llength $clock_blockages] clock wire shapes blocked during legalization"
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
+foreach blockage $clock_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_status $name]} {
