@@ -91,7 +91,8 @@ METAL_TOUCHED := 'i4_entry\[5[67]\]'
 
 $(METAL_DIR)/metal_timing.txt: $(METAL_DIR)/final.spef $(METAL_SIGNOFF_SPEF) flow/fmw_top_metal/timing.tcl \
 		scripts/spef_subset.py scripts/slack_change.py
-	$(FLOW_PYTHON) scripts/spef_subset.py $(METAL_DIR)/final.spef $(METAL_DIR)/route_nets.txt $(METAL_DIR)/changed.spef
+	$(FLOW_PYTHON) scripts/spef_subset.py $(METAL_DIR)/final.spef $(METAL_DIR)/route_nets.txt $(METAL_DIR)/changed.spef \
+		--no-load $$(cat $(METAL_DIR)/no_load_nets.txt) > $(METAL_DIR)/changed_spef.txt
 	TIMING_DEF=$(SPARES_DIR)/final.def TIMING_SPEFS="$(METAL_SIGNOFF_SPEF)" TIMING_OUT=$(METAL_DIR)/endpoints_before.txt \
 		$(call layout,flow/fmw_top_metal/timing.tcl,$(METAL_DIR)/timing_before.log)
 	TIMING_DEF=$(METAL_DIR)/final.def TIMING_SPEFS="$(METAL_SIGNOFF_SPEF) $(METAL_DIR)/changed.spef" \
@@ -101,4 +102,5 @@ $(METAL_DIR)/metal_timing.txt: $(METAL_DIR)/final.spef $(METAL_SIGNOFF_SPEF) flo
 	$(FLOW_PYTHON) scripts/net_lengths.py $(SPARES_DIR)/final.def $(METAL_DIR)/final.def $(METAL_DIR)/route_nets.txt \
 		> $(METAL_DIR)/net_lengths.txt
 	tail -1 $(METAL_DIR)/net_lengths.txt >> $@
+	cat $(METAL_DIR)/changed_spef.txt >> $@
 	cat $@

@@ -146,8 +146,9 @@ def main():
         for inst, pin in pins:
             if pin in output_pins or inst == 'PIN':
                 driver[net] = inst
-    # A start net that feeds several gates of the cones gives them a spare buffer beside its driver,
-    # so that the driver, which cannot be resized, sees one small load more and not their wires.
+    # A start net that feeds several gates of the cones, or whose driver is one of the weakest sizes
+    # (xp33 to xp67), gives them a spare buffer beside its driver, so that the driver, which cannot
+    # be resized, sees one small load more and not their wires.
     readers = defaultdict(list)
     for gate, pins in connections.items():
         for pin, net in pins.items():
@@ -155,7 +156,8 @@ def main():
                 readers[net].append((gate, pin))
     isolated = 0
     for net, pins in sorted(readers.items()):
-        if len(pins) < arguments.isolate_from:
+        weak = 'xp' in masters.get(driver.get(net, ''), '')
+        if len(pins) < arguments.isolate_from and not weak:
             continue
         isolated += 1
         buffer = f'{arguments.prefix}_isolate_{isolated}'

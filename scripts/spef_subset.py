@@ -9,6 +9,7 @@ def main():
     parser.add_argument('spef')
     parser.add_argument('nets', help='file of net names, one a line')
     parser.add_argument('output')
+    parser.add_argument('--no-load', nargs='*', default=[], help='nets with a driver and no load')
     arguments = parser.parse_args()
     wanted = {line.strip().replace('\\', '') for line in open(arguments.nets) if line.strip()}
 
@@ -37,8 +38,12 @@ def main():
                 section = 'between'
     missing = sorted(wanted - kept)
     print('spef_subset: %d of %d nets kept' % (len(kept), len(wanted)))
+    # A net with a driver and no load has no entry, and the listed ones must be such nets.
+    unexpected = sorted(set(missing) - set(arguments.no_load))
     if missing:
-        print('spef_subset: not in %s: %s' % (arguments.spef, ' '.join(missing[:10])), file=sys.stderr)
+        print('spef_subset: not in %s: %s' % (arguments.spef, ' '.join(missing)))
+    if unexpected:
+        print('spef_subset: missing and not known to have no load: %s' % ' '.join(unexpected), file=sys.stderr)
         sys.exit(1)
 
 

@@ -187,6 +187,24 @@ foreach name $changed {
 set nets_file [open $metal_dir/changed_nets.txt w]
 puts $nets_file [join $routed \n]
 close $nets_file
+
+# A tie net whose every load the patch took keeps its driver alone, and has no parasitics.
+set no_load {}
+foreach name $routed {
+  set net [$block findNet $name]
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    lappend no_load $name
+  }
+}
+set no_load_file [open $metal_dir/no_load_nets.txt w]
+puts $no_load_file [join $no_load \n]
+close $no_load_file
 set retired_file [open $metal_dir/retired_gates.txt w]
 puts $retired_file "gate master tie_net"
 foreach entry $retired {
