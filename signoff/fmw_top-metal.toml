@@ -139,13 +139,14 @@ modes = ["func"]
 start = "build/fmw_top_spares/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-except = ["spare_g*_13"]
+except = ["spare_g*_flop"]
 reason = "the spare scan flops that hold the registered rail decode are clocked from the nearest leaf of the functional tree; their scan pins stay tied low"
 
-# Goals: no cell is added or moved. The patch touches 156 nets: the 93 outputs of the spares that
-# it takes, 22 start nets that its gates read or that lose a load, 18 tie nets that its spares
-# leave or its retired gates join, 8 clock leaves and 15 nets of retired gates. The router may
-# take up a quarter as many again around the places where it first left a marker.
+# Goals: no cell is added or moved. The patch touches 162 nets: the outputs of the 95 spares that
+# it takes, 25 start nets that its gates read or that lose a load, 39 tie nets that its spares
+# leave or its retired gates join, and 3 clock leaves that its spare flops join. The router may
+# take up a quarter as many again where it finds a pin shut in or leaves a marker against a held
+# net, so at most 202 nets are routed again.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -156,4 +157,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 195
+max = 202

@@ -139,7 +139,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_*"]
 reason = "the spare groups and their tie cells are added in free sites with their inputs tied low and their outputs open; they join no clock tree, scan chain or function"
 
-# Goals: no start cell moves, and only the planned spares and ties are added (44 groups of 14
+# Goals: no start cell moves, and only the planned spares and ties are added (48 groups of 15
 # cells and 2 ties, as the specification's spare plan derives).
 [[goal]]
 figure = "cells_moved"
@@ -147,4 +147,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 704
+max = 816

@@ -5,8 +5,9 @@ set spares_dir [expr {[info exists ::env(SPARES_DIR)] ? $::env(SPARES_DIR) : "bu
 # one spare group
 # The mix covers the kinds of change that the engine takes: a rail rule or a decode (NAND, NOR,
 # inverters, AOI and OAI), a register field or a state bit (a scan flop with its hold mux in AO22),
-# a counter's width (XOR, XNOR) and a long or heavily loaded net (a strong buffer). The gates are
-# SLVT, since a metal-only change can neither resize nor swap the flavor of the cell that it takes.
+# a counter's width (XOR, XNOR), and a long or heavily loaded net or a late start net whose driver
+# cannot be resized (two strong buffers). The gates are SLVT, since a metal-only change can neither
+# resize nor swap the flavor of the cell that it takes.
 set spare_group_masters {
   INVx2_ASAP7_75t_SL INVx2_ASAP7_75t_SL
   NAND2x1_ASAP7_75t_SL NAND2x1_ASAP7_75t_SL
@@ -14,7 +15,7 @@ set spare_group_masters {
   AOI21x1_ASAP7_75t_SL OAI21x1_ASAP7_75t_SL AOI22x1_ASAP7_75t_SL
   AO22x2_ASAP7_75t_SL
   XOR2x1_ASAP7_75t_SL XNOR2x1_ASAP7_75t_SL
-  BUFx4f_ASAP7_75t_SL
+  BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
   SDFHx2_ASAP7_75t_R
 }
 set spare_tie_master TIELOx1_ASAP7_75t_SL
@@ -22,7 +23,7 @@ set spare_ties_per_group 2
 
 # dense groups beside the logic that changes most often: label, register pattern, groups
 set spare_dense_regions {
-  {rail_choice  {^u_pipe\.u_directory\.(i3_product_low.{1,2}(2[4-9]|3[01])\D|i3_product_high.{1,2}(1[6-9]|2[0-3])\D|i4_entry.{1,2}5[67]\D)} 8}
+  {rail_choice  {^u_pipe\.u_directory\.(i3_product_low.{1,2}(2[4-9]|3[01])\D|i3_product_high.{1,2}(1[6-9]|2[0-3])\D|i4_entry.{1,2}5[67]\D)} 12}
   {directory    {^u_pipe\.u_directory\.(i2_|i3_|i4_|i5_)} 10}
   {registers    {^u_regs\.(rail_enable|irq_|crc_|fence_timeout|win_enable|access_addr|window_lost)} 5}
   {window_table {^u_regs\.win_(base|limit|seed|node)} 6}

@@ -315,12 +315,21 @@ foreach anchor $anchors {
   lassign $anchor label anchor_x anchor_y
   set members {}
   set index 0
+  set ties 0
   foreach master_name [concat $spare_group_masters [lrepeat $spare_ties_per_group $spare_tie_master]] {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spares: no master $master_name"
     }
-    set name [format "spare_g%02d_%02d" $group $index]
+    # names by kind, so that a configuration can name the flops and ties of every group
+    if {$master_name eq $spare_tie_master} {
+      set name [format "spare_g%02d_tie%d" $group $ties]
+      incr ties
+    } elseif {[$master isSequential]} {
+      set name [format "spare_g%02d_flop" $group]
+    } else {
+      set name [format "spare_g%02d_%02d" $group $index]
+    }
     set inst [odb::dbInst_create $block $master $name]
     set x [expr {$anchor_x + ($index % $spare_group_columns - $spare_group_columns / 2) * $spare_column_step}]
     set y [expr {$anchor_y + ($index / $spare_group_columns) * $row_height}]
