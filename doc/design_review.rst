@@ -379,8 +379,9 @@ those above. The tests are entries of the release 1.5 testbench, each shared wit
        metal-only ECO"). The decode of ``RAIL_ENABLE`` (the enabled rails in order and their count)
        is registered in eight spare flops, so that only a compare on ``p[30:24]`` and two selects
        follow the product. The rank is taken apart on ``p[31]``, which selects between two rails at
-       the end. A start net that feeds two or more gates of the cone drives them through a spare
-       buffer beside its driver.
+       the end. A start net that feeds two or more gates of the cone, or whose driver is of the
+       weakest sizes, drives them through a spare buffer near its driver, and release 1.4's plan was
+       revised to give every group a second buffer and the rail choice four more groups.
      - The stage's own timing on sign-off's parasitics (``metal_timing.txt``) and the sign-off run's
        slack check
    * - S2

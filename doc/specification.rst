@@ -339,21 +339,22 @@ From release 1.4 the top carries groups of spare cells in free sites of its rout
 a later change can be made in metal alone. A group holds what the changes that an engine of this
 kind takes are built from. A rail rule or an address decode needs NAND, NOR, inverters and the
 AOI and OAI gates. A register field or a state bit needs a scan flop and a hold mux (AO22). A
-counter that grows by a bit needs an XOR and an XNOR, and a long or heavily loaded new net needs a
-strong buffer.
+counter that grows by a bit needs an XOR and an XNOR. A long or heavily loaded new net needs a
+strong buffer, and so does a late start net that a change reads, since its driver cannot be
+resized and must see one small load more rather than the change's wires.
 
 ============= ===================================================================================
 Group         two INVx2, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x2, XOR2x1,
-              XNOR2x1 and BUFx4f, in SLVT, one SDFHx2 in RVT, and two TIELOx1
+              XNOR2x1 and two BUFx4f, in SLVT, one SDFHx2 in RVT, and two TIELOx1
 Flavor        SLVT, because a metal-only change can neither resize a spare nor change its flavor,
               and its new path must meet the slow corner with the cells as they are
-Groups        44: 31 beside the logic that changes most, 12 along the band and 1 in the strip
-Cells         616 spares and 88 tie cells, 704 in all, 1.04% of the 67,422 placed cells of
+Groups        48: 35 beside the logic that changes most, 12 along the band and 1 in the strip
+Cells         720 spares and 96 tie cells, 816 in all, 1.21% of the 67,422 placed cells of
               release 1.3
 ============= ===================================================================================
 
 The dense groups start at the centres of k-means clusters of the registers of each region: the
-directory's rail choice (the top product bits and the rail field of ``i4_entry``, 8 groups), the
+directory's rail choice (the top product bits and the rail field of ``i4_entry``, 12 groups), the
 directory's I2 to I4 stages (10), the register file's control fields (5), the window table (6),
 the APB slave (3) and the put counters (3). A sparse group starts every 20 um along the middle of
 the band, where no dense group lies within 20 um, and a strip group only where a 12 um window of
@@ -366,9 +367,12 @@ move up to 10 um. No group lies in an SRAM's or partition's keep-out or in the c
 legalizer places the cells in free sites of the rows only, every start cell locked.
 
 The count follows from the changes that the engine took so far. Release 1.3's rail enables took
-30 new cells, and the even rail spread of release 1.5 takes 93 spares of the rail-choice and
-directory groups, 19 of them buffers that keep new loads off the late product bits. The 18 groups
-near the directory hold 252 spares, enough for two changes of that size. A group's inputs, its
+30 new cells, and the even rail spread of release 1.5 takes 95 spares of the rail-choice and
+directory groups, 21 of them buffers that keep new loads off late start nets. The 22 groups near
+the directory hold 330 spares, enough for three changes of that size. A first plan of 46 groups
+with one buffer each left the spread 12 ps short at the slow corner, because the nearest free
+buffer to a weak carry driver lay 7.7 um away (run record "Releases 1.4 and 1.5: spare cells and
+the even rail spread"), so the plan has the second buffer and four more groups at the rail choice. A group's inputs, its
 flop's clock and scan pins included, are tied low through the nearer of its two tie cells, its
 outputs are open, and its flop is unclocked and outside the scan chains. The partition gets no
 spares, because re-hardening it would change the views that the top was timed with.
