@@ -71,7 +71,7 @@ early-fmw_top: $(TOP_DIR)/synth/fmw_top.v fmw_port-views $(PORT_DIR)/fmw_port.le
 .PHONY: doc-pictures
 doc-pictures: doc/images/fmw_port_final.png doc/images/fmw_top_final.png doc/images/fmw_top_eco_final.png \
 	doc/images/fmw_top_eco_floorplan.png doc/images/fmw_top_spares_final.png doc/images/fmw_top_metal_final.png \
-	doc/images/fmw_top_metal_floorplan.png
+	doc/images/fmw_top_metal_floorplan.png doc/images/fmw_top_spares_groups.png
 
 doc/images/%_final.png: build/%/final.png
 	mkdir -p doc/images

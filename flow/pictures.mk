@@ -18,3 +18,16 @@ build/%/floorplan.png: build/%/final.odb $(FLOORPLAN_SCRIPT)
 doc/images/%_floorplan.png: build/%/floorplan.png
 	mkdir -p doc/images
 	convert $< $(DOC_PICTURE_SHRINK) $@
+
+# Spare groups of release 1.4, marked on a picture of exactly the die
+build/fmw_top_spares/spare_groups.png: build/fmw_top_spares/final.odb flow/lib/spares_picture.tcl flow/lib/mark_spares.py
+	PICTURE_DEF=build/fmw_top_spares/final.def PICTURE_PNG=build/fmw_top_spares/spare_die.png PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+		PICTURE_WIDTH=$(FLOORPLAN_WIDTH) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/lib/spares_picture.tcl \
+		> build/fmw_top_spares/spares_picture.log 2>&1
+	$(FLOW_PYTHON) flow/lib/mark_spares.py --plan build/fmw_top_spares/spare_plan.txt \
+		--die $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' build/fmw_top_spares/final.def) \
+		--picture build/fmw_top_spares/spare_die.png --out $@
+
+doc/images/fmw_top_spares_groups.png: build/fmw_top_spares/spare_groups.png
+	mkdir -p doc/images
+	convert $< $(DOC_PICTURE_SHRINK) $@
