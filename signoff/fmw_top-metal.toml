@@ -133,12 +133,13 @@ reason = "each reset asserts at once and is released through a reset synchronize
 modes = ["func"]
 
 # The even rail spread is wired in metal onto release 1.4's spares. The base layers keep every cell
-# in its place, and the wires change on exactly the layers below. The spare flops that the patch
-# takes as its registers join the functional clock tree as new sinks.
+# in its place. The check keeps the wires of the layers that it names, so it names the metal and
+# via layers above M7, and the ECO's wires change on exactly the others, M1 to M7 and V1 to V6. The
+# spare flops that the patch takes as its registers join the functional clock tree as new sinks.
 [frozen]
 start = "build/fmw_top_spares/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["spare_g*_flop"]
 reason = "the spare scan flops that hold the registered rail decode are clocked from the nearest leaf of the functional tree; their scan pins stay tied low"
 
