@@ -85,6 +85,8 @@ doc/images/%_final.png: build/%/final.png
 # run. SIGNOFF_OLDER=1 also signs off release 1.2's top and release 1.3's ECO with their own checks;
 # without it, release 1.2's top is only extracted, and their figures stay from their own release
 # runs. Only one make at a time walks the flow's stamps, since two once raced on a stamp file.
+# The own checks of both new tops and the metal ECO's timing read sign-off's extraction of the top
+# before them, which a run of the parasitics check alone writes first.
 # A release run adds SIGNOFF_FLAGS=--record, which writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OLDER ?= 0
@@ -108,8 +110,10 @@ else
 	$(MAKE) fmw_top_eco-gds $(ECO_DIR)/final.png
 endif
 	$(MAKE) fmw_top_spares-gds $(SPARES_DIR)/final.png build/fmw_top_spares/own_checks/netlist.v
+	signoff run signoff/fmw_top-spares.toml --only parasitics --out $(SPARES_SIGNOFF_PARASITICS) -j 8
 	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top_spares signoff-spares-run
 	$(MAKE) fmw_top_metal-gds $(METAL_DIR)/final.png $(METAL_DIR)/metal_timing.txt build/fmw_top_metal/own_checks/netlist.v
+	signoff run signoff/fmw_top-metal.toml --only parasitics --out $(METAL_SIGNOFF_PARASITICS) -j 8
 	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top_metal signoff-metal-run
 
 own-checks-fmw_top:

@@ -86,7 +86,7 @@ $(METAL_DIR)/final.odb $(METAL_DIR)/final.v $(METAL_DIR)/final.spef &: $(METAL_D
 # Timing on sign-off's parasitics: release 1.4's, with the flow's extraction of the changed nets
 # read on top, against release 1.4's alone. The endpoints of the two changed registers are the
 # patch's own; every other endpoint is untouched.
-METAL_SIGNOFF_SPEF ?= build/signoff/fmw_top-spares/parasitics/SS.spef
+METAL_SIGNOFF_SPEF ?= $(SPARES_SIGNOFF_PARASITICS)/parasitics/SS.spef
 METAL_TOUCHED := 'i4_entry\[5[67]\]'
 
 $(METAL_DIR)/metal_timing.txt: $(METAL_DIR)/final.spef $(METAL_SIGNOFF_SPEF) flow/fmw_top_metal/timing.tcl \

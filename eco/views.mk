@@ -29,7 +29,7 @@ $(ECO_DIR)/fmw_top_shift_%.lib: $(ECO_DIR)/views.stamp
 $(ECO_DIR)/fmw_top.lef: $(ECO_DIR)/fmw_top_ss.lib
 
 # Releases 1.4 and 1.5: GDS and views of the spare-cell top and its metal-only ECO, by the same
-# scripts from each stage's final database
+# scripts from each stage's final database, with sign-off's extraction of it (the second argument)
 define stage_views
 .PHONY: $(notdir $(1))-gds $(notdir $(1))-views
 $(notdir $(1))-gds: $(1)/final.gds
@@ -42,13 +42,13 @@ $(1)/final.gds: $(1)/gds.stamp
 	STAGE_DIR=$(1) $$(call layout,flow/fmw_top_eco/gds.tcl,$(1)/gds.log)
 
 $(1)/views.stamp: $(1)/final.odb FORCE
-	@$$(call stamp,$$@,$$(subst $(ECO_DIR)/,$(1)/,$$(ECO_VIEW_INPUTS)))
+	@$$(call stamp,$$@,$$(subst $(1)/final.spef,$(2),$$(subst $(ECO_DIR)/,$(1)/,$$(ECO_VIEW_INPUTS))))
 
 $(1)/fmw_top_%.lib: $(1)/views.stamp
-	STAGE_DIR=$(1) VIEW_CORNER=$$$$(echo $$* | tr a-z A-Z) VIEW_MODE=func $$(call layout,flow/fmw_top_eco/views.tcl,$(1)/views_func_$$*.log)
+	STAGE_DIR=$(1) VIEW_SPEF=$(2) VIEW_CORNER=$$$$(echo $$* | tr a-z A-Z) VIEW_MODE=func $$(call layout,flow/fmw_top_eco/views.tcl,$(1)/views_func_$$*.log)
 
 $(1)/fmw_top_shift_%.lib: $(1)/views.stamp
-	STAGE_DIR=$(1) VIEW_CORNER=$$$$(echo $$* | tr a-z A-Z) VIEW_MODE=shift $$(call layout,flow/fmw_top_eco/views.tcl,$(1)/views_shift_$$*.log)
+	STAGE_DIR=$(1) VIEW_SPEF=$(2) VIEW_CORNER=$$$$(echo $$* | tr a-z A-Z) VIEW_MODE=shift $$(call layout,flow/fmw_top_eco/views.tcl,$(1)/views_shift_$$*.log)
 
 $(1)/fmw_top.lef: $(1)/fmw_top_ss.lib
 
@@ -56,5 +56,5 @@ $(1)/final.png: $(1)/final.odb
 	PICTURE_DEF=$(1)/final.def PICTURE_PNG=$$@ PICTURE_LEFS="$$(TOP_PICTURE_LEFS)" \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/lib/picture.tcl > $(1)/final_picture.log 2>&1
 endef
-$(eval $(call stage_views,$(SPARES_DIR)))
-$(eval $(call stage_views,$(METAL_DIR)))
+$(eval $(call stage_views,$(SPARES_DIR),$(SPARES_SIGNOFF_PARASITICS)/parasitics/SS.spef))
+$(eval $(call stage_views,$(METAL_DIR),$(METAL_SIGNOFF_PARASITICS)/parasitics/SS.spef))

@@ -86,9 +86,13 @@ $(foreach mode,func shift,\
 
 # hold-buffer reports
 # Same script and settings as the own check. The sessions of the modes leave their logs in hold_causes/.
+# Releases 1.4 and 1.5 take the SPEF that their own checks read.
+$(HANDOFF_DIR)/fmw_top_spares/hold_buffers.rpt: $(OWN_HOLD_SPEF_fmw_top_spares)
+$(HANDOFF_DIR)/fmw_top_metal/hold_buffers.rpt: $(OWN_HOLD_SPEF_fmw_top_metal)
+hold_report_spef = $(or $(OWN_HOLD_SPEF_$(1)),build/$(1)/final.spef)
 $(HANDOFF_DIR)/%/hold_buffers.rpt: build/%/final.def build/%/final.spef scripts/hold_buffers.tcl scripts/hold_causes.tcl
 	mkdir -p $(@D)
-	LAYOUT_DEF=$< LAYOUT_SPEF=$(word 2,$^) LAYOUT_LEFS="$(OWN_LEFS_$*)" LAYOUT_LIBS="$(OWN_HOLD_LIBS_$*)" \
+	LAYOUT_DEF=$< LAYOUT_SPEF=$(call hold_report_spef,$*) LAYOUT_LEFS="$(OWN_LEFS_$*)" LAYOUT_LIBS="$(OWN_HOLD_LIBS_$*)" \
 		PARTITION_MASTERS="$(OWN_PARTITION_$*)" MODE_SDCS="$(foreach mode,$(OWN_MODES),$(mode) constraints/$(call own_sdc_level,$*).$(mode).sdc)" \
 		HOLD_TARGET_PCT=$(OWN_HOLD_PCT_$*) HOLD_WORK=$(@D)/hold_causes HOLD_REPORT=$@.next \
 		timeout $(HANDOFF_HOLD_TIMEOUT_S) $(OWN_OPENROAD) scripts/hold_buffers.tcl > $(@D)/hold_buffers.log 2>&1 \
@@ -166,14 +170,15 @@ $(TOP_READ_BACK)/gds.pass $(ECO_READ_BACK)/gds.pass: %/read_back/gds.pass: %/fmw
 READ_BACK_PASSES := $(foreach dir,$(PORT_READ_BACK) $(TOP_READ_BACK) $(ECO_READ_BACK),$(foreach step,views_func views_shift netlist synth gds,$(dir)/$(step).pass))
 
 # Releases 1.4 and 1.5 keep the top's names and constraints too: $(call stage_handoff,LEVEL,SYNTH)
-# Release 1.4 adds spare cells only, so its synthesis netlist is release 1.3's.
+# Release 1.4 adds spare cells only, so its synthesis netlist is release 1.3's. Their SPEF is
+# sign-off's extraction of the final layout, which their views and own checks read too.
 define stage_handoff
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.gds,build/$(1)/final.gds))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.lef,build/$(1)/fmw_top.lef))
 $(foreach lib,$(TOP_VIEW_LIBS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(notdir $(lib)),build/$(1)/$(notdir $(lib)))))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.v,build/$(1)/final.v))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.synth.v,$(2)))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.spef,build/$(1)/final.spef))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.spef,$(OWN_HOLD_SPEF_$(1))))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.func.sdc,$(TOP_SDC)))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.shift.sdc,$(TOP_SHIFT_SDC)))
 $(foreach mode,func shift,\

@@ -56,6 +56,10 @@ OWN_RTL_INPUTS_fmw_top_eco := build/fmw_top_eco/src/patched.stamp
 
 # Releases 1.4 and 1.5: the spare-cell top and its metal-only ECO, checked as fmw_top. Neither
 # places a start cell, so utilization is judged on release 1.2's placed layout as for release 1.3.
+# Both are read with sign-off's extraction of their final layout (the third argument), since the
+# flow's extraction of a DEF read back gives the same layout 28% more resistance, and read release
+# 1.3's own final layout 9 ps slower in clock insertion than the extraction in the session that
+# routed it. Sign-off's extraction gives that layout's nets the resistance of the latter within 2%.
 define own_top_level
 OWN_TOP_$(1) := fmw_top
 OWN_SDC_LEVEL_$(1) := fmw_top
@@ -67,7 +71,8 @@ OWN_PARTITION_$(1) := $$(OWN_PARTITION_fmw_top)
 OWN_HOLD_PCT_$(1) := $$(OWN_HOLD_PCT_fmw_top)
 OWN_UTILIZATION_PCT_$(1) := $$(OWN_UTILIZATION_PCT_fmw_top)
 OWN_NETLISTS_$(1) := build/$(1)/own_checks/netlist.v build/fmw_port/own_checks/netlist.v
-OWN_SPEFS_$(1) = - $$(call own_spef,$(1)) $$(foreach partition,$$(OWN_PARTITIONS),$$(partition) $$(call own_spef,fmw_port))
+OWN_SPEFS_$(1) = - $(3) $$(foreach partition,$$(OWN_PARTITIONS),$$(partition) $$(call own_spef,fmw_port))
+OWN_HOLD_SPEF_$(1) := $(3)
 OWN_RTL_$(1) = $$(patsubst rtl/%,$(2)/rtl/%,$$(filter-out $$(OWN_SRAM_MODELS),$$(OWN_RTL_fmw_top))) $$(OWN_SRAM_MODELS)
 OWN_NETLIST_MODELS_$(1) := $$(OWN_NETLIST_MODELS_fmw_top)
 OWN_RTL_INPUTS_$(1) := $(2)/patched.stamp
@@ -78,8 +83,10 @@ build/$(1)/own_checks/netlist.v build/$(1)/own_checks/estimated.spef &: $$(call 
 		$$(OWN_OPENROAD) scripts/export_layout.tcl > build/$(1)/own_checks.export.log 2>&1 \
 		|| { grep -E '^(FAIL|Error|\[ERROR)' build/$(1)/own_checks.export.log; exit 1; }
 endef
-$(eval $(call own_top_level,fmw_top_spares,build/fmw_top_eco/src))
-$(eval $(call own_top_level,fmw_top_metal,build/fmw_top_metal/src))
+SPARES_SIGNOFF_PARASITICS := build/signoff/fmw_top-spares-parasitics
+METAL_SIGNOFF_PARASITICS := build/signoff/fmw_top-metal-parasitics
+$(eval $(call own_top_level,fmw_top_spares,build/fmw_top_eco/src,$(SPARES_SIGNOFF_PARASITICS)/parasitics/SS.spef))
+$(eval $(call own_top_level,fmw_top_metal,build/fmw_top_metal/src,$(METAL_SIGNOFF_PARASITICS)/parasitics/SS.spef))
 
 # The level's design top and constraints, where they are not its own name
 own_top = $(or $(OWN_TOP_$(1)),$(1))
@@ -135,7 +142,7 @@ OWN_FLAT_TIMEOUT_S ?= 3600
 # Hold is repaired and signed at FF on extracted wires, so the buffers are attributed on the
 # final layout and its SPEF, with the partitions' fast views, in every mode.
 OWN_HOLD_DEF = build/$(LEVEL)/final.def
-OWN_HOLD_SPEF = build/$(LEVEL)/final.spef
+OWN_HOLD_SPEF = $(or $(OWN_HOLD_SPEF_$(LEVEL)),build/$(LEVEL)/final.spef)
 
 own-hold-buffers:
 	@mkdir -p $(OWN_DIR)

@@ -25,7 +25,8 @@ set ::sdc_for_views 1
 set ::clock_tree_built 1
 read_sdc [dict get [list func $flow_sdc shift $shift_sdc] $mode]
 set_propagated_clock [all_clocks]
-read_spef $block_dir/final.spef
+# A stage whose own extraction reads a DEF back gives its views sign-off's extraction (VIEW_SPEF).
+read_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$block_dir/final.spef"}]
 
 set name [expr {$mode eq "func" ? "fmw_top_$view" : "fmw_top_shift_$view"}]
 write_timing_model -library_name $name $block_dir/$name.lib
