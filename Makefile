@@ -112,7 +112,8 @@ endif
 	$(MAKE) fmw_top_spares-gds $(SPARES_DIR)/final.png build/fmw_top_spares/own_checks/netlist.v
 	signoff run signoff/fmw_top-spares.toml --only parasitics --out $(SPARES_SIGNOFF_PARASITICS) -j 8
 	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top_spares signoff-spares-run
-	$(MAKE) fmw_top_metal-gds $(METAL_DIR)/final.png $(METAL_DIR)/metal_timing.txt build/fmw_top_metal/own_checks/netlist.v
+	$(MAKE) fmw_top_metal-gds $(METAL_DIR)/final.png $(METAL_DIR)/metal_timing.txt $(METAL_DIR)/synth_named/fmw_top.v \
+		build/fmw_top_metal/own_checks/netlist.v
 	signoff run signoff/fmw_top-metal.toml --only parasitics --out $(METAL_SIGNOFF_PARASITICS) -j 8
 	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top_metal signoff-metal-run
 

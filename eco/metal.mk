@@ -20,6 +20,15 @@ $(METAL_DIR)/synth/fmw_top.v: $(METAL_DIR)/synth.stamp
 	$(call synthesize,fmw_top,$(METAL_DIR)/synth,$(METAL_DIR)/synth/files.f,$(TOP_SDC),fmw_port,$(TOP_MACRO_LIBS))
 	grep -E '^(cells|registers|area|worst slack)' $(METAL_DIR)/synth/synth.log
 
+# Sign-off's equivalence reads that synthesis with the register names of release 1.4's layout where
+# they differ only in the cell-type suffix (u_apb.answer_error and answer_data are $_DFF_P_ there and
+# $_DFFE_PP_ in the layout): with the eight spare flops also to pair, it left u_apb.answer_error
+# unpaired, and failed u_apb.apb_pslverr, whose next state reads it.
+$(METAL_DIR)/synth_named/fmw_top.v: $(METAL_DIR)/synth/fmw_top.v $(SPARES_DIR)/final.v scripts/keep_register_names.py
+	mkdir -p $(@D)
+	$(FLOW_PYTHON) scripts/keep_register_names.py $(SPARES_DIR)/final.v $< $@ > $(@D)/renamed.txt
+	tail -1 $(@D)/renamed.txt
+
 # The same RTL mapped onto the spare masters alone, from which the changed cones are taken.
 $(METAL_DIR)/spare_synth.stamp: $(METAL_DIR)/synth/fmw_top.v FORCE
 	@$(call stamp,$@,$(METAL_DIR)/synth.stamp flow/fmw_top_spares/setup.tcl)

@@ -8,7 +8,8 @@ design = "designs/fmw_top-metal.json"
 metal = "build/fmw_top_metal"
 
 [files]
-synth = "build/fmw_top_metal/synth/fmw_top.v"
+# the synthesis of the patched RTL, with the layout's register names (eco/metal.mk)
+synth = "build/fmw_top_metal/synth_named/fmw_top.v"
 def = "$metal/final.def"
 gds = "$metal/final.gds"
 
