@@ -375,8 +375,8 @@ those above. The tests are entries of the release 1.5 testbench, each shared wit
        about six gate levels against three, with nets of 10 to 30 um, and adds 150 to 300 ps to a
        path that has 104.9 ps.
      - serious
-     - Three changes, each from a failing layout (run record "Release 1.5: the even rail spread as a
-       metal-only ECO"). The decode of ``RAIL_ENABLE`` (the enabled rails in order and their count)
+     - Three changes, each from a failing layout (run record "Releases 1.4 and 1.5: spare cells and
+       the even rail spread"). The decode of ``RAIL_ENABLE`` (the enabled rails in order and their count)
        is registered in eight spare flops, so that only a compare on ``p[30:24]`` and two selects
        follow the product. The rank is taken apart on ``p[31]``, which selects between two rails at
        the end. A start net that feeds two or more gates of the cone, or whose driver is of the

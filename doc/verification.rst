@@ -191,8 +191,8 @@ under either rule. The other bad inputs were these:
 * step 3 of the procedure left out (``rail_out``, where every put of the four lines was overtaken
   by the next put of its line)
 
-The mutants of ``fmw_top-metal`` leave the four survivors of the table below, and none of the
-drawn mutants falls in the logic of the spread. Mutants put into that logic by hand (either
+The mutants of ``fmw_top-metal`` leave the four survivors of section "Surviving mutants", and none
+of the drawn mutants falls in the logic of the spread. Mutants put into that logic by hand (either
 threshold of the three-rail compare moved by one, ``x[6]`` in place of ``x[7]`` for two rails, and
 the three-rail flag set for two rails) each failed ``rail_masks``, where the lines of every value
 of ``p[31:24]`` meet each threshold exactly.
@@ -205,7 +205,39 @@ once on a bad input before it is trusted, and a script that cannot run (a missin
 report section, a line it cannot parse, a crash or a time-out) fails. A miss stands in
 ``signoff/pending`` with its figure until it is fixed.
 
-================== ==============================.. list-table::
+================== ============================================================= =========================
+Script             Check                                                         Bad input that fails it
+================== ============================================================= =========================
+scan shift         shifts a pattern through each of the 31 chains at the top     a chain cut in one place
+                   and the 5 of the partition alone in shift mode, and checks
+                   the length and the pattern at each output
+four-state reset   short four-state simulation from an unknown state, in which   a handshake output left
+                   no control output is unknown after reset                      without reset
+flat timing        setup and hold across both levels from each level's final     a partition read without
+                   netlist and parasitics, at the slow and fast corners          its parasitics
+utilization        the top's band and the partition's core against the           a floorplan 10% too small
+                   floorplan's utilization
+hold-buffer area   hold-buffer area at each level as a share of its cell area,   a netlist whose hold
+                   split by cause (domain crossing, macro, scan chain)           buffers exceed the share
+SLVT share         SLVT cells as a share of all cells at each level              an all-SLVT netlist
+skew and insertion skew and insertion delay in each domain and level, and for    a tree with one branch
+                   ``core_clk`` from the top's port to the partitions' registers delayed
+================== ============================================================= =========================
+
+A further script in CI compares the placed design and the flow's settings with the floorplan and
+scan targets: utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
+
+The own checks of releases 1.4 and 1.5 read sign-off's extraction of the final layout, since the
+flow's extraction of a layout read back from DEF gives 28% more resistance (run record "Releases
+1.4 and 1.5: spare cells and the even rail spread").
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutants leave four survivors in the RTL of every release from 1.2 on. None
+lies in logic that a port can show wrong:
+
+.. list-table::
    :header-rows: 1
    :widths: 20 35 45
 
