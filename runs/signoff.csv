@@ -50,3 +50,39 @@ fmw_top-eco,setup_slack_ns,0.003552
 fmw_top-eco,synth_cells,46378
 fmw_top-eco,timed_endpoints,70170
 fmw_top-eco,wire_length_um,1.12102e+06
+fmw_top-metal,bench_cycles,26749
+fmw_top-metal,bench_cycling_mputs_per_s,1041.8
+fmw_top-metal,bench_drain_mputs_per_s,855.2
+fmw_top-metal,bench_drain_three_rails_mputs_per_s,701.9
+fmw_top-metal,cell_area_um2,10676.8
+fmw_top-metal,core_area_um2,51450.8
+fmw_top-metal,die_area_um2,52666.8
+fmw_top-metal,excepted_endpoints,1594
+fmw_top-metal,exceptions,18
+fmw_top-metal,hold_slack_ns,0.004649
+fmw_top-metal,max_delays_ns,10.941
+fmw_top-metal,multicycles,19
+fmw_top-metal,period_ns,0.941
+fmw_top-metal,power_mw,260.642
+fmw_top-metal,setup_slack_ns,0.000119
+fmw_top-metal,synth_cells,46126
+fmw_top-metal,timed_endpoints,70184
+fmw_top-metal,wire_length_um,1.12166e+06
+fmw_top-spares,bench_cycles,26749
+fmw_top-spares,bench_cycling_mputs_per_s,1041.8
+fmw_top-spares,bench_drain_mputs_per_s,855.2
+fmw_top-spares,bench_drain_three_rails_mputs_per_s,525.3
+fmw_top-spares,cell_area_um2,10676.8
+fmw_top-spares,core_area_um2,51450.8
+fmw_top-spares,die_area_um2,52666.8
+fmw_top-spares,excepted_endpoints,1594
+fmw_top-spares,exceptions,18
+fmw_top-spares,hold_slack_ns,0.004649
+fmw_top-spares,max_delays_ns,10.941
+fmw_top-spares,multicycles,19
+fmw_top-spares,period_ns,0.941
+fmw_top-spares,power_mw,260.579
+fmw_top-spares,setup_slack_ns,0.002906
+fmw_top-spares,synth_cells,46378
+fmw_top-spares,timed_endpoints,70170
+fmw_top-spares,wire_length_um,1.12086e+06
