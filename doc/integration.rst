@@ -203,26 +203,37 @@ Level       Share of the 3%  Static IR drop          Layout
 fmw_port    1%               0.24% VDD, 0.26% VSS    commit 4ac14d6
 fmw_top     2%               1.37% VDD, 1.29% VSS    commit 4ac14d6
 ECO top     2%               1.37% VDD, 1.28% VSS    commit b082903
+spare top   2%               1.37%, worst rail       commit a8439ec
+metal top   2%               1.37%, worst rail       commit a8439ec
 =========== ================ ======================= =========================
 
-On the workload run each partition draws 5.1 mW (its signed-off run), and the top 260.5 mW with
-the partitions and the SRAMs (the top's sign-off run of commit 4ac14d6). The ECO's top of release
-1.3 draws 255.2 mW in its sign-off run of commit b082903, on the workload with rail 2 disabled,
-which its testbench runs in place of the four-rail one for the activity.
+On the four-rail scattered workload, the activity run that the requirements name, each partition
+draws 5.1 mW (its signed-off run), and the top 260.5 mW with the partitions and the SRAMs (the top's
+sign-off run of commit 4ac14d6). The spare top of release 1.4 draws 260.6 mW and the metal top of
+release 1.5 260.6 mW (release run of commit a8439ec); the spares draw leakage only. The ECO's top of
+release 1.3 drew 255.2 mW in its own sign-off run of commit b082903, on the workload with rail 2
+disabled, which its testbench then ran in place of the four-rail one for the activity; its
+configuration now names the four-rail workload, on which it draws 260.5 mW (a run of the power
+check alone on the build of the release run of commit a8439ec).
 
 Hand-off views
 --------------
 
-From release 1.3 the top for a chip is the ECO's top, whose views ``make handoff`` writes into
-``build/handoff/fmw_top_eco/`` under the same names as the top's (``fmw_top.gds``,
-``fmw_top_ss.lib`` and so on), with the synthesized netlist of the patched RTL as
-``fmw_top.synth.v``. Its ports, pins and outline are those of release 1.2's top, and so are its
-partitions, so a chip built around release 1.2 takes it without change. The folder
-``build/handoff/fmw_top/`` keeps release 1.2's top.
+From release 1.5 the top for a chip is the metal ECO's top, whose views ``make handoff`` writes into
+``build/handoff/fmw_top_metal/`` under the same names as the top's (``fmw_top.gds``,
+``fmw_top_ss.lib`` and so on), with the synthesized netlist of the spread patch's RTL as
+``fmw_top.synth.v``. Release 1.4's spare-cell top goes into ``build/handoff/fmw_top_spares/``,
+release 1.3's ECO top into ``build/handoff/fmw_top_eco/`` and release 1.2's top into
+``build/handoff/fmw_top/``. Their ports, pins and outline are those of release 1.2's top, and so
+are their partitions, so a chip built around release 1.2 takes any of them without change. The
+SPEF of releases 1.4 and 1.5 is sign-off's extraction of their final layout, which their Liberty
+views and own checks read too, since the flow's extraction of a layout read back from DEF gives
+28% more resistance (run record "Releases 1.4 and 1.5: spare cells and the even rail spread").
 
-``make handoff`` writes every view of the three levels from their final layouts into
-``build/handoff/fmw_port/``, ``build/handoff/fmw_top/`` and ``build/handoff/fmw_top_eco/``, reads each one back once and fails if
-any read fails. The top's views include the partitions, so a chip that takes ``fmw_top`` whole
+``make handoff`` writes every view of the five levels from their final layouts into
+``build/handoff/fmw_port/``, ``build/handoff/fmw_top/``, ``build/handoff/fmw_top_eco/``,
+``build/handoff/fmw_top_spares/`` and ``build/handoff/fmw_top_metal/``, reads each one back once and
+fails if any read fails. The top's views include the partitions, so a chip that takes ``fmw_top`` whole
 needs only those. Nothing in these folders is committed.
 
 =============== ======================================== ============================= ================================
@@ -321,6 +332,39 @@ layout and SPEF. Each mode is timed in a session of its own, and a buffer takes 
 worst hold path through it in either mode. On the layouts above the shares are 6.83% at the
 partition and 3.20% at the top, against 8% and 10%.
 
+Spare cells and metal-only revisions
+------------------------------------
+
+From release 1.4 the top holds 48 groups of spare cells in free sites of its rows (specification,
+section "Spare cells"). Their inputs are tied low through two tie cells of their own group, their
+outputs are open, and their flops are unclocked and outside the scan chains, so they draw only
+leakage. The groups are named ``spare_gNN_*`` (flops ``spare_gNN_flop``, ties ``spare_gNN_tie0``
+and ``tie1``, tie nets ``spare_gNN_tieK_low``), and a chip's netlist and LEF views carry them as
+cells of the top.
+
+Release 1.5 is a metal-only revision of release 1.4. Its cells, their places and the fill are
+release 1.4's (the sign-off check of the base layers holds them), and only these layers change,
+which is the mask set of the revision:
+
+========== ========================================================================================
+Masks      Layers
+========== ========================================================================================
+metal      M1, M2, M3, M4, M5, M6, M7
+vias       V1, V2, V3, V4, V5, V6
+unchanged  every base layer (wells, active, gate, implants and threshold layers, V0), M8, M9, V7, V8
+           and V9
+========== ========================================================================================
+
+The revision takes 95 spares, among them 8 spare flops that hold the registered decode of
+``RAIL_ENABLE``. Those flops join the functional clock tree at the nearest leaf and stay outside the
+scan chains, so the decode is not scan-testable. Their 8 clock loads are inside the clock limits
+that the sign-off run checks. Gates of release 1.3 that no longer drive anything stay in place with
+their inputs tied, as new spares.
+
+The partition ``fmw_port`` has no spare cells. Adding them would mean hardening it again, which
+would change the views that the top was timed and signed with, so a change inside a rail's
+partition still needs a new partition layout.
+
 Open items
 ----------
 
@@ -330,6 +374,7 @@ Every miss that is still open stands in the pending list of the sign-off configu
 Item                            Figure                                Limit
 =============================== ===================================== =============================
 throughput, scattered stores    855.2 M puts/s                        1,040 M puts/s
+spare cells in the partition    none                                  none asked; a weakness
 =============================== ===================================== =============================
 
 The throughput miss is a property of the 12-entry victim pool and of in-order acceptance (a

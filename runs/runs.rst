@@ -57,9 +57,22 @@ dev E15   ECO top    sign-off timing   met        0           n/a        n/a    
 b082903   fmw_port   sign-off (PASS)   +6.5       0           +1.0       0         0     3,511      Release 1.3 ECO
 b082903   fmw_top    sign-off (OPEN)   +8.3       0           +4.3       0         0     10,554     Release 1.3 ECO
 b082903   ECO top    sign-off (OPEN)   +3.6       0           +4.4       0         0     10,579     Release 1.3 ECO
+56068a8   fmw_port   sign-off (PASS)   +6.5       0           +1.0       0         0     3,511      Releases 1.4 and 1.5
+56068a8   spare top  sign-off (OPEN)   +2.9       0           +4.6       0         0     10,677     Releases 1.4 and 1.5
+dev M     metal top  sign-off (FAIL)   +0.1       0           +4.6       0         0     10,677     Releases 1.4 and 1.5
+a8439ec   fmw_port   sign-off (PASS)   +6.5       0           +1.0       0         0     3,511      Releases 1.4 and 1.5
+a8439ec   spare top  sign-off (OPEN)   +2.9       0           +4.6       0         0     10,677     Releases 1.4 and 1.5
+a8439ec   metal top  sign-off (OPEN)   +0.1       0           +4.6       0         0     10,677     Releases 1.4 and 1.5
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
 
 Area is the standard-cell area, with the SRAMs and the partitions left out. Rows "dev E3" to
 "dev E15" are development runs of release 1.3's ECO stage on working copies between commits
 9518c68 and b082903, each on release 1.2's routed top; the record "Release 1.3: the rail enables
 as an ECO on release 1.2" gives what each changed.
+
+The rows of commit 56068a8 come from a release run whose own checks of the spare top failed on the
+flow's extraction of its DEF (exit 2). Row "dev M" is a development run of the metal top's sign-off
+on a copy of that run's build with the flow of commit 34f4fce: it failed equivalence, and the
+levels and record checks of a run without the partition's own run and without a record. The record
+"Releases 1.4 and 1.5: spare cells and the even rail spread" gives both, and the release run of
+commit a8439ec.
