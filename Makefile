@@ -21,8 +21,10 @@ CI_OUT := build/signoff-ci
 CI_BENCH_CORES := 6
 CI_FLOW_CORES := 6
 CI_SHORT_CORES := 3
+# the spread patch's bench, once the flow and the short checks are done
+CI_METAL_CORES := 9
 
-.PHONY: test continuous-integration short-checks model-tests bench bench-fmw_port bench-fmw_top bench-fmw_top-eco bench-fmw_top-metal bench-lane \
+.PHONY: test continuous-integration short-checks model-tests bench bench-fmw_port bench-fmw_top bench-fmw_top-eco bench-fmw_top-metal bench-lane metal-lane \
 	early early-fmw_port early-fmw_top signoff handoff
 
 # Continuous integration: tests of the models and scripts, the testbench and its mutants through the
@@ -30,15 +32,20 @@ CI_SHORT_CORES := 3
 # and the early constraint check of both levels.
 # It runs in three lanes. The top's bench with its mutants takes CI_BENCH_CORES. The partition's flow
 # takes CI_FLOW_CORES on through its views, the top's synthesis and the top's early check, since the
-# top is timed with all three views. The short checks take turns on the other CI_SHORT_CORES.
+# top is timed with all three views. The short checks take turns on the other CI_SHORT_CORES. The
+# bench of the spread patch with its mutants follows the flow and the short checks on their cores
+# together (CI_METAL_CORES), beside the ECO's bench: in one lane after the other two benches, CI
+# took 28.2 minutes, 11 of them for this bench alone.
 test:
 	$(MAKE) --no-print-directory --jobs=8 --output-sync=target continuous-integration \
 		FLOW_THREADS=$(CI_FLOW_CORES) EQUIV_THREADS=$(CI_SHORT_CORES)
 
-continuous-integration: bench-lane early-fmw_top fmw_port-check short-checks
+continuous-integration: bench-lane metal-lane
 
 # The ECO's testbench and mutants follow the top's in the same lane.
-bench-lane: bench-fmw_top .WAIT bench-fmw_top-eco .WAIT bench-fmw_top-metal
+bench-lane: bench-fmw_top .WAIT bench-fmw_top-eco
+
+metal-lane: early-fmw_top fmw_port-check short-checks .WAIT bench-fmw_top-metal
 
 short-checks: model-tests .WAIT bench-fmw_port .WAIT fmw_port-equiv .WAIT early-fmw_port
 
@@ -57,7 +64,7 @@ bench-fmw_top-eco: eco-sources
 	signoff run signoff/fmw_top-eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fmw_top-eco -j $(CI_BENCH_CORES)
 
 bench-fmw_top-metal: spread-sources
-	signoff run signoff/fmw_top-metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fmw_top-metal -j $(CI_BENCH_CORES)
+	signoff run signoff/fmw_top-metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fmw_top-metal -j $(CI_METAL_CORES)
 
 early: early-fmw_port early-fmw_top
 
