@@ -320,5 +320,9 @@ What failed or went unchecked
 - The DRC deck ran on 108 of the die's 540 windows, those that the sign-off command chose. The RTL
   check rests 76 of its compare points on 20,000 random cycles (the put counters' status bits), as
   it notes.
+- The test command with the spread patch's bench in the same lane after the other two benches took
+  28.2 minutes on commit 7764ec3, over the 20-minute aim. From commit 0ae7b5a that bench follows the
+  flow and the short checks on their cores, and the test command passed in 17.8 minutes (both
+  ``.ci/run`` with an empty HOME in a fresh clone, exit 0).
 - The development runs' logs were lost with the machine that ran them; their table keeps what the
   commits and documents recorded.
