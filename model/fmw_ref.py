@@ -12,6 +12,7 @@ LINE_BYTES = 64
 LINE_ADDRESS_BITS = 42
 CRC_ERROR_LIMIT = 255
 FENCE_TIMEOUT_RESET = 65536
+RAIL_ENABLE_RESET = 0xF
 
 WORD32 = 0xFFFFFFFF
 FLIT_BODY = (1 << 224) - 1
@@ -40,6 +41,19 @@ def destination(line_address, seed, node_base, node_count):
     node = (node_base + (product >> 32)) & 0xFFFF
     rail = (product >> 30) & 3
     return node, rail
+
+
+def spread_rail(line_address, seed, node_count, rail_enable):
+    """Rail of a new line under RAIL_ENABLE (release 1.5).
+
+    With every rail or none enabled it is the hashed rail p[31:30]. Otherwise x = p[31:24] picks
+    the rail of rank floor(n * x / 256) among the n enabled rails, counted from rail 0 upwards.
+    """
+    product = line_hash(line_address, seed) * node_count
+    enabled = [rail for rail in range(RAILS) if (rail_enable >> rail) & 1]
+    if len(enabled) in (0, RAILS):
+        return (product >> 30) & 3
+    return enabled[len(enabled) * ((product >> 24) & 0xFF) >> 8]
 
 
 # CRC-32
@@ -165,6 +179,7 @@ class Engine:
         self.crc_errors = [0] * RAILS
         self.irq_status = 0
         self.fence_timeout = FENCE_TIMEOUT_RESET
+        self.rail_enable = RAIL_ENABLE_RESET
         self.fence = None
         self.fence_done = []
         self.lines_opened = 0
@@ -180,6 +195,14 @@ class Engine:
             node_count=node_count & 0xFFFF,
             enable=enable,
         )
+
+    def set_rail_enable(self, value):
+        """A write of RAIL_ENABLE. Lines already open keep their rail."""
+        self.rail_enable = value & 0xF
+
+    def core_reset(self):
+        """A core reset. Open lines, puts and counts are lost and every register returns to its reset value."""
+        self.__init__()
 
     def match(self, line_address):
         for index, window in enumerate(self.windows):
@@ -220,7 +243,8 @@ class Engine:
             way = min(range(WAYS), key=lambda index: ways[index].opened)
             self.evict(line_address % SETS, way)
         settings = self.windows[window]
-        node, rail = destination(line_address, settings.seed, settings.node_base, settings.node_count)
+        node, _ = destination(line_address, settings.seed, settings.node_base, settings.node_count)
+        rail = spread_rail(line_address, settings.seed, settings.node_count, self.rail_enable)
         line = Line(line_address, window, node, rail, self.lines_opened, bytearray(LINE_BYTES))
         self.lines_opened += 1
         ways[way] = line

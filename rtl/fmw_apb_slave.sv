@@ -2,6 +2,7 @@
 // write data and raises a level request, and the core side performs the access one cycle after it
 // sees the synchronized request and answers with a level acknowledge, holding read data and error
 // until the request falls. While the core side is in reset, an access ends at once with PSLVERR.
+// The rail enables' answer is selected here, beside the register file's.
 module fmw_apb_slave (
   input  logic        pclk,
   input  logic        pclk_rst_n,
@@ -27,6 +28,8 @@ module fmw_apb_slave (
   output logic [31:0] reg_wdata,
   input  logic [31:0] reg_rdata,
   input  logic        reg_error,
+  input  logic        rail_access,
+  input  logic [3:0]  rail_enable,
   input  logic        irq_core
 );
 
@@ -146,8 +149,8 @@ module fmw_apb_slave (
 
   always_ff @(posedge core_clk) begin
     if (reg_access) begin
-      answer_data <= reg_rdata;
-      answer_error <= reg_error;
+      answer_data <= rail_access ? 32'(rail_enable) : reg_rdata;
+      answer_error <= rail_access ? 1'b0 : reg_error;
     end
   end
 

@@ -1,9 +1,9 @@
 // Combining directory, stages I2 to I4.
 // Every store or fence-walk operation reads the four tag macros and the valid bits and FIFO age
 // ranks of its set in I2, and compares the tags in I3, where the updates of the operations ahead
-// are forwarded. I3 also chooses the way (the hit, the lowest free way or the set's oldest line)
-// and scales the line hash onto the window's nodes. I4 writes the tag entry of a new line and
-// hands the decision to the line store.
+// are forwarded. I3 also chooses the way (the hit, the lowest free way or the set's oldest line),
+// scales the line hash onto the window's nodes and spreads new lines evenly over the enabled
+// rails. I4 writes the tag entry of a new line and hands the decision to the line store.
 module fmw_directory
   import fmw_pkg::*;
 (
@@ -17,6 +17,7 @@ module fmw_directory
   input  logic [31:0]               store_seed_mix,
   input  logic [NODE_BITS-1:0]      store_node_base,
   input  logic [NODE_BITS-1:0]      store_node_count,
+  input  logic [RAILS-1:0]          rail_enable,
 
   // fence walk operation into I2
   input  logic                      walk_valid,
@@ -122,11 +123,25 @@ module fmw_directory
   logic [WAYS-1:0]           next_valid;
   logic [WAYS-1:0][1:0]      next_age;
   logic [ENTRY_BITS-1:0]     victim;
-  // Bits below 30 of the product only feed its carries.
+  // Bits below 24 of the product only feed its carries.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0]               product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [ENTRY_BITS-1:0]     new_entry;
+  logic [RAILS-1:0][1:0]     rail_choice;
+  logic [2:0]                rail_count;
+  logic                      spread_three;
+  logic                      spread_two;
+  logic                      spread_hashed;
+  logic [1:0]                rail_first;
+  logic [1:0]                rail_second;
+  logic [1:0]                rail_third;
+  logic                      order_three;
+  logic                      order_hashed;
+  logic                      above_low;
+  logic                      above_high;
+  logic [1:0]                rail_low;
+  logic [1:0]                rail_high;
   logic [31:0]               hash;
 
   // I2 registers, with the set match against the operation two ahead
@@ -324,12 +339,50 @@ module fmw_directory
   // destination of a new line by multiply-high; the node base rides in the product's top half
   assign product = 48'(i3_product_low) + {i3_product_high, 8'd0} + {i3_node_base, 32'd0};
 
+  // The enabled rails in ascending order and their count come straight from the enable register,
+  // so only the compares on the product's top byte and the selects by rank follow the late bits.
+  // With every rail or none enabled, the table stays in rail order and the rank is the hashed rail.
+  always_comb begin
+    rail_choice = {2'd3, 2'd2, 2'd1, 2'd0};
+    rail_count = '0;
+    for (int rail = 0; rail < RAILS; rail++)
+      if (rail_enable[rail]) begin
+        rail_choice[rail_count[1:0]] = 2'(rail);
+        rail_count = rail_count + 1'b1;
+      end
+  end
+
+  assign spread_three = rail_count == 3'd3;
+  assign spread_two = rail_count == 3'd2;
+  assign spread_hashed = rail_count == 3'd0 || rail_count == 3'd4;
+
+  // The decoded enables are registered, so that a line's rail follows the product bits through
+  // a compare and two selects only. A write to RAIL_ENABLE at edge E reaches new lines from E+1.
+  // With one rail enabled, the second rail is the first.
+  always_ff @(posedge clk) begin
+    rail_first <= rail_choice[0];
+    rail_second <= spread_two || spread_three ? rail_choice[1] : rail_choice[0];
+    rail_third <= rail_choice[2];
+    order_three <= spread_three;
+    order_hashed <= spread_hashed;
+  end
+
+  // rank floor(n * x / 256) of x = product[31:24] among n enabled rails, taken apart on
+  // product[31], so that the latest product bit only picks one of two rails at the end
+  assign above_low = order_three && product[30:24] > 7'd85;
+  assign above_high = order_three && product[30:24] > 7'd42;
+
+  always_comb begin
+    rail_low = order_hashed ? {1'b0, product[30]} : above_low ? rail_second : rail_first;
+    rail_high = order_hashed ? {1'b1, product[30]} : above_high ? rail_third : rail_second;
+  end
+
   always_comb begin
     new_entry = '0;
     new_entry[TAGE_TAG_LSB +: TAG_BITS] = i3_tag;
     new_entry[TAGE_WINDOW_LSB +: WINDOW_BITS] = i3_window;
     new_entry[TAGE_NODE_LSB +: NODE_BITS] = product[47:32];
-    new_entry[TAGE_RAIL_LSB +: 2] = product[31:30];
+    new_entry[TAGE_RAIL_LSB +: 2] = product[31] ? rail_high : rail_low;
   end
 
   // I4 registers

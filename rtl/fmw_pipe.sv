@@ -25,6 +25,7 @@ module fmw_pipe
   input  logic [NUM_WINDOWS-1:0][31:0]          win_seed,
   input  logic [NUM_WINDOWS-1:0][15:0]          win_node_base,
   input  logic [NUM_WINDOWS-1:0][15:0]          win_node_count,
+  input  logic [RAILS-1:0]                      rail_enable,
 
   // victim pool
   input  logic [POOL_INDEX_BITS:0]              pool_free,
@@ -163,6 +164,7 @@ module fmw_pipe
     .store_seed_mix   (i1_seed_mix),
     .store_node_base  (i1_node_base),
     .store_node_count (i1_node_count),
+    .rail_enable      (rail_enable),
     .walk_valid       (walk_valid),
     .walk_set         (walk_set),
     .walk_way         (walk_way),

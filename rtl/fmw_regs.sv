@@ -1,5 +1,6 @@
-// Register file in core_clk: window table, fence timeout, interrupts and error counts. An access
-// from the APB slave is decoded in the cycle it is strobed, and the answer is held by the slave.
+// Register file in core_clk: window table, fence timeout, interrupts, error counts and rail
+// enables. An access from the APB slave is decoded in the cycle it is strobed, and the answer is
+// held by the slave, which also selects the rail enables' answer.
 // Hardware events set the RW1C bits with priority over a software clear in the same cycle.
 module fmw_regs
   import fmw_pkg::*;
@@ -14,6 +15,7 @@ module fmw_regs
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_rdata,
   output logic        reg_error,
+  output logic        rail_access,
 
   // window table
   output logic [NUM_WINDOWS-1:0]       win_enable,
@@ -23,6 +25,7 @@ module fmw_regs
   output logic [NUM_WINDOWS-1:0][15:0] win_node_base,
   output logic [NUM_WINDOWS-1:0][15:0] win_node_count,
   output logic [31:0]                  fence_timeout,
+  output logic [RAILS-1:0]             rail_enable,
 
   // outstanding puts of the addressed window
   output logic [WINDOW_BITS-1:0]       status_window,
@@ -57,6 +60,7 @@ module fmw_regs
   localparam logic [2:0] REG_IRQ_STATUS = 3'd2;
   localparam logic [2:0] REG_IRQ_ENABLE = 3'd3;
   localparam logic [2:0] REG_CRC_ERRORS = 3'd4;
+  localparam logic [2:0] REG_RAIL_ENABLE = 3'd5;
 
   logic [NUM_WINDOWS-1:0]  window_lost;
   logic [IRQ_BITS-1:0]     irq_status;
@@ -85,6 +89,9 @@ module fmw_regs
                    || (reg_write && global_hit && (field == REG_ID || field == REG_CRC_ERRORS));
 
   assign write_access = reg_access & reg_write & ~reg_error;
+
+  // rail enables at 0x414, outside the decode of the other global registers
+  assign rail_access = access_addr[11:5] == 7'h20 && access_addr[1:0] == 2'd0 && field == REG_RAIL_ENABLE;
 
   // window table
   for (genvar w = 0; w < NUM_WINDOWS; w++) begin : g_window
@@ -148,6 +155,14 @@ module fmw_regs
 
       irq <= |(irq_status & irq_enable);
     end
+  end
+
+  // rail enables, kept by presetn alone
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rail_enable <= '1;
+    else if (reg_access && reg_write && rail_access)
+      rail_enable <= reg_wdata[RAILS-1:0];
   end
 
   // CRC error counts, from the link's input register

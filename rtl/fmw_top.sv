@@ -100,6 +100,7 @@ module fmw_top
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata;
   logic        reg_error;
+  logic        rail_access;
   logic        irq_core;
 
   logic [NUM_WINDOWS-1:0]       win_enable;
@@ -108,6 +109,7 @@ module fmw_top
   logic [NUM_WINDOWS-1:0][31:0] win_seed;
   logic [NUM_WINDOWS-1:0][15:0] win_node_base;
   logic [NUM_WINDOWS-1:0][15:0] win_node_count;
+  logic [RAILS-1:0]             rail_enable;
   logic [31:0]                  fence_timeout;
   logic [WINDOW_BITS-1:0]       status_window;
   logic [15:0]                  status_outstanding;
@@ -133,6 +135,8 @@ module fmw_top
     .reg_wdata    (reg_wdata),
     .reg_rdata    (reg_rdata),
     .reg_error    (reg_error),
+    .rail_access  (rail_access),
+    .rail_enable  (rail_enable),
     .irq_core     (irq_core)
   );
 
@@ -151,12 +155,14 @@ module fmw_top
     .reg_wdata          (reg_wdata),
     .reg_rdata          (reg_rdata),
     .reg_error          (reg_error),
+    .rail_access        (rail_access),
     .win_enable         (win_enable),
     .win_base           (win_base),
     .win_limit          (win_limit),
     .win_seed           (win_seed),
     .win_node_base      (win_node_base),
     .win_node_count     (win_node_count),
+    .rail_enable        (rail_enable),
     .fence_timeout      (fence_timeout),
     .status_window      (status_window),
     .status_outstanding (status_outstanding),
@@ -196,6 +202,7 @@ module fmw_top
     .win_seed          (win_seed),
     .win_node_base     (win_node_base),
     .win_node_count    (win_node_count),
+    .rail_enable       (rail_enable),
     .pool_free         (pool_free),
     .vic_valid         (vic_valid),
     .vic_data          (vic_data),

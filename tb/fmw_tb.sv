@@ -67,6 +67,7 @@ module fmw_tb;
   string test_name;
   bit [63:0] test_seed;
   bit traffic_on;
+  int traffic_windows = 2;
   bit [41:0] window_first[NUM_WINDOWS];
   bit [41:0] window_lines[NUM_WINDOWS];
   bit [47:0] recent[NUM_WINDOWS][16];
@@ -221,10 +222,10 @@ module fmw_tb;
 
   task automatic finish_bench();
     $display("FIGURE cycles %0d", u_host.cycle);
-    $display("stores %0d (dropped %0d), fences %0d, puts evicted %0d, received %0d %0d %0d %0d, reordered %0d, lost %0d",
+    $display("stores %0d (dropped %0d), fences %0d, puts evicted %0d, received %0d %0d %0d %0d, reordered %0d, lost %0d, overtaken by their own line %0d",
              scoreboard.stores_taken, scoreboard.stores_dropped, scoreboard.fences_taken, scoreboard.puts_evicted,
              scoreboard.puts_received[0], scoreboard.puts_received[1], scoreboard.puts_received[2],
-             scoreboard.puts_received[3], scoreboard.puts_reordered, scoreboard.puts_lost);
+             scoreboard.puts_received[3], scoreboard.puts_reordered, scoreboard.puts_lost, scoreboard.puts_overtaken);
     if (scoreboard.errors != 0) begin
       $display("BENCH FAIL: %0d errors", scoreboard.errors);
       $fatal(1, "test %s failed", test_name);
@@ -406,11 +407,11 @@ module fmw_tb;
     u_host.store({random.next64()}, {random.next64(), random.next64()}, random_enables());
   endfunction
 
-  // Keeps the host port busy with stores to windows 0 and 1.
+  // Keeps the host port busy with stores to windows 0 and 1, or to the first traffic_windows.
   task automatic traffic();
     while (traffic_on) begin
       if (u_host.pending() < 4)
-        random_store(random.range(0, 1));
+        random_store(random.range(0, traffic_windows - 1));
       @(posedge core_clk);
     end
   endtask
@@ -592,34 +593,19 @@ module fmw_tb;
 
   `include "fmw_tb_tests.svh"
 
-  // test selection and watchdog
-  initial begin
-    realtime limit;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "basic";
-    if (!$value$plusargs("seed=%d", test_seed))
-      test_seed = 1;
-    random = new(test_seed);
-    scoreboard = new(0.941);
-    if (!$value$plusargs("period_ns=%f", scoreboard.core_period))
-      scoreboard.core_period = 0.941;
-    traffic_on = 0;
-    for (int w = 0; w < NUM_WINDOWS; w++) begin
-      recent_next[w] = 0;
-      for (int i = 0; i < 16; i++)
-        recent[w][i] = 0;
-    end
-    $display("test %s seed %0d core_clk %0.3f ns", test_name, test_seed, scoreboard.core_period);
-    limit = 200000.0;
-    fork
-      begin
-        #(limit);
-        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
-        finish_bench();
+  function automatic void split_list(string text, ref string items[$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        items.push_back(text.substr(first, i - 1));
+        first = i + 1;
       end
-    join_none
-    startup();
-    case (test_name)
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "basic": test_basic();
       "vectors": test_vectors();
       "set_collide": test_set_collide();
@@ -632,8 +618,93 @@ module fmw_tb;
       "apb": test_apb();
       "workload": test_workload(0);
       "cycling": test_workload(1);
-      default: fail($sformatf("unknown test %s", test_name));
+      "rail_masks": test_rail_masks();
+      "rail_midtraffic": test_rail_midtraffic();
+      "rail_zero": test_rail_zero();
+      "rail_resets": test_rail_resets();
+      "workload_rail": test_workload(0, 4'b1011);
+      "rail_write_reset": test_rail_write_reset();
+      "rail_write_cut": test_rail_write_cut();
+      "rail_first_access": test_rail_first_access();
+      "rail_node_zero": test_rail_node_zero();
+      "rail_out": test_rail_out();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A later test of a run starts from a core reset, with its own seed and the bench's defaults.
+  task automatic next_test(bit [63:0] seed);
+    traffic_on = 0;
+    u_host.wait_idle();
+    core_reset(CORE_RESET_NS);
+    random = new(seed);
+    for (int r = 0; r < RAILS; r++) begin
+      set_ack_delay(r, 4, 60);
+      ack_hold[r] = 0;
+      ack_bad_next[r] = 0;
+    end
+    u_host.gap_percent = 0;
+    traffic_windows = 2;
+    for (int w = 0; w < NUM_WINDOWS; w++) begin
+      recent_next[w] = 0;
+      for (int i = 0; i < 16; i++)
+        recent[w][i] = 0;
+    end
+    repeat (4)
+      @(posedge pclk);
+    reg_check(REG_ID);
+  endtask
+
+  // Test selection and watchdog. A run may name several tests and seeds, separated by commas
+  // (+test=basic,rail_masks +seed=1,13), so that the bench stays within its number of runs.
+  initial begin
+    realtime limit;
+    realtime started;
+    string seed_text;
+    string names[$];
+    string seeds[$];
+    bit [63:0] seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if (!$value$plusargs("seed=%s", seed_text))
+      seed_text = "1";
+    split_list(test_name, names);
+    split_list(seed_text, seeds);
+    test_seed = 64'(seeds[0].atoi());
+    random = new(test_seed);
+    scoreboard = new(0.941);
+    if (!$value$plusargs("period_ns=%f", scoreboard.core_period))
+      scoreboard.core_period = 0.941;
+    traffic_on = 0;
+    for (int w = 0; w < NUM_WINDOWS; w++) begin
+      recent_next[w] = 0;
+      for (int i = 0; i < 16; i++)
+        recent[w][i] = 0;
+    end
+    $display("test %s seed %0d core_clk %0.3f ns", test_name, test_seed, scoreboard.core_period);
+    limit = 200000.0 * names.size();
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
+        finish_bench();
+      end
+    join_none
+    startup();
+    foreach (names[k]) begin
+      seed = test_seed + 64'(k);
+      if (k < seeds.size())
+        seed = 64'(seeds[k].atoi());
+      if (k > 0) begin
+        next_test(seed);
+        $display("test %s seed %0d", names[k], seed);
+      end
+      started = $realtime;
+      run_test(names[k]);
+      if (names.size() > 1)
+        $display("test %s ended at %0.1f ns, after %0.1f ns, with %0d errors so far", names[k], $realtime,
+                 $realtime - started, scoreboard.errors);
+    end
     finish_bench();
   end
 

@@ -97,6 +97,8 @@ module fmw_tb_apb (
 
       // setup phase
       transfer.started = $realtime;
+      if (transfer.write)
+        scoreboard.write_started(transfer.address, transfer.data);
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = transfer.write;
@@ -139,6 +141,8 @@ module fmw_tb_apb (
         if (transfer.error && !transfer.write && apb_prdata !== 0)
           scoreboard.fail($sformatf("read of 0x%03h with apb_pslverr returned 0x%08h, not 0", transfer.address, apb_prdata));
       end
+      if (transfer.write)
+        scoreboard.write_ended(transfer.address, transfer.data, transfer.error, transfer.dropped);
       #(DRIVE_DELAY);
       apb_psel = 1'b0;
       apb_penable = 1'b0;

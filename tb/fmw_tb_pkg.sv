@@ -15,6 +15,7 @@ package fmw_tb_pkg;
   localparam bit [11:0] REG_IRQ_STATUS = 12'h408;
   localparam bit [11:0] REG_IRQ_ENABLE = 12'h40C;
   localparam bit [11:0] REG_CRC_ERRORS = 12'h410;
+  localparam bit [11:0] REG_RAIL_ENABLE = 12'h414;
   localparam int WIN_BASE_LO = 0;
   localparam int WIN_BASE_HI = 1;
   localparam int WIN_LIMIT_LO = 2;
@@ -26,6 +27,7 @@ package fmw_tb_pkg;
   localparam bit [11:0] WINDOW_SPACE = 12'(32 * NUM_WINDOWS);
   localparam bit [31:0] ID_VALUE = {8'd0, 8'd16, 8'd12, 8'(NUM_WINDOWS)};
   localparam bit [31:0] FENCE_TIMEOUT_RESET = 32'd65536;
+  localparam bit [3:0] RAIL_ENABLE_RESET = 4'hF;
 
   // IRQ_STATUS bits
   localparam bit [4:0] IRQ_NO_WINDOW = 5'b00001;
@@ -83,6 +85,35 @@ package fmw_tb_pkg;
     bit [47:0] product;
     product = hash_product(line, seed, node_count);
     return product[31:30];
+  endfunction
+
+  function automatic bit [7:0] product_byte(input bit [41:0] line, input bit [31:0] seed, input bit [15:0] node_count);
+    bit [47:0] product;
+    product = hash_product(line, seed, node_count);
+    return product[31:24];
+  endfunction
+
+  // Rail of a new line from x = p[31:24]: the hashed rail x[7:6] with every rail or none enabled,
+  // else enabled rail number floor(n * x / 256), counted upwards from rail 0, of the n enabled.
+  function automatic bit [1:0] spread_rail(input bit [7:0] x, input bit [3:0] enables);
+    int count;
+    int rank;
+    int seen;
+    bit [1:0] rail;
+    count = $countones(enables);
+    rail = x[7:6];
+    if (count != 0 && count != RAILS) begin
+      rank = count * int'(x) / 256;
+      seen = 0;
+      for (int candidate = 0; candidate < RAILS; candidate++) begin
+        if (enables[candidate]) begin
+          if (seen == rank)
+            rail = 2'(candidate);
+          seen++;
+        end
+      end
+    end
+    return rail;
   endfunction
 
   // what an APB transfer must end with
@@ -145,6 +176,14 @@ package fmw_tb_pkg;
     bit [15:0] node;
     bit [3:0] window;
     bit [1:0] rail;
+    bit [1:0] hashed_rail;
+    bit [7:0] product_byte;
+    bit [3:0] rail_enable;
+    bit [3:0] other_rail_enable;
+    bit [1:0] other_rail;
+    bit either_rail;
+    realtime evicted_at;
+    realtime arrived_at;
     bit received;
     bit excused;
     bit excused_by_timeout;
@@ -158,6 +197,14 @@ package fmw_tb_pkg;
       node = 0;
       window = 0;
       rail = 0;
+      hashed_rail = 0;
+      product_byte = 0;
+      rail_enable = RAIL_ENABLE_RESET;
+      other_rail_enable = RAIL_ENABLE_RESET;
+      other_rail = 0;
+      either_rail = 0;
+      evicted_at = 0;
+      arrived_at = 0;
       received = 0;
       excused = 0;
       excused_by_timeout = 0;
@@ -201,6 +248,12 @@ package fmw_tb_pkg;
     bit window_lost_unknown[NUM_WINDOWS];
     int crc_errors[RAILS];
 
+    // RAIL_ENABLE, and the value of a write to it that is in flight on the APB side. A line
+    // opened while such a write is in flight may take its rail from either value.
+    bit [3:0] rail_enable;
+    bit rail_enable_moving;
+    bit [3:0] rail_enable_next;
+
     // directory
     fmw_tb_put lines[SETS][WAYS];
     int age[SETS][$];
@@ -235,8 +288,18 @@ package fmw_tb_pkg;
     longint fences_taken;
     longint puts_evicted;
     longint puts_received[RAILS];
+    longint window_puts[NUM_WINDOWS][RAILS];
     longint puts_reordered;
     longint puts_lost;
+    longint lines_steered;
+    longint lines_steered_from[RAILS];
+    longint lines_either_rail;
+
+    // Newest put received of each line, for the order of a line's puts across rails, which
+    // the interface leaves open once RAIL_ENABLE has changed
+    int newest_put[bit [41:0]];
+    longint puts_overtaken;
+    string last_overtaken;
 
     function new(realtime period);
       core_period = period;
@@ -251,9 +314,16 @@ package fmw_tb_pkg;
       puts_evicted = 0;
       puts_reordered = 0;
       puts_lost = 0;
+      lines_steered = 0;
+      lines_either_rail = 0;
+      puts_overtaken = 0;
+      last_overtaken = "";
       for (int r = 0; r < RAILS; r++) begin
         puts_received[r] = 0;
         flits_compared[r] = 0;
+        lines_steered_from[r] = 0;
+        for (int w = 0; w < NUM_WINDOWS; w++)
+          window_puts[w][r] = 0;
       end
       for (int w = 0; w < NUM_WINDOWS; w++) begin
         last_receive[w] = 0;
@@ -281,6 +351,8 @@ package fmw_tb_pkg;
       irq_unknown = 0;
       for (int r = 0; r < RAILS; r++)
         crc_errors[r] = 0;
+      rail_enable = RAIL_ENABLE_RESET;
+      rail_enable_moving = 0;
     endfunction
 
     // registers
@@ -317,9 +389,31 @@ package fmw_tb_pkg;
             irq_unknown &= ~data[4:0];
           end
           REG_IRQ_ENABLE: irq_enable = data[4:0];
+          REG_RAIL_ENABLE: begin
+            rail_enable = data[3:0];
+            rail_enable_moving = 0;
+          end
           default: ;
         endcase
       end
+    endfunction
+
+    // APB writes as they start and end, for the registers that act on stores in flight
+    function void write_started(bit [11:0] address, bit [31:0] data);
+      if (address == REG_RAIL_ENABLE) begin
+        rail_enable_moving = 1;
+        rail_enable_next = data[3:0];
+      end
+    endfunction
+
+    // A write cut by presetn may or may not have reached the core side, so both values stay
+    // possible until the next write of the register or a core reset.
+    function void write_ended(bit [11:0] address, bit [31:0] data, bit error, bit dropped);
+      if (address != REG_RAIL_ENABLE || !rail_enable_moving || dropped)
+        return;
+      if (!error)
+        rail_enable = data[3:0];
+      rail_enable_moving = 0;
     endfunction
 
     // Expected read value; the outstanding count of WIN_STATUS is left to the caller.
@@ -336,6 +430,7 @@ package fmw_tb_pkg;
         REG_IRQ_STATUS: value = {27'd0, irq_status};
         REG_IRQ_ENABLE: value = {27'd0, irq_enable};
         REG_CRC_ERRORS: value = {8'(crc_errors[3]), 8'(crc_errors[2]), 8'(crc_errors[1]), 8'(crc_errors[0])};
+        REG_RAIL_ENABLE: value = {28'd0, rail_enable};
         default: value = 0;
       endcase
       return value;
@@ -367,6 +462,33 @@ package fmw_tb_pkg;
       return line_rail(line, window_regs[w][WIN_SEED], window_regs[w][WIN_NODES][31:16]);
     endfunction
 
+    function bit [7:0] product_byte_of(bit [41:0] line, int w);
+      return product_byte(line, window_regs[w][WIN_SEED], window_regs[w][WIN_NODES][31:16]);
+    endfunction
+
+    // rail that a line of window w would be opened on now
+    function bit [1:0] steered_rail_of(bit [41:0] line, int w);
+      return spread_rail(product_byte_of(line, w), rail_enable);
+    endfunction
+
+    // The value of RAIL_ENABLE once a test has read it back after a write cut by presetn
+    function void rail_enable_settled(bit [3:0] value);
+      rail_enable = value;
+      rail_enable_moving = 0;
+    endfunction
+
+    // Open lines whose rail is settled on the given one
+    function fmw_tb_queue lines_on_rail(int rail);
+      fmw_tb_put found[$];
+      for (int set = 0; set < SETS; set++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          if (lines[set][way] != null && !lines[set][way].either_rail && lines[set][way].rail == 2'(rail))
+            found.push_back(lines[set][way]);
+        end
+      end
+      return found;
+    endfunction
+
     function int open_lines();
       int count;
       count = 0;
@@ -383,7 +505,10 @@ package fmw_tb_pkg;
       lines[set][way] = null;
       put.id = next_id;
       next_id++;
+      put.evicted_at = $realtime;
       expected[put.rail].push_back(put);
+      if (put.either_rail)
+        expected[put.other_rail].push_back(put);
       unacked[put.window][put.id] = put;
       puts_evicted++;
     endfunction
@@ -426,7 +551,23 @@ package fmw_tb_pkg;
         put.window = 4'(w);
         product = hash_product(line, window_regs[w][WIN_SEED], window_regs[w][WIN_NODES][31:16]);
         put.node = window_regs[w][WIN_NODES][15:0] + product[47:32];
-        put.rail = product[31:30];
+        put.hashed_rail = product[31:30];
+        put.product_byte = product[31:24];
+        put.rail_enable = rail_enable;
+        put.rail = spread_rail(put.product_byte, rail_enable);
+        put.other_rail = put.rail;
+        put.other_rail_enable = rail_enable;
+        if (rail_enable_moving) begin
+          put.other_rail_enable = rail_enable_next;
+          put.other_rail = spread_rail(put.product_byte, rail_enable_next);
+        end
+        put.either_rail = put.other_rail != put.rail;
+        if (put.either_rail)
+          lines_either_rail++;
+        else if (put.rail != put.hashed_rail) begin
+          lines_steered++;
+          lines_steered_from[put.hashed_rail]++;
+        end
         lines[set][way] = put;
         age[set].push_back(way);
       end
@@ -471,7 +612,44 @@ package fmw_tb_pkg;
     // puts at the rails
 
     function string describe(fmw_tb_put put);
+      if (put.either_rail)
+        return $sformatf("line 0x%011h window %0d rail %0d or %0d node 0x%04h", put.line, put.window, put.rail,
+                         put.other_rail, put.node);
       return $sformatf("line 0x%011h window %0d rail %0d node 0x%04h", put.line, put.window, put.rail, put.node);
+    endfunction
+
+    function string rail_choice(fmw_tb_put put);
+      if (put.either_rail)
+        return $sformatf("p[31:24] 0x%02h, RAIL_ENABLE 0x%h or 0x%h while its line was opened", put.product_byte,
+                         put.rail_enable, put.other_rail_enable);
+      return $sformatf("p[31:24] 0x%02h, RAIL_ENABLE 0x%h when its line was opened", put.product_byte, put.rail_enable);
+    endfunction
+
+    // A put in flight is held in the queue of its rail, and in that of its other rail when its line
+    // was opened while RAIL_ENABLE was being written.
+    function void remove_expected(fmw_tb_put put);
+      bit [1:0] rails[2];
+      rails = '{put.rail, put.other_rail};
+      foreach (rails[k]) begin
+        for (int i = 0; i < expected[rails[k]].size(); i++) begin
+          if (expected[rails[k]][i] == put) begin
+            expected[rails[k]].delete(i);
+            break;
+          end
+        end
+      end
+    endfunction
+
+    // Each put in flight once, whatever queues hold it
+    function fmw_tb_queue puts_in_flight();
+      fmw_tb_put found[$];
+      for (int r = 0; r < RAILS; r++) begin
+        for (int i = 0; i < expected[r].size(); i++) begin
+          if (!expected[r][i].either_rail || expected[r][i].rail == 2'(r))
+            found.push_back(expected[r][i]);
+        end
+      end
+      return found;
     endfunction
 
     function bit same_put(fmw_tb_put put, bit [255:0] header, bit [511:0] data);
@@ -505,7 +683,8 @@ package fmw_tb_pkg;
         for (int other = 0; other < RAILS; other++) begin
           for (int i = 0; i < expected[other].size(); i++) begin
             if (expected[other][i].line == line) begin
-              fail($sformatf("put of line 0x%011h arrived on rail %0d, expected on rail %0d", line, rail, other));
+              fail($sformatf("put of line 0x%011h window %0d arrived on rail %0d, expected on rail %0d (%s)", line,
+                             expected[other][i].window, rail, other, rail_choice(expected[other][i])));
               return null;
             end
           end
@@ -520,6 +699,8 @@ package fmw_tb_pkg;
         if (expected[rail][i].line == line) begin
           if (expected[rail][i].lost_event != 0) begin
             skipped.push_back(expected[rail][i]);
+          end else if (expected[rail][i].either_rail) begin
+            continue;
           end else begin
             fail($sformatf("put of %s left before an earlier put of its line", describe(expected[rail][index])));
             break;
@@ -539,6 +720,12 @@ package fmw_tb_pkg;
         end
       end
       expected[rail].delete(index);
+      if (put.either_rail) begin
+        remove_expected(put);
+        put.rail = 2'(rail);
+        put.other_rail = 2'(rail);
+        put.either_rail = 0;
+      end
 
       // header and data
       if (header[63:0] != put.mask)
@@ -557,9 +744,18 @@ package fmw_tb_pkg;
         end
       end
 
+      if (newest_put.exists(line) && newest_put[line] > put.id) begin
+        puts_overtaken++;
+        last_overtaken = $sformatf("put of %s arrived on rail %0d after a newer put of its line", describe(put), rail);
+      end else begin
+        newest_put[line] = put.id;
+      end
+
       put.received = 1;
+      put.arrived_at = $realtime;
       last_receive[put.window] = $realtime;
       puts_received[rail]++;
+      window_puts[put.window][rail]++;
       return put;
     endfunction
 
@@ -625,12 +821,7 @@ package fmw_tb_pkg;
     endfunction
 
     function void declare_lost(fmw_tb_put put);
-      for (int i = 0; i < expected[put.rail].size(); i++) begin
-        if (expected[put.rail][i] == put) begin
-          expected[put.rail].delete(i);
-          break;
-        end
-      end
+      remove_expected(put);
       unacked[put.window].delete(put.id);
       puts_lost++;
       lost_by_event[put.lost_event]++;
@@ -717,21 +908,19 @@ package fmw_tb_pkg;
         age[set].delete();
       end
       fence_pending = 0;
+      newest_put.delete();
       reset_registers();
       return reset_events;
     endfunction
 
     // Puts of a core reset that have not reached a rail by now never will.
     function void core_reset_settled(int reset_event);
-      fmw_tb_put stale[$];
-      for (int r = 0; r < RAILS; r++) begin
-        for (int i = 0; i < expected[r].size(); i++) begin
-          if (expected[r][i].lost_event == reset_event)
-            stale.push_back(expected[r][i]);
-        end
+      fmw_tb_put flying[$];
+      flying = puts_in_flight();
+      foreach (flying[i]) begin
+        if (flying[i].lost_event == reset_event)
+          declare_lost(flying[i]);
       end
-      foreach (stale[i])
-        declare_lost(stale[i]);
       for (int w = 0; w < NUM_WINDOWS; w++)
         unacked[w].delete();
     endfunction
@@ -778,10 +967,7 @@ package fmw_tb_pkg;
     // end of a test, after every window has been fenced
     function void finish();
       fmw_tb_put left[$];
-      for (int r = 0; r < RAILS; r++) begin
-        for (int i = 0; i < expected[r].size(); i++)
-          left.push_back(expected[r][i]);
-      end
+      left = puts_in_flight();
       foreach (left[i]) begin
         if (left[i].lost_event != 0)
           declare_lost(left[i]);
