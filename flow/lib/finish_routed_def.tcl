@@ -10,6 +10,7 @@ read_def $stage_dir/final.def
 set ::clock_tree_built 1
 read_top_modes
 set_propagated_clock [all_clocks]
+set_asap7_rc
 
 check_placement -verbose
 router_check $stage_dir/final_drc.rpt
