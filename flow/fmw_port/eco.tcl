@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 set_asap7_rc
 source $::env(LAYOUT_STEPS)
 extraction_rules $platform_dir/rcx_patterns.rules
+check_asap7_rc
 
 timing_extraction
 write_scene_summary $block_dir/eco_before.txt

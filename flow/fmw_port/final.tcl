@@ -33,6 +33,7 @@ write_verilog -remove_cells $fill_cells $block_dir/final.v
 
 # parasitics and timing
 extraction_rules $platform_dir/rcx_patterns.rules
+check_asap7_rc
 extract_parasitics
 write_spef $block_dir/final.spef
 read_spef $block_dir/final.spef

@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 set_asap7_rc
 source $::env(LAYOUT_STEPS)
 extraction_rules $platform_dir/rcx_patterns.rules
+check_asap7_rc
 
 # repair on extracted wires
 # The fillers go first to leave room for new cells, and come back once the rounds are routed.

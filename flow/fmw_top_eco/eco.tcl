@@ -767,6 +767,7 @@ write_db $eco_dir/routed.odb
 
 # The flow's own extraction of the routed ECO, on which the flavors are chosen next
 extraction_rules $platform_dir/rcx_patterns.rules
+check_asap7_rc
 extraction_despite_faults
 write_spef $eco_dir/routed.spef
 read_spef $eco_dir/routed.spef

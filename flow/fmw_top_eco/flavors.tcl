@@ -78,6 +78,7 @@ write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v
 
 extraction_rules $platform_dir/rcx_patterns.rules
+check_asap7_rc
 extraction_despite_faults
 write_spef $eco_dir/final.spef
 read_spef $eco_dir/final.spef

@@ -40,3 +40,36 @@ proc set_asap7_rc {} {
   # Clock nets route on M5 and above, with far less resistance than the platform's clock estimate.
   set_wire_rc -clock -layer M5
 }
+
+# layer resistance before extraction
+# The router's extraction takes the resistance of wires and cuts from the layers in the database,
+# which set_layer_rc fills and a DEF read back does not carry. Without them it guesses from the
+# layer sizes, which gave release 1.3's top 28% more resistance than its routing session, so we
+# stop instead. set_layer_rc scales by the Liberty units, and values set before a Liberty is read
+# come out 1e-9 too small, which this catches as well.
+proc check_asap7_rc {} {
+  global platform_dir
+  set tech [ord::get_db_tech]
+  set rc_file [open $platform_dir/setRC.tcl]
+  set checked 0
+  foreach line [split [read $rc_file] "\n"] {
+    if {![regexp {^set_layer_rc -(layer|via) (\S+) -resistance (\S+)} $line -> kind name kilohms]} {
+      continue
+    }
+    set layer [$tech findLayer $name]
+    set expected [expr {$kilohms * 1000}]
+    if {$kind eq "layer"} {
+      set expected [expr {$expected * [$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+    }
+    set ohms [$layer getResistance]
+    if {abs($ohms - $expected) > 0.001 * $expected} {
+      close $rc_file
+      error "layer $name has $ohms ohms in the database against $expected from setRC.tcl: run set_asap7_rc after the Liberty files"
+    }
+    incr checked
+  }
+  close $rc_file
+  if {$checked == 0} {
+    error "no set_layer_rc resistance found in $platform_dir/setRC.tcl"
+  }
+}

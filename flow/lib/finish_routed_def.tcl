@@ -18,6 +18,7 @@ write_db $stage_dir/final.odb
 write_verilog $stage_dir/final.v
 
 extraction_rules $platform_dir/rcx_patterns.rules
+check_asap7_rc
 extraction_despite_faults
 write_spef $stage_dir/final.spef
 read_spef $stage_dir/final.spef
