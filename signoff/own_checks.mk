@@ -56,10 +56,10 @@ OWN_RTL_INPUTS_fmw_top_eco := build/fmw_top_eco/src/patched.stamp
 
 # Releases 1.4 and 1.5: the spare-cell top and its metal-only ECO, checked as fmw_top. Neither
 # places a start cell, so utilization is judged on release 1.2's placed layout as for release 1.3.
-# Both are read with sign-off's extraction of their final layout (the third argument), since the
-# flow's extraction of a DEF read back gives the same layout 28% more resistance, and read release
-# 1.3's own final layout 9 ps slower in clock insertion than the extraction in the session that
-# routed it. Sign-off's extraction gives that layout's nets the resistance of the latter within 2%.
+# Both are read with sign-off's extraction of their final layout (the third argument), as their
+# views and hand-off SPEF are. The flow's extraction of their DEF read back had 28% more resistance
+# than the routing session's while it ran without the platform's layer resistances. With them it
+# matches the routing session's, and sign-off's has about 2% more resistance than either.
 define own_top_level
 OWN_TOP_$(1) := fmw_top
 OWN_SDC_LEVEL_$(1) := fmw_top
