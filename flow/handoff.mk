@@ -1,14 +1,10 @@
-# Hand-off views of each level from its final layout, each read back once by a tool that uses it
+# Hand-off views of both levels from their final layouts, each read back once by a tool that uses it
 HANDOFF_DIR := build/handoff
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_HOLD_TIMEOUT_S ?= 1200
 PORT_HANDOFF := $(HANDOFF_DIR)/fmw_port
 TOP_HANDOFF := $(HANDOFF_DIR)/fmw_top
-# Release 1.3's top, the ECO on release 1.2's, keeps the cell name fmw_top; eco/eco.mk builds it.
-# So do releases 1.4 and 1.5, the spare-cell top and its metal ECO, whose folders follow below.
-ECO_HANDOFF := $(HANDOFF_DIR)/fmw_top_eco
-ECO_TOP_DIR := build/fmw_top_eco
 SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
@@ -33,11 +29,8 @@ $(TOP_DIR)/fmw_top_shift_%.lib: $(TOP_DIR)/views.stamp
 
 $(TOP_DIR)/fmw_top.lef: $(TOP_DIR)/fmw_top_ss.lib
 
-# The ECO's views have the same names; eco/views.mk writes them.
-ECO_VIEW_LIBS := $(patsubst $(TOP_DIR)/%,$(ECO_TOP_DIR)/%,$(TOP_VIEW_LIBS))
-
 # copies
-# Each level gets the committed constraints of each mode. ASAP7 has one extraction rule set,
+# Both levels get the committed constraints of each mode. ASAP7 has one extraction rule set,
 # so each level has one SPEF, which serves every corner.
 define handoff_copy
 $(1): $(2)
@@ -71,29 +64,12 @@ $(eval $(call handoff_copy,$(TOP_HANDOFF)/fmw_top.shift.sdc,$(TOP_SHIFT_SDC)))
 $(foreach mode,func shift,\
 	$(eval $(call handoff_copy,$(TOP_HANDOFF)/fmw_top.$(mode).views.sdc,constraints/fmw_top.$(mode).views.sdc)))
 
-# The ECO's files keep the top's names and constraints. Its layout started from release 1.2's
-# database, and its synthesis netlist is the patched RTL's.
-$(eval $(call handoff_copy,$(ECO_HANDOFF)/fmw_top.gds,$(ECO_TOP_DIR)/final.gds))
-$(eval $(call handoff_copy,$(ECO_HANDOFF)/fmw_top.lef,$(ECO_TOP_DIR)/fmw_top.lef))
-$(foreach lib,$(ECO_VIEW_LIBS),$(eval $(call handoff_copy,$(ECO_HANDOFF)/$(notdir $(lib)),$(lib))))
-$(eval $(call handoff_copy,$(ECO_HANDOFF)/fmw_top.v,$(ECO_TOP_DIR)/final.v))
-$(eval $(call handoff_copy,$(ECO_HANDOFF)/fmw_top.synth.v,$(ECO_TOP_DIR)/synth/fmw_top.v))
-$(eval $(call handoff_copy,$(ECO_HANDOFF)/fmw_top.spef,$(ECO_TOP_DIR)/final.spef))
-$(eval $(call handoff_copy,$(ECO_HANDOFF)/fmw_top.func.sdc,$(TOP_SDC)))
-$(eval $(call handoff_copy,$(ECO_HANDOFF)/fmw_top.shift.sdc,$(TOP_SHIFT_SDC)))
-$(foreach mode,func shift,\
-	$(eval $(call handoff_copy,$(ECO_HANDOFF)/fmw_top.$(mode).views.sdc,constraints/fmw_top.$(mode).views.sdc)))
-
 # hold-buffer reports
 # Same script and settings as the own check. The sessions of the modes leave their logs in hold_causes/.
-# Releases 1.4 and 1.5 take the SPEF that their own checks read.
-$(HANDOFF_DIR)/fmw_top_spares/hold_buffers.rpt: $(OWN_HOLD_SPEF_fmw_top_spares)
-$(HANDOFF_DIR)/fmw_top_metal/hold_buffers.rpt: $(OWN_HOLD_SPEF_fmw_top_metal)
-hold_report_spef = $(or $(OWN_HOLD_SPEF_$(1)),build/$(1)/final.spef)
 $(HANDOFF_DIR)/%/hold_buffers.rpt: build/%/final.def build/%/final.spef scripts/hold_buffers.tcl scripts/hold_causes.tcl
 	mkdir -p $(@D)
-	LAYOUT_DEF=$< LAYOUT_SPEF=$(call hold_report_spef,$*) LAYOUT_LEFS="$(OWN_LEFS_$*)" LAYOUT_LIBS="$(OWN_HOLD_LIBS_$*)" \
-		PARTITION_MASTERS="$(OWN_PARTITION_$*)" MODE_SDCS="$(foreach mode,$(OWN_MODES),$(mode) constraints/$(call own_sdc_level,$*).$(mode).sdc)" \
+	LAYOUT_DEF=$< LAYOUT_SPEF=$(word 2,$^) LAYOUT_LEFS="$(OWN_LEFS_$*)" LAYOUT_LIBS="$(OWN_HOLD_LIBS_$*)" \
+		PARTITION_MASTERS="$(OWN_PARTITION_$*)" MODE_SDCS="$(foreach mode,$(OWN_MODES),$(mode) constraints/$*.$(mode).sdc)" \
 		HOLD_TARGET_PCT=$(OWN_HOLD_PCT_$*) HOLD_WORK=$(@D)/hold_causes HOLD_REPORT=$@.next \
 		timeout $(HANDOFF_HOLD_TIMEOUT_S) $(OWN_OPENROAD) scripts/hold_buffers.tcl > $(@D)/hold_buffers.log 2>&1 \
 		|| { grep -E '^(FAIL|hold buffers:|Error)' $(@D)/hold_buffers.log; echo "FAIL: hold-buffer report of $*, see $(@D)/hold_buffers.log"; exit 1; }
@@ -106,29 +82,25 @@ read_back_step = READ_BACK_WORK=$(dir $(1)) $(call layout,flow/lib/read_back.tcl
 
 PORT_READ_BACK := $(PORT_HANDOFF)/read_back
 TOP_READ_BACK := $(TOP_HANDOFF)/read_back
-ECO_READ_BACK := $(ECO_HANDOFF)/read_back
 PORT_LIB_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(PORT_HANDOFF)/fmw_port_$(corner).lib)
 TOP_LIB_VIEWS_func := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/fmw_top_$(corner).lib)
 TOP_LIB_VIEWS_shift := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/fmw_top_shift_$(corner).lib)
-ECO_LIB_VIEWS_func := $(patsubst $(TOP_HANDOFF)/%,$(ECO_HANDOFF)/%,$(TOP_LIB_VIEWS_func))
-ECO_LIB_VIEWS_shift := $(patsubst $(TOP_HANDOFF)/%,$(ECO_HANDOFF)/%,$(TOP_LIB_VIEWS_shift))
 
-# LEF and Liberty views of one mode: $(call views_read_back,FOLDER,BLOCK,MODE,LIBS)
+# LEF and Liberty views of one mode: $(call views_read_back,LEVEL,MODE,LIBS)
 # The wrapper is timed with the level's SDC of that mode, less its path exceptions, and the lines
 # handed off with the views must bring back every exception on the level's ports. The partition
 # has functional views only, which serve both modes.
 define views_read_back
-$(1)/read_back/views_$(3).pass: $(1)/$(2).lef $(4) $(1)/$(2).$(3).sdc \
-		$(1)/$(2).$(3).views.sdc flow/lib/read_back.tcl
+$(HANDOFF_DIR)/$(1)/read_back/views_$(2).pass: $(HANDOFF_DIR)/$(1)/$(1).lef $(3) $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc \
+		$(HANDOFF_DIR)/$(1)/$(1).$(2).views.sdc flow/lib/read_back.tcl
 	mkdir -p $$(@D) && rm -f $$@
-	READ_BACK_STEP=views READ_BACK_BLOCK=$(2) READ_BACK_LEFS="$$<" READ_BACK_LIBS="$(4)" \
-		READ_BACK_SDC=$(1)/$(2).$(3).sdc READ_BACK_VIEWS_SDC=$(1)/$(2).$(3).views.sdc \
+	READ_BACK_STEP=views READ_BACK_BLOCK=$(1) READ_BACK_LEFS="$$<" READ_BACK_LIBS="$(3)" \
+		READ_BACK_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc READ_BACK_VIEWS_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).views.sdc \
 		$$(call read_back_step,$$@)
 endef
 
-$(foreach mode,func shift,$(eval $(call views_read_back,$(PORT_HANDOFF),fmw_port,$(mode),$(PORT_LIB_VIEWS))))
-$(foreach mode,func shift,$(eval $(call views_read_back,$(TOP_HANDOFF),fmw_top,$(mode),$(TOP_LIB_VIEWS_$(mode)))))
-$(foreach mode,func shift,$(eval $(call views_read_back,$(ECO_HANDOFF),fmw_top,$(mode),$(ECO_LIB_VIEWS_$(mode)))))
+$(foreach mode,func shift,$(eval $(call views_read_back,fmw_port,$(mode),$(PORT_LIB_VIEWS))))
+$(foreach mode,func shift,$(eval $(call views_read_back,fmw_top,$(mode),$(TOP_LIB_VIEWS_$(mode)))))
 
 $(PORT_READ_BACK)/netlist.pass: $(PORT_HANDOFF)/fmw_port.v $(PORT_HANDOFF)/fmw_port.spef $(PORT_HANDOFF)/fmw_port.func.sdc \
 		flow/lib/read_back.tcl
@@ -141,17 +113,17 @@ $(PORT_READ_BACK)/synth.pass: $(PORT_HANDOFF)/fmw_port.synth.v $(PORT_HANDOFF)/f
 	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_port READ_BACK_NETLIST=$< READ_BACK_SDC=$(word 2,$^) \
 		$(call read_back_step,$@)
 
-# The tops' netlists take the partition from its hand-off LEF and slow view, and the SRAMs from the kit.
+# The top's netlists take the partition from its hand-off LEF and slow view, and the SRAMs from the kit.
 TOP_READ_BACK_BLOCKS := READ_BACK_LEFS="$(SRAM_LEFS) $(PORT_HANDOFF)/fmw_port.lef" \
 	READ_BACK_LIBS="$(SRAM_LIBS) $(PORT_HANDOFF)/fmw_port_ss.lib"
 
-$(TOP_READ_BACK)/netlist.pass $(ECO_READ_BACK)/netlist.pass: %/read_back/netlist.pass: %/fmw_top.v %/fmw_top.spef %/fmw_top.func.sdc \
+$(TOP_READ_BACK)/netlist.pass: $(TOP_HANDOFF)/fmw_top.v $(TOP_HANDOFF)/fmw_top.spef $(TOP_HANDOFF)/fmw_top.func.sdc \
 		$(PORT_HANDOFF)/fmw_port.lef $(PORT_HANDOFF)/fmw_port_ss.lib flow/lib/read_back.tcl
 	mkdir -p $(@D) && rm -f $@
 	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_top READ_BACK_NETLIST=$< READ_BACK_SPEF=$(word 2,$^) READ_BACK_SDC=$(word 3,$^) \
 		$(TOP_READ_BACK_BLOCKS) $(call read_back_step,$@)
 
-$(TOP_READ_BACK)/synth.pass $(ECO_READ_BACK)/synth.pass: %/read_back/synth.pass: %/fmw_top.synth.v %/fmw_top.shift.sdc \
+$(TOP_READ_BACK)/synth.pass: $(TOP_HANDOFF)/fmw_top.synth.v $(TOP_HANDOFF)/fmw_top.shift.sdc \
 		$(PORT_HANDOFF)/fmw_port.lef $(PORT_HANDOFF)/fmw_port_ss.lib flow/lib/read_back.tcl
 	mkdir -p $(@D) && rm -f $@
 	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_top READ_BACK_NETLIST=$< READ_BACK_SDC=$(word 2,$^) \
@@ -162,63 +134,20 @@ $(PORT_READ_BACK)/gds.pass: $(PORT_HANDOFF)/fmw_port.gds flow/lib/read_back_gds.
 	$(HANDOFF_PYTHON) flow/lib/read_back_gds.py --gds $< --top fmw_port > $(basename $@).log 2>&1 \
 		&& grep '^read back: PASS' $(basename $@).log > $@ || { tail -3 $(basename $@).log; exit 1; }
 
-$(TOP_READ_BACK)/gds.pass $(ECO_READ_BACK)/gds.pass: %/read_back/gds.pass: %/fmw_top.gds flow/lib/read_back_gds.py
+$(TOP_READ_BACK)/gds.pass: $(TOP_HANDOFF)/fmw_top.gds flow/lib/read_back_gds.py
 	mkdir -p $(@D) && rm -f $@
 	$(HANDOFF_PYTHON) flow/lib/read_back_gds.py --gds $< --top fmw_top --cell fmw_port:4 > $(basename $@).log 2>&1 \
 		&& grep '^read back: PASS' $(basename $@).log > $@ || { tail -3 $(basename $@).log; exit 1; }
 
-READ_BACK_PASSES := $(foreach dir,$(PORT_READ_BACK) $(TOP_READ_BACK) $(ECO_READ_BACK),$(foreach step,views_func views_shift netlist synth gds,$(dir)/$(step).pass))
-
-# Releases 1.4 and 1.5 keep the top's names and constraints too: $(call stage_handoff,LEVEL,SYNTH)
-# Release 1.4 adds spare cells only, so its synthesis netlist is release 1.3's. Their SPEF is
-# sign-off's extraction of the final layout, which their views and own checks read too.
-define stage_handoff
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.gds,build/$(1)/final.gds))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.lef,build/$(1)/fmw_top.lef))
-$(foreach lib,$(TOP_VIEW_LIBS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(notdir $(lib)),build/$(1)/$(notdir $(lib)))))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.v,build/$(1)/final.v))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.synth.v,$(2)))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.spef,$(OWN_HOLD_SPEF_$(1))))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.func.sdc,$(TOP_SDC)))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.shift.sdc,$(TOP_SHIFT_SDC)))
-$(foreach mode,func shift,\
-	$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/fmw_top.$(mode).views.sdc,constraints/fmw_top.$(mode).views.sdc)))
-$(foreach mode,func shift,$(eval $(call views_read_back,$(HANDOFF_DIR)/$(1),fmw_top,$(mode),\
-	$(patsubst $(TOP_HANDOFF)/%,$(HANDOFF_DIR)/$(1)/%,$(TOP_LIB_VIEWS_$(mode))))))
-endef
-
-$(eval $(call stage_handoff,fmw_top_spares,build/fmw_top_eco/synth/fmw_top.v))
-$(eval $(call stage_handoff,fmw_top_metal,build/fmw_top_metal/synth/fmw_top.v))
-STAGE_READ_BACK := $(HANDOFF_DIR)/fmw_top_spares/read_back $(HANDOFF_DIR)/fmw_top_metal/read_back
-
-$(foreach dir,$(STAGE_READ_BACK),$(dir)/netlist.pass): %/read_back/netlist.pass: %/fmw_top.v %/fmw_top.spef \
-		%/fmw_top.func.sdc $(PORT_HANDOFF)/fmw_port.lef $(PORT_HANDOFF)/fmw_port_ss.lib flow/lib/read_back.tcl
-	mkdir -p $(@D) && rm -f $@
-	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_top READ_BACK_NETLIST=$< READ_BACK_SPEF=$(word 2,$^) READ_BACK_SDC=$(word 3,$^) \
-		$(TOP_READ_BACK_BLOCKS) $(call read_back_step,$@)
-
-$(foreach dir,$(STAGE_READ_BACK),$(dir)/synth.pass): %/read_back/synth.pass: %/fmw_top.synth.v %/fmw_top.shift.sdc \
-		$(PORT_HANDOFF)/fmw_port.lef $(PORT_HANDOFF)/fmw_port_ss.lib flow/lib/read_back.tcl
-	mkdir -p $(@D) && rm -f $@
-	READ_BACK_STEP=netlist READ_BACK_TOP=fmw_top READ_BACK_NETLIST=$< READ_BACK_SDC=$(word 2,$^) \
-		$(TOP_READ_BACK_BLOCKS) $(call read_back_step,$@)
-
-$(foreach dir,$(STAGE_READ_BACK),$(dir)/gds.pass): %/read_back/gds.pass: %/fmw_top.gds flow/lib/read_back_gds.py
-	mkdir -p $(@D) && rm -f $@
-	$(HANDOFF_PYTHON) flow/lib/read_back_gds.py --gds $< --top fmw_top --cell fmw_port:4 > $(basename $@).log 2>&1 \
-		&& grep '^read back: PASS' $(basename $@).log > $@ || { tail -3 $(basename $@).log; exit 1; }
-
-READ_BACK_PASSES += $(foreach dir,$(STAGE_READ_BACK),$(foreach step,views_func views_shift netlist synth gds,$(dir)/$(step).pass))
+READ_BACK_PASSES := $(foreach dir,$(PORT_READ_BACK) $(TOP_READ_BACK),$(foreach step,views_func views_shift netlist synth gds,$(dir)/$(step).pass))
 
 # Every hand-off file, its hold report and read-back, then a checksum list of each level.
-HANDOFF_LEVELS := fmw_port fmw_top fmw_top_eco fmw_top_spares fmw_top_metal
-
-handoff: $(HANDOFF_FILES) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/hold_buffers.rpt) $(READ_BACK_PASSES)
-	for level in $(HANDOFF_LEVELS); do \
+handoff: $(HANDOFF_FILES) $(PORT_HANDOFF)/hold_buffers.rpt $(TOP_HANDOFF)/hold_buffers.rpt $(READ_BACK_PASSES)
+	for level in fmw_port fmw_top; do \
 		(cd $(HANDOFF_DIR)/$$level && find . -maxdepth 1 -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS); \
 	done
 	@for pass in $(READ_BACK_PASSES); do printf '%-40s %s\n' "$$(basename $$(dirname $$(dirname $$pass)))/$$(basename $$pass .pass)" "$$(cat $$pass)"; done
-	@grep -h '^hold buffers:' $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/hold_buffers.rpt)
+	@grep -h '^hold buffers:' $(PORT_HANDOFF)/hold_buffers.rpt $(TOP_HANDOFF)/hold_buffers.rpt
 
 # One read-back session with the READ_BACK_* settings given on the command line, for the tests.
 read-back:

@@ -4,7 +4,7 @@ FLOORPLAN_SCRIPT := flow/lib/floorplan_picture.tcl
 FLOORPLAN_WIDTH ?= 2400
 DOC_PICTURE_SHRINK := -resize 800x -strip -colors 48
 
-# the top and its ECO read the macro LEFs, the partition none
+# the top reads the macro LEFs, the partition none
 FLOORPLAN_LEFS = $(TOP_PICTURE_LEFS)
 $(PORT_DIR)/floorplan.png: FLOORPLAN_LEFS =
 
@@ -16,18 +16,5 @@ build/%/floorplan.png: build/%/final.odb $(FLOORPLAN_SCRIPT)
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init $(FLOORPLAN_SCRIPT) > build/$*/floorplan_picture.log 2>&1
 
 doc/images/%_floorplan.png: build/%/floorplan.png
-	mkdir -p doc/images
-	convert $< $(DOC_PICTURE_SHRINK) $@
-
-# Spare groups of release 1.4, marked on a picture of exactly the die
-build/fmw_top_spares/spare_groups.png: build/fmw_top_spares/final.odb flow/lib/spares_picture.tcl flow/lib/mark_spares.py
-	PICTURE_DEF=build/fmw_top_spares/final.def PICTURE_PNG=build/fmw_top_spares/spare_die.png PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
-		PICTURE_WIDTH=$(FLOORPLAN_WIDTH) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/lib/spares_picture.tcl \
-		> build/fmw_top_spares/spares_picture.log 2>&1
-	$(FLOW_PYTHON) flow/lib/mark_spares.py --plan build/fmw_top_spares/spare_plan.txt \
-		--die $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' build/fmw_top_spares/final.def) \
-		--picture build/fmw_top_spares/spare_die.png --out $@
-
-doc/images/fmw_top_spares_groups.png: build/fmw_top_spares/spare_groups.png
 	mkdir -p doc/images
 	convert $< $(DOC_PICTURE_SHRINK) $@

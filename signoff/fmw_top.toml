@@ -6,6 +6,10 @@ synth = "build/fmw_top/layout/synth.v"
 def = "build/fmw_top/final.def"
 gds = "build/fmw_top/final.gds"
 
+# Power takes the four-rail scattered workload, the activity run that the requirements name.
+[power]
+workload = "test=workload,seed=11"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fmw_top.func.sdc"]

@@ -36,66 +36,7 @@ OWN_RTL_fmw_port = $(shell $(OWN_PYTHON) -c 'import json; print(" ".join(json.lo
 OWN_RTL_fmw_top = rtl/fmw_pkg.sv $(filter-out rtl/fmw_pkg.sv,$(sort $(wildcard rtl/fmw_*.sv))) $(OWN_SRAM_MODELS)
 OWN_NETLIST_MODELS_fmw_top := $(OWN_SRAM_MODELS)
 
-# Release 1.3's top: the ECO on release 1.2's routed top, checked as fmw_top with its constraints.
-# The ECO places no start cell, so its utilization is judged on release 1.2's placed layout.
-OWN_TOP_fmw_top_eco := fmw_top
-OWN_SDC_LEVEL_fmw_top_eco := fmw_top
-OWN_START_DEF_fmw_top_eco := build/fmw_top/placed.def
-OWN_LEFS_fmw_top_eco := $(OWN_LEFS_fmw_top)
-OWN_LIBS_fmw_top_eco := $(OWN_LIBS_fmw_top)
-OWN_HOLD_LIBS_fmw_top_eco := $(OWN_HOLD_LIBS_fmw_top)
-OWN_PARTITION_fmw_top_eco := $(OWN_PARTITION_fmw_top)
-OWN_HOLD_PCT_fmw_top_eco := $(OWN_HOLD_PCT_fmw_top)
-OWN_UTILIZATION_PCT_fmw_top_eco := $(OWN_UTILIZATION_PCT_fmw_top)
-OWN_NETLISTS_fmw_top_eco := build/fmw_top_eco/own_checks/netlist.v build/fmw_port/own_checks/netlist.v
-OWN_SPEFS_fmw_top_eco = - $(call own_spef,fmw_top_eco) $(foreach partition,$(OWN_PARTITIONS),$(partition) $(call own_spef,fmw_port))
-OWN_RTL_fmw_top_eco = $(patsubst rtl/%,build/fmw_top_eco/src/rtl/%,$(filter-out $(OWN_SRAM_MODELS),$(OWN_RTL_fmw_top))) \
-	$(OWN_SRAM_MODELS)
-OWN_NETLIST_MODELS_fmw_top_eco := $(OWN_NETLIST_MODELS_fmw_top)
-OWN_RTL_INPUTS_fmw_top_eco := build/fmw_top_eco/src/patched.stamp
-
-# Releases 1.4 and 1.5: the spare-cell top and its metal-only ECO, checked as fmw_top. Neither
-# places a start cell, so utilization is judged on release 1.2's placed layout as for release 1.3.
-# Both are read with sign-off's extraction of their final layout (the third argument), as their
-# views and hand-off SPEF are. The flow's extraction of their DEF read back had 28% more resistance
-# than the routing session's while it ran without the platform's layer resistances. With them it
-# matches the routing session's, and sign-off's has about 2% more resistance than either.
-define own_top_level
-OWN_TOP_$(1) := fmw_top
-OWN_SDC_LEVEL_$(1) := fmw_top
-OWN_START_DEF_$(1) := build/fmw_top/placed.def
-OWN_LEFS_$(1) := $$(OWN_LEFS_fmw_top)
-OWN_LIBS_$(1) := $$(OWN_LIBS_fmw_top)
-OWN_HOLD_LIBS_$(1) := $$(OWN_HOLD_LIBS_fmw_top)
-OWN_PARTITION_$(1) := $$(OWN_PARTITION_fmw_top)
-OWN_HOLD_PCT_$(1) := $$(OWN_HOLD_PCT_fmw_top)
-OWN_UTILIZATION_PCT_$(1) := $$(OWN_UTILIZATION_PCT_fmw_top)
-OWN_NETLISTS_$(1) := build/$(1)/own_checks/netlist.v build/fmw_port/own_checks/netlist.v
-OWN_SPEFS_$(1) = - $(3) $$(foreach partition,$$(OWN_PARTITIONS),$$(partition) $$(call own_spef,fmw_port))
-OWN_HOLD_SPEF_$(1) := $(3)
-OWN_RTL_$(1) = $$(patsubst rtl/%,$(2)/rtl/%,$$(filter-out $$(OWN_SRAM_MODELS),$$(OWN_RTL_fmw_top))) $$(OWN_SRAM_MODELS)
-OWN_NETLIST_MODELS_$(1) := $$(OWN_NETLIST_MODELS_fmw_top)
-OWN_RTL_INPUTS_$(1) := $(2)/patched.stamp
-
-build/$(1)/own_checks/netlist.v build/$(1)/own_checks/estimated.spef &: $$(call own_def,$(1)) $$(OWN_LEFS_$(1))
-	@LAYOUT_DEF="$$(call own_def,$(1))" LAYOUT_LEFS="$$(OWN_LEFS_$(1))" LAYOUT_LIBS="$$(OWN_LIBS_$(1))" \
-		EXPORT_DIR=build/$(1)/own_checks \
-		$$(OWN_OPENROAD) scripts/export_layout.tcl > build/$(1)/own_checks.export.log 2>&1 \
-		|| { grep -E '^(FAIL|Error|\[ERROR)' build/$(1)/own_checks.export.log; exit 1; }
-endef
-SPARES_SIGNOFF_PARASITICS := build/signoff/fmw_top-spares-parasitics
-METAL_SIGNOFF_PARASITICS := build/signoff/fmw_top-metal-parasitics
-$(eval $(call own_top_level,fmw_top_spares,build/fmw_top_eco/src,$(SPARES_SIGNOFF_PARASITICS)/parasitics/SS.spef))
-$(eval $(call own_top_level,fmw_top_metal,build/fmw_top_metal/src,$(METAL_SIGNOFF_PARASITICS)/parasitics/SS.spef))
-
-# The level's design top and constraints, where they are not its own name
-own_top = $(or $(OWN_TOP_$(1)),$(1))
-own_sdc_level = $(or $(OWN_SDC_LEVEL_$(1)),$(1))
-OWN_TOP = $(call own_top,$(LEVEL))
-OWN_SDC_LEVEL = $(call own_sdc_level,$(LEVEL))
-OWN_START_DEF = $(or $(OWN_START_DEF_$(LEVEL)),build/$(LEVEL)/placed.def)
-
-own_level_env = DESIGN_TOP=$(OWN_TOP) NETLISTS="$(OWN_NETLISTS_$(LEVEL))" SPEFS="$(OWN_SPEFS_$(LEVEL))" \
+own_level_env = DESIGN_TOP=$(LEVEL) NETLISTS="$(OWN_NETLISTS_$(LEVEL))" SPEFS="$(OWN_SPEFS_$(LEVEL))" \
 	$(if $(wildcard build/$(LEVEL)/final.spef),,PARASITICS_NOTE="wires estimated from placement since no routed parasitics exist yet")
 
 .PHONY: own-checks own-clock-tree own-hold-buffers own-slvt own-utilization own-scan-shift own-reset own-flat-timing \
@@ -113,20 +54,13 @@ build/fmw_top/own_checks/netlist.v build/fmw_top/own_checks/estimated.spef &: $(
 		$(OWN_OPENROAD) scripts/export_layout.tcl > build/fmw_top/own_checks.export.log 2>&1 \
 		|| { grep -E '^(FAIL|Error|\[ERROR)' build/fmw_top/own_checks.export.log; exit 1; }
 
-build/fmw_top_eco/own_checks/netlist.v build/fmw_top_eco/own_checks/estimated.spef &: $(call own_def,fmw_top_eco) \
-		$(OWN_LEFS_fmw_top_eco)
-	@LAYOUT_DEF="$(call own_def,fmw_top_eco)" LAYOUT_LEFS="$(OWN_LEFS_fmw_top_eco)" LAYOUT_LIBS="$(OWN_LIBS_fmw_top_eco)" \
-		EXPORT_DIR=build/fmw_top_eco/own_checks \
-		$(OWN_OPENROAD) scripts/export_layout.tcl > build/fmw_top_eco/own_checks.export.log 2>&1 \
-		|| { grep -E '^(FAIL|Error|\[ERROR)' build/fmw_top_eco/own_checks.export.log; exit 1; }
-
 # Skew and insertion delay are judged in the functional mode at the slow corner. The other runs
 # measure clock tree slew only, and only where the SDC sets a clock-path limit.
 own-clock-tree: $(OWN_NETLISTS_$(LEVEL))
 	@mkdir -p $(OWN_DIR)
 	@printf '%s\n' $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode):$(corner))) | \
 	xargs -P $(OWN_THREADS) -I RUN sh -c 'mode=$${1%%:*}; corner=$${1##*:}; tree=$$([ "$$1" = func:SS ] && echo 1 || echo 0); \
-		$(own_level_env) CLOCK_MODE=$$mode CORNER=$$corner MEASURE_TREE=$$tree MODE_SDC=constraints/$(OWN_SDC_LEVEL).$$mode.sdc \
+		$(own_level_env) CLOCK_MODE=$$mode CORNER=$$corner MEASURE_TREE=$$tree MODE_SDC=constraints/$(LEVEL).$$mode.sdc \
 		$(OWN_OPENROAD) scripts/clock_tree.tcl > $(OWN_DIR)/clock_tree_$$mode.$$corner.log 2>&1' sh RUN; \
 	status=0; \
 	for log in $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/clock_tree_$(mode).$(corner).log)); do \
@@ -142,13 +76,13 @@ OWN_FLAT_TIMEOUT_S ?= 3600
 # Hold is repaired and signed at FF on extracted wires, so the buffers are attributed on the
 # final layout and its SPEF, with the partitions' fast views, in every mode.
 OWN_HOLD_DEF = build/$(LEVEL)/final.def
-OWN_HOLD_SPEF = $(or $(OWN_HOLD_SPEF_$(LEVEL)),build/$(LEVEL)/final.spef)
+OWN_HOLD_SPEF = build/$(LEVEL)/final.spef
 
 own-hold-buffers:
 	@mkdir -p $(OWN_DIR)
 	@LAYOUT_DEF=$(OWN_HOLD_DEF) LAYOUT_SPEF=$(OWN_HOLD_SPEF) LAYOUT_LEFS="$(OWN_LEFS_$(LEVEL))" \
 		LAYOUT_LIBS="$(OWN_HOLD_LIBS_$(LEVEL))" PARTITION_MASTERS="$(OWN_PARTITION_$(LEVEL))" \
-		MODE_SDCS="$(foreach mode,$(OWN_MODES),$(mode) $(OWN_SDC_DIR)/$(OWN_SDC_LEVEL).$(mode).sdc)" \
+		MODE_SDCS="$(foreach mode,$(OWN_MODES),$(mode) $(OWN_SDC_DIR)/$(LEVEL).$(mode).sdc)" \
 		HOLD_TARGET_PCT=$(OWN_HOLD_PCT_$(LEVEL)) HOLD_WORK=$(OWN_DIR) \
 		timeout $(OWN_HOLD_TIMEOUT_S) $(OWN_OPENROAD) scripts/hold_buffers.tcl > $(OWN_DIR)/hold_buffers.log 2>&1; status=$$?; \
 	[ $$status -ne 124 ] || echo "FAIL: stopped after $(OWN_HOLD_TIMEOUT_S) s" >> $(OWN_DIR)/hold_buffers.log; \
@@ -160,24 +94,24 @@ own-slvt:
 
 # Judged on the placed layout and reported on the final one as well, once it exists.
 own-utilization:
-	@$(OWN_PYTHON) scripts/utilization.py --start-def $(OWN_START_DEF) \
+	@$(OWN_PYTHON) scripts/utilization.py --start-def build/$(LEVEL)/placed.def \
 		$(if $(wildcard build/$(LEVEL)/final.def),--final-def build/$(LEVEL)/final.def) $(foreach lef,$(OWN_LEFS_$(LEVEL)),--lef $(lef)) \
 		$(foreach master,$(OWN_PARTITION_$(LEVEL)),--partition-master $(master)) --target-pct $(OWN_UTILIZATION_PCT_$(LEVEL))
 
 own-scan-shift: $(OWN_NETLISTS_$(LEVEL))
 	@$(if $(strip $(SIM_FOURSTATE)),,echo "FAIL: SIM_FOURSTATE is not set" && exit 1;) \
-	$(OWN_PYTHON) scripts/scan_shift.py $(foreach netlist,$(OWN_NETLISTS_$(LEVEL)),--netlist $(netlist)) --top $(OWN_TOP) \
+	$(OWN_PYTHON) scripts/scan_shift.py $(foreach netlist,$(OWN_NETLISTS_$(LEVEL)),--netlist $(netlist)) --top $(LEVEL) \
 		$(foreach model,$(OWN_NETLIST_MODELS_$(LEVEL)),--model $(model)) --cell-models $(OWN_CELL_MODELS) \
 		--simulator '$(SIM_FOURSTATE)' --work $(OWN_DIR)/scan_shift
 
 # The RTL always, and the netlist of the latest layout.
-own-reset: $(OWN_NETLISTS_$(LEVEL)) $(OWN_RTL_INPUTS_$(LEVEL))
+own-reset: $(OWN_NETLISTS_$(LEVEL))
 	@$(if $(strip $(SIM_FOURSTATE)),,echo "FAIL: SIM_FOURSTATE is not set" && exit 1;) \
 	status=0; \
-	$(OWN_PYTHON) scripts/reset_check.py --harness scripts/$(OWN_TOP)_reset_tb.sv --harness-top $(OWN_TOP)_reset_tb \
+	$(OWN_PYTHON) scripts/reset_check.py --harness scripts/$(LEVEL)_reset_tb.sv --harness-top $(LEVEL)_reset_tb \
 		$(foreach source,$(OWN_RTL_$(LEVEL)),--source $(source)) \
 		--simulator '$(SIM_FOURSTATE)' --work $(OWN_DIR)/reset_rtl || status=1; \
-	$(OWN_PYTHON) scripts/reset_check.py --harness scripts/$(OWN_TOP)_reset_tb.sv --harness-top $(OWN_TOP)_reset_tb \
+	$(OWN_PYTHON) scripts/reset_check.py --harness scripts/$(LEVEL)_reset_tb.sv --harness-top $(LEVEL)_reset_tb \
 		$(foreach netlist,$(OWN_NETLISTS_$(LEVEL)),--netlist $(netlist)) \
 		$(foreach model,$(OWN_NETLIST_MODELS_$(LEVEL)),--model $(model)) --cell-models $(OWN_CELL_MODELS) \
 		--simulator '$(SIM_FOURSTATE)' --work $(OWN_DIR)/reset_netlist || status=1; \
@@ -202,7 +136,7 @@ own-flat-timing: $(OWN_NETLISTS_$(LEVEL))
 own-flat-run-%: FLOW_THREADS = 1
 own-flat-run-%:
 	@rm -f $(OWN_DIR)/flat_timing_$*.log
-	@$(own_level_env) CLOCK_MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) MODE_SDC=$(OWN_SDC_DIR)/$(OWN_SDC_LEVEL).$(basename $*).sdc \
+	@$(own_level_env) CLOCK_MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) MODE_SDC=$(OWN_SDC_DIR)/$(LEVEL).$(basename $*).sdc \
 		PARTITION_SDCS="$(foreach partition,$(if $(OWN_PARTITION_$(LEVEL)),$(OWN_PARTITIONS)),$(partition) $(OWN_SDC_DIR)/$(OWN_PARTITION_$(LEVEL)).$(basename $*).sdc)" \
 		timeout $(OWN_FLAT_TIMEOUT_S) env $(call layout,scripts/flat_timing.tcl,$(OWN_DIR)/flat_timing_$*.log)
 

@@ -1,69 +1,0 @@
-{
-  "top": "fmw_top",
-  "files": [
-    "build/fmw_top_eco/src/rtl/fmw_pkg.sv",
-    "build/fmw_top_eco/src/rtl/fmw_clock_gate.sv",
-    "build/fmw_top_eco/src/rtl/fmw_sync2.sv",
-    "build/fmw_top_eco/src/rtl/fmw_reset_sync.sv",
-    "build/fmw_top_eco/src/rtl/fmw_crc32.sv",
-    "build/fmw_top_eco/src/rtl/fmw_async_fifo.sv",
-    "build/fmw_top_eco/src/rtl/fmw_port_reset.sv",
-    "build/fmw_top_eco/src/rtl/fmw_link_rx.sv",
-    "build/fmw_top_eco/src/rtl/fmw_framer.sv",
-    "build/fmw_top_eco/src/rtl/fmw_ack_parser.sv",
-    "build/fmw_top_eco/src/rtl/fmw_link_ack.sv",
-    "build/fmw_top_eco/src/rtl/fmw_port.sv",
-    "build/fmw_top_eco/src/rtl/fmw_sram_64x64.sv",
-    "build/fmw_top_eco/src/rtl/fmw_sram_128x64.sv",
-    "build/fmw_top_eco/src/rtl/fmw_intake.sv",
-    "build/fmw_top_eco/src/rtl/fmw_window_match.sv",
-    "build/fmw_top_eco/src/rtl/fmw_directory.sv",
-    "build/fmw_top_eco/src/rtl/fmw_line_store.sv",
-    "build/fmw_top_eco/src/rtl/fmw_fence_walk.sv",
-    "build/fmw_top_eco/src/rtl/fmw_pipe.sv",
-    "build/fmw_top_eco/src/rtl/fmw_apb_slave.sv",
-    "build/fmw_top_eco/src/rtl/fmw_regs.sv",
-    "build/fmw_top_eco/src/rtl/fmw_victim_pool.sv",
-    "build/fmw_top_eco/src/rtl/fmw_link_tx.sv",
-    "build/fmw_top_eco/src/rtl/fmw_put_counts.sv",
-    "build/fmw_top_eco/src/rtl/fmw_fence_ctrl.sv",
-    "build/fmw_top_eco/src/rtl/fmw_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "port_clk0", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "port_clk1", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "port_clk2", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "port_clk3", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
-  ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [
-    {"port": "port_rst_n0", "active": "low", "sync": false},
-    {"port": "port_rst_n1", "active": "low", "sync": false},
-    {"port": "port_rst_n2", "active": "low", "sync": false},
-    {"port": "port_rst_n3", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
-  ],
-  "bench": {
-    "top": "fmw_tb",
-    "files": ["build/fmw_top_eco/src/tb/fmw_tb_pkg.sv", "build/fmw_top_eco/src/tb/fmw_tb_host.sv", "build/fmw_top_eco/src/tb/fmw_tb_apb.sv", "build/fmw_top_eco/src/tb/fmw_tb_rail.sv", "build/fmw_top_eco/src/tb/fmw_tb.sv"],
-    "inc": ["build/fmw_top_eco/src/tb"],
-    "data": ["tests/cases/vectors"],
-    "timescale": "1ns/1ps",
-    "seconds": 30,
-    "plusargs": ["+test=basic,rail_masks +seed=1,13", "+test=vectors,workload_rail +seed=1,17",
-                 "+test=set_collide,rail_zero +seed=3,15", "+test=fence,rail_resets +seed=4,16",
-                 "+test=random +seed=5", "+test=crc,rail_midtraffic +seed=6,14", "+test=reset_core +seed=7",
-                 "+test=reset_port +seed=8", "+test=reset_all +seed=9", "+test=apb +seed=10",
-                 "+test=workload +seed=11", "+test=cycling +seed=12"]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/fmw_top_eco/src/model/fmw_ref.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fmw_port"],
-  "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/fmw_top.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}

@@ -1,162 +1,0 @@
-# Release 1.5: release 1.4's top with the even rail spread, wired in metal onto its spare cells
-include = "signoff/fmw_top.limits.toml"
-name = "fmw_top-metal"
-design = "designs/fmw_top-metal.json"
-
-# the metal ECO's layout folder
-[vars]
-metal = "build/fmw_top_metal"
-
-[files]
-# the synthesis of the patched RTL, with the layout's register names (eco/metal.mk)
-synth = "build/fmw_top_metal/synth_named/fmw_top.v"
-def = "$metal/final.def"
-gds = "$metal/final.gds"
-
-# Power takes the four-rail scattered workload, the activity run that the requirements name.
-[power]
-workload = "test=workload,seed=11"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fmw_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fmw_top.shift.sdc"]
-
-# The port_clk scan chains of the partitions keep the rail budget in the functional mode.
-[[timing.port]]
-name = "scan_*[15]"
-modes = ["func"]
-input_ns = [0.0, 0.510]
-output_ns = [0.0, 0.510]
-
-[[timing.port]]
-name = "scan_*[20]"
-modes = ["func"]
-input_ns = [0.0, 0.510]
-output_ns = [0.0, 0.510]
-
-[[timing.port]]
-name = "scan_*[25]"
-modes = ["func"]
-input_ns = [0.0, 0.510]
-output_ns = [0.0, 0.510]
-
-[[timing.port]]
-name = "scan_*[30]"
-modes = ["func"]
-input_ns = [0.0, 0.510]
-output_ns = [0.0, 0.510]
-
-# The pclk scan chain keeps the APB budget in the functional mode.
-[[timing.port]]
-name = "scan_*[10]"
-modes = ["func"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# The other scan ports are timed like the host port in the functional mode.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.420]
-
-# In the shift mode every port is timed against the 10 ns test clock.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Every input is driven by a BUFx4 of the surrounding chip, and every output loads one buffer
-# input and a short wire.
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fmw_port"
-lef = "build/fmw_port/fmw_port.lef"
-gds = "build/fmw_port/final.gds"
-lib = { slow = "build/fmw_port/fmw_port_ss.lib", typical = "build/fmw_port/fmw_port_tt.lib", fast = "build/fmw_port/fmw_port_ff.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
-
-# crossings
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "port_rst_n*"]
-to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
-reason = "the partition's reset pins lead only to its own reset synchronizers, which the partition's sign-off run checks"
-modes = ["func"]
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.ack", "u_apb.request", "u_regs.irq"]
-reason = "the APB handshake's request and acknowledge levels and the interrupt level, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb.reg_addr"]
-to = ["u_counts.status_select", "u_regs.access_addr"]
-reason = "the core-side copy of the held APB address and its window decode are loaded in every core cycle; the APB side changes the address no later than it raises the request, so by the time the request has passed its two-flop synchronizer the copy has been loaded again from a settled address, and a value caught while the address changed is never used"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.reg_wdata", "u_apb.reg_write"]
-reason = "the APB side holds the write data and direction stable from before it raises the request until the acknowledge returns"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.answer_data", "u_apb.answer_error"]
-reason = "the core side holds its answer stable from before it raises the acknowledge until the request falls"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "presetn"]
-reason = "each reset asserts at once and is released through a reset synchronizer in each domain it reaches"
-modes = ["func"]
-
-# The even rail spread is wired in metal onto release 1.4's spares. The base layers keep every cell
-# in its place. The check keeps the wires of the layers that it names, so it names the metal and
-# via layers above M7, and the ECO's wires change on exactly the others, M1 to M7 and V1 to V6. The
-# spare flops that the patch takes as its registers join the functional clock tree as new sinks.
-[frozen]
-start = "build/fmw_top_spares/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_g*_flop"]
-reason = "the spare scan flops that hold the registered rail decode are clocked from the nearest leaf of the functional tree; their scan pins stay tied low"
-
-# Goals: no cell is added or moved. The patch touches 162 nets: the outputs of the 95 spares that
-# it takes, 25 start nets that its gates read or that lose a load, 39 tie nets that its spares
-# leave or its retired gates join, and 3 clock leaves that its spare flops join. The router may
-# take up a quarter as many again where it finds a pin shut in or leaves a marker against a held
-# net, so at most 202 nets are routed again.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 202

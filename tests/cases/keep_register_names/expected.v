@@ -1,9 +1,0 @@
-module top (clk, d, q);
-  input clk;
-  input d;
-  output q;
-  wire n1;
-  DFFHQNx1_ASAP7_75t_R \u_a.flag$_DFFE_PP_  (.CLK(clk), .QN(n1), .D(d));
-  DFFHQNx1_ASAP7_75t_R \u_a.count[0]$_SDFF_PP0_  (.CLK(clk), .QN(q), .D(n1));
-  DFFHQNx1_ASAP7_75t_R \u_a.added$_DFF_P_  (.CLK(clk), .QN(), .D(d));
-endmodule
