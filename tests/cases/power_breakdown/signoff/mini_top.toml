@@ -1,0 +1,2 @@
+include = "signoff/mini_top.limits.toml"
+name = "mini_top"
