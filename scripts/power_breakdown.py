@@ -243,7 +243,7 @@ def breakdown(run, partition_run, config, cells_folder):
     if any(PARTITION_NOTE.search(note) for note in report["notes"]) and not partitions:
         fail("the run counts partitions at their own run's figure, but no partition run matches them")
 
-    macros = sorted(name for name, cell in cells.items() if cell["rclk"] is not None)
+    macros = sorted(name for name, cell in cells.items() if cell["rclk"] is not None and name not in partitions)
     for name in macros:
         if rows[name]["cell"] not in macro_mw and macro_mw:
             fail(f"{name}: no assumed power for {rows[name]['cell']} under [power.macro_mw]")
@@ -303,7 +303,8 @@ def breakdown(run, partition_run, config, cells_folder):
         else:
             add("combinational, logic", row["internal"], row["switching"], row["leakage"], 1)
     group_total = sum(group["total"] for group in groups.values())
-    if abs(group_total - total) > 1e-6:
+    # The table's totals carry single-precision rounding against its three parts
+    if abs(group_total - total) > 1e-3:
         fail(f"the groups add up to {group_total:.6f} mW, not {total:.6f} mW")
 
     # Units
@@ -321,7 +322,7 @@ def breakdown(run, partition_run, config, cells_folder):
         if cells[name]["clock_pin"] is not None and name not in macros:
             entry["register clock pins"] += cells[name]["clock_pin"]
     unit_total = sum(entry["total"] for entry in units.values())
-    if abs(unit_total - total) > 1e-6:
+    if abs(unit_total - total) > 1e-3:
         fail(f"the units add up to {unit_total:.6f} mW, not {total:.6f} mW")
 
     # Leakage by flavor
