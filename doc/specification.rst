@@ -506,3 +506,94 @@ Early sends of open lines for a rail about to idle reach 0.98 at best (run recor
 "Scattered-store throughput: two further attempts"). A second run picks its addresses so that
 successive puts visit the four rails in turn. It shows whether the engine can sustain the line
 rate when the rails are evenly loaded.
+
+Power
+-----
+
+Sign-off reports power on the four-rail scattered workload (``test=workload``, seed 11) at the
+typical corner, from the activity of that testbench run on the final netlist. Each partition
+counts at the figure of its own sign-off run, and each SRAM adds the power that the top's
+configuration assumes for it (4.0 mW for a ``fakeregfile_128x64``, 2.5 mW for a
+``fakeregfile_64x64``), since the kit's views give only part of it. ``scripts/power_breakdown.py``
+splits a sign-off power run into the groups below, with each register's clock-pin part from a
+timer session on the run's own inputs (``scripts/power_cells.tcl``).
+
+Release 1.5 breakdown
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's top (sign-off configuration ``fmw_top-metal``, release run of commit a8439ec) draws
+260.6 mW on the four-rail workload and 262.5 mW on the line-rate (cycling) workload
+(``test=cycling``, seed 12, a power check on the same layout).
+
+======================================= ========== ========== ======
+Group                                   Four-rail  Cycling    Share
+======================================= ========== ========== ======
+SRAM macros, Liberty clock pins         125.8 mW   125.8 mW   48.3%
+SRAM macros, assumed power              82.0 mW    82.0 mW    31.5%
+partitions (4 x 5.121 mW, own run)      20.5 mW    20.5 mW    7.9%
+clock tree buffers and inverters        8.4 mW     8.7 mW     3.2%
+register clock pins                     8.5 mW     8.7 mW     3.3%
+combinational buffers and inverters     7.7 mW     8.6 mW     2.9%
+SRAM macros, Liberty other pins         3.5 mW     3.4 mW     1.3%
+registers, other pins                   2.8 mW     3.3 mW     1.1%
+combinational logic                     1.4 mW     1.4 mW     0.5%
+clock gates (156)                       0.1 mW     0.1 mW     0.0%
+total                                   260.6 mW   262.5 mW
+======================================= ========== ========== ======
+
+By kind, the top's own instances draw 141.9 mW internal, 13.3 mW switching and 3.0 mW leakage
+power. Of the leakage, 2.84 mW is the SRAMs', and the standard cells leak 0.13 mW (SLVT 0.114,
+LVT 0.007, RVT 0.008 mW). By unit, the line store takes 183.1 mW (72.0 mW of it assumed), the
+directory 37.5 mW (10.0 assumed), the ``core_clk`` tree 8.4 mW, the victim pool 5.5 mW, each
+partition with its pin buffers 5.3 mW, and every other unit less than 1 mW. In the partition's own
+run (5.121 mW) the framer takes 1.93 mW, the clock tree 0.72 mW and the register clock pins
+1.33 mW.
+
+The SRAMs' Liberty puts 1.345 pJ on every edge of each of the two clock pins, ``rclk`` and
+``wclk``, whether or not ``ren_in`` or ``wen_in`` is asserted, so each macro draws 5.72 mW at
+1.0625 GHz while it does nothing. On the four-rail workload a tag macro is read in 74% of the
+cycles and written in 18%, and a data or valid macro is read in 35% and written in 9%.
+
+Of the 14,435 registers of the top, 58.5% already sit behind a clock gate (the pool entries, the
+victim capture and others), and 78.2% of the partition's 5,290.
+
+Plan
+~~~~
+
+The aim is 175 mW or less on the four-rail workload, 33% below release 1.5.
+
+============================== =============================================== ===========
+Measure                        Cause it acts on and expected effect            Saving
+============================== =============================================== ===========
+clock gate on each SRAM clock  125.8 mW of SRAM clock pins toggle in every      91.2 mW
+pin, enabled by the pin's own  cycle. Gated by ``ren``/``wen``, each pin keeps
+read or write enable           only its enable's duty (breakdown, SRAM table)
+============================== =============================================== ===========
+
+The plan's sum gives 169.4 mW. The aim leaves 5.6 mW for what the estimate does not count: the
+44 new gates and their clock wiring, the spare cells and a new layout. The other measures were
+weighed against the breakdown and left out, because each reaches less than 2% of the total:
+
+* Clock gating of more registers: the ungated 41.5% of the register clock pins draw at most
+  3.5 mW, and only registers that idle for many cycles would save a part of it.
+* Gating whole units while idle: outside the SRAMs, no unit of the top draws more than 5.5 mW.
+  The partitions count at their own run's figure.
+* Holding wide data buses while not valid: all combinational switching is 7.2 mW.
+* A clock tree with fewer buffers and levels: the tree draws 8.4 mW, and its insertion delay and
+  skew are already at the specification's limits.
+* Leakage recovery by flavor swap: the standard cells leak 0.13 mW (0.05%), and the SRAMs'
+  2.84 mW is fixed by their views.
+
+The assumed SRAM power (82.0 mW) and the SRAMs' other Liberty pins (3.5 mW) are fixed by the
+configuration and the kit.
+
+Clock gates of the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper puts a latch-based clock gate (``fmw_clock_gate``) on each clock pin: ``rclk``
+is enabled by ``ren`` and ``wclk`` by ``wen``, and ``scan_en`` opens both during scan shift. The
+macro's ``ren_in`` and ``wen_in`` stay driven as before, so the macro sees the same inputs at every
+edge that reaches it, and a cycle without an access has no edge. Both gates are clocked by
+``core_clk``, so a read and a write of one macro still meet at one edge, and the macros' rule for
+a read of the word being written is unchanged. At the top the gates stand in for the SRAM clock
+pins on the SRAMs' own clock branch, each placed beside its pin.

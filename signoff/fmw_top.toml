@@ -125,3 +125,8 @@ scheme = "reset"
 from = ["core_rst_n", "presetn"]
 reason = "each reset asserts at once and is released through a reset synchronizer in each domain it reaches"
 modes = ["func"]
+
+# power on the four-rail workload: the specification's aim (section "Power")
+[[goal]]
+figure = "power_mw"
+max = 175
