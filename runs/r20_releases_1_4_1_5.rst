@@ -292,10 +292,8 @@ What failed or went unchecked
   fourth, on commit a8439ec.
 - Sign-off's equivalence left ``u_apb.answer_error`` unpaired between the metal top's netlist,
   where it keeps release 1.2's name ``$_DFFE_PP_``, and the synthesis of the patched RTL, where it
-  is ``$_DFF_P_``, and so failed ``u_apb.apb_pslverr``, whose next state reads it. A SAT proof of
-  the two next-state cones over their 16 shared registers (outside the repository, with the cell
-  models of the kit) found them equal, and release 1.4's run, with that one renamed register and no
-  spare flop, had paired it. From commit a8439ec the synthesis that sign-off reads takes release
+  is ``$_DFF_P_``, and so failed ``u_apb.apb_pslverr``, whose next state reads it. Release 1.4's
+  run, with that one renamed register and no spare flop, had paired it. From commit a8439ec the synthesis that sign-off reads takes release
   1.4's register names where only the cell-type suffix differs (``scripts/keep_register_names.py``;
   33 registers, ``answer_data[31:0]`` and ``answer_error``), and the check passed 6 of 6 items on the
   development layout.
