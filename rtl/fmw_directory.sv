@@ -9,6 +9,7 @@ module fmw_directory
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // store from I1
   input  logic                      store_valid,
@@ -425,47 +426,51 @@ module fmw_directory
   assign tag_wdata = 64'(i4_entry);
 
   fmw_sram_64x64 u_tag0 (
-    .clk   (clk),
-    .ren   (i2_valid),
-    .raddr (i2_line[5:0]),
-    .rdata (tag_rdata[0]),
-    .wen   (tag_wen[0]),
-    .waddr (i4_set),
-    .wdata (tag_wdata),
-    .wmask ('1)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (i2_valid),
+    .raddr   (i2_line[5:0]),
+    .rdata   (tag_rdata[0]),
+    .wen     (tag_wen[0]),
+    .waddr   (i4_set),
+    .wdata   (tag_wdata),
+    .wmask   ('1)
   );
 
   fmw_sram_64x64 u_tag1 (
-    .clk   (clk),
-    .ren   (i2_valid),
-    .raddr (i2_line[5:0]),
-    .rdata (tag_rdata[1]),
-    .wen   (tag_wen[1]),
-    .waddr (i4_set),
-    .wdata (tag_wdata),
-    .wmask ('1)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (i2_valid),
+    .raddr   (i2_line[5:0]),
+    .rdata   (tag_rdata[1]),
+    .wen     (tag_wen[1]),
+    .waddr   (i4_set),
+    .wdata   (tag_wdata),
+    .wmask   ('1)
   );
 
   fmw_sram_64x64 u_tag2 (
-    .clk   (clk),
-    .ren   (i2_valid),
-    .raddr (i2_line[5:0]),
-    .rdata (tag_rdata[2]),
-    .wen   (tag_wen[2]),
-    .waddr (i4_set),
-    .wdata (tag_wdata),
-    .wmask ('1)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (i2_valid),
+    .raddr   (i2_line[5:0]),
+    .rdata   (tag_rdata[2]),
+    .wen     (tag_wen[2]),
+    .waddr   (i4_set),
+    .wdata   (tag_wdata),
+    .wmask   ('1)
   );
 
   fmw_sram_64x64 u_tag3 (
-    .clk   (clk),
-    .ren   (i2_valid),
-    .raddr (i2_line[5:0]),
-    .rdata (tag_rdata[3]),
-    .wen   (tag_wen[3]),
-    .waddr (i4_set),
-    .wdata (tag_wdata),
-    .wmask ('1)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (i2_valid),
+    .raddr   (i2_line[5:0]),
+    .rdata   (tag_rdata[3]),
+    .wen     (tag_wen[3]),
+    .waddr   (i4_set),
+    .wdata   (tag_wdata),
+    .wmask   ('1)
   );
 
   // checks

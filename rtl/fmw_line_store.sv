@@ -219,202 +219,220 @@ module fmw_line_store
 
   // data macros: bank = way[1], word = {way[0], set}
   fmw_sram_128x64 u_data_b0_w0 (
-    .clk   (clk),
-    .ren   (read_bank[0]),
-    .raddr (read_addr),
-    .rdata (data_rdata[0][0]),
-    .wen   (data_wen[0][0]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[63:0]),
-    .wmask (mask_even)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[0]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[0][0]),
+    .wen     (data_wen[0][0]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[63:0]),
+    .wmask   (mask_even)
   );
 
   fmw_sram_128x64 u_data_b0_w1 (
-    .clk   (clk),
-    .ren   (read_bank[0]),
-    .raddr (read_addr),
-    .rdata (data_rdata[0][1]),
-    .wen   (data_wen[0][1]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[127:64]),
-    .wmask (mask_odd)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[0]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[0][1]),
+    .wen     (data_wen[0][1]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[127:64]),
+    .wmask   (mask_odd)
   );
 
   fmw_sram_128x64 u_data_b0_w2 (
-    .clk   (clk),
-    .ren   (read_bank[0]),
-    .raddr (read_addr),
-    .rdata (data_rdata[0][2]),
-    .wen   (data_wen[0][2]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[63:0]),
-    .wmask (mask_even)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[0]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[0][2]),
+    .wen     (data_wen[0][2]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[63:0]),
+    .wmask   (mask_even)
   );
 
   fmw_sram_128x64 u_data_b0_w3 (
-    .clk   (clk),
-    .ren   (read_bank[0]),
-    .raddr (read_addr),
-    .rdata (data_rdata[0][3]),
-    .wen   (data_wen[0][3]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[127:64]),
-    .wmask (mask_odd)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[0]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[0][3]),
+    .wen     (data_wen[0][3]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[127:64]),
+    .wmask   (mask_odd)
   );
 
   fmw_sram_128x64 u_data_b0_w4 (
-    .clk   (clk),
-    .ren   (read_bank[0]),
-    .raddr (read_addr),
-    .rdata (data_rdata[0][4]),
-    .wen   (data_wen[0][4]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[63:0]),
-    .wmask (mask_even)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[0]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[0][4]),
+    .wen     (data_wen[0][4]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[63:0]),
+    .wmask   (mask_even)
   );
 
   fmw_sram_128x64 u_data_b0_w5 (
-    .clk   (clk),
-    .ren   (read_bank[0]),
-    .raddr (read_addr),
-    .rdata (data_rdata[0][5]),
-    .wen   (data_wen[0][5]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[127:64]),
-    .wmask (mask_odd)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[0]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[0][5]),
+    .wen     (data_wen[0][5]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[127:64]),
+    .wmask   (mask_odd)
   );
 
   fmw_sram_128x64 u_data_b0_w6 (
-    .clk   (clk),
-    .ren   (read_bank[0]),
-    .raddr (read_addr),
-    .rdata (data_rdata[0][6]),
-    .wen   (data_wen[0][6]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[63:0]),
-    .wmask (mask_even)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[0]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[0][6]),
+    .wen     (data_wen[0][6]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[63:0]),
+    .wmask   (mask_even)
   );
 
   fmw_sram_128x64 u_data_b0_w7 (
-    .clk   (clk),
-    .ren   (read_bank[0]),
-    .raddr (read_addr),
-    .rdata (data_rdata[0][7]),
-    .wen   (data_wen[0][7]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[127:64]),
-    .wmask (mask_odd)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[0]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[0][7]),
+    .wen     (data_wen[0][7]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[127:64]),
+    .wmask   (mask_odd)
   );
 
   fmw_sram_128x64 u_data_b1_w0 (
-    .clk   (clk),
-    .ren   (read_bank[1]),
-    .raddr (read_addr),
-    .rdata (data_rdata[1][0]),
-    .wen   (data_wen[1][0]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[63:0]),
-    .wmask (mask_even)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[1]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[1][0]),
+    .wen     (data_wen[1][0]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[63:0]),
+    .wmask   (mask_even)
   );
 
   fmw_sram_128x64 u_data_b1_w1 (
-    .clk   (clk),
-    .ren   (read_bank[1]),
-    .raddr (read_addr),
-    .rdata (data_rdata[1][1]),
-    .wen   (data_wen[1][1]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[127:64]),
-    .wmask (mask_odd)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[1]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[1][1]),
+    .wen     (data_wen[1][1]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[127:64]),
+    .wmask   (mask_odd)
   );
 
   fmw_sram_128x64 u_data_b1_w2 (
-    .clk   (clk),
-    .ren   (read_bank[1]),
-    .raddr (read_addr),
-    .rdata (data_rdata[1][2]),
-    .wen   (data_wen[1][2]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[63:0]),
-    .wmask (mask_even)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[1]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[1][2]),
+    .wen     (data_wen[1][2]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[63:0]),
+    .wmask   (mask_even)
   );
 
   fmw_sram_128x64 u_data_b1_w3 (
-    .clk   (clk),
-    .ren   (read_bank[1]),
-    .raddr (read_addr),
-    .rdata (data_rdata[1][3]),
-    .wen   (data_wen[1][3]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[127:64]),
-    .wmask (mask_odd)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[1]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[1][3]),
+    .wen     (data_wen[1][3]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[127:64]),
+    .wmask   (mask_odd)
   );
 
   fmw_sram_128x64 u_data_b1_w4 (
-    .clk   (clk),
-    .ren   (read_bank[1]),
-    .raddr (read_addr),
-    .rdata (data_rdata[1][4]),
-    .wen   (data_wen[1][4]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[63:0]),
-    .wmask (mask_even)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[1]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[1][4]),
+    .wen     (data_wen[1][4]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[63:0]),
+    .wmask   (mask_even)
   );
 
   fmw_sram_128x64 u_data_b1_w5 (
-    .clk   (clk),
-    .ren   (read_bank[1]),
-    .raddr (read_addr),
-    .rdata (data_rdata[1][5]),
-    .wen   (data_wen[1][5]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[127:64]),
-    .wmask (mask_odd)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[1]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[1][5]),
+    .wen     (data_wen[1][5]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[127:64]),
+    .wmask   (mask_odd)
   );
 
   fmw_sram_128x64 u_data_b1_w6 (
-    .clk   (clk),
-    .ren   (read_bank[1]),
-    .raddr (read_addr),
-    .rdata (data_rdata[1][6]),
-    .wen   (data_wen[1][6]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[63:0]),
-    .wmask (mask_even)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[1]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[1][6]),
+    .wen     (data_wen[1][6]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[63:0]),
+    .wmask   (mask_even)
   );
 
   fmw_sram_128x64 u_data_b1_w7 (
-    .clk   (clk),
-    .ren   (read_bank[1]),
-    .raddr (read_addr),
-    .rdata (data_rdata[1][7]),
-    .wen   (data_wen[1][7]),
-    .waddr (i5_addr),
-    .wdata (i5_payload.data[127:64]),
-    .wmask (mask_odd)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[1]),
+    .raddr   (read_addr),
+    .rdata   (data_rdata[1][7]),
+    .wen     (data_wen[1][7]),
+    .waddr   (i5_addr),
+    .wdata   (i5_payload.data[127:64]),
+    .wmask   (mask_odd)
   );
 
   // byte-valid macros
   fmw_sram_128x64 u_valid_b0 (
-    .clk   (clk),
-    .ren   (read_bank[0]),
-    .raddr (read_addr),
-    .rdata (valid_rdata[0]),
-    .wen   (valid_wen[0]),
-    .waddr (i5_addr),
-    .wdata (write_bits),
-    .wmask (valid_wmask)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[0]),
+    .raddr   (read_addr),
+    .rdata   (valid_rdata[0]),
+    .wen     (valid_wen[0]),
+    .waddr   (i5_addr),
+    .wdata   (write_bits),
+    .wmask   (valid_wmask)
   );
 
   fmw_sram_128x64 u_valid_b1 (
-    .clk   (clk),
-    .ren   (read_bank[1]),
-    .raddr (read_addr),
-    .rdata (valid_rdata[1]),
-    .wen   (valid_wen[1]),
-    .waddr (i5_addr),
-    .wdata (write_bits),
-    .wmask (valid_wmask)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_bank[1]),
+    .raddr   (read_addr),
+    .rdata   (valid_rdata[1]),
+    .wen     (valid_wen[1]),
+    .waddr   (i5_addr),
+    .wdata   (write_bits),
+    .wmask   (valid_wmask)
   );
 
 endmodule

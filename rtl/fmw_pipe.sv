@@ -158,6 +158,7 @@ module fmw_pipe
   fmw_directory u_directory (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .store_valid      (i1_match),
     .store_line       (i1_line),
     .store_window     (i1_window),

@@ -18,7 +18,9 @@ module fakeregfile_64x64 (
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
 
   // The macro gives no defined data for a word read at the edge that writes it, so the model
-  // returns X there. This holds only while both clock pins share one clock, as in our wrappers.
+  // returns X there and checks wen_in at the read edge. This holds only while both clock pins
+  // take their edges from one clock. Our wrappers gate each pin on its own, but both gates pass
+  // the same core clock edge, so a read and a write of one cycle still meet at one edge.
   always_ff @(posedge rclk)
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in)
