@@ -17,14 +17,27 @@ set block [ord::get_db_block]
 # stay open until the register tree exists. The partitions' core_clk pins come off too. Balanced
 # through the insertion delay of their views, they held the top's registers at about 400 ps,
 # where the top's own tree takes about 260.
+# Each SRAM clock pin has a clock gate of its own, which stands in for the pin on the branch.
+# The gate goes beside its pin, so that the pin's clock is the gate's plus one short net.
 set sram_clock_pins {}
+set sram_gated_pins {}
+set sram_gates {}
 set partition_clock_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match fakeregfile_* $master]} {
     foreach pin {rclk wclk} {
-      set iterm [$inst findITerm $pin]
+      set macro_pin [$inst findITerm $pin]
+      set gate [[[$macro_pin getNet] getFirstOutput] getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "clock: [$inst getName]/$pin has no clock gate of its own"
+      }
+      lassign [$macro_pin getAvgXY] found x y
+      $gate setLocation $x $y
+      lappend sram_gates $gate
+      set iterm [$gate findITerm CLK]
       lappend sram_clock_pins $iterm
+      dict set sram_gated_pins $iterm $macro_pin
       $iterm disconnect
     }
   } elseif {$master in $partition_masters} {
@@ -33,6 +46,13 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
+
+# While its clock input is open, repair would take a gate's output for a data net and buffer it.
+foreach gate $sram_gates {
+  set_dont_touch [get_cells [$gate getName]]
+  set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
+}
+detailed_placement
 
 # wide clock gates
 # With the word-pair SRAM row the registers behind one gate (a pool entry, the victim capture)
@@ -46,7 +66,7 @@ if {$clock_gate_quarters} {
   set die_left [[$block getDieArea] xMin]
   set strip_top [tcl::mathfunc::min {*}[lmap iterm $partition_clock_pins {[[$iterm getInst] getBBox] yMin}]]
   foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $sram_gates} {
       continue
     }
     set gated [[$gate findITerm GCLK] getNet]
@@ -540,7 +560,7 @@ foreach pins $pairs index [lsearch -all $pairs *] {
 detailed_placement
 estimate_parasitics -placement
 
-set shared [expr {int(([tcl::mathfunc::min {*}[lmap tap $taps {expr {$sram_target - [pin_arrival [lindex $tap 1 0]]}}]]) / $sram_delay_step)}]
+set shared [expr {int(([tcl::mathfunc::min {*}[lmap tap $taps {expr {$sram_target - [pin_arrival [dict get $sram_gated_pins [lindex $tap 1 0]]]}}]]) / $sram_delay_step)}]
 for {set index 0} {$index < $shared} {incr index} {
   insert_buffer -buffer_cell $root_delay_buffer -load_pins [get_pins sram_clock_root/A] \
     -buffer_name sram_clock_delay$index -net_name sram_clock_delay$index
@@ -549,7 +569,7 @@ estimate_parasitics -placement
 foreach tap $taps {
   lassign $tap buffer pins
   set count 0
-  while {$sram_target - [pin_arrival [lindex $pins 0]] > $sram_delay_step / 2 && $count < 6} {
+  while {$sram_target - [pin_arrival [dict get $sram_gated_pins [lindex $pins 0]]] > $sram_delay_step / 2 && $count < 6} {
     insert_buffer -buffer_cell $root_delay_buffer -load_pins [get_pins [$buffer getName]/A] \
       -buffer_name [$buffer getName]_delay$count -net_name [$buffer getName]_delay$count
     incr count
@@ -560,7 +580,8 @@ detailed_placement
 estimate_parasitics -placement
 foreach tap $taps {
   lassign $tap buffer pins
-  puts [format "clock: SRAM tap %s, %d pins at %.1f ps" [$buffer getName] [llength $pins] [pin_arrival [lindex $pins 0]]]
+  puts [format "clock: SRAM tap %s, %d pins at %.1f ps" [$buffer getName] [llength $pins] \
+    [pin_arrival [dict get $sram_gated_pins [lindex $pins 0]]]]
 }
 
 # The branch is final: repair must neither size nor buffer it.
@@ -570,7 +591,7 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
 }
-set leads [lmap iterm $sram_clock_pins {expr {$register_mean - [pin_arrival $iterm]}}]
+set leads [lmap iterm $sram_clock_pins {expr {$register_mean - [pin_arrival [dict get $sram_gated_pins $iterm]]}}]
 puts [format "clock: SRAM clock pins %.1f to %.1f ps ahead of the registers" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # The SRAM paths are timed from here on, and the tree and the registers stay where they are.

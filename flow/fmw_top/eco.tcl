@@ -45,10 +45,17 @@ proc choose_tap_flavors {target} {
     if {![regexp {^sram_clock_buffer\d+$} [$buffer getName]]} {
       continue
     }
+    # The tap drives the SRAM pins' clock gates, so the lead is taken at the pins behind them.
     set sram_pins {}
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        lappend sram_pins $iterm
+      set gate [$iterm getInst]
+      if {$gate eq $buffer} {
+        continue
+      }
+      foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load getInst] ne $gate} {
+          lappend sram_pins $load
+        }
       }
     }
     set chain [tap_chain $buffer]
