@@ -552,7 +552,8 @@ run (5.121 mW) the framer takes 1.93 mW, the clock tree 0.72 mW and the register
 The SRAMs' Liberty puts 1.345 pJ on every edge of each of the two clock pins, ``rclk`` and
 ``wclk``, whether or not ``ren_in`` or ``wen_in`` is asserted, so each macro draws 5.72 mW at
 1.0625 GHz while it does nothing. On the four-rail workload a tag macro is read in 74% of the
-cycles and written in 18%, and a data or valid macro is read in 35% and written in 9%.
+cycles and written in 18%, a data macro is read in 35% and written in 9%, and a valid macro is
+read and written in 35%.
 
 Of the 14,435 registers of the top, 58.5% already sit behind a clock gate (the pool entries, the
 victim capture and others), and 78.2% of the partition's 5,290.
