@@ -454,3 +454,203 @@ those above. The tests are entries of the release 1.5 testbench, each shared wit
      - None in this release. A new read-only field needs a change of the register file's read
        select, which the spares near it could carry in a later metal ECO.
      - none
+
+Release 2.0: clock gates of the SRAMs
+-------------------------------------
+
+Release 2.0 puts two latch-based clock gates in each SRAM wrapper, ``rclk`` enabled by ``ren``
+and ``wclk`` by ``wen``, with ``scan_en`` as the test enable (specification, section "Power").
+The RTL change was reviewed before it was merged, with the specification, the power plan and the
+change to go on. Each row is a case worked through the RTL cycle by cycle. Rows P1 to P4 are faults
+and rows P5 to P16 are cases that hold, with the reason. P1 and P2 were found in the clock-tree
+and ECO scripts of the layout flow as they stood before the change reached them.
+
+The review ran the bench with a checker bound into both wrappers (one rising edge per cycle on
+each clock pin when its enable or ``scan_en`` is 1 at the rising edge of ``clk``, none otherwise)
+on the tests ``basic``, ``set_collide``, ``fence``, ``random``, ``reset_core``, ``reset_port``,
+``reset_all``, ``apb``, ``rail_midtraffic``, ``rail_resets``, ``rail_zero``, ``vectors`` and
+``workload`` with no error, and compared the gated ``fmw_sram_128x64`` with the ungated wrapper for
+20,000 random cycles (5% X enables, ``scan_en`` toggled in both clock phases, 2,011 enable pulses
+inside the clock's high phase) with equal read data and memories. The checker and the unit bench
+were not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The layout bypasses the new gates. ``flow/fmw_top/cts.tcl`` (as it stood then)
+       collects every ``rclk`` and ``wclk`` pin of the ``fakeregfile_*`` instances and
+       disconnects it from its net before the tree is built. With the gates that net is the gate's
+       ``GCLK`` (``read_clk``, ``write_clk``). Later the script connects the same pins to the
+       ``sram_clock_tap`` nets of the SRAM branch, driven from ``core_clk`` through the tap
+       buffers. Step by step for ``u_data_b0_w0``: synthesis gives ``u_read_gate/u_icg``
+       (ICGx1) with ``GCLK`` on the macro's ``rclk``; cts.tcl disconnects ``rclk``; the "wide
+       clock gates" loop finds no sink on that ``GCLK`` and skips it; the tree builder takes the
+       gate's ``CLK``, which stays on the core clock net, into the register tree as a sink; the
+       SRAM branch reconnects ``rclk`` to its tap net. The macro then sees every core clock edge, as in release 1.5, and the 44
+       gates drive nothing. The 91.2 mW saving of the Power plan does not happen, and the
+       layout's macro clocking no longer matches the RTL.
+     - serious
+     - The clock-tree stage takes each gate's ``CLK`` off the tree in place of the macro pin, hangs
+       it on the SRAM branch, places the gate beside its pin, and keeps the gate and its output net
+       from repair while the clock input is open.
+     - the development runs of release 2.0 (every macro clock pin driven by its gate, on the SRAM branch.s
+       taps) and the sign-off power run of the four-rail workload
+   * - P2
+     - Once P1 is fixed so that the gates stand in for the macro pins on the SRAM branch, the
+       lead is aimed at the wrong pins. cts.tcl computes the tap delays and prints the lead from
+       the pins on the tap net, and ``choose_tap_flavors`` in ``flow/fmw_top/eco.tcl`` sets the
+       tap flavors from the loads of each tap net. Those loads become the gates' ``CLK`` pins,
+       and each macro pin lies one gate delay behind. The kit's ICGx1_ASAP7_75t_R gives
+       ``CLK`` to ``GCLK`` rise of 12.9 to 20.1 ps at FF and 25.3 to 42.1 ps at SS, for an input
+       slew of 10 to 40 ps and a load of 1.44 to 2.88 fF. With the gate pins aimed 50 ps
+       early, the macro pins are only about 30 to 37 ps early at FF, which eats the hold margin
+       that the lead exists for (50 ps macro hold plus 8 ps uncertainty, no macro hold buffers in
+       the budget), and at SS every macro read path, among them the tag reads into I3, the
+       critical stage, comes 25 to 42 ps later, against +8.3 ps of setup slack at the top in
+       the last release run.
+     - moderate
+     - The clock-tree stage and the tap flavor choice measure the lead at the macro pins behind the
+       gates.
+     - the flow's printed SRAM lead at the macro pins, the own clock-tree check (SRAM lead), sign-off
+       timing at SS and FF
+   * - P3
+     - The bench does not see a wrong gate. With a copy of the gate without its latch (``gated_clk = clk &
+       (enable | test_enable)``, no latch) in place of ``rtl/fmw_clock_gate.sv``, bench test
+       ``basic`` ends with BENCH PASS, although the review checker finds, in each of the 22
+       macros, 260 cycles with a read edge whose enable was 0 at the clock's rising edge: the
+       enable rises after the edge while the clock is still high and makes a second edge. Such a
+       gate would glitch in silicon. The mutant replaced the other gates too (pool, victim,
+       merge, FIFOs), and the bench still passed.
+     - minor
+     - Not fixed in this release: no edge-count assertion was added to the wrappers, so a gate that
+       glitches is left to the proofs.
+     - ``tools/gate_equiv.sh`` (each wrapper against the ungated one, with the library gate as an
+       enable), sign-off's equivalence of the netlist against the RTL; the bench alone does not
+   * - P4
+     - The specification's "Power" section says that a data or valid macro is written in 9% of
+       the cycles of the four-rail workload. A valid macro is written by every store of its
+       bank (``i5_valid_wen[b] = i4_store && i4_way[1] == b``), not only by the stores of one
+       quarter. In bench test ``workload`` (seed 11) the checker counts 9,379 and 9,318 write
+       edges in 26,738 cycles on ``u_valid_b0`` and ``u_valid_b1`` (35%), against 2,241 to
+       2,446 on the data macros (8.4 to 9.1%). With the duties of that run (tags read 73.8%,
+       written 17.4 to 17.6%) the saving comes to about 91.4 mW, so the plan's figure stands;
+       only the sentence is wrong.
+     - minor
+     - The section now gives 35% for the valid macros' writes.
+     - the sign-off power run of the four-rail workload
+   * - P5
+     - Scan shift: ``scan_en`` = 1 opens both gates of every macro, so each macro gets every
+       shift edge with ``ren_in`` and ``wen_in`` from shifting flops, exactly as the ungated
+       wrappers did. The unit bench with ``scan_en`` high in 9,842 of 20,000 cycles matched
+       the ungated wrapper.
+     - none
+     - none needed: the macros are outside the chains, and a core reset makes their contents
+       irrelevant (every line invalid, a new line rewrites its whole valid word)
+     - the unit bench; shift-mode timing with ``scan_en`` held at 1
+   * - P6
+     - Capture with ``scan_en`` = 0: the gates follow ``ren`` and ``wen`` computed from
+       scan-loaded flops, which hold 0 or 1, never X. A macro gets an edge only where its
+       enable is 1; where it is 0 the ungated macro had an edge but did nothing with it. Garbage
+       enables write garbage, as before the change.
+     - none
+     - none needed
+     - the unit bench (edges with enable 0 and 1 against the ungated wrapper)
+   * - P7
+     - ``scan_en`` changing against the clock: it enters the latch with the enable. A change
+       while ``clk`` is high waits for the low phase; a change while ``clk`` is low reaches the
+       latch output but not ``GCLK``, which is ``clk`` AND the latch. Only the next rising edge
+       needs it settled, the same need as for the 156 existing gates. ``test_mode`` reaches only
+       the reset synchronizers (``rst_n = stage2 | test_mode``), not the gates or their enables.
+     - none
+     - none needed
+     - the unit bench (``scan_en`` toggled at random times in both phases, no extra or lost edge)
+   * - P8
+     - Core reset. Every enable is a flop with a synchronous reset, or an AND in which such a flop
+       gates the rest (``read_bank`` uses ``i4_way``, which has no reset, behind ``i4_evict``,
+       which has); none uses ``rst_n`` combinationally. When ``rst_n`` falls (asynchronously, through
+       ``fmw_reset_sync``) the enables keep their value until the next edge, so the access of
+       that edge happens in both designs, and from then on all enables are 0 until stores
+       return. In simulation each macro gets one edge with an X enable at the first edge, before
+       the reset has cleared the flops; the model does nothing on it, as the ungated model did.
+     - none
+     - none needed
+     - review checker in ``reset_core``, ``reset_all``; the four-state reset check on the
+       gated RTL (PASS)
+   * - P9
+     - ``presetn`` and the port resets: neither reaches the pipeline's enables (``presetn``
+       clears the APB side; a port reset acts on the link side and the pool), so no macro
+       access is added or lost.
+     - none
+     - none needed
+     - review checker in ``reset_port``, ``rail_resets``, ``apb``
+   * - P10
+     - Fences and register writes in mid-traffic: the enables depend only on the pipeline's
+       valid and decision flops (``i2_valid``, ``i4_new_way``, ``i4_evict`` with ``i4_way[1]``,
+       ``i5_data_wen`` and ``i5_valid_wen`` with ``i4_merge``). A register write changes only
+       which stores exist (window match) or the data written (rail, node); a walk operation sets
+       ``i2_valid`` and, when it evicts, ``i4_evict``, and never ``i4_store``. Every macro
+       access keeps its edge and no other cycle gets one.
+     - none
+     - none needed
+     - review checker in ``fence``, ``rail_midtraffic``, ``apb``, ``random``, ``vectors``,
+       ``workload``
+   * - P11
+     - First cycle after an enable rises: all enables come from core clock flops, at most
+       through one AND (``data_wen = i5_data_wen && !i4_merge``, where ``i4_merge`` is a flop
+       of the directory's I4 registers). They change only after the registers' rising edge,
+       which comes 40 to 60 ps after the gate's ``CLK``, and settle long before the next edge.
+       Nothing changes them in the low phase. Setup at the gate loses the lead out of 941 ps on
+       nets that already reach the macro's ``ren_in`` and ``wen_in`` beside it; hold at the gate
+       gains the lead, and the ICGx1 enable hold is negative in the kit's tables.
+     - none
+     - none needed
+     - sign-off timing of the gates' enables (clock gating setup and hold)
+   * - P12
+     - Read and write of one word at one edge: both gates take the same core clock edge, and the
+       model still sees ``wen_in`` at the ``rclk`` edge because the wrappers drive ``ren_in`` and
+       ``wen_in`` ungated. A write cannot happen unseen by a read of the same edge. In all runs
+       above the data and valid macros never read a word at its write edge (the I4 merge
+       suppresses the I5 write); the tag macros do (121 to 157 times each in ``set_collide``),
+       and the directory replaces those reads with the forwarded I4 entry. A few ps of skew
+       between the two gate outputs of one macro therefore changes no result that is used.
+     - none
+     - none needed
+     - ``set_collide`` with the X-returning model; the review checker's same-word assertion on
+       the data and valid macros
+   * - P13
+     - Glitches: an enable that changes while ``clk`` is high cannot reach ``GCLK``, because the
+       latch is closed then. In the unit bench 2,011 forced enable pulses inside the high phase
+       gave no extra or shortened edge.
+     - none
+     - none needed
+     - the unit bench
+   * - P14
+     - Equivalence with the ungated design: given the macro model (no action at an edge whose
+       enable is 0 or X), removing the edges of disabled cycles changes no memory word and no
+       read data. The unit bench matched the ungated wrapper in all 20,000 cycles, including
+       1,947 cycles with an X enable, and every listed bench test passed with the checker.
+     - none
+     - none needed
+     - the unit bench; the bench tests above
+   * - P15
+     - X in simulation: an X enable makes the gated clock go from 0 to X, which the model takes
+       as a rising edge and then skips on its X ``ren_in`` or ``wen_in``. That is what the
+       ungated model did at every edge with an X enable, so X does not spread further than
+       before.
+     - none
+     - none needed
+     - the unit bench (5% X enables)
+   * - P16
+     - Power-up: until the clock runs the latch follows random flop values, and ``GCLK`` stays
+       low while ``clk`` is low. The first edges may give a random access, as every edge did to
+       the ungated macros, and the core reset makes it irrelevant.
+     - none
+     - none needed
+     - the four-state reset check
