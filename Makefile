@@ -53,6 +53,12 @@ early-fmw_port: $(PORT_DIR)/placed.odb
 early-fmw_top: $(TOP_DIR)/synth/fmw_top.v fmw_port-views $(PORT_DIR)/fmw_port.lef
 	signoff run signoff/fmw_top.toml --early $(TOP_DIR)/synth/fmw_top.v --out $(CI_OUT)/fmw_top.early -j $(CI_FLOW_CORES)
 
+# share of the register and SRAM clock pins behind a clock gate: make clock-gate-coverage LEVEL=fmw_top
+.PHONY: clock-gate-coverage
+clock-gate-coverage:
+	LAYOUT_ODB=build/$(LEVEL)/final.odb $(call layout,scripts/clock_gate_coverage.tcl,build/$(LEVEL)/clock_gate_coverage.log)
+	grep -E '^(FIGURE|FAIL)' build/$(LEVEL)/clock_gate_coverage.log
+
 # small copies of the layout pictures for the README and the documents (ImageMagick)
 .PHONY: doc-pictures
 doc-pictures: doc/images/fmw_port_final.png doc/images/fmw_top_final.png doc/images/fmw_top_floorplan.png

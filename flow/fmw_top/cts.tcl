@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
       if {![string match ICG* [[$gate getMaster] getName]]} {
         error "clock: [$inst getName]/$pin has no clock gate of its own"
       }
+      $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
       lassign [$macro_pin getAvgXY] found x y
       $gate setLocation $x $y
       lappend sram_gates $gate
@@ -49,7 +50,6 @@ foreach inst [$block getInsts] {
 
 # While its clock input is open, repair would take a gate's output for a data net and buffer it.
 foreach gate $sram_gates {
-  set_dont_touch [get_cells [$gate getName]]
   set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
 }
 detailed_placement
@@ -590,6 +590,9 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
+}
+foreach gate $sram_gates {
+  set_dont_touch [get_cells [$gate getName]]
 }
 set leads [lmap iterm $sram_clock_pins {expr {$register_mean - [pin_arrival [dict get $sram_gated_pins $iterm]]}}]
 puts [format "clock: SRAM clock pins %.1f to %.1f ps ahead of the registers" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]

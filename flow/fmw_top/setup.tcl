@@ -180,6 +180,8 @@ set root_delay_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx12f}
 set sram_clock_lead 50.0
 set sram_delay_step 20.0
 set sram_tap_buffer BUFx12f_ASAP7_75t_L
+# An SRAM clock pin loads 25 fF, which the ICGx1 of synthesis drives far too slowly.
+set sram_gate_cell ICGx4_ASAP7_75t_R
 set setup_margin 0
 set hold_margin 5
 
