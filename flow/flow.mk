@@ -9,6 +9,7 @@ stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | sha256sum > $(1).next \
 design_files = $(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 FLOW_LIB := flow/lib/asap7.tcl flow/lib/timing.tcl flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl
+SPARES_LIB := flow/lib/spares.tcl flow/lib/spare_plan.tcl
 
 # fmw_port
 PORT_DIR := build/fmw_port
@@ -165,7 +166,7 @@ TOP_SETUP := flow/fmw_top/setup.tcl flow/fmw_top/clocks.tcl
 TOP_PORT_VIEWS = $(PORT_DIR)/fmw_port.lef $(PORT_DIR)/fmw_port_ss.lib $(PORT_DIR)/fmw_port_ff.lib
 TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth/fmw_top.v $(PORT_DIR)/fmw_port.lef $(TOP_SDC) $(FLOW_LIB) \
 	$(TOP_SETUP) flow/fmw_top/floorplan.tcl flow/fmw_top/power.tcl
-TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(FLOW_LIB) $(TOP_SETUP) flow/fmw_top/place.tcl
+TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(FLOW_LIB) $(SPARES_LIB) $(TOP_SETUP) flow/fmw_top/place.tcl
 # From the clock trees on, both modes are timed at both corners.
 TOP_SCENE_INPUTS = $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/lib/scenes.tcl $(TOP_SETUP) $(TOP_PORT_VIEWS)
 TOP_CTS_INPUTS = $(TOP_DIR)/placed.odb $(TOP_SCENE_INPUTS) flow/fmw_top/cts.tcl $(LAYOUT_STEPS)

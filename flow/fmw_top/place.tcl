@@ -1,4 +1,4 @@
-# fmw_top placement: first placement, scan stitching, timing-driven placement and repair
+# fmw_top placement: first placement, scan stitching, spare groups, timing-driven placement and repair
 source flow/fmw_top/setup.tcl
 
 read_top_views
@@ -11,6 +11,9 @@ global_placement -density $place_density
 
 source flow/lib/scan_stitch.tcl
 
+# spare groups
+source flow/lib/spares.tcl
+
 # timing-driven placement
 # The placer's own repair is off, so that buffers chasing paths the RTL still misses do not
 # swell the band before the utilization is judged.
@@ -22,7 +25,12 @@ buffer_ports -inputs -outputs
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+# The spares are legalized with the other cells and then fixed.
+foreach inst $spare_insts {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
+source flow/lib/spare_plan.tcl
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -137,6 +137,45 @@ set place_density 0.55
 # so the timer lists them as unconstrained.
 set unconstrained_allowed {u_port*/core_rst_n u_port*/port_rst_n}
 
+# spare groups
+# The mix covers the kinds of change that the engine takes: a rail rule or a decode (NAND, NOR,
+# inverters, AOI and OAI), a register field or a state bit (a scan flop with its hold mux in AO22),
+# a counter's width (XOR, XNOR), and a long or heavily loaded net or a late start net whose driver
+# cannot be resized (two strong buffers). The gates are SLVT, since a metal-only change can neither
+# resize nor swap the flavor of the cell that it takes.
+set spare_group_masters {
+  INVx2_ASAP7_75t_SL INVx2_ASAP7_75t_SL
+  NAND2x1_ASAP7_75t_SL NAND2x1_ASAP7_75t_SL
+  NOR2x1_ASAP7_75t_SL NOR2x1_ASAP7_75t_SL
+  AOI21x1_ASAP7_75t_SL OAI21x1_ASAP7_75t_SL AOI22x1_ASAP7_75t_SL
+  AO22x2_ASAP7_75t_SL
+  XOR2x1_ASAP7_75t_SL XNOR2x1_ASAP7_75t_SL
+  BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+  SDFHx2_ASAP7_75t_R
+}
+set spare_tie_master TIELOx1_ASAP7_75t_SL
+set spare_ties_per_group 2
+# dense groups: label, register pattern, groups
+set spare_dense_regions {
+  {rail_choice  {^u_pipe\.u_directory\.(i3_product_low\[(2[4-9]|3[01])\]|i3_product_high\[(1[6-9]|2[0-3])\]|i4_entry\[5[67]\])} 12}
+  {directory    {^u_pipe\.u_directory\.(i2_|i3_|i4_|i5_)} 10}
+  {registers    {^u_regs\.(rail_enable|irq_|crc_|fence_timeout|win_enable|access_addr|window_lost)} 5}
+  {window_table {^u_regs\.win_(base|limit|seed|node)} 6}
+  {apb_slave    {^u_apb\.} 3}
+  {put_counts   {^u_counts\.} 3}
+}
+# sparse groups along the band and in the port strip, at this pitch in um
+set spare_band_pitch 20.0
+set spare_strip_groups 4
+# A strip group takes the window of this width with the most free sites in its quarter of the strip.
+set spare_strip_window 12.0
+set spare_strip_min_free 0.25
+# A sparse group this close to a dense one is left out.
+set spare_min_distance 20.0
+# A group's cells start in columns of this width around its anchor.
+set spare_group_columns 4
+set spare_column_step 1.2
+
 # clock trees and repair
 # A clock gate whose registers lie in more than one quarter of the die gets a copy for each
 set clock_gate_quarters 0
