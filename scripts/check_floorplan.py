@@ -11,6 +11,9 @@ from fnmatch import fnmatchcase
 PLATFORM_LEFS = "platforms/asap7/lef/*.lef"
 # Taps, end caps and fill do not count toward utilization.
 UNCOUNTED_CLASSES = ("WELLTAP", "ENDCAP", "SPACER")
+# The spare groups go into an outline that the floorplan sized without them, so its target leaves
+# them out. The level's own utilization check counts them.
+SPARE_PREFIX = "spare_"
 LEGAL_MACRO_ORIENTS = {"N", "S", "FN", "FS"}
 
 
@@ -39,15 +42,25 @@ def tcl_list(text):
 
 
 def read_settings(path):
-    """The `set NAME VALUE` lines of a Tcl settings file; a braced value becomes a list."""
+    """The `set NAME VALUE` lines of a Tcl settings file; a braced value becomes a list, and may
+    run over several lines until its braces close."""
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-            if not match:
-                continue
-            name, value = match.groups()
-            settings[name] = tcl_list(value)[0] if value.startswith("{") else value
+        lines = iter(handle.read().splitlines())
+    for line in lines:
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if not match:
+            continue
+        name, value = match.groups()
+        if value.startswith("{"):
+            while value.count("{") > value.count("}"):
+                following = next(lines, None)
+                if following is None:
+                    raise ValueError("setting %s in %s has no closing brace" % (name, path))
+                value += "\n" + following
+            settings[name] = tcl_list(value)[0]
+        else:
+            settings[name] = value
     return settings
 
 
@@ -155,6 +168,7 @@ def check_core(design, sizes, settings, failures, figures):
     core_area = width * height
 
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     for name, component in design["components"].items():
         size = sizes.get(component["master"])
@@ -164,7 +178,11 @@ def check_core(design, sizes, settings, failures, figures):
         area = size["width"] * size["height"]
         if size["class"].startswith("BLOCK"):
             macro_area += area
-        elif not any(kind in size["class"] for kind in UNCOUNTED_CLASSES):
+        elif any(kind in size["class"] for kind in UNCOUNTED_CLASSES):
+            pass
+        elif name.startswith(SPARE_PREFIX):
+            spare_area += area
+        else:
             cell_area += area
         if component["place"] is None:
             failures.append("%s is not placed" % name)
@@ -183,10 +201,13 @@ def check_core(design, sizes, settings, failures, figures):
                             % (x, next_x, settings.get("max_partition_gap", 10.0)))
         channel_area += max(gap, 0.0) * min(size["height"], next_size["height"])
     own_area = cell_area + macro_area - partition_area
-    utilization = 100.0 * own_area / (core_area - partition_area - channel_area)
+    own_core = core_area - partition_area - channel_area
+    utilization = 100.0 * own_area / own_core
     target = 100.0 * float(settings["core_utilization"])
     figures["core"] = "%.3f x %.3f um" % (width, height)
     figures["utilization"] = "%.1f%% (target %.0f%%)" % (utilization, target)
+    if spare_area:
+        figures["utilization"] += ", %.1f%% with the spare cells" % (100.0 * (own_area + spare_area) / own_core)
     if abs(utilization - target) > 2.0:
         failures.append("utilization %.1f%% is outside %.0f%% +- 2" % (utilization, target))
 
@@ -336,7 +357,11 @@ def main():
 
     failures = []
     figures = {}
-    settings = read_settings(arguments.settings)
+    try:
+        settings = read_settings(arguments.settings)
+    except ValueError as error:
+        print("FAIL: %s" % error)
+        return 1
     missing = [name for name in ("core_utilization", "row_height", "min_routing_layer", "max_routing_layer", "scan_chains")
                if name not in settings]
     if missing:

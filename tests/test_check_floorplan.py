@@ -37,3 +37,29 @@ def test_missing_settings_fail(tmp_path):
     result = run_check(CASES / "good.def", settings)
     assert result.returncode == 1
     assert "settings lack" in result.stdout
+
+
+def test_spare_cells_stay_out_of_the_floorplan_target():
+    result = run_check(CASES / "spares.def")
+    assert result.returncode == 0, result.stdout
+    assert "utilization  39.4% (target 40%), 60.0% with the spare cells" in result.stdout
+    assert "scan chains  2" in result.stdout
+
+
+def test_other_added_cells_count_toward_the_target():
+    result = run_check(CASES / "extra_cells.def")
+    assert result.returncode == 1
+    assert "FAIL: utilization 60.0% is outside 40% +- 2" in result.stdout
+
+
+def test_settings_over_several_lines():
+    result = run_check(CASES / "good.def", CASES / "settings_multiline.tcl")
+    assert result.returncode == 0, result.stdout
+    assert "scan chains  2" in result.stdout
+
+
+def test_unclosed_setting_fails():
+    result = run_check(CASES / "good.def", CASES / "settings_unclosed.tcl")
+    assert result.returncode == 1
+    assert "FAIL: setting scan_chains" in result.stdout
+    assert "has no closing brace" in result.stdout
