@@ -21,7 +21,7 @@ PORT_SYNTH_FILES := $(patsubst rtl/fmw_clock_gate.sv,flow/lib/fmw_clock_gate.v,$
 PORT_SYNTH_INPUTS := $(PORT_RTL) flow/lib/fmw_clock_gate.v $(PORT_SDC) tools/synth.tcl designs/fmw_port.json
 PORT_FLOORPLAN_INPUTS := $(PORT_DIR)/synth/fmw_port.v $(PORT_SDC) $(FLOW_LIB) \
 	flow/fmw_port/setup.tcl flow/fmw_port/floorplan.tcl flow/fmw_port/power.tcl
-PORT_PLACE_INPUTS := $(PORT_DIR)/floorplan.odb $(PORT_SDC) $(FLOW_LIB) flow/fmw_port/setup.tcl flow/fmw_port/place.tcl
+PORT_PLACE_INPUTS := $(PORT_DIR)/floorplan.odb $(PORT_SDC) $(FLOW_LIB) $(SPARES_LIB) flow/fmw_port/setup.tcl flow/fmw_port/place.tcl
 # From the clock trees on, both modes are timed at several corners.
 PORT_SCENE_INPUTS := $(PORT_SDC) $(PORT_SHIFT_SDC) $(FLOW_LIB) flow/lib/scenes.tcl flow/fmw_port/setup.tcl
 PORT_CTS_INPUTS := $(PORT_DIR)/placed.odb $(PORT_SCENE_INPUTS) flow/fmw_port/cts.tcl $(LAYOUT_STEPS)

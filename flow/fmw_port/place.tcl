@@ -1,4 +1,4 @@
-# fmw_port placement: first placement, scan stitching, timing-driven placement and repair
+# fmw_port placement: first placement, scan stitching, spare groups, timing-driven placement and repair
 source flow/fmw_port/setup.tcl
 
 read_asap7_lefs
@@ -12,6 +12,9 @@ global_placement -density $place_density
 
 source flow/lib/scan_stitch.tcl
 
+# spare groups
+source flow/lib/spares.tcl
+
 # timing-driven placement
 global_placement -skip_initial_place -timing_driven -density $place_density
 estimate_parasitics -placement
@@ -21,7 +24,12 @@ buffer_ports -inputs -outputs
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+# The spares are legalized with the other cells and then fixed.
+foreach inst $spare_insts {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
+source flow/lib/spare_plan.tcl
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -32,6 +32,33 @@ set route_adjustment 0.25
 # placement
 set place_density 0.72
 
+# spare groups
+# The top's group mix, in the partition's units that a rail change takes.
+set spare_group_masters {
+  INVx2_ASAP7_75t_SL INVx2_ASAP7_75t_SL
+  NAND2x1_ASAP7_75t_SL NAND2x1_ASAP7_75t_SL
+  NOR2x1_ASAP7_75t_SL NOR2x1_ASAP7_75t_SL
+  AOI21x1_ASAP7_75t_SL OAI21x1_ASAP7_75t_SL AOI22x1_ASAP7_75t_SL
+  AO22x2_ASAP7_75t_SL
+  XOR2x1_ASAP7_75t_SL XNOR2x1_ASAP7_75t_SL
+  BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+  SDFHx2_ASAP7_75t_R
+}
+set spare_tie_master TIELOx1_ASAP7_75t_SL
+set spare_ties_per_group 2
+# dense groups: label, register pattern, groups
+set spare_dense_regions {
+  {framer_control {^u_framer\.(read_index|beat_index|beat_valid|tx_valid)} 2}
+  {framer_crc     {^u_framer\.(crc_state|rail_tx_flit\[(22[4-9]|2[3-5]\d)\])} 4}
+  {framer_flit    {^u_framer\.rail_tx_flit\[(\d|\d\d|1\d\d|2[01]\d|22[0-3])\]} 3}
+  {ack_parser     {^u_ack_parser\.(rx_valid|rx_flit\[([0-3]|22[4-9]|2[3-5]\d)\])} 4}
+  {link           {^u_link_rx\.(beat_write|credit|returned_pointer)|^u_link_ack\.} 3}
+}
+set spare_band_pitch 0
+set spare_strip_groups 0
+set spare_group_columns 4
+set spare_column_step 1.2
+
 # clock trees and repair
 set max_skew 30
 set hold_margin 5
