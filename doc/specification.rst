@@ -335,36 +335,55 @@ Once the RTL is frozen, the die outline from the measured areas is held as a goa
 Spare cells
 -----------
 
-From release 1.4 the top carries groups of spare cells in free sites of its routed layout, so that
-a later change can be made in metal alone. A group holds what the changes that an engine of this
-kind takes are built from. A rail rule or an address decode needs NAND, NOR, inverters and the
-AOI and OAI gates. A register field or a state bit needs a scan flop and a hold mux (AO22). A
-counter that grows by a bit needs an XOR and an XNOR. A long or heavily loaded new net needs a
-strong buffer, and so does a late start net that a change reads, since its driver cannot be
-resized and must see one small load more rather than the change's wires.
+From release 2.0 both levels carry groups of spare cells, so that a later change can be made in
+metal alone. The groups are placed in the base flow. After the first global placement, once the
+registers are placed and the scan chains stitched, each group is put down at its anchor and held
+fixed while the timing-driven placement spreads the other cells around it. The legalizer then
+places the spares together with every other cell, and from there on they are fixed and marked
+dont_touch with their tie nets, so that no repair, buffering, resizing, clock tree or hold repair
+touches them. Their names start with ``spare_``: ``spare_g07_03`` is a gate of group 7,
+``spare_g07_flop`` its flop and ``spare_g07_tie0`` one of its tie cells.
+
+A group holds what the changes that an engine of this kind takes are built from. A rail rule or an
+address decode needs NAND, NOR, inverters and the AOI and OAI gates. A register field or a state
+bit needs a scan flop and a hold mux (AO22). A counter that grows by a bit needs an XOR and an
+XNOR. A long or heavily loaded new net needs a strong buffer, and so does a late start net that a
+change reads, since its driver cannot be resized and must see one small load more rather than the
+change's wires. A group's inputs, its flop's clock and scan pins included, are tied low through
+the nearer of its two tie cells, its outputs are open, and its flop is unclocked and outside the
+scan chains and clock trees.
 
 ============= ===================================================================================
 Group         two INVx2, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x2, XOR2x1,
               XNOR2x1 and two BUFx4f, in SLVT, one SDFHx2 in RVT, and two TIELOx1
 Flavor        SLVT, because a metal-only change can neither resize a spare nor change its flavor,
               and its new path must meet the slow corner with the cells as they are
-Groups        48: 35 beside the logic that changes most, 12 along the band and 1 in the strip
-Cells         720 spares and 96 tie cells, 816 in all, 1.21% of the 67,422 placed cells of
-              release 1.3
+Anchors       the centres of k-means clusters of each region's registers after the first
+              placement, or the nearest register where a centre falls in a keep-out
 ============= ===================================================================================
 
-The dense groups start at the centres of k-means clusters of the registers of each region: the
-directory's rail choice (the top product bits and the rail field of ``i4_entry``, 12 groups), the
-directory's I2 to I4 stages (10), the register file's control fields (5), the window table (6),
-the APB slave (3) and the put counters (3). A sparse group starts every 20 um along the middle of
-the band, where no dense group lies within 20 um, and a strip group only where a 12 um window of
-the port strip has a quarter of its sites free, which the strip has at its west end alone. Each
-group then goes to the nearest window of six 1 um bins, four rows high, that is at least 35% free,
-counting cells, keep-outs and the clock wires on M1 and M2 as taken, since a tie net must not move
-a clock wire. The register file, the window table and the APB slave sit in the 5 um column west of
-the first partition, which has no such room, so four of their groups go without and the others
-move up to 10 um. No group lies in an SRAM's or partition's keep-out or in the channels, since the
-legalizer places the cells in free sites of the rows only, every start cell locked.
+The spares are ordinary placed cells and count toward the utilization at the start of placement.
+The placed layouts of release 2.0 read as follows, against the same flow without the spares.
+
+============ ================ =============
+Level        Without spares   With spares
+============ ================ =============
+``fmw_port`` 63.67%           64.09%
+``fmw_top``  56.64%           57.02%
+============ ================ =============
+
+Top level
+~~~~~~~~~
+
+The dense groups lie beside the logic that changes most: the directory's rail choice (the top
+product bits and the rail field of ``i4_entry``, 12 groups), the directory's I2 to I4 stages (10),
+the register file's control fields (5), the window table (6), the APB slave (3) and the put
+counters (3). A sparse group starts every 20 um along the middle of the band, where no dense group
+lies within 20 um, and a strip group in each quarter of the port strip whose best 12 um window has
+a quarter of its sites free after the first placement. Release 1.4 placed its groups into free
+sites of the routed top, where four groups of the register file, the window table and the APB
+slave found no room in the 5 um column west of the first partition. Since the placer now keeps
+room for every group, none is left out.
 
 The count follows from the changes that the engine took so far. Release 1.3's rail enables took
 30 new cells, and the even rail spread of release 1.5 takes 95 spares of the rail-choice and
@@ -372,10 +391,42 @@ directory groups, 21 of them buffers that keep new loads off late start nets. Th
 the directory hold 330 spares, enough for three changes of that size. A first plan of 46 groups
 with one buffer each left the spread 12 ps short at the slow corner, because the nearest free
 buffer to a weak carry driver lay 7.7 um away (run record "Releases 1.4 and 1.5: spare cells and
-the even rail spread"), so the plan has the second buffer and four more groups at the rail choice. A group's inputs, its
-flop's clock and scan pins included, are tied low through the nearer of its two tie cells, its
-outputs are open, and its flop is unclocked and outside the scan chains. The partition gets no
-spares, because re-hardening it would change the views that the top was timed with.
+the even rail spread"), so the plan has the second buffer and four more groups at the rail choice.
+
+The placed top of release 2.0 holds 56 groups (39 dense, 13 along the band and 4 in the strip),
+840 spares and 112 tie cells, 952 cells in all, 1.47% of its 64,975 placed cells. No spare lies
+more than 14 um from its group's anchor.
+
+Partition
+~~~~~~~~~
+
+Until release 1.5 the partition had no spares, because re-hardening it would have changed the
+views that the top was timed with. A rail change reaches the partition in its framer, CRC,
+acknowledgment parser and link, and each gets groups beside the registers that such a change
+would touch.
+
+===================== ============================================ ================================= ======
+Unit                  Change                                       Registers                         Groups
+===================== ============================================ ================================= ======
+framer control        put start rule (beat level, quiet period)    ``read_index``, ``beat_index``,   2
+                      and flit order                               ``beat_valid``, ``tx_valid``
+framer CRC            CRC seed, final inversion or covered bytes   ``crc_state`` and the CRC field   4
+                                                                   of ``rail_tx_flit``
+framer flit register  a header field, a flit kind or the idle flit ``rail_tx_flit[223:0]``           3
+acknowledgment parser window field or CRC check                    ``rx_valid``, the window and CRC  4
+                                                                   fields of ``rx_flit``
+link                  credit return and acknowledgment return      ``u_link_rx`` credit and pointer, 3
+                                                                   ``u_link_ack``
+===================== ============================================ ================================= ======
+
+Each unit gets two groups, enough for one change of the size of release 1.3's rail enables, for
+each place where its registers gather. The CRC's registers lie in two places (the remainder in the
+middle of the partition and the header's CRC field at the transmit pins), and so do the
+acknowledgment parser's (the window field and the CRC field, at the east end of the receive pins).
+The flit register runs some 25 um along the south edge and takes a third group, and so do the
+link's two return paths. The partition thus holds 16 groups, 240 spares and 32 tie cells, 272
+cells in all. That is 1.68% of its 16,145 placed cells, and about 1.4% of the 19,131 cells of
+release 1.5's final partition. No spare lies more than 3 um from its group's anchor.
 
 Clocking
 --------
