@@ -368,7 +368,7 @@ The placed layouts of release 2.0 read as follows, against the same flow without
 ============ ================ =============
 Level        Without spares   With spares
 ============ ================ =============
-``fmw_port`` 63.67%           64.09%
+``fmw_port`` 63.67%           64.11%
 ``fmw_top``  56.64%           57.02%
 ============ ================ =============
 
@@ -425,8 +425,10 @@ middle of the partition and the header's CRC field at the transmit pins), and so
 acknowledgment parser's (the window field and the CRC field, at the east end of the receive pins).
 The flit register runs some 25 um along the south edge and takes a third group, and so do the
 link's two return paths. The partition thus holds 16 groups, 240 spares and 32 tie cells, 272
-cells in all. That is 1.68% of its 16,145 placed cells, and about 1.4% of the 19,131 cells of
-release 1.5's final partition. No spare lies more than 3 um from its group's anchor.
+cells in all. That is 1.69% of its 16,140 placed cells, and about 1.4% of the 19,131 cells of
+release 1.5's final partition. The anchors keep 4 um from the core's edges, whose rows the link
+inputs with their hold buffers and the rail registers fill, and no spare lies more than 3 um from
+its group's anchor.
 
 Clocking
 --------

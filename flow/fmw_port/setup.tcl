@@ -56,6 +56,9 @@ set spare_dense_regions {
 }
 set spare_band_pitch 0
 set spare_strip_groups 0
+# The link inputs and their hold buffers fill the rows along the north edge, and the rail registers
+# those along the south edge, so a dense group keeps this far from the core's edges.
+set spare_edge_margin 4.0
 set spare_group_columns 4
 set spare_column_step 1.2
 

@@ -172,6 +172,8 @@ set spare_strip_window 12.0
 set spare_strip_min_free 0.25
 # A sparse group this close to a dense one is left out.
 set spare_min_distance 20.0
+# The APB slave's registers lie at the west edge, so a dense group may too.
+set spare_edge_margin 0.0
 # A group's cells start in columns of this width around its anchor.
 set spare_group_columns 4
 set spare_column_step 1.2

@@ -1,5 +1,4 @@
-# Spare groups beside the registers of the logic that changes most often, placed after the first
-# global placement and held as obstacles while the rest of the cells are placed around them
+# Spare groups beside the registers of the logic that changes most often
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,6 +8,7 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
 set halo [expr {[info exists macro_halo] ? $macro_halo : 0.0}]
 set keep_outs {}
 set partition_bottom 1e9
@@ -102,6 +102,8 @@ foreach region $spare_dense_regions {
       }
       lassign $nearest x y
     }
+    set x [expr {min(max($x, $core_left + $spare_edge_margin), $core_right - $spare_edge_margin)}]
+    set y [expr {min(max($y, $core_bottom + $spare_edge_margin), $core_top - $spare_edge_margin)}]
     lappend anchors [list $label $x $y]
   }
 }
@@ -200,6 +202,7 @@ foreach anchor $anchors {
     set x [expr {$anchor_x + ($index % $spare_group_columns - $spare_group_columns / 2) * $spare_column_step}]
     set y [expr {$anchor_y + ($index / $spare_group_columns) * $row_height}]
     set x [expr {min(max($x, $core_left), $core_right - [$master getWidth] / double($dbu))}]
+    set y [expr {min($y, $core_top - $row_height)}]
     $inst setLocation [expr {$site * round($x * $dbu / $site)}] [expr {[$core yMin] + $row * int(($y - $core_bottom) * $dbu / $row)}]
     $inst setPlacementStatus FIRM
     if {$master_name eq $spare_tie_master} {
