@@ -61,7 +61,8 @@ clock-gate-coverage:
 
 # small copies of the layout pictures for the README and the documents (ImageMagick)
 .PHONY: doc-pictures
-doc-pictures: doc/images/fmw_port_final.png doc/images/fmw_top_final.png doc/images/fmw_top_floorplan.png
+doc-pictures: doc/images/fmw_port_final.png doc/images/fmw_top_final.png doc/images/fmw_top_floorplan.png \
+	doc/images/fmw_top_spare_groups.png doc/images/fmw_port_spare_groups.png
 
 doc/images/%_final.png: build/%/final.png
 	mkdir -p doc/images
