@@ -71,7 +71,8 @@ doc/images/%_final.png: build/%/final.png
 # Sign-off of both levels from a clean build: the partition first, since the top is built and timed
 # with its views, then the top. Each level's own checks run beside its sign-off run. Only one make
 # at a time walks the flow's stamps, since two once raced on a stamp file, so the layout and the
-# netlists of the own checks are made first.
+# netlists of the own checks are made first. Once sign-off has extracted a level, its clock
+# insertion is compared across the three extractions.
 # A release run adds SIGNOFF_FLAGS=--record, which writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -80,8 +81,10 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) fmw_port-final fmw_port-views fmw_port-picture build/fmw_port/own_checks/netlist.v
 	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_port signoff-port-run
+	$(MAKE) own-insertion-extractions LEVEL=fmw_port
 	$(MAKE) fmw_top-gds fmw_top-picture build/fmw_top/own_checks/netlist.v
 	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top signoff-top-run
+	$(MAKE) own-insertion-extractions LEVEL=fmw_top
 
 own-checks-fmw_port:
 	$(MAKE) own-checks LEVEL=fmw_port

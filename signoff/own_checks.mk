@@ -154,3 +154,31 @@ own-checks:
 # for the tests, which run the simulator as the make include does
 own-print-simulator:
 	@echo '$(SIM_FOURSTATE)'
+
+# core_clk insertion from three extractions of the level's final layout: the routing session's,
+# the DEF read back into a new session, and sign-off's (SIGNOFF_SPEF). They must agree within 2%.
+INSERTION_SPREAD_PCT ?= 2.0
+SIGNOFF_SPEF ?= build/signoff/$(LEVEL)/parasitics/SS.spef
+INSERTION_SOURCES = session:build/$(LEVEL)/final.spef read_back:$(OWN_DIR)/read_back.spef signoff:$(SIGNOFF_SPEF)
+.PHONY: own-insertion-extractions
+own-insertion-extractions: $(OWN_NETLISTS_$(LEVEL))
+	@mkdir -p $(OWN_DIR)
+	@LEVEL=$(LEVEL) READ_BACK_SPEF=$(OWN_DIR)/read_back.spef $(call layout,flow/lib/read_back_extraction.tcl,$(OWN_DIR)/read_back_extraction.log)
+	@for source in $(INSERTION_SOURCES); do \
+		name=$${source%%:*}; spef=$${source#*:}; rm -f $(OWN_DIR)/insertion_$$name.log; \
+		[ -f $$spef ] || continue; \
+		$(own_level_env) SPEFS="- $$spef $(wordlist 3,99,$(OWN_SPEFS_$(LEVEL)))" CLOCK_MODE=func CORNER=SS MEASURE_TREE=1 \
+			MODE_SDC=constraints/$(LEVEL).func.sdc $(OWN_OPENROAD) scripts/clock_tree.tcl > $(OWN_DIR)/insertion_$$name.log 2>&1 & \
+	done; wait
+	@status=0; rm -f $(OWN_DIR)/insertion_values.txt; \
+	for source in $(INSERTION_SOURCES); do \
+		name=$${source%%:*}; spef=$${source#*:}; \
+		[ -f $$spef ] || { echo "FAIL: no SPEF $$spef"; status=1; continue; }; \
+		value=$$(awk '/^FIGURE insertion_core_clk_$(LEVEL)_ps/ {print $$3}' $(OWN_DIR)/insertion_$$name.log); \
+		[ -n "$$value" ] || { echo "FAIL: no insertion in $(OWN_DIR)/insertion_$$name.log"; status=1; continue; }; \
+		echo "FIGURE insertion_core_clk_$${name}_ps $$value"; echo "$$value" >> $(OWN_DIR)/insertion_values.txt; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	sort -n $(OWN_DIR)/insertion_values.txt | awk -v limit=$(INSERTION_SPREAD_PCT) \
+		'NR == 1 {low = $$1} {high = $$1} END {spread = 100 * (high - low) / low; \
+		printf "insertion across extractions: %s (%.2f%%, limit %.1f%%)\n", spread <= limit ? "PASS" : "FAIL", spread, limit; exit spread > limit}'
