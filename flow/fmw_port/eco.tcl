@@ -32,7 +32,14 @@ read_early_parasitics $block_dir/eco_repaired.def $block_dir/eco_repaired_early.
 # The repair can leave a link input short of the hold margin (RSZ-0064), at the same endpoint
 # run after run, while its setup at SS has little to spare. Each endpoint under 2 ps at any
 # corner gets a BUFx2 at its data pin, in the fastest flavor that mends hold, kept only where
-# setup at SS stays over 2 ps, and the nets it touches are routed again.
+# setup at SS stays at 5 ps or more, and the nets it touches are routed again. Both sides are
+# timed here on OpenROAD's extraction, as sign-off times them: our own read the link inputs'
+# setup about 6 ps below sign-off's, and left inputs short of hold for a setup loss that sign-off
+# did not see.
+read_spef $block_dir/eco_repaired_early.spef
+read_flow_modes $flow_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+set setup_guard 5.0
 proc worst_slack {pin side} {
   set worst 1e9
   foreach scene [sta::scenes] {
@@ -53,8 +60,39 @@ foreach scene [sta::scenes] {
     }
   }
 }
+# A buffer already driving the data pin first steps to slower flavors, which add a few ps where
+# a new BUFx2 adds over ten and breaks setup.
+proc flavor_step {pin} {
+  set load [sta::sta_to_db_pin [get_pins $pin]]
+  set driver [[$load getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((BUF|HB)\w+_ASAP7_75t_)(SL|L|R)$} $master -> stem kind flavor]} {
+    return 0
+  }
+  foreach slower [lrange {SL L R} [expr {[lsearch {SL L R} $flavor] + 1}] end] {
+    $inst swapMaster [[ord::get_db] findMaster $stem$slower]
+    if {[worst_slack $pin max] < $::setup_guard} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      return 0
+    }
+    set master $stem$slower
+    if {[worst_slack $pin min] >= 2.0} {
+      puts "eco: [$inst getName] as $master ahead of $pin"
+      return 1
+    }
+  }
+  return 0
+}
+
 set touched {}
 foreach pin $short_pins {
+  if {[flavor_step $pin]} {
+    continue
+  }
   set index [expr {[llength $touched] + 1}]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pin] -buffer_name hold_end$index -net_name hold_end$index
   set load [sta::sta_to_db_pin [get_pins $pin]]
@@ -63,7 +101,7 @@ foreach pin $short_pins {
   set kept 0
   foreach flavor {SL L R} {
     $buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavor]
-    if {[worst_slack $pin max] < 2.0} {
+    if {[worst_slack $pin max] < $setup_guard} {
       break
     }
     if {[worst_slack $pin min] >= 2.0} {
