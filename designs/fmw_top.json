@@ -53,9 +53,11 @@
     "data": ["tests/cases/vectors"],
     "timescale": "1ns/1ps",
     "seconds": 30,
-    "plusargs": ["+test=basic", "+test=vectors", "+test=set_collide +seed=3", "+test=fence +seed=4",
-                 "+test=random +seed=5", "+test=crc +seed=6", "+test=reset_core +seed=7", "+test=reset_port +seed=8",
-                 "+test=reset_all +seed=9", "+test=apb +seed=10", "+test=workload +seed=11", "+test=cycling +seed=12"]
+    "plusargs": ["+test=basic,rail_masks +seed=1,13", "+test=vectors,workload_rail +seed=1,17",
+                 "+test=set_collide,rail_zero +seed=3,15", "+test=fence,rail_resets +seed=4,16",
+                 "+test=random,rail_node_zero +seed=5,18", "+test=crc,rail_midtraffic +seed=6,14",
+                 "+test=reset_core,rail_write_reset +seed=7,19", "+test=reset_port,rail_out +seed=8,20",
+                 "+test=reset_all,rail_first_access +seed=9,21", "+test=apb,rail_write_cut +seed=10,22", "+test=workload +seed=11", "+test=cycling +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fmw_ref.py",
