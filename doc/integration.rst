@@ -8,9 +8,17 @@ that serves the rail, so that they face the SerDes. The ports, registers and fli
 given in the *Fandango-FMW interface* document, and this page covers what the chip around the
 block must provide and what it gets back.
 
-Figures below come from the release run of commit 4ac14d6, in which the partition is signed off
-and the top is SIGNOFF OPEN on the throughput goal, as recorded in the run records and in "Targets and results". Every figure that involves an SRAM rests on the macros' typical-only views, which
-serve every corner with a 10% derate, and is an estimate.
+Release 2.0 is a new base, laid out from RTL at both levels. Its RTL is release 1.2's with the
+rail enables of release 1.3 and the even rail spread of release 1.5 written into it, and it adds
+clock gates on the SRAM clock pins and spare cells at both levels. Its ports, pins, pin order and
+outline are those of release 1.2. Release 1.5, built from commit a8439ec, is the previous design.
+
+The figures of release 2.0 are filled in after its release run. Until then the figures below come
+from the release run of commit 4ac14d6 (release 1.2), in which the partition is signed off and the
+top is SIGNOFF OPEN on the throughput goal, as recorded in the run records and in "Targets and
+results", and each table names the layout that its figures come from. Every figure that involves an
+SRAM rests on the macros' typical-only views, which serve every corner with a 10% derate, and is an
+estimate.
 
 Pins
 ----
@@ -197,44 +205,68 @@ The block's static IR drop is held to 3% of the supply, measured from the block'
 and the chip grid's drop adds to this. The specification splits it between the levels, whose
 drops add. The SRAM row is assumed to draw 82 mW.
 
-=========== ================ ======================= =========================
-Level       Share of the 3%  Static IR drop          Layout
-=========== ================ ======================= =========================
-fmw_port    1%               0.24% VDD, 0.26% VSS    commit 4ac14d6
-fmw_top     2%               1.37% VDD, 1.29% VSS    commit 4ac14d6
-ECO top     2%               1.37% VDD, 1.28% VSS    commit b082903
-spare top   2%               1.37%, worst rail       commit a8439ec
-metal top   2%               1.37%, worst rail       commit a8439ec
-=========== ================ ======================= =========================
+================== ================ ======================= =========================
+Level              Share of the 3%  Static IR drop          Layout
+================== ================ ======================= =========================
+fmw_port           1%               0.24% VDD, 0.26% VSS    commit 4ac14d6
+fmw_top, 1.2       2%               1.37% VDD, 1.29% VSS    commit 4ac14d6
+fmw_top, 1.3       2%               1.37% VDD, 1.28% VSS    commit b082903
+fmw_top, 1.4       2%               1.37%, worst rail       commit a8439ec
+fmw_top, 1.5       2%               1.37%, worst rail       commit a8439ec
+================== ================ ======================= =========================
 
-On the four-rail scattered workload, the activity run that the requirements name, each partition
-draws 5.1 mW (its signed-off run), and the top 260.5 mW with the partitions and the SRAMs (the top's
-sign-off run of commit 4ac14d6). The spare top of release 1.4 draws 260.6 mW and the metal top of
-release 1.5 260.6 mW (release run of commit a8439ec); the spares draw leakage only. The ECO's top of
-release 1.3 drew 255.2 mW in its own sign-off run of commit b082903, on the workload with rail 2
-disabled, which its testbench then ran in place of the four-rail one for the activity; its
-configuration now names the four-rail workload, on which it draws 260.5 mW (a run of the power
-check alone on the build of the release run of commit a8439ec).
+.. FIGURE 2.0: static IR drop of fmw_port, VDD and VSS, from the release run
+.. FIGURE 2.0: static IR drop of fmw_top, VDD and VSS, from the release run
+
+From release 2.0 each SRAM clock pin is driven by a clock gate that passes the clock only in a
+cycle in which the pin's own read or write enable is set, and in every cycle of scan shift
+(specification, section "Power"). The plan expects 91.2 mW less than release 1.5, and the top's
+sign-off configuration holds the aim of 175 mW on the four-rail workload as a goal. A development
+run of the gated top drew 148.1 mW without the partitions, or 168.5 mW with the partitions at
+5.121 mW each. The 44 gates sit beside their macro pins inside the block and change nothing at its
+pins.
+
+The figures below are taken on the four-rail scattered workload, the activity run that the
+requirements name. The top's figure holds the partitions and the SRAMs.
+
+========= ================ =============== ==================
+Release   Layout           fmw_top         Each partition
+========= ================ =============== ==================
+1.2       commit 4ac14d6   260.5 mW        5.1 mW
+1.3       commit b082903   260.5 mW        5.1 mW
+1.4       commit a8439ec   260.6 mW        5.1 mW
+1.5       commit a8439ec   260.6 mW        5.1 mW
+========= ================ =============== ==================
+
+.. FIGURE 2.0: power of fmw_top on the four-rail workload, partitions and SRAMs included, from the release run
+.. FIGURE 2.0: power of fmw_port on the four-rail workload, from its own sign-off run
+
+The partition's figure is that of its own sign-off run. Release 1.3's top drew 255.2 mW in its own
+sign-off run, on the workload with rail 2 disabled, which its testbench then ran in place of the
+four-rail one for the activity. The figure in the table is from a run of the power check alone on
+the build of the release run of commit a8439ec. The spare cells of releases 1.4 and 1.5 draw
+leakage only.
 
 Hand-off views
 --------------
 
-From release 1.5 the top for a chip is the metal ECO's top, whose views ``make handoff`` writes into
-``build/handoff/fmw_top_metal/`` under the same names as the top's (``fmw_top.gds``,
-``fmw_top_ss.lib`` and so on), with the synthesized netlist of the spread patch's RTL as
-``fmw_top.synth.v``. Release 1.4's spare-cell top goes into ``build/handoff/fmw_top_spares/``,
-release 1.3's ECO top into ``build/handoff/fmw_top_eco/`` and release 1.2's top into
-``build/handoff/fmw_top/``. Their ports, pins and outline are those of release 1.2's top, and so
-are their partitions, so a chip built around release 1.2 takes any of them without change. The
-SPEF of releases 1.4 and 1.5 is sign-off's extraction of their final layout, which their Liberty
-views and own checks read too, since the flow's extraction of a layout read back from DEF gives
-28% more resistance (run record "Releases 1.4 and 1.5: spare cells and the even rail spread").
+``make handoff`` writes every view of the two levels from their final layouts into
+``build/handoff/fmw_port/`` and ``build/handoff/fmw_top/``, reads each one back once and fails if
+any read fails. The top's ports, pins, pin order and outline are those of release 1.2, so a chip
+built around any release from 1.2 to 1.5 takes the top of release 2.0 without change. The top's
+views include the partitions, so a chip that takes ``fmw_top`` whole needs only those. The views of
+both levels, the partition's LEF included, carry their spare cells. Nothing in these folders is
+committed.
 
-``make handoff`` writes every view of the five levels from their final layouts into
-``build/handoff/fmw_port/``, ``build/handoff/fmw_top/``, ``build/handoff/fmw_top_eco/``,
-``build/handoff/fmw_top_spares/`` and ``build/handoff/fmw_top_metal/``, reads each one back once and
-fails if any read fails. The top's views include the partitions, so a chip that takes ``fmw_top`` whole
-needs only those. Nothing in these folders is committed.
+Each level's SPEF is the extraction of the session that routed its final layout, and the level's
+Liberty views and own checks read the same extraction. Releases 1.3 to 1.5 handed off sign-off's
+extraction instead, because the flow's extraction of a layout read back from DEF gave 28% more
+resistance (run record "Releases 1.4 and 1.5: spare cells and the even rail spread"). The cause
+was that the read-back session never loaded the layers' resistance, which a DEF does not carry.
+Every extraction now checks those values first, and an own check compares the clock insertion of
+the three extractions of each level (verification plan, section "Own scripts"). The views of
+releases 1.3 to 1.5 are built from their own commits, b082903 with 11a43a2 for release 1.3 and
+a8439ec for releases 1.4 and 1.5.
 
 =============== ======================================== ============================= ================================
 View            Files (LEVEL is fmw_port or fmw_top)     Corners and modes             Written by
@@ -329,22 +361,37 @@ The hold-buffer report gives the count and area of the hold buffers by cause (do
 macro, scan chain, other) as shares of the level's standard cells, with the rule that assigns a
 buffer to a cause. The buffers are attributed where hold is signed, at FF on the level's final
 layout and SPEF. Each mode is timed in a session of its own, and a buffer takes its cause from the
-worst hold path through it in either mode. On the layouts above the shares are 6.83% at the
-partition and 3.20% at the top, against 8% and 10%.
+worst hold path through it in either mode. On the layouts of commit 4ac14d6 the shares are 6.83%
+at the partition and 3.20% at the top, against 8% and 10%.
 
-Spare cells and metal-only revisions
-------------------------------------
+Spare cells
+-----------
 
-From release 1.4 the top holds 48 groups of spare cells in free sites of its rows (specification,
-section "Spare cells"). Their inputs are tied low through two tie cells of their own group, their
-outputs are open, and their flops are unclocked and outside the scan chains, so they draw only
-leakage. The groups are named ``spare_gNN_*`` (flops ``spare_gNN_flop``, ties ``spare_gNN_tie0``
-and ``tie1``, tie nets ``spare_gNN_tieK_low``), and a chip's netlist and LEF views carry them as
-cells of the top.
+From release 2.0 both levels carry groups of spare cells, so that a later change can be made in
+metal alone (specification, section "Spare cells"). The groups are placed in the base flow after
+the first global placement and the scan stitch, and from there on they are fixed and marked
+dont_touch. Each group's inputs are tied low through the group's two TIELOx1, its outputs are open,
+and its flop is unclocked and outside the scan chains, so the spares draw leakage only. The groups
+are named ``spare_gNN_*``, with flops ``spare_gNN_flop``, tie cells ``spare_gNN_tieK`` and tie nets
+``spare_gNN_tieK_low``. A chip's netlist and LEF views carry them as cells of their level.
 
-Release 1.5 is a metal-only revision of release 1.4. Its cells, their places and the fill are
-release 1.4's (the sign-off check of the base layers holds them), and only these layers change,
-which is the mask set of the revision:
+============ ================================================== ============================ =====================
+Level        Groups                                             Cells                        Share of placed cells
+============ ================================================== ============================ =====================
+``fmw_top``  56 (39 dense, 13 along the band, 4 in the strip)   952 (840 spares, 112 ties)   1.47%
+``fmw_port`` 16, beside the framer, the CRC, the acknowledgment 272 (240 spares, 32 ties)    1.69%
+             parser and the link
+============ ================================================== ============================ =====================
+
+The outlines are release 1.2's, which were sized without spares. The floorplan check
+(``scripts/check_floorplan.py``) therefore judges the band of 2% around the utilization target
+without the spare cells and reports the figure with them beside it. The partition reads about
+63.4% without and 64.1% with its spares, against 62%. The own utilization check
+(``scripts/utilization.py``) counts the spares.
+
+A metal-only revision keeps every cell, its place and the fill, and wires the change onto spares
+near the logic that it touches. A change inside a rail's partition can use the partition's own
+groups. Release 1.5 was such a revision of release 1.4, and it changed these masks:
 
 ========== ========================================================================================
 Masks      Layers
@@ -355,27 +402,25 @@ unchanged  every base layer (wells, active, gate, implants and threshold layers,
            and V9
 ========== ========================================================================================
 
-The revision takes 95 spares, among them 8 spare flops that hold the registered decode of
-``RAIL_ENABLE``. Those flops join the functional clock tree at the nearest leaf and stay outside the
-scan chains, so the decode is not scan-testable. Their 8 clock loads are inside the clock limits
-that the sign-off run checks. Gates of release 1.3 that no longer drive anything stay in place with
-their inputs tied, as new spares.
-
-The partition ``fmw_port`` has no spare cells. Adding them would mean hardening it again, which
-would change the views that the top was timed and signed with, so a change inside a rail's
-partition still needs a new partition layout.
+Release 1.5 took 95 spares, among them 8 spare flops that held the registered decode of
+``RAIL_ENABLE`` outside the scan chains. In release 2.0 that decode is written into the RTL, and
+its eight registers are ordinary registers on the scan chains.
 
 Open items
 ----------
 
-Every miss that is still open stands in the pending list of the sign-off configuration.
+Open goals stand in the pending list ``tb/pending``. The list as locked lets any item stand open,
+and the project keeps only the throughput miss in it.
 
-=============================== ===================================== =============================
-Item                            Figure                                Limit
-=============================== ===================================== =============================
-throughput, scattered stores    855.2 M puts/s                        1,040 M puts/s
-spare cells in the partition    none                                  none asked; a weakness
-=============================== ===================================== =============================
+================================= ======================================== =============================
+Item                              Figure                                   Limit
+================================= ======================================== =============================
+throughput, scattered stores      855.2 M puts/s                           1,040 M puts/s
+a clock gate that glitches        not seen by the bench alone              none; a weakness
+partition hold at the link inputs +0.47 ps at sign-off, development run    met, with little margin
+floorplan check of the partition  band judged without spares (about 63.4%, 62% plus or minus 2%
+                                  64.1% with them)
+================================= ======================================== =============================
 
 The throughput miss is a property of the 12-entry victim pool and of in-order acceptance (a
 queueing estimate gives 1,035 M puts/s even at 256 entries, and two further intake changes reach
@@ -383,3 +428,9 @@ at most 980 in the model). The throughput was attempted three times (run records
 throughput). The top's utilization and die area, open in releases 1.0 and 1.1, are met from
 release 1.2 on, with the SRAMs as word pairs and the strip's own clock branch (run records on
 utilization and "Release 1.2 run").
+
+The bench alone does not see a clock gate whose output glitches (design review, section "Release
+2.0: clock gates of the SRAMs", row P3), and the proofs of the gated wrappers take the library's
+gate cell in place of the gate's RTL model (verification plan, section "Equivalence"). The
+partition's hold at the link inputs was +0.47 ps at
+``u_link_rx.beat_data[35]`` in sign-off's timing of a development run.
