@@ -6,7 +6,8 @@ reference model gives the expected puts for any stream of stores and fences. Two
 check the messages that pass from the intake through the directory to the links and rails, and
 the pipeline that reads and writes the directory. A self-checking testbench at the top level,
 written from the *Fandango-FMW interface* document and not from the RTL, runs the RTL and the
-netlists. Our scripts then cover the targets that the sign-off command does not measure.
+netlists. The project's own scripts then cover the targets that the sign-off command does not
+measure.
 
 Reference model
 ---------------
@@ -99,18 +100,26 @@ Run             What it covers
 =============== =======================================================================================================
 
 The workload figure becomes the sign-off figure ``bench_drain_mputs_per_s``, whose goal is the
-specification's throughput target.
+specification's throughput target. CI (``make test``) runs one bench of the top through the
+sign-off command, with its coverage and mutants. The test command of release 1.5 ran three, those
+of release 1.2, of the 1.3 ECO and of the 1.5 spread patch.
 
-From release 1.3 the testbench, the reference model and the SV scoreboard are those of the
-rail-enable patch (``eco/rail_enable.patch``), which make applies to a copy of the frozen sources
-for the ECO's sign-off configuration ``fmw_top-eco``. The sign-off command takes at most twelve
-runs, so each new test shares a run with an older one and starts after it from a core reset with
-a seed of its own. The older test keeps its seed and its figures. The scoreboard keeps each line's
-hashed rail and the ``RAIL_ENABLE`` value under which it was opened, and fails a put on any other
-rail. A line opened while a write to 0x414 is in flight on APB may take either value.
+From release 2.0 the testbench, the reference model and the SV scoreboard hold the tests of
+releases 1.3 and 1.5 themselves and equal their locked copies. In releases 1.3 to 1.5 they came as
+the patches ``eco/rail_enable.patch`` and ``eco/rail_spread.patch``, which make applied to copies
+of the frozen sources for the sign-off configurations ``fmw_top-eco`` and ``fmw_top-metal``. The
+sign-off command takes at most twelve runs, so in those configurations each new test shared a run
+with an older one and started after it from a core reset with a seed of its own, as the tables
+below give. The older test kept its seed and its figures. The runs of release 2.0 are those that
+the top's design description (``designs/fmw_top.json``) names, which are still the twelve runs of
+release 1.2, so neither the sign-off command nor CI runs any test of the two tables below.
+
+From release 1.3 the scoreboard keeps each line's hashed rail and the ``RAIL_ENABLE`` value under
+which it was opened, and fails a put on any other rail. A line opened while a write to 0x414 is in
+flight on APB may take either value.
 
 =========================== ===========================================================================================
-Run                         Test added in release 1.3
+Run of ``fmw_top-eco``      Test added in release 1.3
 =========================== ===========================================================================================
 ``basic,rail_masks``        all 16 masks with junk in bits [31:4], two new lines for each hashed rail in each window and
                             two lines opened by eviction, every put's rail and each rail's count against the model
@@ -129,16 +138,13 @@ Release 1.3's tests left out a core reset during a write to 0x414, a write to 0x
 the slave-error branch of the first access after a reset was never taken in their runs. Release
 1.5 adds a test for each.
 
-From release 1.5 the testbench, the reference model and the SV scoreboard are those of the
-even-spread patch (``eco/rail_spread.patch``), which make applies after the rail-enable patch to
-another copy of the frozen sources for the sign-off configuration ``fmw_top-metal``. The scoreboard
-keeps each line's ``p[31:24]`` and takes the line's rail from it by the rule of the interface
-document. It also keeps the newest put received of each line, and counts a put that arrives after
-a newer put of its own line on another rail. The five runs that held one test now hold a second,
-and each new test has a seed of its own.
+From release 1.5 the scoreboard keeps each line's ``p[31:24]`` and takes the line's rail from it by
+the rule of the interface document. It also keeps the newest put received of each line, and counts
+a put that arrives after a newer put of its own line on another rail. In ``fmw_top-metal`` the five
+runs that held one test took a second, and each new test had a seed of its own.
 
 =================================== ===================================================================================
-Run                                 Test added or changed in release 1.5
+Run of ``fmw_top-metal``            Test added or changed in release 1.5
 =================================== ===================================================================================
 ``basic,rail_masks``                changed: for each of the 16 masks, 256 lines of window 0, one for each value of
                                     ``p[31:24]``, and 384 lines of window 1 drawn at random. Every put's rail
@@ -174,9 +180,9 @@ Run                                 Test added or changed in release 1.5
                                     occur. Lines opened before the read back may take either value.
 =================================== ===================================================================================
 
-Each check of these tests was seen to fail once on a bad input, a changed copy of the patched
-sources. With release 1.3's rule in the scoreboard, and again with release 1.3's RTL under the new
-scoreboard, ``rail_masks`` failed on the rails of single puts and on the shares. With release 1.3's
+In release 1.5 each check of these tests was seen to fail once on a bad input, a changed copy of
+the patched sources. With release 1.3's rule in the scoreboard, and again with release 1.3's RTL
+under the new scoreboard, ``rail_masks`` failed on the rails of single puts and on the shares. With release 1.3's
 rule in both, where the rails of single puts agree, the shares alone failed in ``workload_rail``
 and in ``rail_masks`` for every mask of two or three rails except 0x5 and 0xA, which split evenly
 under either rule. The other bad inputs were these:
@@ -191,51 +197,110 @@ under either rule. The other bad inputs were these:
 * step 3 of the procedure left out (``rail_out``, where every put of the four lines was overtaken
   by the next put of its line)
 
-The mutants of ``fmw_top-metal`` leave the four survivors of section "Surviving mutants", and none
-of the drawn mutants falls in the logic of the spread. Mutants put into that logic by hand (either
-threshold of the three-rail compare moved by one, ``x[6]`` in place of ``x[7]`` for two rails, and
-the three-rail flag set for two rails) each failed ``rail_masks``, where the lines of every value
-of ``p[31:24]`` meet each threshold exactly.
+The mutants of ``fmw_top-metal`` left the four older survivors of section "Surviving mutants", and
+none of the drawn mutants fell in the logic of the spread. Mutants put into that logic by hand
+(either threshold of the three-rail compare moved by one, ``x[6]`` in place of ``x[7]`` for two
+rails, and the three-rail flag set for two rails) each failed ``rail_masks``, where the lines of
+every value of ``p[31:24]`` meet each threshold exactly.
+
+Equivalence
+-----------
+
+The sign-off command checks each level's netlist against its RTL with the equivalence checker.
+Two proofs of the project cover the changes that release 2.0 makes to the RTL. Each is listed with
+its bad input among the own scripts below, and its last results stand in its log in
+``tools/logs/``.
+
+``tools/fold_equiv.sh`` proves the RTL equal to release 1.2's RTL with the rail-enable and
+rail-spread patches applied. Of the 27 design files, 26 are byte-equal to the patched copy. The one
+that differs, ``fmw_apb_slave.sv``, selects the rail enables' answer inside its answer register,
+where the patch kept that answer on nets of its own, and the equivalence checker proves it equal.
+
+``tools/gate_equiv.sh`` proves each gated SRAM wrapper equal to the ungated wrapper, with the
+macro's model inside both, so that the memories themselves are compared. Synthesis puts the
+library's clock gate cell in place of the gate's RTL model, and the checker takes that cell as the
+enable of the registers behind it. Neither proof looks for glitches on a clock, and the bench alone
+does not see a gate that glitches (design review, section "Release 2.0: clock gates of the SRAMs",
+row P3), which stays a weakness.
 
 Own scripts
 -----------
 
 These scripts cover the targets that the sign-off command does not measure. Each is seen to fail
 once on a bad input before it is trusted, and a script that cannot run (a missing tool, file or
-report section, a line it cannot parse, a crash or a time-out) fails. A miss stands in
-``signoff/pending`` with its figure until it is fixed.
+report section, a line it cannot parse, a crash or a time-out) fails. A failing own check makes
+``make signoff`` end with an error.
 
-================== ============================================================= =========================
-Script             Check                                                         Bad input that fails it
-================== ============================================================= =========================
-scan shift         shifts a pattern through each of the 31 chains at the top     a chain cut in one place
-                   and the 5 of the partition alone in shift mode, and checks
-                   the length and the pattern at each output
-four-state reset   short four-state simulation from an unknown state, in which   a handshake output left
-                   no control output is unknown after reset                      without reset
-flat timing        setup and hold across both levels from each level's final     a partition read without
-                   netlist and parasitics, at the slow and fast corners          its parasitics
-utilization        the top's band and the partition's core against the           a floorplan 10% too small
-                   floorplan's utilization
-hold-buffer area   hold-buffer area at each level as a share of its cell area,   a netlist whose hold
-                   split by cause (domain crossing, macro, scan chain)           buffers exceed the share
-SLVT share         SLVT cells as a share of all cells at each level              an all-SLVT netlist
-skew and insertion skew and insertion delay in each domain and level, and for    a tree with one branch
-                   ``core_clk`` from the top's port to the partitions' registers delayed
-================== ============================================================= =========================
+==================== ================================================================ ================================
+Script               Check                                                            Bad input that fails it
+==================== ================================================================ ================================
+scan shift           shifts a pattern through each of the 31 chains at the top        a chain cut in one place
+                     and the 5 of the partition alone in shift mode, and checks
+                     the length and the pattern at each output
+four-state reset     short four-state simulation from an unknown state, in which      a handshake output left
+                     no control output is unknown after reset                         without reset
+flat timing          setup and hold across both levels from each level's final        a partition read without
+                     netlist and parasitics, at the slow and fast corners             its parasitics
+utilization          the top's band and the partition's core against the              a floorplan 10% too small
+                     floorplan's utilization, spare cells counted
+hold-buffer area     hold-buffer area at each level as a share of its cell area,      a netlist whose hold
+                     split by cause (domain crossing, macro, scan chain)              buffers exceed the share
+SLVT share           SLVT cells as a share of all cells at each level                 an all-SLVT netlist
+skew and insertion   skew and insertion delay in each domain and level, and for       a tree with one branch
+                     ``core_clk`` from the top's port to the partitions' registers    delayed
+insertion across     ``core_clk`` insertion on the routing session's SPEF, on the     a missing SPEF
+extractions          final DEF read back and extracted in a new session
+                     (``flow/lib/read_back_extraction.tcl``) and on sign-off's
+                     SPEF, which must agree within 2%
+                     (``make own-insertion-extractions LEVEL=...``)
+power breakdown      ``scripts/power_breakdown.py`` splits a sign-off power run       instances, partitions and
+                     into groups, units, flavors and SRAM clock pins, with each       assumed macro power that miss
+                     register's clock-pin part from a timer session (a figure         sign-off's total, a timer
+                     script, with no limit)                                           session that disagrees with the
+                                                                                      table, a missing enable
+                                                                                      activity, an unreadable number
+clock-gate coverage  ``scripts/clock_gate_coverage.tcl``, the share of register       a layout in which no clocked
+                     and SRAM clock pins behind a clock gate                          register is found
+fold proof           ``tools/fold_equiv.sh``, section "Equivalence"                   an APB slave that answers a
+                                                                                      read of ``RAIL_ENABLE`` with an
+                                                                                      error
+gate proof           ``tools/gate_equiv.sh``, section "Equivalence"                   a wrapper whose read clock is
+                                                                                      gated by ``wen``
+==================== ================================================================ ================================
 
 A further script in CI compares the placed design and the flow's settings with the floorplan and
-scan targets: utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
+scan targets: utilization, keep-outs, pin sides, macro orientation, chains and routing layers. The
+outlines are release 1.2's, which were sized without spare cells, so this check judges the band
+of 2% around the utilization target without them and reports the figure with them beside it.
 
-The own checks of releases 1.4 and 1.5 read sign-off's extraction of the final layout, since the
-flow's extraction of a layout read back from DEF gives 28% more resistance (run record "Releases
-1.4 and 1.5: spare cells and the even rail spread").
+The new scripts gave these figures. Those of release 2.0 come from development runs, and its
+release run gives the final ones.
+
+=================================== ============================== ====================================
+Figure                              Layout                         Value
+=================================== ============================== ====================================
+clock pins behind a clock gate      release 1.5 top                58.5% of 14,435 registers, 0 of 44
+                                                                   SRAM clock pins
+SRAM clock pins behind a clock gate release 2.0 top, development   44 of 44
+``core_clk`` insertion at the top   release 2.0 top, development   333.1 ps on the routing session's
+                                                                   SPEF, 333.1 ps on the DEF read back,
+                                                                   336.8 ps on sign-off's SPEF (1.11%)
+=================================== ============================== ====================================
+
+The own checks of release 2.0 read the extraction of the session that routed the final layout.
+Those of releases 1.4 and 1.5 read sign-off's extraction, because the flow's extraction of a
+layout read back from DEF gave 28% more resistance (run record "Releases 1.4 and 1.5: spare cells
+and the even rail spread"). The read-back session had never loaded the layers' resistance, which a
+DEF does not carry. Every extraction now checks those values first, and the insertion check above
+compares the three extractions.
 
 Surviving mutants
 -----------------
 
-The sign-off command's mutants leave four survivors in the RTL of every release from 1.2 on. None
-lies in logic that a port can show wrong:
+The sign-off command's draw of mutants on the RTL of release 2.0 leaves five survivors, mutants 0,
+2, 21, 25 and 90. Four of them survive in the RTL of every release from 1.2 on, and none of these
+lies in logic that a port can show wrong. Mutant 0 is new, and a port can show it. The three
+mutants that the draw put into the new clock gates were caught.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +308,10 @@ lies in logic that a port can show wrong:
 
    * - Place
      - Mutant
-     - Why no port shows it
+     - Why it survives
+   * - ``fmw_directory.sv``
+     - bit 0 of ``above_high ? rail_third : rail_second`` stuck at 0 in the spread's rank select
+     - Read from the RTL and the testbench, not run: while one to three rails are enabled, a new line whose ``p[31]`` is 1 and whose rail is rail 1 or rail 3 leaves on rail 0 or rail 2 instead. None of the twelve runs of section "Testbench" opens a line with fewer than four rails enabled, and the tests that do, ``rail_masks`` among them, are named by no run. The testbench is locked, so no test can be added, and no analysis shows the mutant unobservable.
    * - ``fmw_directory.sv``
      - forwarded tag bit 33 stuck at 0 when I3 forwards a new line's entry from I4
      - The forwarded entry feeds only the victim, and a line opened one step ahead is the newest of its set, so the store behind it never evicts it.
