@@ -110,9 +110,10 @@ the patches ``eco/rail_enable.patch`` and ``eco/rail_spread.patch``, which make 
 of the frozen sources for the sign-off configurations ``fmw_top-eco`` and ``fmw_top-metal``. The
 sign-off command takes at most twelve runs, so in those configurations each new test shared a run
 with an older one and started after it from a core reset with a seed of its own, as the tables
-below give. The older test kept its seed and its figures. The runs of release 2.0 are those that
-the top's design description (``designs/fmw_top.json``) names, which are still the twelve runs of
-release 1.2, so neither the sign-off command nor CI runs any test of the two tables below.
+below give. The older test kept its seed and its figures. Release 2.0 runs the same twelve runs,
+which the top's design description (``designs/fmw_top.json``) names. Until commit e889194 it still
+named release 1.2's twelve runs alone, once the ECO configurations had left, so the first draws of
+mutants on the folded and gated RTL ran without the tests of the two tables below.
 
 From release 1.3 the scoreboard keeps each line's hashed rail and the ``RAIL_ENABLE`` value under
 which it was opened, and fails a put on any other rail. A line opened while a write to 0x414 is in
