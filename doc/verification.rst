@@ -298,10 +298,13 @@ compares the three extractions.
 Surviving mutants
 -----------------
 
-The sign-off command's draw of mutants on the RTL of release 2.0 leaves five survivors, mutants 0,
-2, 21, 25 and 90. Four of them survive in the RTL of every release from 1.2 on, and none of these
-lies in logic that a port can show wrong. Mutant 0 is new, and a port can show it. The three
-mutants that the draw put into the new clock gates were caught.
+The sign-off command's draw of mutants on the RTL of release 2.0 leaves four survivors, mutants 2,
+21, 25 and 90, those of every release from 1.2 on, and none of them lies in logic that a port can
+show wrong. The three mutants that the draw put into the new clock gates were caught. A draw run
+before the rail tests were named again (commit e889194) also left mutant 0, bit 0 of
+``above_high ? rail_third : rail_second`` stuck at 0 in the spread's rank select, which sends a
+line of rail 1 or 3 to rail 0 or 2 while one to three rails are enabled; with the rail tests in,
+``rail_masks`` catches it.
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +313,6 @@ mutants that the draw put into the new clock gates were caught.
    * - Place
      - Mutant
      - Why it survives
-   * - ``fmw_directory.sv``
-     - bit 0 of ``above_high ? rail_third : rail_second`` stuck at 0 in the spread's rank select
-     - Read from the RTL and the testbench, not run: while one to three rails are enabled, a new line whose ``p[31]`` is 1 and whose rail is rail 1 or rail 3 leaves on rail 0 or rail 2 instead. None of the twelve runs of section "Testbench" opens a line with fewer than four rails enabled, and the tests that do, ``rail_masks`` among them, are named by no run. The testbench is locked, so no test can be added, and no analysis shows the mutant unobservable.
    * - ``fmw_directory.sv``
      - forwarded tag bit 33 stuck at 0 when I3 forwards a new line's entry from I4
      - The forwarded entry feeds only the victim, and a line opened one step ahead is the newest of its set, so the store behind it never evicts it.
