@@ -2,36 +2,37 @@ name,figure,value
 fmw_port,bench_cycles,26749
 fmw_port,bench_cycling_mputs_per_s,1041.8
 fmw_port,bench_drain_mputs_per_s,855.2
-fmw_port,cell_area_um2,3511.37
+fmw_port,cell_area_um2,3596.23
 fmw_port,core_area_um2,5044.1
 fmw_port,die_area_um2,5374.19
 fmw_port,excepted_endpoints,568
 fmw_port,exceptions,12
-fmw_port,hold_slack_ns,0.001041
+fmw_port,hold_slack_ns,0.000472
 fmw_port,max_delays_ns,10.941
 fmw_port,period_ns,0.941
-fmw_port,power_mw,5.12142
-fmw_port,setup_slack_ns,0.006491
+fmw_port,power_mw,5.28023
+fmw_port,setup_slack_ns,0.005619
 fmw_port,synth_cells,13758
 fmw_port,timed_endpoints,21737
-fmw_port,wire_length_um,133804
+fmw_port,wire_length_um,144992
 fmw_top,bench_cycles,26749
 fmw_top,bench_cycling_mputs_per_s,1041.8
 fmw_top,bench_drain_mputs_per_s,855.2
-fmw_top,cell_area_um2,10554.2
+fmw_top,bench_drain_three_rails_mputs_per_s,701.9
+fmw_top,cell_area_um2,10741
 fmw_top,core_area_um2,51450.8
 fmw_top,die_area_um2,52666.8
-fmw_top,excepted_endpoints,1586
+fmw_top,excepted_endpoints,1594
 fmw_top,exceptions,18
-fmw_top,hold_slack_ns,0.004285
+fmw_top,hold_slack_ns,0.005902
 fmw_top,max_delays_ns,10.941
 fmw_top,multicycles,19
 fmw_top,period_ns,0.941
-fmw_top,power_mw,260.475
-fmw_top,setup_slack_ns,0.008296
-fmw_top,synth_cells,46001
-fmw_top,timed_endpoints,70154
-fmw_top,wire_length_um,1.11701e+06
+fmw_top,power_mw,169.59
+fmw_top,setup_slack_ns,0.014576
+fmw_top,synth_cells,47187
+fmw_top,timed_endpoints,70262
+fmw_top,wire_length_um,1.03618e+06
 fmw_top-eco,bench_cycles,50001
 fmw_top-eco,bench_cycling_mputs_per_s,1041.8
 fmw_top-eco,bench_drain_mputs_per_s,855.2
