@@ -208,22 +208,20 @@ drops add. The SRAM row is assumed to draw 82 mW.
 ================== ================ ======================= =========================
 Level              Share of the 3%  Static IR drop          Layout
 ================== ================ ======================= =========================
-fmw_port           1%               0.24% VDD, 0.26% VSS    commit 4ac14d6
+fmw_port, 1.2      1%               0.24% VDD, 0.26% VSS    commit 4ac14d6
 fmw_top, 1.2       2%               1.37% VDD, 1.29% VSS    commit 4ac14d6
 fmw_top, 1.3       2%               1.37% VDD, 1.28% VSS    commit b082903
 fmw_top, 1.4       2%               1.37%, worst rail       commit a8439ec
 fmw_top, 1.5       2%               1.37%, worst rail       commit a8439ec
+fmw_port, 2.0      1%               0.25% VDD, 0.25% VSS    commit e889194
+fmw_top, 2.0       2%               1.15% VDD, 1.06% VSS    commit e889194
 ================== ================ ======================= =========================
-
-.. FIGURE 2.0: static IR drop of fmw_port, VDD and VSS, from the release run
-.. FIGURE 2.0: static IR drop of fmw_top, VDD and VSS, from the release run
 
 From release 2.0 each SRAM clock pin is driven by a clock gate that passes the clock only in a
 cycle in which the pin's own read or write enable is set, and in every cycle of scan shift
 (specification, section "Power"). The plan expects 91.2 mW less than release 1.5, and the top's
-sign-off configuration holds the aim of 175 mW on the four-rail workload as a goal. A development
-run of the gated top drew 148.1 mW without the partitions, or 168.5 mW with the partitions at
-5.121 mW each. The 44 gates sit beside their macro pins inside the block and change nothing at its
+sign-off configuration holds the aim of 175 mW on the four-rail workload as a goal. In the release
+run of commit e889194 the top draws 169.6 mW, 34.9% less than release 1.5. The 44 gates sit beside their macro pins inside the block and change nothing at its
 pins.
 
 The figures below are taken on the four-rail scattered workload, the activity run that the
@@ -236,10 +234,8 @@ Release   Layout           fmw_top         Each partition
 1.3       commit b082903   260.5 mW        5.1 mW
 1.4       commit a8439ec   260.6 mW        5.1 mW
 1.5       commit a8439ec   260.6 mW        5.1 mW
+2.0       commit e889194   169.6 mW        5.3 mW
 ========= ================ =============== ==================
-
-.. FIGURE 2.0: power of fmw_top on the four-rail workload, partitions and SRAMs included, from the release run
-.. FIGURE 2.0: power of fmw_port on the four-rail workload, from its own sign-off run
 
 The partition's figure is that of its own sign-off run. Release 1.3's top drew 255.2 mW in its own
 sign-off run, on the workload with rail 2 disabled, which its testbench then ran in place of the

@@ -76,3 +76,20 @@ on a copy of that run's build with the flow of commit 34f4fce: it failed equival
 levels and record checks of a run without the partition's own run and without a record. The record
 "Releases 1.4 and 1.5: spare cells and the even rail spread" gives both, and the release run of
 commit a8439ec.
+
+Release 2.0 lays both levels out anew from RTL, so its rows follow on from release 1.2's flow. Rows
+"base0" to "top3" are development runs of the record "Release 2.0: a new base with the rail changes
+in the RTL, gated SRAM clocks and spares in both levels", each from a commit of main with the
+changes that the record names; the last two rows are its release run.
+
+========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
+Commit    Level      Stage reached     WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC   Area (um2) Record
+========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
+f93931b   fmw_top    detailed route    n/a        n/a         n/a        8490 edge ~240  n/a        Release 2.0 (base0)
+e9df66e   fmw_top    sign-off (dev)    +50.0      0           +5.4       0         0     10,584     Release 2.0 (base1)
+d3226b9   fmw_top    ECO (base2)       +41.9 flow 0           n/a        0         0     n/a        Release 2.0 (base2)
+5c05363   fmw_port   sign-off timing   +5.6       0           +0.47      0         0     n/a        Release 2.0 (port4)
+1f1b190   fmw_top    sign-off (dev)    +30.8      0           +4.6       0         0     10,579     Release 2.0 (top3)
+e889194   fmw_port   sign-off (PASS)   +5.6       0           +0.47      0         0     3,596      Release 2.0 run
+e889194   fmw_top    sign-off (OPEN)   +14.6      0           +5.9       0         0     10,741     Release 2.0 run
+========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
