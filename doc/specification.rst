@@ -651,3 +651,28 @@ edge that reaches it, and a cycle without an access has no edge. Both gates are 
 ``core_clk``, so a read and a write of one macro still meet at one edge, and the macros' rule for
 a read of the word being written is unchanged. At the top the gates stand in for the SRAM clock
 pins on the SRAMs' own clock branch, each placed beside its pin.
+
+Result
+~~~~~~
+
+In the release run of commit e889194 the top draws 169.6 mW on the four-rail workload, 34.9% less
+than release 1.5 and 5.4 mW under the aim, and 179.0 mW on the line-rate workload (262.5 mW in
+release 1.5). The SRAMs' clock pins draw 34.6 mW against 125.8 mW, a saving of 91.2 mW, as the
+duties predicted. The 44 new gates add 0.2 mW. The partitions draw 5.28 mW each in their own run
+(5.12 mW in release 1.5), for their spare cells and the hold buffers at the link inputs.
+
+=================================== =========== ===========
+Group                               Release 1.5 Release 2.0
+=================================== =========== ===========
+SRAM macros, Liberty clock pins     125.8 mW    34.6 mW
+SRAM macros, assumed power          82.0 mW     82.0 mW
+partitions at their own run         20.5 mW     21.1 mW
+clock tree buffers and inverters    8.4 mW      7.8 mW
+register clock pins                 8.5 mW      8.5 mW
+combinational buffers and inverters 7.7 mW      7.5 mW
+SRAM macros, Liberty other pins     3.5 mW      3.4 mW
+registers, other pins               2.8 mW      2.9 mW
+combinational logic                 1.4 mW      1.5 mW
+clock gates                         0.1 mW      0.3 mW
+total                               260.6 mW    169.6 mW
+=================================== =========== ===========
