@@ -111,8 +111,9 @@ first line opened in I3 after it. Open lines keep their rail, and the puts of a 
 in order on one rail while the register is unchanged.
 
 From release 1.5 the lines of a disabled rail are spread evenly over the enabled rails: with n
-rails enabled, a new line takes the enabled rail of rank ``floor(n * p[31:24] / 256)``. The change
-is wired in metal onto the spare cells, so its cells have fixed sizes. We register the decode of
+rails enabled, a new line takes the enabled rail of rank ``floor(n * p[31:24] / 256)``. Release
+1.5 wired it in metal onto spare cells of fixed sizes, and release 2.0 keeps its timing. We
+register the decode of
 ``RAIL_ENABLE`` (the enabled rails in order and whether one, two or three are enabled) at each
 edge, and take the rank apart on ``p[31]``, so that a compare on ``p[30:24]`` and two selects follow
 the product, the last one on ``p[31]``. A write therefore applies from the second edge after it.
