@@ -4,31 +4,27 @@ Fandango-FMW is the fabric memory-window store engine of a four-rail NIC. Host s
 bytes arrive on a valid/ready port, are mapped through a window table, combined by 64-byte line
 in a 4-way, 64-set directory held in SRAM, and leave as puts of a whole line with its byte mask
 on one of four 200 Gb/s rails, framed as three 256-bit flits with a CRC-32. Fences flush a
-window and complete when every put of it has been acknowledged. From release 1.3 a register
-steers new lines away from rails that are out of service. The design is ASAP7 at a core clock of
-1.0625 GHz, in two levels: the top `fmw_top` with its 22 SRAM macros, and the hardened partition
-`fmw_port`, placed four times (one per rail).
+window and complete when every put of it has been acknowledged. A register steers new lines away
+from rails that are out of service and spreads them evenly over the others. The design is ASAP7 at
+a core clock of 1.0625 GHz, in two levels: the top `fmw_top` with its 22 SRAM macros, and the
+hardened partition `fmw_port`, placed four times (one per rail).
 
-![fmw_top floorplan of release 1.5](doc/images/fmw_top_metal_floorplan.png)
+![fmw_top floorplan of release 2.0](doc/images/fmw_top_floorplan.png)
 
-*The top of release 1.5 with its wiring hidden: the 22 SRAMs as word pairs in a row along the
+*The top of release 2.0 with its wiring hidden: the 22 SRAMs as word pairs in a row along the
 north edge (green), the register band below them, the four `fmw_port` partitions along the south
-edge (red) and the register strip under them, from the release run of commit a8439ec. The routed
-pictures are `doc/images/fmw_top_metal_final.png` (release 1.5), `doc/images/fmw_top_spares_final.png`
-and `doc/images/fmw_top_spares_groups.png` (release 1.4, with its spare groups marked),
-`doc/images/fmw_top_eco_final.png` (release 1.3), `doc/images/fmw_top_final.png` (release 1.2) and
-`doc/images/fmw_port_final.png`.*
+edge (red) and the register strip under them, from the release run of commit e889194. The routed
+pictures are `doc/images/fmw_top_final.png` and `doc/images/fmw_port_final.png`, and the spare
+groups are marked in `doc/images/fmw_top_spare_groups.png` and `doc/images/fmw_port_spare_groups.png`.
+The pictures of releases 1.3 to 1.5 stay in `doc/images/` under their configurations' names.*
 
-**Status: not signed off.** Release 1.5 is the design for a chip: release 1.4's top with the even
-rail spread wired in metal onto its spare cells (sign-off configuration `fmw_top-metal`). Release
-1.4 is release 1.3's routed top with 48 groups of spare cells in free sites (`fmw_top-spares`). In
-the release run of commit a8439ec the partition `fmw_port` passes its whole sign-off run (SIGNOFF
-PASS). Both new tops pass every check of their sign-off runs, their `[frozen]` checks and their
-other goals included, and miss one goal, the scattered-store throughput (855.2 against 1,040 M
-puts/s), so their verdict is SIGNOFF OPEN. The throughput goal was attempted three times and stands
-in `signoff/pending` with its best figure and cause. Every own check passes on the partition and on
-both new tops, and `make signoff` ended with exit 0. Release 1.5's setup margin at sign-off is
-+0.1 ps.
+**Status: not signed off.** Release 2.0 is the design for a chip. In the release run of commit e889194 the partition `fmw_port`
+passes its whole sign-off run (SIGNOFF PASS), and the top `fmw_top` passes every check and every
+goal but one, the scattered-store throughput (855.2 against 1,040 M puts/s), so its verdict is
+SIGNOFF OPEN. The throughput goal was attempted three times and stands in `tb/pending` with its best
+figure and cause. On the four-rail workload the top draws 169.6 mW, 34.9% less than release 1.5 (aim
+at most 175 mW). Every own check passes at both levels, and `make signoff` ended with exit 0. Setup
+at sign-off is +14.6 ps at the top and +5.6 ps in the partition.
 
 ## Releases
 
@@ -36,14 +32,16 @@ Each release is a commit of this repository's main branch, and no tag is needed.
 built by checking out its design commit into a clean folder, linking `build/` to an empty folder,
 and running `make signoff` (add `SIGNOFF_FLAGS=--record` to record the figures) and then `make
 handoff doc-pictures`. Later commits of each release change documents and records only. From
-release 1.4, `make signoff` builds every level in order (the partition, release 1.2's top, the 1.3
-ECO, the 1.4 spare stage and the 1.5 metal stage) and signs off `fmw_port`, `fmw_top-spares` and
-`fmw_top-metal` with every own check of both new tops. `make signoff SIGNOFF_OLDER=1` also signs
-off `fmw_top` and `fmw_top-eco` with their own checks; without it their figures stay from their
-own release runs (releases 1.2 and 1.3 below).
+release 2.0, `make signoff` builds and signs off the two levels, `fmw_port` and `fmw_top`, each
+with every own check. Releases 1.3 to 1.5 were ECO stages on routed databases, whose make rules
+(`eco/`), stage scripts and sign-off configurations stand at their own commits: `make signoff` at
+commit a8439ec builds the partition, release 1.2's top, the 1.3 ECO, the 1.4 spare stage and the
+1.5 metal stage in order and signs off `fmw_port`, `fmw_top-spares` and `fmw_top-metal`, and
+commit b082903, built with the make rules of commit 11a43a2, gives release 1.3.
 
 | Release | Design commit | Design | Verdicts of its release run | Run record |
 |---|---|---|---|---|
+| 2.0 | e889194 | a new base from RTL with the rail changes folded in, a clock gate on each SRAM clock pin, and spare cells in both levels | `fmw_port` PASS, `fmw_top` OPEN (throughput) | "Release 2.0: a new base with the rail changes in the RTL, gated SRAM clocks and spares in both levels" |
 | 1.5 | a8439ec | release 1.4 with the even rail spread, as a metal-only ECO on its spare cells | `fmw_port` PASS, `fmw_top-spares` OPEN, `fmw_top-metal` OPEN (throughput) | "Releases 1.4 and 1.5: spare cells and the even rail spread" |
 | 1.4 | a8439ec | release 1.3 with 48 spare-cell groups in free sites of its routed top | as 1.5, from the same run | "Releases 1.4 and 1.5: spare cells and the even rail spread" |
 | 1.3 | b082903 (build with 11a43a2) | release 1.2 with the rail enables, as an ECO on its routed top | `fmw_port` PASS, `fmw_top` OPEN, `fmw_top-eco` OPEN (throughput) | "Release 1.3: the rail enables as an ECO on release 1.2" |
@@ -51,7 +49,128 @@ own release runs (releases 1.2 and 1.3 below).
 | 1.1 | c0ae494 | the bank halves at 44%, partition hold from sign-off's extraction | `fmw_port` PASS, `fmw_top` OPEN (throughput, die area) | "Release 1.1 run" |
 | 1.0 | 13bef5b | the first signed partition | `fmw_port` PASS, `fmw_top` OPEN (throughput, die area) | "Shift-mode clock window, partition re-hardening and the release run" |
 
-## Release 1.5
+## Release 2.0
+
+Release 2.0 is a new base for a tape-out, laid out anew at both levels. Its RTL is release 1.2's
+with the rail enables of release 1.3 and the even rail spread of release 1.5 written into it, so
+the function, the registers and their timing are release 1.5's (interface document, section "Rail
+enables"). The testbench and the reference model equal release 1.5's. The figures come from one
+`make signoff SIGNOFF_FLAGS=--record` and one `make handoff doc-pictures` from a clean checkout of
+commit e889194 with an empty build folder (run record "Release 2.0: a new base with the rail
+changes in the RTL, gated SRAM clocks and spares in both levels").
+
+- Changed since 1.5: the fold is proved equal to release 1.5's patched sources (`tools/fold_equiv.sh`),
+  and the spread's eight decode registers are now on the scan chains. Each SRAM clock pin has a
+  clock gate of its own, `rclk` enabled by the read enable and `wclk` by the write enable, with
+  `scan_en` opening both (specification, section "Power"; design review, section "Release 2.0:
+  clock gates of the SRAMs"). At the top the 44 gates hang on the SRAMs' own clock branch beside
+  their pins. Both levels carry spare-cell groups placed by the base flow with room kept for them:
+  56 groups and 952 cells at the top, release 1.4's plan in full with the four groups that found no
+  room then, and 16 groups and 272 cells in the partition (specification, section "Spare cells").
+  Every extraction now checks the database's layer resistances, which the read-back of releases
+  1.3 to 1.5 lacked, and the partition's last hold repair guards setup on sign-off's kind of
+  extraction.
+- Gained: power on the four-rail workload falls from 260.6 to 169.6 mW (34.9%, aim at most 175 mW),
+  since the SRAM clock pins now toggle only with their enables (125.8 to 34.6 mW in the breakdown). Setup at sign-off
+  rises from +0.1 to +14.6 ps at the top, and the partition keeps +5.6 ps. The decode registers of
+  the spread are on the scan chains. The spare plan of release 1.4 is placed in full, none left
+  out for lack of room, and the partition has spares of its own. The clock insertion now reads
+  alike in the routing session, on the final DEF read back and in sign-off (within 0.4% at both
+  levels).
+- Open: throughput 855.2 M puts/s against 1,040, as in every release. The testbench alone does not
+  see a clock gate that glitches (design review, row P3); the proofs of `tools/gate_equiv.sh` and
+  sign-off's equivalence cover the gates' function. With the spare cells counted the partition
+  starts placement at 64.11%, 2.11 points over its planned 62%, so the floorplan check of CI judges
+  its band without them.
+- Thin margins: the partition's hold at sign-off is +0.5 ps at FF, at the link input
+  `u_link_rx.beat_data[35]`, and its hold buffers take 7.95% of its cell area against 8%. At the
+  top, the SRAM clock lead reaches 60.0 ps against 60, and the skew from the top's registers to
+  the partitions' is 92.3 ps against 100 (release 1.5: 74.0).
+- Run times on the build machine: `make signoff` took 65 minutes (exit 0) and `make handoff
+  doc-pictures` 9 more (exit 0). The test command (`.ci/run` with an empty HOME) passed on commit 125092a in 10.0 minutes.
+
+## Power
+
+Power on the four-rail scattered workload, from sign-off's power check, split by
+`scripts/power_breakdown.py`. Release 1.5's figures are from its release run of commit a8439ec,
+release 2.0's from its release run of commit e889194 (the line-rate figures from runs of the power check alone on the same layouts).
+
+| Group | Release 1.5 | Release 2.0 |
+|---|---|---|
+| SRAM macros, Liberty clock pins | 125.8 mW | 34.6 mW |
+| SRAM macros, assumed power | 82.0 mW | 82.0 mW |
+| partitions, 4 at their own run | 20.5 mW | 21.1 mW |
+| clock tree buffers and inverters | 8.4 mW | 7.8 mW |
+| register clock pins | 8.5 mW | 8.5 mW |
+| combinational buffers and inverters | 7.7 mW | 7.5 mW |
+| SRAM macros, Liberty other pins | 3.5 mW | 3.4 mW |
+| registers, other pins | 2.8 mW | 2.9 mW |
+| combinational logic | 1.4 mW | 1.5 mW |
+| clock gates | 0.1 mW (156) | 0.3 mW (187) |
+| total, four-rail workload | 260.6 mW | 169.6 mW |
+| total, line-rate (cycling) workload | 262.5 mW | 179.0 mW |
+
+By unit, the line store falls from 183.1 to 104.3 mW (72.0 mW of both assumed) and the directory
+from 37.5 to 25.3 mW (10.0 assumed). The `core_clk` tree draws 8.4 and 7.7 mW, the victim pool 5.5
+and 5.5 mW, each partition with its pin buffers 5.3 and 5.4 mW, and every other unit less than
+1 mW in both. The standard cells leak 0.13 and 0.14 mW. The specification's section "Power" gives
+the breakdown, the plan and the measures that were weighed and left out.
+
+## Targets and results
+
+Release 2.0's figures are from its release run of commit e889194, and release 1.5's from the
+release run of commit a8439ec (its top is the configuration `fmw_top-metal`, its partition
+`fmw_port` of that run), unless a row names another. Figures that involve an SRAM rest on its
+typical-only views and are estimates. Release 2.0's own checks read the routing session's
+extraction, and release 1.5's read sign-off's.
+
+| Target | Specification | fmw_port 2.0 | fmw_top 2.0 | fmw_port 1.5 | fmw_top 1.5 |
+|---|---|---|---|---|---|
+| Setup, SS, 5% OCV, both modes | met; 5 ps kept at sign-off (the base's aim) | +5.6 ps | +14.6 ps | +6.5 ps | +0.1 ps |
+| Hold, SS/TT/FF, both modes | met | +0.5 ps | +5.9 ps | +1.0 ps | +4.6 ps |
+| Hold buffers | 8% partition, 10% top | 7.95% (crossing 5.93, scan 1.92, other 0.10) | 3.73% (crossing 1.74, scan 1.56, other 0.43) | 6.83% | 3.16% |
+| Skew within a domain | 80 ps | 14.0 ps core, 15.2 ps port | 56.8 ps core_clk, 3.2 ps pclk | 12.2 ps core, 15.2 ps port | 40.9 ps core_clk, 8.9 ps pclk |
+| Skew, core_clk top to partitions | 100 ps | n/a | 92.3 ps | n/a | 74.0 ps |
+| Insertion delay | 350 ps; 595 ps into partitions | 267.3 ps core, 277.5 ps port | core_clk 340.3 ps, pclk 294.7 ps; 375.8 ps into partitions | 271.5 ps core, 277.4 ps port | core_clk 346.5 ps, pclk 310.6 ps; 379.5 ps into partitions |
+| Insertion across extractions (session, read-back, sign-off) | within 2% | 267.3, 267.3, 266.2 ps (0.41%) | 340.3, 340.3, 341.6 ps (0.38%) | not measured | 353.5 ps read back against 344.4 (release 1.3's layout) |
+| SRAM clock lead | 40 to 60 ps | n/a | 48.2 to 60.0 ps | n/a | 42.5 to 56.6 ps |
+| SLVT share | at most 28% | 2.88% | 9.42% | 0.66% | 8.75% |
+| Static IR drop | 1% partition, 2% top | 0.25% | 1.15% | 0.24% VDD, 0.26% VSS | 1.37% |
+| Utilization at start of placement | 62% partition, 56% top | 64.11% with spares (71.30% final) | 57.32% with spares (58.31% final) | 63.67% | 56.72% (release 1.2's placement) |
+| Die area | 5,380 um² partition, 53,200 um² top | 5,374 um² | 52,667 um² | 5,374 um² | 52,667 um² |
+| Routing, DRC, LVS | clean | clean | clean | clean | clean |
+| Scan shift through every chain | pass | pass (5 chains) | pass (31 chains, the 8 decode flops on them) | pass | pass (the 8 decode flops outside) |
+| Four-state reset check | no unknown control output | pass | pass | pass | pass |
+| Flat timing across the levels | met | pass (setup +0.8 ps, hold +1.6 ps) | pass (setup +28.4 ps, hold +4.9 ps, both modes) | pass (+1.9 / +2.0 ps) | pass (+0.2 / +4.1 ps) |
+| Latency, store to line store | 8 core cycles | n/a | 6 cycles (RTL assertion) | n/a | 6 cycles |
+| Throughput, scattered stores | 1,040 M puts/s | n/a | 855.2 M puts/s (missed) | n/a | 855.2 M puts/s (missed) |
+| Throughput, rail cycling | line rate 1,041.7 | n/a | 1,041.8 M puts/s | n/a | 1,041.8 M puts/s |
+| Scattered stores, rail 2 disabled | at least release 1.5's 701.9 | n/a | 701.9 M puts/s | n/a | 701.9 M puts/s |
+| Power, four-rail workload | at most 175 mW (top) | 5.28 mW | 169.6 mW | 5.12 mW | 260.6 mW |
+| Power, line-rate (cycling) workload | none | n/a | 179.0 mW | n/a | 262.5 mW |
+| Register clock pins behind a gate | none | 78.2% | 58.5%, SRAM pins 44 of 44 | 78.2% | 58.5%, SRAM pins 0 of 44 |
+| Spare cells | about 1 to 2% of cells, both levels | 16 groups, 272 cells (1.36% of 20,005) | 56 groups, 952 cells (1.39% of 68,409) | none | 48 groups, 816 cells (release 1.4) |
+| Cells | planned from the measured sizes | 13,758 synthesized, 20,005 placed | 47,187 synthesized, 68,409 placed | 19,035 placed | 68,238 placed |
+| Testbench mutants | at least 85% (all), 70% (control) | n/a | 90% (27 of 30), 95% (19 of 20) | n/a | 90%, 95% |
+
+Utilization is judged on the placed layout with the spare cells counted, and reported on the
+final one as well. Placed cells are standard cells without fill, decap and tap cells, counted on
+the final layouts. Flat timing runs in the place-and-route tool on both levels' netlists and
+parasitics, with the partition's clock exceptions. The floorplan check of CI holds each level to
+its planned utilization within 2 points without the spare cells, since the outlines of release 1.2
+were sized without them (the partition reads 63.4% without and 64.1% with them).
+
+The scattered-store target is out of reach with any victim pool that fits (a queueing estimate
+gives 1,035 M puts/s even at 256 entries); the run records on throughput give the curve and the
+two further attempts, which reach 933 and 980 M puts/s in the model and were not taken into the
+RTL.
+
+## Earlier releases
+
+The notes of releases 1.0 to 1.5 follow as they were written. The ECO stages, patches and
+configurations that they name stand at each release's commit, not on main.
+
+### Release 1.5
 
 Release 1.5 spreads the new lines of a disabled rail evenly over the enabled rails: with n rails
 enabled (1 to 3), a new line takes the k-th enabled rail in ascending order, k = floor(n * x / 256),
@@ -93,7 +212,7 @@ release 1.4's routed top (`eco/metal.mk`, `eco/spread.mk`, `flow/fmw_top_metal/`
   since with the eight spare flops also to pair it left the renamed `u_apb.answer_error` unpaired.
 - Run times on the build machine: see release 1.4.
 
-## Release 1.4
+### Release 1.4
 
 Release 1.4 places 48 groups of spare cells in free sites of release 1.3's routed top, so that a
 change after tape-out can be made in metal alone (specification, section "Spare cells"). A group
@@ -130,7 +249,7 @@ other net's wires held.
   7764ec3, with the spread patch's bench in one lane after the other two, it passed in 28.2 minutes,
   over the 20-minute aim.
 
-## Release 1.3
+### Release 1.3
 
 Release 1.3 adds the register `RAIL_ENABLE` at 0x414, which steers new lines away from a rail
 that is out of service (interface document, sections "Rail enables" and "Taking a rail out"). It
@@ -172,7 +291,7 @@ earlier stage reads.
   above) and `make handoff doc-pictures` 10.8 more (exit 0). The test command (`.ci/run` with an
   empty HOME) passed on commit 11a43a2 in 11.8 minutes, beside the end of the release run.
 
-## Release 1.2
+### Release 1.2
 
 Release 1.2 is the design of commit 4ac14d6. Its figures come from one `make signoff
 SIGNOFF_FLAGS=--record` and one `make handoff doc-pictures` from a clean checkout of that commit
@@ -205,7 +324,7 @@ the start of its ECO.
   doc-pictures` 6.8 more; the test command (`.ci/run` with an empty HOME) passed on commit
   1154a17 in 7.2 minutes.
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 is the design of commit c0ae494, and it is still built from that commit. Its figures come from one `make signoff SIGNOFF_FLAGS=--record` and one `make
 handoff doc-pictures` from a clean checkout of that commit (run record "Release 1.1 run"):
@@ -228,7 +347,7 @@ die.
 - Run times on the build machine: `make signoff` took 77.7 minutes and `make handoff` 7 more; the
   test command (`.ci/run` with an empty HOME) passed on commit b56e986 in 6.7 minutes, with the three lanes of its checks side by side (21.9 minutes on commit 13bef5b, one check after another).
 
-## Release 1.0
+### Release 1.0
 
 Release 1.0 is the design of commit 13bef5b, whose release record is commit 8f81f2a. It is
 still built from commit 13bef5b. Its sign-off gave `fmw_port` SIGNOFF PASS (setup +6.9 ps,
@@ -236,76 +355,18 @@ hold +0.2 ps) and `fmw_top` SIGNOFF OPEN on the same two goals, with the top's u
 43.13% and its die at 62,330 um² (run record "Shift-mode clock window, partition re-hardening
 and the release run"). Its test command took 21.9 minutes.
 
-## Targets and results
-
-Every figure of `fmw_port`, release 1.4 and release 1.5 is from the release run of commit a8439ec,
-and every figure of release 1.3 from its own release run of commit b082903, unless a row names
-another. Release 1.2's figures stand in its release notes above. Figures that involve an SRAM rest on
-its typical-only views and are estimates. The own checks of releases 1.4 and 1.5 read sign-off's
-extraction of their final layout, and those of release 1.3 the flow's extraction in its routing
-session; on sign-off's extraction release 1.2's insertion read 346.5 ps, not 344.1.
-
-| Target | Specification | fmw_port | fmw_top-eco, release 1.3 | fmw_top-spares, release 1.4 | fmw_top-metal, release 1.5 |
-|---|---|---|---|---|---|
-| Setup, SS, 5% OCV, both modes | met | +6.5 ps | +3.6 ps | +2.9 ps | +0.1 ps |
-| Hold, SS/TT/FF, both modes | met | +1.0 ps | +4.4 ps | +4.6 ps | +4.6 ps |
-| Hold buffers | 8% partition, 10% top | 6.83% (crossing 5.62, scan 1.11, other 0.09) | 3.19% (crossing 1.44, scan 1.48, macro 0, other 0.26) | 3.16% (crossing 1.43, scan 1.47, macro 0, other 0.26) | 3.16% (crossing 1.43, scan 1.47, macro 0, other 0.26) |
-| Skew within a domain | 80 ps | 12.2 ps core, 15.2 ps port | 40.6 ps core_clk, 6.0 ps pclk | 40.9 ps core_clk, 7.8 ps pclk | 40.9 ps core_clk, 8.9 ps pclk |
-| Skew, core_clk top to partitions | 100 ps | n/a | 72.0 ps | 74.0 ps | 74.0 ps |
-| Insertion delay | 350 ps; 595 ps into partitions | 271.5 ps core, 277.4 ps port | core_clk 344.4 ps, pclk 301.4 ps; 375.8 ps into partitions | core_clk 346.5 ps, pclk 305.5 ps; 379.5 ps into partitions | core_clk 346.5 ps, pclk 310.6 ps; 379.5 ps into partitions |
-| SRAM clock lead | 40 to 60 ps | n/a | 45.2 to 55.4 ps | 42.5 to 56.6 ps | 42.5 to 56.6 ps |
-| SLVT share | at most 28% | 0.66% | 7.71% | 8.75% (spares are SLVT) | 8.75% |
-| Static IR drop | 1% partition, 2% top | 0.24% VDD, 0.26% VSS | 1.37% VDD, 1.28% VSS | 1.37% (worst rail) | 1.37% (worst rail) |
-| Utilization at start of placement | 62% partition, 56% top | 63.67% (69.61% final) | 56.72%, release 1.2's placement (57.74% final) | 56.72%, release 1.2's placement | the same |
-| Die area | 5,380 um² partition, 53,200 um² top | 5,374 um² | 52,667 um² | 52,667 um² | 52,667 um² |
-| Routing, DRC, LVS | clean | clean | clean | clean | clean |
-| Scan shift through every chain | pass | pass | pass | pass (spare flops outside the chains) | pass (the 8 decode flops outside the chains) |
-| Four-state reset check | no unknown control output | pass | pass | pass | pass |
-| Flat timing across the levels | met | pass (setup +1.9 ps, hold +2.0 ps) | pass (setup +10.4 ps, hold +4.1 ps, both modes) | pass (setup +1.6 ps, hold +4.1 ps, both modes) | pass (setup +0.2 ps, hold +4.1 ps, both modes) |
-| Latency, store to line store | 8 core cycles | n/a | 6 cycles (RTL assertion) | 6 cycles (RTL assertion) | 6 cycles (RTL assertion) |
-| Throughput, scattered stores | 1,040 M puts/s | n/a | 855.2 M puts/s (missed) | 855.2 M puts/s (missed) | 855.2 M puts/s (missed) |
-| Throughput, rail cycling | line rate 1,041.7 | n/a | 1,041.8 M puts/s | 1,041.8 M puts/s | 1,041.8 M puts/s |
-| Scattered stores, rail 2 disabled | not a target; at most 781 | n/a | 525.3 M puts/s | 525.3 M puts/s | 701.9 M puts/s |
-| Power, four-rail workload | none | 5.1 mW | 260.5 mW | 260.6 mW | 260.6 mW |
-| Cells | planned from the measured sizes | 13,758 synthesized, 19,035 placed | 67,422 placed | 68,238 placed (816 spares and ties) | 68,238 placed |
-| ECO: start cells moved | 0 (the stage's goal) | n/a | 0 | 0 | 0 |
-| ECO: cells added | 1.3: at most 1% of 67,141; 1.4: at most the 816 planned; 1.5: 0 | n/a | 281 (0.42%) | 816 | 0 |
-| ECO: nets rerouted | 1.5: at most 202 | n/a | 1,394 | 529 | 177 |
-| ECO: frozen items | unchanged but for the listed exceptions | n/a | pass, with the four new registers as clock-tree sinks | pass (ports, pins, pin order, outline, placement, clock tree, logic), the spare groups excepted | pass (ports, pins, pin order, outline, base layers, clock tree, and the wires of V7 to M9), the 8 decode flops excepted as new clock sinks |
-
-Release 1.3's ECO removes no cell and changes the flavor or size of 19 start cells in place
-(sign-off's figure `cells_resized`), and its router rerouted 1,394 nets (`nets_rerouted`); its
-frozen table names only the four new registers, since the sign-off command fails an exception that
-matches no change (run record "Release 1.3: the rail enables as an ECO on release 1.2"). Release
-1.3's power in its own run, 255.2 mW, came from the workload with rail 2 disabled, which sign-off
-took as the activity since that test shared a run with the vectors; every configuration now names
-the four-rail workload as the activity run, and the figure in the table above is from a run of the power check alone (`signoff run signoff/fmw_top-eco.toml --only power`) on the build of the release run of commit a8439ec, which rebuilds release 1.3's top unchanged.
-The spare stage's router routed 543 nets, of which sign-off counts 529 as rerouted; the metal
-stage's routed 169.
-
-Utilization is judged on the placed layout and reported on the final one as well. Placed cells are
-standard cells without fill, decap and tap cells, counted on the final layouts. Flat timing runs
-in the place-and-route tool on both levels' netlists and parasitics, with the partition's clock
-exceptions.
-
-The scattered-store target is out of reach with any victim pool that fits (a queueing estimate
-gives 1,035 M puts/s even at 256 entries); the run records on throughput give the curve and the
-two further attempts, which reach 933 and 980 M puts/s in the model and were not taken into the
-RTL.
-
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM macros' behavioral models |
-| `tb/` | the self-checking top-level testbench (12 runs) of release 1.2 |
-| `eco/` | release 1.3: the rail-enable patch to the RTL, the model and the testbench, and the make rules of the ECO's stage, views and GDS; release 1.4: the spare stage's rules; release 1.5: the even-spread patch and the metal stage's rules |
+| `tb/` | the self-checking top-level testbench, with the tests of releases 1.3 and 1.5, and the list of open items (`tb/pending`) |
 | `model/` | the Python reference model and the two Murphi protocol models |
 | `constraints/` | SDC for each level in the functional and scan-shift modes, and the lines that a chip adds to time a level from its Liberty views |
-| `flow/` | the flow scripts of each level (setup, floorplan, power grid, placement, clock trees, routing, ECO, views), in `flow/fmw_top_eco/` the ECO of release 1.3, in `flow/fmw_top_spares/` the spare stage of release 1.4 and in `flow/fmw_top_metal/` the metal stage of release 1.5 |
-| `tools/` | the tool layer: synthesis script, tool command lines, equivalence job, versions |
-| `signoff/` | sign-off configurations, the locked limits, the pending list and the own checks |
-| `scripts/` | the project's own checks (floorplan, clock tree, hold buffers, SLVT, utilization, scan shift, reset, flat timing), the ECOs' cone script, and the spare assignment, route splicing and timing-change scripts of the metal stage |
+| `flow/` | the flow scripts of each level (setup, floorplan, power grid, placement with its spare groups, clock trees, routing, ECO, views) and the shared scripts in `flow/lib/` |
+| `tools/` | the tool layer: synthesis script, tool command lines, equivalence jobs and proofs with their logs, versions |
+| `signoff/` | sign-off configurations, the locked limits and the own checks |
+| `scripts/` | the project's own checks (floorplan, clock tree, hold buffers, SLVT, utilization, scan shift, reset, flat timing) and the power breakdown |
 | `doc/` | specification, interface, design review, protocol models, integration notes, verification plan |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/` | tests of the model and the scripts, with their inputs in `tests/cases/` |
@@ -319,29 +380,28 @@ make it a link to a folder outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model and script tests, the testbenches of release 1.2, of the 1.3 ECO and of the 1.5 spread patch with coverage and mutants through the sign-off command, the partition's flow through placement with its floorplan check and equivalence, and the early constraint check of both levels, run side by side within 15 cores. The top's early check reads its synthesized netlist and the partition's views, so CI routes the partition too |
+| `make test` | the test command: model and script tests, the top's testbench with coverage and mutants and the partition's testbench through the sign-off command, the partition's flow through placement with its floorplan check and equivalence, and the early constraint check of both levels, run side by side within 15 cores. The top's early check reads its synthesized netlist and the partition's views, so CI routes the partition too |
 | `make model` | the Murphi models (outside CI) |
 | `make fmw_port-final fmw_port-views` | the partition to GDS and its LEF and Liberty views |
 | `make fmw_top-gds fmw_top-picture` | the top to GDS, with its pictures |
-| `make eco-sources` | the patched copy of the RTL, model and testbench in `build/fmw_top_eco/src/` |
-| `make fmw_top_eco-gds fmw_top_eco-views` | the ECO's top from release 1.2's routed top, to GDS, with its views |
-| `make fmw_top_spares-gds fmw_top_spares-views` | release 1.4: the spare groups in release 1.3's routed top, to GDS, with its views (the views read sign-off's parasitics, `signoff run signoff/fmw_top-spares.toml --only parasitics --out build/signoff/fmw_top-spares-parasitics`) |
-| `make spread-sources fmw_top_metal-gds fmw_top_metal-views` | release 1.5: the patched copy of the sources in `build/fmw_top_metal/src/`, and the metal ECO on release 1.4's spares, to GDS, with its views (`build/fmw_top_metal/metal_timing.txt` is its timing on release 1.4's sign-off parasitics) |
-| `make own-checks LEVEL=fmw_port` | the own checks of one level (`fmw_port`, `fmw_top`, `fmw_top_eco`, `fmw_top_spares` or `fmw_top_metal`) |
-| `make signoff` | every level from a clean checkout (the partition, release 1.2's top, the 1.3 ECO's top, the 1.4 spare top and the 1.5 metal top), the sign-off command on `fmw_port`, `fmw_top-spares` and `fmw_top-metal` and the own checks of all three; it ends with an error if the sign-off command fails a level or an own check fails (an open goal alone does not stop it). `SIGNOFF_OLDER=1` also signs off `fmw_top` and `fmw_top-eco` with their own checks |
+| `make own-checks LEVEL=fmw_port` | the own checks of one level (`fmw_port` or `fmw_top`) |
+| `make own-insertion-extractions LEVEL=fmw_top` | `core_clk` insertion on the routing session's, the read-back's and sign-off's extraction, within 2% |
+| `make clock-gate-coverage LEVEL=fmw_top` | the share of register and SRAM clock pins behind a clock gate |
+| `make signoff` | both levels from a clean checkout, the sign-off command and every own check on each; it ends with an error if the sign-off command fails a level or an own check fails (an open goal alone does not stop it) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, and records every level's figures in `runs/signoff.csv` (a release run) |
+| `make handoff` | the hand-off views of both levels, each read back once |
 | `make doc-pictures` | the small copies of the layout pictures in `doc/images/` |
+| `tools/fold_equiv.sh`, `tools/gate_equiv.sh` | the proofs of the fold and of the gated SRAM wrappers |
+| `scripts/power_breakdown.py` | the breakdown of a sign-off power run by group, unit and flavor |
 
 ## Hand-off views
 
-`make handoff` makes every file below from the final layouts, in `build/handoff/fmw_port/`,
-`build/handoff/fmw_top/` (release 1.2), `build/handoff/fmw_top_eco/` (release 1.3),
-`build/handoff/fmw_top_spares/` (release 1.4) and `build/handoff/fmw_top_metal/` (release 1.5, the
-top for a chip), the last three under the same file names as `fmw_top`'s and built by their own
-stage's targets, and reads each view back with a tool that uses it. The SPEF of releases 1.4 and 1.5
-is sign-off's extraction of their final layout, which their Liberty views read too. The last column
-names the target that builds a view before `make handoff` copies it. The integration notes give
-the corners, the modes and what each read-back checks.
+`make handoff` makes every file below from the final layouts, in `build/handoff/fmw_port/` and
+`build/handoff/fmw_top/`, and reads each view back with a tool that uses it. The top's ports, pins,
+pin order and outline are release 1.2's, so a chip built around releases 1.2 to 1.5 takes it
+without change. Both levels' netlists and LEF views carry their spare cells. The last column names
+the target that builds a view before `make handoff` copies it. The integration notes give the
+corners, the modes and what each read-back checks.
 
 | View | fmw_port | fmw_top | Built by |
 |---|---|---|---|
