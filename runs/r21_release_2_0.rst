@@ -33,7 +33,27 @@ Power breakdown and plan
 ------------------------
 
 ``scripts/power_breakdown.py`` split release 1.5's sign-off power run (four-rail workload,
-260.6 mW) into groups, units and flavors. The specification, section "Power", gives the tables.
+260.6 mW) into groups, units and flavors. The specification, section "Power", gives the tables, and the groups were these:
+
+======================================= ========== ==========
+Group, release 1.5                      Four-rail  Cycling
+======================================= ========== ==========
+SRAM macros, Liberty clock pins         125.8 mW   125.8 mW
+SRAM macros, assumed power              82.0 mW    82.0 mW
+partitions (4 x 5.121 mW, own run)      20.5 mW    20.5 mW
+clock tree buffers and inverters        8.4 mW     8.7 mW
+register clock pins                     8.5 mW     8.7 mW
+combinational buffers and inverters     7.7 mW     8.6 mW
+SRAM macros, Liberty other pins         3.5 mW     3.4 mW
+registers, other pins                   2.8 mW     3.3 mW
+combinational logic                     1.4 mW     1.4 mW
+clock gates (156)                       0.1 mW     0.1 mW
+total                                   260.6 mW   262.5 mW
+======================================= ========== ==========
+
+By unit the line store took 183.1 mW (72.0 assumed), the directory 37.5 mW (10.0 assumed), the
+``core_clk`` tree 8.4 mW, the victim pool 5.5 mW and each partition with its pin buffers 5.3 mW.
+The standard cells leaked 0.13 mW (SLVT 0.114, LVT 0.007, RVT 0.008 mW) and the SRAMs 2.84 mW.
 The SRAMs' Liberty charges 1.345 pJ on every edge of both clock pins whether or not the macro is
 accessed, so their clock pins drew 125.8 mW, 48.3% of the total, and the assumed macro power
 another 82.0 mW. The line-rate (cycling) workload, from a power check on release 1.5's layout,
