@@ -369,7 +369,9 @@ the first global placement and the scan stitch, and from there on they are fixed
 dont_touch. Each group's inputs are tied low through the group's two TIELOx1, its outputs are open,
 and its flop is unclocked and outside the scan chains, so the spares draw leakage only. The groups
 are named ``spare_gNN_*``, with flops ``spare_gNN_flop``, tie cells ``spare_gNN_tieK`` and tie nets
-``spare_gNN_tieK_low``. A chip's netlist and LEF views carry them as cells of their level.
+``spare_gNN_tieK_low``. A chip's netlist and LEF views carry them as cells of their level. No
+sign-off entry names them, since every check of both levels passed with the spares in place in the
+release run of commit e889194.
 
 ============ ================================================== ============================ =====================
 Level        Groups                                             Cells                        Share of placed cells
