@@ -123,6 +123,19 @@ if {[info exists ::env(PARASITICS_NOTE)]} {
   puts "note: $::env(PARASITICS_NOTE)"
 }
 
+# For the table of path classes (scripts/path_classes.py), PATH_REPORT names a file that gets
+# every setup endpoint (hold with PATH_REPORT_DELAY=min, through PATH_REPORT_THROUGH) below PATH_REPORT_SLACK_PS, its worst path with input pins and clock
+# network delays, and the run ends there without a verdict.
+if {[info exists ::env(PATH_REPORT)]} {
+  set report_through [expr {[info exists ::env(PATH_REPORT_THROUGH)] ? [list -through [get_pins $::env(PATH_REPORT_THROUGH)]] : {}}]
+  report_checks -path_delay [expr {[info exists ::env(PATH_REPORT_DELAY)] ? $::env(PATH_REPORT_DELAY) : "max"}] \
+    -group_path_count 200000 -endpoint_path_count 1 {*}$report_through \
+    -slack_max [expr {[info exists ::env(PATH_REPORT_SLACK_PS)] ? $::env(PATH_REPORT_SLACK_PS) : 0}] \
+    -fields {input_pin} -format full -digits 1 > $::env(PATH_REPORT)
+  puts "path report: $::env(PATH_REPORT)"
+  exit 0
+}
+
 # Port budgets are set against the mean clock arrival at the level's registers, and the flat
 # design adds the partitions' registers to that mean, which moves the budgets. So at a level with
 # partitions the paths from and to its ports are grouped apart and only reported, and the
