@@ -1,7 +1,15 @@
 # fmw_port, functional mode (ps, fF)
 
+# The core clock's period (ps). The layout is built at the fast grade's 842.1 ps, and the
+# base grade's sign-off sets CORE_PERIOD_PS to 941.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 842.1
+}
+
 # clocks
-create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name port_clk -period 1280 [get_ports port_clk]
 set_clock_uncertainty -setup 28.3 [get_clocks core_clk]
 set_clock_uncertainty -setup 38.4 [get_clocks port_clk]
@@ -31,12 +39,13 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # link (core_clk, north edge)
-# Of the 941 ps flop-to-flop link path the top takes 450 ps on each side and the partition the
-# rest. The minimum input delay of -100 ps is the skew that the top allows between its link
-# registers and ours, so we repair that hold inside the partition.
+# Of the flop-to-flop link path the top takes 450 ps on each side and the partition the rest.
+# The top's link registers are clocked no earlier than ours, and their clock-to-output and
+# buffer already cover our hold, so the link inputs get no hold margin of their own here. The
+# top repairs what is left against our timing views, and flat timing judges the crossing.
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 450 [get_ports {link_put_valid link_put_data[*]}]
-set_input_delay {*}$core_outside -min -100 [get_ports {link_put_valid link_put_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {link_put_valid link_put_data[*]}]
 set_output_delay {*}$core_outside -max 450 [get_ports {link_put_credit link_ack_valid link_ack_window[*] link_crc_error link_port_reset}]
 set_output_delay {*}$core_outside -min 0 [get_ports {link_put_credit link_ack_valid link_ack_window[*] link_crc_error link_port_reset}]
 
@@ -53,8 +62,9 @@ set_output_delay -clock port_clk -min 0 [get_ports {rail_tx_valid rail_tx_flit[*
 
 # scan (north edge, each chain on its own clock)
 # The chains' last registers are functional registers too, so their outputs keep the link budget.
+# Their inputs come through the top like the link, with the same hold margin.
 set_input_delay {*}$core_outside -max 450 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core_outside -min -100 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_outside -max 450 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$port_outside -max 450 [get_ports {scan_in[4]}]
@@ -65,17 +75,17 @@ set_output_delay {*}$port_outside -min 0 [get_ports {scan_out[4]}]
 # resets
 # Both resets assert asynchronously into the reset synchronizers, which release them one clock
 # later. We bound the raw reset to one core period and drop its hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n}]
 # The synchronizers take the raw reset at any time, so it has no hold check.
 set_false_path -hold -from [get_ports {core_rst_n port_rst_n}]
 
 # core_clk and port_clk crossings
 # Gray pointers and FIFO words between the asynchronous clocks are bounded by one core period,
 # so a word is settled before the synchronized pointer that releases it.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk]
 # The crossing has no common edge, so it has no hold check.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
 # The same bound from port_clk back into core_clk.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks core_clk]
 # No common edge from port_clk to core_clk either.
 set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]

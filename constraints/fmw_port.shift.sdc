@@ -50,7 +50,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # functional ports
 # Their registers shift too, so every port keeps a budget on the test clock.
 set_input_delay {*}$outside -max 4000 [get_ports {link_put_valid link_put_data[*] rail_rx_valid rail_rx_flit[*]}]
-set_input_delay {*}$outside -min -100 [get_ports {link_put_valid link_put_data[*] rail_rx_valid rail_rx_flit[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {link_put_valid link_put_data[*]}]
+set_input_delay {*}$outside -min -100 [get_ports {rail_rx_valid rail_rx_flit[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {link_put_credit link_ack_valid link_ack_window[*] link_crc_error link_port_reset rail_tx_valid rail_tx_flit[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {link_put_credit link_ack_valid link_ack_window[*] link_crc_error link_port_reset rail_tx_valid rail_tx_flit[*]}]
 

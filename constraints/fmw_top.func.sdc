@@ -1,7 +1,15 @@
 # fmw_top, functional mode (ps, fF)
 
+# The core clock's period (ps). The layout is built at the fast grade's 842.1 ps, and the
+# base grade's sign-off sets CORE_PERIOD_PS to 941.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 842.1
+}
+
 # clocks
-create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28.3 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
@@ -102,21 +110,21 @@ set_multicycle_path 9 -hold -from [get_ports {scan_in[*]}]
 
 # Every reset asserts asynchronously into reset synchronizers, which release it in their own
 # domain. We bound the raw resets to one core period and drop their hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n* presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n port_rst_n* presetn}]
 # The synchronizers take a raw reset at any time, so it has no hold check.
 set_false_path -hold -from [get_ports {core_rst_n port_rst_n* presetn}]
 # The partitions' reset pins lead only to their own reset synchronizers, which their timing
 # views leave untimed, so the raw resets get the same bound up to those pins.
-set_max_delay 941 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/port_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/port_rst_n}]
 
 # clock crossings
 
 # The APB side and the core exchange requests and answers through synchronized handshakes.
 # Each word is bounded to one core period, so it is settled before the flag that releases it.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
 # No common edge between pclk and core_clk, so no hold check.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 # The same bound from core_clk back into pclk.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
 # No common edge from core_clk to pclk either.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]

@@ -1,5 +1,13 @@
 # fmw_top from its Liberty views, functional mode (ps): lines for the chip's SDC
 
+# The core clock's period (ps). The layout is built at the fast grade's 842.1 ps, and the
+# base grade's sign-off sets CORE_PERIOD_PS to 941.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 842.1
+}
+
 # A Liberty view holds no path exceptions. Its scan outputs have a clock-to-output delay, and
 # its scan inputs and raw resets a setup check against the next clock edge, so we restate here
 # the exceptions that the block's own SDC puts on those ports, on the pins of every instance.
@@ -29,4 +37,4 @@ set_multicycle_path 9 -hold -through [fmw_top_pins {scan_in[*]}]
 # reset pins, which the block bounds to one core period from its own pins. The chip's reset wire
 # gets the same bound up to those pins and through the views' reset checks, which an unclocked
 # reset would otherwise leave untimed. The views have no hold check on these pins.
-set_max_delay 941 -ignore_clock_latency -to [fmw_top_pins {core_rst_n port_rst_n* presetn}]
+set_max_delay $core_period -ignore_clock_latency -to [fmw_top_pins {core_rst_n port_rst_n* presetn}]
