@@ -113,11 +113,13 @@ foreach pin $short_pins {
     lappend touched [[[$buffer findITerm A] getNet] getName]
     puts "eco: [[$buffer getMaster] getName] ahead of $pin"
   } else {
+    # The insertion took the input net's wires, so it is routed again.
     set input_net [[$buffer findITerm A] getNet]
     $load disconnect
     $load connect $input_net
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
+    lappend touched [$input_net getName]
     puts "eco: $pin left short of hold, since a buffer breaks its setup"
   }
 }
