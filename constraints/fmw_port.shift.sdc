@@ -40,10 +40,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival test_clk]
 
 # scan ports
-# The chains of both clock domains reach the top through its own scan buses, and we keep the
-# link's -100 ps minimum because one test clock feeds trees of very different insertion delay.
+# The chains of both clock domains reach the top through its own scan buses. The port_clk chain
+# keeps 100 ps of hold margin, since its registers sit on another tree than most of those that
+# set the mean, and the core_clk chains take the link's margin.
 set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -100 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$outside -min -100 [get_ports {scan_in[4]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -23,10 +23,10 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# In shift mode the scan and rail inputs keep 100 ps of hold inside the partition, since the
-# test clock reaches their launching registers through other trees.
+# In shift mode the port_clk scan chain and the rail inputs keep 100 ps of hold inside the
+# partition, since the test clock reaches their registers through the port_clk tree.
 [[timing.port]]
-name = "scan_in*"
+name = "scan_in[4]"
 modes = ["shift"]
 input_ns = [-0.100, 4.0]
 
