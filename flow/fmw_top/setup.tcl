@@ -218,7 +218,9 @@ set insertion_reserve 30.0
 set root_delay_buffer BUFx4_ASAP7_75t_SL
 set min_root_delay_step 20.0
 set root_delay_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx12f}
-set sram_clock_lead 50.0
+# Aimed 5 ps below the middle of the 40 to 60 ps lead window, since an aim of 50 ended at 48 to
+# 60 ps once routed.
+set sram_clock_lead 45.0
 set sram_delay_step 20.0
 set sram_tap_buffer BUFx12f_ASAP7_75t_L
 # An SRAM clock pin loads 25 fF, which the ICGx1 of synthesis drives far too slowly.
