@@ -17,11 +17,11 @@ CI_BENCH_CORES := 6
 CI_FLOW_CORES := 6
 CI_SHORT_CORES := 3
 
-.PHONY: test continuous-integration short-checks model-tests bench bench-fmw_port bench-fmw_top \
+.PHONY: test continuous-integration short-checks model-tests bench bench-fmw_port bench-fmw_top bench-fmw_top-fast \
 	early early-fmw_port early-fmw_top signoff handoff
 
 # Continuous integration: tests of the models and scripts, the testbench and its mutants through the
-# sign-off command, the partition's flow through placement with its floorplan check and equivalence,
+# sign-off command (and the top's bench at the fast grade's period), the partition's flow through placement with its floorplan check and equivalence,
 # and the early constraint check of both levels.
 # It runs in three lanes. The top's bench with its mutants takes CI_BENCH_CORES. The partition's flow
 # takes CI_FLOW_CORES on through its views, the top's synthesis and the top's early check, since the
@@ -32,7 +32,7 @@ test:
 
 continuous-integration: bench-fmw_top early-fmw_top fmw_port-check short-checks
 
-short-checks: model-tests .WAIT bench-fmw_port .WAIT fmw_port-equiv .WAIT early-fmw_port
+short-checks: model-tests .WAIT bench-fmw_port .WAIT fmw_port-equiv .WAIT early-fmw_port .WAIT bench-fmw_top-fast
 
 model-tests:
 	python3 -m pytest -q tests
@@ -44,6 +44,10 @@ bench-fmw_port:
 
 bench-fmw_top:
 	signoff run signoff/fmw_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fmw_top -j $(CI_BENCH_CORES)
+
+# the bench at the fast grade's period
+bench-fmw_top-fast:
+	signoff run signoff/fmw_top-fast.toml --only lock,design,bench --out $(CI_OUT)/fmw_top-fast -j $(CI_SHORT_CORES)
 
 early: early-fmw_port early-fmw_top
 
@@ -69,21 +73,24 @@ doc/images/%_final.png: build/%/final.png
 	convert $< -resize 800x -strip -colors 48 $@
 
 # Sign-off of both levels from a clean build: the partition first, since the top is built and timed
-# with its views, then the top. Each level's own checks run beside its sign-off run. Only one make
+# with its views, then the top. Each level is built once, at the fast grade, and signed off at both
+# grades. Each level's own checks run beside its two sign-off runs. Only one make
 # at a time walks the flow's stamps, since two once raced on a stamp file, so the layout and the
 # netlists of the own checks are made first. Once sign-off has extracted a level, its clock
 # insertion is compared across the three extractions.
 # A release run adds SIGNOFF_FLAGS=--record, which writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-port-run signoff-top-run own-checks-fmw_port own-checks-fmw_top
+SIGNOFF_JOBS ?= 5
+
+.PHONY: signoff-port-run signoff-port-fast-run signoff-top-run signoff-top-fast-run own-checks-fmw_port own-checks-fmw_top
 
 signoff:
 	$(MAKE) fmw_port-final fmw_port-views fmw_port-picture build/fmw_port/own_checks/netlist.v
-	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_port signoff-port-run
+	$(MAKE) --jobs=3 --keep-going --output-sync=target own-checks-fmw_port signoff-port-run signoff-port-fast-run
 	$(MAKE) own-insertion-extractions LEVEL=fmw_port
 	$(MAKE) fmw_top-gds fmw_top-picture build/fmw_top/own_checks/netlist.v
-	$(MAKE) --jobs=2 --keep-going --output-sync=target own-checks-fmw_top signoff-top-run
+	$(MAKE) --jobs=3 --keep-going --output-sync=target own-checks-fmw_top signoff-top-run signoff-top-fast-run
 	$(MAKE) own-insertion-extractions LEVEL=fmw_top
 
 own-checks-fmw_port:
@@ -93,7 +100,13 @@ own-checks-fmw_top:
 	$(MAKE) own-checks LEVEL=fmw_top
 
 signoff-port-run:
-	signoff run signoff/fmw_port.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/fmw_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-port-fast-run:
+	signoff run signoff/fmw_port-fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top-run:
-	signoff run signoff/fmw_top.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/fmw_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-fast-run:
+	signoff run signoff/fmw_top-fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

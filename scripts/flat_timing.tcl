@@ -3,6 +3,8 @@ source scripts/own_checks.tcl
 
 set design_top [required_env DESIGN_TOP]
 set clock_mode [required_env CLOCK_MODE]
+# The base grade's run of the functional mode is named apart from the fast grade's.
+set run_name [expr {[info exists ::env(RUN_NAME)] ? $::env(RUN_NAME) : $clock_mode}]
 set lib_corner [required_env CORNER]
 
 read_macro_lefs {}
@@ -168,7 +170,7 @@ foreach side $sides {
     }
   }
   if {$worst_path eq ""} {
-    fail_check "no $check paths in $clock_mode at $lib_corner"
+    fail_check "no $check paths in $run_name at $lib_corner"
   }
   set worst [get_property $worst_path slack]
   puts [format "worst %s path: %s -> %s" $check \
@@ -176,17 +178,17 @@ foreach side $sides {
   if {$worst_port_path ne ""} {
     puts [format "note: worst %s path at a port, not judged here: %s -> %s" $check \
       [get_full_name [get_property $worst_port_path startpoint]] [get_full_name [get_property $worst_port_path endpoint]]]
-    puts [format "FIGURE %s_port_wns_%s_%s_ps %.1f" $check $clock_mode $lib_corner [get_property $worst_port_path slack]]
+    puts [format "FIGURE %s_port_wns_%s_%s_ps %.1f" $check $run_name $lib_corner [get_property $worst_port_path slack]]
   }
 
   # The total covers every path. It is read last, since it reruns the search and frees the paths above.
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-  puts [format "FIGURE %s_wns_%s_%s_ps %.1f" $check $clock_mode $lib_corner $worst]
-  puts [format "FIGURE %s_tns_%s_%s_ps %.1f" $check $clock_mode $lib_corner $total]
+  puts [format "FIGURE %s_wns_%s_%s_ps %.1f" $check $run_name $lib_corner $worst]
+  puts [format "FIGURE %s_tns_%s_%s_ps %.1f" $check $run_name $lib_corner $total]
   if {$worst < 0} {
     incr failures
   }
 }
 
-puts "flat timing ($clock_mode, $lib_corner): [expr {$failures ? "FAIL" : "PASS"}]"
+puts "flat timing ($run_name, $lib_corner): [expr {$failures ? "FAIL" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]

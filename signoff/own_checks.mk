@@ -118,8 +118,12 @@ own-reset: $(OWN_NETLISTS_$(LEVEL))
 	exit $$status
 
 # The place-and-route tool times the flat design, because it joins the parasitics of a net that
-# enters a partition, which openroad leaves in two parts. Each run takes one thread.
-OWN_FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode).$(corner)))
+# enters a partition, which openroad leaves in two parts. Each run takes one thread. The modes
+# are timed at the fast grade, and the base grade's functional mode (run base) at the slow corner,
+# since hold does not depend on the period.
+OWN_FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode).$(corner))) base.SS
+BASE_PERIOD_PS := 941
+own_flat_mode = $(if $(filter base,$(1)),func,$(1))
 
 own-flat-timing: $(OWN_NETLISTS_$(LEVEL))
 	@mkdir -p $(OWN_DIR)
@@ -136,8 +140,10 @@ own-flat-timing: $(OWN_NETLISTS_$(LEVEL))
 own-flat-run-%: FLOW_THREADS = 1
 own-flat-run-%:
 	@rm -f $(OWN_DIR)/flat_timing_$*.log
-	@$(own_level_env) CLOCK_MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) MODE_SDC=$(OWN_SDC_DIR)/$(LEVEL).$(basename $*).sdc \
-		PARTITION_SDCS="$(foreach partition,$(if $(OWN_PARTITION_$(LEVEL)),$(OWN_PARTITIONS)),$(partition) $(OWN_SDC_DIR)/$(OWN_PARTITION_$(LEVEL)).$(basename $*).sdc)" \
+	@$(own_level_env) CLOCK_MODE=$(call own_flat_mode,$(basename $*)) RUN_NAME=$(basename $*) CORNER=$(subst .,,$(suffix $*)) \
+		$(if $(filter base,$(basename $*)),CORE_PERIOD_PS=$(BASE_PERIOD_PS)) \
+		MODE_SDC=$(OWN_SDC_DIR)/$(LEVEL).$(call own_flat_mode,$(basename $*)).sdc \
+		PARTITION_SDCS="$(foreach partition,$(if $(OWN_PARTITION_$(LEVEL)),$(OWN_PARTITIONS)),$(partition) $(OWN_SDC_DIR)/$(OWN_PARTITION_$(LEVEL)).$(call own_flat_mode,$(basename $*)).sdc)" \
 		timeout $(OWN_FLAT_TIMEOUT_S) env $(call layout,scripts/flat_timing.tcl,$(OWN_DIR)/flat_timing_$*.log)
 
 # Every script runs, and the target fails if any one failed.

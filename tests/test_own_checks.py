@@ -369,10 +369,11 @@ def run_flat_timing_target(tmp_path, spefs):
 def test_flat_timing_target_joins_partition_nets(tmp_path):
     result = run_flat_timing_target(tmp_path, "- %s u_port0 %s" % (CASES / "flat_block_top.spef", CASES / "flat_part.spef"))
     assert result.returncode == 0, result.stdout + result.stderr
-    assert result.stdout.count("FIGURE partially_annotated_drivers 0") == 6
+    assert result.stdout.count("FIGURE partially_annotated_drivers 0") == 7
     for mode in ("func", "shift"):
         for corner in ("SS", "TT", "FF"):
             assert "flat timing (%s, %s): PASS" % (mode, corner) in result.stdout
+    assert "flat timing (base, SS): PASS" in result.stdout
     assert "FIGURE setup_wns_func_SS_ps 768.2" in result.stdout
 
 
@@ -391,7 +392,7 @@ def test_flat_timing_target_fails_without_partition_parasitics(tmp_path):
     result = run_flat_timing_target(tmp_path, "- %s u_port0 %s" % (CASES / "flat_block_top.spef", tmp_path / "missing.spef"))
     assert result.returncode != 0, result.stdout
     logs = sorted((tmp_path / "run").glob("flat_timing_*.log"))
-    assert len(logs) == 6
+    assert len(logs) == 7
     for log in logs:
         assert "FAIL: missing input %s" % (tmp_path / "missing.spef") in log.read_text()
     assert "PASS" not in result.stdout
