@@ -40,9 +40,9 @@ source /opt/signoff/sdc.tcl
 
 # link (core_clk, north edge)
 # Of the flop-to-flop link path the top takes 450 ps on each side and the partition the rest.
-# The top's link registers are clocked no earlier than ours, and their clock-to-output and
-# buffer already cover our hold, so the link inputs get no hold margin of their own here. The
-# top repairs what is left against our timing views, and flat timing judges the crossing.
+# The top's link registers are clocked ahead of ours by about what their clock-to-output and
+# buffer take, so the link inputs get no hold margin of their own here. The top repairs what is
+# left against our timing views, and flat timing judges the crossing.
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 450 [get_ports {link_put_valid link_put_data[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {link_put_valid link_put_data[*]}]
