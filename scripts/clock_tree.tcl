@@ -63,6 +63,7 @@ proc level_of {pin} {
 if {$measure_tree} {
   set sram_arrivals {}
   set core_arrivals {}
+  set core_pins {}
   set groups {}
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
@@ -78,6 +79,7 @@ if {$measure_tree} {
       dict lappend groups "$clock_name [level_of $pin]" $arrival
       if {$clock_name eq "core_clk"} {
         lappend core_arrivals $arrival
+        lappend core_pins [list $arrival [get_full_name $pin]]
       }
     }
   }
@@ -95,6 +97,14 @@ if {$measure_tree} {
     set limit [expr {$clock_name eq "core_clk" && $level ne $design_top ? $partition_insertion_target : $insertion_target}]
     judge insertion_${clock_name}_${level}_ps $latest $limit
     puts [format "%-10s %-8s %6d registers, arrival %.1f to %.1f ps" $clock_name $level [llength $arrivals] $earliest $latest]
+  }
+
+  # the extremes of core_clk, for tracing a change of skew
+  set core_pins [lsort -real -index 0 $core_pins]
+  foreach {side entries} [list earliest [lrange $core_pins 0 4] latest [lrange $core_pins end-4 end]] {
+    foreach entry $entries {
+      puts [format "note: %s core_clk register %.1f ps %s" $side {*}$entry]
+    }
   }
 
   # core_clk across the levels
