@@ -74,6 +74,7 @@ class Path:
     external: float = 0.0
     period: float = 0.0
     points: list = field(default_factory=list)
+    steps: int = 0
 
     @property
     def skew(self):
@@ -113,6 +114,7 @@ def parse(text, source):
                 continue
             if "data required time" in raw:
                 continue
+            p.steps += 1
             pm = POINT.match(raw)
             if pm:
                 incr, pin, cellname = float(pm.group(1)), pm.group(4), pm.group(5)
@@ -178,7 +180,8 @@ def parse(text, source):
         if p.slack is None:
             raise SystemExit(f"FAIL: {source}: no slack in the path to {p.end}")
         parts = (p.period + p.skew + p.uncertainty - p.external - p.macro - p.hold - p.cell - p.wire - p.setup)
-        if abs(parts - p.slack) > 0.5:
+        # every step is rounded to 0.1 ps in the report
+        if abs(parts - p.slack) > 0.05 * (p.steps + 1):
             raise SystemExit(f"FAIL: {source}: the parts of the path to {p.end} give {parts:.1f} ps, not its slack {p.slack:.1f}")
         paths.append(p)
     if not paths:
