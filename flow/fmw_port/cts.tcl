@@ -11,15 +11,8 @@ set_asap7_rc
 
 # clock trees
 # The skew bound keeps the tree builder from trading skew for slack, which the port budgets
-# at the mean clock arrival would not see. The trees take SLVT buffers and gates, as the top's
-# does. With RVT the registers sat 246 ps behind the partition's pin, and the top's registers,
-# held within 100 ps of them, ended 3.7 ps over the 350 ps insertion limit.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(ICGx\d+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> gate]} {
-    $inst swapMaster [[ord::get_db] findMaster ${gate}_ASAP7_75t_SL]
-  }
-}
-clock_tree_with_skew_bound $max_skew -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+# at the mean clock arrival would not see.
+clock_tree_with_skew_bound $max_skew -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
