@@ -654,3 +654,72 @@ were not kept in the repository.
      - none
      - none needed
      - the four-state reset check
+
+Release 3.0: glitch assertions of the clock gates
+-------------------------------------------------
+
+Release 3.0 closes row P3: the clock gate ``fmw_clock_gate`` now asserts that each rising edge of
+its gated clock is a rising edge of ``clk`` whose enable (``enable | test_enable``) was high before
+it, both sampled before the edge's time step as the latch holds them. The change was reviewed
+before it was merged, with the specification, the plan of the fast grade and the change to go on.
+The review ran the bench at both periods and harnesses of its own in the bench's simulator and in
+the four-state simulator. Its first row led to a second check, at each falling edge of the gated
+clock, that ``clk`` has fallen too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Test or proof
+   * - G1
+     - The assertion looks only at where a gated pulse starts, so a pulse that ends while
+       ``clk`` is still high passes. A copy of the gate with the live enable and-ed into its
+       output (``clk & enable_latch & (enable | test_enable)``) passed all 12 bench runs with
+       the assertion quiet, although every enable that a flop drops at a rising edge then makes
+       a pulse one clock-to-output wide on the macro clock. A harness with that gate counted 100
+       runts in 100 cycles and no assertion failure.
+     - moderate
+     - A second check at each falling edge of ``gated_clk``, judged once the time step has
+       settled, that ``clk`` has fallen too. It fired on every runt of the review's harness and
+       stayed quiet on the real gate in all 12 bench runs at 941 ps.
+     - the glitch test's copy that cuts pulses short; the bench at both periods in the release run
+   * - G2
+     - A zero-delay race gets a different verdict in each simulator: an enable written by a
+       free-running process at the exact times of the rising edges (not woken by the clock)
+       fired the assertion 503 times in the four-state simulator and never in the bench's. No
+       bench test drives an enable like that, since the bench ties ``scan_en`` to 0.
+     - minor
+     - None in the gate. A test that moves ``scan_en`` or another enable from a port must move it
+       away from the clock's edges.
+     - the review's race harness
+   * - G3
+     - The real gate stayed quiet in the 12 bench runs at 941 ps and at 842.1 ps, with a gate
+       clocked by another gate's output, with a clock and an enable unknown until reset, with
+       ``test_enable`` toggled in the low phase, and in the four-state reset check of the top's RTL.
+     - none
+     - none needed
+     - the bench at both periods; the four-state reset check
+   * - G4
+     - The bench now sees a gate without its latch: all 12 runs fail at the first SRAM read gate
+       (``u_pipe.u_directory.u_tag0.u_read_gate``), and sign-off fails. The bench's build checks the
+       assertion without any extra option.
+     - none
+     - none needed
+     - the glitch test; the review's bench run with the latch taken out
+   * - G5
+     - Synthesis never reads the assertion, since the flow reads the library gate's wrapper in
+       place of the RTL gate and ignores assertions. The partition's equivalence reference, which
+       does read the RTL gate, gave byte-identical netlists with and without it.
+     - none
+     - none needed
+     - the equivalence reference of ``fmw_sram_64x64``; equivalence of the placed netlist
+   * - G6
+     - Run time: the 12 runs took 41.99 s without the assertion and 42.04 s with it at 941 ps,
+       and 43.05 s and 45.63 s at 842.1 ps, on a loaded host. Single runs varied by up to 50%.
+     - none
+     - The bench's 40 s mark is to be measured again on a quiet host.
+     - the bench check's note of the runs' time
