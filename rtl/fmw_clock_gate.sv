@@ -14,4 +14,9 @@ module fmw_clock_gate (
 
   assign gated_clk = clk & enable_latch;
 
+  // Each gated edge is an edge of clk whose enable was high before it: both are sampled before the
+  // edge's time step, as the latch holds them, so an enable that flops change at the edge counts
+  // from the next edge. Unknown values, as before reset in four-state runs, pass.
+  assert property (@(posedge gated_clk) clk !== 1'b1 && (enable | test_enable) !== 1'b0);
+
 endmodule
