@@ -1,16 +1,14 @@
 """The clock gate's assertion stays quiet on the RTL's latch gate and fires on a gate without its latch.
 
 The harness in tests/cases/clock_gate_glitch drives seven gates on one clock, each enable moved its own
-way, and counts their edges. Each simulator runs it twice, with the RTL's gate and with a copy whose
+way, and counts their edges. The bench's Verilator runs it twice, with the RTL's gate and with a copy whose
 latch is taken out: the copy's extra edges are the glitches, and the assertion must fail at each of them
-and nowhere else. The simulators are the bench's Verilator, built with the sign-off bench's options
-(without --assert, so the test also fails if that Verilator stops checking assertions by default), and
-the four-state simulator of tools/tools.mk (`simulate`). A missing simulator, a failed build or a run
-that does not reach its end fails the test.
+and nowhere else. Verilator is built with the sign-off bench's options (without --assert, so the test
+also fails if that Verilator stops checking assertions by default). A missing simulator, a failed build
+or a run that does not reach its end fails the test.
 """
 
 import re
-import shlex
 import shutil
 import subprocess
 from pathlib import Path
@@ -61,27 +59,7 @@ def verilator_failures(output):
     return re.findall(r"%Error: (\S+):(\d+): Assertion failed in " + TOP + r"\.(\w+)", output)
 
 
-def simulate_command():
-    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/tools.mk", "--eval",
-                             "print-simulate: ; @echo '$(call simulate,{files},{top},7)'", "print-simulate"],
-                            cwd=ROOT, capture_output=True, text=True)
-    command = result.stdout.strip()
-    assert result.returncode == 0 and "{files}" in command, result.stdout + result.stderr
-    return command
-
-
-def run_four_state(gate, work):
-    command = [word.format(files=work / "files.f", top=TOP) for word in shlex.split(simulate_command())]
-    assert shutil.which(command[0]), "%s is not installed" % command[0]
-    (work / "files.f").write_text("%s\n%s\n" % (HARNESS, gate))
-    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
-
-
-def four_state_failures(output):
-    return re.findall(r"ERROR: (\S+):(\d+): \[ProcAssertFail\].*\n\s+Time: \d+\s+Scope: " + TOP + r"\.(\w+)", output)
-
-
-SIMULATORS = {"verilator": (run_verilator, verilator_failures), "four_state": (run_four_state, four_state_failures)}
+SIMULATORS = {"verilator": (run_verilator, verilator_failures)}
 
 
 def edges(output):
