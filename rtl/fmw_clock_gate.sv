@@ -19,4 +19,9 @@ module fmw_clock_gate (
   // from the next edge. Unknown values, as before reset in four-state runs, pass.
   assert property (@(posedge gated_clk) clk !== 1'b1 && (enable | test_enable) !== 1'b0);
 
+  // A gated pulse ends with clk, judged once the time step has settled, so a gate that cuts a
+  // pulse short fails as well.
+  always @(negedge gated_clk)
+    assert final (clk !== 1'b1);
+
 endmodule

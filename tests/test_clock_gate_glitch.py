@@ -42,6 +42,16 @@ def latchless_gate(folder):
     return path
 
 
+def runt_gate(folder):
+    """A copy of the RTL's gate that also ands the live enable in, so a pulse ends when the enable falls."""
+    source = GATE.read_text()
+    line = "  assign gated_clk = clk & enable_latch;\n"
+    assert line in source, "rtl/fmw_clock_gate.sv no longer has the gate's output line"
+    path = folder / "fmw_clock_gate_runt.sv"
+    path.write_text(source.replace(line, "  assign gated_clk = clk & enable_latch & (enable | test_enable);\n"))
+    return path
+
+
 def run_verilator(gate, work):
     verilator = shutil.which("verilator")
     assert verilator, "verilator is not installed"
@@ -69,8 +79,8 @@ def edges(output):
     return dict(zip(words[::2], map(int, words[1::2]))), int(found.group(2))
 
 
-def assertion_line(gate):
-    return next(number for number, line in enumerate(gate.read_text().splitlines(), 1) if "assert property" in line)
+def assertion_line(gate, text="assert property"):
+    return next(number for number, line in enumerate(gate.read_text().splitlines(), 1) if text in line)
 
 
 def run_to_end(simulator, gate, work):
@@ -98,8 +108,25 @@ def test_assertion_quiet_on_the_gate_and_firing_without_its_latch(simulator, tmp
     # the latch would have held back, and at no other
     copy = latchless_gate(tmp_path)
     result, output, found, latchless_edges = run_to_end(simulator, copy, tmp_path / "latchless")
-    assert {(Path(path).name, int(number)) for path, number, _ in found} == {(copy.name, assertion_line(copy))}, found[:5]
+    # A gate without its latch also cuts pulses short, which the check at a pulse's end reports.
+    lines = {(Path(path).name, int(number)) for path, number, _ in found}
+    assert (copy.name, assertion_line(copy)) in lines, found[:5]
+    assert lines <= {(copy.name, assertion_line(copy)), (copy.name, assertion_line(copy, "assert final"))}, found[:5]
+    found = [entry for entry in found if int(entry[1]) == assertion_line(copy)]
     fired = {gate: sum(1 for _, _, instance in found if instance == gate) for gate in ALL_GATES}
     extra = {gate: latchless_edges[gate] - latch_edges[gate] for gate in ALL_GATES}
     assert fired == extra, (fired, extra)
     assert {gate for gate in ALL_GATES if fired[gate]} == GLITCHING, fired
+
+
+@pytest.mark.parametrize("simulator", sorted(SIMULATORS))
+def test_assertion_fires_on_a_gate_that_cuts_pulses_short(simulator, tmp_path):
+    # An enable that falls while the clock is high ends the copy's pulse early: only the check at the
+    # pulse's end sees it, and it must fire in the gates whose enables fall in the high phase.
+    copy = runt_gate(tmp_path)
+    result, output, found, _ = run_to_end(simulator, copy, tmp_path / "runt")
+    final_line = assertion_line(copy, "assert final")
+    assert {int(number) for _, number, _ in found} <= {assertion_line(copy), final_line}, found[:5]
+    runts = {instance for _, number, instance in found if int(number) == final_line}
+    assert runts >= {"u_edge_flop", "u_after_rise"}, found[:5]
+    assert not runts & {"u_low"}, found[:5]
