@@ -28,6 +28,7 @@ def measure(path, macros, partition_masters):
     core_area = (right - left) * (top - bottom)
 
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     partitions = []
     for name, component in layout["components"].items():
@@ -41,6 +42,8 @@ def measure(path, macros, partition_masters):
             macro_area += area
         elif is_standard_cell(macro):
             cell_area += area
+            if name.startswith("spare_"):
+                spare_area += area
 
     # At the top, the partitions and the channels between neighbours in a row leave the core.
     partitions.sort()
@@ -58,6 +61,8 @@ def measure(path, macros, partition_masters):
         "sram": macro_area,
         "cells": cell_area,
         "utilization": 100.0 * (cell_area + macro_area) / own_core,
+        "spares": spare_area,
+        "utilization_without_spares": 100.0 * (cell_area - spare_area + macro_area) / own_core,
     }
 
 
@@ -86,6 +91,8 @@ def main():
             print("FIGURE sram_area_%s_um2 %.1f" % (stage, figures["sram"]))
         print("FIGURE standard_cell_area_%s_um2 %.1f" % (stage, figures["cells"]))
         print("FIGURE utilization_%s_pct %.2f" % (stage, figures["utilization"]))
+        print("FIGURE spare_cell_area_%s_um2 %.1f" % (stage, figures["spares"]))
+        print("FIGURE utilization_%s_without_spares_pct %.2f" % (stage, figures["utilization_without_spares"]))
     if not arguments.final_def:
         print("note: no final layout given, so only the placed layout is measured")
 

@@ -213,6 +213,19 @@ def test_utilization(tmp_path):
     assert "utilization at start: FAIL (36.88%" in bad.stdout
 
 
+def test_utilization_without_spares(tmp_path):
+    plain = run_python("utilization.py", "--start-def", CASES / "hold_good.def", "--target-pct", 62)
+    assert "FIGURE spare_cell_area_start_um2 0.0" in plain.stdout
+    assert "FIGURE utilization_start_without_spares_pct 73.75" in plain.stdout
+    with_spare = tmp_path / "spare.def"
+    with_spare.write_text((CASES / "hold_good.def").read_text().replace("- input1 BUFx2", "- spare_g00_buffer0 BUFx2"))
+    result = run_python("utilization.py", "--start-def", with_spare, "--target-pct", 62)
+    assert "FIGURE utilization_start_pct 73.75" in result.stdout
+    without = float(result.stdout.split("FIGURE utilization_start_without_spares_pct ")[1].split()[0])
+    assert without < 73.75
+    assert "FIGURE spare_cell_area_start_um2 0.0" not in result.stdout
+
+
 def test_utilization_has_no_tolerance():
     just_below = run_python("utilization.py", "--start-def", CASES / "hold_good.def", "--target-pct", 74)
     assert just_below.returncode == 1, just_below.stdout
