@@ -214,10 +214,7 @@ set pclk_delay_buffer BUFx4_ASAP7_75t_R
 set partition_chain_step 110.0
 set insertion_budget 350.0
 set cross_level_skew 100.0
-# In the first layout at 842.1 ps (run b1) the registers were aimed at 298.7 ps and the latest
-# ended at 353.7 ps, 3.7 ps over the budget. The aim lies midway between the window's ends, so
-# the reserve grows by twice that and 5 ps of margin.
-set insertion_reserve 48.0
+set insertion_reserve 30.0
 set root_delay_buffer BUFx4_ASAP7_75t_SL
 set min_root_delay_step 20.0
 set root_delay_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx12f}
