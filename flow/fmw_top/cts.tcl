@@ -118,6 +118,16 @@ if {$clock_gate_quarters} {
   detailed_placement
 }
 
+# register clock gates in SLVT
+# A gated branch carries one cell more than the others, and the latest registers of the first
+# layout at 842.1 ps (run b1, 353.7 ps) were gated victim pool entries in the strip's far eighths,
+# so the registers' gates and their copies take the fastest flavor, as the tree's buffers do.
+foreach gate [$block getInsts] {
+  if {$gate ni $sram_gates && [regexp {^(ICGx\d+)_ASAP7_75t_R$} [[$gate getMaster] getName] -> size]} {
+    $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  }
+}
+
 # strip clock pins off the tree
 # The tree builder took the top's registers in the strip under the partitions into the same
 # clusters as those in the band above them, and its branches ran down over a partition and up
