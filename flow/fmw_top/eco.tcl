@@ -160,8 +160,10 @@ proc leaf_mean {registers} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-set block [ord::get_db_block]
-if {$strip_clock_branch} {
+# Each leaf's delays, and its buffer, take their flavors. Returns the last delay of each leaf that
+# stays over 8 ps late in its fastest flavors.
+proc tune_strip_leaves {} {
+  set block [ord::get_db_block]
   set target [lindex [register_arrivals core_clk] 2]
   set chains {}
   foreach inst [$block getInsts] {
@@ -173,18 +175,20 @@ if {$strip_clock_branch} {
   }
   set errors_before {}
   set errors_after {}
+  set late {}
   dict for {leaf chain} $chains {
     set buffer [$block findInst $leaf]
+    # The chain's last delay drives no other delay of the chain.
+    set last ""
+    foreach inst $chain {
+      set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+      if {![llength [lsearch -all -glob $loads ${leaf}_delay*]]} {
+        set last $inst
+      }
+    }
     if {$buffer ne "NULL"} {
       set registers [registers_below [[$buffer findITerm Y] getNet]]
     } else {
-      # The chain's last delay drives no other delay of the chain.
-      foreach inst $chain {
-        set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
-        if {![llength [lsearch -all -glob $loads ${leaf}_delay*]]} {
-          set last $inst
-        }
-      }
       set registers [registers_below [[$last findITerm Y] getNet]]
     }
     set error [expr {[leaf_mean $registers] - $target}]
@@ -224,10 +228,52 @@ if {$strip_clock_branch} {
       set error [expr {[leaf_mean $registers] - $target}]
     }
     lappend errors_after $error
+    if {$error > 8.0 && $last ne ""} {
+      lappend late $last
+    }
   }
   puts [format "clock: %d strip leaves from %.1f to %.1f ps off the registers' mean, %.1f to %.1f ps after their flavors" \
     [dict size $chains] [tcl::mathfunc::min {*}$errors_before] [tcl::mathfunc::max {*}$errors_before] \
     [tcl::mathfunc::min {*}$errors_after] [tcl::mathfunc::max {*}$errors_after]]
+  return $late
+}
+
+# A leaf still over 8 ps late loses the last delay of its chain, and its net is routed again
+# before the flavors are chosen once more, for up to two rounds: at 842.1 ps single leaves ended
+# 33 to 42 ps late (runs b1 and b4) and held the top's latest registers over the 350 ps insertion
+# limit, and one round left them up to 20.8 ps late.
+set block [ord::get_db_block]
+if {$strip_clock_branch} {
+  set late_delays [tune_strip_leaves]
+  for {set round 0} {$round < 2 && [llength $late_delays]} {incr round} {
+    global_route -start_incremental
+    foreach delay $late_delays {
+      set input_net [[$delay findITerm A] getNet]
+      set output_net [[$delay findITerm Y] getNet]
+      unset_dont_touch [get_cells [$delay getName]]
+      foreach net [list $input_net $output_net] {
+        unset_dont_touch [get_nets [$net getName]]
+      }
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      puts "clock: [$delay getName] taken out of its strip leaf"
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output_net
+      set_dont_touch [get_nets [$input_net getName]]
+      set wire [$input_net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_iterations -verbose 1
+    extraction_despite_faults
+    set late_delays [tune_strip_leaves]
+  }
 }
 
 # strip buffer drive
