@@ -677,3 +677,237 @@ combinational logic                 1.4 mW      1.5 mW
 clock gates                         0.1 mW      0.3 mW
 total                               260.6 mW    169.6 mW
 =================================== =========== ===========
+
+Fast grade
+----------
+
+Release 3.0 adds a fast grade with ``core_clk`` at 1.1875 GHz (842.1 ps). One layout of each
+level is signed off at both grades, so a part that misses the fast bin ships at the base grade of
+1.0625 GHz (941 ps). The layout is built at 842.1 ps, and the base grade's sign-off times the same
+files at 941 ps. Every other clock, every port budget in absolute time, the uncertainties
+(28.3 ps setup on ``core_clk`` at both grades, 8 ps hold) and the limits of the Budgets section
+stay as they are. The function and the cycle counts of the core do not change. The rails keep
+their 781.25 MHz, so the figures that they bound do not scale with the core clock.
+
+=================================== ================= =================
+Figure                              Base grade        Fast grade
+=================================== ================= =================
+``core_clk`` period                 941 ps            842.1 ps
+streaming store bandwidth           17.0 GB/s         19.0 GB/s
+(16 bytes per core cycle)
+scattered-store drain (bench)       855.2 M puts/s    880.0 M puts/s
+the same with rail 2 disabled       701.9 M puts/s    708.2 M puts/s
+cycling workload (bench)            1,041.8 M puts/s  1,041.7 M puts/s
+=================================== ================= =================
+
+The bench figures of the fast grade come from its bench at 842.1 ps (development run of commit
+051855d). The cycling workload runs at the rails' line rate at both grades.
+
+Paths of release 2.0 at 842.1 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's routed layouts (release run of commit e889194) were timed at 842.1 ps at SS, with
+sign-off's settings and parasitics: each level as sign-off times it (the top with the partition's
+timing views), and both levels flat. ``scripts/path_report.tcl`` and the flat timing script's
+path report list every endpoint below zero, and ``scripts/path_classes.py`` classes them by unit
+and stage and splits each class's worst path into its parts. The parts add up to the slack:
+842.1 ps plus skew and uncertainty, less the budget, macro, hold buffers, other cells (with the
+flop's clock-to-output and setup) and wire.
+
+.. list-table:: Failing setup endpoints of release 2.0 at 842.1 ps, SS
+   :header-rows: 1
+   :widths: 24 8 8 9 6 7 7 6 6 6 7
+
+   * - Class
+     - Endpoints
+     - Worst (ps)
+     - Total (ps)
+     - Macro
+     - Hold buffers
+     - Cells
+     - Wire
+     - Skew
+     - Unc.
+     - Budget
+   * - partition: link inputs
+     - 257
+     - -93.3
+     - -18,397
+     - 0
+     - 360.5
+     - 53.1
+     - 1.7
+     - -39.8
+     - -28.3
+     - 451.9
+   * - partition: scan inputs
+     - 4
+     - -82.0
+     - -314
+     - 0
+     - 328.6
+     - 68.0
+     - 2.4
+     - -45.0
+     - -28.3
+     - 451.8
+   * - top: multiply-high, the I3 products and their sum
+     - 32
+     - -54.0
+     - -615
+     - 0
+     - 0
+     - 814.6
+     - 17.4
+     - -35.7
+     - -28.3
+     - 0
+   * - top: fence timer
+     - 4
+     - -47.7
+     - -89
+     - 0
+     - 0
+     - 852.4
+     - 4.0
+     - -5.0
+     - -28.3
+     - 0
+   * - top: window registers, core-side APB address
+     - 10
+     - -42.0
+     - -113
+     - 0
+     - 337.8
+     - 513.2
+     - 9.0
+     - 4.0
+     - -28.3
+     - 0
+   * - top: SRAM write pins
+     - 8
+     - -28.5
+     - -223
+     - 50.0
+     - 41.5
+     - 590.8
+     - 71.6
+     - -88.3
+     - -28.3
+     - 0
+   * - top: window match
+     - 16
+     - -27.7
+     - -129
+     - 0
+     - 0
+     - 750.9
+     - 62.3
+     - -28.2
+     - -28.3
+     - 0
+   * - top: host port budget
+     - 1
+     - -20.6
+     - -21
+     - 0
+     - 201.8
+     - 183.8
+     - 1.7
+     - -45.5
+     - -28.3
+     - 401.4
+   * - top: APB write into the window registers (bound of 842.1 ps)
+     - 1
+     - -18.5
+     - -19
+     - 0
+     - 337.8
+     - 513.1
+     - 9.7
+     - 0
+     - 0
+     - 0
+   * - top: put counts
+     - 4
+     - -16.0
+     - -46
+     - 0
+     - 0
+     - 757.9
+     - 42.1
+     - -29.4
+     - -28.3
+     - 0
+   * - top: victim pool heads to beats
+     - 2
+     - -13.4
+     - -21
+     - 0
+     - 0
+     - 731.2
+     - 39.3
+     - -56.9
+     - -28.3
+     - 0
+   * - top: victim pool heads to sent counts
+     - 4
+     - -5.6
+     - -17
+     - 0
+     - 0
+     - 759.6
+     - 46.6
+     - -13.6
+     - -28.3
+     - 0
+
+The other classes that this release watches held at 842.1 ps: the I3 tag compare and way choice
+(+37.0 ps, 239.8 ps of it in the SRAM read), the SRAM read pins (+14.6 ps), the rail port budgets
+(+14.6 ps), the victim pool to the link (+28.7 ps), the APB answer (+39.6 ps) and the top's paths
+into the partitions' link inputs (+54.7 ps). Flat, the two levels gave 92 failing endpoints, the
+same classes as the top with the multiply-high at -69.7 ps and the host input at -43.1 ps, and no
+path across the levels among them. The partition's own logic held: its failures are its inputs
+alone.
+
+Causes and plan
+~~~~~~~~~~~~~~~
+
+Two causes stand out in the table. Release 2.0's layouts were repaired only as far as 941 ps
+needed, so the top's logic classes (multiply-high, fence timer, window match, counts, pool) sit
+20 to 54 ps short with cell delay that sizing and faster flavors can cut: the top held 9.4% SLVT
+against a limit of 28%. And the hold buffers on a few inputs cost up to 360 ps of setup, which is
+more than any logic class misses by.
+
+.. list-table:: Measures
+   :header-rows: 1
+   :widths: 22 40 18 20
+
+   * - Classes
+     - Cause and measure
+     - Expected gain
+     - Measured gain
+   * - top logic classes, SRAM pins, host port
+     - Rebuild both levels with synthesis and every repair aimed at 842.1 ps, with all three
+       flavors free within the SLVT limit. Release 2.0's worst logic paths had no slack to keep
+       at 941 ps, so its repair stopped there.
+     - the 54 ps of the worst class, from the SLVT headroom and the 730 to 850 ps of cell delay
+       on these paths
+     - top rebuilt against release 2.0's partition views (development run b1t): worst core_clk
+       path +49.5 ps at the flow's final extraction, from -54.0 ps
+   * - partition link and scan inputs
+     - The partition kept 100 ps of hold margin at these inputs below the mean clock arrival.
+       At FF its reference register sits behind a clock gate, 28.5 ps ahead of the link
+       registers, so 131 ps of path was needed and up to four hold buffers went in, 360 ps at SS.
+       Flat timing at FF shows the top's link registers clocked up to 58 ps ahead of the
+       partition's, about what their clock-to-output and buffers take, and the 1,024 link paths
+       would hold without the partition's buffers with a median of 63.9 ps (worst -5.8 ps). The link inputs and the core_clk scan chain inputs take a
+       margin of 0 ps in both modes, the top repairs the rest against the views, and flat
+       timing judges the crossing.
+     - up to 360 ps on those inputs
+     - partition rebuilt (run b1): worst setup +113.5 ps at the flow's final extraction
+   * - SRAM write pins
+     - The SRAM clock pins lead the registers, which takes setup from the write pins. The aim
+       of the lead drops from 50 to 45 ps, inside the 40 to 60 ps window with room on both sides.
+     - 5 ps
+     - see the result below
