@@ -79,7 +79,9 @@ if {$measure_tree} {
       dict lappend groups "$clock_name [level_of $pin]" $arrival
       if {$clock_name eq "core_clk"} {
         lappend core_arrivals $arrival
-        lappend core_pins [list $arrival [get_full_name $pin]]
+        if {[level_of $pin] eq $::design_top} {
+          lappend core_pins [list $arrival [get_full_name $pin]]
+        }
       }
     }
   }
@@ -99,11 +101,11 @@ if {$measure_tree} {
     puts [format "%-10s %-8s %6d registers, arrival %.1f to %.1f ps" $clock_name $level [llength $arrivals] $earliest $latest]
   }
 
-  # the extremes of core_clk, for tracing a change of skew
+  # the extremes of the level's own core_clk registers, for tracing a change of skew
   set core_pins [lsort -real -index 0 $core_pins]
   foreach {side entries} [list earliest [lrange $core_pins 0 4] latest [lrange $core_pins end-4 end]] {
     foreach entry $entries {
-      puts [format "note: %s core_clk register %.1f ps %s" $side {*}$entry]
+      puts [format "note: %s core_clk register of %s %.1f ps %s" $side $design_top {*}$entry]
     }
   }
 
