@@ -23,6 +23,10 @@ set ordered_buses {link_put_data rail_tx_flit rail_rx_flit}
 # scan
 set scan_chains {{core_clk {0 1 2 3}} {port_clk {4}}}
 set max_chain_length 2000
+# The put FIFO's entries each have a clock gate, and chains stitched by location alone hopped
+# between the gated branches in most of their 4,096 flops: at 842.1 ps 2,782 hold buffers sat on
+# those hops and took the partition to 8.18% of its area in hold buffers, over the 8% limit.
+set scan_by_clock_net 1
 
 # routing
 set min_routing_layer M2

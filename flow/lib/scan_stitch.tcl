@@ -75,10 +75,23 @@ foreach entry $scan_chains {
     if {$partner ne "" && $partner ne "NULL"} {
       lappend members $partner
     }
-    lappend units [list $band $key $members]
+    lappend units [list $band $key $members [[[$inst findITerm CLK] getNet] getName]]
   }
   set units [lsort -integer -index 1 $units]
   set units [lsort -integer -index 0 $units]
+
+  # With scan_by_clock_net set, the flops of one clock net (a gate's output) follow each other, and
+  # the nets go in the order of their first flops, so that few hops cross between gated branches.
+  if {[info exists scan_by_clock_net] && $scan_by_clock_net} {
+    set rank {}
+    foreach unit $units {
+      if {![dict exists $rank [lindex $unit 3]]} {
+        dict set rank [lindex $unit 3] [dict size $rank]
+      }
+    }
+    set ranked [lsort -integer -index 0 [lmap unit $units {list [dict get $rank [lindex $unit 3]] {*}$unit}]]
+    set units [lmap unit $ranked {lrange $unit 1 end}]
+  }
 
   # equal shares, cut only between units
   set total [llength [dict get $flops_of $clock]]
