@@ -48,6 +48,9 @@ proc read_top_corners {} {
 # the APB outputs through the pclk reset, and both sign-off modes hold it.
 proc read_top_flow_sdc {sdc} {
   read_flow_sdc $sdc
+  # The flow repairs slews to 290 ps, 30 ps under the library's limit, since sign-off read up to
+  # 326 ps on nets that the last repair had left just under 320 ps (runs b1 and b4).
+  set_max_transition 290 [current_design]
   unset_case_analysis [get_ports test_mode]
   set_input_delay -clock core_clk 0 [get_ports test_mode]
   set_false_path -from [get_ports test_mode]
