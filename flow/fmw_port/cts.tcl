@@ -12,7 +12,16 @@ set_asap7_rc
 # clock trees
 # The skew bound keeps the tree builder from trading skew for slack, which the port budgets
 # at the mean clock arrival would not see.
-clock_tree_with_skew_bound $max_skew -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+# The trees take LVT buffers and gates. In RVT the registers sat up to 272 ps behind the pin, and
+# the top, which keeps its registers within 100 ps of the partitions' and its insertion within
+# 350 ps, was left no room (runs b1 and b6). In SLVT (run b2) the partitions came earlier than
+# the top's own tree can, and the SRAM clock lead could not be kept.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(ICGx\d+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> gate]} {
+    $inst swapMaster [[ord::get_db] findMaster ${gate}_ASAP7_75t_L]
+  }
+}
+clock_tree_with_skew_bound $max_skew -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
 

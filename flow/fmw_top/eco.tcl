@@ -251,8 +251,17 @@ if {$strip_clock_branch} {
       }
       foreach iterm [$output_net getITerms] {
         if {[$iterm isInputSignal]} {
+          # The strip's buffers are kept from repair, so each is freed for the move and kept again.
+          set load [[$iterm getInst] getName]
+          set kept [string match strip_* $load]
+          if {$kept} {
+            unset_dont_touch [get_cells $load]
+          }
           $iterm disconnect
           $iterm connect $input_net
+          if {$kept} {
+            set_dont_touch [get_cells $load]
+          }
         }
       }
       puts "clock: [$delay getName] taken out of its strip leaf"
