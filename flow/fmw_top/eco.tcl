@@ -12,6 +12,11 @@ source $::env(LAYOUT_STEPS)
 extraction_rules $platform_dir/rcx_patterns.rules
 check_asap7_rc
 
+# repair on extracted wires
+# The fillers go first to leave room for new cells, and come back once the rounds are routed.
+remove_fillers
+routed_timing_repair $eco_setup_margin $hold_margin $eco_rounds
+
 # SRAM clock lead
 # The taps were chosen on estimated wires. On extracted ones, each tap buffer and the delay
 # chain of its own in front of it take the threshold flavors that bring the farthest of its
@@ -335,13 +340,12 @@ if {$strip_clock_branch} {
   }
 }
 
-# repair on extracted wires
-# The repair comes after the clock steps above, which move the SRAM and strip clocks by up to
-# 40 ps: repaired before them (run b4), the top kept +0.9 ps of setup into the link registers and
-# missed hold by 3 ps at a host input at sign-off. The fillers go first to leave room for new
-# cells, and come back once the rounds are routed.
-remove_fillers
-routed_timing_repair $eco_setup_margin $hold_margin $eco_rounds
+# last repair
+# The clock steps above moved the SRAM and strip clocks by up to 40 ps after the first repair:
+# with none after them (run b4) the top kept +0.9 ps of setup into the link registers and missed
+# hold by 3 ps at a host input at sign-off. A full repair after them (run b6) moved the
+# registers' clocks and left the SRAM lead at 54.8 to 81.6 ps, so this one takes a single round.
+routed_timing_repair $eco_setup_margin $hold_margin 1
 
 # leftover markers
 # The router can leave a few spacing markers and shorts where a wire meets an SRAM's M4 pin
