@@ -450,7 +450,9 @@ if {[llength $strip_sinks]} {
 # In the shift mode the test clock reaches each partition's port_clk pin through one buffer and
 # its core_clk pin through the branch above, which is far longer, and the partition's own
 # crossings between the two then fail hold in flat timing. Each port_clk pin is delayed towards
-# its core_clk pin as far as the insertion budget allows the partition's port_clk registers.
+# its core_clk pin as far as the insertion budget allows the partition's port_clk registers, and
+# no further than port_clk_pin_allowance: the partition times its transmit flits from its own
+# pin and leaves the top 80 ps for its port_clk tree (run b7: pins at 134 ps, rail outputs +1.5 ps).
 foreach iterm $partition_clock_pins {
   set partition [$iterm getInst]
   set port_pin [get_pins [$partition getName]/port_clk]
@@ -459,7 +461,8 @@ foreach iterm $partition_clock_pins {
   while {$count < 6} {
     lassign [partition_insertion $partition_dir/fmw_port_ss.lib port_clk [get_property $port_pin slew_max_rise]] inner_low inner_high
     set arrival [get_property $port_pin arrival_max_rise]
-    if {$core_arrival - $arrival < $sram_delay_step / 2 || $arrival + $inner_high + $sram_delay_step > $insertion_budget - $max_skew / 4} {
+    if {$core_arrival - $arrival < $sram_delay_step / 2 || $arrival + $inner_high + $sram_delay_step > $insertion_budget - $max_skew / 4
+        || $arrival + $sram_delay_step > $port_clk_pin_allowance} {
       break
     }
     insert_buffer -buffer_cell $root_delay_buffer -load_pins $port_pin \

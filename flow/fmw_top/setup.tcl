@@ -224,6 +224,9 @@ set root_delay_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx12f}
 # Aimed 5 ps below the middle of the 40 to 60 ps lead window, since an aim of 50 ended at 48 to
 # 60 ps once routed.
 set sram_clock_lead 45.0
+# The partition's SDC allows 80 ps from the top's port_clk port to its pin, less 10 ps that
+# routing adds to the estimate.
+set port_clk_pin_allowance 70.0
 set sram_delay_step 20.0
 set sram_tap_buffer BUFx12f_ASAP7_75t_L
 # An SRAM clock pin loads 25 fF, which the ICGx1 of synthesis drives far too slowly.
