@@ -229,8 +229,10 @@ set sram_clock_lead 45.0
 set port_clk_pin_allowance 70.0
 set sram_delay_step 20.0
 set sram_tap_buffer BUFx12f_ASAP7_75t_L
-# An SRAM clock pin loads 25 fF, which the ICGx1 of synthesis drives far too slowly.
-set sram_gate_cell ICGx4_ASAP7_75t_R
+# An SRAM clock pin loads 25 fF, which the ICGx1 of synthesis drives far too slowly. The gates are
+# SLVT, since the farthest tap reached its aim only with no delay and its fastest flavors, and
+# ended 10.2 ps late once the partitions' trees were LVT (run b8).
+set sram_gate_cell ICGx4_ASAP7_75t_SL
 set setup_margin 0
 set hold_margin 5
 
