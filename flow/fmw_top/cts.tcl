@@ -191,14 +191,17 @@ estimate_parasitics -placement
 # The top's registers are aimed at the middle of their window, allowing them the whole skew
 # bound, since repair widens the tree's spread, and a reserve for what repair and routing add to
 # the tree's latency (6 to 12 ps in the runs so far) and for margin at sign-off. The partitions'
-# branch is estimated up to 16 ps late at this stage, which raises the aim too.
+# branch is estimated up to 16 ps late at this stage, which raises the aim too. The SRAM branch,
+# built later, can only delay its taps, so the aim is at least register_floor: the farthest tap
+# reaches its macros' pins no sooner than about 247 ps here, and its lead grew by 9 ps once
+# routed (run b8), so that registers aimed at 270 ps left it 35 ps ahead, not 45.
 proc register_window {} {
-  global partition_clock_pins insertion_budget cross_level_skew max_skew insertion_reserve
+  global partition_clock_pins insertion_budget cross_level_skew max_skew insertion_reserve register_floor
   set mean [lindex [register_arrivals core_clk] 2]
   set partitions [lmap iterm $partition_clock_pins {lindex [partition_register_arrival $iterm] 1}]
   set earliest [expr {[tcl::mathfunc::max {*}$partitions] - $cross_level_skew + $max_skew / 2}]
   set latest [expr {$insertion_budget - $max_skew / 2 - $insertion_reserve}]
-  return [list $mean [expr {($earliest + $latest) / 2.0}]]
+  return [list $mean [expr {max(($earliest + $latest) / 2.0, $register_floor)}]]
 }
 
 set root_delays 0

@@ -218,6 +218,7 @@ set partition_chain_step 110.0
 set insertion_budget 350.0
 set cross_level_skew 100.0
 set insertion_reserve 30.0
+set register_floor 282.0
 set root_delay_buffer BUFx4_ASAP7_75t_SL
 set min_root_delay_step 20.0
 set root_delay_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx12f}
