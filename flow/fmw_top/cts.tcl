@@ -526,7 +526,7 @@ estimate_parasitics -placement
 # registers. Delays that every pair needs sit once ahead of the branch's root. The tap buffers are of
 # the middle threshold flavor, so that the ECO can move them either way on extracted wires.
 set register_mean [lindex [register_arrivals core_clk] 2]
-set sram_target [expr {$register_mean - $sram_clock_lead}]
+set sram_target [expr {$register_mean - $sram_clock_lead - $sram_route_allowance}]
 
 # Pins closer than a channel apart belong to one mirrored pair.
 set pairs {}

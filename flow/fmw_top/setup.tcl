@@ -228,6 +228,10 @@ set sram_clock_lead 45.0
 # The partition's SDC allows 80 ps from the top's port_clk port to its pin, less 10 ps that
 # routing adds to the estimate.
 set port_clk_pin_allowance 70.0
+# Routed, the SRAM taps came later against the registers than estimated: after their flavors all
+# twelve ended 0.9 to 6.9 ps late (run b10), so the tree aims them that much earlier and the ECO's
+# flavors slow them to the lead.
+set sram_route_allowance 5.0
 set sram_delay_step 20.0
 set sram_tap_buffer BUFx12f_ASAP7_75t_L
 # An SRAM clock pin loads 25 fF, which the ICGx1 of synthesis drives far too slowly. The gates are
