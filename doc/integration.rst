@@ -8,17 +8,15 @@ that serves the rail, so that they face the SerDes. The ports, registers and fli
 given in the *Fandango-FMW interface* document, and this page covers what the chip around the
 block must provide and what it gets back.
 
-Release 2.0 is a new base, laid out from RTL at both levels. Its RTL is release 1.2's with the
-rail enables of release 1.3 and the even rail spread of release 1.5 written into it, and it adds
-clock gates on the SRAM clock pins and spare cells at both levels. Its ports, pins, pin order and
-outline are those of release 1.2. Release 1.5, built from commit a8439ec, is the previous design.
+Release 3.0 is release 2.0's design laid out again at a ``core_clk`` period of 842.1 ps
+(1.1875 GHz), and one layout of each level is signed off at two grades: the fast grade at
+842.1 ps and the base grade at release 2.0's 941 ps. Its ports, pins, pin order, outline and
+hand-off views are those of one block that serves both grades, and every other clock and budget is
+the same at both. Release 2.0, built from commit e889194, is the previous design.
 
-The figures of release 2.0 are filled in after its release run. Until then the figures below come
-from the release run of commit 4ac14d6 (release 1.2), in which the partition is signed off and the
-top is SIGNOFF OPEN on the throughput goal, as recorded in the run records and in "Targets and
-results", and each table names the layout that its figures come from. Every figure that involves an
-SRAM rests on the macros' typical-only views, which serve every corner with a 10% derate, and is an
-estimate.
+The figures below come from the release run of commit 4ac6bff unless a table names another
+layout. Every figure that involves an SRAM rests on the macros' typical-only views, which serve
+every corner with a 10% derate, and is an estimate.
 
 Pins
 ----
@@ -54,23 +52,47 @@ skew between the top's registers and the partitions'.
 =============== ========== ====================== ================================ =====================
 Clock           Period     Source                 Insertion delay                  Skew
 =============== ========== ====================== ================================ =====================
-``core_clk``    941 ps     NIC core PLL           344.1 ps (top), 375.7 ps into    40.4 ps (top), 72.0 ps
-                                                  the partitions                   top to partitions
-``port_clkN``   1,280 ps   SerDes transmit clock  343.2 ps to the partitions'      15.2 ps (partition)
+``core_clk``    842.1 ps   NIC core PLL           318.7 ps (top), 313.2 ps into    37.7 ps (top), 66.1 ps
+                (fast),                           the partitions                   top to partitions
+                941 ps
+                (base)
+``port_clkN``   1,280 ps   SerDes transmit clock  271.5 ps to the partitions'      10.8 ps (partition)
                                                   registers
-``pclk``        10 ns      management clock       301.2 ps                         6.1 ps
+``pclk``        10 ns      management clock       285.4 ps                         5.0 ps
 =============== ========== ====================== ================================ =====================
 
-Inside ``fmw_port`` alone the insertion delay is 271.5 ps on ``core_clk`` (skew 12.2 ps) and
-277.4 ps on ``port_clk`` (skew 15.2 ps).
+Inside ``fmw_port`` alone the insertion delay is 212.7 ps on ``core_clk`` (skew 16.2 ps) and
+206.5 ps on ``port_clk`` (skew 10.8 ps). The clock trees do not depend on the grade.
 
 The partition times its transmit flits (``rail_tx_*``) from its ``port_clk`` pin, with 620 ps
 left outside: the PHY's 510 ps, 80 ps for the top's ``port_clkN`` tree to the partition's pin
-(69.8 ps at most in the layout of commit 4ac14d6) and 30 ps for the top's output buffer and wire.
+(71.2 ps at most in the layout of commit 4ac6bff) and 30 ps for the top's output buffer and wire.
 
 In the shift mode the tester supplies a single 100 MHz clock on all clock inputs, with
 ``scan_en`` and ``test_mode`` at 1. In the functional mode both are held at 0, since
 ``test_mode`` at 1 holds the reset synchronizer outputs deasserted.
+
+Grades
+~~~~~~
+
+The block is one layout signed off at two ``core_clk`` periods. A chip that runs it at the base
+grade reads the SDC with ``CORE_PERIOD_PS`` set to 941; without it the SDC times 842.1 ps. The
+other clocks, budgets and views are the same at both.
+
+================================== ================= =================
+Figure (release run of 4ac6bff)    Fast grade        Base grade
+================================== ================= =================
+``core_clk``                       842.1 ps          941 ps
+setup at sign-off, top             +29.6 ps          +66.4 ps
+setup at sign-off, partition       +38.2 ps          +38.2 ps
+hold at sign-off, top / partition  +3.1 / +8.1 ps    +3.1 / +8.1 ps
+flat setup across the levels       +26.6 ps          +121.5 ps
+power, four-rail workload          175.0 mW          171.5 mW
+partition, own run                 5.75 mW           5.57 mW
+static IR drop, top                1.19%             1.09%
+streaming stores                   19.0 GB/s         17.0 GB/s
+scattered stores (bench)           880.0 M puts/s    855.2 M puts/s
+================================== ================= =================
 
 Shift-mode clock window
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -83,9 +105,9 @@ early arrival at ``port_clk`` is at most 100 ps. The hand-off folder of ``fmw_po
 as ``fmw_port.shift_clock_window.txt``.
 
 The partition's shift constraints rest on this window: its ``core_clk`` registers that capture
-from the ``port_clk`` domain carry 100 ps more hold uncertainty. In ``fmw_top`` of commit 4ac14d6
-the clock reaches a partition's ``core_clk`` pin 17.3 to 69.1 ps after its ``port_clk`` pin at SS
-(late arrivals in the flow's final clock report: pins at 87.1 to 137.3 ps and 68.2 to 69.8 ps);
+from the ``port_clk`` domain carry 100 ps more hold uncertainty. In ``fmw_top`` of commit 4ac6bff
+the clock reaches a partition's ``core_clk`` pin 19.7 to 65.0 ps after its ``port_clk`` pin at SS
+(late arrivals in the flow's final clock report: pins at 88.7 to 133.6 ps and 68.6 to 71.2 ps);
 the test clock takes the same trees, and flat timing across the levels passes in the shift mode
 at SS, TT and FF.
 
@@ -114,13 +136,13 @@ Scan
 
 The block has 31 scan chains on ``scan_in[30:0]`` and ``scan_out[30:0]``, and each chain stays
 in one clock domain. Partition ``p`` uses ``port_clkp`` (``port_clk0`` to ``port_clk3``). The
-lengths come from the scan shift check on the routed top of commit 4ac14d6, which passes every
+lengths come from the scan shift check on the routed top of commit 4ac6bff, which passes every
 chain.
 
 ============================== ============= =========================== ===========================
 Chains                         Clock         Where                       Flops per chain
 ============================== ============= =========================== ===========================
-0 to 9                         ``core_clk``  top                         1,434 (chain 9: 1,433)
+0 to 9                         ``core_clk``  top                         1,436 (chain 9: 1,427)
 10                             ``pclk``      top                         86
 ``11 + 5p`` to ``14 + 5p``     ``core_clk``  partition ``p``             1,100, 1,100, 1,100, 1,098
 ``15 + 5p``                    ``port_clkp`` partition ``p``             886
@@ -179,7 +201,7 @@ Fence timeout
 The timer starts when the last put of the fence's window leaves on its link. That put can still
 wait behind about five puts inside its partition (16 beats of buffering), cross into
 ``port_clk`` and back, before its acknowledgment reaches the counts. The fabric's 1,024
-``port_clk`` cycles are 1,393 ``core_clk`` cycles, and the wait inside the partition and the two
+``port_clk`` cycles are 1,393 ``core_clk`` cycles at the base grade and 1,556 at the fast grade, and the wait inside the partition and the two
 crossings add about 30 more. The reset value of 65,536 cycles (62 us) is far above this and can be
 kept unless a fence must fail faster. A value of 0 disables the timeout, and a lost
 acknowledgment then holds the intake closed until a core reset.

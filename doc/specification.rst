@@ -910,4 +910,90 @@ more than any logic class misses by.
      - The SRAM clock pins lead the registers, which takes setup from the write pins. The aim
        of the lead drops from 50 to 45 ps, inside the 40 to 60 ps window with room on both sides.
      - 5 ps
-     - see the result below
+     - write pins pass at 842.1 ps in every layout since run b1
+
+No RTL stage was cut. The top's logic closed at 842.1 ps once it was repaired for that period, so
+the architecture's stages stand as they are, the tag read and the four-way compare in one cycle.
+
+Clock trees at the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top must keep its registers within 350 ps of its clock port, within 100 ps of the partitions'
+registers, and 40 to 60 ps behind its SRAM clock pins. The SRAM branch can only delay its taps, so
+the farthest tap, which reaches its macros' pins at about 247 ps after the tree, sets how early the
+registers may come. The partitions' registers sit at their pin's arrival plus the partition's own
+insertion, and the far copies (``u_port0``, ``u_port3``) get the clock about 42 ps after the near
+ones, since their branch is twice as long. The first layout at 842.1 ps (run b1) missed the
+insertion limit by 3.7 ps, and the causes and measures were these:
+
+* The partition's trees were RVT, and its registers sat up to 272 ps behind its pin. They are LVT
+  now (185 ps of mean latency). In SLVT (140 ps) the partitions came earlier than the top's own
+  tree can, and the SRAM lead broke.
+* The latest top registers were victim pool entries in the strip under the partitions, whose
+  leaves had taken delays on estimated wires and ended up to 42 ps late once routed. The ECO takes
+  a delay out of any strip leaf that stays over 8 ps late in its fastest flavors, for up to two
+  rounds, and the registers' clock gates are SLVT.
+* The top's aim follows the partitions, and with their LVT trees it fell to 270 ps, which left the
+  farthest SRAM tap only 35.2 ps ahead. The aim is now at least 282 ps.
+* The top had delayed the partitions' ``port_clk`` pins towards their ``core_clk`` pins, up to
+  134 ps. The partition times its transmit flits from that pin and leaves the top 80 ps, so the
+  pins stop at 70 ps.
+
+Findings of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+*Glitching clock gates.* The bench did not see a gate that glitches (design review, row P3). The
+gate now asserts that each rising edge of its gated clock is a rising edge of ``clk`` whose enable
+was high before the edge, and that each falling edge comes with one of ``clk``. The glitch test
+shows both checks fire on copies of the gate without its latch and with its pulses cut short, and
+the review's rows G1 to G6 give the rest (design review, section "Release 3.0: glitch assertions
+of the clock gates").
+
+*Partition hold at the link inputs.* Release 2.0's +0.5 ps at ``u_link_rx.beat_data[35]`` came
+from the functional mode at FF, on the top's ``core_clk`` launch, against the partition's own
+input budget of -100 ps below its mean clock arrival, where the reference register sat 28.5 ps
+ahead of the link registers. The top's real arrival window is later, as flat timing shows, so the
+margin went and the buffers with it. The partition's hold buffers by cause:
+
+=================== =========== ===========
+Cause               Release 2.0 Release 3.0
+=================== =========== ===========
+crossing            5.93%       3.96%
+scan                1.92%       0.11%
+other               0.10%       0.10%
+total (limit 8%)    7.95%       4.16%
+=================== =========== ===========
+
+At the top they fall from 3.73% to 1.92% (crossing 1.74 to 0.89%, scan 1.56 to 0.75%, other 0.43
+to 0.28%), and the partition's hold at sign-off rises from +0.5 to +8.1 ps.
+
+The scan share grew at 842.1 ps to 4.69% before the chains were stitched by clock net, since most
+hops of the put FIFO's chains crossed between its entries' gated branches.
+
+*Skew into the partitions and SRAM lead.* In release 2.0 the skew from the top's registers to the
+partitions' rose from 74.0 ps (release 1.5) to 92.3 ps because the top's earliest registers, victim
+pool entries behind their gates, came 29 ps earlier (283.4 against 312.3 ps), while the latest
+partition registers stayed at about 376 ps. The SRAM lead reached 60.0 ps because the lead was
+aimed at 50 ps and the taps' flavors land within about -4 to +10 ps of the aim once routed. Release
+3.0 aims the lead at 45 ps and keeps the top's registers inside the partitions' spread, as above.
+
+In release 3.0 the skew from the top's registers to the partitions' is 66.1 ps and the SRAM lead
+42.5 to 46.9 ps at 842.1 ps, and the clock trees are the same at 941 ps.
+
+*Start utilization.* The utilization check now gives the start without the spare cells too. The
+partition starts at 64.53% with its spares and 63.88% without (release 2.0: 64.11% and 63.47%), the
+top at 57.18% and 56.77%.
+
+Result
+~~~~~~
+
+The release run of commit 4ac6bff signs off both partition runs and leaves both top runs open on
+the scattered-store throughput alone. At 842.1 ps the top keeps +29.6 ps of setup at sign-off,
+on the multiply-high's sum into ``i4_entry``, and the partition +38.2 ps; at 941 ps the top keeps
++66.4 ps. Hold holds by +3.1 ps at the top and +8.1 ps in the partition at FF. Flat timing across
+the levels passes at both periods. On the four-rail workload the top draws 175.0 mW at the fast
+grade, under the goal of 185 mW, and 171.5 mW at the base grade, under 175 mW. The own check of
+clock insertion across the three extractions fails at the top: sign-off's extraction puts every
+top register 5 to 7 ps later than the routing session's (318.7 against 325.6 ps at the latest,
+2.17% against the check's 2%), while the 350 ps limit holds in all three.
+

@@ -93,3 +93,26 @@ d3226b9   fmw_top    ECO (base2)       +41.9 flow 0           n/a        0      
 e889194   fmw_port   sign-off (PASS)   +5.6       0           +0.47      0         0     3,596      Release 2.0 run
 e889194   fmw_top    sign-off (OPEN)   +14.6      0           +5.9       0         0     10,741     Release 2.0 run
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
+
+"b1t" to "b11" are development runs of the record "Release 3.0: a fast grade at 1.1875 GHz on one
+layout per level", all at 842.1 ps, each from the working tree of main at the commit named; WNS
+is the flow's final figure unless the stage reads sign-off. The last four rows are its release run.
+
+========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
+Commit    Level      Stage reached     WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC   Area (um2) Record
+========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
+d0548f5   fmw_top    ECO (b1t)         +49.5      0           n/a        0         0     n/a        Release 3.0 (b1t)
+8f2be85   fmw_port   sign-off (dev)    +121.9     0           +4.1       0         0     3,567      Release 3.0 (b1)
+8f2be85   fmw_top    sign-off timing   met        0           met        0         0     n/a        Release 3.0 (b1)
+b47a158   fmw_port   final (b2)        +15.0      0           +4.2       0         0     n/a        Release 3.0 (b2)
+6dd67b6   fmw_top    sign-off timing   +0.9       0           -3.1       0         0     n/a        Release 3.0 (b4)
+c00056b   fmw_port   final (b6)        +79.0      0           +8.1       0         0     n/a        Release 3.0 (b6)
+fb22f8e   fmw_top    sign-off timing   +1.5       0           +3.5       0         0     n/a        Release 3.0 (b7)
+d2f539f   fmw_top    ECO (b8)          +11.3      0           n/a        0         0     n/a        Release 3.0 (b8)
+6db69f4   fmw_top    ECO (b10)         n/a        n/a         n/a        0         0     n/a        Release 3.0 (b10)
+4ac6bff   fmw_top    ECO (b11)         +26.6      0           n/a        0         0     n/a        Release 3.0 (b11)
+4ac6bff   fmw_port   sign-off (PASS)   +38.2      0           +8.1       0         0     3,493      Release 3.0 run (941 ps)
+4ac6bff   fmw_port   sign-off (PASS)   +38.2      0           +8.1       0         0     3,493      Release 3.0 run (842.1)
+4ac6bff   fmw_top    sign-off (OPEN)   +66.4      0           +3.1       0         0     10,567     Release 3.0 run (941 ps)
+4ac6bff   fmw_top    sign-off (OPEN)   +29.6      0           +3.1       0         0     10,567     Release 3.0 run (842.1)
+========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
