@@ -5,26 +5,31 @@ bytes arrive on a valid/ready port, are mapped through a window table, combined 
 in a 4-way, 64-set directory held in SRAM, and leave as puts of a whole line with its byte mask
 on one of four 200 Gb/s rails, framed as three 256-bit flits with a CRC-32. Fences flush a
 window and complete when every put of it has been acknowledged. A register steers new lines away
-from rails that are out of service and spreads them evenly over the others. The design is ASAP7 at
-a core clock of 1.0625 GHz, in two levels: the top `fmw_top` with its 22 SRAM macros, and the
-hardened partition `fmw_port`, placed four times (one per rail).
+from rails that are out of service and spreads them evenly over the others. The design is ASAP7 in
+two levels: the top `fmw_top` with its 22 SRAM macros, and the hardened partition `fmw_port`,
+placed four times (one per rail). One layout of each level serves two grades: the fast grade with
+`core_clk` at 1.1875 GHz (842.1 ps) and the base grade at 1.0625 GHz (941 ps).
 
-![fmw_top floorplan of release 2.0](doc/images/fmw_top_floorplan.png)
+![fmw_top floorplan of release 3.0](doc/images/fmw_top_floorplan.png)
 
-*The top of release 2.0 with its wiring hidden: the 22 SRAMs as word pairs in a row along the
+*The top of release 3.0 with its wiring hidden: the 22 SRAMs as word pairs in a row along the
 north edge (green), the register band below them, the four `fmw_port` partitions along the south
-edge (red) and the register strip under them, from the release run of commit e889194. The routed
+edge (red) and the register strip under them, from the release run of commit 4ac6bff. The routed
 pictures are `doc/images/fmw_top_final.png` and `doc/images/fmw_port_final.png`, and the spare
 groups are marked in `doc/images/fmw_top_spare_groups.png` and `doc/images/fmw_port_spare_groups.png`.
 The pictures of releases 1.3 to 1.5 stay in `doc/images/` under their configurations' names.*
 
-**Status: not signed off.** Release 2.0 is the design for a chip. In the release run of commit e889194 the partition `fmw_port`
-passes its whole sign-off run (SIGNOFF PASS), and the top `fmw_top` passes every check and every
-goal but one, the scattered-store throughput (855.2 against 1,040 M puts/s), so its verdict is
-SIGNOFF OPEN. The throughput goal was attempted three times and stands in `tb/pending` with its best
-figure and cause. On the four-rail workload the top draws 169.6 mW, 34.9% less than release 1.5 (aim
-at most 175 mW). Every own check passes at both levels, and `make signoff` ended with exit 0. Setup
-at sign-off is +14.6 ps at the top and +5.6 ps in the partition.
+**Status: not signed off.** Release 3.0 is the design for a chip. In the release run of commit
+4ac6bff both partition runs pass (`fmw_port` and `fmw_port-fast`, SIGNOFF PASS), and both top runs
+(`fmw_top` and `fmw_top-fast`) pass every check and every goal but the scattered-store throughput
+(855.2 and 880.0 against 1,040 M puts/s), so their verdicts are SIGNOFF OPEN. The throughput goal
+stands in `tb/pending` for both grades with its best figure and cause. Setup at sign-off is +29.6 ps
+at the top and +38.2 ps in the partition at 842.1 ps, and +66.4 and +38.2 ps at 941 ps. On the
+four-rail workload the top draws 175.0 mW at the fast grade (goal at most 185 mW) and 171.5 mW at the
+base grade (goal at most 175 mW). One own check fails: the top's clock insertion reads 325.6 ps in
+sign-off's extraction against 318.7 ps in the routing session's, 2.17% apart against the check's
+2% (the limit of 350 ps holds in both), so `make signoff` ended with exit 2 after all four sign-off
+runs.
 
 ## Releases
 
@@ -32,15 +37,18 @@ Each release is a commit of this repository's main branch, and no tag is needed.
 built by checking out its design commit into a clean folder, linking `build/` to an empty folder,
 and running `make signoff` (add `SIGNOFF_FLAGS=--record` to record the figures) and then `make
 handoff doc-pictures`. Later commits of each release change documents and records only. From
-release 2.0, `make signoff` builds and signs off the two levels, `fmw_port` and `fmw_top`, each
-with every own check. Releases 1.3 to 1.5 were ECO stages on routed databases, whose make rules
-(`eco/`), stage scripts and sign-off configurations stand at their own commits: `make signoff` at
-commit a8439ec builds the partition, release 1.2's top, the 1.3 ECO, the 1.4 spare stage and the
-1.5 metal stage in order and signs off `fmw_port`, `fmw_top-spares` and `fmw_top-metal`, and
-commit b082903, built with the make rules of commit 11a43a2, gives release 1.3.
+release 3.0, `make signoff` builds each level once and signs it off at both grades (`fmw_port`,
+`fmw_port-fast`, `fmw_top`, `fmw_top-fast`), each level with every own check. Release 2.0 is built
+the same way from its commit e889194, where `make signoff` signs off `fmw_port` and `fmw_top` at
+941 ps. Releases 1.3 to 1.5 were ECO stages on routed databases, whose make rules (`eco/`), stage
+scripts and sign-off configurations stand at their own commits: `make signoff` at commit a8439ec
+builds the partition, release 1.2's top, the 1.3 ECO, the 1.4 spare stage and the 1.5 metal stage
+in order and signs off `fmw_port`, `fmw_top-spares` and `fmw_top-metal`, and commit b082903, built
+with the make rules of commit 11a43a2, gives release 1.3.
 
 | Release | Design commit | Design | Verdicts of its release run | Run record |
 |---|---|---|---|---|
+| 3.0 | 4ac6bff | release 2.0's design laid out at 842.1 ps and signed off at 842.1 and 941 ps, with glitch assertions in the clock gate | `fmw_port` PASS, `fmw_port-fast` PASS, `fmw_top` OPEN (throughput), `fmw_top-fast` OPEN (throughput) | "Release 3.0: a fast grade at 1.1875 GHz on one layout per level" |
 | 2.0 | e889194 | a new base from RTL with the rail changes folded in, a clock gate on each SRAM clock pin, and spare cells in both levels | `fmw_port` PASS, `fmw_top` OPEN (throughput) | "Release 2.0: a new base with the rail changes in the RTL, gated SRAM clocks and spares in both levels" |
 | 1.5 | a8439ec | release 1.4 with the even rail spread, as a metal-only ECO on its spare cells | `fmw_port` PASS, `fmw_top-spares` OPEN, `fmw_top-metal` OPEN (throughput) | "Releases 1.4 and 1.5: spare cells and the even rail spread" |
 | 1.4 | a8439ec | release 1.3 with 48 spare-cell groups in free sites of its routed top | as 1.5, from the same run | "Releases 1.4 and 1.5: spare cells and the even rail spread" |
@@ -49,7 +57,118 @@ commit b082903, built with the make rules of commit 11a43a2, gives release 1.3.
 | 1.1 | c0ae494 | the bank halves at 44%, partition hold from sign-off's extraction | `fmw_port` PASS, `fmw_top` OPEN (throughput, die area) | "Release 1.1 run" |
 | 1.0 | 13bef5b | the first signed partition | `fmw_port` PASS, `fmw_top` OPEN (throughput, die area) | "Shift-mode clock window, partition re-hardening and the release run" |
 
-## Release 2.0
+## Release 3.0
+
+Release 3.0 adds a fast grade. Each level is laid out once at 842.1 ps and signed off at both
+periods on the same files, so a part that misses the fast bin ships at the base grade. The
+function, the registers, their timing in core cycles, the testbench and the model are release
+2.0's. The figures come from one `make signoff SIGNOFF_FLAGS=--record` and one `make handoff
+doc-pictures` from a clean checkout of commit 4ac6bff with an empty build folder (run record
+"Release 3.0: a fast grade at 1.1875 GHz on one layout per level").
+
+| Grade | `core_clk` | Streaming stores (16 bytes a core cycle) | Scattered stores | Rail 2 disabled | Cycling |
+|---|---|---|---|---|---|
+| fast | 842.1 ps, 1.1875 GHz | 19.0 GB/s | 880.0 M puts/s | 708.2 M puts/s | 1,041.7 M puts/s |
+| base | 941 ps, 1.0625 GHz | 17.0 GB/s | 855.2 M puts/s | 701.9 M puts/s | 1,041.8 M puts/s |
+
+- Changed since 2.0: both levels are synthesized and repaired at 842.1 ps, and the SDCs take the
+  period from the mode variable `CORE_PERIOD_PS`. The partition's link and `core_clk` scan inputs
+  lose the -100 ps hold margin that put up to 360 ps of hold buffers in front of them. Its scan
+  chains are stitched by clock net, and its clock trees are LVT. At the top the register clock
+  gates and the SRAM gates are SLVT, the ECO takes a delay out of a strip leaf that ends late, the
+  registers are aimed no earlier than 282 ps, the SRAM taps 5 ps early on estimated wires, and the
+  partitions' `port_clk` pins no later than 70 ps. The clock gate asserts that each gated edge is
+  an edge of its clock with the enable settled before it, and that each gated pulse ends with the
+  clock (design review, section "Release 3.0: glitch assertions of the clock gates").
+- Gained: the fast grade closes at 1.1875 GHz with +29.6 ps of setup at the top and +38.2 ps in the partition at sign-off, on
+  the same layout that signs off at 941 ps with +66.4 and +38.2 ps. Streaming stores rise from 17.0 to 19.0 GB/s, scattered stores
+  from 855.2 to 880.0 M puts/s. The partition's hold at sign-off rises from +0.5 to +8.1 ps, and its hold buffers fall from
+  7.95% to 4.16% of its area (crossing 5.93 to 3.96, scan 1.92 to 0.11), the top's from 3.73% to 1.92%. The skew from the
+  top's registers to the partitions' falls from 92.3 to 66.1 ps, the SRAM lead from 48.2 to 60.0 ps to 42.5 to 46.9 ps, and
+  the top's insertion from 340.3 to 318.7 ps. The bench sees a clock gate that glitches.
+- Open: throughput 855.2 and 880.0 M puts/s against 1,040, as in every release. The check of clock insertion
+  across the three extractions fails at the top: 318.7 ps in the routing session and read back, 325.6 ps in sign-off
+  (2.17%, limit 2%), with every top register 5 to 7 ps later in sign-off's extraction; the cause is not traced. Mutant
+  survivors 2, 21, 25 and 90 stand, as in release 2.0, since the testbench is locked.
+- Thin margins: the top's hold at sign-off is +3.1 ps at FF; the SRAM lead's least is 42.5 ps against 40.
+- Run times on the build machine: `make signoff` took 94 minutes and ended with exit 2 on the insertion check above, after all
+  four sign-off runs and every other own check had passed; `make handoff doc-pictures` took 8 more (exit 0, all ten read-backs of both levels PASS). The test command
+  (`.ci/run` with an empty HOME) passed on commit e88a204 in 9.8 minutes.
+
+## Power
+
+Power on the four-rail scattered workload, from sign-off's power check of each grade on the same
+layout (release run of commit 4ac6bff), beside release 2.0's (release run of commit e889194), split
+by `scripts/power_breakdown.py`.
+
+| Group | 3.0 fast grade | 3.0 base grade | 2.0 |
+|---|---|---|---|
+| SRAM macros (Liberty pins and the assumed 82.0 mW) | 121.2 mW | 120.7 mW | 120.0 mW |
+| partitions, 4 at their own run | 23.0 mW (4 x 5.75) | 22.3 mW (4 x 5.57) | 21.1 mW (4 x 5.28) |
+| clock network | 8.8 mW | 8.0 mW | 8.1 mW |
+| registers | 12.3 mW | 11.3 mW | 11.4 mW |
+| combinational cells | 9.6 mW | 9.2 mW | 9.0 mW |
+| of these, leakage | 3.0 mW | 3.0 mW | 3.0 mW |
+| total, four-rail workload | 175.0 mW | 171.5 mW | 169.6 mW |
+
+The groups are sign-off's own split of each run (clock network, sequential, combinational and
+macro power), with the partitions taken out of the macros at their own runs' figures. The
+line-rate (cycling) workload was not measured for release 3.0.
+
+The fast grade draws 3.5 mW more than the base grade on the same layout: the same work in 842.1 ps
+cycles. Against release 2.0 the base grade draws 1.9 mW more, for the faster flavors (SLVT 9.42% to
+15.01% of the top's cells) and the partitions' LVT trees.
+
+## Targets and results
+
+Release 3.0's figures are from its release run of commit 4ac6bff, release 2.0's from the release
+run of commit e889194. Where the grades differ, a cell gives the fast grade (842.1 ps) first and the
+base grade (941 ps) second; the other figures hold for the one layout at both. Figures that involve
+an SRAM rest on its typical-only views and are estimates. The own checks read the routing
+session's extraction.
+
+| Target | Specification | fmw_port 3.0 | fmw_top 3.0 | fmw_port 2.0 | fmw_top 2.0 |
+|---|---|---|---|---|---|
+| Clock period of `core_clk` | 842.1 ps fast, 941 ps base | both | both | 941 ps | 941 ps |
+| Setup, SS, 5% OCV, both modes | met; 5 ps kept at sign-off | +38.2 / +38.2 ps | +29.6 / +66.4 ps | +5.6 ps | +14.6 ps |
+| Hold, SS/TT/FF, both modes | met | +8.1 ps | +3.1 ps | +0.5 ps | +5.9 ps |
+| Hold buffers | 8% partition, 10% top | 4.16% (crossing 3.96, scan 0.11, other 0.10) | 1.92% (crossing 0.89, scan 0.75, other 0.28) | 7.95% (crossing 5.93, scan 1.92, other 0.10) | 3.73% (crossing 1.74, scan 1.56, other 0.43) |
+| Skew within a domain | 80 ps | 16.2 ps core, 10.8 ps port | 37.7 ps core_clk, 5.0 ps pclk | 14.0 ps core, 15.2 ps port | 56.8 ps core_clk, 3.2 ps pclk |
+| Skew, core_clk top to partitions | 100 ps | n/a | 66.1 ps | n/a | 92.3 ps |
+| Insertion delay | 350 ps; 595 ps into partitions | 212.7 ps core, 206.5 ps port | core_clk 318.7 ps, pclk 285.4 ps; 313.2 ps into partitions | 267.3 ps core, 277.5 ps port | core_clk 340.3 ps, pclk 294.7 ps; 375.8 ps into partitions |
+| Insertion across extractions (session, read-back, sign-off) | within 2% | 212.7, 212.7, 214.1 ps (0.66%) | 318.7, 318.7, 325.6 ps (2.17%, missed) | 267.3, 267.3, 266.2 ps (0.41%) | 340.3, 340.3, 341.6 ps (0.38%) |
+| SRAM clock lead | 40 to 60 ps | n/a | 42.5 to 46.9 ps | n/a | 48.2 to 60.0 ps |
+| SLVT share | at most 28% | 1.52% | 15.01% | 2.88% | 9.42% |
+| Static IR drop | 1% partition, 2% top | 0.30% / 0.27% | 1.19% / 1.09% | 0.25% | 1.15% |
+| Utilization at start of placement | 62% partition, 56% top | 64.53% with spares, 63.88% without (69.25% final) | 57.18% with spares, 56.77% without (57.70% final) | 64.11% with spares, 63.47% without (71.30% final) | 57.32% with spares (58.31% final) |
+| Die area | 5,380 um² partition, 53,200 um² top | 5,374 um² | 52,667 um² | 5,374 um² | 52,667 um² |
+| Routing, DRC, LVS | clean | clean | clean | clean | clean |
+| Scan shift through every chain | pass | pass (5 chains) | pass (31 chains) | pass | pass |
+| Four-state reset check | no unknown control output | pass | pass | pass | pass |
+| Flat timing across the levels | met | pass (setup +24.1 / +32.1 ps, hold +7.8 ps) | pass (setup +26.6 / +121.5 ps, hold +6.9 ps, both modes) | pass (+0.8 / +1.6 ps) | pass (+28.4 / +4.9 ps) |
+| Latency, store to line store | 8 core cycles | n/a | 6 cycles (RTL assertion) | n/a | 6 cycles |
+| Throughput, scattered stores | 1,040 M puts/s | n/a | 880.0 / 855.2 M puts/s (missed) | n/a | 855.2 M puts/s (missed) |
+| Throughput, rail cycling | line rate 1,041.7 | n/a | 1,041.7 / 1,041.8 M puts/s | n/a | 1,041.8 M puts/s |
+| Scattered stores, rail 2 disabled | at least 701.9 | n/a | 708.2 / 701.9 M puts/s | n/a | 701.9 M puts/s |
+| Streaming stores, 16 bytes a core cycle | none | n/a | 19.0 / 17.0 GB/s | n/a | 17.0 GB/s |
+| Power, four-rail workload | at most 185 mW fast, 175 mW base (top) | 5.75 / 5.57 mW | 175.0 / 171.5 mW | 5.28 mW | 169.6 mW |
+| Spare cells | about 1 to 2% of cells, both levels | 16 groups, 272 cells | 56 groups, 952 cells | 16 groups, 272 cells | 56 groups, 952 cells |
+| Cells | planned from the measured sizes | 13,804 synthesized, 18,409 placed | 45,857 synthesized, 65,342 placed | 13,758 synthesized, 20,005 placed | 47,187 synthesized, 68,409 placed |
+| Testbench mutants | at least 85% (all), 70% (control) | n/a | 90% (27 of 30), 95% (19 of 20) at both periods | n/a | 90%, 95% |
+
+Utilization is judged on the placed layout with the spare cells counted, and reported without them
+and on the final layout as well. Placed cells are standard cells without fill, decap and tap cells.
+Flat timing runs in the place-and-route tool on both levels' netlists and parasitics, with the
+partition's clock exceptions; setup is judged at both periods and hold, which the period does not
+change, at 842.1 ps. The scattered-store target is out of reach with any victim pool that fits, as
+the throughput records show; at the fast grade the rails keep their clock, so it rises by 2.9%.
+
+## Earlier releases
+
+The notes of releases 1.0 to 2.0 follow as they were written. The ECO stages, patches and
+configurations that they name stand at each release's commit, not on main.
+
+### Release 2.0
 
 Release 2.0 is a new base for a tape-out, laid out anew at both levels. Its RTL is release 1.2's
 with the rail enables of release 1.3 and the even rail spread of release 1.5 written into it, so
@@ -89,7 +208,7 @@ changes in the RTL, gated SRAM clocks and spares in both levels").
 - Run times on the build machine: `make signoff` took 65 minutes (exit 0) and `make handoff
   doc-pictures` 9 more (exit 0). The test command (`.ci/run` with an empty HOME) passed on commit 125092a in 10.0 minutes.
 
-## Power
+#### Power of release 2.0
 
 Power on the four-rail scattered workload, from sign-off's power check, split by
 `scripts/power_breakdown.py`. Release 1.5's figures are from its release run of commit a8439ec,
@@ -116,7 +235,7 @@ and 5.5 mW, each partition with its pin buffers 5.3 and 5.4 mW, and every other 
 1 mW in both. The standard cells leak 0.13 and 0.14 mW. The specification's section "Power" gives
 the breakdown, the plan and the measures that were weighed and left out.
 
-## Targets and results
+#### Targets and results of release 2.0
 
 Release 2.0's figures are from its release run of commit e889194, and release 1.5's from the
 release run of commit a8439ec (its top is the configuration `fmw_top-metal`, its partition
@@ -164,11 +283,6 @@ The scattered-store target is out of reach with any victim pool that fits (a que
 gives 1,035 M puts/s even at 256 entries); the run records on throughput give the curve and the
 two further attempts, which reach 933 and 980 M puts/s in the model and were not taken into the
 RTL.
-
-## Earlier releases
-
-The notes of releases 1.0 to 1.5 follow as they were written. The ECO stages, patches and
-configurations that they name stand at each release's commit, not on main.
 
 ### Release 1.5
 
@@ -393,6 +507,8 @@ make it a link to a folder outside the checkout.
 | `make doc-pictures` | the small copies of the layout pictures in `doc/images/` |
 | `tools/fold_equiv.sh`, `tools/gate_equiv.sh` | the proofs of the fold and of the gated SRAM wrappers |
 | `scripts/power_breakdown.py` | the breakdown of a sign-off power run by group, unit and flavor |
+| `scripts/path_report.tcl`, `scripts/path_classes.py` | every failing setup endpoint as sign-off times a level, and its classes by unit and stage |
+| `make signoff` at both grades | `fmw_port`, `fmw_port-fast`, `fmw_top`, `fmw_top-fast`; `scripts/fast_grade_designs.py` writes the fast grade's design descriptions |
 
 ## Hand-off views
 
@@ -401,7 +517,9 @@ make it a link to a folder outside the checkout.
 pin order and outline are release 1.2's, so a chip built around releases 1.2 to 1.5 takes it
 without change. Both levels' netlists and LEF views carry their spare cells. The last column names
 the target that builds a view before `make handoff` copies it. The integration notes give the
-corners, the modes and what each read-back checks.
+corners, the modes and what each read-back checks. The views serve both grades: the timing views
+hold arcs and checks, not periods, and the SDCs time `core_clk` at 842.1 ps unless the variable
+`CORE_PERIOD_PS` is set, to 941 for the base grade.
 
 | View | fmw_port | fmw_top | Built by |
 |---|---|---|---|
