@@ -2,6 +2,8 @@
 // write data and raises a level request, and the core side performs the access one cycle after it
 // sees the synchronized request and answers with a level acknowledge, holding read data and error
 // until the request falls. While the core side is in reset, an access ends at once with PSLVERR.
+// core_up_pclk changes only at pclk edges, and an answer taken at the edge where it falls is
+// turned into an error at the outputs, as if the core side had refused it.
 // The rail enables' answer is selected here, beside the register file's.
 module fmw_apb_slave (
   input  logic        pclk,
@@ -47,6 +49,8 @@ module fmw_apb_slave (
   logic        request_core;
   logic        request_seen;
   logic        pready_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
   logic [31:0] answer_data;
   logic        answer_error;
 
@@ -56,8 +60,8 @@ module fmw_apb_slave (
       state <= IDLE;
       request <= 1'b0;
       pready_q <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
+      pslverr_q <= 1'b0;
+      prdata_q <= '0;
     end else begin
       pready_q <= 1'b0;
       case (state)
@@ -74,21 +78,21 @@ module fmw_apb_slave (
           if (!core_up_pclk) begin
             request <= 1'b0;
             pready_q <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata <= '0;
+            pslverr_q <= 1'b1;
+            prdata_q <= '0;
             state <= DRAIN;
           end else if (ack_pclk) begin
             request <= 1'b0;
             pready_q <= 1'b1;
-            apb_pslverr <= answer_error;
-            apb_prdata <= answer_data;
+            pslverr_q <= answer_error;
+            prdata_q <= answer_data;
             state <= DRAIN;
           end
         // A refused access still takes the two wait states of every access.
         REFUSE: begin
           pready_q <= 1'b1;
-          apb_pslverr <= 1'b1;
-          apb_prdata <= '0;
+          pslverr_q <= 1'b1;
+          prdata_q <= '0;
           state <= DRAIN;
         end
         default:
@@ -108,6 +112,8 @@ module fmw_apb_slave (
   end
 
   assign apb_pready = pready_q & pclk_rst_n;
+  assign apb_pslverr = pslverr_q | !core_up_pclk;
+  assign apb_prdata = prdata_q & {32{core_up_pclk}};
 
   fmw_sync2 u_ack_sync (
     .clk   (pclk),

@@ -1,7 +1,9 @@
 // Combining directory, stages I2 to I4.
 // Every store or fence-walk operation reads the four tag macros and the valid bits and FIFO age
 // ranks of its set in I2, and compares the tags in I3, where the updates of the operations ahead
-// are forwarded. I3 also chooses the way (the hit, the lowest free way or the set's oldest line),
+// are forwarded. A store hits a line only when both its tag and its window match, so a store
+// that meets a line opened under another window opens the line again under its own window. I3
+// also chooses the way (the hit, the lowest free way or the set's oldest line),
 // scales the line hash onto the window's nodes and spreads new lines evenly over the enabled
 // rails. I4 writes the tag entry of a new line and hands the decision to the line store.
 module fmw_directory
@@ -250,7 +252,7 @@ module fmw_directory
   // way choice
   always_comb
     for (int w = 0; w < WAYS; w++) begin
-      tag_hit[w] = set_valid[w] && tag_equal[w];
+      tag_hit[w] = set_valid[w] && tag_equal[w] && window_equal[w];
       window_hit[w] = set_valid[w] && window_equal[w];
       oldest[w] = set_valid[w] && set_age[w] == 2'd3;
     end

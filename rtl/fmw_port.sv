@@ -143,7 +143,6 @@ module fmw_port
   fmw_link_ack #(.LEVEL_BITS(ACK_POINTER_BITS)) u_link_ack (
     .core_clk        (core_clk),
     .core_link_rst_n (core_link_rst_n),
-    .link_rst_n      (link_rst_n),
     .ack_level       (ack_level),
     .ack_entry       (ack_read_entry),
     .ack_read        (ack_read),

@@ -1,5 +1,10 @@
 // Reset synchronizer: asserts at once, releases two edges after the input rises
-module fmw_reset_sync (
+// With ASSERT_AT_EDGE the second stage has no asynchronous clear, so the output also asserts at
+// an edge, one after the input falls. Logic that takes the reset of another domain as data uses
+// that form, so the level never changes between its own edges.
+module fmw_reset_sync #(
+  parameter bit ASSERT_AT_EDGE = 1'b0
+) (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
@@ -10,12 +15,21 @@ module fmw_reset_sync (
   logic stage2;
 
   always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
+    if (!arst_n)
       stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
+    else
       stage1 <= 1'b1;
+  end
+
+  if (ASSERT_AT_EDGE) begin : g_edge
+    always_ff @(posedge clk)
       stage2 <= stage1;
+  end else begin : g_async
+    always_ff @(posedge clk or negedge arst_n) begin
+      if (!arst_n)
+        stage2 <= 1'b0;
+      else
+        stage2 <= stage1;
     end
   end
 

@@ -85,8 +85,9 @@ module fmw_top
   );
 
   // The APB side learns of a core reset through its own synchronizer, which stretches even a short
-  // pulse over two pclk edges, so a pending request is always dropped and answered.
-  fmw_reset_sync u_core_reset_apb (
+  // pulse over two pclk edges, so a pending request is always dropped and answered. The APB state
+  // machine takes the level as data, so it changes only at pclk edges.
+  fmw_reset_sync #(.ASSERT_AT_EDGE(1'b1)) u_core_reset_apb (
     .clk       (pclk),
     .arst_n    (core_rst_n),
     .test_mode (test_mode),

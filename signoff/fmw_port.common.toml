@@ -69,6 +69,11 @@ from = ["u_put_fifo.write_gray", "u_put_fifo.read_gray", "u_ack_fifo.write_gray"
 reason = "Gray-coded FIFO pointers, one bit changes per write or read"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.port_ready"]
+reason = "the end of the quiet period after a port reset, a level that rises once per reset, into core_clk through two flops"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_put_fifo.g_entry*", "u_ack_fifo.g_entry*"]
 reason = "FIFO words are read only after the write pointer that covers them has passed its synchronizer"
