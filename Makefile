@@ -17,11 +17,12 @@ CI_BENCH_CORES := 6
 CI_FLOW_CORES := 6
 CI_SHORT_CORES := 3
 
-.PHONY: test continuous-integration short-checks model-tests bench bench-fmw_port bench-fmw_top bench-fmw_top-fast \
-	early early-fmw_port early-fmw_top signoff handoff
+.PHONY: test continuous-integration short-checks model-tests unit-benches bench bench-fmw_port bench-fmw_top \
+	bench-fmw_top-fast early early-fmw_port early-fmw_top signoff handoff
 
-# Continuous integration: tests of the models and scripts, the testbench and its mutants through the
-# sign-off command (and the top's bench at the fast grade's period), the partition's flow through placement with its floorplan check and equivalence,
+# Continuous integration: tests of the models and scripts, the unit benches of two reset crossings,
+# the testbench and its mutants through the sign-off command (and the top's bench at the fast
+# grade's period), the partition's flow through placement with its floorplan check and equivalence,
 # and the early constraint check of both levels.
 # It runs in three lanes. The top's bench with its mutants takes CI_BENCH_CORES. The partition's flow
 # takes CI_FLOW_CORES on through its views, the top's synthesis and the top's early check, since the
@@ -32,10 +33,25 @@ test:
 
 continuous-integration: bench-fmw_top early-fmw_top fmw_port-check short-checks
 
-short-checks: model-tests .WAIT bench-fmw_port .WAIT fmw_port-equiv .WAIT early-fmw_port .WAIT bench-fmw_top-fast
+short-checks: model-tests .WAIT unit-benches .WAIT bench-fmw_port .WAIT fmw_port-equiv .WAIT early-fmw_port \
+	.WAIT bench-fmw_top-fast
 
 model-tests:
 	python3 -m pytest -q tests
+
+# Unit benches of the reset crossings. A bench passes only when its log ends with its UNIT PASS line.
+UNIT_BENCHES := apb_core_reset ack_port_reset
+UNIT_DIR := build/unit
+
+unit-benches:
+	@mkdir -p $(UNIT_DIR)
+	@status=0; \
+	for bench in $(UNIT_BENCHES); do \
+		$(call simulate,tb/unit/$$bench.f,$${bench}_tb,1) > $(UNIT_DIR)/$$bench.log 2>&1 || status=1; \
+		grep -E '^(FAIL|CASE|UNIT)' $(UNIT_DIR)/$$bench.log || tail -20 $(UNIT_DIR)/$$bench.log; \
+		[ "$$(grep '^UNIT ' $(UNIT_DIR)/$$bench.log | tail -1)" = "UNIT PASS $$bench" ] || status=1; \
+	done; \
+	exit $$status
 
 bench: bench-fmw_port bench-fmw_top
 

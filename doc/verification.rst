@@ -267,7 +267,39 @@ fold proof           ``tools/fold_equiv.sh``, section "Equivalence"             
                                                                                       error
 gate proof           ``tools/gate_equiv.sh``, section "Equivalence"                   a wrapper whose read clock is
                                                                                       gated by ``wen``
+APB core-reset unit  ``tb/unit/apb_core_reset_tb.sv`` runs the APB slave, the         the RTL of commit 6f071f1, whose
+bench                register file and the core reset synchronizers with              APB state machine took the core
+                     ``core_rst_n`` falling at the ``pclk`` edge that first samples   reset's asynchronous assertion
+                     the access phase of a write to 0x020, and at the edge at which   as data
+                     a read of 0x400 first samples its acknowledge. The write must
+                     change nothing, a read must end either with ``apb_pslverr``
+                     and 0 or without it and with the ID value, and the next access
+                     must complete within 1,000 ``pclk`` cycles
+acknowledgment       ``tb/unit/ack_port_reset_tb.sv`` runs the partition with the     the RTL of commit 6f071f1, whose
+port-reset unit      top's link sender, put counts and core reset synchronizer, with  ``link_ack_valid`` fell with the
+bench                ``port_rst_n`` falling at the ``core_clk`` edge that takes an    port reset between ``core_clk``
+                     acknowledgment of window 2 from the partition's link register.   edges
+                     ``ack_underflow`` must stay 0, and the window's sent count on
+                     rail 1 must end at 0, taken by the acknowledgment or cleared by
+                     the port reset
 ==================== ================================================================ ================================
+
+The two unit benches run in CI's short checks (``make unit-benches``), not in ``make signoff``.
+An RTL simulation never shows a flop that resolves late after sampling a changing input, so each
+bench runs three copies of its blocks from one stimulus. The reset falls 1 ps before the edge in
+the first copy and 1 ps after it in the other two. Just after the edge, every register bit that
+differs between the first two copies has sampled the reset inside its window, and the third copy
+takes each such bit from one of them. All combinations are run when 12 bits or fewer differ, and
+4,096 drawn ones otherwise, each from reset. The register list of a bench holds every flop of its
+blocks, and the bench prints the bits that differed and the number of combinations. It passes only
+on its ``UNIT PASS`` line.
+
+On the current RTL the APB bench finds one such bit in each of its two cases, the second stage of
+``u_core_reset_apb``. The acknowledgment bench finds seven, all in partition flops that take the
+port reset as a synchronous reset (the ready synchronizer, ``link_port_reset`` and the read side
+of the acknowledgment FIFO). Every combination passes. On the RTL of commit 6f071f1, with the
+register lists and the synchronizer's parameter changed to suit that RTL, the APB bench fails 33 of
+its 40 combinations and the acknowledgment bench 32 of its 128.
 
 A further script in CI compares the placed design and the flow's settings with the floorplan and
 scan targets: utilization, keep-outs, pin sides, macro orientation, chains and routing layers. The
