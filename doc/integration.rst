@@ -127,8 +127,8 @@ Reset              Reaches                                             Minimum l
 ================== =================================================== ================
 
 After a port side leaves a port reset or a core reset, it sends no put and ignores
-acknowledgments for 1,024 ``port_clk`` cycles (1.31 us). Puts for that rail wait in the block
-during that time. The chip sees this as a pause of that rail and, once the victim pool is full,
+acknowledgments for 1,024 ``port_clk`` cycles (1.31 us). Puts for that rail wait in the block's
+victim pool during that time, and a fence that waits for one of them does not time out. The chip sees this as a pause of that rail and, once the victim pool is full,
 as back-pressure on the host port.
 
 Scan

@@ -105,7 +105,7 @@ Port                                Direction Clock    Function
 ``link_ack_valid``                  out       core_clk an acknowledgment has arrived
 ``link_ack_window[3:0]``            out       core_clk its window id
 ``link_crc_error``                  out       core_clk an acknowledgment flit with a bad CRC was dropped
-``link_port_reset``                 out       core_clk the port side is in reset; the link takes no beat
+``link_port_reset``                 out       core_clk the port side is in reset or in its quiet period; the link takes no beat
 ``rail_tx_valid``                   out       port_clk as ``railN_tx_valid``
 ``rail_tx_flit[255:0]``             out       port_clk
 ``rail_rx_valid``                   in        port_clk
@@ -124,8 +124,10 @@ to 63, then the header. The top sends a beat only while it holds a credit, and h
 ``LINK_CREDITS`` = 16 credits after reset; each beat uses one. The partition pulses
 ``link_put_credit`` once for each beat slot that it frees, at most one a cycle. The beats of one
 put need not be consecutive on the link. While ``link_port_reset`` is 1 the partition ignores
-``link_put_valid`` and returns no credit, and the top sends nothing on that link. When it falls,
-the top again holds all 16 credits.
+``link_put_valid`` and returns no credit, and the top sends nothing on that link. It rises when the
+port side enters reset and falls only once the quiet period after the reset (see Resets) has ended
+and that has passed a two-flop synchronizer into ``core_clk``, so every beat that the top sends can
+leave on the rail. When it falls, the top again holds all 16 credits.
 
 The puts and the flits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +173,8 @@ Window match
 Window ``w`` matches a store when it is enabled and ``BASE[47:6] <= addr[47:6] <= LIMIT[47:6]``.
 The lowest-numbered matching window wins. A store that matches no window is dropped, sets
 ``IRQ_STATUS.NO_WINDOW`` and writes nothing. Windows work on whole lines, so a line never
-straddles two windows.
+straddles two windows. The window that a store matches is also the window of the line that it
+merges into (see Combining).
 
 Hash and multiply-high
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -244,8 +247,9 @@ Combining
 ---------
 
 The directory has 64 sets of 4 ways. A store's set is ``addr[11:6]`` and its tag
-``addr[47:12]``. A store whose line is open (hit) merges its bytes into it. A store whose line is
-not open (miss) opens it in the lowest-numbered free way of its set, or, in a full set, evicts
+``addr[47:12]``. A store whose line is open under the store's own window (hit) merges its bytes
+into it. A store whose line is not open under its window (miss) opens it in the lowest-numbered
+free way of its set, or, in a full set, evicts
 the set's oldest line (the one opened first) and reuses its way. The line's byte mask starts
 as the store's enabled bytes. The evicted line leaves as a put. A line is closed only by
 eviction or by a fence.
@@ -266,10 +270,15 @@ a store in I5 hitting the line that the next store evicts      the hit's bytes a
 a fence and stores to its window                               stores taken before the fence are in the flush; the engine takes nothing until the fence completes
 APB write to a window in use                                   takes effect at one core edge; a store uses the values it read in I1. Open lines keep their node
                                                                and rail. Software disables the window and fences it before changing base, limit, seed or nodes.
+a store to a line open under another window                    a miss: the store opens the line again under its own window, with that window's node and rail,
+                                                               in the way that a miss takes. Each line leaves as a put of its own window and counts for it.
+                                                               This happens with overlapping windows once the lower-numbered one is disabled or moved.
 acknowledgment at a count of zero                              dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``; no count wraps. The count is the window's
                                                                count of puts that have left on that rail (puts still in the pool do not count)
 a port reset during a fence                                    the cleared counts let the fence complete without ``host_fence_error``; ``PUTS_LOST``
-                                                               and ``WIN_STATUS[0]`` show the loss
+                                                               and ``WIN_STATUS[0]`` show the loss. A put of the window still in the pool stays there
+                                                               until the port side's quiet period has ended, and the fence's timer starts only once it
+                                                               has left
 acknowledgment for a window id >= ``NUM_WINDOWS``              dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``
 puts of different lines on one rail                            leave in the order in which their lines were evicted
 puts of one line                                               leave in the order of their evictions, on one rail, while ``RAIL_ENABLE`` is unchanged
@@ -410,9 +419,10 @@ Reset           Action
                 acknowledgment from before it is counted after it, and the APB side answers every access with
                 ``apb_pslverr`` until the core side is out of reset. Open lines are lost.
 ``port_rst_nN`` Drops the puts inside partition N, both halves of its FIFOs and any put half sent on the rail.
-                ``link_port_reset`` is 1 while it lasts; the top then restarts a put that it was sending on that
-                link from its first beat, keeps the puts waiting in the pool for that rail and their counts,
-                clears the counts of puts that had left on that rail and flags their windows (``PUTS_LOST``).
+                ``link_port_reset`` is 1 while it lasts and until the quiet period after it has ended. The top
+                then restarts a put that it was sending on that link from its first beat, keeps the puts
+                waiting in the pool for that rail and their counts, clears the counts of puts that had left
+                on that rail and flags their windows (``PUTS_LOST``).
                 The top acts on ``link_port_reset`` two cycles after it rises, so a put whose header beat it
                 selected before then counts as left even when the partition drops the beat.
 ``presetn``     Clears the APB side. An access in progress is dropped; the core registers keep their values.
@@ -420,7 +430,16 @@ Reset           Action
 
 After a port side leaves reset (its own or the core's), it ignores ``railN_rx_valid`` and sends no put
 for ``ACK_QUIET_CYCLES`` = 1,024 ``port_clk`` cycles, so that an acknowledgment of a put sent before the
-reset can never count against a put sent after it.
+reset can never count against a put sent after it. ``link_port_reset`` stays 1 through this quiet
+period, so the puts for that rail wait in the victim pool, where they count as not yet left, and
+no fence timer runs for them.
 
 No port takes a transfer while the logic behind it is in reset: ``host_ready`` is 0, ``link_put_credit``
 and ``link_ack_valid`` are 0, and APB accesses end with ``apb_pslverr``.
+
+A reset that one side of a crossing does not see reaches that side only through a register that
+decides alone. A port reset clears ``link_ack_valid`` at the first ``core_clk`` edge of the reset,
+and ``link_ack_window`` is not reset, so an acknowledgment that the partition still passes at that
+edge carries its own window and is counted before the top clears the rail's counts. The APB side
+learns of a core reset at the first ``pclk`` edge after ``core_rst_n`` falls, and an answer that
+it registers at that edge also ends with ``apb_pslverr`` and reads 0.

@@ -28,8 +28,9 @@ the id 2, which names no window).
 Each put is named by its line and the number of stores taken to that line when it was evicted.
 The three beats of a put carry that name through the link, so the framer can check that it joins
 the beats of one put in order. A port reset, the core reset and a bad CRC on an acknowledgment can
-happen at any time. The fence timeout can fire once the walk is done and no put of the window is
-in the pool.
+happen at any time. The link sends no beat while its port side is in reset or in the quiet period
+that follows, so puts for that rail wait in the pool. The fence timeout can fire once the walk is
+done and no put of the window is in the pool.
 
 Properties checked in every state or transition:
 
@@ -96,14 +97,15 @@ latency                    each store reaches the line store (or, when its write
 Results
 -------
 
-Both models pass. The runs below are with 4 threads on the shared machine.
+Both models pass. The runs below are ``make model`` with 3 threads on the shared machine, on the
+models of release 3.1.
 
 =============== ======================= ============ =============== ======
 Model           Size                    States       Rules fired     Time
 =============== ======================= ============ =============== ======
-message model   2 ways, 3 lines, 3      480,852      2,308,660       18 s
+message model   2 ways, 3 lines, 3      315,580      1,410,101       11 s
                 stores per core reset
-pipeline model  2 ways, 3 tags, 2 bytes 142,050      994,350         2 s
+pipeline model  2 ways, 3 tags, 2 bytes 142,050      994,350         3 s
 =============== ======================= ============ =============== ======
 
 Neither model found a fault in the protocol as specified. What they did find is listed under

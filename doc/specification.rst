@@ -72,8 +72,8 @@ I0    host port register
 I1    window lookup, with two 42-bit compares for each window against ``addr[47:6]``, the lowest
       match chosen, and the window's seed and node range selected
 I2    tag read of the store's set in all four tag macros, line hash with the window's seed
-I3    the four ways' tags compared as they leave the macros, with the tag writes of I4 and I5
-      forwarded, choice of hit, free way or eviction of the oldest line, valid and age flops
+I3    the four ways' tags and windows compared as they leave the macros, with the tag writes of I4
+      and I5 forwarded, choice of hit, free way or eviction of the oldest line, valid and age flops
       updated, node and rail by multiply-high, rail-enable select (release 1.3 on)
 I4    tag macro write, read of the victim's bank (its eight data macros and its valid macro)
 I5    masked write of the store into the data and valid macros, victim line captured
@@ -96,6 +96,12 @@ of reading them back, and the victim's words are read in I4, a stage ahead of th
 reuses its way. One case remains, where store A in I5 hits line L while the next store B
 evicts L in I4. A's write would then meet B's victim read at one edge. We suppress A's write and
 merge its bytes and valid bits into the victim that B captures, so the put carries the whole line.
+
+A hit needs the line's window to equal the store's as well as its tag. Windows may overlap, and
+a store takes the lowest-numbered enabled window that holds its address, so after the lower window is
+disabled a store can meet a line that the other window opened. It then misses and opens the line
+again under its own window, and each window's fence sends its own line. The window compare is the
+one the fence walk already uses, so I3 gains only an AND on the hit.
 
 The destination is chosen when a line is opened and kept in its tag entry, so all puts of a line
 use one rail and the puts of a line leave in order. The hash and the multiply-high are defined in
@@ -192,13 +198,25 @@ it reaches. Flops behind it are reset synchronously, since the ASAP7 library off
 with an asynchronous clear. A handshake output is the AND of its flop and the synchronized reset,
 so no port takes a transfer at the edge where a reset asserts.
 
+A reset asserts between the edges of the domains that it clears, so their flops may take it at
+different edges. That is harmless inside those domains, but a domain that the reset does not clear
+must never see the split. Wherever such a signal crosses, one register alone takes the reset and the
+rest follows it. The partition's ``link_ack_valid`` is such a register, and ``link_ack_window`` has no
+reset, so a port reset either passes an acknowledgment whole or drops it. The APB side takes the core
+reset's level through a synchronizer whose last stage has no asynchronous clear
+(``fmw_reset_sync`` with ``ASSERT_AT_EDGE``), so its state machine sees the level change only at
+``pclk`` edges.
+
 A crossing FIFO stays in reset on both sides until the reset has reached both of its clock
 domains. The
 minimum reset lengths in the interface document cover the synchronizers of each clock that a
 reset reaches. A core reset also holds all four port sides in reset. After a port side leaves
 reset it ignores acknowledgments and sends no put for ``ACK_QUIET_CYCLES`` = 1,024 ``port_clk``
 cycles, which is the fabric's longest acknowledgment delay. An acknowledgment of a put sent before
-the reset then cannot count against a put sent after it.
+the reset then cannot count against a put sent after it. The link reports the port side in reset
+(``link_port_reset``) until the quiet period has ended, so the top keeps the puts for that rail in
+the pool meanwhile. A put counts as left, and a fence's timer runs, only once the port side can send
+it.
 
 A port reset drops the puts inside that partition and any put half sent on the rail. The top keeps
 the puts of that rail that are still in the pool, together with their counts, and sends a part-sent

@@ -629,8 +629,10 @@ end;
 
 ruleset rail : Rail do
 
+  -- The link reports its port side in reset until the quiet period has ended, so the top sends
+  -- nothing in either state and the puts wait in the pool.
   rule "beat sent on the link"
-    railQueueCount[rail] > 0 & credits[rail] > 0 & portState[rail] != LINK_IN_RESET
+    railQueueCount[rail] > 0 & credits[rail] > 0 & portState[rail] != LINK_IN_RESET & portState[rail] != QUIET
   ==>
   var entry : PoolIndex;
   var window : Window;
