@@ -74,8 +74,8 @@
     "plusargs": [
       "+test=basic",
       "+test=vectors",
-      "+test=set_collide +seed=3",
-      "+test=fence +seed=4",
+      "+test=set_collide,window_overlap +seed=3,24",
+      "+test=fence,fence_port_reset +seed=4,23",
       "+test=random +seed=5",
       "+test=crc +seed=6",
       "+test=reset_core +seed=7",

@@ -114,8 +114,8 @@
     "plusargs": [
       "+test=basic,rail_masks +seed=1,13",
       "+test=vectors,workload_rail +seed=1,17",
-      "+test=set_collide,rail_zero +seed=3,15",
-      "+test=fence,rail_resets +seed=4,16",
+      "+test=set_collide,rail_zero,window_overlap +seed=3,15,24",
+      "+test=fence,rail_resets,fence_port_reset +seed=4,16,23",
       "+test=random,rail_node_zero +seed=5,18",
       "+test=crc,rail_midtraffic +seed=6,14",
       "+test=reset_core,rail_write_reset +seed=7,19",

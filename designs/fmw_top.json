@@ -54,7 +54,8 @@
     "timescale": "1ns/1ps",
     "seconds": 30,
     "plusargs": ["+test=basic,rail_masks +seed=1,13", "+test=vectors,workload_rail +seed=1,17",
-                 "+test=set_collide,rail_zero +seed=3,15", "+test=fence,rail_resets +seed=4,16",
+                 "+test=set_collide,rail_zero,window_overlap +seed=3,15,24",
+                 "+test=fence,rail_resets,fence_port_reset +seed=4,16,23",
                  "+test=random,rail_node_zero +seed=5,18", "+test=crc,rail_midtraffic +seed=6,14",
                  "+test=reset_core,rail_write_reset +seed=7,19", "+test=reset_port,rail_out +seed=8,20",
                  "+test=reset_all,rail_first_access +seed=9,21", "+test=apb,rail_write_cut +seed=10,22", "+test=workload +seed=11", "+test=cycling +seed=12"]

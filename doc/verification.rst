@@ -66,38 +66,50 @@ The bench has twelve runs. Each takes a few seconds, and all of them together st
 seconds. A run passes when its last line is ``BENCH PASS``. The same runs are used on the RTL and
 on the netlists, in the simulator and in Verilator.
 
-=============== =======================================================================================================
-Run             What it covers
-=============== =======================================================================================================
-``basic``       one store, hits and misses, eviction of the oldest line of a full set, a fence of one
-                window, a store that matches no window, the register reset values
-``vectors``     the reference model's directed and random vectors, compared flit for flit on each rail
-``set_collide`` stores back to back to one set with evictions, including a store that hits line L in I5
-                while the next store evicts L in I4
-``fence``       fences in mid-traffic, a store offered in each cycle around a fence with the latency
-                assertion, a fence whose last victim waits behind puts that have no credits, a fence of
-                an empty window and of a window id of ``NUM_WINDOWS`` (4) or more
-``random``      random stores, fences and byte enables over several windows, with gaps on the host port
-                and random acknowledgment delays
-``crc``         acknowledgment flits with a bad CRC (``CRC_ERRORS``, ``IRQ_STATUS.CRC_ERROR``), an
-                acknowledgment at a count of zero and one with a window id of ``NUM_WINDOWS`` (4) or more, a fence that
-                times out, and a second fence of that window that then completes normally
-``reset_core``  core reset alone at its minimum length in mid-traffic, from a random start state,
-                acknowledgments of old puts still arriving after it, an access on each port in the first
-                cycle after it ends
-``reset_port``  each port reset alone at its minimum length, asserted in each cycle of a put and of a
-                transfer between the clocks, puts kept in the pool and sent again from the first beat,
-                ``PUTS_LOST`` and ``WIN_STATUS[0]``, the rail model finding the next put
-``reset_all``   all resets together at their minimum lengths from a random start state, then an access on
-                each port in the first cycle after each reset ends
-``apb``         the register map, read-only and unmapped addresses, RW1C bits, wait states, accesses during
-                a core reset, ``presetn`` alone in mid-access, ``apb_irq``, a window disabled, fenced and
-                programmed again in mid-traffic
-``workload``    scattered 8-byte stores, each opening a fresh line at an address drawn uniformly, which
-                prints ``FIGURE drain_mputs_per_s`` and gives the activity for power
-``cycling``     scattered stores whose addresses are picked through the hash so that successive puts
-                visit the four rails in turn, which prints ``FIGURE cycling_mputs_per_s``
-=============== =======================================================================================================
+==================== =======================================================================================================
+Run                  What it covers
+==================== =======================================================================================================
+``basic``            one store, hits and misses, eviction of the oldest line of a full set, a fence of one
+                     window, a store that matches no window, the register reset values
+``vectors``          the reference model's directed and random vectors, compared flit for flit on each rail
+``set_collide``      stores back to back to one set with evictions, including a store that hits line L in I5
+                     while the next store evicts L in I4
+``fence``            fences in mid-traffic, a store offered in each cycle around a fence with the latency
+                     assertion, a fence whose last victim waits behind puts that have no credits, a fence of
+                     an empty window and of a window id of ``NUM_WINDOWS`` (4) or more
+``random``           random stores, fences and byte enables over several windows, with gaps on the host port
+                     and random acknowledgment delays
+``crc``              acknowledgment flits with a bad CRC (``CRC_ERRORS``, ``IRQ_STATUS.CRC_ERROR``), an
+                     acknowledgment at a count of zero and one with a window id of ``NUM_WINDOWS`` (4) or more, a fence that
+                     times out, and a second fence of that window that then completes normally
+``reset_core``       core reset alone at its minimum length in mid-traffic, from a random start state,
+                     acknowledgments of old puts still arriving after it, an access on each port in the first
+                     cycle after it ends
+``reset_port``       each port reset alone at its minimum length, asserted in each cycle of a put and of a
+                     transfer between the clocks, puts kept in the pool and sent again from the first beat,
+                     ``PUTS_LOST`` and ``WIN_STATUS[0]``, the rail model finding the next put
+``reset_all``        all resets together at their minimum lengths from a random start state, then an access on
+                     each port in the first cycle after each reset ends
+``apb``              the register map, read-only and unmapped addresses, RW1C bits, wait states, accesses during
+                     a core reset, ``presetn`` alone in mid-access, ``apb_irq``, a window disabled, fenced and
+                     programmed again in mid-traffic
+``workload``         scattered 8-byte stores, each opening a fresh line at an address drawn uniformly, which
+                     prints ``FIGURE drain_mputs_per_s`` and gives the activity for power
+``cycling``          scattered stores whose addresses are picked through the hash so that successive puts
+                     visit the four rails in turn, which prints ``FIGURE cycling_mputs_per_s``
+``fence_port_reset`` a port reset in the cycle after a fence is taken, on the rail of the fence's only put,
+                     which has not left yet, with ``FENCE_TIMEOUT`` at 2,000 and each acknowledgment 1,000
+                     ``port_clk`` cycles after its put. The put must wait out the quiet period and arrive. Neither
+                     this fence nor a second fence of the window may end with ``host_fence_error`` or set
+                     ``IRQ_STATUS.FENCE_TIMEOUT``, and the second fence must wait for the acknowledgment of its
+                     own put. It runs after ``fence`` and ``rail_resets``.
+``window_overlap``   window 0 inside window 1, in four rounds. A store opens a line under window 0, window 0 is
+                     disabled, and a store to the same line must open it again under window 1, in a free way or
+                     in two rounds by evicting the oldest line of a full set. The fence of window 1 must send
+                     that line with window 1's id, node and rail and the second store's bytes alone, and the
+                     fence of window 0 the first store's bytes under window 0. It runs after ``set_collide``
+                     and ``rail_zero``.
+==================== =======================================================================================================
 
 The workload figure becomes the sign-off figure ``bench_drain_mputs_per_s``, whose goal is the
 specification's throughput target. CI (``make test``) runs one bench of the top through the

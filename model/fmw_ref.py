@@ -220,7 +220,7 @@ class Engine:
         if window is None:
             self.irq_status |= IRQ_NO_WINDOW
             return
-        line = self.lookup(line_address)
+        line = self.lookup(line_address, window)
         if line is None:
             line = self.open_line(line_address, window)
         offset = 16 * ((address >> 4) & 3)
@@ -229,9 +229,10 @@ class Engine:
                 line.data[offset + byte] = (data >> (8 * byte)) & 0xFF
                 line.mask |= 1 << (offset + byte)
 
-    def lookup(self, line_address):
+    def lookup(self, line_address, window):
+        # A line opened under a window that has since been disabled is no hit for another window.
         for line in self.sets[line_address % SETS]:
-            if line is not None and line.line_address == line_address:
+            if line is not None and line.line_address == line_address and line.window == window:
                 return line
         return None
 

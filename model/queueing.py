@@ -114,7 +114,7 @@ class Simulation:
                     engine.pool[rail].clear()
                     operation.victim = rail
             line_address = (operation.address >> 6) & ((1 << fmw_ref.LINE_ADDRESS_BITS) - 1)
-            operation.opened = engine.lookup(line_address)
+            operation.opened = engine.lookup(line_address, 0)
             set_index = line_address % fmw_ref.SETS
             self.candidates[operation.opened.rail] = set_index
 

@@ -628,6 +628,8 @@ module fmw_tb;
       "rail_first_access": test_rail_first_access();
       "rail_node_zero": test_rail_node_zero();
       "rail_out": test_rail_out();
+      "fence_port_reset": test_fence_port_reset();
+      "window_overlap": test_window_overlap();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

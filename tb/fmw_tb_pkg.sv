@@ -530,11 +530,12 @@ package fmw_tb_pkg;
         return;
       end
 
-      // hit, free way or oldest way
+      // A store hits only a line opened under its own window, so a line left open by a window that
+      // has since been disabled is opened again beside it.
       set = address[11:6];
       way = -1;
       for (int i = 0; i < WAYS; i++) begin
-        if (lines[set][i] != null && lines[set][i].line == line)
+        if (lines[set][i] != null && lines[set][i].line == line && lines[set][i].window == 4'(w))
           way = i;
       end
       if (way < 0) begin
@@ -658,21 +659,29 @@ package fmw_tb_pkg;
 
     function fmw_tb_put receive_put(int rail, bit [255:0] first, bit [255:0] second, bit [255:0] header);
       bit [41:0] line;
+      bit [3:0] window;
       bit [511:0] data;
       int index;
       int oldest;
+      int own_window;
       fmw_tb_put put;
       fmw_tb_put skipped[$];
       line = header[105:64];
+      window = header[125:122];
       data = {second, first};
 
       // A put that a port reset may have dropped is skipped when a later put of its line arrives.
+      // One line can have puts of two windows in flight, so a put that matches none exactly is
+      // judged against the oldest of its line and window.
       index = -1;
       oldest = -1;
+      own_window = -1;
       for (int i = 0; i < expected[rail].size(); i++) begin
         if (expected[rail][i].line == line) begin
           if (oldest < 0)
             oldest = i;
+          if (own_window < 0 && expected[rail][i].window == window)
+            own_window = i;
           if (same_put(expected[rail][i], header, data)) begin
             index = i;
             break;
@@ -690,11 +699,11 @@ package fmw_tb_pkg;
           end
         end
         fail($sformatf("unexpected put on rail %0d: line 0x%011h mask 0x%016h window %0d (lost, duplicated or never evicted)",
-                       rail, line, header[63:0], header[125:122]));
+                       rail, line, header[63:0], window));
         return null;
       end
       if (index < 0)
-        index = oldest;
+        index = own_window >= 0 ? own_window : oldest;
       for (int i = oldest; i < index; i++) begin
         if (expected[rail][i].line == line) begin
           if (expected[rail][i].lost_event != 0) begin

@@ -1688,12 +1688,111 @@
     drain();
   endtask
 
-  // The scoreboard's entry of an open line
-  function automatic fmw_tb_put open_line(bit [41:0] line);
+  // The scoreboard's entry of an open line, under window w or any window
+  function automatic fmw_tb_put open_line(bit [41:0] line, int w = -1);
+    fmw_tb_put entry;
     for (int way = 0; way < WAYS; way++) begin
-      if (scoreboard.lines[line[5:0]][way] != null && scoreboard.lines[line[5:0]][way].line == line)
-        return scoreboard.lines[line[5:0]][way];
+      entry = scoreboard.lines[line[5:0]][way];
+      if (entry != null && entry.line == line && (w < 0 || entry.window == 4'(w)))
+        return entry;
     end
-    fail($sformatf("line 0x%011h is not open", line));
+    fail($sformatf("line 0x%011h is not open%s", line, w < 0 ? "" : $sformatf(" under window %0d", w)));
     return null;
   endfunction
+
+  // A port reset in the cycle after a fence is taken, on the rail of the fence's only put.
+  // Acknowledgments take 1,000 port_clk cycles, so the fence ends inside FENCE_TIMEOUT only if its
+  // timer waits until the put leaves after the quiet period. A second fence must then wait for the
+  // acknowledgment of its own put, and not take a late one of the first.
+  task automatic test_fence_port_reset();
+    int w;
+    int rail;
+    bit [31:0] value;
+    bit [47:0] address[2];
+    fmw_tb_put put[2];
+    program_standard_windows(2);
+    reg_write(REG_FENCE_TIMEOUT, 2000);
+    for (int r = 0; r < RAILS; r++)
+      set_ack_delay(r, 1000, 1000);
+    w = random.range(0, 1);
+    rail = random.range(0, RAILS - 1);
+    foreach (address[k]) begin
+      do
+        address[k] = random_address(w);
+      while (scoreboard.rail_of(address[k][47:6], w) != 2'(rail) || (k == 1 && address[1][47:6] == address[0][47:6]));
+    end
+    wait_ns(QUIET_NS);
+
+    u_host.store(address[0], {random.next64(), random.next64()}, 16'hFFFF);
+    u_host.wait_idle();
+    put[0] = open_line(address[0][47:6], w);
+    fork
+      fence(w);
+      begin
+        do
+          @(negedge core_clk);
+        while (!u_host.fence_blocking);
+        @(posedge core_clk);
+        #0.1;
+        port_reset(rail, PORT_RESET_NS);
+
+        // The walk cannot have reached the line when the reset asserts, so its put is still in the
+        // engine and must leave after the quiet period. Nothing had left on the rail, so the reset
+        // clears no count and flags no loss.
+        put[0].lost_event = 0;
+        scoreboard.window_lost_unknown[w] = 0;
+        scoreboard.irq_unknown &= ~IRQ_PUTS_LOST;
+      end
+    join
+
+    // second fence
+    u_host.store(address[1], {random.next64(), random.next64()}, 16'hFFFF);
+    u_host.wait_idle();
+    put[1] = open_line(address[1][47:6], w);
+    fence(w);
+    reg_read(REG_IRQ_STATUS, value);
+    if ((value[4:0] & IRQ_FENCE_TIMEOUT) != 0)
+      fail($sformatf("IRQ_STATUS reads 0x%02h after fences of window %0d across a port reset of rail %0d", value, w, rail));
+    if (put[0] != null && put[1] != null)
+      $display("fence_port_reset: window %0d, rail %0d, puts arrived at %0.1f and %0.1f ns", w, rail, put[0].arrived_at,
+               put[1].arrived_at);
+    check_status();
+    drain();
+  endtask
+
+  // Window 0 lies inside window 1. A store opens a line under window 0, window 0 is disabled, and a
+  // second store to the line then matches window 1 alone, so it must open the line again under
+  // window 1 and leave the first store's bytes to window 0. In the last two rounds the line's set is
+  // already full, and the second store evicts the set's oldest line.
+  task automatic test_window_overlap();
+    bit [41:0] first;
+    bit [41:0] line;
+    fmw_tb_put inner;
+    fmw_tb_put outer;
+    for (int round = 0; round < 4; round++) begin
+      first = {4'(round + 1), 27'(random.next()), 11'd0};
+      program_window(1, first, 2048, random.next(), 16'(random.next()), 16'(random.range(1, 65535)));
+      program_window(0, first, 512, random.next(), 16'(random.next()), 16'(random.range(1, 65535)));
+      line = first + 42'(random.range(0, 511));
+      if (round >= 2) begin
+        for (int k = 0; k < WAYS - 1; k++)
+          u_host.store({line + 42'(512 + 64 * k), 6'(random.next())}, {random.next64(), random.next64()},
+                       random_enables());
+      end
+      u_host.store({line, 6'(random.next())}, {random.next64(), random.next64()}, 16'h00FF);
+      u_host.wait_idle();
+      inner = open_line(line, 0);
+      reg_write(12'(4 * WIN_CTRL), 0);
+      u_host.store({line, 2'd1, 4'(random.next())}, {random.next64(), random.next64()}, 16'hFFFF);
+      u_host.wait_idle();
+      outer = open_line(line, 1);
+
+      fence(1);
+      if (outer != null && !outer.received)
+        fail($sformatf("fence of window 1 sent no put of line 0x%011h", line));
+      fence(0);
+      if (inner != null && !inner.received)
+        fail($sformatf("fence of window 0 sent no put of line 0x%011h", line));
+    end
+    drain();
+  endtask

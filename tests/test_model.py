@@ -194,6 +194,52 @@ def test_full_set_evicts_oldest_line():
     assert [line.line_address for line in engine.sets[12]] == [address >> 6 for address in (lines[4], lines[5], lines[6], lines[3])]
 
 
+def program_nested_windows(engine, inner_enable=True):
+    engine.program_window(1, 0x0000_1000_0000, 0x0000_1001_FFFF, 0x0BAD_F00D, 7, 1000)
+    engine.program_window(0, 0x0000_1000_0000, 0x0000_1000_7FFF, 0x1234_5678, 300, 64, enable=inner_enable)
+
+
+def test_store_hits_only_a_line_of_its_own_window():
+    # Window 0 lies inside window 1 and is disabled after the first store opens the line under it.
+    engine = Engine()
+    program_nested_windows(engine)
+    address = 0x0000_1000_0140
+    engine.store(address + 0x20, int.from_bytes(bytes([0x11] * 16), "little"), 0x00FF)
+    program_nested_windows(engine, inner_enable=False)
+    engine.store(address + 0x10, int.from_bytes(bytes([0x22] * 16), "little"), FULL)
+    assert sorted(line.window for line in engine.open_lines()) == [0, 1]
+
+    engine.fence_request(1)
+    (put,) = [put for puts in send_all(engine).values() for put in puts]
+    assert (put.line_address, put.window, put.mask) == (address >> 6, 1, 0xFFFF << 16)
+    assert put.data == bytes(16) + bytes([0x22] * 16) + bytes(32)
+    assert (put.node, put.rail) == fmw_ref.destination(address >> 6, 0x0BAD_F00D, 7, 1000)
+    engine.acknowledge(put.rail, fmw_ref.frame_ack(1))
+
+    engine.fence_request(0)
+    (put,) = [put for puts in send_all(engine).values() for put in puts]
+    assert (put.line_address, put.window, put.mask) == (address >> 6, 0, 0xFF << 32)
+    assert put.data == bytes(32) + bytes([0x11] * 8) + bytes(24)
+    assert (put.node, put.rail) == fmw_ref.destination(address >> 6, 0x1234_5678, 300, 64)
+    engine.acknowledge(put.rail, fmw_ref.frame_ack(0))
+    assert engine.fence_done == [(1, False), (0, False)]
+
+
+def test_store_of_another_window_evicts_oldest_line_of_full_set():
+    engine = Engine()
+    program_nested_windows(engine)
+    outer = [0x0000_1000_8140 + tag * 0x1000 for tag in range(3)]
+    shared = 0x0000_1000_0140
+    for address in outer:
+        engine.store(address, 0, FULL)
+    engine.store(shared, 0, 0x00FF)
+    program_nested_windows(engine, inner_enable=False)
+    engine.store(shared + 0x10, 0, FULL)
+    assert [put.line_address for queue in engine.pool for put in queue] == [outer[0] >> 6]
+    opened = [(line.line_address, line.window) for line in engine.sets[5]]
+    assert opened == [(shared >> 6, 1), (outer[1] >> 6, 1), (outer[2] >> 6, 1), (shared >> 6, 0)]
+
+
 def test_early_send_takes_oldest_line_of_its_rail():
     engine = engine_with_window(node_count=0x4000)
     for tag in range(4):
