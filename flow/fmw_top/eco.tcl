@@ -347,6 +347,91 @@ if {$strip_clock_branch} {
 # registers' clocks and left the SRAM lead at 54.8 to 81.6 ps, so this one takes a single round.
 routed_timing_repair $eco_setup_margin $hold_margin 1
 
+# last hold misses
+# In the crowded register strip the last repair can leave an endpoint short of the hold margin
+# (RSZ-0064). In the first run of release 3.1 a scan input fed across two strip leaves 49 ps
+# apart kept +1.3 ps here and missed by 0.1 ps at sign-off. Each endpoint under the margin gets a
+# BUFx2 at its data pin, in the fastest flavor that brings it to the margin, kept only where setup
+# keeps 5 ps in every scene, and the nets it touches are routed again.
+timing_extraction
+set setup_guard 5.0
+proc worst_slack {pin side} {
+  set worst 1e9
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -scenes [$scene name] -path_delay $side -to [get_pins $pin] -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+set block [ord::get_db_block]
+set short_pins {}
+foreach scene [sta::scenes] {
+  foreach path [find_timing_paths -scenes [$scene name] -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {$pin ni $short_pins} {
+      lappend short_pins $pin
+    }
+  }
+}
+puts "eco: [llength $short_pins] endpoints under the hold margin after the last repair"
+
+set touched {}
+foreach pin $short_pins {
+  set index [expr {[llength $touched] + 1}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pin] -buffer_name hold_end$index -net_name hold_end$index
+  set load [sta::sta_to_db_pin [get_pins $pin]]
+  set net [$load getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  set kept 0
+  foreach flavor {SL L R} {
+    $buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavor]
+    if {[worst_slack $pin max] < $setup_guard} {
+      break
+    }
+    if {[worst_slack $pin min] >= $hold_margin} {
+      set kept 1
+      break
+    }
+  }
+  if {$kept} {
+    lappend touched [[[$buffer findITerm A] getNet] getName] [$net getName]
+    puts "eco: [[$buffer getMaster] getName] ahead of $pin"
+  } else {
+    # The insertion took the input net's wires, so it is routed again.
+    set input_net [[$buffer findITerm A] getNet]
+    $load disconnect
+    $load connect $input_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    lappend touched [$input_net getName]
+    puts "eco: $pin left short of the hold margin, since a buffer breaks its setup"
+  }
+}
+if {[llength $touched]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_end* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -start_incremental
+  foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $route_iterations -verbose 1
+}
+
 # leftover markers
 # The router can leave a few spacing markers and shorts where a wire meets an SRAM's M4 pin
 # beside the macro's supply pin, since it does not move what is fixed there. The wires of every
