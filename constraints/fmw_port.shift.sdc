@@ -24,9 +24,10 @@ set_case_analysis 1 [get_ports test_mode]
 # gives 25 to 64 ps at SS). A path from a port_clk register into a core_clk register therefore
 # needs 100 ps more hold margin than one test clock arriving at both pins at once would give:
 # the core_clk registers that capture from the port_clk domain (the two Gray pointer
-# synchronizers and the link acknowledge register) carry 100 ps more hold uncertainty. The
-# other direction gains from the window, and is left at no credit.
-set_clock_uncertainty -hold 108 [get_pins {u_ack_fifo.u_write_gray_sync.stage1*/CLK u_put_fifo.u_read_gray_sync.stage1*/CLK u_link_ack.*/CLK}]
+# synchronizers, the synchronizer of the quiet period's end and the link acknowledge register)
+# carry 100 ps more hold uncertainty. The other direction gains from the window, and is left at
+# no credit.
+set_clock_uncertainty -hold 108 [get_pins {u_ack_fifo.u_write_gray_sync.stage1*/CLK u_put_fifo.u_read_gray_sync.stage1*/CLK u_reset.u_ready_sync.stage1*/CLK u_link_ack.*/CLK}]
 
 # drivers and loads
 # Timing views are written with sdc_for_views set, without driving cells, which would
