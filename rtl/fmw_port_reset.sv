@@ -80,7 +80,7 @@ module fmw_port_reset
     if (!link_rst_n)
       link_port_reset <= 1'b1;
     else
-      link_port_reset <= !port_ready_core;
+      link_port_reset <= !(port_ready_core | test_mode);
   end
 
 endmodule

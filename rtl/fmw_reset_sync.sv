@@ -1,7 +1,7 @@
 // Reset synchronizer: asserts at once, releases two edges after the input rises
 // With ASSERT_AT_EDGE the second stage has no asynchronous clear, so the output also asserts at
-// an edge, one after the input falls. Logic that takes the reset of another domain as data uses
-// that form, so the level never changes between its own edges.
+// an edge, the first or second after the input falls. Logic that takes the reset of another
+// domain as data uses that form, so the level never changes between its own edges.
 module fmw_reset_sync #(
   parameter bit ASSERT_AT_EDGE = 1'b0
 ) (

@@ -84,9 +84,9 @@ module fmw_top
     .rst_n     (apb_rst_n)
   );
 
-  // The APB side learns of a core reset through its own synchronizer, which stretches even a short
-  // pulse over two pclk edges, so a pending request is always dropped and answered. The APB state
-  // machine takes the level as data, so it changes only at pclk edges.
+  // The APB side learns of a core reset through its own synchronizer. The APB state machine takes
+  // the level as data, so it changes only at pclk edges, and the core reset's minimum low time
+  // keeps it low over enough edges that a pending request is always dropped and answered.
   fmw_reset_sync #(.ASSERT_AT_EDGE(1'b1)) u_core_reset_apb (
     .clk       (pclk),
     .arst_n    (core_rst_n),
