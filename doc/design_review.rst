@@ -101,9 +101,12 @@ Plan review
        ``link_put_credit`` and ``link_ack_valid`` behaved the same way.
      - serious
      - A handshake output is the AND of its flop and the synchronized reset, and a port may be driven
-       through at most one gate from a flop.
+       through at most one gate from a flop. From release 3.1 ``link_ack_valid`` is its flop alone:
+       its receiver in the top is not cleared by a port reset, and the AND made it fall between
+       ``core_clk`` edges into five flops there. An acknowledgment that the flop still holds at the
+       reset's first edge reaches the counts no later than the port reset's clear.
      - ``reset_core``, ``reset_port``, ``reset_all`` and ``apb`` (resets asserted in the middle
-       of transfers)
+       of transfers); from release 3.1 the unit bench ``ack_port_reset``
    * - R11
      - The CRC did not fit in the last flit. The two data beats use all 512 bits of two flits, and the
        header with its unused bits went first.

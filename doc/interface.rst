@@ -123,8 +123,9 @@ A put crosses the link as three beats in order: data bytes 0 to 31 of the line, 
 to 63, then the header. The top sends a beat only while it holds a credit, and holds
 ``LINK_CREDITS`` = 16 credits after reset; each beat uses one. The partition pulses
 ``link_put_credit`` once for each beat slot that it frees, at most one a cycle. The beats of one
-put need not be consecutive on the link. While ``link_port_reset`` is 1 the partition ignores
-``link_put_valid`` and returns no credit, and the top sends nothing on that link. It rises when the
+put need not be consecutive on the link. While ``link_port_reset`` is 1 the top sends nothing on
+that link, and while the partition's link side is in reset it also ignores ``link_put_valid`` and
+returns no credit. ``link_port_reset`` rises when the
 port side enters reset and falls only once the quiet period after the reset (see Resets) has ended
 and that has passed a two-flop synchronizer into ``core_clk``, so every beat that the top sends can
 leave on the rail. When it falls, the top again holds all 16 credits.
@@ -272,7 +273,8 @@ APB write to a window in use                                   takes effect at o
                                                                and rail. Software disables the window and fences it before changing base, limit, seed or nodes.
 a store to a line open under another window                    a miss: the store opens the line again under its own window, with that window's node and rail,
                                                                in the way that a miss takes. Each line leaves as a put of its own window and counts for it.
-                                                               This happens with overlapping windows once the lower-numbered one is disabled or moved.
+                                                               This happens with overlapping windows once one of them is enabled, disabled or moved. The two
+                                                               windows' puts of the address may take different rails and arrive in either order.
 acknowledgment at a count of zero                              dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``; no count wraps. The count is the window's
                                                                count of puts that have left on that rail (puts still in the pool do not count)
 a port reset during a fence                                    the cleared counts let the fence complete without ``host_fence_error``; ``PUTS_LOST``
@@ -282,6 +284,7 @@ a port reset during a fence                                    the cleared count
 acknowledgment for a window id >= ``NUM_WINDOWS``              dropped; sets ``IRQ_STATUS.ACK_UNDERFLOW``
 puts of different lines on one rail                            leave in the order in which their lines were evicted
 puts of one line                                               leave in the order of their evictions, on one rail, while ``RAIL_ENABLE`` is unchanged
+                                                               (a line is one address under one window)
 ``RAIL_ENABLE`` written in mid-traffic (release 1.3 on)        performed at one core edge ``E`` within the APB transfer. Lines opened in I3 after ``E`` take the
                                                                new value and open lines keep their rail. A line opened during the transfer can take either.
                                                                From release 1.5 the lines opened in I3 after ``E+1`` take it, and it can also move lines
@@ -435,11 +438,14 @@ period, so the puts for that rail wait in the victim pool, where they count as n
 no fence timer runs for them.
 
 No port takes a transfer while the logic behind it is in reset: ``host_ready`` is 0, ``link_put_credit``
-and ``link_ack_valid`` are 0, and APB accesses end with ``apb_pslverr``.
+is 0, ``link_ack_valid`` is 0 from the second ``core_clk`` edge of a reset on, and APB accesses end
+with ``apb_pslverr``.
 
 A reset that one side of a crossing does not see reaches that side only through a register that
 decides alone. A port reset clears ``link_ack_valid`` at the first ``core_clk`` edge of the reset,
 and ``link_ack_window`` is not reset, so an acknowledgment that the partition still passes at that
-edge carries its own window and is counted before the top clears the rail's counts. The APB side
-learns of a core reset at the first ``pclk`` edge after ``core_rst_n`` falls, and an answer that
-it registers at that edge also ends with ``apb_pslverr`` and reads 0.
+edge carries its own window. It reaches the counts no later than the port reset's clear, so it is
+counted or dropped with the clear, and never counts against a later put. ``link_put_credit``,
+``link_crc_error`` and ``link_port_reset`` each reach a single register of the top. The APB side
+learns of a core reset at the first or second ``pclk`` edge after ``core_rst_n`` falls, and an
+answer that it registers at that edge also ends with ``apb_pslverr`` and reads 0.

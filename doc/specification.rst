@@ -196,7 +196,8 @@ Resets
 Each reset is asserted asynchronously and released through ``fmw_reset_sync`` in each domain that
 it reaches. Flops behind it are reset synchronously, since the ASAP7 library offers no scan flop
 with an asynchronous clear. A handshake output is the AND of its flop and the synchronized reset,
-so no port takes a transfer at the edge where a reset asserts.
+so no port takes a transfer at the edge where a reset asserts. The partition's ``link_ack_valid`` is
+the exception, as below.
 
 A reset asserts between the edges of the domains that it clears, so their flops may take it at
 different edges. That is harmless inside those domains, but a domain that the reset does not clear
@@ -216,7 +217,8 @@ cycles, which is the fabric's longest acknowledgment delay. An acknowledgment of
 the reset then cannot count against a put sent after it. The link reports the port side in reset
 (``link_port_reset``) until the quiet period has ended, so the top keeps the puts for that rail in
 the pool meanwhile. A put counts as left, and a fence's timer runs, only once the port side can send
-it.
+it. The one exception is the interface's: a header beat that the top selects in the two cycles
+before it acts on a port reset counts as left although the partition drops it.
 
 A port reset drops the puts inside that partition and any put half sent on the rail. The top keeps
 the puts of that rail that are still in the pool, together with their counts, and sends a part-sent

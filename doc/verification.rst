@@ -342,13 +342,19 @@ compares the three extractions.
 Surviving mutants
 -----------------
 
-The sign-off command's draw of mutants on the RTL of release 2.0 leaves four survivors, mutants 2,
-21, 25 and 90, those of every release from 1.2 on, and none of them lies in logic that a port can
-show wrong. The three mutants that the draw put into the new clock gates were caught. A draw run
-before the rail tests were named again (commit e889194) also left mutant 0, bit 0 of
-``above_high ? rail_third : rail_second`` stuck at 0 in the spread's rank select, which sends a
-line of rail 1 or 3 to rail 0 or 2 while one to three rails are enabled; with the rail tests in,
-``rail_masks`` catches it.
+The sign-off command's draw of mutants on the RTL of release 3.1 leaves four survivors, mutants
+2, 25, 90 and 92, and none of them lies in logic that a port of the top can show wrong. Mutants 2,
+25 and 90 survived every release from 1.2 on. Mutant 21 (bit 9 of the quiet counter in its compare
+with 1,024), a survivor of those releases, is caught now that the end of the quiet period reaches
+``link_port_reset``. Mutant 92 is new. It starts the partition's returned-credit pointer at 4
+instead of 0 after a reset, so the partition returns 28 credits that it does not owe. The top has
+held its credits at 16 since ``link_port_reset`` stays 1 through the quiet period, so those pulses
+change nothing that leaves the block. They do break the partition's own rule that no credit
+returns while ``link_port_reset`` is 1, which only a bench of the partition alone could see. The
+reasons below were worked out from the RTL; no proof of them was run. A draw run before the rail
+tests were named again (commit e889194) also left mutant 0, bit 0 of ``above_high ? rail_third :
+rail_second`` stuck at 0 in the spread's rank select, which sends a line of rail 1 or 3 to rail 0
+or 2 while one to three rails are enabled; with the rail tests in, ``rail_masks`` catches it.
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +369,9 @@ line of rail 1 or 3 to rail 0 or 2 while one to three rails are enabled; with th
    * - ``fmw_put_counts.sv``
      - no clear of the sent counts on a core reset
      - The link sender's port-reset flag is set on the reset's first cycle and clears every sent count on the second; the reset lasts longer.
-   * - ``fmw_port_reset.sv``
-     - bit 9 of the quiet counter inverted in the compare with 1,024
-     - The counter runs from 0 to 1,024, and the compare depends on bit 10 alone.
+   * - ``fmw_link_rx.sv``
+     - bit 2 of the returned-credit pointer's reset value inverted
+     - The pointer chases the synchronized read pointer within 28 cycles of the reset, while the top still holds its credits at 16 for the quiet period.
    * - ``fmw_apb_slave.sv``
      - the APB side's view of the core reset stuck deasserted in the request handshake
      - ``request_seen`` follows the request synchronizer, which the reset clears one cycle later anyway.
