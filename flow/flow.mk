@@ -171,7 +171,7 @@ TOP_PLACE_INPUTS := $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(FLOW_LIB) $(SPARES_LIB
 TOP_SCENE_INPUTS = $(TOP_SDC) $(TOP_SHIFT_SDC) $(FLOW_LIB) flow/lib/scenes.tcl $(TOP_SETUP) $(TOP_PORT_VIEWS)
 TOP_CTS_INPUTS = $(TOP_DIR)/placed.odb $(TOP_SCENE_INPUTS) flow/fmw_top/cts.tcl $(LAYOUT_STEPS)
 TOP_ROUTE_INPUTS = $(TOP_DIR)/cts.odb $(TOP_SCENE_INPUTS) flow/fmw_top/route.tcl $(LAYOUT_STEPS)
-TOP_ECO_INPUTS = $(TOP_DIR)/routed.odb $(TOP_SCENE_INPUTS) flow/fmw_top/eco.tcl $(LAYOUT_STEPS)
+TOP_ECO_INPUTS = $(TOP_DIR)/routed.odb $(TOP_SCENE_INPUTS) flow/fmw_top/eco.tcl flow/fmw_top/extract_def.tcl $(LAYOUT_STEPS)
 TOP_GDS_INPUTS = $(TOP_DIR)/final.odb $(PORT_DIR)/final.gds $(TOP_SETUP) flow/fmw_top/gds.tcl $(LAYOUT_STEPS)
 
 fmw_top-synth: $(TOP_DIR)/synth/fmw_top.v

@@ -348,12 +348,23 @@ if {$strip_clock_branch} {
 routed_timing_repair $eco_setup_margin $hold_margin 1
 
 # last hold misses
-# In the crowded register strip the last repair can leave an endpoint short of the hold margin
-# (RSZ-0064). In the first run of release 3.1 a scan input fed across two strip leaves 49 ps
-# apart kept +1.3 ps here and missed by 0.1 ps at sign-off. Each endpoint under the margin gets a
-# BUFx2 at its data pin, in the fastest flavor that brings it to the margin, kept only where setup
-# keeps 5 ps in every scene, and the nets it touches are routed again.
+# The last repair can leave an endpoint short of the hold margin (RSZ-0064, crowded wires), and our
+# extraction reads more wire capacitance than OpenROAD's, which sign-off runs. In the first run of
+# release 3.1 a strip scan input kept +1.3 ps here and missed by 0.1 ps at sign-off, and in its
+# first release run (commit 6711723) u_regs.win_seed[30] -> u_regs.win_seed[62]/SI kept +5.2 ps
+# here and missed by 0.3 ps. So the early side is timed on OpenROAD's extraction of the written
+# DEF, as in the partition's ECO. Each endpoint under hold_miss_margin in any scene gets a BUFx2
+# at its data pin, in the fastest flavor that brings it there, kept only where setup keeps 5 ps in
+# every scene, and the nets it touches are routed again.
 timing_extraction
+write_def $block_dir/eco_repaired.def
+exec env EXTRACT_DEF=$block_dir/eco_repaired.def EXTRACT_SPEF=$block_dir/eco_repaired_early.spef \
+  openroad -exit -no_splash -no_init -threads $::env(FLOW_THREADS) flow/fmw_top/extract_def.tcl \
+  > $block_dir/eco_repaired_early.log 2>@1
+read_spef -min $block_dir/eco_repaired_early.spef
+read_top_modes
+set_propagated_clock [all_clocks]
+set hold_miss_margin 2.0
 set setup_guard 5.0
 proc worst_slack {pin side} {
   set worst 1e9
@@ -368,14 +379,14 @@ proc worst_slack {pin side} {
 set block [ord::get_db_block]
 set short_pins {}
 foreach scene [sta::scenes] {
-  foreach path [find_timing_paths -scenes [$scene name] -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -scenes [$scene name] -path_delay min -slack_max $hold_miss_margin -group_path_count 100 -endpoint_path_count 1] {
     set pin [get_full_name [get_property $path endpoint]]
     if {$pin ni $short_pins} {
       lappend short_pins $pin
     }
   }
 }
-puts "eco: [llength $short_pins] endpoints under the hold margin after the last repair"
+puts "eco: [llength $short_pins] endpoints under $hold_miss_margin ps of hold on OpenROAD's extraction after the last repair"
 
 set touched {}
 foreach pin $short_pins {
@@ -390,7 +401,7 @@ foreach pin $short_pins {
     if {[worst_slack $pin max] < $setup_guard} {
       break
     }
-    if {[worst_slack $pin min] >= $hold_margin} {
+    if {[worst_slack $pin min] >= $hold_miss_margin} {
       set kept 1
       break
     }
@@ -406,7 +417,7 @@ foreach pin $short_pins {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     lappend touched [$input_net getName]
-    puts "eco: $pin left short of the hold margin, since a buffer breaks its setup"
+    puts "eco: $pin left short of hold, since a buffer breaks its setup"
   }
 }
 if {[llength $touched]} {
