@@ -8,13 +8,14 @@ that serves the rail, so that they face the SerDes. The ports, registers and fli
 given in the *Fandango-FMW interface* document, and this page covers what the chip around the
 block must provide and what it gets back.
 
-Release 3.0 is release 2.0's design laid out again at a ``core_clk`` period of 842.1 ps
-(1.1875 GHz), and one layout of each level is signed off at two grades: the fast grade at
-842.1 ps and the base grade at release 2.0's 941 ps. Its ports, pins, pin order, outline and
-hand-off views are those of one block that serves both grades, and every other clock and budget is
-the same at both. Release 2.0, built from commit e889194, is the previous design.
+Release 3.1 is release 3.0 with four faults of its RTL mended (the fence timer across a port's
+quiet period, a store meeting a line open under another window, and two reset crossings), laid out
+again at a ``core_clk`` period of 842.1 ps (1.1875 GHz). One layout of each level is signed off at
+two grades: the fast grade at 842.1 ps and the base grade at 941 ps. Its ports, pins, pin order,
+outline and hand-off views are release 3.0's, and every other clock and budget is the same at both
+grades. Release 3.0, built from commit 4ac6bff, is the previous design.
 
-The figures below come from the release run of commit 4ac6bff unless a table names another
+The figures below come from the release run of commit 3347963 unless a table names another
 layout. Every figure that involves an SRAM rests on the macros' typical-only views, which serve
 every corner with a 10% derate, and is an estimate.
 
@@ -52,21 +53,21 @@ skew between the top's registers and the partitions'.
 =============== ========== ====================== ================================ =====================
 Clock           Period     Source                 Insertion delay                  Skew
 =============== ========== ====================== ================================ =====================
-``core_clk``    842.1 ps   NIC core PLL           318.7 ps (top), 313.2 ps into    37.7 ps (top), 66.1 ps
+``core_clk``    842.1 ps   NIC core PLL           321.4 ps (top), 305.7 ps into    32.8 ps (top), 77.1 ps
                 (fast),                           the partitions                   top to partitions
                 941 ps
                 (base)
-``port_clkN``   1,280 ps   SerDes transmit clock  271.5 ps to the partitions'      10.8 ps (partition)
+``port_clkN``   1,280 ps   SerDes transmit clock  269.9 ps to the partitions'      11.3 ps (partition)
                                                   registers
-``pclk``        10 ns      management clock       285.4 ps                         5.0 ps
+``pclk``        10 ns      management clock       279.1 ps                         3.7 ps
 =============== ========== ====================== ================================ =====================
 
-Inside ``fmw_port`` alone the insertion delay is 212.7 ps on ``core_clk`` (skew 16.2 ps) and
-206.5 ps on ``port_clk`` (skew 10.8 ps). The clock trees do not depend on the grade.
+Inside ``fmw_port`` alone the insertion delay is 200.9 ps on ``core_clk`` (skew 19.1 ps) and
+205.7 ps on ``port_clk`` (skew 11.3 ps). The clock trees do not depend on the grade.
 
 The partition times its transmit flits (``rail_tx_*``) from its ``port_clk`` pin, with 620 ps
 left outside: the PHY's 510 ps, 80 ps for the top's ``port_clkN`` tree to the partition's pin
-(71.2 ps at most in the layout of commit 4ac6bff) and 30 ps for the top's output buffer and wire.
+(68.6 ps at most in the layout of commit 3347963) and 30 ps for the top's output buffer and wire.
 
 In the shift mode the tester supplies a single 100 MHz clock on all clock inputs, with
 ``scan_en`` and ``test_mode`` at 1. In the functional mode both are held at 0, since
@@ -80,18 +81,18 @@ grade reads the SDC with ``CORE_PERIOD_PS`` set to 941; without it the SDC times
 other clocks, budgets and views are the same at both.
 
 ================================== ================= =================
-Figure (release run of 4ac6bff)    Fast grade        Base grade
+Figure (release run of 3347963)    Fast grade        Base grade
 ================================== ================= =================
 ``core_clk``                       842.1 ps          941 ps
-setup at sign-off, top             +29.6 ps          +66.4 ps
-setup at sign-off, partition       +38.2 ps          +38.2 ps
-hold at sign-off, top / partition  +3.1 / +8.1 ps    +3.1 / +8.1 ps
-flat setup across the levels       +26.6 ps          +121.5 ps
-power, four-rail workload          175.0 mW          171.5 mW
-partition, own run                 5.75 mW           5.57 mW
-static IR drop, top                1.19%             1.09%
+setup at sign-off, top             +36.5 ps          +116.5 ps
+setup at sign-off, partition       +128.8 ps         +152.9 ps
+hold at sign-off, top / partition  +2.0 / +9.2 ps    +2.0 / +9.2 ps
+flat setup across the levels       +32.2 ps          +130.4 ps
+power, four-rail workload          174.3 mW          169.9 mW
+partition, own run                 5.56 mW           5.41 mW
+static IR drop, top                1.43%             1.27%
 streaming stores                   19.0 GB/s         17.0 GB/s
-scattered stores (bench)           880.0 M puts/s    855.2 M puts/s
+scattered stores (bench)           883.5 M puts/s    850.5 M puts/s
 ================================== ================= =================
 
 Shift-mode clock window
@@ -105,9 +106,9 @@ early arrival at ``port_clk`` is at most 100 ps. The hand-off folder of ``fmw_po
 as ``fmw_port.shift_clock_window.txt``.
 
 The partition's shift constraints rest on this window: its ``core_clk`` registers that capture
-from the ``port_clk`` domain carry 100 ps more hold uncertainty. In ``fmw_top`` of commit 4ac6bff
-the clock reaches a partition's ``core_clk`` pin 19.7 to 65.0 ps after its ``port_clk`` pin at SS
-(late arrivals in the flow's final clock report: pins at 88.7 to 133.6 ps and 68.6 to 71.2 ps);
+from the ``port_clk`` domain carry 100 ps more hold uncertainty. In ``fmw_top`` of commit 3347963
+the clock reaches a partition's ``core_clk`` pin 21.1 to 66.9 ps after its ``port_clk`` pin at SS
+(late arrivals in the flow's final clock report: pins at 89.7 to 135.5 ps and 68.3 to 68.6 ps);
 the test clock takes the same trees, and flat timing across the levels passes in the shift mode
 at SS, TT and FF.
 
@@ -136,16 +137,16 @@ Scan
 
 The block has 31 scan chains on ``scan_in[30:0]`` and ``scan_out[30:0]``, and each chain stays
 in one clock domain. Partition ``p`` uses ``port_clkp`` (``port_clk0`` to ``port_clk3``). The
-lengths come from the scan shift check on the routed top of commit 4ac6bff, which passes every
+lengths come from the scan shift check on the routed top of commit 3347963, which passes every
 chain.
 
 ============================== ============= =========================== ===========================
 Chains                         Clock         Where                       Flops per chain
 ============================== ============= =========================== ===========================
 0 to 9                         ``core_clk``  top                         1,436 (chain 9: 1,427)
-10                             ``pclk``      top                         86
-``11 + 5p`` to ``14 + 5p``     ``core_clk``  partition ``p``             1,100, 1,100, 1,100, 1,098
-``15 + 5p``                    ``port_clkp`` partition ``p``             886
+10                             ``pclk``      top                         87
+``11 + 5p`` to ``14 + 5p``     ``core_clk``  partition ``p``             1,100
+``15 + 5p``                    ``port_clkp`` partition ``p``             887
 ============================== ============= =========================== ===========================
 
 No chain is longer than 2,000 flops, which is 20 us of shift at 100 MHz. ``scan_en`` and

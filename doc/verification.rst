@@ -342,11 +342,12 @@ compares the three extractions.
 Surviving mutants
 -----------------
 
-The sign-off command's draw of mutants on the RTL of release 3.1 leaves four survivors, mutants
-2, 25, 90 and 92, and none of them lies in logic that a port of the top can show wrong. Mutants 2,
-25 and 90 survived every release from 1.2 on. Mutant 21 (bit 9 of the quiet counter in its compare
-with 1,024), a survivor of those releases, is caught now that the end of the quiet period reaches
-``link_port_reset``. Mutant 92 is new. It starts the partition's returned-credit pointer at 4
+The sign-off command's draw of mutants on the RTL of release 3.1 (release run of commit 3347963,
+93.3% of all and 90% of control mutants at both periods) leaves four survivors, mutants 2, 25, 91
+and 93, and none of them lies in logic that a port of the top can show wrong. Mutants 2, 25 and 91
+(numbered 90 before) survived every release from 1.2 on. Mutant 21 of those draws (bit 9 of the
+quiet counter in its compare with 1,024) is caught now that the end of the quiet period reaches
+``link_port_reset``. Mutant 93 is new. It starts the partition's returned-credit pointer at 4
 instead of 0 after a reset, so the partition returns 28 credits that it does not owe. The top has
 held its credits at 16 since ``link_port_reset`` stays 1 through the quiet period, so those pulses
 change nothing that leaves the block. They do break the partition's own rule that no credit

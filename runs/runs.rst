@@ -115,4 +115,11 @@ d2f539f   fmw_top    ECO (b8)          +11.3      0           n/a        0      
 4ac6bff   fmw_port   sign-off (PASS)   +38.2      0           +8.1       0         0     3,493      Release 3.0 run (842.1)
 4ac6bff   fmw_top    sign-off (OPEN)   +66.4      0           +3.1       0         0     10,567     Release 3.0 run (941 ps)
 4ac6bff   fmw_top    sign-off (OPEN)   +29.6      0           +3.1       0         0     10,567     Release 3.0 run (842.1)
+ee1f576   fmw_top    sign-off timing   met        0           -0.1       0         0     n/a        Release 3.1 (first layout)
+767c235   fmw_top    sign-off timing   met        0           met        0         0     n/a        Release 3.1 (ECO hold step)
+6711723   fmw_port   sign-off (PASS)   +152.9     0           +9.2       0         0     3,468      Release 3.1 run (941 ps)
+6711723   fmw_port   sign-off (PASS)   +128.8     0           +9.2       0         0     3,468      Release 3.1 run (842.1)
+6711723   fmw_top    sign-off (FAIL)   n/a        0           -0.3       0         0     10,596     Release 3.1 run (hold)
+3347963   fmw_top    sign-off (OPEN)   +116.5     0           +2.0       0         0     10,596     Release 3.1 run (941 ps)
+3347963   fmw_top    sign-off (OPEN)   +36.5      0           +2.0       0         0     10,596     Release 3.1 run (842.1)
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================
