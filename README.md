@@ -10,26 +10,28 @@ two levels: the top `fmw_top` with its 22 SRAM macros, and the hardened partitio
 placed four times (one per rail). One layout of each level serves two grades: the fast grade with
 `core_clk` at 1.1875 GHz (842.1 ps) and the base grade at 1.0625 GHz (941 ps).
 
-![fmw_top floorplan of release 3.0](doc/images/fmw_top_floorplan.png)
+![fmw_top floorplan of release 3.1](doc/images/fmw_top_floorplan.png)
 
-*The top of release 3.0 with its wiring hidden: the 22 SRAMs as word pairs in a row along the
+*The top of release 3.1 with its wiring hidden: the 22 SRAMs as word pairs in a row along the
 north edge (green), the register band below them, the four `fmw_port` partitions along the south
-edge (red) and the register strip under them, from the release run of commit 4ac6bff. The routed
+edge (red) and the register strip under them, from the release run of commit 3347963. The routed
 pictures are `doc/images/fmw_top_final.png` and `doc/images/fmw_port_final.png`, and the spare
 groups are marked in `doc/images/fmw_top_spare_groups.png` and `doc/images/fmw_port_spare_groups.png`.
 The pictures of releases 1.3 to 1.5 stay in `doc/images/` under their configurations' names.*
 
-**Status: not signed off.** Release 3.0 is the design for a chip. In the release run of commit
-4ac6bff both partition runs pass (`fmw_port` and `fmw_port-fast`, SIGNOFF PASS), and both top runs
-(`fmw_top` and `fmw_top-fast`) pass every check and every goal but the scattered-store throughput
-(855.2 and 880.0 against 1,040 M puts/s), so their verdicts are SIGNOFF OPEN. The throughput goal
-stands in `tb/pending` for both grades with its best figure and cause. Setup at sign-off is +29.6 ps
-at the top and +38.2 ps in the partition at 842.1 ps, and +66.4 and +38.2 ps at 941 ps. On the
-four-rail workload the top draws 175.0 mW at the fast grade (goal at most 185 mW) and 171.5 mW at the
-base grade (goal at most 175 mW). One own check fails: the top's clock insertion reads 325.6 ps in
-sign-off's extraction against 318.7 ps in the routing session's, 2.17% apart against the check's
-2% (the limit of 350 ps holds in both), so `make signoff` ended with exit 2 after all four sign-off
-runs.
+**Status: not signed off.** Release 3.1 is the design for a chip. It is release 3.0 with four faults
+of its RTL mended: a fence that timed out across a port reset's quiet period, a store that merged
+into a line opened under another window, and two places where a reset reached another domain's
+flops between their edges. In the release run of commit 3347963 both partition runs pass
+(`fmw_port` and `fmw_port-fast`, SIGNOFF PASS), and both top runs (`fmw_top` and `fmw_top-fast`)
+pass every check and every goal but the scattered-store throughput (850.5 and 883.5 against 1,040
+M puts/s), so their verdicts are SIGNOFF OPEN. Setup at sign-off is +36.5 ps at the top and +128.8
+ps in the partition at 842.1 ps, and +116.5 and +152.9 ps at 941 ps; hold is +2.0 and +9.2 ps. On
+the four-rail workload the top draws 174.3 mW at the fast grade (goal at most 185 mW) and 169.9 mW
+at the base grade (goal at most 175 mW). One own check fails: the top's clock insertion reads 328.5
+ps in sign-off's extraction against 321.4 ps in the routing session's, 2.21% apart against the
+check's 2% (the limit of 350 ps holds in both), so `make signoff` ends with exit 2. Both misses
+stand in `tb/pending` with their figures and causes.
 
 ## Releases
 
@@ -38,8 +40,8 @@ built by checking out its design commit into a clean folder, linking `build/` to
 and running `make signoff` (add `SIGNOFF_FLAGS=--record` to record the figures) and then `make
 handoff doc-pictures`. Later commits of each release change documents and records only. From
 release 3.0, `make signoff` builds each level once and signs it off at both grades (`fmw_port`,
-`fmw_port-fast`, `fmw_top`, `fmw_top-fast`), each level with every own check. Release 2.0 is built
-the same way from its commit e889194, where `make signoff` signs off `fmw_port` and `fmw_top` at
+`fmw_port-fast`, `fmw_top`, `fmw_top-fast`), each level with every own check; release 3.1's run is
+described under its notes. Release 2.0 is built the same way from its commit e889194, where `make signoff` signs off `fmw_port` and `fmw_top` at
 941 ps. Releases 1.3 to 1.5 were ECO stages on routed databases, whose make rules (`eco/`), stage
 scripts and sign-off configurations stand at their own commits: `make signoff` at commit a8439ec
 builds the partition, release 1.2's top, the 1.3 ECO, the 1.4 spare stage and the 1.5 metal stage
@@ -48,6 +50,7 @@ with the make rules of commit 11a43a2, gives release 1.3.
 
 | Release | Design commit | Design | Verdicts of its release run | Run record |
 |---|---|---|---|---|
+| 3.1 | 3347963 | release 3.0 with four RTL faults mended (fence timer across a port's quiet period, a store meeting another window's line, two reset crossings), both levels laid out again | `fmw_port` PASS, `fmw_port-fast` PASS, `fmw_top` OPEN (throughput), `fmw_top-fast` OPEN (throughput) | "Release 3.1: four RTL faults of release 3.0 mended, both levels laid out again" |
 | 3.0 | 4ac6bff | release 2.0's design laid out at 842.1 ps and signed off at 842.1 and 941 ps, with glitch assertions in the clock gate | `fmw_port` PASS, `fmw_port-fast` PASS, `fmw_top` OPEN (throughput), `fmw_top-fast` OPEN (throughput) | "Release 3.0: a fast grade at 1.1875 GHz on one layout per level" |
 | 2.0 | e889194 | a new base from RTL with the rail changes folded in, a clock gate on each SRAM clock pin, and spare cells in both levels | `fmw_port` PASS, `fmw_top` OPEN (throughput) | "Release 2.0: a new base with the rail changes in the RTL, gated SRAM clocks and spares in both levels" |
 | 1.5 | a8439ec | release 1.4 with the even rail spread, as a metal-only ECO on its spare cells | `fmw_port` PASS, `fmw_top-spares` OPEN, `fmw_top-metal` OPEN (throughput) | "Releases 1.4 and 1.5: spare cells and the even rail spread" |
@@ -57,7 +60,124 @@ with the make rules of commit 11a43a2, gives release 1.3.
 | 1.1 | c0ae494 | the bank halves at 44%, partition hold from sign-off's extraction | `fmw_port` PASS, `fmw_top` OPEN (throughput, die area) | "Release 1.1 run" |
 | 1.0 | 13bef5b | the first signed partition | `fmw_port` PASS, `fmw_top` OPEN (throughput, die area) | "Shift-mode clock window, partition re-hardening and the release run" |
 
-## Release 3.0
+## Release 3.1
+
+Release 3.1 is release 3.0 with four faults of its RTL mended, laid out again at both levels from
+the RTL and signed off at both grades as release 3.0 was. No ECO or metal change was made for it,
+and the ECO stages and metal changes of releases 1.3 to 1.5 stand at their own commits (a8439ec,
+and b082903 with the make rules of 11a43a2), outside main's build and CI. The figures come from
+the release run of commit 3347963 (run record "Release 3.1: four RTL faults of release 3.0
+mended, both levels laid out again"). That run was made in two parts in one build folder: `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 6711723, whose partition runs
+passed and whose top runs missed hold by 0.3 ps, then, after the top's ECO stage changed in
+3347963, that stage, the top's GDS and the top's part of `make signoff` again (own checks, both
+sign-off runs with `--record`, the insertion check), and `make handoff doc-pictures`. The
+partition's files are the same at both commits. A single `make signoff` of 3347963 was not run.
+
+| Grade | `core_clk` | Streaming stores (16 bytes a core cycle) | Scattered stores | Rail 2 disabled | Cycling |
+|---|---|---|---|---|---|
+| fast | 842.1 ps, 1.1875 GHz | 19.0 GB/s | 883.5 M puts/s | 711.5 M puts/s | 1,041.7 M puts/s |
+| base | 941 ps, 1.0625 GHz | 17.0 GB/s | 850.5 M puts/s | 699.8 M puts/s | 1,041.7 M puts/s |
+
+- Changed since 3.0: `link_port_reset` stays 1 until a port side's quiet period after a port or core
+  reset has ended, so puts wait in the victim pool and no fence timer runs while the port side
+  cannot send them. A store hits a line only under its own window, and opens the line again under
+  its window when another window holds it. The APB side takes the core reset through a synchronizer
+  whose last stage changes only at `pclk` edges, and `link_ack_valid` is a register alone, so no
+  reset reaches another domain's flops except through one deciding register. The interface's
+  "Requests that meet" and "Resets" say so. The testbench gains `fence_port_reset` and
+  `window_overlap`, the reference model matches lines by address and window, and two unit benches
+  (`make unit-benches`) check the reset crossings with the sampling flops resolving apart. The top's
+  ECO buffers the last hold misses as sign-off's extraction sees them, and the partition's shift
+  constraints give the new synchronizer the 100 ps window allowance.
+- Gained: the four faults are mended, and each test fails on release 3.0's RTL. The partition's setup
+  at sign-off rises from +38.2 to +128.8 ps at 842.1 ps (release 3.0's worst path was not kept, so
+  the gain is not traced to a path), and its hold buffers fall from 4.16% to 3.83%. The fast grade's scattered stores rise
+  from 880.0 to 883.5 M puts/s, and the top draws 174.3 and 169.9 mW against 175.0 and 171.5.
+  Mutant 21 of the earlier draws is caught.
+- Open: throughput 883.5 and 850.5 M puts/s against 1,040, as in every release. The top's clock
+  insertion across the three extractions reads 321.4 ps in the routing session and read back and
+  328.5 ps in sign-off (2.21%, limit 2%), so `make signoff` ends with exit 2. With rail 2 disabled
+  the base grade drains 699.8 M puts/s, 2.1 under release 1.5's 701.9 (the fast grade 711.5); the
+  cause was not traced. Mutant survivors 2, 25, 91 and 93 lie in logic that no port of the top shows
+  (verification plan, section "Surviving mutants").
+- Thin margins: the top's hold at sign-off is +2.0 ps at FF; the SRAM lead's least is 42.2 ps
+  against 40.
+- Run times on the build machine: the partition's part of `make signoff` took 26 minutes and the
+  top's first part 70 (that run took 95 minutes in all); the top's rerun took 66 minutes, and `make
+  handoff doc-pictures` 7.6 more (exit 0, all ten read-backs of both levels PASS).
+
+## Power
+
+Power on the four-rail scattered workload, from sign-off's power check of each grade on the same
+layout (release run of commit 3347963), beside release 3.0's (release run of commit 4ac6bff), split
+by sign-off's own groups.
+
+| Group | 3.1 fast grade | 3.1 base grade | 3.0 fast grade | 3.0 base grade |
+|---|---|---|---|---|
+| SRAM macros (Liberty pins and the assumed 82.0 mW) | 121.3 mW | 119.8 mW | 121.2 mW | 120.7 mW |
+| partitions, 4 at their own run | 22.2 mW (4 x 5.56) | 21.7 mW (4 x 5.41) | 23.0 mW (4 x 5.75) | 22.3 mW (4 x 5.57) |
+| clock network | 8.9 mW | 8.1 mW | 8.8 mW | 8.0 mW |
+| registers | 12.4 mW | 11.3 mW | 12.3 mW | 11.3 mW |
+| combinational cells | 9.5 mW | 8.9 mW | 9.6 mW | 9.2 mW |
+| of these, leakage | 3.0 mW | 3.0 mW | 3.0 mW | 3.0 mW |
+| total, four-rail workload | 174.3 mW | 169.9 mW | 175.0 mW | 171.5 mW |
+
+The groups are sign-off's own split of each run (clock network, sequential, combinational and
+macro power), with the partitions taken out of the macros at their own runs' figures. The
+line-rate (cycling) workload was not measured for release 3.1, and the breakdown by unit was not
+run.
+
+## Targets and results
+
+Release 3.1's figures are from its release run of commit 3347963, release 3.0's from the release
+run of commit 4ac6bff. Where the grades differ, a cell gives the fast grade (842.1 ps) first and the
+base grade (941 ps) second; the other figures hold for the one layout at both. Figures that involve
+an SRAM rest on its typical-only views and are estimates. The own checks read the routing
+session's extraction.
+
+| Target | Specification | fmw_port 3.1 | fmw_top 3.1 | fmw_port 3.0 | fmw_top 3.0 |
+|---|---|---|---|---|---|
+| Clock period of `core_clk` | 842.1 ps fast, 941 ps base | both | both | both | both |
+| Setup, SS, 5% OCV, both modes | met; 5 ps kept at sign-off | +128.8 / +152.9 ps | +36.5 / +116.5 ps | +38.2 / +38.2 ps | +29.6 / +66.4 ps |
+| Hold, SS/TT/FF, both modes | met | +9.2 ps | +2.0 ps | +8.1 ps | +3.1 ps |
+| Hold buffers | 8% partition, 10% top | 3.83% (crossing 3.55, scan 0.14, other 0.14) | 1.80% (crossing 0.80, scan 0.81, other 0.19) | 4.16% (crossing 3.96, scan 0.11, other 0.10) | 1.92% (crossing 0.89, scan 0.75, other 0.28) |
+| Skew within a domain | 80 ps | 19.1 ps core, 11.3 ps port | 32.8 ps core_clk, 3.7 ps pclk | 16.2 ps core, 10.8 ps port | 37.7 ps core_clk, 5.0 ps pclk |
+| Skew, core_clk top to partitions | 100 ps | n/a | 77.1 ps | n/a | 66.1 ps |
+| Insertion delay | 350 ps; 595 ps into partitions | 200.9 ps core, 205.7 ps port | core_clk 321.4 ps, pclk 279.1 ps; 305.7 ps into partitions | 212.7 ps core, 206.5 ps port | core_clk 318.7 ps, pclk 285.4 ps; 313.2 ps into partitions |
+| Insertion across extractions (session, read-back, sign-off) | within 2% | 200.9, 200.9, 201.7 ps (0.40%) | 321.4, 321.4, 328.5 ps (2.21%, missed) | 212.7, 212.7, 214.1 ps (0.66%) | 318.7, 318.7, 325.6 ps (2.17%, missed) |
+| SRAM clock lead | 40 to 60 ps | n/a | 42.2 to 55.6 ps | n/a | 42.5 to 46.9 ps |
+| SLVT share | at most 28% | 2.14% | 13.60% | 1.52% | 15.01% |
+| Static IR drop | 1% partition, 2% top | 0.24% / 0.24% | 1.43% / 1.27% | 0.30% / 0.27% | 1.19% / 1.09% |
+| Utilization at start of placement | 62% partition, 56% top | 64.56% with spares, 63.91% without (68.75% final) | 57.25% with spares, 56.82% without (57.80% final) | 64.53% with spares, 63.88% without (69.25% final) | 57.18% with spares, 56.77% without (57.70% final) |
+| Die area | 5,380 um² partition, 53,200 um² top | 5,374 um² | 52,667 um² | 5,374 um² | 52,667 um² |
+| Routing, DRC, LVS | clean | clean | clean | clean | clean |
+| Scan shift through every chain | pass | pass (5 chains) | pass (31 chains) | pass (5 chains) | pass (31 chains) |
+| Four-state reset check | no unknown control output | pass | pass | pass | pass |
+| Flat timing across the levels | met | pass (setup +119.1 / +130.4 ps, hold +9.3 ps) | pass (setup +32.2 / +130.4 ps, hold +5.8 ps, both modes) | pass (setup +24.1 / +32.1 ps, hold +7.8 ps) | pass (setup +26.6 / +121.5 ps, hold +6.9 ps, both modes) |
+| Latency, store to line store | 8 core cycles | n/a | 6 cycles (RTL assertion) | n/a | 6 cycles |
+| Throughput, scattered stores | 1,040 M puts/s | n/a | 883.5 / 850.5 M puts/s (missed) | n/a | 880.0 / 855.2 M puts/s (missed) |
+| Throughput, rail cycling | line rate 1,041.7 | n/a | 1,041.7 / 1,041.7 M puts/s | n/a | 1,041.7 / 1,041.8 M puts/s |
+| Scattered stores, rail 2 disabled | at least 701.9 | n/a | 711.5 / 699.8 M puts/s (base missed) | n/a | 708.2 / 701.9 M puts/s |
+| Streaming stores, 16 bytes a core cycle | none | n/a | 19.0 / 17.0 GB/s | n/a | 19.0 / 17.0 GB/s |
+| Power, four-rail workload | at most 185 mW fast, 175 mW base (top) | 5.56 / 5.41 mW | 174.3 / 169.9 mW | 5.75 / 5.57 mW | 175.0 / 171.5 mW |
+| Spare cells | about 1 to 2% of cells, both levels | 16 groups, 272 cells | 56 groups, 952 cells | 16 groups, 272 cells | 56 groups, 952 cells |
+| Cells | planned from the measured sizes | 13,821 synthesized, 18,300 placed | 46,107 synthesized, 65,290 placed | 13,804 synthesized, 18,409 placed | 45,857 synthesized, 65,342 placed |
+| Testbench mutants | at least 85% (all), 70% (control) | 100%, 95% | 93.3% (28 of 30), 90% (18 of 20) at both periods | n/a | 90% (27 of 30), 95% (19 of 20) at both periods |
+
+Utilization is judged on the placed layout with the spare cells counted, and reported without them
+and on the final layout as well. Placed cells are standard cells without fill, decap and tap cells.
+Flat timing runs in the place-and-route tool on both levels' netlists and parasitics, with the
+partition's clock exceptions; setup is judged at both periods and hold, which the period does not
+change, at 842.1 ps. The scattered-store target is out of reach with any victim pool that fits, as
+the throughput records show; at the fast grade the rails keep their clock, so it rises by 3.9%.
+
+## Earlier releases
+
+The notes of releases 1.0 to 3.0 follow as they were written. The ECO stages, patches and
+configurations that they name stand at each release's commit, not on main.
+
+### Release 3.0
 
 Release 3.0 adds a fast grade. Each level is laid out once at 842.1 ps and signed off at both
 periods on the same files, so a part that misses the fast bin ships at the base grade. The
@@ -95,7 +215,7 @@ doc-pictures` from a clean checkout of commit 4ac6bff with an empty build folder
   four sign-off runs and every other own check had passed; `make handoff doc-pictures` took 8 more (exit 0, all ten read-backs of both levels PASS). The test command
   (`.ci/run` with an empty HOME) passed on commit e88a204 in 9.8 minutes.
 
-## Power
+#### Power of release 3.0
 
 Power on the four-rail scattered workload, from sign-off's power check of each grade on the same
 layout (release run of commit 4ac6bff), beside release 2.0's (release run of commit e889194), split
@@ -119,7 +239,7 @@ The fast grade draws 3.5 mW more than the base grade on the same layout: the sam
 cycles. Against release 2.0 the base grade draws 1.9 mW more, for the faster flavors (SLVT 9.42% to
 15.01% of the top's cells) and the partitions' LVT trees.
 
-## Targets and results
+#### Targets and results of release 3.0
 
 Release 3.0's figures are from its release run of commit 4ac6bff, release 2.0's from the release
 run of commit e889194. Where the grades differ, a cell gives the fast grade (842.1 ps) first and the
@@ -162,11 +282,6 @@ Flat timing runs in the place-and-route tool on both levels' netlists and parasi
 partition's clock exceptions; setup is judged at both periods and hold, which the period does not
 change, at 842.1 ps. The scattered-store target is out of reach with any victim pool that fits, as
 the throughput records show; at the fast grade the rails keep their clock, so it rises by 2.9%.
-
-## Earlier releases
-
-The notes of releases 1.0 to 2.0 follow as they were written. The ECO stages, patches and
-configurations that they name stand at each release's commit, not on main.
 
 ### Release 2.0
 
@@ -474,7 +589,7 @@ and the release run"). Its test command took 21.9 minutes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the SRAM macros' behavioral models |
-| `tb/` | the self-checking top-level testbench, with the tests of releases 1.3 and 1.5, and the list of open items (`tb/pending`) |
+| `tb/` | the self-checking top-level testbench, with the tests of releases 1.3, 1.5 and 3.1, the unit benches of two reset crossings in `tb/unit/`, and the list of open items (`tb/pending`) |
 | `model/` | the Python reference model and the two Murphi protocol models |
 | `constraints/` | SDC for each level in the functional and scan-shift modes, and the lines that a chip adds to time a level from its Liberty views |
 | `flow/` | the flow scripts of each level (setup, floorplan, power grid, placement with its spare groups, clock trees, routing, ECO, views) and the shared scripts in `flow/lib/` |
@@ -494,7 +609,8 @@ make it a link to a folder outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model and script tests, the top's testbench with coverage and mutants and the partition's testbench through the sign-off command, the partition's flow through placement with its floorplan check and equivalence, and the early constraint check of both levels, run side by side within 15 cores. The top's early check reads its synthesized netlist and the partition's views, so CI routes the partition too |
+| `make test` | the test command: model and script tests, the unit benches of the reset crossings, the top's testbench with coverage and mutants and the partition's testbench through the sign-off command, the partition's flow through placement with its floorplan check and equivalence, and the early constraint check of both levels, run side by side within 15 cores. The top's early check reads its synthesized netlist and the partition's views, so CI routes the partition too |
+| `make unit-benches` | the unit benches of the APB side's view of a core reset and of an acknowledgment meeting a port reset, each with the flops that sample the reset resolving apart |
 | `make model` | the Murphi models (outside CI) |
 | `make fmw_port-final fmw_port-views` | the partition to GDS and its LEF and Liberty views |
 | `make fmw_top-gds fmw_top-picture` | the top to GDS, with its pictures |
