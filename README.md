@@ -105,7 +105,8 @@ partition's files are the same at both commits. A single `make signoff` of 33479
   against 40.
 - Run times on the build machine: the partition's part of `make signoff` took 26 minutes and the
   top's first part 70 (that run took 95 minutes in all); the top's rerun took 66 minutes, and `make
-  handoff doc-pictures` 7.6 more (exit 0, all ten read-backs of both levels PASS).
+  handoff doc-pictures` 7.6 more (exit 0, all ten read-backs of both levels PASS). The test command
+  (`.ci/run` with an empty HOME) passed on commit 1df9be4 in 11.5 minutes.
 
 ## Power
 
