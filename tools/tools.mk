@@ -24,6 +24,11 @@ GLOBAL_ROUTE_OVERFLOW_MESSAGE := GRT-9010
 # simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# the testbench as a program, for runs outside sign-off: $(call bench_build,OBJ_DIR,FILES)
+bench_build = poppy verilate --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(1) --cc --main --exe --build -j $(FLOW_THREADS) --prefix Vbench \
+	--top-module fmw_tb -o bench --x-initial unique --x-assign unique -Itb -Irtl -I. $(2)
+
 space := $(empty) $(empty)
 comma := ,
 
