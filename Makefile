@@ -17,7 +17,7 @@ CI_BENCH_CORES := 6
 CI_FLOW_CORES := 6
 CI_SHORT_CORES := 3
 
-.PHONY: test continuous-integration short-checks model-tests unit-benches bench bench-fmw_port bench-fmw_top \
+.PHONY: test continuous-integration short-checks model-tests unit-benches bench bench-fmw_port bench-fmw_top throughput-seeds \
 	bench-fmw_top-fast early early-fmw_port early-fmw_top signoff handoff
 
 # Continuous integration: tests of the models and scripts, the unit benches of two reset crossings,
@@ -52,6 +52,25 @@ unit-benches:
 		[ "$$(grep '^UNIT ' $(UNIT_DIR)/$$bench.log | tail -1)" = "UNIT PASS $$bench" ] || status=1; \
 	done; \
 	exit $$status
+
+# The scattered-store drain of the testbench (tests workload and workload_rail) over seeds 1 to
+# THROUGHPUT_SEEDS at both grades, outside sign-off, for the spread of the bench's 20 us window.
+THROUGHPUT_SEEDS ?= 64
+SEED_DIR := build/throughput-seeds
+BENCH_FILES = rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv \
+	$(shell python3 -c "import json; print(' '.join(json.load(open('designs/fmw_top.json'))['files']))") \
+	tb/fmw_tb_pkg.sv tb/fmw_tb_host.sv tb/fmw_tb_apb.sv tb/fmw_tb_rail.sv tb/fmw_tb.sv
+
+throughput-seeds:
+	rm -rf $(SEED_DIR) && mkdir -p $(SEED_DIR)/logs
+	$(call bench_build,$(abspath $(SEED_DIR))/obj,$(BENCH_FILES)) > $(SEED_DIR)/build.log 2>&1 \
+		|| { tail -20 $(SEED_DIR)/build.log; exit 1; }
+	for period in 0.941 0.8421; do for test in workload workload_rail; do \
+		for seed in $$(seq 1 $(THROUGHPUT_SEEDS)); do echo $$test $$period $$seed; done; done; done \
+		| xargs -P $(FLOW_THREADS) -n 3 sh -c '$(SEED_DIR)/obj/bench +test=$$0 +seed=$$2 +period_ns=$$1 \
+			> $(SEED_DIR)/logs/$$0_$$1_$$2.log 2>&1 || true'
+	python3 scripts/throughput_seeds.py $(SEED_DIR)/logs > $(SEED_DIR)/summary.txt
+	head -6 $(SEED_DIR)/summary.txt
 
 bench: bench-fmw_port bench-fmw_top
 
