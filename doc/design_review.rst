@@ -172,8 +172,9 @@ model and seeing it caught.
        that acknowledgment count down a later put of the same window and rail, and a later fence then
        completes early with nothing flagged.
      - serious
-     - ``FENCE_TIMEOUT`` must be at least 1,500 core cycles (the fabric's 1,024 port cycles plus the
-       partition's wait); the interface specification says so.
+     - ``FENCE_TIMEOUT`` must be at least 1,500 core cycles at the base grade and 1,700 at the fast
+       grade (the fabric's 1,024 port cycles plus the partition's wait); the interface specification
+       says so.
      - message model (fault switch ``FAULT_EARLY_TIMEOUT``); ``crc`` run
    * - M2
      - Counting a put when its first beat leaves, not when its victim enters the pool, lets a fence

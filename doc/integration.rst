@@ -93,7 +93,13 @@ partition, own run                 5.56 mW           5.41 mW
 static IR drop, top                1.43%             1.27%
 streaming stores                   19.0 GB/s         17.0 GB/s
 scattered stores (bench)           883.5 M puts/s    850.5 M puts/s
+the same, mean of 64 windows       885.5 M puts/s    851.2 M puts/s
 ================================== ================= =================
+
+The bench measures the scattered stores in one 20 us window, and a window moves by about 4 M
+puts/s from seed to seed. The second row is the mean of 64 such windows (``make
+throughput-seeds`` at commit 31ec666), which is what a long run sustains, with windows from 842.1
+to 862.0 M puts/s at the base grade and 870.0 to 895.7 at the fast grade.
 
 Shift-mode clock window
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,9 +208,11 @@ Fence timeout
 The timer starts when the last put of the fence's window leaves on its link. That put can still
 wait behind about five puts inside its partition (16 beats of buffering), cross into
 ``port_clk`` and back, before its acknowledgment reaches the counts. The fabric's 1,024
-``port_clk`` cycles are 1,393 ``core_clk`` cycles at the base grade and 1,556 at the fast grade, and the wait inside the partition and the two
-crossings add about 30 more. The reset value of 65,536 cycles (62 us) is far above this and can be
-kept unless a fence must fail faster. A value of 0 disables the timeout, and a lost
+``port_clk`` cycles are 1,393 ``core_clk`` cycles at the base grade and 1,557 at the fast grade,
+and the wait inside the partition and the two crossings add up to about 40 more. A value below
+1,500 at the base grade or below 1,700 at the fast grade can therefore end a fence early, so
+software for a part of either grade must write at least 1,700. The reset value of 65,536 cycles
+(62 us) is far above this and can be kept unless a fence must fail faster. A value of 0 disables the timeout, and a lost
 acknowledgment then holds the intake closed until a core reset.
 
 Power
@@ -431,16 +439,17 @@ Open items
 ----------
 
 Open goals stand in the pending list ``tb/pending``. The list as locked lets any item stand open,
-and the project keeps only the throughput miss in it.
+and the project keeps the throughput misses of both grades and the top's clock insertion across
+extractions in it.
 
 ================================= ======================================== =============================
-Item                              Figure                                   Limit
+Item                              Figure (release 3.1)                     Limit
 ================================= ======================================== =============================
-throughput, scattered stores      855.2 M puts/s                           1,040 M puts/s
-a clock gate that glitches        not seen by the bench alone              none; a weakness
-partition hold at the link inputs +0.47 ps at sign-off, development run    met, with little margin
-floorplan check of the partition  band judged without spares (about 63.4%, 62% plus or minus 2%
-                                  64.1% with them)
+throughput, scattered stores      850.5 / 883.5 M puts/s at sign-off,      1,040 M puts/s
+                                  851.2 / 885.5 over 64 windows
+top insertion across extractions  321.4 / 321.4 / 328.5 ps (2.21%)         2%
+floorplan check of the partition  band judged without spares (63.91%,      62% plus or minus 2%
+                                  64.56% with them)
 ================================= ======================================== =============================
 
 The throughput miss is a property of the 12-entry victim pool and of in-order acceptance (a
@@ -450,8 +459,7 @@ throughput). The top's utilization and die area, open in releases 1.0 and 1.1, a
 release 1.2 on, with the SRAMs as word pairs and the strip's own clock branch (run records on
 utilization and "Release 1.2 run").
 
-The bench alone does not see a clock gate whose output glitches (design review, section "Release
-2.0: clock gates of the SRAMs", row P3), and the proofs of the gated wrappers take the library's
-gate cell in place of the gate's RTL model (verification plan, section "Equivalence"). The
-partition's hold at the link inputs was +0.47 ps at
-``u_link_rx.beat_data[35]`` in sign-off's timing of a development run.
+The proofs of the gated wrappers take the library's gate cell in place of the gate's RTL model
+(verification plan, section "Equivalence"). A gate that glitches is seen by the gate's own
+assertions in every bench run (design review, section "Release 3.0: glitch assertions of the
+clock gates").

@@ -46,10 +46,15 @@ Port                       Direction Function
 ========================== ========= ========================================================================
 
 A transfer takes place at a rising edge of ``core_clk`` where ``host_valid`` and ``host_ready``
-are both 1. ``host_ready`` is a register ANDed with the synchronized core reset, so it is 0 during
-the core reset and in the first cycle after it. A store covers 16 bytes: address bits ``[3:0]``
-are ignored, and byte ``j`` of ``host_data`` goes to byte ``16*host_addr[5:4] + j`` of the 64-byte
-line at ``host_addr[47:6]`` when ``host_be[j]`` is 1. A store with no byte enabled still opens or
+are both 1. The engine looks at the offer only at such an edge, so while ``host_ready`` is 0 the
+host may change or withdraw an offer. ``host_ready`` is a register ANDed with the synchronized
+core reset, so it is 0 while ``core_rst_n`` is 0. It rises at the third ``core_clk`` edge after
+``core_rst_n`` rises (the fourth when the first edge comes too close to the rise for the reset
+synchronizer), and the first transfer can take place at the next edge.
+
+A store covers 16 bytes: address bits ``[3:0]`` are ignored, and byte ``j`` of ``host_data`` goes
+to byte ``16*host_addr[5:4] + j`` of the 64-byte line at ``host_addr[47:6]`` when ``host_be[j]``
+is 1. A store with no byte enabled still opens or
 touches its line.
 
 ``host_ready`` is 1 in a cycle when the victim pool has a free entry for every store or fence
@@ -62,7 +67,10 @@ APB3 port (``pclk``, west edge)
 ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
 ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` follow AMBA APB3 (``apb_`` stands for the
 usual ``P`` prefix). The registers live in the core clock domain, so every access has wait
-states: ``apb_pready`` rises two to eight ``pclk`` cycles after the access phase starts.
+states. Counting the access-phase cycles, the one in which ``apb_pready`` is 1 included, an
+access ends in its fifth cycle, or in its sixth when its setup phase directly follows the last
+cycle of the access before it. An access that is refused because the core side is in reset ends
+in its third or fourth cycle, and one that a core reset cuts short ends by its sixth.
 ``apb_pslverr`` is 1 for an address that is not in the map below, for a write to a read-only
 register, and for any access while the core side is in reset; such a write changes nothing and
 such a read returns 0. ``apb_irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 with its bit of
@@ -318,6 +326,13 @@ victim pool and the window's outstanding-put count is zero: ``host_fence_done`` 
 ``host_fence_window``, and ``host_ready`` may rise in the next cycle. A fence whose window id is
 ``NUM_WINDOWS`` or more does no walk and completes with ``host_fence_error``.
 
+With a free pool and no store ahead of it, the walk ends 263 cycles after the edge that takes the
+fence, and a fence whose window has nothing outstanding completes at the 265th ``core_clk`` edge
+after that edge. Stores ahead of the fence hold the walk until they have passed I6. Once the walk
+has ended and the window's puts have left the pool, ``host_fence_done`` rises at the 8th to 10th
+``core_clk`` edge after the ``port_clk`` edge at which the rail samples the window's last
+acknowledgment.
+
 The outstanding-put count is kept per window and per rail. It rises when a victim enters the pool
 and falls when an acknowledgment of that window arrives on that rail. A put waiting in the pool is
 counted apart from a put that has left on the link, so that a port reset clears only the second
@@ -334,11 +349,16 @@ before it enters I2.
 Fence timeout. Once a fence waits only for acknowledgments (its walk is done and the window's last
 put has left the pool on a link), a timer counts ``core_clk`` cycles. When it reaches ``FENCE_TIMEOUT``, the window's counts are
 cleared, the fence completes with ``host_fence_error`` and ``IRQ_STATUS.FENCE_TIMEOUT`` is set.
-``FENCE_TIMEOUT`` must exceed the fabric's longest acknowledgment delay (1,024 ``port_clk``
-cycles, or 1,393 ``core_clk`` cycles, plus up to about 40 ``core_clk`` cycles that a put can wait in its
-partition before its header flit leaves), so it must be at least 1,500; we recommend 2,000 or more.
-A smaller value lets a late acknowledgment count against a later put of the same window and rail,
-and a later fence can then complete early. A value of 0 disables the timeout.
+The timer is compared with the register in every cycle, so a value written below the count
+already reached ends the fence with ``host_fence_error`` at the next ``core_clk`` edge.
+``FENCE_TIMEOUT`` must exceed the fabric's longest acknowledgment delay of 1,024 ``port_clk``
+cycles plus up to about 40 ``core_clk`` cycles that a put can wait in its partition and spend in the
+crossings. The fabric's delay is 1,393 ``core_clk`` cycles at the base grade (941 ps) and 1,557 at
+the fast grade (842.1 ps), so ``FENCE_TIMEOUT`` must be at least 1,500 at the base grade and at
+least 1,700 at the fast grade. A value of 1,700 or more serves a part of either grade, and we
+recommend 2,000 or more. A smaller value lets a late acknowledgment count against a later put of
+the same window and rail, and a later fence can then complete early. A value of 0 disables the
+timeout.
 
 Registers
 ---------
@@ -346,7 +366,8 @@ Registers
 The map holds a block of eight registers at ``0x020 * w`` for each of the ``NUM_WINDOWS``
 windows, at offsets ``0x000`` to ``0x07F`` with ``NUM_WINDOWS`` = 4, and the global registers from
 ``0x400`` to ``0x414``. The rest of the window space, ``0x080`` to ``0x1FF``, is outside the map and
-answers ``apb_pslverr``, as does every address above ``0x414``. ``RAIL_ENABLE`` at ``0x414`` is
+answers ``apb_pslverr``, as does every address above ``0x414`` and every address whose bits
+``[1:0]`` are not 0. A write to such an address changes nothing. ``RAIL_ENABLE`` at ``0x414`` is
 present from release 1.3 on. Earlier releases answer ``0x414`` with ``apb_pslverr``, which lets a
 driver probe for it. All registers are 32 bits, and unused bits read 0.
 
@@ -433,13 +454,43 @@ Reset           Action
 
 After a port side leaves reset (its own or the core's), it ignores ``railN_rx_valid`` and sends no put
 for ``ACK_QUIET_CYCLES`` = 1,024 ``port_clk`` cycles, so that an acknowledgment of a put sent before the
-reset can never count against a put sent after it. ``link_port_reset`` stays 1 through this quiet
+reset can never count against a put sent after it. Counted from the rising edge of ``port_rst_nN``,
+or of ``core_rst_n`` for a core reset, an acknowledgment sampled at the 1,026th ``port_clkN`` edge
+or earlier is ignored, and one sampled at the 1,029th or later is taken. At the 1,027th and
+1,028th edges the outcome depends on the phase of ``core_clk``, since the reset passes a
+``core_clk`` synchronizer before the port side's own, and each synchronizer stage that resolves
+late moves these edges one later. ``link_port_reset`` stays 1 through this quiet
 period, so the puts for that rail wait in the victim pool, where they count as not yet left, and
 no fence timer runs for them.
 
 No port takes a transfer while the logic behind it is in reset: ``host_ready`` is 0, ``link_put_credit``
 is 0, ``link_ack_valid`` is 0 from the second ``core_clk`` edge of a reset on, and APB accesses end
 with ``apb_pslverr``.
+
+The table gives the block's outputs while each reset input is 0. "At once" means through a reset
+synchronizer's asynchronous clear, without a clock edge. An edge is counted from the fall of the
+reset input, and "by the second edge" allows for a fall that comes too close before the first.
+A blank cell means that the reset does not touch the output, and ``host_fence_*`` stands for
+``host_fence_done``, ``host_fence_error`` and ``host_fence_window``. ``scan_out`` follows the last
+register of each chain and has no meaning in the functional mode.
+
+================== =================================== =============== ==============================
+Output             ``core_rst_n``                      ``port_rst_nN`` ``presetn``
+================== =================================== =============== ==============================
+``host_ready``     0 at once
+``host_fence_*``   0 by the second ``core_clk`` edge
+``railN_tx_valid`` 0 at once                           0 at once
+``railN_tx_flit``  0 by the third ``port_clkN`` edge   the same
+``apb_pready``     0, but for the last cycle of an                     0 at once
+                   access, which ends with
+                   ``apb_pslverr``
+``apb_pslverr``    1 from the first or second ``pclk``                 0 by the second ``pclk`` edge,
+                   edge until the second ``pclk`` edge                 while the core side is up
+                   after ``core_rst_n`` rises
+``apb_prdata``     0 from the first or second ``pclk``                 0 by the second ``pclk`` edge
+                   edge
+``apb_irq``        0 by the third ``pclk`` edge                        0 by the second ``pclk`` edge
+================== =================================== =============== ==============================
 
 A reset that one side of a crossing does not see reaches that side only through a register that
 decides alone. A port reset clears ``link_ack_valid`` at the first ``core_clk`` edge of the reset,

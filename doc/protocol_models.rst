@@ -159,7 +159,8 @@ and the specification should state them.
    15 beats and the clock crossing, about 21 ``port_clk`` cycles (27 ns, 29 ``core_clk`` cycles),
    before its header flit starts the fabric's 1,024 cycles (1,311 ns, 1,393 ``core_clk``
    cycles). With the acknowledgment's way back this is about 1,430 cycles, so the minimum should
-   be at least 1,500.
+   be at least 1,500. At the fast grade (842.1 ps) the same path is about 1,600 cycles, and the
+   minimum there is 1,700.
 6. The model treats an acknowledgment at a count of 0 as an error. The specification drops and
    flags it, which is right for a fabric that breaks its rules, but with a fabric that keeps them
    it cannot happen.

@@ -551,7 +551,8 @@ rests on its typical-only view and is an estimate.
      - 6 cycles, asserted in every bench run
    * - throughput
      - 1.04 G puts/s over all four rails with scattered 8-byte stores
-     - 0.855 G puts/s (missed); 1.042 with rails in turn
+     - 0.855 G puts/s in the bench's 20 us window (missed); windows of release 3.1 spread from
+       0.842 to 0.862 around 0.851; 1.042 with rails in turn
 
 The IR-drop limit is shared between the levels because their drops add.
 
@@ -569,9 +570,11 @@ other rails.
 A queueing estimate (one store offered per core cycle, one put per store, rails drawn uniformly,
 in-order acceptance) comes to about 0.93 G puts/s for 8 puts of buffering per rail, 0.98 for 16,
 and 1.037 for a single shared pool of 256. For the planned pool of 12 entries and about five puts
-in each partition the project's own estimate (``model/queueing.py``) gives 0.877, and the workload
-run measures 0.855. The target is therefore at risk with any buffer size
-that fits on the die. The pool and the partition buffers are sized from the workload run, and if
+in each partition the project's own estimate (``model/queueing.py``) gives 0.877. The workload
+run measures the puts that reach the rails in one 20 us window, and over 64 windows with other
+seeds release 3.1 drains 0.842 to 0.862, 0.851 on average, at the base grade (run record
+"Scattered-store drain over 64 seeds"). The target is therefore at risk with any buffer size that
+fits on the die. The pool and the partition buffers are sized from the workload run, and if
 the figure stays short, its cause and the curve are recorded with it. Two further changes were
 judged in the queueing model and left out of the RTL. An intake that reserves an entry only once
 I3 finds an eviction saves nothing by itself here, since every store of the workload evicts. With
@@ -709,19 +712,24 @@ files at 941 ps. Every other clock, every port budget in absolute time, the unce
 stay as they are. The function and the cycle counts of the core do not change. The rails keep
 their 781.25 MHz, so the figures that they bound do not scale with the core clock.
 
-=================================== ================= =================
-Figure                              Base grade        Fast grade
-=================================== ================= =================
-``core_clk`` period                 941 ps            842.1 ps
-streaming store bandwidth           17.0 GB/s         19.0 GB/s
-(16 bytes per core cycle)
-scattered-store drain (bench)       855.2 M puts/s    880.0 M puts/s
-the same with rail 2 disabled       701.9 M puts/s    708.2 M puts/s
-cycling workload (bench)            1,041.8 M puts/s  1,041.7 M puts/s
-=================================== ================= =================
+=================================== ======================= =======================
+Figure                              Base grade              Fast grade
+=================================== ======================= =======================
+``core_clk`` period                 941 ps                  842.1 ps
+streaming stores (16 bytes a cycle) 17.0 GB/s               19.0 GB/s
+scattered-store drain, sign-off     850.5 M puts/s          883.5 M puts/s
+the same, 64 windows                851.2 (842.1 to 862.0)  885.5 (870.0 to 895.7)
+rail 2 disabled, sign-off           699.8 M puts/s          711.5 M puts/s
+the same, 64 windows                700.9 (692.5 to 710.6)  709.7 (695.8 to 720.9)
+cycling workload (bench)            1,041.7 M puts/s        1,041.7 M puts/s
+=================================== ======================= =======================
 
-The bench figures of the fast grade come from its bench at 842.1 ps (development run of commit
-051855d). The cycling workload runs at the rails' line rate at both grades.
+The sign-off rows are one 20 us window of the bench each, from release 3.1's release run of
+commit 3347963. The 64-window rows give the mean and, in parentheses, the least and largest
+window of the same tests with seeds 1 to 64 (``make throughput-seeds`` at commit 31ec666, run
+record "Scattered-store drain over 64 seeds"). One window moves by about 4 M puts/s from seed to
+seed, so a long run sustains about the mean. The cycling workload runs at the rails' line rate at
+both grades.
 
 Paths of release 2.0 at 842.1 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -232,9 +232,9 @@ where the patch kept that answer on nets of its own, and the equivalence checker
 ``tools/gate_equiv.sh`` proves each gated SRAM wrapper equal to the ungated wrapper, with the
 macro's model inside both, so that the memories themselves are compared. Synthesis puts the
 library's clock gate cell in place of the gate's RTL model, and the checker takes that cell as the
-enable of the registers behind it. Neither proof looks for glitches on a clock, and the bench alone
-does not see a gate that glitches (design review, section "Release 2.0: clock gates of the SRAMs",
-row P3), which stays a weakness.
+enable of the registers behind it. Neither proof looks for glitches on a clock. The gate's own
+assertions look for them in every bench run (design review, section "Release 3.0: glitch
+assertions of the clock gates").
 
 Own scripts
 -----------

@@ -25,7 +25,8 @@ into a line opened under another window, and two places where a reset reached an
 flops between their edges. In the release run of commit 3347963 both partition runs pass
 (`fmw_port` and `fmw_port-fast`, SIGNOFF PASS), and both top runs (`fmw_top` and `fmw_top-fast`)
 pass every check and every goal but the scattered-store throughput (850.5 and 883.5 against 1,040
-M puts/s), so their verdicts are SIGNOFF OPEN. Setup at sign-off is +36.5 ps at the top and +128.8
+M puts/s in the bench's 20 us window, 851.2 and 885.5 on average over 64 windows), so their
+verdicts are SIGNOFF OPEN. Setup at sign-off is +36.5 ps at the top and +128.8
 ps in the partition at 842.1 ps, and +116.5 and +152.9 ps at 941 ps; hold is +2.0 and +9.2 ps. On
 the four-rail workload the top draws 174.3 mW at the fast grade (goal at most 185 mW) and 169.9 mW
 at the base grade (goal at most 175 mW). One own check fails: the top's clock insertion reads 328.5
@@ -79,6 +80,13 @@ partition's files are the same at both commits. A single `make signoff` of 33479
 | fast | 842.1 ps, 1.1875 GHz | 19.0 GB/s | 883.5 M puts/s | 711.5 M puts/s | 1,041.7 M puts/s |
 | base | 941 ps, 1.0625 GHz | 17.0 GB/s | 850.5 M puts/s | 699.8 M puts/s | 1,041.7 M puts/s |
 
+The scattered-store figures are one 20 us window of the bench each, and a window moves by about
+4 M puts/s from seed to seed. Over 64 windows with seeds 1 to 64 (`make throughput-seeds` at
+commit 31ec666) the scattered stores average 885.5 M puts/s at the fast grade (870.0 to 895.7) and
+851.2 at the base grade (842.1 to 862.0), and with rail 2 disabled 709.7 (695.8 to 720.9) and
+700.9 (692.5 to 710.6), which is what a long run sustains (run record "Scattered-store drain over
+64 seeds").
+
 - Changed since 3.0: `link_port_reset` stays 1 until a port side's quiet period after a port or core
   reset has ended, so puts wait in the victim pool and no fence timer runs while the port side
   cannot send them. A store hits a line only under its own window, and opens the line again under
@@ -92,15 +100,17 @@ partition's files are the same at both commits. A single `make signoff` of 33479
   constraints give the new synchronizer the 100 ps window allowance.
 - Gained: the four faults are mended, and each test fails on release 3.0's RTL. The partition's setup
   at sign-off rises from +38.2 to +128.8 ps at 842.1 ps (release 3.0's worst path was not kept, so
-  the gain is not traced to a path), and its hold buffers fall from 4.16% to 3.83%. The fast grade's scattered stores rise
-  from 880.0 to 883.5 M puts/s, and the top draws 174.3 and 169.9 mW against 175.0 and 171.5.
-  Mutant 21 of the earlier draws is caught.
+  the gain is not traced to a path), and its hold buffers fall from 4.16% to 3.83%. The fast
+  grade's scattered-store window reads 883.5 M puts/s against 880.0, a difference within the
+  spread of one window, and the top draws 174.3 and 169.9 mW against 175.0 and 171.5. Mutant 21
+  of the earlier draws is caught.
 - Open: throughput 883.5 and 850.5 M puts/s against 1,040, as in every release. The top's clock
   insertion across the three extractions reads 321.4 ps in the routing session and read back and
   328.5 ps in sign-off (2.21%, limit 2%), so `make signoff` ends with exit 2. With rail 2 disabled
-  the base grade drains 699.8 M puts/s, 2.1 under release 1.5's 701.9 (the fast grade 711.5); the
-  cause was not traced. Mutant survivors 2, 25, 91 and 93 lie in logic that no port of the top shows
-  (verification plan, section "Surviving mutants").
+  the base grade's window reads 699.8 M puts/s against release 1.5's 701.9 (the fast grade 711.5).
+  Windows with other seeds spread from 692.5 to 710.6 around 700.9, so the two windows do not show
+  that the drain fell; release 1.5 was not run over seeds. Mutant survivors 2, 25, 91 and 93 lie
+  in logic that no port of the top shows (verification plan, section "Surviving mutants").
 - Thin margins: the top's hold at sign-off is +2.0 ps at FF; the SRAM lead's least is 42.2 ps
   against 40.
 - Run times on the build machine: the partition's part of `make signoff` took 26 minutes and the
@@ -157,9 +167,9 @@ session's extraction.
 | Four-state reset check | no unknown control output | pass | pass | pass | pass |
 | Flat timing across the levels | met | pass (setup +119.1 / +130.4 ps, hold +9.3 ps) | pass (setup +32.2 / +130.4 ps, hold +5.8 ps, both modes) | pass (setup +24.1 / +32.1 ps, hold +7.8 ps) | pass (setup +26.6 / +121.5 ps, hold +6.9 ps, both modes) |
 | Latency, store to line store | 8 core cycles | n/a | 6 cycles (RTL assertion) | n/a | 6 cycles |
-| Throughput, scattered stores | 1,040 M puts/s | n/a | 883.5 / 850.5 M puts/s (missed) | n/a | 880.0 / 855.2 M puts/s (missed) |
+| Throughput, scattered stores | 1,040 M puts/s | n/a | 883.5 / 850.5 M puts/s (missed; 885.5 / 851.2 over 64 windows) | n/a | 880.0 / 855.2 M puts/s (missed) |
 | Throughput, rail cycling | line rate 1,041.7 | n/a | 1,041.7 / 1,041.7 M puts/s | n/a | 1,041.7 / 1,041.8 M puts/s |
-| Scattered stores, rail 2 disabled | at least 701.9 | n/a | 711.5 / 699.8 M puts/s (base missed) | n/a | 708.2 / 701.9 M puts/s |
+| Scattered stores, rail 2 disabled | at least 701.9 | n/a | 711.5 / 699.8 M puts/s (base missed; 709.7 / 700.9 over 64 windows) | n/a | 708.2 / 701.9 M puts/s |
 | Streaming stores, 16 bytes a core cycle | none | n/a | 19.0 / 17.0 GB/s | n/a | 19.0 / 17.0 GB/s |
 | Power, four-rail workload | at most 185 mW fast, 175 mW base (top) | 5.56 / 5.41 mW | 174.3 / 169.9 mW | 5.75 / 5.57 mW | 175.0 / 171.5 mW |
 | Spare cells | about 1 to 2% of cells, both levels | 16 groups, 272 cells | 56 groups, 952 cells | 16 groups, 272 cells | 56 groups, 952 cells |
@@ -613,6 +623,7 @@ make it a link to a folder outside the checkout.
 | `make test` | the test command: model and script tests, the unit benches of the reset crossings, the top's testbench with coverage and mutants and the partition's testbench through the sign-off command, the partition's flow through placement with its floorplan check and equivalence, and the early constraint check of both levels, run side by side within 15 cores. The top's early check reads its synthesized netlist and the partition's views, so CI routes the partition too |
 | `make unit-benches` | the unit benches of the APB side's view of a core reset and of an acknowledgment meeting a port reset, each with the flops that sample the reset resolving apart |
 | `make model` | the Murphi models (outside CI) |
+| `make throughput-seeds` | the bench's scattered-store drain (with all rails and with rail 2 disabled) over seeds 1 to 64 at both grades, outside CI; about 70 s on 12 cores |
 | `make fmw_port-final fmw_port-views` | the partition to GDS and its LEF and Liberty views |
 | `make fmw_top-gds fmw_top-picture` | the top to GDS, with its pictures |
 | `make own-checks LEVEL=fmw_port` | the own checks of one level (`fmw_port` or `fmw_top`) |
