@@ -116,7 +116,7 @@ commit 31ec666) the scattered stores average 885.5 M puts/s at the fast grade (8
 - Run times on the build machine: the partition's part of `make signoff` took 26 minutes and the
   top's first part 70 (that run took 95 minutes in all); the top's rerun took 66 minutes, and `make
   handoff doc-pictures` 7.6 more (exit 0, all ten read-backs of both levels PASS). The test command
-  (`.ci/run` with an empty HOME) passed on commit 1df9be4 in 11.5 minutes.
+  (`.ci/run` with an empty HOME on a fresh clone) passed on commit 363f518 in 10.8 minutes.
 
 ## Power
 
