@@ -66,11 +66,11 @@ APB3 port (``pclk``, west edge)
 
 ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
 ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` follow AMBA APB3 (``apb_`` stands for the
-usual ``P`` prefix). The registers live in the core clock domain, so every access has wait
-states. Counting the access-phase cycles, the one in which ``apb_pready`` is 1 included, an
-access ends in its fifth cycle, or in its sixth when its setup phase directly follows the last
-cycle of the access before it. An access that is refused because the core side is in reset ends
-in its third or fourth cycle, and one that a core reset cuts short ends by its sixth.
+usual ``P`` prefix). The registers live in the core clock domain, so every access has wait states.
+Counting the access-phase cycles, the one in which ``apb_pready`` is 1 included, an access ends in
+its fifth cycle, or in its sixth when its setup phase directly follows the last cycle of an access
+that the core side answered. An access that is refused because the core side is in reset ends in its
+third or fourth cycle, and one that a core reset cuts short ends by its sixth.
 ``apb_pslverr`` is 1 for an address that is not in the map below, for a write to a read-only
 register, and for any access while the core side is in reset; such a write changes nothing and
 such a read returns 0. ``apb_irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 with its bit of
@@ -326,12 +326,12 @@ victim pool and the window's outstanding-put count is zero: ``host_fence_done`` 
 ``host_fence_window``, and ``host_ready`` may rise in the next cycle. A fence whose window id is
 ``NUM_WINDOWS`` or more does no walk and completes with ``host_fence_error``.
 
-With a free pool and no store ahead of it, the walk ends 263 cycles after the edge that takes the
-fence, and a fence whose window has nothing outstanding completes at the 265th ``core_clk`` edge
-after that edge. Stores ahead of the fence hold the walk until they have passed I6. Once the walk
-has ended and the window's puts have left the pool, ``host_fence_done`` rises at the 8th to 10th
-``core_clk`` edge after the ``port_clk`` edge at which the rail samples the window's last
-acknowledgment.
+With a free pool and no store ahead of it, the walk's last operation reaches I6 at the 262nd
+``core_clk`` edge after the edge that takes the fence, and for a window with nothing outstanding
+``host_fence_done`` rises at the 264th (it is 1 at the 265th). Stores ahead of the fence hold the
+walk until they have passed I6. Once the walk has ended and the window's puts have left the pool,
+``host_fence_done`` rises at the 8th to 10th ``core_clk`` edge after the ``port_clk`` edge at which
+the rail samples the window's last acknowledgment.
 
 The outstanding-put count is kept per window and per rail. It rises when a victim enters the pool
 and falls when an acknowledgment of that window arrives on that rail. A put waiting in the pool is
