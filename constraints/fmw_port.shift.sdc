@@ -26,8 +26,11 @@ set_case_analysis 1 [get_ports test_mode]
 # the core_clk registers that capture from the port_clk domain (the two Gray pointer
 # synchronizers, the synchronizer of the quiet period's end and the link acknowledge register)
 # carry 100 ps more hold uncertainty. The other direction gains from the window, and is left at
-# no credit.
-set_clock_uncertainty -hold 108 [get_pins {u_ack_fifo.u_write_gray_sync.stage1*/CLK u_put_fifo.u_read_gray_sync.stage1*/CLK u_reset.u_ready_sync.stage1*/CLK u_link_ack.*/CLK}]
+# no credit. An uncertainty set on a pin takes the place of its clock's there, so these pins
+# carry the test clock's 300 ps setup uncertainty too.
+set window_capture_pins [get_pins {u_ack_fifo.u_write_gray_sync.stage1*/CLK u_put_fifo.u_read_gray_sync.stage1*/CLK u_reset.u_ready_sync.stage1*/CLK u_link_ack.*/CLK}]
+set_clock_uncertainty -setup 300 $window_capture_pins
+set_clock_uncertainty -hold 108 $window_capture_pins
 
 # drivers and loads
 # Timing views are written with sdc_for_views set, without driving cells, which would
