@@ -111,12 +111,12 @@ late arrival at ``port_clk`` is at least 0 ps, and the late arrival at ``core_cl
 early arrival at ``port_clk`` is at most 100 ps. The hand-off folder of ``fmw_port`` carries this
 as ``fmw_port.shift_clock_window.txt``.
 
-The partition's shift constraints rest on this window: its ``core_clk`` registers that capture
-from the ``port_clk`` domain carry 100 ps more hold uncertainty. In ``fmw_top`` of commit 3347963
-the clock reaches a partition's ``core_clk`` pin 21.1 to 66.9 ps after its ``port_clk`` pin at SS
-(late arrivals in the flow's final clock report: pins at 89.7 to 135.5 ps and 68.3 to 68.6 ps);
-the test clock takes the same trees, and flat timing across the levels passes in the shift mode
-at SS, TT and FF.
+The partition's shift constraints rest on this window: its ``core_clk`` registers that capture from
+the ``port_clk`` domain carry 100 ps more hold uncertainty (108 ps in all), and keep the test
+clock's 300 ps setup uncertainty. In ``fmw_top`` of commit 3347963 the clock reaches a partition's
+``core_clk`` pin 21.1 to 66.9 ps after its ``port_clk`` pin at SS (late arrivals in the flow's final
+clock report: pins at 89.7 to 135.5 ps and 68.3 to 68.6 ps); the test clock takes the same trees,
+and flat timing across the levels passes in the shift mode at SS, TT and FF.
 
 Resets
 ------

@@ -497,16 +497,16 @@ In the shift mode one test clock reaches all clock inputs, so paths between doma
 asynchronous in the functional mode become timed paths between trees of very different insertion
 delay (the partitions' port trees, the core trees and the short ``pclk`` tree). Scan chains do not
 mix clock domains and no chain ends on the first stage of a synchronizer, which keeps the shift
-paths inside one tree. The hold fixes that the crossing paths still need are reported as a
-separate cause. The top delays ``pclk`` at its root to the mean of the top's ``core_clk``
-registers for the same reason. Inside a partition, the crossings between ``core_clk`` and
-``port_clk`` see the difference between its two clock pins, which the partition's own timing
-takes as zero. The top therefore delays each ``port_clkN`` pin towards the partition's
-``core_clk`` pin by two buffers, as far as the insertion budget of the partition's ``port_clk``
-registers allows. The rest of that difference (about 25 to 65 ps at SS) is a requirement on the
-top: in the shift mode ``core_clk`` must reach each partition's pin 0 to 100 ps after
-``port_clk``, early against late, and the partition's shift constraints give its ``core_clk``
-registers that capture from the ``port_clk`` domain 100 ps more hold uncertainty. Modelled as a
+paths inside one tree. The hold fixes that the crossing paths still need are reported as a separate
+cause. The top delays ``pclk`` at its root to the mean of the top's ``core_clk`` registers for the
+same reason. Inside a partition, the crossings between ``core_clk`` and ``port_clk`` see the
+difference between its two clock pins, which the partition's own timing takes as zero. The top
+therefore delays each ``port_clkN`` pin towards the partition's ``core_clk`` pin by two buffers, as
+far as the insertion budget of the partition's ``port_clk`` registers allows. The rest of that
+difference (about 25 to 65 ps at SS) is a requirement on the top: in the shift mode ``core_clk``
+must reach each partition's pin 0 to 100 ps after ``port_clk``, early against late, and the
+partition's shift constraints give its ``core_clk`` registers that capture from the ``port_clk``
+domain 100 ps more hold uncertainty, beside the test clock's 300 ps setup uncertainty. Modelled as a
 source latency range on one clock pin, the window would also have tightened every port budget of
 that clock, since a range has no common path to remove.
 

@@ -376,3 +376,8 @@ or 2 while one to three rails are enabled; with the rail tests in, ``rail_masks`
    * - ``fmw_apb_slave.sv``
      - the APB side's view of the core reset stuck deasserted in the request handshake
      - ``request_seen`` follows the request synchronizer, which the reset clears one cycle later anyway.
+
+The partition's own draw (its two runs in the release run of commit 77b2548, on the RTL and bench
+of release 3.1) leaves mutant 103: ``!quiet`` stuck at 1 in ``read_index == 2'd0 && beat_level >=
+LEVEL_BITS'(3) && !quiet``, in the logic of the framer's ``put_start`` (``fmw_framer.sv``). Why it
+survives has not been worked out, and no test has been added for it.

@@ -122,4 +122,8 @@ ee1f576   fmw_top    sign-off timing   met        0           -0.1       0      
 6711723   fmw_top    sign-off (FAIL)   n/a        0           -0.3       0         0     10,596     Release 3.1 run (hold)
 3347963   fmw_top    sign-off (OPEN)   +116.5     0           +2.0       0         0     10,596     Release 3.1 run (941 ps)
 3347963   fmw_top    sign-off (OPEN)   +36.5      0           +2.0       0         0     10,596     Release 3.1 run (842.1)
+77b2548   fmw_port   sign-off (PASS)   +152.9     0           +9.2       0         0     3,468      Release 3.2 run (941 ps)
+77b2548   fmw_port   sign-off (PASS)   +128.8     0           +9.2       0         0     3,468      Release 3.2 run (842.1)
+77b2548   fmw_top    sign-off (OPEN)   +116.5     0           +2.0       0         0     10,596     Release 3.2 run (941 ps)
+77b2548   fmw_top    sign-off (OPEN)   +36.5      0           +2.0       0         0     10,596     Release 3.2 run (842.1)
 ========= ========== ================= ========== =========== ========== ========= ===== ========== ==========================

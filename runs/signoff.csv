@@ -44,7 +44,7 @@ fmw_top,hold_slack_ns,0.001954
 fmw_top,max_delays_ns,10.941
 fmw_top,multicycles,19
 fmw_top,period_ns,0.941
-fmw_top,power_mw,169.87
+fmw_top,power_mw,170.443
 fmw_top,setup_slack_ns,0.116515
 fmw_top,synth_cells,46107
 fmw_top,timed_endpoints,70286

@@ -10,29 +10,33 @@ two levels: the top `fmw_top` with its 22 SRAM macros, and the hardened partitio
 placed four times (one per rail). One layout of each level serves two grades: the fast grade with
 `core_clk` at 1.1875 GHz (842.1 ps) and the base grade at 1.0625 GHz (941 ps).
 
-![fmw_top floorplan of release 3.1](doc/images/fmw_top_floorplan.png)
+![fmw_top floorplan of release 3.2](doc/images/fmw_top_floorplan.png)
 
-*The top of release 3.1 with its wiring hidden: the 22 SRAMs as word pairs in a row along the
-north edge (green), the register band below them, the four `fmw_port` partitions along the south
-edge (red) and the register strip under them, from the release run of commit 3347963. The routed
+*The top of release 3.2 (the layout of release 3.1) with its wiring hidden: the 22 SRAMs as word
+pairs in a row along the north edge (green), the register band below them, the four `fmw_port`
+partitions along the south edge (red) and the register strip under them, from the release run of
+commit 77b2548, which drew the same pictures as that of commit 3347963. The routed
 pictures are `doc/images/fmw_top_final.png` and `doc/images/fmw_port_final.png`, and the spare
 groups are marked in `doc/images/fmw_top_spare_groups.png` and `doc/images/fmw_port_spare_groups.png`.
 The pictures of releases 1.3 to 1.5 stay in `doc/images/` under their configurations' names.*
 
-**Status: not signed off.** Release 3.1 is the design for a chip. It is release 3.0 with four faults
-of its RTL mended: a fence that timed out across a port reset's quiet period, a store that merged
-into a line opened under another window, and two places where a reset reached another domain's
-flops between their edges. In the release run of commit 3347963 both partition runs pass
-(`fmw_port` and `fmw_port-fast`, SIGNOFF PASS), and both top runs (`fmw_top` and `fmw_top-fast`)
-pass every check and every goal but the scattered-store throughput (850.5 and 883.5 against 1,040
-M puts/s in the bench's 20 us window, 851.2 and 885.5 on average over 64 windows), so their
-verdicts are SIGNOFF OPEN. Setup at sign-off is +36.5 ps at the top and +128.8
+**Status: not signed off.** Release 3.2 is the design for a chip. It is release 3.1, whose layouts
+it keeps, with the partition's shift constraints giving its `core_clk` registers that capture from
+the `port_clk` domain the test clock's setup uncertainty beside their larger hold uncertainty.
+Release 3.1 was release 3.0 with four faults of its RTL mended: a fence that timed out across a port
+reset's quiet period, a store that merged into a line opened under another window, and two places
+where a reset reached another domain's flops between their edges. In the release run of commit
+77b2548 both partition runs pass (`fmw_port` and `fmw_port-fast`, SIGNOFF PASS), and both top runs
+(`fmw_top` and `fmw_top-fast`) pass every check and every goal but the scattered-store throughput
+(850.5 and 883.5 against 1,040 M puts/s in the bench's 20 us window, 851.2 and 885.5 on average over
+64 windows), so their verdicts are SIGNOFF OPEN. Setup at sign-off is +36.5 ps at the top and +128.8
 ps in the partition at 842.1 ps, and +116.5 and +152.9 ps at 941 ps; hold is +2.0 and +9.2 ps. On
-the four-rail workload the top draws 174.3 mW at the fast grade (goal at most 185 mW) and 169.9 mW
-at the base grade (goal at most 175 mW). One own check fails: the top's clock insertion reads 328.5
-ps in sign-off's extraction against 321.4 ps in the routing session's, 2.21% apart against the
-check's 2% (the limit of 350 ps holds in both), so `make signoff` ends with exit 2. Both misses
-stand in `tb/pending` with their figures and causes.
+the four-rail workload the top draws 174.3 mW at the fast grade (goal at most 185 mW) and 170.4 mW
+at the base grade (goal at most 175 mW), a figure that counts the partitions at the fast grade's
+power (see "Release 3.2"). One own check fails: the top's clock insertion reads 328.5 ps in
+sign-off's extraction against 321.4 ps in the routing session's, 2.21% apart against the check's 2%
+(the limit of 350 ps holds in both), so `make signoff` ends with exit 2. Both misses stand in
+`tb/pending` with their figures and causes.
 
 ## Releases
 
@@ -51,6 +55,7 @@ with the make rules of commit 11a43a2, gives release 1.3.
 
 | Release | Design commit | Design | Verdicts of its release run | Run record |
 |---|---|---|---|---|
+| 3.2 | 77b2548 | release 3.1's layouts, with the partition's shift constraints giving the registers that capture from the `port_clk` domain the test clock's setup uncertainty | `fmw_port` PASS, `fmw_port-fast` PASS, `fmw_top` OPEN (throughput), `fmw_top-fast` OPEN (throughput) | "Release 3.2: the partition's shift-mode setup uncertainty" |
 | 3.1 | 3347963 | release 3.0 with four RTL faults mended (fence timer across a port's quiet period, a store meeting another window's line, two reset crossings), both levels laid out again | `fmw_port` PASS, `fmw_port-fast` PASS, `fmw_top` OPEN (throughput), `fmw_top-fast` OPEN (throughput) | "Release 3.1: four RTL faults of release 3.0 mended, both levels laid out again" |
 | 3.0 | 4ac6bff | release 2.0's design laid out at 842.1 ps and signed off at 842.1 and 941 ps, with glitch assertions in the clock gate | `fmw_port` PASS, `fmw_port-fast` PASS, `fmw_top` OPEN (throughput), `fmw_top-fast` OPEN (throughput) | "Release 3.0: a fast grade at 1.1875 GHz on one layout per level" |
 | 2.0 | e889194 | a new base from RTL with the rail changes folded in, a clock gate on each SRAM clock pin, and spare cells in both levels | `fmw_port` PASS, `fmw_top` OPEN (throughput) | "Release 2.0: a new base with the rail changes in the RTL, gated SRAM clocks and spares in both levels" |
@@ -60,6 +65,41 @@ with the make rules of commit 11a43a2, gives release 1.3.
 | 1.2 | 4ac14d6 | the word-pair SRAM row at 56% utilization | `fmw_port` PASS, `fmw_top` OPEN (throughput) | "Release 1.2 run" |
 | 1.1 | c0ae494 | the bank halves at 44%, partition hold from sign-off's extraction | `fmw_port` PASS, `fmw_top` OPEN (throughput, die area) | "Release 1.1 run" |
 | 1.0 | 13bef5b | the first signed partition | `fmw_port` PASS, `fmw_top` OPEN (throughput, die area) | "Shift-mode clock window, partition re-hardening and the release run" |
+
+## Release 3.2
+
+Release 3.2 changes one constraint of release 3.1. In the partition's shift mode, the `core_clk`
+registers that capture from the `port_clk` domain (the first stages of the two Gray pointer
+synchronizers and of the quiet period's synchronizer, and the link acknowledge register: 16 clock
+pins) carry 108 ps of hold uncertainty, set on their pins. An uncertainty set on a pin takes the
+place of its clock's there, so the constraints now set the test clock's 300 ps setup uncertainty on
+the same pins. The timer gives the path into `u_ack_fifo.u_write_gray_sync.stage1[0]` 300 ps of
+setup uncertainty with the new constraints and none with release 3.1's (the routed partition's
+netlist at SS without parasitics, ideal clocks: setup slack 9,343.4 against 9,643.4 ps; hold
+unchanged at 108 ps of uncertainty and +147.5 ps). The hand-off folder's `fmw_port.shift.sdc` is
+that file.
+
+The figures come from the release run of commit 77b2548 (run record "Release 3.2: the partition's
+shift-mode setup uncertainty"): one `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an
+empty build folder (94.6 minutes, exit 2 from the insertion check alone), then `make handoff
+doc-pictures` on the same checkout (7.4 minutes, exit 0, all ten read-backs PASS). The shift mode's
+setup has some 5 ns of slack, so the flow repaired nothing more: both levels' routed DEF, extraction
+and netlist are byte for byte those of a build of commit 0f66f82 (release 3.1's design files with
+the old constraint) on the same machine, the pictures are the same files, and every recorded figure
+equals release 3.1's but one. The base grade's top power reads 170.4 mW against 169.9, because the
+base grade's top run takes each partition at the power of the partition's fast-grade run (5.56 mW)
+rather than its base-grade run (5.41 mW): the top's base-grade configuration does not name which
+partition run to read, and in this run sign-off took the fast-grade one, which had finished after
+the other. At 5.41 mW a partition the total is 169.9 mW. This stays open (see "Open" below). The
+verdicts are those of release 3.1: `fmw_port` and `fmw_port-fast` SIGNOFF PASS, `fmw_top` and
+`fmw_top-fast` SIGNOFF OPEN on the throughput goal alone, and the top's insertion across the
+extractions fails at 2.21%, as listed under release 3.1.
+
+- Open: the base grade's top power counts the partitions at their fast-grade run; its
+  configuration has not been mended, and the run of release 3.1 counted them at the base grade.
+  The partition's runs report mutant survivor 103 (`!quiet` stuck at 1 in the framer's
+  `put_start`), which the verification plan names without a reason; no test was added for it.
+  Everything listed open for release 3.1 stays open.
 
 ## Release 3.1
 
