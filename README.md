@@ -100,6 +100,9 @@ extractions fails at 2.21%, as listed under release 3.1.
   The partition's runs report mutant survivor 103 (`!quiet` stuck at 1 in the framer's
   `put_start`), which the verification plan names without a reason; no test was added for it.
   Everything listed open for release 3.1 stays open.
+- The test command (`.ci/run` with an empty HOME on a fresh clone) passed on commit f48a98e in 9.4
+  minutes (109 python tests passed, both unit benches passed, and the five partial sign-off runs
+  ended SIGNOFF PARTIAL with no check failed).
 
 ## Release 3.1
 
